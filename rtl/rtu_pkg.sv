@@ -12,6 +12,9 @@ package rtu_pkg;
   localparam int LEAF_QUEUE_DEPTH = 16;
   localparam int REQUEST_FIFO_DEPTH = 8;
 
+  // box_lane latency, input edge to hit flops
+  localparam int LANE_LATENCY = 5;
+
   // stack depth from which the next span waits for the pushes of the span ahead
   localparam int DEEP_THRESHOLD = 16;
 

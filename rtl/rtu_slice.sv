@@ -51,6 +51,7 @@ module rtu_slice
   output logic         stat_overflow,
   output logic         stat_tmax_drop,
   output logic         stat_batch,
+  output logic         stat_first_result,
 
   // scan
   input  logic         scan_en,

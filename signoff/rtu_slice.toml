@@ -1,0 +1,31 @@
+# Slice sign-off configuration
+include = "signoff/rtu_slice.limits.toml"
+design = "designs/rtu_slice.json"
+
+[files]
+synth = "build/synth/rtu_slice.v"
+def = "build/slice/final.def"
+gds = "build/slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rtu_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rtu_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+# scan flops are swapped in and stitched after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
