@@ -1,0 +1,137 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by working concrete
+cases through it and recomputing its budgets. R1 to R9 come from the first review and R10 to R14
+from a second review of the revised plan. Every finding held, and each is fixed in the
+specification and the design. The last column names the testbench run, flow run or check that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With child lists reserved at pop, a second span popped while the first tests puts its
+       children above the first span's lists. These can then be neither trimmed nor released, and
+       a span whose list never reaches its bank's top hangs the slice without an end item.
+     - high
+     - Spans issue back to back. Child lists are reserved after the span ahead has ended, in two
+       banks other than the span's own and the next span's. A span that cannot be placed
+       overflows.
+     - |r1_sequence|, bank-top assertion in every run
+   * - R2
+     - At 31 entries two spans pop and split, then push four entries. The 33rd push is lost and a
+       subtree disappears without an overflow item.
+     - high
+     - A span splits only when its depth at reservation plus two is at most 32. Otherwise its rays
+       leave as overflow items and the sticky error bit is set.
+     - |r2_deep|
+   * - R3
+     - A 120-ray span delays the next span's first filter result to about 119 cycles after its
+       node's handshake, against 14, and the waiting node can overwrite the current one.
+     - high
+     - The next node is requested ``NODE_LEAD`` rays ahead. The top accepts it only when the slice's
+       registered ``node_ready`` promises a start on arrival, and a second node register holds it.
+     - ``NODE_LATENCY_MAX`` at most 14 in every run, |backpressure|
+   * - R4
+     - With a node round trip for every span, a 16-level tree reaches 8% to 17% of peak against
+       80%. The node and leaf ports also need a mean span of at least 6.4 rays and at most 0.156
+       leaf items a test.
+     - high
+     - Back-to-back spans with early node requests. The figure is tied to a stated workload and
+       derived from a per-span cost model.
+     - |workload| (box tests per 1,000 cycles at least 6,400)
+   * - R5
+     - A core reset while the node cache owes responses lets a late response answer a new request,
+       and stale t-max updates shrink new rays' t-max.
+     - medium
+     - Responses echo their node address and are dropped and counted on a mismatch. A t-max
+       update applies only when generation and tag match.
+     - |reset_core|, |tmax|
+   * - R6
+     - The 256x64 macro has no write mask. A list trimmed to three indices shares word 0 with the
+       next list, whose first write destroys them.
+     - medium
+     - Lists are allocated, trimmed and released in whole words, and the stack holds word
+       addresses.
+     - |r6_short|, bank-top assertion
+   * - R7
+     - In a 35 um spine about 958 wires meet about 957 usable tracks at the cut between the third
+       and fourth columns, before straps and pin access.
+     - medium
+     - A 50 um spine, and leaf work and node requests merged in each column before the spine,
+       leaving about 760 wires at the busiest cut.
+     - global route of the placed top without overflow
+   * - R8
+     - The macros draw about 2 W/mm2 over the slice and 7.5 W/mm2 over the macro columns, and the
+       top's drop comes to 1.6% to 2.0% against a 2% share.
+     - medium
+     - The 3% budget is split 0.8% for the slice and 2.2% for the top, with bumps over the
+       macro-column pairs at most 40 um apart on each rail.
+     - sign-off's ir check at both levels
+   * - R9
+     - The macro columns are 127.2 um tall, but the planned outline was a 126.5 um square.
+     - medium
+     - The slice is sized from the first synthesis's cell area at 56%, about 130 um square as
+       planned.
+     - floorplan check script
+   * - R10
+     - A ray from (1000.4, 0, 0) along (1, 1, 1) with t from 0 to 0.75 enters the box x 1001 to
+       1002, y and z -10 to 10, at t = 0.6. With the origin stored as 1000.0 the lane computes
+       t-near 1.0 and misses.
+     - high
+     - The stored origin and inverse direction stand for intervals one FP16 step wide, and the
+       lane takes the end that lowers t-near or raises t-far, with directed rounding throughout.
+     - |numeric|
+   * - R11
+     - The overlapped span order holds two stack entries a level and fills the 32-entry stack at
+       level 16, where plain depth-first order reaches level 30. Retracing the overflowed rays
+       overflows again.
+     - medium
+     - From a depth of 16 on, the next span is chosen after the testing span's pushes. Every node
+       down to level 22 splits, and the waits are in the throughput model.
+     - |deep_order|, |r2_deep|
+   * - R12
+     - After a core reset alone, an old t-max update matches a new ray because generation and tag
+       restart from the same values, and an old root response passes the address check once the
+       tree has been rebuilt.
+     - medium
+     - An enable bit, cleared by the core reset, refuses rays and discards responses and updates
+       until the host sets it after the node cache and the primitive tester have drained.
+     - |reset_core|
+   * - R13
+     - The reset synchronizer's output asserts asynchronously into the logic of flops with a
+       synchronous reset, so a port output can go metastable toward a partner that is not in
+       reset.
+     - medium
+     - Two ordinary flops follow each reset synchronizer, so assertion is synchronous too. Their
+       cycles are counted in the minimum reset lengths.
+     - |reset_core|, |reset_reg|, |reset_both|, sign-off's crossing check
+   * - R14
+     - A one-ray span S follows a span R. Popping when S's last ray enters the lane takes an older
+       entry O before R's children are pushed, so S's child lists can land above O's list and O
+       is released below its bank's top.
+     - high
+     - The next span is popped at the later of the testing span's last ray entering the lane and
+       the cycle after its reservation.
+     - |deep_order|, bank-top assertion
+
+.. testbench run names
+
+.. |workload| replace:: ``workload``
+.. |backpressure| replace:: ``backpressure``
+.. |r1_sequence| replace:: ``r1_sequence``
+.. |r2_deep| replace:: ``r2_deep``
+.. |r6_short| replace:: ``r6_short``
+.. |numeric| replace:: ``numeric``
+.. |deep_order| replace:: ``deep_order``
+.. |tmax| replace:: ``tmax``
+.. |reset_core| replace:: ``reset_core``
+.. |reset_reg| replace:: ``reset_reg``
+.. |reset_both| replace:: ``reset_both``

@@ -1,0 +1,845 @@
+Botein-RTU specification
+========================
+
+Botein-RTU walks a bounding volume hierarchy (BVH) for a stream of rays and reports, for each
+ray, the leaves whose boxes it may pass through. It is the ray-stream traversal unit of a
+ray-tracing accelerator that carries 24 such units, built on ASAP7 with a core clock of
+800 MHz. Each unit is eight identical slices around a shared top.
+
+The top converts each incoming FP32 ray into a 128-bit FP16 test record and loads the rays
+into one slice at a time, in batches of up to 256. It passes the slices' node requests to the
+node cache, converts each returned node record to FP16 and broadcasts it along a central spine
+to the slice that asked for it. It merges the slices' leaf work onto one port toward the
+primitive tester, and routes the tester's t-max updates back to the rays.
+
+A slice traverses its whole batch at once. Its unit of work is a span, which is one node and a
+list of ray indices. Every ray of the span is tested against both children of the node, one
+ray a cycle, and an order-preserving filter sorts the rays that hit into a list for each
+child. The list of an internal child becomes a new span on the slice's span stack, and a hit
+on a leaf child leaves the slice as a leaf item. The FP16 test is conservative. It may hit
+boxes that the exact test misses, but it never misses a box that the exact FP32 slab test
+hits, so the primitive tester receives every leaf that it must test.
+
+The ports, their word layouts and the registers are specified in the Botein-RTU interface
+document. This document covers the design behind them.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 28 38 24
+
+   * - Level
+     - Module and instances
+     - Planned size
+     - Routing layers
+   * - slice
+     - ``rtu_slice``, eight instances ``u_slice_0`` to ``u_slice_7``
+     - 26,000 cells (estimate), four fakeram7_128x64 and four fakeram_256x64
+     - M1 to M6
+   * - top
+     - ``rtu``
+     - 15,000 cells (estimate) and the eight slices
+     - M1 to M7 for signals, M8 and M9 for power only
+
+The slice is hardened once and placed eight times. ``LANES`` in ``rtu_pkg`` sets the number of
+box-test lanes in a slice. It is 1 as planned and may be 2, and the peak throughput is
+8 x ``LANES`` box tests a core cycle. Every figure below assumes one lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in func mode
+     - Period in shift mode
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - 1.25 ns
+     - 10 ns
+     - 38 ps
+     - 10 ps
+   * - ``reg_clk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+     - 300 ps
+     - 10 ps
+
+The two modes are func and shift. In shift mode ``scan_en`` is held at 1. Setup is signed off
+at SS (0.63 V, 100 C) with maximum RC and hold at SS and at FF with minimum RC, all with 5%
+on-chip variation. At most 25% of the cells of each level may be SLVT.
+
+Each pipeline stage is budgeted at about 1.0 ns of logic. A stage never holds an FP16 add
+followed by a multiply, or a 256-way multiplexer followed by more logic.
+
+Resets
+------
+
+The core reset ``rst_n`` and the register reset ``reg_rst_n`` are active low. Each is asserted
+asynchronously into ``rtu_reset_sync`` in its own domain and released by it on the second edge.
+Two ordinary flops follow each synchronizer, so that the reset also asserts on a clock edge and
+no flop sees its reset input change between edges. Their output resets the top's flops in that
+domain. Each slice receives a further two-flop copy of the core reset on its ``rst`` input and
+has no synchronizer of its own.
+
+Every other flop has a synchronous reset, because ASAP7's scan flops have no asynchronous one,
+or holds data only and is qualified by a valid bit that resets. The synchronizers stay out of
+the scan chains. A clock gate in front of flops that reset must be enabled while the reset is
+asserted, or those flops keep their state.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset clears the slices and the core side of the top. Batches in traversal, the span
+stacks, list pointers, leaf queues and the requester FIFO are emptied, the register file returns
+to its reset values and every counter to 0. The rays of those batches get no further items and
+no end item, so you must send them again. The register front end keeps running. An access that
+it has in progress gets its acknowledge withdrawn and is performed again once the core is out
+of reset, as the interface document describes (section Ordering and collisions).
+
+The node cache and the primitive tester may still owe responses and t-max updates for work from
+before the reset. The address echo and the generation check do not catch all of them. Generation
+and tag restart from the same values, so an old update can match a new ray, and once you have
+rebuilt the tree an old response for the root passes the address check. For this reason the
+core reset also clears the enable bit (``CONTROL.enable``). While enable is 0 the top refuses
+rays, accepts and drops every node response and every t-max update without counting them, and
+discards the records of outstanding node requests. Set enable only after the node cache and the
+primitive tester have delivered everything that they owed.
+
+Clear enable only while every slice is idle, or together with a core reset. A slice whose node
+response is dropped waits for it until the next core reset.
+
+Register reset alone
+~~~~~~~~~~~~~~~~~~~~
+
+A register reset clears the register front end and nothing else. The register file, the
+counters and the traversal carry on. An access in progress when the reset asserts may or may not
+have been performed.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+A reset must be held long enough to reach every flop that it clears. The register reset must
+also leave the register crossing idle. The synchronizer asserts at once and adds its two cycles
+only to the release, so the count starts with the two ordinary flops. Both resets may be applied
+together or overlap in any way, each for at least its own minimum length.
+
+.. list-table:: Core reset, in ``clk`` cycles
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Step
+     - Cycles
+   * - Two ordinary flops behind the synchronizer
+     - 2
+   * - Pipelined copy to each slice's ``rst``
+     - 2
+   * - Synchronous clear of the slice's flops
+     - 1
+   * - Clock gate latch in front of gated flops
+     - 1
+   * - Every core flop cleared
+     - 6
+   * - Margin
+     - 10
+   * - Minimum time ``rst_n`` is held low
+     - 16
+
+.. list-table:: Register reset, in ``reg_clk`` cycles
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Step
+     - Cycles
+   * - Two ordinary flops behind the synchronizer
+     - 2
+   * - Synchronous clear of the front end, which lowers its request level
+     - 1
+   * - Core synchronizer and acknowledge flop, three ``clk`` cycles
+     - 1
+   * - Front-end synchronizer sees the acknowledge fall
+     - 2
+   * - Front end registers it and is idle
+     - 1
+   * - Register crossing idle
+     - 7
+   * - Margin
+     - 9
+   * - Minimum time ``reg_rst_n`` is held low
+     - 16
+
+On release the top leaves reset 4 ``clk`` cycles after ``rst_n`` rises and the slices 6 cycles
+after it. The register domain leaves reset 4 ``reg_clk`` cycles after ``reg_rst_n`` rises.
+
+A core reset withdraws the crossing's acknowledge at cycle 3, but the front end needs up to two
+``reg_clk`` periods (16 ``clk`` cycles) to see it fall. The register file therefore serves no
+request for 16 ``clk`` cycles after it leaves reset, so that an acknowledge from before the
+reset is never merged with a new one. Read data that was presented before the reset is held
+still over this time, because the front end may still be sampling it.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Function
+   * - ``ray_convert``
+     - Converts one FP32 ray a cycle into the 128-bit test record, with the rounding given under
+       Number formats.
+   * - ``ray_dispatch``
+     - Opens a batch on the lowest-numbered slice that can take one, numbers its rays from slot 0,
+       and closes it after 256 rays or after ``BATCH_TIMEOUT`` cycles without a ray.
+   * - ``node_arbiter``
+     - Merges the two slices of each column and then the four columns round robin onto the node
+       request port, and keeps an 8-entry in-order FIFO of requester and address. It holds
+       ``node_rsp_ready`` low until the slice at the head of the FIFO reports ``node_ready``, and
+       drops and counts a response whose echoed address differs from the head's.
+   * - ``node_convert``
+     - Converts the child boxes to FP16, minimum rounded down and maximum rounded up.
+   * - ``node_broadcast``
+     - Carries the converted record (256 bits and the 3-bit requester) along the spine through
+       two repeater stages to all eight slices.
+   * - ``leaf_merge``
+     - Merges the leaf work of each column's two slices at the column, then the four column
+       buses round robin onto the leaf port.
+   * - ``tmax_route``
+     - Rounds the new t-max up to FP16 and sends the update to the slice named in the handle.
+   * - ``csr``
+     - The register front end on ``reg_clk``, the four-phase crossing and the register file in
+       the core domain.
+
+Kit cells are used only inside the wrappers ``rtu_sync`` (two-flop synchronizer),
+``rtu_reset_sync``, ``rtu_clock_gate`` (ICGx1 with its test enable on ``scan_en``),
+``rtu_sram_128x64`` and ``rtu_sram_256x64``.
+
+Slice units
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Function
+   * - ``ray_store``
+     - Four 128x64 banks. An even slot keeps its record's low half in bank 0 and its high half in
+       bank 1, an odd slot in banks 2 and 3, at row ``slot[7:1]``. A bank takes one access a
+       cycle, in the priority batch load, lane read, t-max read, t-max write.
+   * - ``tag_store``
+     - 256 16-bit tags in flops, with a clock gate a row, and the batch generation.
+   * - ``list_store``
+     - Four 256x64 banks of ray-index lists, eight indices a word, with a bank arbiter for one read
+       stream and two write streams.
+   * - ``span_stack``
+     - 32 entries of node (32 bits), bank (2), start word (8) and count (9), in flops. A pop reads
+       the top and moves the pointer in one cycle.
+   * - ``allocator``
+     - One top-of-bank pointer in words for each list bank.
+   * - ``span_issue``
+     - Chooses the next span, sends its node request and pops it, following Traversal below, and
+       reports ``node_ready`` to the top.
+   * - ``list_reader``
+     - Reads the next span's list and ray records ahead of the lane, so that its first ray is
+       waiting when its node arrives.
+   * - ``box_lane``
+     - The FP16 slab test of one ray against both children a cycle, in five stages (subtract,
+       multiply, per-axis order, interval reduce, hit).
+   * - ``filter``
+     - Packs the rays that hit into one packing register of eight indices for each child, in list
+       order, and writes full words to the child lists. Hits on a leaf child go to the 16-entry
+       leaf queue instead.
+   * - ``span_retire``
+     - Trims and pushes the child spans and releases the parent's list.
+   * - ``tmax_update``
+     - Writes the smaller of the stored and the new t-max into the record when the update
+       matches the slot, one update at a time from read to write.
+   * - ``batch_ctrl``
+     - Steps through idle, load, traverse and end, writes the root list during the load and sends
+       the end item after the batch's last leaf item.
+
+The slice's ports are registered on both sides of the slice boundary. The rules that the top
+relies on are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Ports
+     - Rule
+   * - ``load_``
+     - Valid/ready. ``load_close`` marks a close item without a ray, and ``ray_dispatch`` sends one
+       after every batch, also after the 256th ray. ``load_ready`` is high only in the idle and
+       load states, out of reset and while ``cfg_enable`` is 1.
+   * - ``node_req_``
+     - Valid/ready, with at most one request outstanding until its node has arrived.
+   * - ``node_ready``
+     - A flop output. High in cycle t, it promises that a record for the outstanding request seen
+       on ``bcast_`` in any cycle from t + 4 on is started on arrival, with its first ray in the
+       lane in the cycle after the slice input register and leaf-queue room for every hit of the
+       rays then in the lane. Once high it stays high until the record arrives.
+   * - ``bcast_``
+     - One record a cycle and no back-pressure. The slice takes a record only when
+       ``bcast_slice`` equals ``cfg_slice``.
+   * - ``tmax_``
+     - Valid/ready, low in reset. The update is applied only when its generation is that of the
+       batch in traversal, its tag equals the slot's tag and its slot is inside the batch.
+       Otherwise it is dropped and ``stat_tmax_drop`` pulses.
+   * - ``stat_``
+     - One-cycle event pulses that the top counts. ``stat_first_result`` pulses in the cycle after
+       the edge that writes a span's first filter decision, whether that ray hit or not.
+
+Number formats
+--------------
+
+The slices test in IEEE binary16 (FP16) with subnormals and infinities. The test record and the
+converted node are laid out as follows, bit 0 first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Word
+     - Bits
+     - Field
+   * - Test record (128)
+     - [47:0]
+     - origin x, y, z, 16 bits each, x lowest
+   * -
+     - [95:48]
+     - inverse direction x, y, z (sign of the direction and magnitude of its reciprocal)
+   * -
+     - [111:96]
+     - t-min
+   * -
+     - [127:112]
+     - t-max
+   * - Converted node (256)
+     - [95:0]
+     - child 0 box, minimum x, y, z then maximum x, y, z
+   * -
+     - [191:96]
+     - child 1 box, in the same order
+   * -
+     - [223:192]
+     - child 0 reference
+   * -
+     - [255:224]
+     - child 1 reference
+   * - List word (64)
+     - [8i+7:8i]
+     - slot index i, list order being word order and then i ascending
+
+Each FP16 value is the directed rounding of the exact real result. RD rounds toward minus
+infinity, RU toward plus infinity and RZ toward zero. Rounded down, a value above 65504 gives
+65504 and a value below -65504 gives -inf. Rounded up, a value above 65504 gives +inf and a value
+below -65504 gives -65504. RZ never turns a finite value into an infinity. The value nextup(x)
+is the next FP16 value above x, with nextup(65504) = +inf and nextup(-inf) = -65504. The two
+zeros compare equal everywhere.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Value
+     - Rule
+   * - origin ``o``
+     - RD of the FP32 origin. The true origin lies in [o, nextup(o)].
+   * - t-min, t-max
+     - RD of t-min, RU of t-max.
+   * - inverse direction
+     - The sign is the sign of the direction component. The magnitude ``m`` is RZ(1/\|d\|), which
+       is 65504 for every nonzero d whose reciprocal is larger. Only d = 0 gives +inf. The true
+       \|1/d\| lies in [m, nextup(m)].
+   * - box
+     - RD of each minimum, RU of each maximum.
+   * - t-max update
+     - RU of the new t-max. The record keeps the smaller of the stored and the new value.
+
+Note that a reciprocal above 65504 must not be mapped to +inf. The pair [+inf, +inf] would not
+contain the true value, and the lane would then lose true hits on boxes far along that axis.
+
+Box test
+~~~~~~~~
+
+The lane tests each child box against a ray with stored origin ``o``, ``ohi`` = nextup(o),
+magnitude ``m``, ``mhi`` = nextup(m) and sign bit ``s``. On each axis it computes:
+
+- ``aL = RD(bmin - ohi)`` and ``pL = RD(aL * (aL >= 0 ? m : mhi))``, a lower bound on the ray
+  parameter at the minimum plane.
+- ``aU = RU(bmax - o)`` and ``pU = RU(aU * (aU >= 0 ? mhi : m))``, an upper bound at the maximum
+  plane.
+- A product of a zero and an infinity gives ``pL = -inf`` and ``pU = +inf``.
+- ``near = pL`` and ``far = pU`` when ``s`` is 0, ``near = -pU`` and ``far = -pL`` when ``s`` is 1.
+
+Then ``t_enter`` = max(near x, y, z, t-min), ``t_exit`` = min(far x, y, z, t-max), and the box is
+hit when ``t_enter <= t_exit``. A rounded origin and inverse direction stand for an interval one
+FP16 step wide, and each operation takes the end of that interval that lowers the near value or
+raises the far value. Using the rounded origin for both planes would lose hits, because rounding
+the origin down moves a box's near plane away from the ray.
+
+The exact test that the lane must never undercut uses the FP32 origin, direction and box in real
+arithmetic, takes near and far on each axis by the sign of the direction, passes an axis with a
+zero direction when the origin lies within the slab, and hits when
+max(near, t-min) <= min(far, t-max).
+
+Why no hit is lost
+~~~~~~~~~~~~~~~~~~
+
+Take one axis with true origin o\ :sub:`t`, direction d, u = \|1/d\| and FP32 slab
+[B\ :sub:`0`, B\ :sub:`1`]. The conversions give o <= o\ :sub:`t` <= ohi, m <= u <= mhi,
+bmin <= B\ :sub:`0` and bmax >= B\ :sub:`1`.
+
+1. Each operand of bmin - ohi lies below its exact counterpart and RD only lowers the result, so
+   aL <= B\ :sub:`0` - o\ :sub:`t`. In the same way aU >= B\ :sub:`1` - o\ :sub:`t`.
+2. For any a <= x and u >= 0, a u <= x u. If a >= 0 then a m <= a u, and if a < 0 then
+   a mhi <= a u, so the factor that the lane picks keeps the product at or below a u, and RD
+   keeps it there. Hence pL <= (B\ :sub:`0` - o\ :sub:`t`) u and, by the mirror argument,
+   pU >= (B\ :sub:`1` - o\ :sub:`t`) u. The zero-times-infinity rule gives the trivial bounds.
+3. For d > 0 the exact near and far are (B\ :sub:`0` - o\ :sub:`t`) u and
+   (B\ :sub:`1` - o\ :sub:`t`) u. For d < 0 they are -(B\ :sub:`1` - o\ :sub:`t`) u and
+   -(B\ :sub:`0` - o\ :sub:`t`) u. Negation is exact, so in both cases the lane's near is at most
+   the exact near and its far at least the exact far. For d = 0 with the origin inside the slab,
+   aL <= 0 <= aU and m = mhi = +inf, so the lane gives near = -inf and far = +inf and passes the
+   axis as the exact test does.
+4. RD and RU keep t-min at or below and t-max at or above their exact values. A t-max update
+   keeps the smaller of two values that are each at or above their exact counterparts, so the
+   result is at or above the exact smaller one.
+5. Max and min are exact on FP16 values and never decrease when an argument grows. So
+   t_enter is at most the exact entry and t_exit at least the exact exit, and every exact hit,
+   which has entry <= exit, is also a hit in the lane.
+
+The argument needs finite origins inside the FP16 range (-65504 <= o < 65504) and no NaN input.
+Within these limits no NaN arises in the lane. Direction, box and t values may be infinite, and a
+box whose minimum is +inf and maximum is -inf is an empty box. The test stays conservative for
+any coordinate, but far from the origin an FP16 step is coarse and extra hits become frequent.
+
+Traversal
+---------
+
+Each slice follows the schedule below. The reference model replays it span by span, and the RTL
+must agree with it exactly, because the order of a slice's leaf items depends on it.
+
+Batch and root span
+~~~~~~~~~~~~~~~~~~~
+
+A batch holds slots 0 to n - 1 (n from 1 to 256) and a 4-bit generation. A slice's first batch
+after a core reset has generation 0 and each later batch the next value, modulo 16. During the
+load, the slice writes each record and tag and builds the root list in bank 0 from word 0,
+ceil(n/8) words long. The top-of-bank pointers are then tp[0] = ceil(n/8) and 0 for the other
+banks. The root node is ``ROOT_NODE`` as sampled when the batch closes. The unused bytes of a
+partly filled list word hold index 0, and the span's count says how many are valid.
+
+A span is (node, bank, start word, count). The spans of a batch are handled strictly one after
+another, S1, S2 and so on, with S1 = (root, 0, 0, n). The stack holds up to 32 spans.
+
+Reservation and split
+~~~~~~~~~~~~~~~~~~~~~
+
+Each span S\ :sub:`k` reserves list space for its children at its reservation point, which comes
+after S\ :sub:`k-1` has ended with its trims, releases and pushes, and at once for S1. At that
+point let T be the stack top, if the stack is not empty, and let the depth be the number of
+stack entries, T included.
+
+- The eligible banks are the four banks less the bank of S\ :sub:`k` and, if the stack is not
+  empty, the bank of T.
+- Let w = ceil(count/8). S\ :sub:`k` is split when depth + 2 <= 32 and at least two eligible banks
+  b have tp[b] + w <= 256. Child 0 then takes the lowest such bank b\ :sub:`0` and child 1 the
+  next one b\ :sub:`1`. Each child list starts at tp[b] of its bank, and tp[b] grows by w.
+- Otherwise S\ :sub:`k` is an overflow span. It reserves nothing and sets the sticky overflow
+  error bit.
+
+Every span reserves room for both children, whatever their kinds, so that the rule does not
+depend on when the node arrives. A child list is never placed in its parent's bank.
+
+Testing a span
+~~~~~~~~~~~~~~
+
+The rays of the span's list are tested in list order against both children. For each child c
+that a ray hits, in the order child 0 then child 1:
+
+- A leaf child (bit 31 of its reference set) sends a leaf item with the reference's bits 30:0.
+- An internal child of a split span appends the ray to child list c, full words being written
+  from the list's start word on.
+- An internal child of an overflow span sends one overflow item for the ray, carrying the span's
+  node address. A ray that hits both internal children still sends only one, in the place of its
+  first internal hit.
+
+A ray's items go out before those of the next ray.
+
+End of a span
+~~~~~~~~~~~~~
+
+After the filter decision for the span's last ray, the partly filled words are flushed and
+hits\ :sub:`c` is the number of rays appended to list c. Then, in this order:
+
+1. Trim. For each child c, a leaf child or one with no hits releases its list
+   (tp[b\ :sub:`c`] returns to its start), and any other child's list is cut to
+   ceil(hits\ :sub:`c`/8) words.
+2. Push child 1, then child 0, each only if it is internal and has hits, as (child node address,
+   b\ :sub:`c`, start, hits\ :sub:`c`). Child 0 ends on top.
+3. Release the span's own list, which must end exactly at its bank's top.
+
+An overflow span only does step 3.
+
+Next span, pop and node request
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The next span S\ :sub:`k+1` is chosen in one of two ways, depending on the stack at S\ :sub:`k`'s
+reservation point.
+
+- Shallow case: the stack is not empty and its depth is below ``DEEP_THRESHOLD`` (16). Then
+  S\ :sub:`k+1` is T. It is popped at the later of the cycle in which S\ :sub:`k`'s last ray
+  enters the lane and the cycle after S\ :sub:`k`'s reservation. Its node request is sent once
+  S\ :sub:`k` has at most ``NODE_LEAD`` rays left to enter the lane, but not before S\ :sub:`k`'s
+  reservation.
+- Deep or empty case: otherwise S\ :sub:`k+1` is the stack top after S\ :sub:`k`'s pushes. It is
+  popped after those pushes and its node is requested then. If the stack is still empty, the
+  batch's traversal is over.
+
+The pop never takes an entry before the pushes of the span ahead have landed. If it did, a short
+span following another could take an older entry ahead of its predecessor's children, and
+the lists would no longer leave their banks in the order they came. A pushed entry is seen by
+the pop of the next cycle, never by a bypass in the same cycle.
+
+The batch ends when no span is left, and its end item follows its last leaf item.
+
+Why the lists stay in order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+List space is kept in whole 64-bit words, because the 256x64 macro has no write mask, and each
+bank is a stack of lists. A list is allocated at its bank's top and can only be trimmed or
+released there. Spans leave the stack last in, first out, except that in the shallow case the
+next span is taken one step early, before the current span pushes its children. Keeping the
+children out of that next span's bank is what keeps every bank in stack order. The reference
+model checks every trim and release against its bank's top, and so does an assertion in the RTL.
+
+Supported depth and list space
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Count tree levels from the root at level 0. In the shallow case a span's children are pushed
+beneath the next span's own, so in the worst case, where every ray hits both children of every
+node, the stack gains two entries a level and holds 2L entries at level L. Without the deep rule
+the stack would be full at level 16. From a depth of 16 on, the next span is the newest child,
+which is plain depth-first order and adds one entry a level. The worst case then holds L + 8
+entries at level L from level 8 on. A span is split while its depth is at most 30, so every
+node down to level 22 is split whatever the rays do, and a tree whose internal nodes lie at
+levels 0 to 22 never overflows the stack. Plain depth-first order would reach level 30. The
+price of the deep rule is the wait described under Throughput.
+
+List space is the other limit. A list of c rays takes ceil(c/8) words, and no split is refused
+for list space while all pending lists and the two new ones fit into one bank's 256 words. With
+spans of 32 rays, 33 lists take 132 words. Batches whose rays mostly hit both children of every
+node run out of list space before the stack, because the lowest-two rule sends most pushed
+siblings to bank 3. The ``r2_deep`` test case shows both limits. The rays of a refused span leave
+as overflow items, and the host traces them again.
+
+Pipeline and node latency
+-------------------------
+
+Every accepted node response must reach the filter decision for its span's first ray within 14
+core cycles. Latency counts rising edges of ``clk``, the edge of the ``node_rsp`` handshake being
+the first and the edge that writes the first filter decision into the packing stage the last. The
+pipeline uses 12 and keeps 2 in reserve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Stage
+   * - 1
+     - ``node_rsp`` port register (the handshake edge)
+   * - 2
+     - ``node_convert``
+   * - 3 and 4
+     - ``node_broadcast`` spine stages
+   * - 5
+     - slice input register
+   * - 6 to 10
+     - ``box_lane``: subtract, multiply, per-axis order, interval reduce, hit
+   * - 11
+     - filter select
+   * - 12
+     - packing register written
+
+``rtu_pkg::LANE_LATENCY`` is 5. A lane stage may be split only if it cannot meet timing, which
+raises it to 6 and leaves one cycle of reserve.
+
+The limit holds under load because the top accepts a response only when its slice can start it
+on arrival. The next span's list and first records are read before its node arrives, so its first
+ray enters the lane in the cycle after the slice input register, and the second node register
+holds the new node until the previous span's last ray has left the lane's first stage.
+
+The top measures the latency of every response. It stamps each accepted response with a
+free-running count, one stamp a slice, and on that slice's ``stat_first_result`` stores the
+largest latency seen in ``NODE_LATENCY_MAX``. The testbench reads it at the end of each run.
+
+Throughput
+----------
+
+With spans issued back to back, a span of c rays holds the lane for c + 1 cycles, one cycle
+being the hand-over between spans. Two delays limit how soon the next span can start:
+
+- E runs from a span's last ray entering the lane to the next span's reservation. It covers the
+  5 lane stages, the filter select, the packing register and the trims and pushes, about 8
+  cycles.
+- R runs from a node request to its first ray entering the lane. It covers the slice and port
+  registers, the node-cache latency and the 5 cycles of the response path, about 12 cycles with
+  a node-cache latency of 4.
+
+Both are estimates until the RTL is measured. With D = E + R, about 20 cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Span
+     - Lane cycles
+   * - shallow case
+     - max(c + 1, D), because the next node is requested during the span
+   * - deep or empty case
+     - c + D, because the next span is known only after the pushes
+   * - end of each batch
+     - E, the drain after the last span
+
+So a span wastes 1 cycle when it is shallow and longer than about 19 rays, D - c cycles when it is
+shallow and shorter, and D cycles when it is deep or follows an empty stack. ``NODE_LEAD`` must be
+at least R, or every long span waits R - ``NODE_LEAD`` cycles for its successor's node.
+Its reset value is 16.
+
+The unit's ports set further limits, since each carries one item a cycle for all eight slices.
+At a rate of P box tests a cycle for the unit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Port
+     - Load
+     - Limit at P = 6.4
+   * - node response
+     - P / c̄ spans a cycle, c̄ being the mean span
+     - c̄ >= 6.4 rays
+   * - leaf work
+     - P x, x being leaf items a box test
+     - x <= 0.156
+   * - ray input
+     - P / v rays a cycle, v being box tests a ray
+     - v >= 6.4
+
+Expected figure
+~~~~~~~~~~~~~~~
+
+The workload run measures box tests per 1,000 core cycles summed over the slices, from the cycle
+in which every slice first holds a batch to the cycle in which the ray source runs dry. The goal
+is 6,400, 80% of the one-lane peak of 8,000.
+
+A slice traverses a batch of B box tests in K spans in T = B + K w̄ + E cycles, w̄ being the mean
+waste a span from the table above. It then waits L cycles for its next batch to load, 256 for a
+full batch at one ray a cycle. In steady state the unit reaches 8,000 B / (T + L), so the goal
+requires
+
+   K w̄ + E + L <= B / 4.
+
+The workload has tile-coherent camera rays in batches of 256, a node-cache latency of 4, a mean
+span c̄ of at least 32 rays and at most 0.1 leaf items a box test, so the port limits hold with a
+wide margin (0.2 spans and 0.64 leaf items a cycle). With K = B / c̄ and B = 256 v the condition
+becomes w̄ <= c̄ / 4 - (E + L) c̄ / B, which is 8 - 33 / v cycles at c̄ = 32. A workload of 10 box
+tests a ray may thus waste up to 4.7 cycles a span, against the 1 cycle of a long shallow span,
+so at most about one span in five can be short or deep. The workload's own statistics (rays,
+spans, mean span, box tests a ray, leaf items a test, stack depth) and the figure that the
+reference model's per-span cost model predicts from them are listed with the workload case in
+Test cases, section Cases. With ``LANES`` at 2 the peak doubles but D and the ports do not, and
+this derivation must be redone.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is square and its outline follows from the first synthesis at 56% utilization, counting
+the macros as used area. The macro columns, 2 x 42.0 + 2 x 21.6 = 127.2 um tall, must fit its
+height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Quantity
+     - Planned
+     - First synthesis
+   * - Cell area
+     - 5,200 um2 (estimate)
+     - 6,739 um2
+   * - Macro area, 4 x 16.72 x 21.6 + 4 x 16.72 x 42.0
+     - 4,254 um2
+     - 4,254 um2
+   * - Outline area, (cells + macros) / 0.56
+     - 16,900 um2
+     - 19,630 um2
+   * - Side
+     - 130 um
+     - 140.1 um
+   * - Room above the macro columns
+     - 2.8 um
+     - 12.9 um
+
+The macros stand in two columns on the west and east edges, each column holding two list banks
+and two ray banks, with their pins turned toward the logic between the columns. The ray banks
+feed the lane and sit at the north end of each column, the low record halves (banks 0 and 2) in
+the west and the high halves (banks 1 and 3, which t-max updates rewrite) in the east. List
+banks 0 and 1 are in the west column and 2 and 3 in the east. Every signal pin is on the north
+edge, which faces the spine, on M3 and M5, in interface groups from west to east: load, node
+request, broadcast, configuration and reset, events, scan, t-max and leaf work. The clock pin is
+at the middle of that edge. The lane and the node input register sit at the middle of the north
+edge, the filter and packing registers between the list banks, and the span stack and allocator
+in the centre.
+
+Top
+~~~
+
+The top is two rows of four slices along a horizontal spine. Column j holds slice 2j in the
+south row and slice 2j + 1 in the north row, which is mirrored (MX) so that every slice faces the
+spine. The channels between columns are at most 10 um wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Quantity
+     - Planned slice
+     - First-synthesis slice
+   * - Width: 4 slices + 3 channels of 10 um + 2 x 5 um margin
+     - 560 um
+     - 600 um
+   * - Height: 2 slices + 50 um spine + 2 x 5 um margin
+     - 320 um
+     - 340 um
+   * - Aspect
+     - 1.75
+     - 1.76
+
+Cells of the top are placed only in the spine and in the central channel between the second and
+third columns. The west end of the spine holds ``ray_convert``, ``ray_dispatch``,
+``node_arbiter`` and ``node_convert`` beside the west-edge ports, and the east end holds
+``leaf_merge`` and ``tmax_route`` beside the east-edge ports. The register front end sits at the
+south edge in the central channel. The top routes over the slices on M7 only.
+
+Spine tracks
+~~~~~~~~~~~~
+
+M7 crosses the slices vertically, so every horizontal top wire runs in the spine on M4 or M6.
+Each column merges its two slices' leaf work and node requests before the spine, which leaves
+about 760 wires at the busiest cut. The spine's power grid takes some of the tracks. On M4, the
+via stacks from the M2 rails up to the M5 straps sit on every rail line (one every 0.27 um row),
+and a long wire cannot use the track that they interrupt. On M6, each 0.288 um strap blocks 6
+tracks, and about five straps cross the spine. The count of usable tracks is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 15 15
+
+   * - 50 um spine
+     - M4
+     - M6
+     - Total
+   * - Pitch
+     - 48 nm
+     - 64 nm
+     -
+   * - Tracks
+     - 1,041
+     - 781
+     - 1,822
+   * - Blocked by the power grid
+     - 185
+     - 30
+     - 215
+   * - Usable for through wires
+     - 856
+     - 751
+     - 1,607
+
+The busiest cut thus uses under half of the usable tracks, which leaves the rest for the spine's
+own cells and for pin access.
+
+Power grid and IR drop
+----------------------
+
+The slice grid has M1 and M2 rails and M5 and M6 straps, and its supply pins are its M6 straps.
+The top gives its own cells in the spine and the central channel M1 and M2 rails with M5 and M6
+straps, adds M7 straps that land on the slices' M6 pins, and feeds everything through an M8 and
+M9 mesh from bump points on M9.
+
+Static IR drop may be at most 3% of the supply on each rail, and since the drops of the two
+levels add up, the budget is shared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - Share of the slice
+     - 0.8%
+   * - Share of the top
+     - 2.2%
+   * - Macro power, 4 x 3 mW (128x64) + 4 x 5 mW (256x64)
+     - 32 mW a slice
+   * - Density over the planned 130 um slice
+     - about 2 W/mm2
+   * - Density over the macro columns, 2 x 16.72 x 127.2 um
+     - about 7.5 W/mm2
+   * - Bumps
+     - over each pair of macro columns that face each other across a channel, at most 40 um
+       apart on each rail
+
+The slice, fed over its whole area through its M6 pins, needs little of its share. Most of the
+drop is in the top, and the bumps over the macro columns carry the densest load the shortest way.
+The macro powers are fixed figures from the requirements rather than a model of the macros, so
+the drop computed with them is an estimate.
+
+Clocks
+------
+
+``clk`` enters at the middle of the north edge, runs down the central channel to the middle of
+the spine, and branches along the spine to the clock pin of each slice at the middle of its spine
+edge. The top's tree is balanced against the insertion delay of the slice's own tree, taken from
+the slice's timing view. ``reg_clk`` enters at the south edge and serves only the register front
+end in the central channel. In shift mode both clocks run at 10 ns.
+
+Clock gates are ``rtu_clock_gate`` instances with ``scan_en`` on the test enable, so every gated
+flop shifts. ``tag_store`` has one gate a row.
+
+The two clocks meet only in the register crossing. The request and acknowledge cross as levels
+through ``rtu_sync``, and the address, write data and read data they qualify are held still from
+before the level changes until it is acknowledged. The timing exceptions are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 25 40
+
+   * - Paths
+     - Exception
+     - Reason
+   * - between ``reg_clk`` and ``clk``, both ways
+     - max delay 1.25 ns, no hold check
+     - The held words must settle within one core cycle, before the synchronized level can be
+       seen. Hold has no meaning between unrelated edges.
+   * - from ``rst_n`` and ``reg_rst_n``
+     - max delay of one period of their clock, no hold check
+     - The reset synchronizers take an asynchronous assertion.
+
+Scan
+----
+
+Every flop outside the reset synchronizers is a scan flop. A chain holds at most 350 flops and
+never mixes clocks, so the ``reg_clk`` flops of the top have chains of their own. The planned
+9,500 flops of a slice, 4,096 of them tags, give 28 chains. The chain count is fixed at first
+synthesis, whose 10,644 flops in a slice need 31 chains of at most 350. The scan ports of the top
+are the chains of the eight slices and of the top, side by side.
