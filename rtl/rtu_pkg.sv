@@ -19,8 +19,8 @@ package rtu_pkg;
   localparam int DEEP_THRESHOLD = 16;
 
   // scan chains, fixed at first synthesis
-  localparam int SLICE_SCAN_CHAINS = 28;
-  localparam int TOP_SCAN_CHAINS = 20;
+  localparam int SLICE_SCAN_CHAINS = 32;
+  localparam int TOP_SCAN_CHAINS = 26;
   localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + SLICES * SLICE_SCAN_CHAINS;
 
   // leaf item kinds

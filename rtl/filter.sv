@@ -1,0 +1,296 @@
+// Hit filter and leaf queue
+
+module filter
+  import rtu_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst,
+
+  input  logic [2:0]       cfg_slice,
+  input  logic [3:0]       generation,
+
+  // lane output
+  input  logic             lane_valid,
+  input  logic [1:0]       lane_hit,
+  input  logic [7:0]       lane_slot,
+  input  logic [15:0]      lane_tag,
+  input  logic             lane_first,
+  input  logic             lane_last,
+  input  logic [1:0]       lane_need,
+  input  logic             lane_id,
+
+  // child references of the span reaching the filter
+  input  logic [63:0]      node_refs,
+  output logic             refs_taken,
+
+  // active span
+  input  logic             active_valid,
+  input  logic             active_id,
+  input  logic             active_split,
+  input  logic [30:0]      active_node,
+  input  logic [1:0][1:0]  active_child_bank,
+  input  logic [1:0][7:0]  active_child_start,
+
+  // last decision of a span
+  output logic             end_valid,
+  output logic [1:0]       end_leaf,
+  output logic [1:0][30:0] end_child_node,
+  output logic [1:0][8:0]  end_hits,
+  output logic [1:0][8:0]  end_addr,
+
+  // child list words
+  output logic [1:0]       write,
+  output logic [1:0][1:0]  write_bank,
+  output logic [1:0][7:0]  write_addr,
+  output logic [1:0][63:0] write_data,
+
+  // leaf-queue credit for the lane
+  input  logic             enter,
+  input  logic [1:0]       enter_need,
+  output logic [4:0]       leaf_free,
+
+  // end item of the batch
+  input  logic             end_item,
+  input  logic [8:0]       end_rays,
+  output logic             end_item_taken,
+  output logic             end_item_sent,
+
+  // leaf work
+  output logic             leaf_valid,
+  input  logic             leaf_ready,
+  output logic [63:0]      leaf_data,
+
+  output logic             stat_leaf,
+  output logic             stat_overflow,
+  output logic             stat_batch,
+  output logic             stat_first_result
+);
+
+  localparam int ITEM_WIDTH = 57;
+
+  // child references of the span being packed
+  logic [63:0] refs;
+  logic [63:0] span_refs;
+
+  // packing registers
+  logic [1:0][7:0][7:0] pack;
+  logic [1:0][2:0]      fill;
+  logic [1:0][8:0]      hits;
+  logic [1:0][8:0]      next_addr;
+
+  logic [1:0]      is_leaf;
+  logic [1:0]      leaf_hit;
+  logic [1:0]      inner_hit;
+  logic [1:0]      append;
+  logic            overflow_hit;
+  logic [1:0][3:0] fill_next;
+  logic [1:0][8:0] base_addr;
+  logic [1:0]      word_done;
+  logic [1:0][63:0] word;
+
+  // leaf queue
+  logic [ITEM_WIDTH-1:0] queue [LEAF_QUEUE_DEPTH];
+  logic [3:0]  write_pointer;
+  logic [3:0]  read_pointer;
+  logic [4:0]  occupancy;
+  logic        item_first_valid;
+  logic        item_second_valid;
+  logic [ITEM_WIDTH-1:0] item_first;
+  logic [ITEM_WIDTH-1:0] item_second;
+  logic        put_first;
+  logic        put_second;
+  logic [ITEM_WIDTH-1:0] put_first_item;
+  logic [ITEM_WIDTH-1:0] put_second_item;
+  logic [1:0]  put_count;
+  logic        take_end;
+  logic        unload;
+  logic [5:0]  free_next;
+  logic [ITEM_WIDTH-1:0] head;
+  logic        handshake;
+
+  // The lane's output flops serve as the select stage. A span's first ray reads the child references
+  // from the node register, and later rays read the copy taken then.
+  assign refs_taken = lane_valid && lane_first;
+  assign span_refs = lane_first ? node_refs : refs;
+
+  always_ff @(posedge clk) begin
+    if (refs_taken)
+      refs <= node_refs;
+  end
+
+  // route each child's hit
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      is_leaf[c] = span_refs[32 * c + 31];
+      leaf_hit[c] = lane_valid && lane_hit[c] && is_leaf[c];
+      inner_hit[c] = lane_valid && lane_hit[c] && !is_leaf[c];
+      append[c] = inner_hit[c] && active_split;
+      end_leaf[c] = is_leaf[c];
+      end_child_node[c] = span_refs[32 * c +: 31];
+    end
+  end
+
+  assign overflow_hit = !active_split && (inner_hit[0] || inner_hit[1]);
+
+  // leaf and overflow items, child 0 first
+  assign item_first_valid = leaf_hit[0] || (overflow_hit && inner_hit[0]);
+  assign item_second_valid = leaf_hit[1] || (overflow_hit && !inner_hit[0] && inner_hit[1]);
+  assign item_first = leaf_hit[0] ? {KIND_LEAF, span_refs[30:0], lane_tag, lane_slot}
+                                  : {KIND_OVERFLOW, active_node, lane_tag, lane_slot};
+  assign item_second = leaf_hit[1] ? {KIND_LEAF, span_refs[62:32], lane_tag, lane_slot}
+                                   : {KIND_OVERFLOW, active_node, lane_tag, lane_slot};
+
+  // pack internal hits into words
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      base_addr[c] = lane_first ? {1'b0, active_child_start[c]} : next_addr[c];
+      fill_next[c] = {1'b0, fill[c]} + {3'd0, append[c]};
+      word_done[c] = fill_next[c] == 4'd8 || (lane_valid && lane_last && fill_next[c] != 4'd0);
+      for (int i = 0; i < 8; i++) begin
+        if (3'(i) < fill[c])
+          word[c][8 * i +: 8] = pack[c][i];
+        else if (3'(i) == fill[c] && append[c])
+          word[c][8 * i +: 8] = lane_slot;
+        else
+          word[c][8 * i +: 8] = 8'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill <= '0;
+      hits <= '0;
+    end else if (lane_valid) begin
+      for (int c = 0; c < 2; c++) begin
+        fill[c] <= lane_last ? 3'd0 : fill_next[c][2:0];
+        hits[c] <= lane_last ? 9'd0 : hits[c] + {8'd0, append[c]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lane_valid) begin
+      for (int c = 0; c < 2; c++) begin
+        if (append[c])
+          pack[c][fill[c]] <= lane_slot;
+        next_addr[c] <= base_addr[c] + {8'd0, word_done[c]};
+      end
+    end
+  end
+
+  // full and final words go to the list banks
+  always_ff @(posedge clk) begin
+    if (rst)
+      write <= 2'b00;
+    else
+      write <= word_done;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      if (word_done[c]) begin
+        write_bank[c] <= active_child_bank[c];
+        write_addr[c] <= base_addr[c][7:0];
+        write_data[c] <= word[c];
+      end
+    end
+  end
+
+  // end of span for span_retire
+  assign end_valid = lane_valid && lane_last;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      end_hits[c] = hits[c] + {8'd0, append[c]};
+      end_addr[c] = base_addr[c] + {8'd0, word_done[c]};
+    end
+  end
+
+  // leaf queue writes
+  assign take_end = end_item && !lane_valid && leaf_free != 5'd0;
+  assign end_item_taken = take_end;
+  assign put_first = item_first_valid || item_second_valid || take_end;
+  assign put_second = item_first_valid && item_second_valid;
+  assign put_first_item = take_end ? {KIND_END, 22'd0, end_rays, 16'd0, 8'd0}
+                          : item_first_valid ? item_first : item_second;
+  assign put_second_item = item_second;
+  assign put_count = {1'b0, put_first} + {1'b0, put_second};
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LEAF_QUEUE_DEPTH; i++) begin
+      if (put_first && write_pointer == 4'(i))
+        queue[i] <= put_first_item;
+      else if (put_second && write_pointer + 4'd1 == 4'(i))
+        queue[i] <= put_second_item;
+    end
+  end
+
+  // output register
+  assign unload = (!leaf_valid || leaf_ready) && occupancy != 5'd0;
+  assign head = queue[read_pointer];
+  assign handshake = leaf_valid && leaf_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= 4'd0;
+      read_pointer <= 4'd0;
+      occupancy <= 5'd0;
+      leaf_valid <= 1'b0;
+    end else begin
+      write_pointer <= write_pointer + {2'd0, put_count};
+      if (unload)
+        read_pointer <= read_pointer + 4'd1;
+      occupancy <= occupancy + {3'd0, put_count} - {4'd0, unload};
+      if (unload)
+        leaf_valid <= 1'b1;
+      else if (leaf_ready)
+        leaf_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (unload)
+      leaf_data <= {head[56:55], cfg_slice, generation, head[7:0], head[23:8], head[54:24]};
+  end
+
+  // free entries less those held for rays in the lane
+  assign free_next = {1'b0, leaf_free} + {5'd0, unload} + (lane_valid ? {4'd0, lane_need} : 6'd0)
+                     - {4'd0, put_count} - (enter ? {4'd0, enter_need} : 6'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      leaf_free <= 5'(LEAF_QUEUE_DEPTH);
+    else
+      leaf_free <= free_next[4:0];
+  end
+
+  // event pulses
+  assign end_item_sent = handshake && leaf_data[63:62] == KIND_END;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stat_leaf <= 1'b0;
+      stat_overflow <= 1'b0;
+      stat_batch <= 1'b0;
+      stat_first_result <= 1'b0;
+    end else begin
+      stat_leaf <= handshake && leaf_data[63:62] == KIND_LEAF;
+      stat_overflow <= handshake && leaf_data[63:62] == KIND_OVERFLOW;
+      stat_batch <= end_item_sent;
+      stat_first_result <= lane_valid && lane_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(lane_valid && !(active_valid && active_id == lane_id)))
+        else $error("filter: decision before the span's reservation");
+      assert (!(lane_valid && put_count > lane_need))
+        else $error("filter: more items than the ray held credit for");
+      assert (free_next <= 6'(LEAF_QUEUE_DEPTH) && {1'b0, occupancy} + {1'b0, leaf_free} <= 6'(LEAF_QUEUE_DEPTH))
+        else $error("filter: leaf queue credit out of range");
+    end
+  end
+
+endmodule
