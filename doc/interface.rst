@@ -441,7 +441,7 @@ holds its reset value after a core reset. A register reset leaves them all uncha
      - ``ERROR_STATUS``
      - RW1C
      - 0
-     - [0] overflow, set when a span in any slice could not be split. [1] dropped node response.
+     - [0] overflow, set when any slice sends an overflow item. [1] dropped node response.
        Both are sticky. Writing 1 clears a bit, and an event in the same cycle wins over the
        clear.
    * - 0x014
@@ -492,8 +492,8 @@ holds its reset value after a core reset. A register reset leaves them all uncha
      - end items sent by slice s
 
 Slices are numbered s = 0 to 7. Every counter is 32 bits wide and wraps. A span that could not
-be split sets the overflow bit even when both its children are leaves and no overflow item
-follows.
+be split leaves the overflow bit alone when none of its rays hits an internal child, because no
+ray is then abandoned.
 
 Resets at the ports
 -------------------

@@ -427,7 +427,9 @@ Batch and root span
 ~~~~~~~~~~~~~~~~~~~
 
 A batch holds slots 0 to n - 1 (n from 1 to 256) and a 4-bit generation. A slice's first batch
-after a core reset has generation 0 and each later batch the next value, modulo 16. During the
+after a core reset has generation 0 and each later batch the next value, modulo 16. The
+generation advances when the batch's end item leaves the slice, and t-max updates are applied
+only while the batch traverses or waits to send its end item. During the
 load, the slice writes each record and tag and builds the root list in bank 0 from word 0,
 ceil(n/8) words long. The top-of-bank pointers are then tp[0] = ceil(n/8) and 0 for the other
 banks. The root node is ``ROOT_NODE`` as sampled when the batch closes. The unused bytes of a
@@ -449,8 +451,8 @@ stack entries, T included.
 - Let w = ceil(count/8). S\ :sub:`k` is split when depth + 2 <= 32 and at least two eligible banks
   b have tp[b] + w <= 256. Child 0 then takes the lowest such bank b\ :sub:`0` and child 1 the
   next one b\ :sub:`1`. Each child list starts at tp[b] of its bank, and tp[b] grows by w.
-- Otherwise S\ :sub:`k` is an overflow span. It reserves nothing and sets the sticky overflow
-  error bit.
+- Otherwise S\ :sub:`k` is an overflow span. It reserves nothing, and each of its overflow
+  items sets the sticky overflow error bit.
 
 Every span reserves room for both children, whatever their kinds, so that the rule does not
 depend on when the node arrives. A child list is never placed in its parent's bank.

@@ -182,6 +182,19 @@ module rtu_slice
   logic         refs_taken;
   logic         stat_box_test;
 
+  // register the configuration at the pins
+  logic [2:0]  slice_id;
+  logic        enable;
+  logic [30:0] root_node;
+  logic [7:0]  node_lead;
+
+  always_ff @(posedge clk) begin
+    slice_id <= cfg_slice;
+    enable <= cfg_enable;
+    root_node <= cfg_root_node;
+    node_lead <= cfg_node_lead;
+  end
+
   // lanes
   logic                  lane_in_valid [LANES];
   logic [127:0]          lane_in_record [LANES];
@@ -194,7 +207,7 @@ module rtu_slice
   batch_ctrl u_batch_ctrl (
     .clk(clk),
     .rst(rst),
-    .cfg_enable(cfg_enable),
+    .cfg_enable(enable),
     .load_valid(load_valid),
     .load_ready(load_ready),
     .load_close(load_close),
@@ -221,10 +234,10 @@ module rtu_slice
   span_issue u_span_issue (
     .clk(clk),
     .rst(rst),
-    .cfg_slice(cfg_slice),
-    .cfg_node_lead(cfg_node_lead),
+    .cfg_slice(slice_id),
+    .cfg_node_lead(node_lead),
     .batch_start(batch_start),
-    .root_node(cfg_root_node),
+    .root_node(root_node),
     .root_count(batch_rays),
     .traversal_done(traversal_done),
     .stack_top(stack_top),
@@ -481,7 +494,7 @@ module rtu_slice
   filter u_filter (
     .clk(clk),
     .rst(rst),
-    .cfg_slice(cfg_slice),
+    .cfg_slice(slice_id),
     .generation(generation),
     .lane_valid(lane_out_valid[0]),
     .lane_hit(lane_out_hit[0]),
