@@ -1,0 +1,23 @@
+# Tool commands
+
+# Every tool runs with at most four threads, so that runs repeat exactly.
+THREADS := 4
+
+# synthesis: $(call synthesize,TOP[,BLACKBOX])
+define synthesize
+SYNTH_VT="$(CELL_VT)" SYNTH_THREADS=$(THREADS) gatesyn tools/synth.tcl $(1) build/synth $(2) \
+  > build/synth/$(1).log 2>&1 || { tail -20 build/synth/$(1).log; exit 1; }
+grep -E '^(cells|registers|area|worst slack|total negative slack)' build/synth/$(1).log
+endef
+
+# layout step: $(call layout,SCRIPT,LOG[,ENVIRONMENT])
+define layout
+$(3) CELL_VT="$(CELL_VT)" laypnr -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+grep -E '^[a-z]+: ' $(2) || true
+endef
+
+# layout picture, drawn by OpenROAD's GUI without a display: $(call picture,DEF,PNG)
+define picture
+QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(1) IMAGE_PNG=$(2) CELL_VT="$(CELL_VT)" openroad -exit flow/slice/image.tcl \
+  > $(2:.png=.image.log) 2>&1 || { tail -20 $(2:.png=.image.log); exit 1; }
+endef
