@@ -1,0 +1,94 @@
+# Slice layout settings
+
+set design rtu_slice
+set build_dir build/slice
+set platform $::env(FLOW_HOME)/platforms/asap7
+set thread_count 4
+
+# kit
+# Layout repairs with the threshold flavours that synthesis mapped into, which CELL_VT names.
+set cell_flavours RVT
+if {[info exists ::env(CELL_VT)]} {
+  set cell_flavours $::env(CELL_VT)
+}
+set sram_masters {fakeram7_128x64 fakeram_256x64}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+
+proc read_kit_views {} {
+  global platform cell_flavours sram_masters
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach flavour $cell_flavours {
+    set tag [string map {VT ""} $flavour]
+    read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  foreach master $sram_masters {
+    read_lef $platform/lef/$master.lef
+  }
+}
+
+proc read_kit_timing {corner} {
+  global platform cell_flavours sram_masters
+  foreach flavour $cell_flavours {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*] 0]
+    }
+  }
+  foreach master $sram_masters {
+    read_liberty $platform/lib/NLDM/$master.lib
+  }
+}
+
+# floorplan
+set site asap7sc7p5t
+
+# Keep rows this far from a macro. The wider gap on the pin side leaves room for the hold buffers that every
+# SRAM input needs.
+set macro_halo_x 2.16
+set macro_halo_y 1.08
+
+# The ray banks feed the lane at the north edge, so they stand at the top of each column. Low record halves
+# (banks 0 and 2) go west, high halves (banks 1 and 3, which t-max updates rewrite) go east beside the t-max
+# pins. List banks 0 and 1 go west, 2 and 3 east, with the filter between them.
+set west_ray_banks {0 2}
+set east_ray_banks {1 3}
+set west_list_banks {0 1}
+set east_list_banks {2 3}
+
+# pins
+set pin_layers {M3 M5}
+set pin_depth 0.144
+
+# Order the north-edge pins by interface from west to east. Ray loads and node requests face the top's
+# west end, leaf work and t-max updates its east end, and the node broadcast sits in the middle, by the lane.
+set pin_groups {
+  {load_valid load_ready load_close load_slot[*] load_record[*] load_tag[*]}
+  {node_req_valid node_req_ready node_req_addr[*] node_ready}
+  {bcast_valid bcast_slice[*] bcast_node[*]}
+  {rst cfg_slice[*] cfg_enable cfg_root_node[*] cfg_node_lead[*]}
+  {stat_*}
+  {scan_en scan_in[*] scan_out[*]}
+  {tmax_valid tmax_ready tmax_slot[*] tmax_generation[*] tmax_tag[*] tmax_value[*]}
+  {leaf_valid leaf_ready leaf_data[*]}
+}
+
+# power grid
+# The strap offsets centre every strap on a routing track. At these M5 offsets no strap straddles the edge of
+# the west SRAM column, where its vias to the M4 supply bars would fall short.
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.048}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.512}
+
+# scan
+# Reset synchronizers stay out of the chains.
+set scan_excluded {*reset_sync*}
+
+# taps
+set tap_distance 25
+
+# placement
+set signal_layers M2-M6
+set clock_layers M4-M6
+set place_density 0.68
+set cell_padding 1
+set routing_adjustment 0.25

@@ -1,0 +1,32 @@
+# Slice abstract and timing view
+
+source flow/slice/settings.tcl
+set_thread_count $thread_count
+
+# Write one corner a session. With several corners loaded, every view would get the slow clock-to-output.
+set corner $::env(VIEW_CORNER)
+read_kit_timing $corner
+read_db $build_dir/placed.odb
+
+# Read the functional constraints without port drivers, which the view would add into every arc.
+set block_views 1
+read_sdc constraints/$design.func.sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name ${design}_$corner $build_dir/${design}_$corner.lib
+puts "views: timing view for $corner written"
+
+if {$corner ne "SS"} {
+  exit
+}
+
+# Block every signal layer over the whole die, so that the top routes over the slice on M7 only. Before
+# routing M3 holds only pins, and would otherwise stay open in the abstract.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+foreach layer {M1 M2 M3 M4 M5 M6} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+}
+write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+puts "views: abstract written"
