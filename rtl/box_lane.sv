@@ -202,12 +202,14 @@ module box_lane #(
   logic              lower_product_zero [2][3];
   logic              lower_product_infinite [2][3];
   logic signed [6:0] lower_product_exponent [2][3];
-  logic [21:0]       lower_product_significand [2][3];
+  logic [11:0]       lower_product_significand [2][3];
+  logic              lower_product_sticky [2][3];
   logic              upper_product_sign [2][3];
   logic              upper_product_zero [2][3];
   logic              upper_product_infinite [2][3];
   logic signed [6:0] upper_product_exponent [2][3];
-  logic [21:0]       upper_product_significand [2][3];
+  logic [11:0]       upper_product_significand [2][3];
+  logic              upper_product_sticky [2][3];
 
   for (genvar k = 0; k < 3; k++) begin : g_axis_2
     for (genvar c = 0; c < 2; c++) begin : g_child
@@ -242,7 +244,8 @@ module box_lane #(
         .zero(lower_product_zero[c][k]),
         .infinite(lower_product_infinite[c][k]),
         .exponent(lower_product_exponent[c][k]),
-        .significand(lower_product_significand[c][k])
+        .significand(lower_product_significand[c][k]),
+        .sticky(lower_product_sticky[c][k])
       );
 
       fp16_multiply u_upper (
@@ -261,7 +264,8 @@ module box_lane #(
         .zero(upper_product_zero[c][k]),
         .infinite(upper_product_infinite[c][k]),
         .exponent(upper_product_exponent[c][k]),
-        .significand(upper_product_significand[c][k])
+        .significand(upper_product_significand[c][k]),
+        .sticky(upper_product_sticky[c][k])
       );
     end
   end
@@ -270,12 +274,14 @@ module box_lane #(
   logic              lower_product_zero_2 [2][3];
   logic              lower_product_infinite_2 [2][3];
   logic signed [6:0] lower_product_exponent_2 [2][3];
-  logic [21:0]       lower_product_significand_2 [2][3];
+  logic [11:0]       lower_product_significand_2 [2][3];
+  logic              lower_product_sticky_2 [2][3];
   logic              upper_product_sign_2 [2][3];
   logic              upper_product_zero_2 [2][3];
   logic              upper_product_infinite_2 [2][3];
   logic signed [6:0] upper_product_exponent_2 [2][3];
-  logic [21:0]       upper_product_significand_2 [2][3];
+  logic [11:0]       upper_product_significand_2 [2][3];
+  logic              upper_product_sticky_2 [2][3];
   logic [2:0]        direction_sign_2;
   logic [15:0]       t_min_key_2;
   logic [15:0]       t_max_key_2;
@@ -286,11 +292,13 @@ module box_lane #(
     lower_product_infinite_2 <= lower_product_infinite;
     lower_product_exponent_2 <= lower_product_exponent;
     lower_product_significand_2 <= lower_product_significand;
+    lower_product_sticky_2 <= lower_product_sticky;
     upper_product_sign_2 <= upper_product_sign;
     upper_product_zero_2 <= upper_product_zero;
     upper_product_infinite_2 <= upper_product_infinite;
     upper_product_exponent_2 <= upper_product_exponent;
     upper_product_significand_2 <= upper_product_significand;
+    upper_product_sticky_2 <= upper_product_sticky;
     direction_sign_2 <= direction_sign_1;
     t_min_key_2 <= t_min_key_1;
     t_max_key_2 <= t_max_key_1;
@@ -306,31 +314,29 @@ module box_lane #(
       logic [14:0] upper_magnitude;
 
       fp16_round #(
-        .WIDTH(22),
+        .WIDTH(12),
         .EXPONENT_WIDTH(7)
       ) u_lower (
         .up(lower_product_sign_2[c][k]),
-        .exponent(lower_product_significand_2[c][k][21] ? lower_product_exponent_2[c][k]
+        .exponent(lower_product_significand_2[c][k][11] ? lower_product_exponent_2[c][k]
                                                          : lower_product_exponent_2[c][k] - 7'sd1),
-        .significand(lower_product_significand_2[c][k][21] ? lower_product_significand_2[c][k]
+        .significand(lower_product_significand_2[c][k][11] ? lower_product_significand_2[c][k]
                                                             : lower_product_significand_2[c][k] << 1),
-        .sticky(1'b0),
-        .magnitude(lower_magnitude),
-        .above_max()
+        .sticky(lower_product_sticky_2[c][k]),
+        .magnitude(lower_magnitude)
       );
 
       fp16_round #(
-        .WIDTH(22),
+        .WIDTH(12),
         .EXPONENT_WIDTH(7)
       ) u_upper (
         .up(!upper_product_sign_2[c][k]),
-        .exponent(upper_product_significand_2[c][k][21] ? upper_product_exponent_2[c][k]
+        .exponent(upper_product_significand_2[c][k][11] ? upper_product_exponent_2[c][k]
                                                          : upper_product_exponent_2[c][k] - 7'sd1),
-        .significand(upper_product_significand_2[c][k][21] ? upper_product_significand_2[c][k]
+        .significand(upper_product_significand_2[c][k][11] ? upper_product_significand_2[c][k]
                                                             : upper_product_significand_2[c][k] << 1),
-        .sticky(1'b0),
-        .magnitude(upper_magnitude),
-        .above_max()
+        .sticky(upper_product_sticky_2[c][k]),
+        .magnitude(upper_magnitude)
       );
 
       // resolve zero and infinite products, zero times infinity widens the bound

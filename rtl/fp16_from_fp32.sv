@@ -38,8 +38,7 @@ module fp16_from_fp32 #(
     .exponent(exponent),
     .significand({exponent_field != 8'd0, value[22:0]}),
     .sticky(1'b0),
-    .magnitude(magnitude),
-    .above_max()
+    .magnitude(magnitude)
   );
 
   // pass infinities, NaN is not supported

@@ -16,18 +16,24 @@ module fp16_multiply (
   output logic              zero,
   output logic              infinite,
   output logic signed [6:0] exponent,
-  output logic [21:0]       significand
+  output logic [11:0]       significand,
+  output logic              sticky
 );
 
   // The first factor is a_significand + a_increment, so a pending rounding
-  // step is added as one more row of the multiplier. Zero and infinite are
-  // both set for zero times infinity, which the caller resolves. The exponent
-  // belongs to significand bit 21.
+  // step joins the multiplier as one more row. Zero and infinite are both set
+  // for zero times infinity, which the caller resolves. The product keeps its
+  // top 12 bits, enough for FP16 rounding whether or not bit 11 is set, and
+  // folds the early low bits into sticky. The exponent belongs to bit 11.
+
+  logic [21:0] product;
 
   assign sign = a_sign ^ b_sign;
   assign zero = a_zero | b_zero;
   assign infinite = a_infinite | b_infinite;
   assign exponent = a_exponent + b_exponent + 7'sd1;
-  assign significand = 22'(a_significand) * 22'(b_significand) + (a_increment ? 22'(b_significand) : 22'd0);
+  assign product = 22'(a_significand) * 22'(b_significand) + (a_increment ? 22'(b_significand) : 22'd0);
+  assign significand = product[21:10];
+  assign sticky = |product[9:0];
 
 endmodule

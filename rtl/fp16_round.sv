@@ -8,8 +8,7 @@ module fp16_round #(
   input  logic signed [EXPONENT_WIDTH-1:0] exponent,
   input  logic [WIDTH-1:0]                 significand,
   input  logic                             sticky,
-  output logic [14:0]                      magnitude,
-  output logic                             above_max
+  output logic [14:0]                      magnitude
 );
 
   // The value is significand * 2^(exponent - WIDTH + 1). The significand must
@@ -54,7 +53,5 @@ module fp16_round #(
       magnitude = truncated + 15'(up & inexact);
     end
   end
-
-  assign above_max = overflow | (truncated == 15'h7BFF & inexact);
 
 endmodule

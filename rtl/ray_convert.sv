@@ -173,7 +173,6 @@ module ray_convert (
     logic signed [8:0] exponent;
     logic [11:0]       significand;
     logic [14:0]       magnitude;
-    logic              above_max;
 
     assign result = division_out[DEPTH][k];
     assign power_of_two = result.fraction == 23'd0;
@@ -184,6 +183,9 @@ module ray_convert (
                                    : 9'sd126 - $signed({1'b0, result.exponent});
     assign significand = power_of_two ? 12'h800 : {result.quotient, 1'b0};
 
+    // Round toward zero. Quotients above 65504, subnormal directions among
+    // them, saturate to 65504 so that the interval up to its successor (+inf)
+    // still holds the true value.
     fp16_round #(
       .WIDTH(12),
       .EXPONENT_WIDTH(9)
@@ -192,12 +194,11 @@ module ray_convert (
       .exponent(exponent),
       .significand(significand),
       .sticky(!power_of_two),
-      .magnitude(magnitude),
-      .above_max(above_max)
+      .magnitude(magnitude)
     );
 
-    // saturate to infinity above 65504 and for zero or subnormal directions
-    assign inverse[16*k +: 16] = {result.sign, (result.exponent == 8'd0 | above_max) ? 15'h7C00 : magnitude};
+    // give a zero direction an infinite inverse
+    assign inverse[16*k +: 16] = {result.sign, (result.exponent == 8'd0 & power_of_two) ? 15'h7C00 : magnitude};
   end
 
   always_ff @(posedge clk) begin
