@@ -21,3 +21,14 @@ define picture
 QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(1) IMAGE_PNG=$(2) CELL_VT="$(CELL_VT)" openroad -exit flow/slice/image.tcl \
   > $(2:.png=.image.log) 2>&1 || { tail -20 $(2:.png=.image.log); exit 1; }
 endef
+
+# equivalence checks
+include tools/eqcheck.mk
+
+# placed-design check: $(call placed_check,LEVEL,LOG)
+# Fails on the check's own failures and on constraint names that matched nothing while they were read.
+define placed_check
+CHECK_LEVEL=$(1) CELL_VT="$(CELL_VT)" laypnr -exit flow/check_placed.tcl > $(2) 2>&1 || { grep -E '^check: ' $(2); tail -5 $(2); exit 1; }
+grep -E '^check: ' $(2)
+! grep -E 'STA-03(5[0-9]|6[0-9]).*not found|does nothing: one of its lists is empty' $(2)
+endef
