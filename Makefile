@@ -57,7 +57,7 @@ floorplan-slice: $(SLICE)/floorplan.def
 pdn-slice: $(SLICE)/pdn.def
 scan-slice: $(SLICE)/scan.def
 place-slice: $(SLICE)/placed.def
-# The top's flow starts from these views of the placed slice.
+# The top's flow starts from these views of the routed slice.
 SLICE_VIEWS := $(SLICE)/rtu_slice.lef $(SLICE)/rtu_slice_SS.lib $(SLICE)/rtu_slice_TT.lib $(SLICE)/rtu_slice_FF.lib
 views-slice: $(SLICE_VIEWS)
 image-slice: $(SLICE)/placed.png
@@ -90,8 +90,8 @@ $(SLICE)/placed.def: $(SLICE)/placed.sha
 	@echo "layout: slice placement"
 	$(call layout,flow/slice/place.tcl,$(SLICE)/place.log)
 
-$(SLICE)/views.sha: $(SLICE)/placed.def FORCE
-	$(call stamp,$(SLICE)/placed.def $(SLICE_SDC) $(SLICE_SCRIPTS) flow/slice/views.tcl)
+$(SLICE)/views.sha: $(SLICE)/final.def FORCE
+	$(call stamp,$(SLICE)/final.def $(SLICE_SDC) $(SLICE_SCRIPTS) flow/slice/views.tcl)
 
 $(SLICE)/rtu_slice_SS.lib $(SLICE)/rtu_slice.lef &: $(SLICE)/views.sha
 	@echo "layout: slice abstract and slow view"
@@ -116,5 +116,7 @@ early-slice: $(SLICE)/placed.def
 clean-slice:
 	rm -rf $(SLICE)
 
+-include flow/slice_backend.mk
+include flow/ci.mk
 -include flow/top.mk
 -include tb/bench.mk
