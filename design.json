@@ -105,9 +105,7 @@
  "flow": {
   "config": "Makefile",
   "sdc": [
-   "constraints/rtu.sdc",
-   "constraints/rtu.func.sdc",
-   "constraints/rtu.shift.sdc"
+   "constraints/rtu.func.sdc"
   ]
  },
  "goal": {

@@ -93,9 +93,7 @@
  "flow": {
   "config": "Makefile",
   "sdc": [
-   "constraints/rtu_slice.sdc",
-   "constraints/rtu_slice.func.sdc",
-   "constraints/rtu_slice.shift.sdc"
+   "constraints/rtu_slice.func.sdc"
   ]
  },
  "goal": {
