@@ -7,3 +7,16 @@ slice-place-4,rtu_slice,placement,49.0,0.0,,0,,12144,62,46655
 top-synth-1,rtu,synthesis,5,,,,,5045,,35181
 slice-place-5,rtu_slice,placement,45.3,0.0,,0,,12144,62,46655
 slice-place-6,rtu_slice,placement,78.1,0.0,,0,,12180,62,46628
+slice-place-7,rtu_slice,placement,42.0,0.0,,0,,12007,61,46778
+slice-stitch-1,rtu_slice,scan stitching,19.5,0.0,,,,12009,61,46811
+slice-cts-1,rtu_slice,clock tree,27.1,0.0,6.3,,,12315,63,49364
+slice-route-1,rtu_slice,detailed route,37.7,0.0,7.6,0,7,12383,63,50165
+slice-route-2,rtu_slice,detailed route,19.5,0.0,5.8,0,0,12422,63,50067
+slice-route-3,rtu_slice,detailed route,20.5,0.0,11.9,0,0,12522,64,51311
+top-place-1,rtu,global route,-347.1,-30226.9,37.0,382413,,6141,,45937
+top-place-2,rtu,global route,85.3,0.0,3.8,0,,5848,,42568
+top-place-3,rtu,global route,-466.3,-48611.4,18.9,448592,,6208,,46661
+top-place-4,rtu,global route,-323.4,-28821.6,3.9,17,,6094,,45063
+top-place-5,rtu,global route,-112.0,-555.2,-3.7,0,,5902,,
+top-place-6,rtu,global route,74.3,0.0,2.4,0,,5875,,
+top-place-7,rtu,global route,75.0,0.0,3.8,0,,5924,,43213

@@ -56,7 +56,12 @@ set list_height 42.0
 set sram_width 16.72
 set m4_pitch 0.048
 set column_base [expr {ceil($core_bottom / $m4_pitch) * $m4_pitch}]
-set column_y [lmap offset [list 0 $list_height [expr {2 * $list_height + $ray_height}] [expr {2 * $list_height}]] {
+
+# Leave two M4 pitches between stacked banks. Abutted, the lowest read-data pin of a bank sits 0.048 um from the
+# M4 obstruction of the bank below, against the 0.072 um that the spacing table asks beside wide metal.
+set bank_gap [expr {2 * $m4_pitch}]
+set column_y [lmap offset [list 0 [expr {$list_height + $bank_gap}] \
+  [expr {2 * $list_height + $ray_height + 3 * $bank_gap}] [expr {2 * $list_height + 2 * $bank_gap}]] {
   expr {$column_base + $offset}
 }]
 set east_x [expr {floor(($core_width - $sram_width) / $site_width) * $site_width}]
@@ -80,7 +85,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Put the clock at the middle of the north edge.
 set north_y $die_height
 set clock_x [expr {$core_width / 2}]
-place_pin -pin_name clk -layer M5 -location [list $clock_x [expr {$north_y - $pin_depth / 2}]] -pin_size [list 0.048 $pin_depth] -force_to_die_boundary
+place_pin -pin_name clk -layer M5 -location [list $clock_x [expr {$north_y - $pin_depth / 2}]] -pin_size [list 0.024 $pin_depth] -force_to_die_boundary
 
 # Spread the other pins evenly along the north edge in interface order, alternating the two pin layers.
 set ordered {}

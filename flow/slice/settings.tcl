@@ -26,16 +26,25 @@ proc read_kit_views {} {
   }
 }
 
-proc read_kit_timing {corner} {
+# Read one corner's Liberty, into a named scene where the session has several.
+proc read_kit_timing {corner {scene ""}} {
   global platform cell_flavours sram_masters
+  set target [expr {$scene eq "" ? {} : [list -corner $scene]}]
   foreach flavour $cell_flavours {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
-      read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*] 0]
+      read_liberty {*}$target [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*] 0]
     }
   }
   foreach master $sram_masters {
-    read_liberty $platform/lib/NLDM/$master.lib
+    read_liberty {*}$target $platform/lib/NLDM/$master.lib
   }
+}
+
+# Load the slow corner for setup and the fast one for hold.
+proc read_kit_corners {} {
+  define_corners slow fast
+  read_kit_timing SS slow
+  read_kit_timing FF fast
 }
 
 # floorplan
@@ -83,6 +92,13 @@ set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.512}
 # Reset synchronizers stay out of the chains.
 set scan_excluded {*reset_sync*}
 
+# scan stitching
+# Chains are shortened by reversing stretches of up to scan_order_window flops.
+set scan_chain_limit 350
+set scan_order_window 20
+set scan_buffer BUFx2_ASAP7_75t_R
+set physical_cells {TAPCELL_ASAP7_75t_* FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
+
 # taps
 set tap_distance 25
 
@@ -92,3 +108,47 @@ set clock_layers M4-M6
 set place_density 0.68
 set cell_padding 1
 set routing_adjustment 0.25
+
+# clock tree
+# Estimate clock wires as M5, where the tree is routed. The platform's default of 51 ohm/um is nearly three
+# times M5's and makes the tree look slow.
+set clock_wire_layer M5
+set clock_max_skew 40
+set hold_margin 5
+
+# Report the mean register clock arrival at each corner, and stop where an SRAM is clocked further than the
+# window from it. The tree builder balances the SRAM clock pins with the registers, so they need no tree of
+# their own.
+set sram_clock_window 40
+
+proc check_clock_arrival {stage} {
+  global sram_clock_window
+  foreach scene {slow fast} {
+    set mean [mean_clock_arrival clk $scene]
+    puts [format "%s: insertion delay at %s %.1f ps, mean over the registers" $stage $scene $mean]
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name == clk"] {
+      with_output_to_variable text {report_arrival -scene $scene -digits 1 $pin}
+      if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "$stage: no clock arrival at [get_full_name $pin]"
+      }
+      set offset [expr {($early + $late) / 2 - $mean}]
+      puts [format "%s: %s at %s %+.1f ps from the mean" $stage [get_full_name $pin] $scene $offset]
+      if {abs($offset) > $sram_clock_window} {
+        error "$stage: [get_full_name $pin] is clocked [format %+.1f $offset] ps from the registers at $scene"
+      }
+    }
+  }
+}
+
+# routing
+# Detailed routing starts only from a global route with no overflow and a setup miss within this limit.
+set route_slack_limit 20
+set extraction_rules $platform/rcx_patterns.rules
+
+# Fill after routing with plain fillers alone, in every flavour that the rows hold. Decap cells bring M1 shapes
+# that can break spacing to the wires already there.
+set filler_cells {}
+foreach flavour $cell_flavours {
+  set tag [string map {VT ""} $flavour]
+  lappend filler_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}

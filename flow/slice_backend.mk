@@ -1,0 +1,49 @@
+# Slice back end, one stage a target
+
+include tools/scan_shift.mk
+
+.PHONY: stitch-slice cts-slice route-slice gds-slice final-image-slice backend-slice
+
+backend-slice: route-slice gds-slice views-slice final-image-slice
+stitch-slice: $(SLICE)/stitched.def
+cts-slice: $(SLICE)/cts.def
+route-slice: $(SLICE)/final.def
+gds-slice: $(SLICE)/final.gds
+final-image-slice: $(SLICE)/final.png
+
+# scan chains by location, after the first placement
+$(SLICE)/stitched.sha: $(SLICE)/placed.def FORCE
+	$(call stamp,$(SLICE)/placed.def $(SLICE_SDC) $(SLICE_SCRIPTS) flow/slice/scan_stitch.tcl)
+
+$(SLICE)/stitched.def $(SLICE)/stitched.v $(SLICE)/scan_chains.tsv $(SLICE)/scan_order.tsv &: $(SLICE)/stitched.sha
+	@echo "layout: slice scan stitching"
+	$(call layout,flow/slice/scan_stitch.tcl,$(SLICE)/stitch.log)
+
+# clock tree and repair at both corners
+$(SLICE)/cts.sha: $(SLICE)/stitched.def FORCE
+	$(call stamp,$(SLICE)/stitched.def $(SLICE_SDC) $(SLICE_SCRIPTS) flow/slice/cts.tcl)
+
+$(SLICE)/cts.def: $(SLICE)/cts.sha
+	@echo "layout: slice clock tree"
+	$(call layout,flow/slice/cts.tcl,$(SLICE)/cts.log)
+
+# global and detailed routing, fill
+$(SLICE)/route.sha: $(SLICE)/cts.def FORCE
+	$(call stamp,$(SLICE)/cts.def $(SLICE_SDC) $(SLICE_SCRIPTS) flow/slice/route.tcl)
+
+$(SLICE)/final.def $(SLICE)/final.v &: $(SLICE)/route.sha
+	@echo "layout: slice routing"
+	$(call layout,flow/slice/route.tcl,$(SLICE)/route.log)
+
+# GDS, with the kit's cell layouts merged by KLayout
+$(SLICE)/gds.sha: $(SLICE)/final.def FORCE
+	$(call stamp,$(SLICE)/final.def flow/slice/gds.py)
+
+$(SLICE)/final.gds: $(SLICE)/gds.sha
+	@echo "layout: slice GDS"
+	$(PYTHON_EXE) flow/slice/gds.py $(SLICE)/final.def $@ > $(SLICE)/gds.log 2>&1 || { tail -20 $(SLICE)/gds.log; exit 1; }
+	grep '^gds: ' $(SLICE)/gds.log
+
+$(SLICE)/final.png: $(SLICE)/final.def flow/slice/image.tcl
+	@echo "picture: $@"
+	$(call picture,$<,$@)
