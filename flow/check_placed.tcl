@@ -16,7 +16,14 @@ read_kit_timing SS
 if {![info exists platform]} {
   set platform $platform_dir
 }
-read_db $build_dir/placed.odb
+# The slice is checked once its chains are stitched, because until then the scan inputs are tied to the ground
+# net, which the grid check counts as cut-off pieces of VSS.
+set stage placed
+if {[info exists ::env(CHECK_STAGE)]} {
+  set stage $::env(CHECK_STAGE)
+}
+puts "check: $level, $stage database"
+read_db $build_dir/$stage.odb
 
 # read each mode's constraints and list unconstrained endpoints
 # Names that match nothing are warned of while the constraints are read; the make target fails on those lines.

@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# Project checks
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+export HOME="${HOME:-/root}"
+export TMPDIR=/tmp
+
+passed=0
+failed=0
+failures=()
+
+# run one step and count it
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "== $name: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "== $name: FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# reference model and cases
+step model python3 model/check.py
+
+# RTL, bench and mutants at both levels
+step signoff-slice signoff run signoff/rtu_slice.toml --only lock,design,bench
+step signoff-top signoff run signoff/rtu.toml --only lock,design,bench
+
+# slice flow through placement, then equivalence of its netlist with the RTL
+step flow-slice make synth stitch-slice
+step placed-slice make check-placed-slice
+step placed-bad make check-placed-bad
+step eqcheck make eqcheck EQCHECK_PLACED=build/slice/stitched.odb
+
+# constraints and taps before routing, at both levels
+step early-slice signoff run signoff/rtu_slice.toml --early build/slice/stitched.def
+step early-top signoff run signoff/rtu.toml --early build/synth/rtu.v
+
+# floorplan and scan targets, and the check's own failure on a bad input
+step floorplan make check-floorplan-slice
+step floorplan-bad make check-floorplan-bad
+
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
