@@ -666,7 +666,9 @@ Slice
 
 The slice is square and its outline follows from the first synthesis at 56% utilization, counting
 the macros as used area. The macro columns, 2 x 42.0 + 2 x 21.6 = 127.2 um tall, must fit its
-height.
+height. The layout leaves 0.096 um (two M4 pitches) between stacked banks, because an abutted
+bank's lowest read-data pin sits too close to the M4 obstruction of the bank below, so a column
+is 127.49 um tall.
 
 .. list-table::
    :header-rows: 1
@@ -843,5 +845,8 @@ Scan
 Every flop outside the reset synchronizers is a scan flop. A chain holds at most 350 flops and
 never mixes clocks, so the ``reg_clk`` flops of the top have chains of their own. The planned
 9,500 flops of a slice, 4,096 of them tags, give 28 chains. The chain count is fixed at first
-synthesis, whose 10,644 flops in a slice need 31 chains of at most 350. The scan ports of the top
-are the chains of the eight slices and of the top, side by side.
+synthesis, whose 10,644 flops in a slice need 31 chains of at most 350. One chain is kept in
+reserve, so a slice has 32 chains (``SLICE_SCAN_CHAINS``), and the layout now stitches 10,952
+flops into chains of 342 or 343. The top's own 8,435 flops, 129 of them on ``reg_clk``, need 25
+chains, and the top declares 26 (``TOP_SCAN_CHAINS``). The scan ports of the top are the chains
+of the top and of the eight slices, side by side, 282 in all.
