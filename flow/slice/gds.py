@@ -15,7 +15,10 @@ black_boxes = ("fakeram",)
 technology = db.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
-options.lefdef_config.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
+# The cell LEFs give each master its size, without which a flipped row (FS) is placed one row height low.
+lef_names = ["asap7_tech_1x_201209.lef"] + [f"asap7sc7p5t_28_{tag}_1x_220121a.lef" for tag in ("R", "L", "SL")]
+lef_names += ["fakeram7_128x64.lef", "fakeram_256x64.lef"]
+options.lefdef_config.lef_files = [os.path.join(platform, "lef", name) for name in lef_names]
 options.lefdef_config.read_lef_with_def = False
 
 print(f"gds: reading {def_path}")
