@@ -20,3 +20,5 @@ top-place-4,rtu,global route,-323.4,-28821.6,3.9,17,,6094,,45063
 top-place-5,rtu,global route,-112.0,-555.2,-3.7,0,,5902,,
 top-place-6,rtu,global route,74.3,0.0,2.4,0,,5875,,
 top-place-7,rtu,global route,75.0,0.0,3.8,0,,5924,,43213
+slice-signoff-1,rtu_slice,sign-off,28.1,0.0,5.4,0,127520,19636,63.3,50067
+slice-decks-1,rtu_slice,sign-off drc and lvs,,,,,0,19636,63.3,50067
