@@ -22,3 +22,4 @@ top-place-6,rtu,global route,74.3,0.0,2.4,0,,5875,,
 top-place-7,rtu,global route,75.0,0.0,3.8,0,,5924,,43213
 slice-signoff-1,rtu_slice,sign-off,28.1,0.0,5.4,0,127520,19636,63.3,50067
 slice-decks-1,rtu_slice,sign-off drc and lvs,,,,,0,19636,63.3,50067
+top-place-8,rtu,global route,59.5,0.0,3.8,0,,5919,,43132

@@ -21,6 +21,9 @@ M2 to M6 have no capacity:
    M6              831755        404796           48.67%            13 /  0 /  99192
    Tightest area (80.9, 142.5) (83.2, 144.8) um: 697% of what detailed routing can fill
 
+``build/top/history/top-place-1-congestion.png`` marks the overflowing
+gcells of this run.
+
 The placer keeps every cell that is not a member out of a region. The
 unnamed logic between the fenced registers, the port buffers and the buffers
 that timing-driven placement adds were all pushed outside the fence, so that

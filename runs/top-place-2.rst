@@ -94,6 +94,12 @@ the slow corner with 5% derates, 38 ps of setup uncertainty, ideal clocks and
 the slice's slow view in all eight places, on wires estimated from the
 placement and then from the global routes.
 
+Run 8 is the same flow on the next top netlist and slice views. It keeps the
+spine clear (no overflow, 1,076 nets at the busiest cut), and its setup slack
+falls to +50.5 ps placed and +59.5 ps routed. The worst path is now the
+carry of a 32-bit event counter in ``u_csr_registers``, from bit 0 of
+``slice_counter[1][1]`` to bit 31, which the RTL increments in one cycle.
+
 ``build/top/placed.png`` and ``build/top/congestion.png`` show the placed top
 and the router's overflowing gcells, of which there are none.
 

@@ -1,0 +1,119 @@
+# Top layout, one stage a target
+
+include tools/top.mk
+
+TOP := build/top
+TOP_SCRIPTS := flow/top/settings.tcl
+TOP_SLICE_VIEWS := $(SLICE)/rtu_slice.lef $(SLICE)/rtu_slice_SS.lib
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+SLICE_CHECK_DEF ?= $(SLICE)/placed.def
+
+.PHONY: top floorplan-top pdn-top place-top groute-top image-top check-spine clean-top \
+        check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-bad \
+        check-floorplan-bad-top
+
+top: groute-top image-top check-spine
+floorplan-top: $(TOP)/floorplan.def
+pdn-top: $(TOP)/pdn.def
+place-top: $(TOP)/placed.def
+groute-top: $(TOP)/groute.def
+image-top: $(TOP)/placed.png $(TOP)/congestion.png
+
+# floorplan: die, slices, rows and taps
+$(TOP)/floorplan.sha: build/synth/rtu.v $(TOP_SLICE_VIEWS) FORCE
+	$(call stamp,build/synth/rtu.v $(TOP_SLICE_VIEWS) $(TOP_SDC) $(TOP_SCRIPTS) flow/top/floorplan.tcl)
+
+$(TOP)/floorplan.def: $(TOP)/floorplan.sha
+	@echo "layout: top floorplan"
+	$(call top_layout,flow/top/floorplan.tcl,$(TOP)/floorplan.log)
+
+# power grid and bump feed points
+$(TOP)/pdn.sha: $(TOP)/floorplan.def FORCE
+	$(call stamp,$(TOP)/floorplan.def $(TOP_SCRIPTS) flow/top/pdn.tcl)
+
+$(TOP)/pdn.def $(TOP)/bumps.toml &: $(TOP)/pdn.sha
+	@echo "layout: top power grid"
+	$(call top_layout,flow/top/pdn.tcl,$(TOP)/pdn.log)
+
+# pins, placement and repair at the slow corner
+$(TOP)/placed.sha: $(TOP)/pdn.def FORCE
+	$(call stamp,$(TOP)/pdn.def $(TOP_SLICE_VIEWS) $(TOP_SDC) $(TOP_SCRIPTS) flow/top/place.tcl)
+
+$(TOP)/placed.def: $(TOP)/placed.sha
+	@echo "layout: top placement"
+	$(call top_layout,flow/top/place.tcl,$(TOP)/place.log)
+
+# global route of the spine
+$(TOP)/groute.sha: $(TOP)/placed.def FORCE
+	$(call stamp,$(TOP)/placed.def $(TOP_SLICE_VIEWS) $(TOP_SDC) $(TOP_SCRIPTS) flow/top/groute.tcl)
+
+$(TOP)/groute.def $(TOP)/congestion.rpt &: $(TOP)/groute.sha
+	@echo "layout: top global route"
+	$(call top_layout,flow/top/groute.tcl,$(TOP)/groute.log)
+	$(call top_layout_summary,$(TOP)/groute.log)
+
+# The spine must route with no overflow.
+check-spine: $(TOP)/groute.def
+	@grep -E '^groute: ([0-9]+ overflowing|busiest)' $(TOP)/groute.log
+	@grep -q '^groute: 0 overflowing gcells' $(TOP)/groute.log
+
+# pictures
+$(TOP)/placed.png: $(TOP)/placed.def flow/top/picture.tcl
+	@echo "picture: $@"
+	$(call top_picture,$<,$@)
+
+$(TOP)/congestion.png: $(TOP)/groute.def $(TOP)/congestion.rpt flow/top/picture.tcl
+	@echo "picture: $@"
+	$(call top_picture,$<,$@,$(TOP)/congestion.rpt)
+
+# Hold both levels' placed designs to the floorplan and scan rules. Give
+# SLICE_CHECK_DEF the stitched slice to have its chains traced.
+CHECK_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef \
+  $(foreach flavour,$(patsubst %VT,%,$(CELL_VT)),$(KIT_LEF)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+CHECK_SLICE := python3 flow/check_floorplan.py --level slice --package rtl/rtu_pkg.sv \
+  $(addprefix --lef ,$(CHECK_LEFS) $(KIT_LEF)/fakeram7_128x64.lef $(KIT_LEF)/fakeram_256x64.lef) \
+  --settings flow/slice/settings.tcl --netlist build/synth/rtu_slice.v
+CHECK_TOP := python3 flow/check_floorplan.py --level top --package rtl/rtu_pkg.sv \
+  $(addprefix --lef ,$(CHECK_LEFS) $(SLICE)/rtu_slice.lef) --settings flow/top/settings.tcl
+
+check-floorplan-slice:
+	$(CHECK_SLICE) --def $(SLICE_CHECK_DEF)
+
+check-floorplan-top:
+	$(CHECK_TOP) --def $(TOP)/placed.def
+
+check-floorplan:
+	@status=0; \
+	$(CHECK_SLICE) --def $(SLICE_CHECK_DEF) || status=1; \
+	$(CHECK_TOP) --def $(TOP)/placed.def || status=1; \
+	exit $$status
+
+# The check must fail on a moved pin and on a turned macro, each made afresh
+# from a placed design, and each on its own rule. CI has the placed slice; the
+# top's faults need the placed top.
+# $(call bad_floorplan,CHECK,GOOD DEF,FOLDER,FAULT:RULE ...)
+define bad_floorplan
+@mkdir -p $(3)
+@status=0; \
+for fault in $(4); do \
+  kind=$${fault%%:*}; rule=$$(echo $${fault#*:} | tr _ ' '); \
+  python3 flow/bad_floorplan.py $(2) $$kind $(3)/$$kind.def || { status=1; continue; }; \
+  $(1) --def $(3)/$$kind.def > $(3)/$$kind.log; code=$$?; cat $(3)/$$kind.log; \
+  if [ $$code -ne 0 ] && grep -q "FAIL $$rule:" $(3)/$$kind.log; then \
+    echo "check-floorplan-bad: $$kind failed the rule $$rule, as it must"; \
+  else \
+    echo "check-floorplan-bad: $$kind was not caught"; status=1; \
+  fi; \
+done; \
+exit $$status
+endef
+
+check-floorplan-bad:
+	$(call bad_floorplan,$(CHECK_SLICE),$(SLICE_CHECK_DEF),$(SLICE)/bad_floorplan,north-pin-south:pin_sides turned-sram:orientation)
+
+check-floorplan-bad-top:
+	$(call bad_floorplan,$(CHECK_TOP),$(TOP)/placed.def,$(TOP)/bad_floorplan,west-pin-east:pin_sides turned-slice:orientation)
+
+clean-top:
+	rm -rf $(TOP)/floorplan.* $(TOP)/pdn.* $(TOP)/placed* $(TOP)/groute* $(TOP)/congestion* $(TOP)/bumps.toml \
+	  $(TOP)/bad_floorplan $(TOP)/*.rpt

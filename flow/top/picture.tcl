@@ -1,0 +1,35 @@
+# Top layout picture
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_kit_views
+read_def $::env(PICTURE_DEF)
+
+# draw the cells, pins and signal layers, without the M8 and M9 mesh
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Nets/*" visible true
+gui::set_display_controls "Misc/Instances/*" visible true
+foreach layer {M8 M9 V7 V8} {
+  gui::set_display_controls "Layers/$layer" visible false
+}
+
+# mark the router's overflowing gcells
+if {[info exists ::env(PICTURE_CONGESTION)]} {
+  gui::set_display_controls "Layers/*" visible false
+  if {[file size $::env(PICTURE_CONGESTION)] > 0} {
+    set category [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] Congestion $::env(PICTURE_CONGESTION)]
+    set count [$category getMarkerCount]
+    gui::select_marker_category $category
+  } else {
+    set count 0
+  }
+  puts "picture: $count overflowing gcells"
+}
+
+# An area must be given, because an offscreen window has no size of its own.
+set die [[ord::get_db_block] getDieArea]
+save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
+  -resolution 0.25 $::env(PICTURE_FILE)
+puts "picture: wrote $::env(PICTURE_FILE)"
