@@ -1,5 +1,5 @@
 # Top sign-off configuration
-include = "signoff/rtu.limits.toml"
+include = ["signoff/rtu.limits.toml", "signoff/rtu_bumps.toml"]
 design = "design.json"
 
 [files]
@@ -49,3 +49,8 @@ name = "*"
 modes = ["shift"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
+
+# the committed bump list must equal the one that the power grid step writes
+[[rebuilt]]
+committed = "signoff/rtu_bumps.toml"
+built = "build/top/bumps.toml"
