@@ -32,3 +32,6 @@ CHECK_LEVEL=$(1) CELL_VT="$(CELL_VT)" laypnr -exit flow/check_placed.tcl > $(2) 
 grep -E '^check: ' $(2)
 ! grep -E 'STA-03(5[0-9]|6[0-9]).*not found|does nothing: one of its lists is empty' $(2)
 endef
+
+# four-state testbench run, used by tb/bench.mk
+FOUR_STATE_SIM := poppy sim --top rtu_tb --seed 1 --timescale 1ns/1ps --threads 1 --build-threads 2
