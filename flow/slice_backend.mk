@@ -47,3 +47,9 @@ $(SLICE)/final.gds: $(SLICE)/gds.sha
 $(SLICE)/final.png: $(SLICE)/final.def flow/slice/image.tcl
 	@echo "picture: $@"
 	$(call picture,$<,$@)
+
+# small picture of the routed slice for the README, generated and committed
+doc/images/rtu_slice.png: $(SLICE)/final.def flow/slice/image.tcl
+	@mkdir -p $(@D)
+	IMAGE_RESOLUTION=0.3 $(call picture,$<,$(SLICE)/readme.png)
+	cp $(SLICE)/readme.png $@
