@@ -111,8 +111,10 @@ covers it.
        reset.
      - medium
      - Two ordinary flops follow each reset synchronizer, so assertion is synchronous too. Their
-       cycles are counted in the minimum reset lengths.
-     - |reset_core|, |reset_reg|, |reset_both|, sign-off's crossing check
+       cycles are counted in the minimum reset lengths. The port readies, valids and ``csr_ack``
+       are gated by the pipelined reset, never by the synchronizer's output.
+     - The reset fan-out check on the synthesized top (``make check-reset-paths``, which fails on
+       a planted gate), |reset_core|, |reset_reg|, |reset_both|, sign-off's crossing check
    * - R14
      - A one-ray span S follows a span R. Popping when S's last ray enters the lane takes an older
        entry O before R's children are pushed, so S's child lists can land above O's list and O

@@ -29,3 +29,22 @@ check-placed-bad: $(SLICE)/stitched.def
 .PHONY: check-placed-run
 check-placed-run:
 	$(call placed_check,slice,$(SLICE)/check_placed_bad.run.log)
+
+# each reset synchronizer's output must feed only its pipeline flop, and a planted gate must be caught
+.PHONY: check-reset-paths check-reset-paths-bad
+check-reset-paths: build/synth/rtu.v
+	@echo "check: reset synchronizer fan-out"
+	$(call layout,flow/check_reset_paths.tcl,build/synth/check_reset_paths.log)
+
+check-reset-paths-bad: build/synth/rtu.v
+	@echo "check: reset synchronizer fan-out on a bad netlist, which must fail"
+	python3 flow/bad_reset_paths.py build/synth/rtu.v build/synth/rtu_bad_reset.v
+	@if $(MAKE) --no-print-directory -s check-reset-paths-run > build/synth/check_reset_paths_bad.log 2>&1; then \
+	  echo "check-reset-paths-bad: the planted gate was not caught"; exit 1; \
+	else \
+	  grep -E '^reset: FAIL' build/synth/check_reset_paths_bad.log; echo "check-reset-paths-bad: failed as it must"; \
+	fi
+
+.PHONY: check-reset-paths-run
+check-reset-paths-run:
+	$(call layout,flow/check_reset_paths.tcl,build/synth/check_reset_paths_bad.run.log,CHECK_NETLIST=build/synth/rtu_bad_reset.v)

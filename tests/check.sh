@@ -37,6 +37,8 @@ step signoff-top signoff run signoff/rtu.toml --only lock,design,bench
 step flow-slice make synth stitch-slice
 step placed-slice make check-placed-slice
 step placed-bad make check-placed-bad
+step reset-paths make check-reset-paths
+step reset-paths-bad make check-reset-paths-bad
 step eqcheck make eqcheck EQCHECK_PLACED=build/slice/stitched.odb
 
 # constraints and taps before routing, at both levels
