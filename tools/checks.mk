@@ -1,0 +1,16 @@
+# Tool commands of the sign-off checks
+
+# flat timing of one mode at one corner: $(call flat_timing,MODE,CORNER,FOLDER)
+define flat_timing
+FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(2).spef \
+  FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_PARASITICS)/$(2).spef \
+  FLAT_LIBERTY=$(CHECK_LIBERTY) FLAT_REPORT=$(3)/$(1)_$(2).rpt \
+  laypnr -threads $(THREADS) -no_splash -exit checks/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1
+endef
+
+# Four-state simulation with the kit's cell models and no delays: $(call four_state,TOP,SOURCES,LOG[,PLUSARGS])
+# The simulator starts every register at X and exits 1 on $error.
+define four_state
+poppy sim -nospecify --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS) --top $(1) \
+  $(2) $(addprefix -v ,$(KIT_MODEL_FILES) $(CHECKS)/cells_lvt.v) $(4) > $(3) 2>&1
+endef
