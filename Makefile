@@ -120,3 +120,4 @@ clean-slice:
 include flow/ci.mk
 -include flow/top.mk
 -include tb/bench.mk
+include flow/signoff.mk

@@ -1,0 +1,209 @@
+Sign-off
+========
+
+Botein-RTU is signed off at two levels. The slice (``rtu_slice``) is hardened once and placed
+eight times in the top as ``u_slice_0`` to ``u_slice_7``, and the top (``rtu``) holds the slices
+as blocks. The installed ``signoff`` command is the project's sign-off. It reads
+``signoff/rtu_slice.toml`` and ``signoff/rtu.toml``, which include the locked limits of each
+level. The design is signed off when one ``make signoff`` run gives SIGNOFF PASS at both levels
+and every check of the project's own passes.
+
+What the command checks
+-----------------------
+
+At each level the command runs the testbench on the RTL and on the synthesized and final
+netlists, and judges coverage, mutants, equivalence, clock-domain crossings, setup and hold in
+both modes at the slow and fast corners with extracted parasitics, port budgets, slew,
+capacitance and fanout, placement, routing, the power grid, static IR drop, DRC and LVS. The
+project does not repeat, wrap or test any of these checks.
+
+The command leaves four things to the project. It times the top with the slice's Liberty view,
+so no path across a slice boundary is timed with the wires on both sides. It does not trace
+scan chains. It runs no four-state simulation. It does not measure several targets of the
+specification.
+
+The project's checks
+--------------------
+
+Each check prints its progress and ends with a PASS or FAIL line, and exits non-zero on a
+failure or on an input that it cannot read. The scripts are in ``checks/``, and their outputs
+go to ``build/checks/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Make target
+     - Script
+     - Rule
+   * - ``check-flat-timing``
+     - ``checks/flat_timing.tcl``
+     - Setup and hold slack is not negative in func and shift mode, at SS and at FF, with the
+       top's routed netlist and every slice copy's netlist and parasitics linked into one
+       design.
+   * - ``check-reset-outputs``
+     - ``checks/reset_outputs_tb.sv``
+     - No control output of the top or of a slice is X or Z from the end of a reset of the
+       minimum length on, in a four-state simulation of the RTL, of the synthesized netlists
+       and of the latest layout netlists.
+   * - ``check-slvt``
+     - ``checks/vt_share.py``
+     - The SLVT share of each level's cells is within the specification's limit.
+   * - ``check-floorplan-final``
+     - ``flow/check_floorplan.py``
+     - The routed slice and the top keep to the floorplan rules (slice utilization and aspect,
+       channel width, keep-outs, pin sides, macro orientation, chains and layers).
+   * - ``check-node-latency``
+     - ``checks/node_latency.py``
+     - No run of the testbench in either sign-off run reports a node latency above 14 core
+       cycles.
+   * - ``check-cells``
+     - ``checks/cell_total.py``
+     - Reports eight times the slice's placed cells plus the top's own against the planned
+       223,000. It fails only when a count cannot be made.
+   * - ``scan-shift-slice``, ``scan-shift-top``
+     - ``tests/scan_shift/scan_shift_tb.sv``, ``checks/scan_shift_top_tb.sv``
+     - Every chain of the routed slice, and every chain of the top, shifts a flush pattern and
+       random bits through without losing, adding or turning a bit.
+
+Flat timing
+~~~~~~~~~~~
+
+The flat timing check reads the netlists and parasitics that sign-off exports at each level,
+``build/signoff/NAME/layout/final.v`` and ``build/signoff/NAME/parasitics/CORNER.spef``. The
+slice's parasitics are read once for each copy, under that copy's instance path. Each mode and
+corner is timed in a session of its own, with the top's constraints of that mode. The sequential
+views are run-time copies of the kit's in which the clock gates pass the clock whatever their
+enables hold, as at sign-off. The SRAMs get the 10% derate of the slice's constraints, because
+the top's constraints do not name them.
+
+Note that the port budgets count from the mean clock arrival over every register of the flat
+design, the slices' included. Port paths can therefore differ slightly from the top's own
+sign-off, which judges them against the top's registers alone.
+
+Each session writes ``build/checks/flat/MODE_CORNER.log`` and a path report
+``MODE_CORNER.rpt``, which lists the ten worst setup and hold paths through slice pins and the
+worst path of each kind in full. The check fails when the top has no parasitics, or when more
+than 1% of the drivers have none, because a netlist that does not match its parasitics leaves
+thousands unannotated.
+
+Four-state reset
+~~~~~~~~~~~~~~~~
+
+The testbench holds every input at a known idle value and asserts both resets from power-up for
+16 cycles of their clocks, which is the specification's minimum. The core reset is released
+first. From each release on, the control outputs of that domain are sampled in the middle of
+every cycle. After the register reset the testbench sets ``CONTROL.enable`` by a register
+access and runs 200 more core cycles, so the ready outputs are also seen out of their reset
+value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Level
+     - Control outputs
+   * - top, ``clk``
+     - ``ray_in_ready``, ``node_req_valid``, ``node_rsp_ready``, ``leaf_valid``, ``tmax_ready``
+   * - top, ``reg_clk``
+     - ``csr_ack``
+   * - each slice
+     - ``load_ready``, ``node_req_valid``, ``node_ready``, ``leaf_valid``, ``tmax_ready`` and
+       every ``stat_`` pulse
+
+The layout run takes the top's routed netlist, or its stitched one before routing, with the
+routed slice. ``make check-reset-outputs-bad`` shows that the check catches a missing reset. It
+copies the RTL, removes the reset of ``out_valid`` in ``stream_merge``, and passes only if the
+check then fails on ``leaf_valid``.
+
+Top scan shift
+~~~~~~~~~~~~~~
+
+The top's testbench shifts all chains of the top at once: its own 26, and the 8 x 32 chains of
+the slices, which pass straight through the top's scan ports. It reads the slice's chain record
+``build/slice/scan_chains.tsv`` and the top's ``build/top/scan_chains.tsv``, which the top's
+stitching writes. A scan port without a row in that record is a spare and is not checked.
+Without the record the check fails and says that the top is not stitched yet. The netlist is the
+top's routed one, or its stitched one before routing. ``make scan-shift-top-cut`` opens one link
+of a chain in a copy of that netlist and passes only if the shift then fails.
+
+Running sign-off
+----------------
+
+``make signoff`` runs these steps in order, every one whatever failed before it, and fails if
+any step failed:
+
+#. ``build-slice`` and ``build-top`` build both levels to GDS.
+#. ``signoff-slice`` and ``signoff-top`` run ``signoff run`` on each level and keep its output in
+   ``build/checks/signoff_NAME.log``.
+#. The checks in the table above.
+
+At the end it prints each level's verdict from ``build/signoff/NAME/report.json`` and the steps
+that failed. A whole sign-off of a level takes 15 minutes or more, so start it in the
+background. To run the checks alone on what the last sign-off left, use ``make signoff-checks``,
+and to run one check, use its target. The flat timing check takes about a minute.
+
+You can point the flat timing check at other files with these variables:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Variable
+     - Default
+   * - ``FLAT_TOP_NETLIST``
+     - ``build/signoff/rtu/layout/final.v``
+   * - ``FLAT_TOP_PARASITICS``
+     - ``build/signoff/rtu/parasitics``
+   * - ``FLAT_SLICE_NETLIST``
+     - ``build/signoff/rtu_slice/layout/final.v``
+   * - ``FLAT_SLICE_PARASITICS``
+     - ``build/signoff/rtu_slice/parasitics``
+
+Last run
+--------
+
+The checks were last run with ``make signoff-checks`` on the slice's sign-off run
+slice-signoff-1 and on the top's stitched database, before the top had a clock tree, routing or
+a sign-off run of its own. The top's sign-off folder held only a partial run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Check
+     - Read
+     - Result
+   * - flat timing
+     - ``build/signoff/rtu/layout/final.v``, which does not exist yet
+     - FAIL, cannot run
+   * - four-state reset
+     - ``rtl/``, ``build/synth/rtu.v`` with ``build/synth/rtu_slice.v``, and
+       ``build/top/stitched.v`` with ``build/slice/final.v``
+     - PASS, 444 core cycles in each run, no unknown sample
+   * - SLVT share
+     - ``build/slice/final.v`` and ``build/top/stitched.def``
+     - PASS, no SLVT cell at either level
+   * - floorplan
+     - ``build/slice/final.def`` and ``build/top/placed.def``
+     - PASS, slice 55.4% from synthesized cells (63.3% placed), aspect 1.00, widest channel
+       9.918 um
+   * - node latency
+     - 116 bench and netlist logs of slice-signoff-1, no bench run of the top
+     - FAIL, 12 cycles at the slice's run, none at the top's
+   * - placed cells
+     - ``build/slice/final.def`` and ``build/top/stitched.def``
+     - 8 x 50,067 + 43,204 = 443,740, 1.99 times the plan, so the unit exceeds the plan
+   * - slice scan shift
+     - ``build/slice/final.v``
+     - PASS, 32 chains
+   * - top scan shift
+     - ``build/top/stitched.v`` with ``build/slice/final.v``
+     - PASS, 282 chains (26 of the top, 256 of the slices)
+
+A development run of the flat timing check on a netlist written from the top's global-routed
+database, with no parasitics for the top and no clock tree, read and linked every slice copy
+(448,706 instances), annotated all eight from the slice's parasitics and listed the paths
+through slice pins. Its slack figures mean nothing before the top has a tree, and were not
+kept. A path inside ``u_slice_0`` read 27.6 ps of setup slack there, against 27.6 ps for the
+slice timed alone with the same views.

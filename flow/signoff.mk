@@ -1,0 +1,194 @@
+# Sign-off of both levels and the project's own checks
+
+include tools/checks.mk
+
+CHECKS := build/checks
+SIGNOFF_RUNS := build/signoff
+
+# Recurse into the makefile that was read first, so that the steps also run when this file is given with -f.
+SIGNOFF_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE)
+
+# Every step runs, whatever failed before it, and the target fails if any step failed. The checks build
+# nothing and read what the steps before them left.
+SIGNOFF_STEPS := build-slice build-top signoff-slice signoff-top check-flat-timing check-reset-outputs check-slvt \
+  check-floorplan-final check-node-latency check-cells scan-shift-slice scan-shift-top
+
+.PHONY: signoff build-slice build-top signoff-slice signoff-top signoff-checks check-flat-timing \
+        check-reset-outputs check-reset-outputs-bad check-slvt check-floorplan-final check-node-latency check-cells \
+        scan-shift-top scan-shift-top-cut
+
+signoff:
+	@failed=; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  start=$$SECONDS; \
+	  if $(SIGNOFF_MAKE) $$step; then \
+	    echo "== $$step: passed in $$((SECONDS - start)) s"; \
+	  else \
+	    echo "== $$step: FAILED in $$((SECONDS - start)) s"; failed="$$failed $$step"; \
+	  fi; \
+	done; \
+	for name in rtu_slice rtu; do \
+	  echo "sign-off $$name: $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+	    $(SIGNOFF_RUNS)/$$name/report.json 2>/dev/null || echo 'no report')"; \
+	done; \
+	echo "failed steps:$${failed:- none}"; \
+	test -z "$$failed"
+
+# the project's own checks alone, on what the last sign-off left in build/signoff
+signoff-checks:
+	@$(SIGNOFF_MAKE) signoff SIGNOFF_STEPS="$(filter check-% scan-%,$(SIGNOFF_STEPS))"
+
+# both levels to GDS, the slice's views included
+build-slice:
+	$(SIGNOFF_MAKE) backend-slice
+
+build-top:
+	$(SIGNOFF_MAKE) backend-top
+
+# sign-off command at each level
+signoff-slice:
+	@mkdir -p $(CHECKS)
+	set -o pipefail; signoff run signoff/rtu_slice.toml 2>&1 | tee $(CHECKS)/signoff_rtu_slice.log
+
+signoff-top:
+	@mkdir -p $(CHECKS)
+	set -o pipefail; signoff run signoff/rtu.toml 2>&1 | tee $(CHECKS)/signoff_rtu.log
+
+# flat timing of the top with every slice copy, both modes at both corners
+FLAT_TOP_NETLIST ?= $(SIGNOFF_RUNS)/rtu/layout/final.v
+FLAT_TOP_PARASITICS ?= $(SIGNOFF_RUNS)/rtu/parasitics
+FLAT_SLICE_NETLIST ?= $(SIGNOFF_RUNS)/rtu_slice/layout/final.v
+FLAT_SLICE_PARASITICS ?= $(SIGNOFF_RUNS)/rtu_slice/parasitics
+FLAT_CORNERS := SS FF
+KIT_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CHECK_LIBERTY := $(CHECKS)/liberty
+FLAT_LIBERTY_FILES := $(foreach flavour,RVT LVT SLVT,$(foreach corner,$(FLAT_CORNERS), \
+  $(CHECK_LIBERTY)/asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib))
+
+# The clock gates' CLK to GCLK arcs hold only while ENA or SE is 1. Drop that condition in run-time copies, or the
+# timer leaves every register behind a gate whose enable is held by case analysis untimed.
+$(CHECK_LIBERTY)/%.lib: $(KIT_LIBERTY)/%.lib
+	@mkdir -p $(@D)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+	@! cmp -s $< $@ || { echo "flat timing: no clock gate condition found in $<"; rm $@; exit 1; }
+
+check-flat-timing: $(FLAT_LIBERTY_FILES)
+	@mkdir -p $(CHECKS)/flat
+	@status=0; \
+	for mode in func shift; do \
+	  for corner in $(FLAT_CORNERS); do \
+	    echo "flat timing: mode $$mode, corner $$corner"; \
+	    $(call flat_timing,$${mode},$${corner},$(CHECKS)/flat) || status=1; \
+	    grep '^flat timing' $(CHECKS)/flat/$${mode}_$${corner}.log || tail -5 $(CHECKS)/flat/$${mode}_$${corner}.log; \
+	  done; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "flat timing: PASS"; else echo "flat timing: FAIL"; fi; \
+	exit $$status
+
+# four-state reset check on the RTL, the synthesized netlists and the latest layout netlists
+RESET_CHECK := $(CHECKS)/reset_outputs
+RESET_MODELS := sim/fakeram7_128x64.v sim/fakeram_256x64.v
+RESET_BENCH := rtl/rtu_pkg.sv checks/reset_outputs_tb.sv $(RESET_MODELS)
+RESET_RTL := $(filter-out rtl/rtu_pkg.sv,$(RTL))
+RESET_NETLISTS := build/synth/rtu.v build/synth/rtu_slice.v
+RESET_LAYOUT_NETLISTS := $(firstword $(wildcard build/top/final.v build/top/stitched.v) build/top/final.v) $(SLICE)/final.v
+
+# The kit has RVT cell models only. The LVT cells get a copy renamed at run time.
+$(CHECKS)/cells_lvt.v: $(KIT_MODEL_FILES)
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $^ > $@
+
+# reset check of one design: $(call reset_outputs,NAME,SOURCES)
+define reset_outputs
+echo "reset outputs: $(strip $(1) $(filter build/%,$(2)))"; \
+if $(call four_state,reset_outputs_tb,$(2),$(RESET_CHECK)/$(1).log); then \
+  grep '^reset outputs' $(RESET_CHECK)/$(1).log; \
+else \
+  grep -m 40 'reset outputs' $(RESET_CHECK)/$(1).log || tail -5 $(RESET_CHECK)/$(1).log; status=1; \
+fi;
+endef
+
+check-reset-outputs: $(CHECKS)/cells_lvt.v
+	@mkdir -p $(RESET_CHECK)
+	@status=0; \
+	$(call reset_outputs,rtl,$(RESET_BENCH) $(RESET_RTL)) \
+	$(call reset_outputs,synth,$(RESET_BENCH) $(RESET_NETLISTS)) \
+	$(call reset_outputs,layout,$(RESET_BENCH) $(RESET_LAYOUT_NETLISTS)) \
+	if [ $$status -eq 0 ]; then echo "reset outputs: PASS"; else echo "reset outputs: FAIL"; fi; \
+	exit $$status
+
+# The check must fail on a copy of the RTL whose leaf port merge keeps out_valid through reset.
+RESET_BAD := $(RESET_CHECK)/bad
+check-reset-outputs-bad: $(CHECKS)/cells_lvt.v
+	@rm -rf $(RESET_BAD) && mkdir -p $(RESET_BAD)
+	@cp -r rtl $(RESET_BAD)/rtl
+	@sed -i "/^      out_valid <= 1'b0;$$/d" $(RESET_BAD)/rtl/stream_merge.sv
+	@test "$$(diff rtl/stream_merge.sv $(RESET_BAD)/rtl/stream_merge.sv | grep -c '^<')" -eq 1 \
+	  || { echo "reset outputs bad: the reset of out_valid in stream_merge.sv was not found"; exit 1; }
+	@echo "reset outputs bad: stream_merge.out_valid has no reset in $(RESET_BAD)/rtl"
+	@if $(call four_state,reset_outputs_tb,$(RESET_BENCH) $(addprefix $(RESET_BAD)/,$(RESET_RTL)),$(RESET_BAD)/run.log); then \
+	  echo "reset outputs bad: the check passed, so it misses an unreset valid"; exit 1; \
+	fi
+	@grep -E '^reset outputs: .* is [xz]' $(RESET_BAD)/run.log
+	@grep -q '^reset outputs: leaf_valid is x' $(RESET_BAD)/run.log \
+	  || { echo "reset outputs bad: the check failed, but not on leaf_valid"; exit 1; }
+	@echo "reset outputs bad: the check fails on leaf_valid, as it must"
+
+# SLVT share, counted on the latest stage that exists at each level
+check-slvt:
+	python3 checks/vt_share.py \
+	  --level rtu_slice $(SLICE)/final.v $(SLICE)/final.def $(SLICE)/stitched.v build/synth/rtu_slice.v \
+	  --level rtu build/top/final.def build/top/cts.def build/top/stitched.def build/top/placed.def build/synth/rtu.v
+
+# Hold the routed slice to the floorplan rules. The top is read from its placed DEF until the floorplan check
+# takes TOP_CHECK_DEF.
+check-floorplan-final:
+	$(SIGNOFF_MAKE) check-floorplan SLICE_CHECK_DEF=$(SLICE)/final.def TOP_CHECK_DEF=build/top/final.def
+
+# node latency from the bench runs of both sign-off runs
+check-node-latency:
+	python3 checks/node_latency.py $(SIGNOFF_RUNS)/rtu_slice $(SIGNOFF_RUNS)/rtu
+
+# placed cells of the unit against the plan
+check-cells:
+	python3 checks/cell_total.py \
+	  --slice $(SLICE)/final.def $(SLICE)/placed.def \
+	  --top build/top/final.def build/top/cts.def build/top/stitched.def build/top/placed.def \
+	  --slice-limits signoff/rtu_slice.limits.toml --top-limits signoff/rtu.limits.toml
+
+# Shift through every chain of the top. The slices' chains pass straight through the top's scan ports, and the
+# top's own chains need the record that the top's stitching writes.
+SCAN_SHIFT_TOP := $(CHECKS)/scan_shift_top
+SCAN_SHIFT_TOP_NETLIST ?= $(firstword $(wildcard build/top/final.v $(SIGNOFF_RUNS)/rtu/layout/final.v build/top/stitched.v) \
+  build/synth/rtu.v)
+TOP_SCAN_RECORD := build/top/scan_chains.tsv
+
+scan-shift-top: $(CHECKS)/cells_lvt.v
+	@mkdir -p $(SCAN_SHIFT_TOP)
+	@test -f $(TOP_SCAN_RECORD) || echo "scan shift top: $(TOP_SCAN_RECORD) does not exist, the top is not stitched yet"
+	@echo "scan shift top: $(SCAN_SHIFT_TOP_NETLIST) with $(SLICE)/final.v"
+	@$(call four_state,scan_shift_top_tb,rtl/rtu_pkg.sv checks/scan_shift_top_tb.sv $(RESET_MODELS) \
+	  $(SCAN_SHIFT_TOP_NETLIST) $(SLICE)/final.v,$(SCAN_SHIFT_TOP)/shift.log, \
+	  +slice_chains=$(SLICE)/scan_chains.tsv $(if $(wildcard $(TOP_SCAN_RECORD)),+top_chains=$(TOP_SCAN_RECORD))) \
+	  || { grep -E 'scan shift top: (no record|chain .*, cycle|FAIL)' $(SCAN_SHIFT_TOP)/shift.log \
+	         || tail -5 $(SCAN_SHIFT_TOP)/shift.log; \
+	       grep -c ', 0 wrong$$' $(SCAN_SHIFT_TOP)/shift.log | sed 's/^/scan shift top: chains passed: /'; exit 1; }
+	@grep -E '^scan shift top: PASS' $(SCAN_SHIFT_TOP)/shift.log
+
+# Open one link of a chain in a copy of the top's netlist, and pass only if the shift then fails.
+TOP_SCAN_CUT_CHAIN ?= 25
+TOP_SCAN_CUT_POSITION ?= 60
+
+scan-shift-top-cut: $(CHECKS)/cells_lvt.v
+	@mkdir -p $(SCAN_SHIFT_TOP)
+	tclsh tests/scan_shift/cut_chain.tcl $(SCAN_SHIFT_TOP_NETLIST) build/top/scan_order.tsv \
+	  $(TOP_SCAN_CUT_CHAIN) $(TOP_SCAN_CUT_POSITION) $(SCAN_SHIFT_TOP)/cut.v
+	@if $(call four_state,scan_shift_top_tb,rtl/rtu_pkg.sv checks/scan_shift_top_tb.sv $(RESET_MODELS) \
+	    $(SCAN_SHIFT_TOP)/cut.v $(SLICE)/final.v,$(SCAN_SHIFT_TOP)/cut.log, \
+	    +slice_chains=$(SLICE)/scan_chains.tsv +top_chains=$(TOP_SCAN_RECORD)); then \
+	  echo "scan shift top: the cut chain passed, so the test misses a break"; exit 1; \
+	fi
+	@grep -E 'scan shift top: (chain +$(TOP_SCAN_CUT_CHAIN),|FAIL)' $(SCAN_SHIFT_TOP)/cut.log
+	@echo "scan shift top: the cut chain fails, as it must"
