@@ -728,8 +728,12 @@ spine. The channels between columns are at most 10 um wide.
      - 1.75
      - 1.76
 
-Cells of the top are placed only in the spine and in the central channel between the second and
-third columns. The west end of the spine holds ``ray_convert``, ``ray_dispatch``,
+The layout has a die of 600.336 x 341.820 um, a column pitch of 150.048 um, channels of 9.918 um
+and a spine of 50.22 um. Cells of the top are placed in the spine, in the central channel between
+the second and third columns, and in eleven rows (2.97 um) along the north and south margins. The
+margin rows were added because every scan wire crosses a north-row slice on M7, and without them
+a scan output's repeater landed at the north end of the central channel, 113 um from its pin. The
+west end of the spine holds ``ray_convert``, ``ray_dispatch``,
 ``node_arbiter`` and ``node_convert`` beside the west-edge ports, and the east end holds
 ``leaf_merge`` and ``tmax_route`` beside the east-edge ports. The register front end sits at the
 south edge in the central channel. The top routes over the slices on M7 only.
