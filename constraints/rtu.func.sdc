@@ -11,7 +11,8 @@ set leaf_budget 500
 set tmax_budget 560
 set register_budget 4000
 
-# The scan ports have no budget of their own. They get half the core period, as the slices' ports do.
+# The scan ports have no budget of their own. They get half the period of their clock, as the slices' ports do.
 set scan_budget 625
+set register_scan_budget 5000
 
 source [file join [file dirname [info script]] rtu.sdc]

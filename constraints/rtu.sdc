@@ -74,4 +74,17 @@ port_budget $core_outside $tmax_budget [get_ports {tmax_valid tmax_data[*]}] [ge
 port_budget $register_outside $register_budget [get_ports {csr_req csr_write csr_addr[*] csr_wdata[*]}] [get_ports {csr_ack csr_rdata[*]}]
 
 # scan
-port_budget $core_outside $scan_budget [get_ports {scan_en scan_in[*]}] [get_ports scan_out[*]]
+# The top's last own chain (25) holds the register clock's flops, so its two ports count from reg_clk. The
+# other 281 chains, the slices' included, count from clk.
+set register_chain 25
+set scan_chains 282
+set core_scan_inputs {scan_en}
+set core_scan_outputs {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  if {$chain != $register_chain} {
+    lappend core_scan_inputs "scan_in\[$chain\]"
+    lappend core_scan_outputs "scan_out\[$chain\]"
+  }
+}
+port_budget $core_outside $scan_budget [get_ports $core_scan_inputs] [get_ports $core_scan_outputs]
+port_budget $register_outside $register_scan_budget [get_ports "scan_in\[$register_chain\]"] [get_ports "scan_out\[$register_chain\]"]

@@ -6,9 +6,9 @@ check-placed-slice: $(SLICE)/stitched.def
 	@echo "check: placed and stitched slice"
 	CHECK_STAGE=stitched $(call placed_check,slice,$(SLICE)/check_placed.log)
 
-check-placed-top: build/top/placed.def
-	@echo "check: placed top"
-	$(call placed_check,top,build/top/check_placed.log)
+check-placed-top: build/top/stitched.def
+	@echo "check: placed and stitched top"
+	CHECK_STAGE=stitched $(call placed_check,top,build/top/check_placed.log)
 
 # every check that CI runs, in order, with a count at the end
 .PHONY: check
