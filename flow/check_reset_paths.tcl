@@ -3,9 +3,16 @@
 # Each reset synchronizer's output asserts asynchronously, so it may feed only the D pins of the two
 # ordinary flops that make its assertion synchronous. Anything else it reaches could change a port output
 # between clock edges.
+# Read the kit's cells only, so that the check runs on the synthesized top before any slice view exists. The
+# slices stay unlinked black boxes, which the synchronizers never feed.
 source flow/top/settings.tcl
-read_kit_views
-read_kit_timing SS
+foreach flavour $cell_flavours {
+  foreach group {AO OA SIMPLE} {
+    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_211120.lib.gz
+  }
+  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz
+  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
+}
 set netlist build/synth/rtu.v
 if {[info exists ::env(CHECK_NETLIST)]} {
   set netlist $::env(CHECK_NETLIST)

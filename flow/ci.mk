@@ -23,7 +23,8 @@ check-placed-bad: $(SLICE)/stitched.def
 	@if CHECK_STAGE=bad_placed CHECK_LEVEL=slice CELL_VT="$(CELL_VT)" $(MAKE) --no-print-directory -s check-placed-run > $(SLICE)/check_placed_bad.log 2>&1; then \
 	  echo "check-placed-bad: the overlap was not caught"; exit 1; \
 	else \
-	  grep -E '^check: FAIL' $(SLICE)/check_placed_bad.log; echo "check-placed-bad: failed as it must"; \
+	  grep -E '^check: FAIL macros .* overlap' $(SLICE)/check_placed_bad.log || { echo "check-placed-bad: failed for another reason"; exit 1; }; \
+	  echo "check-placed-bad: failed as it must"; \
 	fi
 
 .PHONY: check-placed-run
@@ -42,7 +43,8 @@ check-reset-paths-bad: build/synth/rtu.v
 	@if $(MAKE) --no-print-directory -s check-reset-paths-run > build/synth/check_reset_paths_bad.log 2>&1; then \
 	  echo "check-reset-paths-bad: the planted gate was not caught"; exit 1; \
 	else \
-	  grep -E '^reset: FAIL' build/synth/check_reset_paths_bad.log; echo "check-reset-paths-bad: failed as it must"; \
+	  grep -E '^reset: FAIL .* reaches' build/synth/check_reset_paths_bad.log || { echo "check-reset-paths-bad: failed for another reason"; exit 1; }; \
+	  echo "check-reset-paths-bad: failed as it must"; \
 	fi
 
 .PHONY: check-reset-paths-run
