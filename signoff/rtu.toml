@@ -54,3 +54,38 @@ output_pct = [0.0, 50.0]
 [[rebuilt]]
 committed = "signoff/rtu_bumps.toml"
 built = "build/top/bumps.toml"
+
+# reserved fields of the port words
+[[allow]]
+what = "unread_input"
+names = ["node_rsp_data[448]", "node_rsp_data[449]", "node_rsp_data[450]", "node_rsp_data[451]", "node_rsp_data[452]", "node_rsp_data[453]", "node_rsp_data[454]", "node_rsp_data[455]", "node_rsp_data[456]", "node_rsp_data[457]", "node_rsp_data[458]", "node_rsp_data[459]", "node_rsp_data[460]", "node_rsp_data[461]", "node_rsp_data[462]", "node_rsp_data[463]", "node_rsp_data[464]", "node_rsp_data[465]", "node_rsp_data[466]", "node_rsp_data[467]", "node_rsp_data[468]", "node_rsp_data[469]", "node_rsp_data[470]", "node_rsp_data[471]", "node_rsp_data[472]", "node_rsp_data[473]", "node_rsp_data[474]", "node_rsp_data[475]", "node_rsp_data[476]", "node_rsp_data[477]", "node_rsp_data[478]", "node_rsp_data[479]", "csr_wdata[31]", "tmax_data[63]"]
+reason = "the node response's reserved word (bits 479:448), the t-max update's reserved bit 63 and bit 31 of the register write data, which no register has, are not read"
+
+# register port crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_frontend.request_level", "u_csr_registers.ack_level"]
+reason = "the register port's four-phase request and acknowledge levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_frontend.held_write", "u_csr_frontend.held_wdata", "u_csr_frontend.held_addr"]
+reason = "held by the front end from before the request level rises until the acknowledge falls; the core copies them only after its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_registers.read_data"]
+reason = "held by the core from before the acknowledge level rises until the request falls; the front end copies it only after its synchronized acknowledge rises"
+
+# reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.meta_n", "u_core_reset_sync.rst_sync_n"]
+reason = "the core reset is asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset_sync.meta_n", "u_reg_reset_sync.rst_sync_n"]
+reason = "the register clock's reset is asserted asynchronously and released through its synchronizer"
