@@ -20,3 +20,13 @@ QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_FILE=$(2) $(if $(3),PICTURE_C
   || { tail -20 $(2:.png=.picture.log); exit 1; }
 grep -E '^picture: ' $(2:.png=.picture.log)
 endef
+
+# The back end's stages run with six threads.
+TOP_BACKEND_THREADS := 6
+
+# back-end layout step: $(call top_backend,SCRIPT,LOG)
+define top_backend
+LAYOUT_THREADS=$(TOP_BACKEND_THREADS) CELL_VT="$(CELL_VT)" laypnr -threads $(TOP_BACKEND_THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
+  || { tail -20 $(2); exit 1; }
+grep -E '^[a-z]+: ' $(2) || true
+endef
