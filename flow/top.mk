@@ -117,3 +117,72 @@ check-floorplan-bad-top:
 clean-top:
 	rm -rf $(TOP)/floorplan.* $(TOP)/pdn.* $(TOP)/placed* $(TOP)/groute* $(TOP)/congestion* $(TOP)/bumps.toml \
 	  $(TOP)/bad_floorplan $(TOP)/*.rpt
+
+# Top back end: scan, clock tree, routing, GDS
+
+.PHONY: scan-top stitch-top cts-top route-top gds-top final-image-top backend-top clean-backend-top
+
+backend-top: route-top gds-top final-image-top
+scan-top: $(TOP)/scan.def
+stitch-top: $(TOP)/stitched.def
+cts-top: $(TOP)/cts.def
+route-top: $(TOP)/final.def
+gds-top: $(TOP)/final.gds
+final-image-top: $(TOP)/final.png
+TOP_SLICE_CORNERS := $(TOP_SLICE_VIEWS) $(SLICE)/rtu_slice_FF.lib
+
+# scan flop swap on the power grid's database
+$(TOP)/scan.sha: $(TOP)/pdn.def FORCE
+	$(call stamp,$(TOP)/pdn.def $(TOP_SCRIPTS) flow/top/scan_swap.tcl)
+
+$(TOP)/scan.def: $(TOP)/scan.sha
+	@echo "layout: top scan flop swap"
+	$(call top_layout,flow/top/scan_swap.tcl,$(TOP)/scan.log)
+
+# Placement starts from the swapped flops. The private variable puts them into
+# the placement stamp alone, not into the stamps of the stages ahead of it.
+$(TOP)/placed.sha: $(TOP)/scan.def
+$(TOP)/placed.sha: private TOP_SCRIPTS += $(TOP)/scan.def
+
+# scan chains by location, after placement
+$(TOP)/stitched.sha: $(TOP)/placed.def FORCE
+	$(call stamp,$(TOP)/placed.def $(TOP_SLICE_VIEWS) $(TOP_SDC) $(TOP_SCRIPTS) flow/top/scan_stitch.tcl)
+
+$(TOP)/stitched.def $(TOP)/stitched.v $(TOP)/scan_chains.tsv $(TOP)/scan_order.tsv &: $(TOP)/stitched.sha
+	@echo "layout: top scan stitching"
+	$(call top_backend,flow/top/scan_stitch.tcl,$(TOP)/stitch.log)
+
+# clock trees and repair at both corners
+$(TOP)/cts.sha: $(TOP)/stitched.def FORCE
+	$(call stamp,$(TOP)/stitched.def $(TOP_SLICE_CORNERS) $(TOP_SDC) $(TOP_SCRIPTS) flow/top/clock_tree.tcl flow/top/cts.tcl)
+
+$(TOP)/cts.def: $(TOP)/cts.sha
+	@echo "layout: top clock trees"
+	$(call top_backend,flow/top/cts.tcl,$(TOP)/cts.log)
+
+# global and detailed routing, fill
+$(TOP)/route.sha: $(TOP)/cts.def FORCE
+	$(call stamp,$(TOP)/cts.def $(TOP_SLICE_CORNERS) $(TOP_SDC) $(TOP_SCRIPTS) flow/top/clock_tree.tcl flow/top/route.tcl)
+
+$(TOP)/final.def $(TOP)/final.v &: $(TOP)/route.sha
+	@echo "layout: top routing"
+	$(call top_backend,flow/top/route.tcl,$(TOP)/route.log)
+
+# GDS, with the kit's cells and the routed slice merged by KLayout
+$(TOP)/gds.sha: $(TOP)/final.def $(SLICE)/final.gds FORCE
+	$(call stamp,$(TOP)/final.def $(SLICE)/final.gds $(SLICE)/rtu_slice.lef flow/top/gds.py)
+
+$(TOP)/final.gds: $(TOP)/gds.sha
+	@echo "layout: top GDS"
+	$(PYTHON_EXE) flow/top/gds.py $(TOP)/final.def $(SLICE)/rtu_slice.lef $(SLICE)/final.gds $@ > $(TOP)/gds.log 2>&1 \
+	  || { tail -20 $(TOP)/gds.log; exit 1; }
+	grep '^gds: ' $(TOP)/gds.log
+
+$(TOP)/final.png: $(TOP)/final.def flow/top/picture.tcl
+	@echo "picture: $@"
+	PICTURE_ROUTED=1 $(call top_picture,$<,$@)
+
+clean-top: clean-backend-top
+clean-backend-top:
+	rm -rf $(TOP)/scan.* $(TOP)/stitch* $(TOP)/scan_*.tsv $(TOP)/cts.* $(TOP)/route.* $(TOP)/grouted.* \
+	  $(TOP)/route_* $(TOP)/final.* $(TOP)/final_* $(TOP)/gds.*

@@ -15,6 +15,13 @@ foreach layer {M8 M9 V7 V8} {
   gui::set_display_controls "Layers/$layer" visible false
 }
 
+# Hide the fill and the supply nets of a routed design, so that its signal wires show.
+if {[info exists ::env(PICTURE_ROUTED)]} {
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+}
+
 # mark the router's overflowing gcells
 if {[info exists ::env(PICTURE_CONGESTION)]} {
   gui::set_display_controls "Layers/*" visible false

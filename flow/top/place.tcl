@@ -2,9 +2,12 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-read_db $build_dir/pdn.odb
+read_db $build_dir/scan.odb
 read_kit_timing SS
 read_sdc $sdc_file
+
+# Free scan_en, so that repair builds its buffer tree to the scan flops.
+free_scan_enable
 set_wire_values
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers

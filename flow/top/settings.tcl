@@ -10,7 +10,12 @@ set netlist build/synth/rtu.v
 set sdc_file constraints/rtu.func.sdc
 set slice_lef build/slice/rtu_slice.lef
 set slice_lib_slow build/slice/rtu_slice_SS.lib
-set_thread_count 4
+set slice_lib_fast build/slice/rtu_slice_FF.lib
+set thread_count 4
+if {[info exists ::env(LAYOUT_THREADS)]} {
+  set thread_count $::env(LAYOUT_THREADS)
+}
+set_thread_count $thread_count
 
 # kit
 # Read only the threshold flavours that synthesis mapped into, so that repairs
@@ -30,17 +35,26 @@ proc read_kit_views {} {
   read_lef $slice_lef
 }
 
-proc read_kit_timing {corner} {
-  global platform_dir cell_flavours slice_lib_slow
+# Read one corner's Liberty, into a named scene where the session has several.
+proc read_kit_timing {corner {scene ""}} {
+  global platform_dir cell_flavours slice_lib_slow slice_lib_fast
+  set target [expr {$scene eq "" ? {} : [list -corner $scene]}]
   set lib_dir $platform_dir/lib/NLDM
   foreach flavour $cell_flavours {
     foreach group {AO OA SIMPLE} {
-      read_liberty $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_211120.lib.gz
+      read_liberty {*}$target $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_211120.lib.gz
     }
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+    read_liberty {*}$target $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
+    read_liberty {*}$target $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
   }
-  read_liberty $slice_lib_slow
+  read_liberty {*}$target [expr {$corner eq "FF" ? $slice_lib_fast : $slice_lib_slow}]
+}
+
+# Load the slow corner for setup and the fast one for hold.
+proc read_kit_corners {} {
+  define_corners slow fast
+  read_kit_timing SS slow
+  read_kit_timing FF fast
 }
 
 # The platform's RC file leaves M8 and M9 without resistance, which the grid
@@ -93,13 +107,99 @@ set macro_column_width 16.72
 set bump_step 20.0
 set bump_size 16.0
 
+# scan
+# Reset synchronizers stay out of the chains, and no chain may end on a synchronizer's first stage, which would
+# then drive a scan output as well as its second stage.
+set scan_excluded {*reset_sync*}
+set scan_first_stages {*_sync.meta*}
+set scan_chain_limit 350
+set scan_clock_chains {clk 25 reg_clk 1}
+set scan_order_window 20
+set scan_buffer BUFx2_ASAP7_75t_R
+set scan_pin_layer M5
+set physical_cells {TAPCELL_ASAP7_75t_* FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
+
+# Free scan_en after the constraints are read, so that the shift paths through SI are timed and get hold
+# repair. Sign-off holds scan_en in each mode, so its own paths to the SE pins, which cross the die from a
+# port budget of half a core cycle, are left untimed. The constraints give every scan port to clk, so
+# scan_in would also reach the reg_clk flops under the crossing's 1.25 ns bound from the core clock's mean
+# arrival. Those paths are left to sign-off too.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+  set_false_path -from [get_ports scan_in*] -to [get_clocks reg_clk]
+}
+
 # placement
+# Find the signal ports that have no buffer of their own, and put one back at each where repair took it out.
+# Sign-off asks for a buffer at every port that switches.
+set port_buffer BUFx3_ASAP7_75t_R
+proc bare_ports {} {
+  set block [ord::get_db_block]
+  set bare {}
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set pins [lmap iterm [$net getITerms] {
+      if {$input ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {set iterm} else continue
+    }]
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set master [[[lindex $pins 0] getInst] getMaster]
+    if {[llength $pins] > 1 || ![string match BUF* [$master getName]]} {
+      lappend bare $net
+    }
+  }
+  return $bare
+}
+proc buffer_bare_ports {stage} {
+  global port_buffer
+  set bare [bare_ports]
+  foreach net $bare {
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_buffer
+  }
+  puts "$stage: [llength $bare] ports buffered again"
+}
+
 set west_modules {ray_port ray_convert ray_dispatch node_arbiter node_convert}
 set east_modules {leaf_merge tmax_route}
 set register_port_modules {csr_frontend}
 set place_density 0.55
 
+# clock tree
+# The trunks are built by hand along the planned route, with repeaters at most trunk_step apart and each
+# root buffer trunk_port_offset inside its port. Clock wires are estimated as M5.
+set trunk_buffer BUFx16f_ASAP7_75t_R
+set trunk_step 160.0
+set trunk_port_offset 2.0
+set clock_wire_layer M5
+set clock_max_skew 30
+set hold_margin 5
+
+# The slices' registers and the top's are balanced at the slow corner to within half a delay buffer.
+set clock_delay_buffer BUFx2_ASAP7_75t_R
+set clock_balance_window 12.0
+set clock_balance_limit 24
+
 # global route
 set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustment 0.25
+
+# routing
+# Detailed routing starts only from a global route with no overflow and a setup miss within this limit.
+set route_slack_limit 20
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# Fill after routing with plain fillers alone, in every flavour that the rows hold. Decap cells bring M1 shapes
+# that can break spacing to the wires already there.
+set filler_cells {}
+foreach flavour $cell_flavours {
+  set tag [string map {VT ""} $flavour]
+  lappend filler_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}

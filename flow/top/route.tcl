@@ -1,0 +1,150 @@
+# Top routing
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
+
+read_db $build_dir/cts.odb
+read_kit_corners
+set ::clock_tree_built 1
+read_sdc $sdc_file
+free_scan_enable
+set_propagated_clock [all_clocks]
+
+# wire estimates and limits
+set_wire_values
+set_extraction_rules_file $extraction_rules
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+
+set block [ord::get_db_block]
+set slices [slice_instances]
+
+# Route globally and stop on overflow. The router writes its report only when gcells overflow.
+proc route_globally {stage} {
+  global build_dir
+  file delete -force $build_dir/route_congestion.rpt
+  global_route -congestion_report_file $build_dir/route_congestion.rpt -verbose
+  set overflow 0
+  if {[file exists $build_dir/route_congestion.rpt]} {
+    set report [open $build_dir/route_congestion.rpt]
+    set overflow [regexp -all {violation type:} [read $report]]
+    close $report
+  }
+  puts "route: $overflow overflowing gcells $stage"
+  if {$overflow > 0} {
+    error "route: the global route overflows in $overflow gcells $stage, so detailed routing is not started"
+  }
+}
+route_globally "after the clock tree"
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+puts [format "route: global route, worst slack %.1f ps, worst hold slack %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Balance the clk branches again on the global routes, whose layers the clock tree step could only estimate.
+balance_clock_branches clk_delay_route 1
+
+# repair on global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+buffer_bare_ports route
+detailed_placement
+global_route -end_incremental
+
+# Judge the global route before detailed routing.
+route_globally "after repair"
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1
+report_wire_length -summary -global_route
+set worst [sta::worst_slack -max]
+puts [format "route: repaired global route, worst slack %.1f ps, total negative slack %.1f ps, worst hold slack %.1f ps" \
+  $worst [sta::total_negative_slack -max] [sta::worst_slack -min]]
+write_db $build_dir/grouted.odb
+if {$worst < -$route_slack_limit} {
+  error "route: setup misses by [format %.1f [expr {-$worst}]] ps at global route, so detailed routing is not started"
+}
+
+# detailed route
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $build_dir/route_drc.rpt
+
+# repair on extracted wires
+repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $extraction_rules]
+
+# fill
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+detailed_route -check_only -output_drc $build_dir/final_drc.rpt
+set report [open $build_dir/final_drc.rpt]
+puts "route: [regexp -all {violation type} [read $report]] router markers after fill"
+close $report
+
+# Count signal wire on M7 that runs across a slice against M7's direction. The top crosses the slices on
+# vertical M7 alone.
+set crossing 0
+set across 0
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M7"} {
+      continue
+    }
+    foreach inst $slices {
+      set box [$inst getBBox]
+      if {[$shape xMax] > [$box xMin] && [$shape xMin] < [$box xMax] && [$shape yMax] > [$box yMin] && [$shape yMin] < [$box yMax]} {
+        incr crossing
+        if {[$shape getDX] > [$shape getDY]} {
+          incr across
+        }
+      }
+    }
+  }
+}
+puts "route: $crossing M7 wires over the slices, $across of them horizontal"
+puts "route: [llength [bare_ports]] signal ports without a buffer of their own"
+
+# Write the layout before extraction, which drops the router's patches.
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells $physical_cells $build_dir/final.v
+
+# timing on extracted wires
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1
+
+# clock arrivals on extracted wires
+foreach scene {slow fast} {
+  set top [mean_clock_arrival clk $scene]
+  foreach inst $slices {
+    lassign [slice_clock $inst $scene] arrival inside
+    puts [format "route: %s %-9s clock pin %6.1f ps, own tree %6.1f ps, registers %6.1f ps, %+5.1f ps from the top's" \
+      $scene [$inst getName] $arrival $inside [expr {$arrival + $inside}] [expr {$arrival + $inside - $top}]]
+  }
+  branch_arrivals [dict remove [clock_branches] slices] $scene 1
+  branch_arrivals [dict create reg_clk [clock_sinks [[[$block findInst reg_clk_root] findITerm Y] getNet]]] $scene 1
+  puts [format "route: %s insertion delay clk %.1f ps, reg_clk %.1f ps, mean over the registers" $scene \
+    $top [mean_clock_arrival reg_clk $scene]]
+}
+puts [format "route: worst slack %.1f ps, total negative slack %.1f ps, worst hold slack %.1f ps" \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
