@@ -1,0 +1,15 @@
+name,figure,value
+rtu_slice,bench_box_tests_per_kcycle,6633
+rtu_slice,bench_node_latency_max,12
+rtu_slice,cell_area_um2,8106.61
+rtu_slice,core_area_um2,19636.4
+rtu_slice,die_area_um2,19712.1
+rtu_slice,excepted_endpoints,0
+rtu_slice,exceptions,1
+rtu_slice,hold_slack_ns,0.005413
+rtu_slice,period_ns,1.25
+rtu_slice,power_mw,61.4309
+rtu_slice,setup_slack_ns,0.028093
+rtu_slice,synth_cells,43932
+rtu_slice,timed_endpoints,45776
+rtu_slice,wire_length_um,305882
