@@ -253,6 +253,57 @@ def r2_deep():
         "is 12 cycles."))
 
 
+# r2_pressure
+
+def r2_pressure():
+    refs = iter(references(23, 40))
+    build = TreeBuilder()
+
+    # leaves under the side nodes lie beyond every ray
+    def leaf(low, high):
+        return Child(line_box(low, high), True, next(refs))
+
+    def empty_node():
+        return build.node(leaf(300, 301), leaf(300, 301))
+
+    def internal(low, high, address):
+        return build.internal(line_box(low, high), address)
+
+    # comb A: all 256 rays, level 4 sends its last 20 rays to a leaf, level 5 has 8 rays below
+    below = internal(0, 8, empty_node())
+    for level in reversed(range(6)):
+        if level == 4:
+            side = leaf(236, 256)
+        elif level == 5:
+            side = internal(0, 8, empty_node())
+        else:
+            side = internal(0, 256, empty_node())
+        below = internal(0, 256, build.node(below, side))
+    comb_a = below
+
+    # comb B: 192 rays, of which 16 reach level 4
+    below = internal(176, 192, empty_node())
+    for level in reversed(range(5)):
+        low = 176 if level == 4 else 0
+        below = internal(low, 192, build.node(below, internal(low, 192, empty_node())))
+    comb_b = below
+
+    tree = build.tree(build.node(comb_a, comb_b))
+    positions = list(range(256)) * 8
+    rays = line_rays(positions, make_tags(len(positions), 23))
+    return Case("r2_pressure", tree, rays, summary=(
+        "List-space overflow right behind a short span whose predecessor filled the leaf "
+        "queue, for the leaf-queue credit of the overflow span's first rays. Two combs hang "
+        "under the root, and each comb node has the next comb node as child 0 and a side node "
+        "as child 1. Comb A holds all 256 rays of a batch and comb B 192 of them, so the side "
+        "lists pile up in bank 3 at 32 and 24 words. At level 4 of comb A the side child is a "
+        "leaf that the span's last 20 rays hit, and its list is released at once. Level 4 of "
+        "comb B follows with 16 rays, and then level 5 of comb A finds no room for 32 words. "
+        "It becomes an overflow span whose first 8 rays hit internal children. No ray reaches "
+        "the leaves under the side nodes. The case has eight batches of 256 rays, one a "
+        "slice."))
+
+
 # r6_short
 
 def r6_short():
@@ -426,6 +477,56 @@ def numeric():
         if all(abs(value) < 3e38 for value in low + high):
             boxes.append([tuple(low), tuple(high)])
 
+    # Append rays and boxes whose hit turns on a single lane step, so that the random ones above
+    # keep their draw. Each box stands twice in a row, once as child 0 and once as child 1.
+    unit = 2.0 ** -24
+    rays += [
+        [(0.0, 0.0, 0.0), (1.0, 1.0, 1.0), 0.0, 100.0],
+        [(0.0, 0.0, -20000.0), (1.0, 1.0, 1.0), 0.0, 100.0],
+        [(0.0, 0.0, 0.0), (1.0, 1.0, 1.0), 0.0, 10 * unit],
+        [(0.0, 0.0, 0.0), (20000.0, 0.0, 0.0), 0.0, 0.01],
+    ]
+    corner_boxes = [
+        ((-1.0, -1.0, inf), (1.0, 1.0, inf)),
+        ((-1.0, -1.0, -inf), (1.0, 1.0, -inf)),
+        ((-1.0, -1.0, 16 * unit), (1.0, 1.0, 1.0)),
+        ((-1.0, 16 * unit, -1.0), (1.0, 1.0, 1.0)),
+        ((1000.0, -1.0, -1.0), (2000.0, 1.0, 1.0)),
+        ((unit, unit, unit), (1.0, 1.0, 1.0)),
+    ]
+
+    # one ray and box an axis, the other axes parallel and inside the box
+    def along(axis, value, rest=0.0):
+        return tuple(value if index == axis else rest for index in range(3))
+
+    def slab(axis, low, high):
+        return (along(axis, low, -1.0), along(axis, high, 1.0))
+
+    for axis in range(3):
+        # far bound equal to a negative t-min
+        rays.append([along(axis, 0.0), along(axis, 1.0), -2.0, 10.0])
+        corner_boxes.append(slab(axis, -3.0, -2.0))
+
+        # origin whose next value up is 32800
+        rays.append([along(axis, 32768.0), along(axis, 1.0), 0.0, 100.0])
+        corner_boxes.append(slab(axis, 40000.0, 50000.0))
+
+        # exact upper product 2 x nextup(1) against a t-min one step above it
+        rays.append([along(axis, 0.0), along(axis, 1.0), 2.00390625, 10.0])
+        corner_boxes.append(slab(axis, -1.0, 2.0))
+
+        # exact lower product -2 x nextup(1) against a t-max one step below it
+        rays.append([along(axis, -unit), along(axis, 1.0), -inf, -2.00390625])
+        corner_boxes.append(slab(axis, -2.0, 5.0))
+
+        # upper product of a rounded-up difference, 1.0009765625 - 2^-24, and nextup of
+        # the magnitude 0x3C0F, which lands just above 1.017578125
+        rays.append([along(axis, unit), along(axis, 0.985088985, 0.0), 1.017578125, 10.0])
+        corner_boxes.append(slab(axis, 0.0, 1.0009765625))
+
+    for box in corner_boxes:
+        boxes += [list(box), list(box)]
+
     # chain of nodes, each with one test box and the next node under an unbounded box
     build = TreeBuilder()
     refs = iter([0x7FFFFFFF, 0] + references(42, len(boxes)))
@@ -438,9 +539,12 @@ def numeric():
         below = build.node(test, chain) if index % 2 == 0 else build.node(chain, test)
     tree = build.tree(below)
 
+    # one copy a slice
+    batch = len(rays)
+    rays = rays * 8
     tags = make_tags(len(rays), 41)
     rays = [numeric_ray(*ray, tag) for ray, tag in zip(rays, tags)]
-    return Case("numeric", tree, rays, batch_size=64, node_latency=1, node_lead=255, summary=(
+    return Case("numeric", tree, rays, batch_size=batch, node_latency=1, node_lead=255, summary=(
         "FP16 corner cases. Every ray is tested against every box: the tree is a chain in "
         "which each node has one test box as a leaf child and the next node under an "
         "unbounded box (plus and minus 3e38). The first rays and boxes are hand-picked: "
@@ -448,15 +552,23 @@ def numeric():
         "loses), zero and negative-zero direction components, reciprocals at and around "
         "65504, huge and subnormal components, origins beyond the FP16 range, subnormal "
         "t values, an empty t interval, infinite t-min and t-max, flat and inverted boxes. "
-        "The rest are random picks from corner values with a few FP32 steps of noise, and "
-        "boxes placed on those rays at corner distances. The node-cache latency is 1 cycle "
-        "and NODE_LEAD is 255."))
+        "Random picks from corner values with a few FP32 steps of noise follow, and boxes "
+        "placed on those rays at corner distances. The last 19 rays and 42 boxes each make "
+        "one lane step decide a hit: a box minimum of +inf or maximum of -inf on z, an origin "
+        "near -20000, subnormal box minima a few steps above the origin's upper end with a "
+        "t-max of 10 x 2^-24, a reciprocal below 2^-14, near bounds of exactly zero, and on "
+        "each axis a t-min equal to a negative far bound, an origin of 32768, exact bound "
+        "products one step from the t interval, and a rounded-up difference whose product "
+        "lies just above an FP16 value. Each of these boxes stands once as child 0 and once "
+        "as child 1. The rays are sent eight times with their own tags, one batch of 83 a "
+        "slice. The node-cache latency is 1 cycle and NODE_LEAD is 255."))
 
 
 CASES = {
     "workload": workload,
     "r1_sequence": r1_sequence,
     "r2_deep": r2_deep,
+    "r2_pressure": r2_pressure,
     "r6_short": r6_short,
     "numeric": numeric,
     "deep_order": deep_order,

@@ -211,6 +211,7 @@ EXTRA = {
     "workload": workload_section,
     "r1_sequence": r1_section,
     "r2_deep": overflow_section,
+    "r2_pressure": overflow_section,
     "deep_order": deep_order_section,
     "r6_short": r6_section,
     "numeric": numeric_section,

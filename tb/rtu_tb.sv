@@ -406,6 +406,7 @@ module rtu_tb;
 
   // per batch
   int batch_slice [0:MAX_BATCHES-1];
+  longint unsigned batch_accepted [0:MAX_BATCHES-1];
   int batch_ordinal [0:MAX_BATCHES-1];
   int batch_generation [0:MAX_BATCHES-1];
   int order_position [0:MAX_BATCHES-1];
@@ -425,6 +426,8 @@ module rtu_tb;
   int slice_generation [8];
   int slice_ordinal [8];
   int slice_last_batch [8];
+  bit slice_loaded [8];
+  longint unsigned slice_free_since [8];
   int tally_rays [8];
   int tally_batches [8];
   int tally_leaf [8];
@@ -461,6 +464,8 @@ module rtu_tb;
       slice_generation[s] = 0;
       slice_ordinal[s] = 0;
       slice_last_batch[s] = -1;
+      slice_loaded[s] = 0;
+      slice_free_since[s] = cycle;
       tally_rays[s] = 0;
       tally_batches[s] = 0;
       tally_leaf[s] = 0;
@@ -533,6 +538,22 @@ module rtu_tb;
                      episode_batches, mask));
   endfunction
 
+  // A batch must open on the lowest-numbered idle slice. Judge only batches whose first ray came
+  // well after that slice's end item, and whose earlier batches have all shown their slice.
+  localparam int IDLE_MARGIN = 32;
+
+  function automatic void check_lowest_slice(input int batch, input int slice);
+    for (int b = 0; b < batch; b++)
+      if (batch_slice[b] < 0)
+        return;
+    for (int s = 0; s < slice; s++)
+      if (!slice_loaded[s] && slice_free_since[s] + IDLE_MARGIN < batch_accepted[batch]) begin
+        fail($sformatf("batch %0d went to slice %0d while slice %0d had been idle since cycle %0d", batch, slice, s,
+                       slice_free_since[s]));
+        return;
+      end
+  endfunction
+
   // check one leaf item as it leaves the port
   function automatic void take_item(input logic [63:0] item);
     logic [1:0] kind;
@@ -597,6 +618,8 @@ module rtu_tb;
       ends_seen++;
       tally_batches[slice]++;
       tally_rays[slice] += count;
+      slice_loaded[slice] = 0;
+      slice_free_since[slice] = cycle;
       slice_generation[slice] = (generation + 1) % 16;
       slice_ordinal[slice]++;
       note($sformatf("batch end: slice %0d generation %0d, %0d rays (%0d of %0d)", slice, generation, count,
@@ -623,6 +646,8 @@ module rtu_tb;
       if (batch == predicted_batch && (slice != predicted_slice || generation != predicted_generation))
         fail($sformatf("batch %0d went to slice %0d generation %0d, the lowest idle slice was %0d generation %0d",
                        batch, slice, generation, predicted_slice, predicted_generation));
+      check_lowest_slice(batch, slice);
+      slice_loaded[slice] = 1;
       batch_slice[batch] = slice;
       batch_ordinal[batch] = slice_ordinal[slice];
       batch_generation[batch] = generation;
@@ -778,6 +803,8 @@ module rtu_tb;
     bit taken;
     taken = ray_in_valid && ray_in_ready === 1'b1;
     if (taken) begin
+      if (source_next % batch_size == 0)
+        batch_accepted[source_next / batch_size] = cycle;
       on_ray_accepted(source_next);
       source_next++;
       accepted_rays++;
@@ -1209,20 +1236,36 @@ module rtu_tb;
     reg_rst_n = 1'b1;
   endtask
 
+  // Hold the design's own assertions off until both resets have been low for their minimum
+  // length. From a random start state they can fire before the pipelined reset reaches the slices.
+  initial
+    $assertoff;
+
   task automatic power_on();
+    bit core_held;
+    bit reg_held;
     note($sformatf("power-on reset, %0d cycles of each clock", RESET_CYCLES));
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
+    core_held = 0;
+    reg_held = 0;
     fork
       begin
         repeat (RESET_CYCLES) @(posedge clk);
+        core_held = 1;
         #(clk_period * (0.1 + 0.8 * real'($urandom_range(99)) / 100.0));
         core_reset_release();
       end
       begin
         repeat (RESET_CYCLES) @(posedge reg_clk);
+        reg_held = 1;
         #(0.5 + 9.0 * real'($urandom_range(99)) / 100.0);
         reg_rst_n = 1'b1;
+      end
+      begin
+        wait (core_held && reg_held);
+        $asserton;
+        note("design assertions on");
       end
     join
 
@@ -1412,6 +1455,18 @@ module rtu_tb;
     end
   endtask
 
+  // Play r2_pressure after r2_deep with the leaf port mostly stalled. The leaf queue is then still
+  // nearly full when its overflow span starts, so the first rays of that span find little room.
+  task automatic test_overflow();
+    test_directed("r2_deep");
+    load_case("r2_pressure");
+    program_case();
+    leaf_ready_percent = 4;
+    run_episode("r2_pressure", ray_count, '0);
+    leaf_ready_percent = 100;
+    check_registers("r2_pressure");
+  endtask
+
   task automatic test_tmax();
     int count;
     int kill_slots [$];
@@ -1478,12 +1533,55 @@ module rtu_tb;
         note("stale update to slot 150 of slice 0, beyond its batch of 100 rays");
       end
     join
+    case_updates_on = 0;
+
+    // repeat the cuts and no-change updates with a batch in every slice
+    load_case("workload");
+    program_case();
+    count = case_prefix(8);
+    kill_modulus = 7;
+    start_episode(count, '0);
+    start_source(count);
+    fork
+      finish_episode("tmax in every slice", 0);
+      begin
+
+        // send each batch a stale update whose generation differs in bit 0 only
+        for (int batch = 0; batch < count / FULL_BATCH; batch++) begin
+          int ray;
+          while (batch_slice[batch] < 0 && episode_open)
+            @(posedge clk);
+          ray = busiest_ray(batch);
+          queue_update(UPDATE_STALE, ray, make_handle(batch_slice[batch], batch_generation[batch] ^ 1,
+                                                      ray % FULL_BATCH), rays[ray][271:256], FP32_MINUS_ONE, 0);
+        end
+        note("a stale update to every slice, its generation one off in bit 0");
+      end
+    join
+    kill_modulus = 0;
     check_registers("tmax");
     note($sformatf("%0d t-max updates sent, %0d surely dropped, %0d may have been dropped", updates_sent,
                    updates_sure_dropped, updates_uncertain));
     noop_modulus = 0;
-    case_updates_on = 0;
   endtask
+
+  // ray of the second half of a batch with the most expected items, not one that gets cut
+  function automatic int busiest_ray(input int batch);
+    int items [int];
+    int best;
+    for (int i = 0; i < expected_count; i++) begin
+      int ray;
+      ray = ray_of_tag[int'(item_tag(expected[i]))];
+      if (ray / FULL_BATCH == batch && ray % FULL_BATCH >= FULL_BATCH / 2
+          && !(kill_modulus > 0 && ray % kill_modulus == 3))
+        items[ray] = items.exists(ray) ? items[ray] + 1 : 1;
+    end
+    best = batch * FULL_BATCH + FULL_BATCH - 1;
+    foreach (items[ray])
+      if (!items.exists(best) || items[ray] > items[best])
+        best = ray;
+    return best;
+  endfunction
 
   task automatic test_csr();
     logic [31:0] patterns [3] = '{32'hFFFF_FFFF, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
@@ -1937,6 +2035,7 @@ module rtu_tb;
       "reset_core": test_reset_core();
       "reset_reg": test_reset_reg();
       "reset_both": test_reset_both();
+      "r2_deep": test_overflow();
       default: test_directed(test_name);
     endcase
 
