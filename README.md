@@ -15,52 +15,55 @@ signal pin on the north edge, which faces the top's spine.
 
 ## Targets and measured results
 
-Figures come from the runs named in the last column, recorded in `runs/`. Slice figures are from
-the whole sign-off run slice-signoff-1 (commit f641b94), top figures from the top's placement run
-top-place-8 (commit 6da9490), unless the row says otherwise. Paths through the SRAMs are estimates,
-because the SRAM timing views are typical only.
+Slice figures come from the whole sign-off run slice-signoff-2 (RTL of commit f6b5ec5, layout of
+commit f641b94 with the GDS merge of commit 4690a08), top figures from the whole sign-off
+run top-signoff-1 (commit dd5369f's flow), and flat timing from `make check-flat-timing` on those
+two layouts. Each run has a record in `runs/`. Paths through the SRAMs are estimates, because the
+SRAM timing views are typical only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.25 ns, 38 ps uncertainty, 5% OCV | slice +28.1 ps (routed, extracted) | slice-signoff-1 |
-| | | top +50.5 ps (placed), +59.5 ps (global route) | top-place-8 |
-| Hold at FF | 10 ps uncertainty | slice +5.4 ps | slice-signoff-1 |
-| Register clock | 100 MHz, asynchronous, 300 ps uncertainty | top placed, met | top-place-8 |
-| Scan shift | 100 MHz, chains of at most 350 flops | slice: 32 chains of 342 to 343, shift simulated on the routed netlist | slice-route-2 |
-| SLVT share | at most 25% of cells | slice 0%, top 0% (placed) | slice-place-7, top-place-8 |
-| Slice utilization and aspect | 56%, about 1:1 | 55.7% at the floorplan (cells from synthesis), 63.3% routed; 140.13 x 140.67 um | slice-signoff-1 |
-| Channels between slices | at most 10 um | 9.918 um | top-place-8 |
-| Static IR drop | 3% total: 0.8% slice, 2.2% top | slice 0.62% | slice-signoff-1 |
-| Node latency, port to packing register | at most 14 core cycles | 12 | slice-signoff-1 (bench) |
-| Throughput, workload run | at least 6,400 box tests per 1,000 cycles | 6,633 | slice-signoff-1 (bench) |
-| Placed cells | about 223,000 in total | slice 50,067 routed, top 43,213 placed: about 443,700 | slice-signoff-1, top-place-8 |
-| Routing layers | slice M1-M6, top M1-M7, M8-M9 power | slice M2-M6 used, nothing above | slice-signoff-1 |
+| Core clock, setup at SS 0.63 V 100 C | 1.25 ns, 38 ps uncertainty, 5% OCV | slice +28.1 ps, top +64.7 ps, flat +27.6 ps | slice-signoff-2, top-signoff-1, flat timing |
+| Hold at FF | 10 ps uncertainty | slice +5.4 ps, top +9.7 ps, flat +5.4 ps | slice-signoff-2, top-signoff-1, flat timing |
+| Register clock | 100 MHz, asynchronous, 300 ps uncertainty | met in both modes | top-signoff-1 |
+| Scan shift | 100 MHz, chains of at most 350 flops | 282 chains (26 top, 32 a slice), longest 343; shift simulated through all on the routed netlists | slice-signoff-2, scan-shift-top |
+| SLVT share | at most 25% of cells at each level | 0% at both levels | check-slvt |
+| Slice utilization and aspect | 56%, about 1:1 | 55.7% at the floorplan (cells from synthesis), 63.3% routed; 140.13 x 140.67 um | slice-signoff-2 |
+| Channels between slices | at most 10 um | 9.918 um | top-signoff-1 |
+| Static IR drop | 0.8% slice, 2.2% top | slice 0.62%, top 1.89% (this top run counted no slice current, see the open items) | slice-signoff-2, top-signoff-1 |
+| Node latency, port to packing register | at most 14 core cycles | 12 | bench, both runs |
+| Throughput, workload run | at least 6,400 box tests per 1,000 cycles | 6,633 (model estimate 6,819) | bench, both runs |
+| Placed cells | about 223,000 in total | 8 x 50,067 + 53,438 = 453,974 | check-cells |
+| Routing layers | slice M1-M6, top M1-M7, M8-M9 power | as specified | both runs |
+
+The workload behind the throughput figure is 4,096 tile-coherent camera rays in sixteen 256-ray
+batches on a 400-box scene, with a node-cache latency of 4 cycles, a mean span of 80.8 rays and
+0.067 leaf items a box test (the test cases' README, section workload).
 
 `LANES` stays at 1. The first synthesis gave 44,955 cells for a slice and 35,181 for the top, so
 eight slices and the top come to about 395,000 synthesized cells at one lane, already above the
 planned 223,000. Two lanes would add a second box lane (about 15,700 cells) and a wider filter in
 every slice, moving further from the plan. The slice is within its ceiling of 52,000 cells, and
-the top's own 35,181 synthesized cells are within the 1.5 times allowance on its planned 30,000.
+the top's 35,118 synthesized cells are within the 1.5 times allowance on its planned 30,000.
 
 ## What is closed and what is open
 
-Closed at slice level in slice-signoff-1: bench, gate-level simulation, coverage (99.3% of lines,
-99.4% of branches), equivalence, structure, crossings, slack in both modes at SS, TT and FF,
-clocks, electrical, placement, routing, grid, power and IR drop. DRC and LVS passed on the GDS
-rebuilt with the cell LEFs (slice-decks-1).
+The slice's second whole run (slice-signoff-2) failed only on three pending rows under which
+nothing failed any more (mutants, rtl and record). Those rows are removed, and a third whole run
+was started from commit 725bd2d; its verdict is not in this commit. The top's first whole run
+passed 26 checks. Its structure and crossings failures were fixed by entries that a rerun of those
+two checks passed, its mutants pass, and its levels check needs a whole slice run that passes.
 
 Open (each is listed in `signoff/pending` with its figure):
 
-- Mutants: the benches caught 20 of 30 mutants and 13 of 20 in control logic, against 85% and
-  70%.
-- The rtl check could not pair six re-encoded lane registers. They are now listed as re-encoded,
-  because the equivalence target proves the routed netlist equal to the RTL; a new whole run has
-  to confirm this.
-- The top is placed and globally routed but has no clock tree, routing or GDS yet, and the top's
-  own scan chains are not stitched, so no whole sign-off of the top has been run.
-- The design is not signed off: no run has given SIGNOFF PASS at either level.
+- The top has not had a whole run since the slice's came out clean, so the levels check, the
+  record and the IR drop with the slices' own current are not yet judged at the top.
+- The total of placed cells is about twice the planned 223,000.
+- The design is not signed off: no run has given SIGNOFF PASS at both levels yet.
 
-RTL freeze has not been declared.
+RTL freeze is declared at commit f6b5ec5, the last commit that changed `rtl/`. After freeze
+an RTL change needs a reason from a report, a review finding or a failing test, written in its
+commit.
 
 ## Running it
 
@@ -73,7 +76,8 @@ simulation and equivalence tools listed in `tools/README.rst`, and the ASAP7 pla
 | `make check` | the checks that CI runs: model self-check, lock, design and bench at both levels, slice flow through scan stitching, placed-design check, equivalence, early sign-off at both levels, floorplan checks |
 | `make bench` | the twelve testbench runs and a random-start run, with a pass count |
 | `make backend-slice` | the slice from synthesis to GDS and its views for the top |
-| `make top` | the top through global route |
+| `make backend-top` | the top from its floorplan to GDS |
+| `make signoff` | the whole sign-off at both levels, then the project's own checks (`doc/signoff.rst`) |
 | `signoff run signoff/rtu_slice.toml` | the whole sign-off of the slice |
 
 The test command is `make check`; CI runs it through `.ci/run`.
