@@ -30,8 +30,8 @@ step() {
 step model python3 model/check.py
 
 # RTL, bench and mutants at both levels
-step signoff-slice signoff run signoff/rtu_slice.toml --only lock,design,bench,mutants
-step signoff-top signoff run signoff/rtu.toml --only lock,design,bench,mutants
+step signoff-slice signoff run signoff/rtu_slice.toml --only lock,design,bench,mutants,coverage
+step signoff-top signoff run signoff/rtu.toml --only lock,design,bench,mutants,coverage
 
 # slice flow through placement, then equivalence of its netlist with the RTL
 step flow-slice make synth stitch-slice
