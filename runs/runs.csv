@@ -24,3 +24,5 @@ slice-signoff-1,rtu_slice,sign-off,28.1,0.0,5.4,0,127520,19636,63.3,50067
 slice-decks-1,rtu_slice,sign-off drc and lvs,,,,,0,19636,63.3,50067
 top-place-8,rtu,global route,59.5,0.0,3.8,0,,5919,,43132
 top-signoff-1,rtu,sign-off,64.7,0.0,9.7,0,0,203170,81.4,54996
+slice-signoff-2,rtu_slice,sign-off,28.1,0.0,5.4,0,0,19636,63.3,50067
+slice-signoff-3,rtu_slice,sign-off,28.1,0.0,5.4,0,0,19636,63.3,50067

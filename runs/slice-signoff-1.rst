@@ -51,3 +51,13 @@ proves the whole netlist equal to the RTL in 10 s, so the six registers are list
      - 6,633 (goal 6,400)
    * - node latency, worst
      - 12 cycles (limit 14)
+
+Later runs
+----------
+
+slice-signoff-2 (22 minutes, from commit 3f76679 with the working tree's new tests) passed every
+check but three, each failing only on a pending row under which nothing failed any more: mutants
+(now caught), rtl (the re-encoded registers accepted) and record. The rows were removed.
+slice-signoff-3 (21 minutes, from commit 725bd2d) passed 27 checks and failed only the record
+check's item on the last stale row, ``rtu_slice:record``, which the run had read before the row was
+removed. Its figures equal those above.

@@ -15,7 +15,7 @@ signal pin on the north edge, which faces the top's spine.
 
 ## Targets and measured results
 
-Slice figures come from the whole sign-off run slice-signoff-2 (RTL of commit f6b5ec5, layout of
+Slice figures come from the whole sign-off runs slice-signoff-2 and slice-signoff-3 (equal figures) (RTL of commit f6b5ec5, layout of
 commit f641b94 with the GDS merge of commit 4690a08), top figures from the whole sign-off
 run top-signoff-1 (commit dd5369f's flow), and flat timing from `make check-flat-timing` on those
 two layouts. Each run has a record in `runs/`. Paths through the SRAMs are estimates, because the
@@ -48,11 +48,13 @@ the top's 35,118 synthesized cells are within the 1.5 times allowance on its pla
 
 ## What is closed and what is open
 
-The slice's second whole run (slice-signoff-2) failed only on three pending rows under which
-nothing failed any more (mutants, rtl and record). Those rows are removed, and a third whole run
-was started from commit 725bd2d; its verdict is not in this commit. The top's first whole run
-passed 26 checks. Its structure and crossings failures were fixed by entries that a rerun of those
-two checks passed, its mutants pass, and its levels check needs a whole slice run that passes.
+The slice's third whole run (slice-signoff-3, from commit 725bd2d) passed 27 checks. Its one
+failure was the record check's item on a pending row (`rtu_slice:record`) under which nothing
+failed any more. That row was already removed from the committed pending list when the run ended,
+but the run had read the list at its start, so no run has yet given SIGNOFF PASS at the slice. The
+top's first whole run passed 26 checks. Its structure and crossings failures were fixed by entries
+that a rerun of those two checks passed, its mutants pass, and its levels check needs a whole
+slice run that passes.
 
 Open (each is listed in `signoff/pending` with its figure):
 
