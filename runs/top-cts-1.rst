@@ -19,7 +19,7 @@ Part                        Cells   Placed by
 ==========================  ======  =========================================
 roots, channel, H, taps     12      the script (BUFx16f)
 delay ahead of the taps     5       the balance steps (BUFx2)
-trees below the taps        459     the tree builder
+trees below the taps        471     the tree builder
 ==========================  ======  =========================================
 
 Balance against the slices
@@ -30,9 +30,12 @@ top's must be clocked together. A slice register is clocked at the arrival at
 its ``clk`` pin plus the slice's own tree, which its timing view gives as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` tables of the ``clk`` pin.
 The script reads the mean of the two at the pin's slew (247 ps at SS and 141 ps
-at FF on routed wires). It compares each branch's mean arrival at the slow
-corner, and puts a delay buffer at the split ahead of each branch that is more
-than 12 ps early, until the spread stops shrinking. This is done on placement
+at FF on routed wires). It compares the mean arrivals of the three branches at
+the slow corner until they lie within 12 ps. Each round it tries a delay buffer
+at the split ahead of the branches more than 12 ps behind the latest, and ahead
+of those more than 6 ps behind, and keeps the better try if it narrows the
+spread. A BUFx2 at the split delays a branch by about 23 ps at SS, so a single
+rule overshot one branch or left another behind. This is done on placement
 estimates after the tree is built and again after the first global route,
 because only the router knows the trunks' layers. In an earlier run the global
 route's estimate of the offset matched extraction within 1 ps, where the
@@ -40,46 +43,48 @@ placement estimate was 7 ps off.
 
 .. code-block:: text
 
-   clock: before balancing, slices 532.2 ps, registers 469.0 ps, gates 487.0 ps
-   clock: delay ahead of registers and gates, slices 530.2 ps, registers 498.5 ps, gates 518.3 ps
-   clock: delay ahead of registers, slices 530.1 ps, registers 521.4 ps, gates 518.4 ps
+   clock: before balancing, slices 532.2 ps, registers 469.0 ps, gates 491.1 ps
+   clock: delay kept ahead of registers and gates, slices 530.2 ps, registers 498.5 ps, gates 522.4 ps
+   clock: delay ahead of registers and gates would leave slices 530.1 ps, registers 521.1 ps, gates 545.6 ps
+   clock: delay kept ahead of registers, slices 530.1 ps, registers 521.5 ps, gates 522.7 ps
    clock: 3 delay buffers added
    ...
-   clock: before balancing, slices 503.4 ps, registers 489.2 ps, gates 488.8 ps   (global route)
-   clock: delay ahead of registers and gates, slices 503.4 ps, registers 512.3 ps, gates 512.1 ps
+   clock: before balancing, slices 505.1 ps, registers 488.3 ps, gates 493.9 ps   (global route)
+   clock: delay ahead of registers would leave slices 505.1 ps, registers 511.0 ps, gates 494.0 ps
+   clock: delay kept ahead of registers and gates, slices 505.2 ps, registers 510.8 ps, gates 517.3 ps
    clock: 2 delay buffers added
 
 Arrivals on extracted wires of the routed top, against the mean arrival at the
-top's own registers:
+top's own registers (509.6 ps at SS, 283.8 ps at FF):
 
 =========  ==========  ==========  ==========  ==========
 Slice      SS pin      SS offset   FF pin      FF offset
 =========  ==========  ==========  ==========  ==========
-u_slice_0  250.3 ps    -11.4 ps    150.9 ps    +8.9 ps
-u_slice_1  250.2 ps    -11.5 ps    150.8 ps    +8.8 ps
-u_slice_2  248.8 ps    -13.0 ps    149.5 ps    +7.5 ps
-u_slice_3  248.7 ps    -13.1 ps    149.4 ps    +7.3 ps
-u_slice_4  250.6 ps    -11.2 ps    151.2 ps    +9.2 ps
-u_slice_5  250.6 ps    -11.3 ps    151.2 ps    +9.1 ps
-u_slice_6  249.6 ps    -12.3 ps    150.3 ps    +8.2 ps
-u_slice_7  249.6 ps    -12.4 ps    150.3 ps    +8.2 ps
+u_slice_0  253.0 ps    -9.2 ps     153.0 ps    +10.5 ps
+u_slice_1  253.0 ps    -9.3 ps     152.9 ps    +10.4 ps
+u_slice_2  250.6 ps    -12.1 ps    150.9 ps    +8.2 ps
+u_slice_3  250.6 ps    -12.1 ps    150.9 ps    +8.2 ps
+u_slice_4  251.5 ps    -11.2 ps    151.8 ps    +9.2 ps
+u_slice_5  251.4 ps    -11.2 ps    151.8 ps    +9.1 ps
+u_slice_6  251.2 ps    -11.5 ps    151.6 ps    +8.9 ps
+u_slice_7  251.2 ps    -11.5 ps    151.6 ps    +8.9 ps
 =========  ==========  ==========  ==========  ==========
 
-The offset is the slice's registers (pin plus own tree) less the top's mean
-(508.8 ps at SS, 283.3 ps at FF). The slices stand about 12 ps earlier than the
-top at SS and 8 ps later at FF, because the trunk to their pins is mostly wire
-and their own tree, like the top's, is mostly cells.
+The offset is the slice's registers (pin plus own tree) less the top's mean.
+The slices stand about 11 ps earlier than the top at SS and 9 ps later at FF,
+because the trunk to their pins is mostly wire and their own tree, like the
+top's, is mostly cells.
 
 ===============================  =============  =============
 Routed, mean (earliest, latest)  SS             FF
 ===============================  =============  =============
-top registers on the free clock  509.2 (500.7,  283.2 (275.5,
-                                 513.2) ps      287.9) ps
-top registers behind the gates   506.5 (495.5,  283.8 (272.6,
-                                 517.8) ps      295.4) ps
-``reg_clk`` registers            205.0 (181.4,  112.1 (98.6,
-                                 219.4) ps      120.1) ps
-largest slew at a register       39.7 ps        21.9 ps
+top registers on the free clock  508.9 (501.2,  283.0 (275.5,
+                                 513.7) ps      287.2) ps
+top registers behind the gates   513.2 (498.3,  288.6 (276.0,
+                                 524.4) ps      297.4) ps
+``reg_clk`` registers            206.9 (183.0,  113.3 (99.6,
+                                 222.5) ps      121.9) ps
+largest slew at a register       38.8 ps        21.9 ps
 ===============================  =============  =============
 
 Clock gates and the register front end
@@ -96,7 +101,7 @@ came about 180 ps late:
    [INFO RSZ-0032] Inserted 9844 hold buffers.
 
 With the gates on a tap of their own, balanced like the slices, the two sets of
-registers are clocked within 3 ps of each other on average. The gates themselves are
+registers are clocked within 6 ps of each other on average. The gates themselves are
 clocked about 200 ps before the registers that launch their enables, which
 those paths can afford (worst setup slack at sign-off +61 ps, on an input path).
 
@@ -128,11 +133,11 @@ and a balance that is measured, adjusted and printed at both corners.
 ======================================  ===============  ===============
 At the clock tree step                  Tree builder     Hand trunk
 ======================================  ===============  ===============
-top registers, mean at SS               535.6 ps         520.9 ps
-slice registers less the top's, SS      -15 ps           +9 ps
+top registers, mean at SS               535.6 ps         521.7 ps
+slice registers less the top's, SS      -15 ps           +8 ps
 slice registers less the top's, FF      +1 ps            +21 ps
-the same, routed after the rebalance    (not routed)     -12, +8 ps
-clock buffers                           324              476 (routed)
+the same, routed after the rebalance    (not routed)     -11, +9 ps
+clock buffers                           324              488 (routed)
 ======================================  ===============  ===============
 
 On placement estimates the tree builder's own balance looked better, and only
@@ -144,18 +149,19 @@ Repair and hold
 
 The constraints are read again with ``::clock_tree_built`` set, so the port
 budgets count from the built tree, and setup and hold are repaired at SS and
-FF with a 5 ps hold margin. Of the 4,822 hold buffers, most stand between input
-ports (``node_rsp_data``, ``ray_in_*``, ``tmax_*``) and their first registers,
+FF with a 5 ps hold margin. Of the 4,547 hold buffers that repair leaves, most
+stand between input ports (``node_rsp_data``, ``ray_in_*``, ``tmax_*``) and
+their first registers,
 because every input has a minimum delay of 0 from the mean clock arrival and 5%
 of on-chip variation on about 500 ps of insertion asks for 50 to 80 ps at SS.
 
 ==========================  ============  ============
 Figure                      Stitched      Clock tree
 ==========================  ============  ============
-worst setup slack           +61.2 ps      +32.6 ps
-worst hold slack            (ideal)       +6.4 ps
-top cells                   43,278        48,496
-top cell area with taps     6,573 um2     7,073 um2
+worst setup slack           +67.7 ps      +31.2 ps
+worst hold slack            (ideal)       +7.4 ps
+top cells                   43,260        48,293
+top cell area with taps     6,566 um2     7,070 um2
 ==========================  ============  ============
 
 Slack after the tree is on placement estimates with both corners loaded.

@@ -89,15 +89,15 @@ flop of each chain now drives its ``scan_out`` pin across a north-row slice,
 
 Setup repair now follows in the stitch step. The same netlist then met with
 +0.5 ps, and with ``scan_en``'s own paths left untimed (next section) the
-stitched design has +61.2 ps.
+stitched design has +67.7 ps.
 
 ==========================  ============  ============  ============
 Figure                      Placed         Stitched,     Stitched,
                                            slew repair   setup repair
 ==========================  ============  ============  ============
-worst setup slack           +70.7 ps      -419.0 ps     +61.2 ps
-top cells                   43,025        (not kept)    43,278
-top cell area with taps     6,528 um2                   6,573 um2
+worst setup slack           +70.7 ps      -419.0 ps     +67.7 ps
+top cells                   43,025        (not kept)    43,260
+top cell area with taps     6,528 um2                   6,566 um2
 ==========================  ============  ============  ============
 
 The middle column is from the first stitch, on the placement before the last
@@ -110,11 +110,20 @@ Constraints in the flow
 Sign-off holds ``scan_en`` in each mode, and the flow frees it so that the
 shift paths through ``SI`` are timed and get hold repair. Freed, ``scan_en``'s
 own paths reach every ``SE`` pin across the die within half a core cycle and
-missed by 75 ps after the clock tree, so the flow leaves them untimed. The
-constraints give every scan port to ``clk``, so ``scan_in[25]`` also reaches
-chain 25's ``reg_clk`` flops under the crossing's 1.25 ns bound, counted from
-the core clock's mean arrival. The flow leaves that path out as well. Sign-off
-times it, and fails it, in both modes (see the routing record).
+missed by 75 ps after the clock tree, so the flow leaves them untimed.
+
+The constraints first gave every scan port to ``clk``. Chain 25's ports then
+reached its ``reg_clk`` flops under the crossing's 1.25 ns bound, counted from
+the core clock's mean arrival, and sign-off failed them in both modes:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.076149 ns (at least 0), scan_in[25] to reg_reset_pipe[0]$_DFF_P_/SI
+   fail setup/shift/SS: -4.4512 ns (at least 0), scan_in[25] to reg_reset_pipe[0]$_DFF_P_/SI
+   fail output_setup/shift/SS: -4.0555 ns (at least 0), u_csr_frontend.held_addr[2]$_DFFE_PP_/QN to scan_out[25]
+
+``scan_in[25]`` and ``scan_out[25]`` now count from ``reg_clk`` with half its
+period, and those paths meet.
 
 Checks
 ------

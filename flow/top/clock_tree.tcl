@@ -141,82 +141,104 @@ proc remove_buffer {buffer} {
   }
   odb::dbInst_destroy $buffer
   foreach iterm $loads {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $iterm disconnect
     $iterm connect $input
+    $inst setDoNotTouch $kept
   }
   odb::dbNet_destroy $output
 }
 
-# Balance the clk branches at the slow corner. A delay buffer goes at the split ahead of each branch that is
-# more than clock_balance_window early, until the spread stops shrinking. Ahead of the slices it is a trunk
-# buffer, because it drives both halves of the H. On a routed design each step is routed globally.
-proc balance_clock_branches {name routed} {
-  global clock_balance_window clock_balance_limit trunk_buffer clock_delay_buffer
+# Put one delay buffer at the split ahead of each of the given branches, time the design again and return
+# the buffers. On a routed design the step is routed globally.
+proc delay_branches {name branches routed} {
+  global trunk_buffer clock_delay_buffer
   set loads [dict create slices {clk_west_1/A clk_east_1/A} registers clk_register_tap/A gates clk_gate_tap/A]
   set buffers [dict create slices $trunk_buffer registers $clock_delay_buffer gates $clock_delay_buffer]
   set split [[ord::get_db_block] findInst clk_register_tap]
   set place [list [ord::dbu_to_microns [[$split getBBox] xCenter]] [ord::dbu_to_microns [[$split getBBox] yCenter]]]
+  if {$routed} {
+    global_route -start_incremental
+  }
+  set step {}
+  foreach branch $branches {
+    set load_cells [lmap pin [dict get $loads $branch] {get_cells [lindex [split $pin /] 0]}]
+    unset_dont_touch $load_cells
+    set buffer [insert_buffer -buffer_cell [dict get $buffers $branch] -load_pins [dict get $loads $branch] \
+      -location $place -buffer_name ${name}_$branch -net_name ${name}_$branch]
+    lappend step [sta::sta_to_db_inst $buffer]
+    set_dont_touch $load_cells
+  }
+  detailed_placement
+  retime $routed
+  return $step
+}
+
+# Take delay buffers out again and time the design again.
+proc undo_delay {step routed} {
+  if {$routed} {
+    global_route -start_incremental
+  }
+  foreach buffer $step {
+    remove_buffer $buffer
+  }
+  retime $routed
+}
+
+proc retime {routed} {
+  if {$routed} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+# Balance the clk branches at the slow corner, until their means lie within clock_balance_window. Each round
+# tries a delay buffer at the split ahead of the branches that are more than the window behind the latest,
+# and ahead of those more than half the window behind, and keeps the better try while the spread shrinks.
+# Ahead of the slices the delay is a trunk buffer, because it drives both halves of the H.
+proc balance_clock_branches {name routed} {
+  global clock_balance_window clock_balance_limit
   set branches [clock_branches]
   set arrivals [branch_arrivals $branches slow]
   puts "clock: before balancing, [format_arrivals $arrivals]"
   set added 0
-  while {$added < $clock_balance_limit} {
+  set round 0
+  while {$added < $clock_balance_limit && [spread $arrivals] > $clock_balance_window} {
+    incr round
     set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-    set early {}
-    dict for {branch time} $arrivals {
-      if {$latest - $time > $clock_balance_window} {
-        lappend early $branch
+    set tries {}
+    foreach lag [list $clock_balance_window [expr {$clock_balance_window / 2}]] {
+      set early [lmap {branch time} $arrivals {expr {$latest - $time > $lag ? $branch : [continue]}}]
+      if {[llength $early] > 0 && $early ni $tries} {
+        lappend tries $early
       }
     }
-    if {[llength $early] == 0} {
-      break
-    }
 
-    # add one delay buffer ahead of each early branch
-    if {$routed} {
-      global_route -start_incremental
+    # time each try, then make the best one again
+    set best ""
+    foreach early $tries {
+      set step [delay_branches ${name}_$round $early $routed]
+      set trial [branch_arrivals $branches slow]
+      undo_delay $step $routed
+      puts "clock: delay ahead of [join $early { and }] would leave [format_arrivals $trial]"
+      if {$best eq "" || [spread $trial] < [spread [lindex $best 1]]} {
+        set best [list $early $trial]
+      }
     }
-    set step {}
-    foreach branch $early {
-      incr added
-      set load_cells [lmap pin [dict get $loads $branch] {get_cells [lindex [split $pin /] 0]}]
-      unset_dont_touch $load_cells
-      lappend step [insert_buffer -buffer_cell [dict get $buffers $branch] -load_pins [dict get $loads $branch] \
-        -location $place -buffer_name ${name}_$added -net_name ${name}_$added]
-      set_dont_touch $load_cells
-    }
-    detailed_placement
-    if {$routed} {
-      global_route -end_incremental
-      estimate_parasitics -global_routing
-    } else {
-      estimate_parasitics -placement
-    }
-    set trial [branch_arrivals $branches slow]
-
-    # take the step back if it widened the spread
+    lassign $best early trial
     if {[spread $trial] >= [spread $arrivals]} {
-      if {$routed} {
-        global_route -start_incremental
-      }
-      foreach buffer $step {
-        remove_buffer $buffer
-      }
-      incr added -[llength $step]
-      if {$routed} {
-        global_route -end_incremental
-        estimate_parasitics -global_routing
-      } else {
-        estimate_parasitics -placement
-      }
-      puts "clock: delay ahead of [join $early { and }] would leave [format_arrivals $trial], taken back"
       break
     }
-    foreach buffer $step {
+    foreach buffer [delay_branches ${name}_$round $early $routed] {
       set_dont_touch [get_cells [$buffer getName]]
+      incr added
     }
-    set arrivals $trial
-    puts "clock: delay ahead of [join $early { and }], [format_arrivals $arrivals]"
+    set arrivals [branch_arrivals $branches slow]
+    puts "clock: delay kept ahead of [join $early { and }], [format_arrivals $arrivals]"
   }
   puts "clock: $added delay buffers added"
 }

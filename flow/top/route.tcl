@@ -15,7 +15,7 @@ set_wire_values
 set_extraction_rules_file $extraction_rules
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
 
 set block [ord::get_db_block]
 set slices [slice_instances]

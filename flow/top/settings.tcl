@@ -121,13 +121,10 @@ set physical_cells {TAPCELL_ASAP7_75t_* FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
 
 # Free scan_en after the constraints are read, so that the shift paths through SI are timed and get hold
 # repair. Sign-off holds scan_en in each mode, so its own paths to the SE pins, which cross the die from a
-# port budget of half a core cycle, are left untimed. The constraints give every scan port to clk, so
-# scan_in would also reach the reg_clk flops under the crossing's 1.25 ns bound from the core clock's mean
-# arrival. Those paths are left to sign-off too.
+# port budget of half a core cycle, are left untimed.
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
   set_false_path -from [get_ports scan_en]
-  set_false_path -from [get_ports scan_in*] -to [get_clocks reg_clk]
 }
 
 # placement
@@ -181,7 +178,7 @@ set clock_wire_layer M5
 set clock_max_skew 30
 set hold_margin 5
 
-# The slices' registers and the top's are balanced at the slow corner to within half a delay buffer.
+# The slices' registers and the top's are balanced at the slow corner to within about half a delay buffer.
 set clock_delay_buffer BUFx2_ASAP7_75t_R
 set clock_balance_window 12.0
 set clock_balance_limit 24
@@ -192,8 +189,11 @@ set clock_layers M4-M7
 set layer_adjustment 0.25
 
 # routing
-# Detailed routing starts only from a global route with no overflow and a setup miss within this limit.
+# Detailed routing starts only from a global route with no overflow and a setup miss within this limit. The
+# routing step keeps 80% of each layer's tracks for the global router, not 75%. At 75% single gcell edges at
+# the slices' pin edges went one track over with free tracks left, and detailed routing cleared them.
 set route_slack_limit 20
+set route_layer_adjustment 0.2
 set extraction_rules $platform_dir/rcx_patterns.rules
 
 # Fill after routing with plain fillers alone, in every flavour that the rows hold. Decap cells bring M1 shapes
