@@ -9,7 +9,9 @@ EQCHECK_BUDGET ?= 600
 
 # netlists under proof
 EQCHECK_SYNTH ?= build/synth
-EQCHECK_PLACED ?= build/slice/placed.odb
+# PLACED_DATABASE names the placed or routed slice outside this folder
+PLACED_DATABASE ?= build/slice/placed.odb
+EQCHECK_PLACED ?= $(PLACED_DATABASE)
 
 # libraries at the slow corner, in the flavours that synthesis and layout use
 EQCHECK_VT = $(or $(CELL_VT),RVT LVT)
@@ -82,6 +84,14 @@ define eqcheck_prove
 endef
 
 .PHONY: eqcheck eqcheck-slice-synth eqcheck-slice-placed eqcheck-top-synth eqcheck-bad
+
+# names used outside this folder
+.PHONY: equivalence equivalence-slice-synth equivalence-slice-placed equivalence-top-synth equivalence-bad
+equivalence: eqcheck
+equivalence-slice-synth: eqcheck-slice-synth
+equivalence-slice-placed: eqcheck-slice-placed
+equivalence-top-synth: eqcheck-top-synth
+equivalence-bad: eqcheck-bad
 
 eqcheck: eqcheck-slice-synth eqcheck-slice-placed eqcheck-top-synth
 

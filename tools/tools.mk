@@ -35,3 +35,10 @@ endef
 
 # four-state testbench run, used by tb/bench.mk
 FOUR_STATE_SIM := poppy sim --top rtu_tb --seed 1 --timescale 1ns/1ps --threads 1 --build-threads 2
+
+# the tools that the checks call, each found on the path or the target fails
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck openroad verilator
+.PHONY: tools-present
+tools-present:
+	@missing=; for command in $(TOOL_COMMANDS); do command -v $$command > /dev/null || missing="$$missing $$command"; done; \
+	if [ -n "$$missing" ]; then echo "tools-present: missing:$$missing"; exit 1; fi; echo "tools-present: $(TOOL_COMMANDS)"
