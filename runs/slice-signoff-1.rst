@@ -22,7 +22,7 @@ reads the cell and SRAM LEFs too. A run of drc and lvs alone on the new GDS pass
 (``--only drc,lvs``, 2.7 minutes).
 
 The rtl check could not pair six lane registers that synthesis re-encodes. The equivalence
-target on the routed database (``make eqcheck-slice-placed EQCHECK_PLACED=build/slice/final.odb``)
+target on the routed database (``make equivalence-slice-placed PLACED_DATABASE=build/slice/final.odb``)
 proves the whole netlist equal to the RTL in 10 s, so the six registers are listed under
 ``[[retimed]]`` with that reason. The mutant survivors need better tests and stay open.
 

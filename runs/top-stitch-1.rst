@@ -140,4 +140,4 @@ recorded length, first flop and last flop. The trace was a one-off script and
 is not part of the flow.
 
 Not run: the scan shift simulation of the top, which ``tests/scan_shift`` does
-not cover yet, and eqcheck on the stitched top.
+not cover yet, and equivalence on the stitched top.

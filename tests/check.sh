@@ -39,7 +39,7 @@ step placed-slice make check-placed-slice
 step placed-bad make check-placed-bad
 step reset-paths make check-reset-paths
 step reset-paths-bad make check-reset-paths-bad
-step eqcheck make eqcheck EQCHECK_PLACED=build/slice/stitched.odb
+step equivalence make equivalence PLACED_DATABASE=build/slice/stitched.odb
 
 # constraints and taps before routing, at both levels
 step early-slice signoff run signoff/rtu_slice.toml --early build/slice/stitched.def
