@@ -39,7 +39,7 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 # Synthesis re-encodes these lane registers, so they have no partner of the same function. The equivalence
-# target on the routed database (eqcheck-slice-placed with EQCHECK_PLACED=build/slice/final.odb) proves the
+# target on the routed database (equivalence-slice-placed with PLACED_DATABASE=build/slice/final.odb) proves the
 # whole netlist equal to the RTL.
 [[retimed]]
 registers = ["g_lane[0].u_box_lane.scale_infinite_1*", "g_lane[0].u_box_lane.scale_up_infinite_1*", "g_lane[0].u_box_lane.out_hit*"]
