@@ -31,3 +31,4 @@ top-stitch-1,rtu,scan stitching,67.7,0.0,18.6,,,6566,,43260
 top-cts-1,rtu,clock tree,31.2,0.0,7.4,,,7070,,48293
 top-route-1,rtu,detailed route,70.9,0.0,6.0,0,0,7573,,54252
 top-signoff-2,rtu,sign-off slack electrical clocks placement routing grid,81.7,0.0,4.7,0,0,203170,81.3,54252
+slice-signoff-4,rtu_slice,sign-off,28.1,0.0,5.4,0,0,19636,63.3,50067

@@ -61,3 +61,21 @@ check but three, each failing only on a pending row under which nothing failed a
 slice-signoff-3 (21 minutes, from commit 725bd2d) passed 27 checks and failed only the record
 check's item on the last stale row, ``rtu_slice:record``, which the run had read before the row was
 removed. Its figures equal those above.
+
+slice-signoff-4 (23 minutes with eight cores, from commit 0b3612e, the same RTL, layout and GDS)
+is the first whole slice run to give SIGNOFF PASS, with ``--record``. Its figures equal those
+above. Excerpt of its summary:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 45 of the die's 225 windows; --seed draws others
+           note: 17226 markers lie in 11 rules that stock blocks break too, and are not judged
+   PASS  rtl          7 of 7 items passed
+           note: not a full proof: 3088 of 33122 compare points rest on 20000 random cycles
+   PASS  mutants      2 of 2 items passed
+   PASS  ir           2 of 2 items passed
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rtu_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
