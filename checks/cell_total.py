@@ -17,7 +17,7 @@ def planned(limits):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Report the unit's placed cells against the planned 223,000.")
+    parser = argparse.ArgumentParser(description="Count the unit's placed cells against the plan.")
     parser.add_argument("--slice", nargs="+", required=True, help="slice DEFs, latest stage first")
     parser.add_argument("--top", nargs="+", required=True, help="top DEFs, latest stage first")
     parser.add_argument("--slice-limits", required=True)
@@ -26,6 +26,7 @@ def main():
 
     # Count logic cells alone. Fill, decap, taps, SRAMs and slice instances are left out.
     counts = {}
+    ceilings = {}
     for name, candidates, limits in (("rtu_slice", arguments.slice, arguments.slice_limits),
                                      ("rtu", arguments.top, arguments.top_limits)):
         path = first_existing(candidates)
@@ -42,6 +43,7 @@ def main():
             print("cells: FAIL, the total cannot be made", flush=True)
             return 1
         counts[name] = cells
+        ceilings[name] = plan
         print(f"cells: {name}: {cells} placed cells in {path}{stage}; planned size {plan} "
               f"({100.0 * cells / plan:.0f}%)", flush=True)
 
@@ -53,7 +55,13 @@ def main():
     if total > PLANNED_UNIT_CELLS:
         print(f"cells: the unit exceeds the plan by {total - PLANNED_UNIT_CELLS} cells ({100.0 * (ratio - 1):.0f}%)",
               flush=True)
-    print("cells: PASS, report made", flush=True)
+
+    # Hold the total to the levels' planned ceilings, eight slices and the top.
+    ceiling = SLICE_COPIES * ceilings["rtu_slice"] + ceilings["rtu"]
+    if total > ceiling:
+        print(f"cells: FAIL, {total} placed cells exceed the planned ceilings' sum of {ceiling}", flush=True)
+        return 1
+    print(f"cells: PASS, {total} placed cells within the planned ceilings' sum of {ceiling}", flush=True)
     return 0
 
 
