@@ -182,6 +182,11 @@ $(TOP)/final.png: $(TOP)/final.def flow/top/picture.tcl
 	@echo "picture: $@"
 	PICTURE_ROUTED=1 $(call top_picture,$<,$@)
 
+# picture of the routed top for the README, generated and committed
+doc/images/rtu.png: $(TOP)/final.png
+	@mkdir -p $(@D)
+	cp $< $@
+
 clean-top: clean-backend-top
 clean-backend-top:
 	rm -rf $(TOP)/scan.* $(TOP)/stitch* $(TOP)/scan_*.tsv $(TOP)/cts.* $(TOP)/route.* $(TOP)/grouted.* \
