@@ -119,5 +119,6 @@ clean-slice:
 -include flow/slice_backend.mk
 include flow/ci.mk
 -include flow/top.mk
+include flow/handoff.mk
 -include tb/bench.mk
 include flow/signoff.mk
