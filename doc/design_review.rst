@@ -2,8 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the requirements before any design work, by working concrete
-cases through it and recomputing its budgets. R1 to R9 come from the first review and R10 to R14
-from a second review of the revised plan. Every finding held, and each is fixed in the
+cases through it and recomputing its budgets. R1 to R9 come from the first review, R10 to R14
+from a second review of the revised plan, and R15 from the top's first sign-off of static IR drop. Every finding held, and each is fixed in the
 specification and the design. The last column names the testbench run, flow run or check that
 covers it.
 
@@ -123,6 +123,14 @@ covers it.
      - The next span is popped at the later of the testing span's last ray entering the lane and
        the cycle after its reservation.
      - |deep_order|, bank-top assertion
+   * - R15
+     - The bumps over the macro columns leave the spine's own logic 45 to 60 um from the nearest
+       VDD bump, so the top's drop, with the slices' current counted, is 2.33% (16.3 mV at a
+       clock buffer in the spine's west) against its 2.2% share.
+     - medium
+     - A row of bumps runs along the middle of the spine between the columns at the columns'
+       pitch, alternating VDD and VSS, which brings the worst drop to 1.76%.
+     - Sign-off's static IR drop check on the routed top
 
 .. testbench run names
 

@@ -805,10 +805,12 @@ levels add up, the budget is shared.
      - about 7.5 W/mm2
    * - Bumps
      - over each pair of macro columns that face each other across a channel, at most 40 um
-       apart on each rail
+       apart on each rail, and a row along the middle of the spine between the columns
 
 The slice, fed over its whole area through its M6 pins, needs little of its share. Most of the
 drop is in the top, and the bumps over the macro columns carry the densest load the shortest way.
+The spine's own logic lies up to 60 um from the nearest column, so a row of bumps along the
+spine's middle, alternating VDD and VSS at the columns' pitch, feeds it from above.
 The macro powers are fixed figures from the requirements rather than a model of the macros, so
 the drop computed with them is an estimate.
 

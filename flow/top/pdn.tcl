@@ -97,7 +97,29 @@ foreach net_name {VDD VSS} {
   }
 }
 
-# put feed points on the straps under each bump
+# Put feed points on the straps under one bump, three along the strap.
+proc add_bump {net_name bump_x bump_y} {
+  global straps points bump_size bump_count
+  set found 0
+  foreach strap $straps($net_name) {
+    lassign $strap x low high
+    if {abs($x - $bump_x) <= $bump_size / 2} {
+      foreach offset {-6.0 0.0 6.0} {
+        set y [expr {$bump_y + $offset}]
+        if {$y > $low && $y < $high} {
+          lappend points($net_name) [format {["M9", %.3f, %.3f]} $x $y]
+          incr found
+        }
+      }
+    }
+  }
+  if {$found == 0} {
+    error [format "no %s strap under the bump at (%.3f %.3f)" $net_name $bump_x $bump_y]
+  }
+  incr bump_count
+}
+
+# bumps over the macro columns
 set bump_count 0
 foreach net_name {VDD VSS} {
   set points($net_name) {}
@@ -106,27 +128,36 @@ foreach bump_x $bump_columns {
   set column [lsearch $bump_columns $bump_x]
   set index 0
   for {set bump_y [expr {$die_low + $bump_step}]} {$bump_y <= $die_high - $bump_step / 2} {set bump_y [expr {$bump_y + $bump_step}]} {
-    set net_name [lindex {VDD VSS} [expr {($index + $column) % 2}]]
-    set found 0
-    foreach strap $straps($net_name) {
-      lassign $strap x low high
-      if {abs($x - $bump_x) <= $bump_size / 2} {
-        foreach offset {-6.0 0.0 6.0} {
-          set y [expr {$bump_y + $offset}]
-          if {$y > $low && $y < $high} {
-            lappend points($net_name) [format {["M9", %.3f, %.3f]} $x $y]
-            incr found
-          }
-        }
-      }
-    }
-    if {$found == 0} {
-      error [format "no %s strap under the bump at (%.3f %.3f)" $net_name $bump_x $bump_y]
-    }
-    incr bump_count
+    add_bump [lindex {VDD VSS} [expr {($index + $column) % 2}]] $bump_x $bump_y
     incr index
   }
 }
+set column_bumps $bump_count
+
+# The top's own logic fills the spine up to 60 um from the nearest column, so
+# the column bumps alone leave it over its share of the drop. Add a row of
+# bumps along the spine's middle, between the columns, at the columns' pitch.
+set lower_edge $die_low
+set upper_edge $die_high
+foreach inst [slice_instances] {
+  set box [$inst getBBox]
+  if {[$box yMax] / double($dbu) < ($die_low + $die_high) / 2} {
+    set lower_edge [expr {max($lower_edge, [$box yMax] / double($dbu))}]
+  } else {
+    set upper_edge [expr {min($upper_edge, [$box yMin] / double($dbu))}]
+  }
+}
+set spine_y [expr {($lower_edge + $upper_edge) / 2}]
+set columns [lsort -real $bump_columns]
+set index 0
+foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
+  set count [expr {int(floor(($right - $left) / $bump_step))}]
+  for {set step 1} {$step < $count} {incr step} {
+    add_bump [lindex {VDD VSS} [expr {$index % 2}]] [expr {$left + $step * ($right - $left) / $count}] $spine_y
+    incr index
+  }
+}
+puts [format "pdn: %d spine bumps at y %.2f, between the columns" [expr {$bump_count - $column_bumps}] $spine_y]
 
 # write the feed points for sign-off
 set out [open $build_dir/bumps.toml w]
