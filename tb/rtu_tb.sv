@@ -14,6 +14,7 @@ module rtu_tb;
   localparam int DRAIN_CYCLES = 64;
   localparam int END_MARGIN = 256;
   localparam int FULL_BATCH = 256;
+  localparam int TMAX_WAIT_LIMIT = 1024;
 
   // update kinds
   localparam int UPDATE_NOOP = 0;
@@ -996,6 +997,22 @@ module rtu_tb;
     end
   endfunction
 
+  // An update may wait for about a span while the lane reads its bank. Allow four of the
+  // longest spans.
+  int tmax_wait = 0;
+  int tmax_wait_longest = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && core_release_edges >= CORE_RELEASE_QUIET && tmax_valid && tmax_ready !== 1'b1)
+      tmax_wait <= tmax_wait + 1;
+    else
+      tmax_wait <= 0;
+    if (tmax_wait > tmax_wait_longest)
+      tmax_wait_longest <= tmax_wait;
+    if (tmax_wait == TMAX_WAIT_LIMIT)
+      fail($sformatf("tmax_ready low for %0d cycles with an update offered", TMAX_WAIT_LIMIT));
+  end
+
   always @(posedge clk) begin
     bit taken;
     bit offer;
@@ -1562,6 +1579,7 @@ module rtu_tb;
     check_registers("tmax");
     note($sformatf("%0d t-max updates sent, %0d surely dropped, %0d may have been dropped", updates_sent,
                    updates_sure_dropped, updates_uncertain));
+    note($sformatf("longest wait of an offered t-max update: %0d cycles", tmax_wait_longest));
     noop_modulus = 0;
   endtask
 
