@@ -142,8 +142,7 @@ check-slvt:
 	  --level rtu_slice $(SLICE)/final.v $(SLICE)/final.def $(SLICE)/stitched.v build/synth/rtu_slice.v \
 	  --level rtu build/top/final.def build/top/cts.def build/top/stitched.def build/top/placed.def build/synth/rtu.v
 
-# Hold the routed slice to the floorplan rules. The top is read from its placed DEF until the floorplan check
-# takes TOP_CHECK_DEF.
+# Hold both routed levels to the floorplan rules.
 check-floorplan-final:
 	$(SIGNOFF_MAKE) check-floorplan SLICE_CHECK_DEF=$(SLICE)/final.def TOP_CHECK_DEF=build/top/final.def
 

@@ -79,13 +79,15 @@ CHECK_TOP := python3 flow/check_floorplan.py --level top --package rtl/rtu_pkg.s
 check-floorplan-slice:
 	$(CHECK_SLICE) --def $(SLICE_CHECK_DEF)
 
+TOP_CHECK_DEF ?= $(TOP)/placed.def
+
 check-floorplan-top:
-	$(CHECK_TOP) --def $(TOP)/placed.def
+	$(CHECK_TOP) --def $(TOP_CHECK_DEF)
 
 check-floorplan:
 	@status=0; \
 	$(CHECK_SLICE) --def $(SLICE_CHECK_DEF) || status=1; \
-	$(CHECK_TOP) --def $(TOP)/placed.def || status=1; \
+	$(CHECK_TOP) --def $(TOP_CHECK_DEF) || status=1; \
 	exit $$status
 
 # The check must fail on a moved pin and on a turned macro, each made afresh
