@@ -129,7 +129,7 @@ covers it.
        clock buffer in the spine's west) against its 2.2% share.
      - medium
      - A row of bumps runs along the middle of the spine between the columns at the columns'
-       pitch, alternating VDD and VSS, which brings the worst drop to 1.76%.
+       pitch, alternating VDD and VSS, which brings the worst drop to 1.90%.
      - Sign-off's static IR drop check on the routed top
 
 .. testbench run names

@@ -163,9 +163,10 @@ You can point the flat timing check at other files with these variables:
 Last run
 --------
 
-The checks were last run with ``make signoff-checks`` on the slice's sign-off run
-slice-signoff-1 and on the top's stitched database, before the top had a clock tree, routing or
-a sign-off run of its own. The top's sign-off folder held only a partial run.
+The checks were last run with ``make signoff-checks`` on the whole sign-off runs slice-signoff-5
+(commit 668c0ba) and top-signoff-4 (commit 30a6f5c), both SIGNOFF PASS, with the routed
+databases of those commits. The floorplan row was run again once ``check-floorplan-final``
+read the routed top rather than the placed one, on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -175,35 +176,32 @@ a sign-off run of its own. The top's sign-off folder held only a partial run.
      - Read
      - Result
    * - flat timing
-     - ``build/signoff/rtu/layout/final.v``, which does not exist yet
-     - FAIL, cannot run
+     - ``build/signoff/rtu/layout/final.v`` with eight copies of the slice's routed netlist,
+       each with the slice's SPEF, in ``func`` and ``shift`` at SS and FF (454,860 instances,
+       151 drivers without parasitics)
+     - PASS, setup +27.6 ps at SS, hold +4.7 ps at FF; across a slice boundary +75.2 ps setup
+       and +35.0 ps hold
    * - four-state reset
-     - ``rtl/``, ``build/synth/rtu.v`` with ``build/synth/rtu_slice.v``, and
-       ``build/top/stitched.v`` with ``build/slice/final.v``
+     - ``rtl/``, both synthesized netlists, and ``build/top/final.v`` with
+       ``build/slice/final.v``
      - PASS, 444 core cycles in each run, no unknown sample
    * - SLVT share
-     - ``build/slice/final.v`` and ``build/top/stitched.def``
+     - ``build/slice/final.v`` and ``build/top/final.def``
      - PASS, no SLVT cell at either level
    * - floorplan
-     - ``build/slice/final.def`` and ``build/top/placed.def``
+     - ``build/slice/final.def`` and ``build/top/final.def``
      - PASS, slice 55.4% from synthesized cells (63.3% placed), aspect 1.00, widest channel
-       9.918 um
+       9.918 um, spine 50.22 um
    * - node latency
-     - 116 bench and netlist logs of slice-signoff-1, no bench run of the top
-     - FAIL, 12 cycles at the slice's run, none at the top's
+     - 116 bench and netlist logs of each level's run
+     - PASS, 12 cycles at both levels
    * - placed cells
-     - ``build/slice/final.def`` and ``build/top/stitched.def``
-     - 8 x 50,067 + 43,204 = 443,740, 1.99 times the plan, so the unit exceeds the plan
+     - ``build/slice/final.def`` and ``build/top/final.def``
+     - FAIL, 8 x 50,067 + 54,252 = 454,788, 2.04 times the plan and above the levels' ceilings'
+       sum of 446,000
    * - slice scan shift
      - ``build/slice/final.v``
      - PASS, 32 chains
    * - top scan shift
-     - ``build/top/stitched.v`` with ``build/slice/final.v``
+     - ``build/top/final.v`` with ``build/slice/final.v``
      - PASS, 282 chains (26 of the top, 256 of the slices)
-
-A development run of the flat timing check on a netlist written from the top's global-routed
-database, with no parasitics for the top and no clock tree, read and linked every slice copy
-(448,706 instances), annotated all eight from the slice's parasitics and listed the paths
-through slice pins. Its slack figures mean nothing before the top has a tree, and were not
-kept. A path inside ``u_slice_0`` read 27.6 ps of setup slack there, against 27.6 ps for the
-slice timed alone with the same views.

@@ -32,3 +32,11 @@ top-cts-1,rtu,clock tree,31.2,0.0,7.4,,,7070,,48293
 top-route-1,rtu,detailed route,70.9,0.0,6.0,0,0,7573,,54252
 top-signoff-2,rtu,sign-off slack electrical clocks placement routing grid,81.7,0.0,4.7,0,0,203170,81.3,54252
 slice-signoff-4,rtu_slice,sign-off,28.1,0.0,5.4,0,0,19636,63.3,50067
+top-signoff-3,rtu,sign-off (cut off in drc),,,,0,,203170,81.3,54252
+top-ir-1,rtu,sign-off ir only,,,,,,,,54252
+slice-route-4,rtu_slice,detailed route,19.5,0.0,5.8,0,0,12422,63,50067
+top-route-2,rtu,detailed route,70.9,0.0,6.0,0,0,7573,,54252
+slice-signoff-5,rtu_slice,sign-off,28.1,0.0,5.4,0,0,19636,63.3,50067
+top-signoff-4,rtu,sign-off,81.7,0.0,4.7,0,0,203170,81.3,54252
+mutants-1,rtu_slice,sign-off mutants,,,,,,,,
+mutants-1,rtu,sign-off mutants,,,,,,,,

@@ -1,4 +1,19 @@
 name,figure,value
+rtu,bench_box_tests_per_kcycle,6633
+rtu,bench_node_latency_max,12
+rtu,cell_area_um2,7430.29
+rtu,core_area_um2,203170
+rtu,die_area_um2,205207
+rtu,excepted_endpoints,328
+rtu,exceptions,9
+rtu,hold_slack_ns,0.004712
+rtu,max_delays_ns,11.25
+rtu,period_ns,1.25
+rtu,power_mw,502.61
+rtu,setup_slack_ns,0.081723
+rtu,synth_cells,35118
+rtu,timed_endpoints,43104
+rtu,wire_length_um,771680
 rtu_slice,bench_box_tests_per_kcycle,6633
 rtu_slice,bench_node_latency_max,12
 rtu_slice,cell_area_um2,8106.61
