@@ -370,8 +370,10 @@ sender raises valid, it must keep valid high and the data unchanged until the tr
 keeps this rule on its outputs, except that a reset withdraws them as described under Resets at
 the ports. The receiver may raise and lower ready at any time.
 
-- Ray input. A ray is accepted only while ``CONTROL.enable`` is 1 and a batch is open or a slice
-  can take one. Rays go to one slice in batches, slot 0 first. A batch closes after 256 rays or
+- Ray input. A ray is accepted only while ``CONTROL.enable`` is 1. A ray reaches a slice only
+  while a batch is open or a slice can take one, and until then the port buffer and the
+  conversion pipeline keep taking rays until they are full, so ``ray_in_ready`` can stay high
+  for a few rays while no slice is free. Rays go to one slice in batches, slot 0 first. A batch closes after 256 rays or
   when ``BATCH_TIMEOUT`` core cycles pass without a ray (a value of 0 acts as 1), and the next
   ray opens a batch on the lowest-numbered slice that is free. Tags should be unique among the
   rays in flight, because t-max updates are matched by tag.

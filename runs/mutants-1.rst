@@ -150,3 +150,15 @@ Commands
    signoff run signoff/rtu.toml --only mutants -j 4 --out build/signoff/top.mutants
    signoff run signoff/rtu_slice.toml --only design,bench,coverage -j 4 --out build/signoff/slice.fn
    signoff run signoff/rtu.toml --only design,bench,coverage -j 4 --out build/signoff/top.fn
+
+Weaknesses left open
+--------------------
+
+- The interface document said that a ray is accepted only while a batch is open or a slice can
+  take one, but the port buffer and the converter take rays while no slice can. The document
+  now says so. Because no rule fixes when ``ray_in_ready`` is high while the dispatcher waits,
+  top mutant 111 cannot be caught from the document.
+- T-max results are checked as bounds only. A check that an update is applied exactly would
+  need the bench to assume when the lane reads its bank.
+- The bench has twelve runs inside the 40 s that the sign-off command allows, so a new scenario
+  must go into an existing run.
