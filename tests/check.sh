@@ -29,9 +29,9 @@ step() {
 # reference model and cases
 step model python3 model/check.py
 
-# RTL, bench and mutants at both levels
-step signoff-slice signoff run signoff/rtu_slice.toml --only lock,design,bench,mutants,coverage
-step signoff-top signoff run signoff/rtu.toml --only lock,design,bench,mutants,coverage
+# RTL, bench and mutants at both levels, each in a folder of its own so that a whole run's folder is kept
+step signoff-slice signoff run signoff/rtu_slice.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_rtu_slice
+step signoff-top signoff run signoff/rtu.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_rtu
 
 # slice flow through placement, then equivalence of its netlist with the RTL
 step flow-slice make synth stitch-slice
@@ -42,8 +42,8 @@ step reset-paths-bad make check-reset-paths-bad
 step equivalence make equivalence PLACED_DATABASE=build/slice/stitched.odb
 
 # constraints and taps before routing, at both levels
-step early-slice signoff run signoff/rtu_slice.toml --early build/slice/stitched.def
-step early-top signoff run signoff/rtu.toml --early build/synth/rtu.v
+step early-slice signoff run signoff/rtu_slice.toml --early build/slice/stitched.def --out build/signoff/early_rtu_slice
+step early-top signoff run signoff/rtu.toml --early build/synth/rtu.v --out build/signoff/early_rtu
 
 # floorplan and scan targets, and the check's own failure on a bad input
 step floorplan make check-floorplan-slice

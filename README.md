@@ -15,30 +15,32 @@ signal pin on the north edge, which faces the top's spine.
 
 ## Targets and measured results
 
-Slice figures come from the whole sign-off runs slice-signoff-2 and slice-signoff-3 (equal figures) (RTL of commit f6b5ec5, layout of
-commit f641b94 with the GDS merge of commit 4690a08), top figures from the whole sign-off
-run top-signoff-1 (commit dd5369f's flow), and flat timing from `make check-flat-timing` on those
-two layouts. Each run has a record in `runs/`. Paths through the SRAMs are estimates, because the
-SRAM timing views are typical only.
+Slice figures come from the whole sign-off run slice-signoff-5 (commit 668c0ba), top figures
+from the whole run top-signoff-4 (commit 30a6f5c), and flat timing and the other project checks
+from `make signoff-checks` on those two runs. Both runs gave SIGNOFF PASS. Each run has a record
+in `runs/`. Paths through the SRAMs are estimates, because the SRAM timing views are typical
+only. The routed top is pictured in `doc/images/rtu.png`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.25 ns, 38 ps uncertainty, 5% OCV | slice +28.1 ps, top +64.7 ps, flat +27.6 ps | slice-signoff-2, top-signoff-1, flat timing |
-| Hold at FF | 10 ps uncertainty | slice +5.4 ps, top +9.7 ps, flat +5.4 ps | slice-signoff-2, top-signoff-1, flat timing |
-| Register clock | 100 MHz, asynchronous, 300 ps uncertainty | met in both modes | top-signoff-1 |
-| Scan shift | 100 MHz, chains of at most 350 flops | 282 chains (26 top, 32 a slice), longest 343; shift simulated through all on the routed netlists | slice-signoff-2, scan-shift-top |
+| Core clock, setup at SS 0.63 V 100 C | 1.25 ns, 38 ps uncertainty, 5% OCV | slice +28.1 ps, top +81.7 ps, flat +27.6 ps | slice-signoff-5, top-signoff-4, flat timing |
+| Hold at FF | 10 ps uncertainty | slice +5.4 ps, top +4.7 ps, flat +4.7 ps | slice-signoff-5, top-signoff-4, flat timing |
+| Register clock | 100 MHz, asynchronous, 300 ps uncertainty | met in both modes | top-signoff-4 |
+| Scan shift | 100 MHz, chains of at most 350 flops | 282 chains (26 top, 32 a slice), longest 343; shift simulated through all on the routed netlists | slice-signoff-5, scan-shift-slice, scan-shift-top |
 | SLVT share | at most 25% of cells at each level | 0% at both levels | check-slvt |
-| Slice utilization and aspect | 56%, about 1:1 | 55.7% at the floorplan (cells from synthesis), 63.3% routed; 140.13 x 140.67 um | slice-signoff-2 |
-| Channels between slices | at most 10 um | 9.918 um | top-signoff-1 |
-| Static IR drop | 0.8% slice, 2.2% top | slice 0.62%, top 1.89% (this top run counted no slice current, see the open items) | slice-signoff-2, top-signoff-1 |
-| Node latency, port to packing register | at most 14 core cycles | 12 | bench, both runs |
+| Slice utilization and aspect | 56%, about 1:1 | 55.4% at the floorplan (cells from synthesis), 63.3% routed; 140.13 x 140.67 um | slice-signoff-5, check-floorplan-final |
+| Channels between slices | at most 10 um | 9.918 um | check-floorplan-final |
+| Static IR drop | 0.8% slice, 2.2% top | slice 0.62%, top 1.90% with the slices' current counted | slice-signoff-5, top-signoff-4 |
+| Node latency, port to packing register | at most 14 core cycles | 12 | check-node-latency, both runs |
 | Throughput, workload run | at least 6,400 box tests per 1,000 cycles | 6,633 (model estimate 6,819) | bench, both runs |
-| Placed cells | about 223,000 in total | 8 x 50,067 + 53,438 = 453,974 | check-cells |
-| Routing layers | slice M1-M6, top M1-M7, M8-M9 power | as specified | both runs |
+| Placed cells | about 223,000 in total | 8 x 50,067 + 54,252 = 454,788 | check-cells |
+| Routing layers | slice M1-M6, top M1-M7, M8-M9 power | as specified | check-floorplan-final |
+| Coverage | 90% of lines and branches | slice 99.7%, 99.7%; top 99.5%, 99.2% | slice-signoff-5, top-signoff-4 |
 
 The workload behind the throughput figure is 4,096 tile-coherent camera rays in sixteen 256-ray
 batches on a 400-box scene, with a node-cache latency of 4 cycles, a mean span of 80.8 rays and
-0.067 leaf items a box test (the test cases' README, section workload).
+0.067 leaf items a box test (the test cases' README, section workload). Its power at TT is
+61.4 mW a slice and 502.6 mW for the unit.
 
 `LANES` stays at 1. The first synthesis gave 44,955 cells for a slice and 35,181 for the top, so
 eight slices and the top come to about 395,000 synthesized cells at one lane, already above the
@@ -48,20 +50,22 @@ the top's 35,118 synthesized cells are within the 1.5 times allowance on its pla
 
 ## What is closed and what is open
 
-The slice's third whole run (slice-signoff-3, from commit 725bd2d) passed 27 checks. Its one
-failure was the record check's item on a pending row (`rtu_slice:record`) under which nothing
-failed any more. That row was already removed from the committed pending list when the run ended,
-but the run had read the list at its start, so no run has yet given SIGNOFF PASS at the slice. The
-top's first whole run passed 26 checks. Its structure and crossings failures were fixed by entries
-that a rerun of those two checks passed, its mutants pass, and its levels check needs a whole
-slice run that passes.
+Both levels are routed to GDS, and each has had a whole sign-off run that gave SIGNOFF PASS
+(slice-signoff-5 and top-signoff-4). The project's own checks passed on those runs except the
+placed-cell total. The testbench gained a bound on the wait of a t-max update after those runs
+(commit 5d48249); the bench, coverage and mutant checks passed with it at both levels, but no
+whole run has been made since.
 
-Open (each is listed in `signoff/pending` with its figure):
+Open:
 
-- The top has not had a whole run since the slice's came out clean, so the levels check, the
-  record and the IR drop with the slices' own current are not yet judged at the top.
-- The total of placed cells is about twice the planned 223,000.
-- The design is not signed off: no run has given SIGNOFF PASS at both levels yet.
+- The total of placed cells is 2.04 times the planned 223,000 and above the levels' ceilings'
+  sum of 446,000 (`signoff/pending`).
+- The design is not signed off: `make signoff` in one run, with SIGNOFF PASS at both levels and
+  every project check passing, has not happened, and the placed-cell total fails.
+- Mutant survivors stay at both levels (nine in the slice's draw, five in the top's), each traced
+  in `runs/mutants-1.rst`. Most change no output under the interface rules.
+- Hold margins are thin: +5.4 ps in the slice and +4.7 ps at the top and flat, at FF.
+- The ECO onto the late kit update has not been started.
 
 RTL freeze is declared at commit f6b5ec5, the last commit that changed `rtl/`. After freeze
 an RTL change needs a reason from a report, a review finding or a failing test, written in its
@@ -80,6 +84,8 @@ simulation and equivalence tools listed in `tools/README.rst`, and the ASAP7 pla
 | `make backend-slice` | the slice from synthesis to GDS and its views for the top |
 | `make backend-top` | the top from its floorplan to GDS |
 | `make signoff` | the whole sign-off at both levels, then the project's own checks (`doc/signoff.rst`) |
+| `make signoff-checks` | the project's own checks alone, on what the last whole runs left |
+| `make handoff` | GDS, netlist, SDC and SPEF of both levels, with the slice's LEF and Liberty, in `build/handoff/` |
 | `signoff run signoff/rtu_slice.toml` | the whole sign-off of the slice |
 
 The test command is `make check`; CI runs it through `.ci/run`.
