@@ -4,8 +4,9 @@ Top sign-off with the slices' current, and the spine bumps
 top-signoff-3 was the first whole run of the routed top after the slice's first SIGNOFF PASS,
 on the layout of commit 0b3612e. With a passing slice report beside it, the IR analysis now
 counted each slice copy's own power, and the top's static drop failed its share. The run was
-cut off by a machine restart in drc, after every check but drc, mutants and the last bookkeeping
-checks had passed.
+cut off by a machine restart in drc. By then lock, rebuilt, size, structure, design, equiv,
+crossings, bench, coverage, macros, gatesim, parasitics, electrical, slack, corners, power, rtl
+and lvs had passed, and ir had failed.
 
 .. code-block:: text
 
