@@ -40,3 +40,5 @@ slice-signoff-5,rtu_slice,sign-off,28.1,0.0,5.4,0,0,19636,63.3,50067
 top-signoff-4,rtu,sign-off,81.7,0.0,4.7,0,0,203170,81.3,54252
 mutants-1,rtu_slice,sign-off mutants,,,,,,,,
 mutants-1,rtu,sign-off mutants,,,,,,,,
+signoff-make-1,rtu_slice,sign-off by make signoff,28.1,0.0,5.4,0,0,19636,63.3,50067
+signoff-make-1,rtu,sign-off by make signoff,81.7,0.0,4.7,0,0,203170,81.3,54252

@@ -17,8 +17,9 @@ signal pin on the north edge, which faces the top's spine.
 
 Slice figures come from the whole sign-off run slice-signoff-5 (commit 668c0ba), top figures
 from the whole run top-signoff-4 (commit 30a6f5c), and flat timing and the other project checks
-from `make signoff-checks` on those two runs. Both runs gave SIGNOFF PASS. Each run has a record
-in `runs/`. Paths through the SRAMs are estimates, because the SRAM timing views are typical
+from `make signoff-checks` on those two runs. Both runs gave SIGNOFF PASS. The run of
+`make signoff` from commit fdffc96 (signoff-make-1) gave SIGNOFF PASS at both levels with the
+same figures. Each run has a record in `runs/`. Paths through the SRAMs are estimates, because the SRAM timing views are typical
 only. The routed top is pictured in `doc/images/rtu.png`.
 
 | Target | Specification | Measured | Run |
@@ -50,19 +51,17 @@ the top's 35,118 synthesized cells are within the 1.5 times allowance on its pla
 
 ## What is closed and what is open
 
-Both levels are routed to GDS, and each has had a whole sign-off run that gave SIGNOFF PASS
-(slice-signoff-5 and top-signoff-4). The project's own checks passed on those runs except the
-placed-cell total. The testbench gained a bound on the wait of a t-max update after those runs
-(commit 5d48249); the bench, coverage and mutant checks passed with it at both levels, but no
-whole run has been made since.
+Both levels are routed to GDS, and each has had whole sign-off runs that gave SIGNOFF PASS
+(slice-signoff-5 and top-signoff-4, then both levels again in one `make signoff` run,
+signoff-make-1, from commit fdffc96). The project's own checks passed in that run except the
+placed-cell total, which is the only failing step.
 
 Open:
 
 - The total of placed cells is 2.04 times the planned 223,000 and above the levels' ceilings'
   sum of 446,000 (`signoff/pending`).
-- The design is not signed off: `make signoff` in one run, with SIGNOFF PASS at both levels and
-  every project check passing, has not happened, and the placed-cell total fails.
-- Mutant survivors stay at both levels (nine in the slice's draw, five in the top's), each traced
+- The design is not signed off, because the placed-cell total fails in `make signoff`.
+- Mutant survivors stay at both levels (nine in the slice's draw, five in the top's, top mutant 107 now caught), each traced
   in `runs/mutants-1.rst`. Most change no output under the interface rules.
 - Hold margins are thin: +5.4 ps in the slice and +4.7 ps at the top and flat, at FF.
 - The ECO onto the late kit update has not been started.
