@@ -92,3 +92,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_box_tests_per_kcycle"
 min = 6400
+
+# outline at RTL freeze: four slice columns with channels of at most 10 um, two rows along the spine
+[[goal]]
+figure = "die_area_um2"
+max = 206000

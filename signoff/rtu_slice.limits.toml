@@ -31,3 +31,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.038]
+
+# outline at RTL freeze: the first synthesis's 6,739 um2 of cells and 4,254 um2 of SRAM at 56% utilization
+# give a core of 19,630 um2, and one row above and below it is the die's margin
+[[goal]]
+figure = "die_area_um2"
+max = 19750
