@@ -2,6 +2,9 @@
 
 set design rtu_slice
 set build_dir build/slice
+if {[info exists ::env(SLICE_BUILD)]} {
+  set build_dir $::env(SLICE_BUILD)
+}
 set platform $::env(FLOW_HOME)/platforms/asap7
 set thread_count 4
 
@@ -13,6 +16,16 @@ if {[info exists ::env(CELL_VT)]} {
 }
 set sram_masters {fakeram7_128x64 fakeram_256x64}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+
+# An updated copy of the kit, such as the ECO's, replaces the installed Liberty, extraction rules and layer RC.
+set kit_lib_dir $platform/lib/NLDM
+if {[info exists ::env(KIT_LIB_DIR)]} {
+  set kit_lib_dir $::env(KIT_LIB_DIR)
+}
+set wire_values $platform/setRC.tcl
+if {[info exists ::env(KIT_RC)]} {
+  set wire_values $::env(KIT_RC)
+}
 
 proc read_kit_views {} {
   global platform cell_flavours sram_masters
@@ -28,15 +41,15 @@ proc read_kit_views {} {
 
 # Read one corner's Liberty, into a named scene where the session has several.
 proc read_kit_timing {corner {scene ""}} {
-  global platform cell_flavours sram_masters
+  global kit_lib_dir cell_flavours sram_masters
   set target [expr {$scene eq "" ? {} : [list -corner $scene]}]
   foreach flavour $cell_flavours {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
-      read_liberty {*}$target [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*] 0]
+      read_liberty {*}$target [lindex [glob $kit_lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*] 0]
     }
   }
   foreach master $sram_masters {
-    read_liberty {*}$target $platform/lib/NLDM/$master.lib
+    read_liberty {*}$target $kit_lib_dir/$master.lib
   }
 }
 
@@ -144,6 +157,9 @@ proc check_clock_arrival {stage} {
 # Detailed routing starts only from a global route with no overflow and a setup miss within this limit.
 set route_slack_limit 20
 set extraction_rules $platform/rcx_patterns.rules
+if {[info exists ::env(KIT_RULES)]} {
+  set extraction_rules $::env(KIT_RULES)
+}
 
 # Fill after routing with plain fillers alone, in every flavour that the rows hold. Decap cells bring M1 shapes
 # that can break spacing to the wires already there.

@@ -14,7 +14,7 @@ set block_views 1
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source $wire_values
 extract_parasitics -for_timing -ext_model_file $extraction_rules
 puts [format "views: insertion delay at %s %.1f ps, mean over the registers" $corner [mean_clock_arrival clk]]
 

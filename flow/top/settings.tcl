@@ -8,9 +8,13 @@ if {[info exists ::env(TOP_BUILD)]} {
 }
 set netlist build/synth/rtu.v
 set sdc_file constraints/rtu.func.sdc
-set slice_lef build/slice/rtu_slice.lef
-set slice_lib_slow build/slice/rtu_slice_SS.lib
-set slice_lib_fast build/slice/rtu_slice_FF.lib
+set slice_dir build/slice
+if {[info exists ::env(SLICE_BUILD)]} {
+  set slice_dir $::env(SLICE_BUILD)
+}
+set slice_lef $slice_dir/rtu_slice.lef
+set slice_lib_slow $slice_dir/rtu_slice_SS.lib
+set slice_lib_fast $slice_dir/rtu_slice_FF.lib
 set thread_count 4
 if {[info exists ::env(LAYOUT_THREADS)]} {
   set thread_count $::env(LAYOUT_THREADS)
@@ -26,6 +30,16 @@ if {[info exists ::env(CELL_VT)]} {
 }
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
+# An updated copy of the kit, such as the ECO's, replaces the installed Liberty, extraction rules and layer RC.
+set kit_lib_dir $platform_dir/lib/NLDM
+if {[info exists ::env(KIT_LIB_DIR)]} {
+  set kit_lib_dir $::env(KIT_LIB_DIR)
+}
+set wire_values $platform_dir/setRC.tcl
+if {[info exists ::env(KIT_RC)]} {
+  set wire_values $::env(KIT_RC)
+}
+
 proc read_kit_views {} {
   global platform_dir cell_flavours slice_lef
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -37,9 +51,9 @@ proc read_kit_views {} {
 
 # Read one corner's Liberty, into a named scene where the session has several.
 proc read_kit_timing {corner {scene ""}} {
-  global platform_dir cell_flavours slice_lib_slow slice_lib_fast
+  global kit_lib_dir cell_flavours slice_dir
   set target [expr {$scene eq "" ? {} : [list -corner $scene]}]
-  set lib_dir $platform_dir/lib/NLDM
+  set lib_dir $kit_lib_dir
   foreach flavour $cell_flavours {
     foreach group {AO OA SIMPLE} {
       read_liberty {*}$target $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_211120.lib.gz
@@ -47,7 +61,7 @@ proc read_kit_timing {corner {scene ""}} {
     read_liberty {*}$target $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
     read_liberty {*}$target $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
   }
-  read_liberty {*}$target [expr {$corner eq "FF" ? $slice_lib_fast : $slice_lib_slow}]
+  read_liberty {*}$target $slice_dir/rtu_slice_$corner.lib
 }
 
 # Load the slow corner for setup and the fast one for hold.
@@ -60,8 +74,8 @@ proc read_kit_corners {} {
 # The platform's RC file leaves M8 and M9 without resistance, which the grid
 # analysis needs. These values are the extraction rules' own.
 proc set_wire_values {} {
-  global platform_dir
-  source $platform_dir/setRC.tcl
+  global wire_values
+  source $wire_values
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
@@ -195,6 +209,9 @@ set layer_adjustment 0.25
 set route_slack_limit 20
 set route_layer_adjustment 0.2
 set extraction_rules $platform_dir/rcx_patterns.rules
+if {[info exists ::env(KIT_RULES)]} {
+  set extraction_rules $::env(KIT_RULES)
+}
 
 # Fill after routing with plain fillers alone, in every flavour that the rows hold. Decap cells bring M1 shapes
 # that can break spacing to the wires already there.
