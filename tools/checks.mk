@@ -14,3 +14,10 @@ define four_state
 poppy sim -nospecify --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS) --top $(1) \
   $(2) $(addprefix -v ,$(KIT_MODEL_FILES) $(CHECKS)/cells_lvt.v) $(4) > $(3) 2>&1
 endef
+
+# earliest arrival at the slice inputs in flat timing: $(call slice_input_delay,MODE,CORNER,FOLDER)
+define slice_input_delay
+FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(2).spef \
+  FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_PARASITICS)/$(2).spef \
+  FLAT_LIBERTY=$(CHECK_LIBERTY) laypnr -threads $(THREADS) -no_splash -exit checks/slice_input_delay.tcl > $(3)/input_delay_$(1)_$(2).log 2>&1
+endef

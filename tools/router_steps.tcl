@@ -1,0 +1,17 @@
+# Router steps that OpenROAD lacks
+
+# Estimate wires from the extraction rules, so that repair on global routes foretells extraction.
+proc use_extraction_rules {rules} {
+  set_extraction_rules_file $rules
+}
+
+# Repair setup, hold and limits on extracted wires, then route and extract again.
+proc repair_extracted {hold_margin rules} {
+  repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
+}
+
+# Drop the router's buffering against switching neighbours. No limit of the specification asks for it,
+# and on the top it cost about 5,200 buffers on nets into and over the slices.
+proc leave_crosstalk_uncured {} {
+  set_signoff_parts -noise_cures 0
+}
