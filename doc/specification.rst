@@ -856,3 +856,88 @@ reserve, so a slice has 32 chains (``SLICE_SCAN_CHAINS``), and the layout now st
 flops into chains of 342 or 343. The top's own 8,435 flops, 129 of them on ``reg_clk``, need 25
 chains, and the top declares 26 (``TOP_SCAN_CHAINS``). The scan ports of the top are the chains
 of the top and of the eight slices, side by side, 282 in all.
+
+Late kit update
+---------------
+
+After the first sign-off the foundry updated the kit. The frozen slice and top stay as they were
+built with the installed kit, and the ECO on their routed databases takes the update. The update
+bans the cells below in every flavour (``_R``, ``_L``, ``_SL`` and ``_SRAM``), and a netlist that
+still holds one of them does not link against the updated Liberty. The clock inverters
+(``CKINVDC``) have no weak drive and keep every drive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Family
+     - Banned cells
+   * - Buffer
+     - BUFx2, HB1xp67
+   * - Inverter
+     - INVxp33
+   * - Four-input AOI
+     - AOI22xp33, AOI22xp5, AOI22x1, AOI211xp5, AOI211x1, AOI31xp33, AOI31xp67
+   * - Four-input OAI
+     - OAI22xp33, OAI22xp5, OAI22x1, OAI211xp5, OAI31xp33, OAI31xp67
+   * - Four-input compound
+     - A2O1A1Ixp33, O2A1O1Ixp33, O2A1O1Ixp5
+
+The update also raises the wire capacitance of the lower and middle layers. Resistance is
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Layers
+     - Capacitance factor
+     - Unit capacitance at minimum width and spacing
+   * - M1 to M4
+     - 1.08
+     - 0.193 to 0.225 fF/um before, 0.209 to 0.243 after
+   * - M5 to M7
+     - 1.05
+     - 0.228 to 0.290 fF/um before, 0.239 to 0.305 after
+   * - M8 and M9
+     - 1.00
+     - 0.224 and 0.225 fF/um
+
+The unit capacitances are those of the extraction rules for a wire over the layer below with a
+neighbour on each side, as ``make kit-eco`` prints them for the installed kit. The kit has one set
+of rules, which serves SS, TT and FF alike.
+
+``make kit-eco`` applies the update to the installed kit by script and writes the updated views
+to ``build/kit_eco``. The installed kit is read and never written. The ECO's flow and sign-off
+read these views in place of the kit's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Update
+   * - Liberty of the AO, INVBUF, OA, SEQ and SIMPLE groups, each flavour at SS, TT and FF
+     - The banned cell groups are removed, 8 from each AO and OA file and 3 from each INVBUF
+       file, 228 in all. The file names are kept.
+   * - SRAM and other Liberty files of the kit
+     - Copied unchanged, so that the folder is a complete library set
+   * - Extraction rules
+     - Coupling and fringe capacitance of every table are scaled by the factor of the table's
+       conductor layer. Spacing and resistance are kept.
+   * - Per-layer RC of the flow
+     - The ``set_layer_rc`` capacitance of each layer is scaled by its factor. The two
+       ``set_wire_rc`` estimates for signal and clock wires name no layer and are scaled by 1.08,
+       so that they stay pessimistic.
+
+The kit ships the fast RVT SIMPLE library under two names for one file. The update writes it once,
+under the name that the flow reads. The script fails when a banned cell is missing from a flavour
+and corner that ship its family, when a layer has no table in the extraction rules, or when a file
+that it reads is missing. ``make kit-eco-bad`` shows the first two failures.
+
+Two checks hold the ECO to the update. ``make check-banned NETLISTS=...`` counts the banned
+instances by cell in netlists or DEFs and fails on any. It fails on the frozen netlists, whose
+counts ``make check-banned-frozen-fails`` records. ``make check-macros FROZEN_DEF=... ECO_DEF=...``
+fails when an SRAM of the slice or a slice instance of the top differs in master, placement
+status, location or orientation, or is found on one side only. ``make check-macros-bad`` moves
+one SRAM by a site to show that it fails.
