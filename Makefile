@@ -50,7 +50,7 @@ build/synth/rtu.v: build/synth/rtu.sha
 	tclsh flow/slice/cell_counts.tcl $@
 
 # slice layout, one stage a target
-SLICE_SCRIPTS := flow/slice/settings.tcl
+SLICE_SCRIPTS := flow/slice/settings.tcl tools/router_steps.tcl
 
 slice: place-slice views-slice image-slice
 floorplan-slice: $(SLICE)/floorplan.def

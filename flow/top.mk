@@ -3,7 +3,7 @@
 include tools/top.mk
 
 TOP := build/top
-TOP_SCRIPTS := flow/top/settings.tcl
+TOP_SCRIPTS := flow/top/settings.tcl tools/router_steps.tcl
 TOP_SLICE_VIEWS := $(SLICE)/rtu_slice.lef $(SLICE)/rtu_slice_SS.lib
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 SLICE_CHECK_DEF ?= $(SLICE)/placed.def
@@ -169,6 +169,7 @@ $(TOP)/route.sha: $(TOP)/cts.def FORCE
 $(TOP)/final.def $(TOP)/final.v &: $(TOP)/route.sha
 	@echo "layout: top routing"
 	$(call top_backend,flow/top/route.tcl,$(TOP)/route.log)
+	python3 checks/m7_over_slices.py $(TOP)/final.def $(SLICE)/rtu_slice.lef
 
 # GDS, with the kit's cells and the routed slice merged by KLayout
 $(TOP)/gds.sha: $(TOP)/final.def $(SLICE)/final.gds FORCE

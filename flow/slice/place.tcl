@@ -6,6 +6,7 @@ set_thread_count $thread_count
 # design and constraints
 read_kit_timing SS
 read_db $build_dir/scan.odb
+leave_crosstalk_uncured
 read_sdc constraints/$design.func.sdc
 
 # Free scan_en here, so that repair builds its buffer tree and sees the hold of the shift paths. Sign-off holds it

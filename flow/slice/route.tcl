@@ -5,6 +5,7 @@ set_thread_count $thread_count
 
 read_kit_corners
 read_db $build_dir/cts.odb
+leave_crosstalk_uncured
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 unset_case_analysis [get_ports scan_en]
@@ -12,7 +13,7 @@ set_propagated_clock [all_clocks]
 
 # wire estimates and limits
 source $platform/setRC.tcl
-set_extraction_rules_file $extraction_rules
+use_extraction_rules $extraction_rules
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
@@ -53,7 +54,7 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
   -output_drc $build_dir/route_drc.rpt
 
 # repair on extracted wires
-repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $extraction_rules]
+repair_extracted $hold_margin $extraction_rules
 
 # fill
 filler_placement $filler_cells

@@ -5,6 +5,7 @@ set_thread_count $thread_count
 
 read_kit_timing SS
 read_db $build_dir/placed.odb
+leave_crosstalk_uncured
 read_sdc constraints/$design.func.sdc
 unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl

@@ -8,6 +8,9 @@ if {[info exists ::env(SLICE_BUILD)]} {
 set platform $::env(FLOW_HOME)/platforms/asap7
 set thread_count 4
 
+# router steps that OpenROAD lacks
+source tools/router_steps.tcl
+
 # kit
 # Layout repairs with the threshold flavours that synthesis mapped into, which CELL_VT names.
 set cell_flavours RVT

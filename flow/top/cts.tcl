@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
 
 read_db $build_dir/stitched.odb
+leave_crosstalk_uncured
 read_kit_corners
 read_sdc $sdc_file
 free_scan_enable

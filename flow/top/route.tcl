@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
 
 read_db $build_dir/cts.odb
+leave_crosstalk_uncured
 read_kit_corners
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -12,7 +13,7 @@ set_propagated_clock [all_clocks]
 
 # wire estimates and limits
 set_wire_values
-set_extraction_rules_file $extraction_rules
+use_extraction_rules $extraction_rules
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
@@ -77,7 +78,7 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
   -output_drc $build_dir/route_drc.rpt
 
 # repair on extracted wires
-repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $extraction_rules]
+repair_extracted $hold_margin $extraction_rules
 
 # fill
 filler_placement $filler_cells
@@ -88,33 +89,6 @@ set report [open $build_dir/final_drc.rpt]
 puts "route: [regexp -all {violation type} [read $report]] router markers after fill"
 close $report
 
-# Count signal wire on M7 that runs across a slice against M7's direction. The top crosses the slices on
-# vertical M7 alone.
-set crossing 0
-set across 0
-set shape [odb::dbShape]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set shapes [odb::dbWireShapeItr]
-  $shapes begin [$net getWire]
-  while {[$shapes next $shape]} {
-    if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M7"} {
-      continue
-    }
-    foreach inst $slices {
-      set box [$inst getBBox]
-      if {[$shape xMax] > [$box xMin] && [$shape xMin] < [$box xMax] && [$shape yMax] > [$box yMin] && [$shape yMin] < [$box yMax]} {
-        incr crossing
-        if {[$shape getDX] > [$shape getDY]} {
-          incr across
-        }
-      }
-    }
-  }
-}
-puts "route: $crossing M7 wires over the slices, $across of them horizontal"
 puts "route: [llength [bare_ports]] signal ports without a buffer of their own"
 
 # Write the layout before extraction, which drops the router's patches.

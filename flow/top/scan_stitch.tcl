@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 read_db $build_dir/placed.odb
+leave_crosstalk_uncured
 read_kit_timing SS
 read_sdc $sdc_file
 free_scan_enable

@@ -71,6 +71,9 @@ proc read_kit_corners {} {
   read_kit_timing FF fast
 }
 
+# router steps that OpenROAD lacks
+source tools/router_steps.tcl
+
 # The platform's RC file leaves M8 and M9 without resistance, which the grid
 # analysis needs. These values are the extraction rules' own.
 proc set_wire_values {} {
