@@ -33,10 +33,17 @@ set outside [at_mean_arrival clk]
 # and the slice's own logic between the pin and its register the other half.
 set port_budget [expr {0.5 * $clock_period}]
 
+# The top's registers beside the slice launch every input no earlier than its clock-to-output and spine wire
+# allow. In flat timing at FF of the routed unit (run signoff-make-1, commit fdffc96, both modes), the earliest
+# input over all eight slices came 11.6 ps after the slice's mean register clock, at scan_in[24] of u_slice_1,
+# with reset at 37.1 ps and every other input later. The slice assumes 10 ps, and flat timing holds the boundary.
+# checks/slice_input_delay.tcl (make derive-slice-input-delay) repeats the measurement.
+set input_hold_delay 10
+
 proc slice_inputs {ports} {
-  upvar outside outside port_budget port_budget
+  upvar outside outside port_budget port_budget input_hold_delay input_hold_delay
   set_input_delay {*}$outside -max $port_budget $ports
-  set_input_delay {*}$outside -min 0 $ports
+  set_input_delay {*}$outside -min $input_hold_delay $ports
 }
 
 proc slice_outputs {ports} {

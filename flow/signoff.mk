@@ -14,7 +14,7 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE)
 SIGNOFF_STEPS := build-slice build-top signoff-slice signoff-top check-flat-timing check-reset-outputs check-slvt \
   check-floorplan-final check-node-latency check-cells scan-shift-slice scan-shift-top
 
-.PHONY: signoff build-slice build-top signoff-slice signoff-top signoff-checks check-flat-timing \
+.PHONY: derive-slice-input-delay signoff build-slice build-top signoff-slice signoff-top signoff-checks check-flat-timing \
         check-reset-outputs check-reset-outputs-bad check-slvt check-floorplan-final check-node-latency check-cells \
         scan-shift-top scan-shift-top-cut
 
@@ -86,6 +86,15 @@ check-flat-timing: $(FLAT_LIBERTY_FILES)
 	done; \
 	if [ $$status -eq 0 ]; then echo "flat timing: PASS"; else echo "flat timing: FAIL"; fi; \
 	exit $$status
+
+# Measure how early the top's registers deliver each slice input at FF, against the slice's mean register clock.
+derive-slice-input-delay: $(FLAT_LIBERTY_FILES)
+	@mkdir -p $(CHECKS)/flat
+	@for mode in func shift; do \
+	  $(call slice_input_delay,$${mode},FF,$(CHECKS)/flat) \
+	    || { tail -5 $(CHECKS)/flat/input_delay_$${mode}_FF.log; exit 1; }; \
+	  grep -E '^slice input delay .*: (group|earliest)' $(CHECKS)/flat/input_delay_$${mode}_FF.log; \
+	done
 
 # four-state reset check on the RTL, the synthesized netlists and the latest layout netlists
 RESET_CHECK := $(CHECKS)/reset_outputs
