@@ -1,0 +1,629 @@
+Botein-RTU integration
+======================
+
+Botein-RTU is placed as one hard block, ``rtu``, and the accelerator carries 24 of them. Each
+unit holds eight copies of the hardened slice ``rtu_slice`` around the top's own logic, and each
+slice holds eight SRAM macros. You place the unit, connect its pins, feed its M9 power mesh at
+the bump points given below, and time it with its timing views and constraints. The ports and
+their protocols are specified in the Botein-RTU interface document.
+
+Figures come from the whole sign-off run signoff-make-1 (``make signoff`` at commit fdffc96),
+which gave SIGNOFF PASS at both levels with the same figures as slice-signoff-5 and
+top-signoff-4, and from the routed layouts that it judged. Outline, pin and strap figures were
+computed from those routed DEF files by ``checks/pin_table.py``. The design is not signed off as
+a whole yet, because the placed-cell total is above the plan (Sign-off, section Last run). The
+layouts have since been rebuilt from later commits with fewer buffers. The rebuild keeps the
+outline, the slice places, the power grid, the bump points and every pin except the top's own
+scan pins, and its sign-off figures will replace the ones given here.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Quantity
+     - Unit (``rtu``)
+     - Slice (``rtu_slice``)
+     - Specification's goal
+   * - Outline
+     - 600.336 x 341.820 um
+     - 140.130 x 140.670 um
+     -
+   * - Area
+     - 205,207 um2
+     - 19,712 um2
+     - at most 206,000 and 19,750 um2
+   * - Pins
+     - 1,604
+     - 681
+     -
+   * - Signal routing
+     - M1 to M7
+     - M1 to M6
+     - M1 to M7 and M1 to M6
+   * - Power
+     - M8 and M9 mesh, M9 pins
+     - M6 pins
+     - M8 and M9 at the top
+
+Twenty-four units take 4.92 mm2 of outline. The origin of the unit is its lower left corner, and
+every position below is measured from it. The unit's signals are routed up to M7 and its power
+mesh covers the whole outline on M8 and M9, so leave no chip wire over the unit. The top routes
+over the slices on M7 only. Signal routing in signoff-make-1 used M2 to M7 in the top and M2 to
+M6 in the slice, with M1 inside the cells.
+
+The unit's signal pins sit on all four edges, each interface together. East and west pins lie
+in the band of the spine (y 145.800 to 196.020 um) and use the horizontal layers M4 and M6.
+North and south pins use the vertical layers M5 and M7.
+
+.. list-table:: Unit pins
+   :header-rows: 1
+   :widths: 28 10 10 16 36
+
+   * - Interface
+     - Pins
+     - Edge
+     - Layers
+     - Pin centres along the edge
+   * - ray input (``ray_in_``)
+     - 274
+     - west
+     - M4, M6
+     - y 146.508 to 193.168 um
+   * - node request (``node_req_``)
+     - 34
+     - west
+     - M4, M6
+     - y 164.496 to 173.196 um
+   * - node response (``node_rsp_``)
+     - 514
+     - west
+     - M4, M6
+     - y 145.808 to 195.984 um
+   * - leaf work (``leaf_``)
+     - 66
+     - east
+     - M4, M6
+     - y 180.108 to 187.884 um
+   * - t-max update (``tmax_``)
+     - 66
+     - east
+     - M4, M6
+     - y 145.808 to 174.480 um
+   * - register port (``csr_``)
+     - 79
+     - south
+     - M5, M7
+     - x 295.308 to 303.468 um
+   * - ``clk``
+     - 1
+     - north
+     - M5
+     - x 299.676 um
+   * - ``rst_n``
+     - 1
+     - north
+     - M5
+     - x 300.684 um
+   * - ``reg_clk``
+     - 1
+     - south
+     - M5
+     - x 299.724 um
+   * - ``reg_rst_n``
+     - 1
+     - south
+     - M5
+     - x 298.860 um
+   * - ``scan_en``
+     - 1
+     - north
+     - M7
+     - x 200.720 um
+   * - ``scan_in``
+     - 282
+     - north
+     - M5, M7
+     - x 4.140 to 575.436 um
+   * - ``scan_out``
+     - 282
+     - north
+     - M5, M7
+     - x 7.404 to 590.508 um
+   * - ``VDD``, ``VSS``
+     - 2
+     - whole area
+     - M9
+     - see Power
+
+The top's stitching step places the scan pins of the top's own chains (26 of each kind) over
+their chains, so their positions follow the layout. Every other pin kept its place when the
+layouts were rebuilt.
+
+Inside the unit the slices stand in two rows of four on a column pitch of 150.048 um, with
+channels of 9.918 um and a spine of 50.220 um. The north row is mirrored about the x axis, so
+that every slice's pin edge faces the spine.
+
+.. list-table:: Slice placement in the unit
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Instances
+     - Lower left corners (um)
+     - Orientation
+   * - ``u_slice_0``, ``u_slice_2``, ``u_slice_4``, ``u_slice_6``
+     - (5.040, 5.130), (155.088, 5.130), (305.136, 5.130), (455.184, 5.130)
+     - R0
+   * - ``u_slice_1``, ``u_slice_3``, ``u_slice_5``, ``u_slice_7``
+     - (5.040, 196.020), (155.088, 196.020), (305.136, 196.020), (455.184, 196.020)
+     - MX
+
+You need the slice's own pins only if you time or verify the unit flat. In the slice's master
+orientation every signal pin is on the north edge, on M3 and M5, and the supply pins are
+horizontal M6 straps.
+
+.. list-table:: Slice pins, north edge, master orientation
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Interface
+     - Pins
+     - Pin centres
+   * - batch load (``load_``)
+     - 155
+     - x 1.989 to 32.949 um
+   * - node request (``node_req_``, ``node_ready``)
+     - 35
+     - x 33.180 to 39.996 um
+   * - node broadcast (``bcast_``)
+     - 260
+     - x 40.221 to 92.268 um
+   * - configuration and reset (``cfg_``, ``rst``)
+     - 44
+     - x 92.493 to 101.148 um
+   * - event pulses (``stat_``)
+     - 7
+     - x 101.349 to 102.537 um
+   * - scan (``scan_``)
+     - 65
+     - x 102.732 to 115.596 um
+   * - t-max update (``tmax_``)
+     - 46
+     - x 115.821 to 124.860 um
+   * - leaf work (``leaf_``)
+     - 66
+     - x 125.073 to 138.108 um
+   * - ``clk`` (M5 only)
+     - 1
+     - x 70.044 um
+
+Power
+-----
+
+The top feeds its own cells through M1 and M2 rails with M5 and M6 straps, lands M7 straps on
+the slices' M6 supply pins, and carries everything through an M8 and M9 mesh. The M9 straps are
+the unit's supply pins. The settings are in the top's power grid script and its layout settings,
+and the positions below were read from the routed DEF.
+
+.. list-table:: Upper power grid of the unit
+   :header-rows: 1
+   :widths: 10 14 12 14 28 22
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch a net
+     - First strap centre
+     - Straps
+   * - M7
+     - vertical
+     - 0.544 um
+     - 5.4 um
+     - VSS x 3.186, VDD x 5.886 um
+     - 111 VSS, 110 VDD
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 10.0 um
+     - VSS y 6.080, VDD y 11.080 um
+     - 34 VSS, 33 VDD
+   * - M9
+     - vertical
+     - 1.6 um
+     - 10.0 um
+     - VSS x 6.080, VDD x 11.080 um
+     - 60 VSS, 59 VDD
+
+The M7 offset (2.106 um from the core edge) was chosen by the grid script so that no strap
+straddles a slice edge. The slice's own supply pins are 26 M6 straps a net, 0.288 um wide at a
+pitch of 5.4 um, VSS first at y 0.782 um and VDD at y 1.166 um.
+
+The grid was analysed with ideal supplies at 148 bumps of 16 um. There are 128 over the macro
+columns, at x 13.40, 136.81, 163.45, 286.86, 313.50, 436.91, 463.54 and 586.95 um, one every
+20 um along each column, VDD and VSS alternating so that each net has a bump every 40 um. The
+other 20 stand in a row along the middle of the spine at y 170.91 um, between the columns. Under
+each bump the feed points lie on every M9 strap of its net within the bump, three along the
+strap 6 um apart. That gives 444 VDD and 321 VSS feed points on M9, listed in
+``signoff/rtu_bumps.toml``, which the power grid step writes and sign-off compares with the
+committed copy. If your bump map feeds the unit elsewhere, its drop must be analysed again.
+
+The specification's limit on static IR drop is 3% of the supply on each rail, shared as 0.8%
+inside the slice and 2.2% in the top, because the two levels' drops add. The two shares take the
+whole limit, so none of it is left to the chip. The analysis holds the bump points at the nominal
+supply, and any drop ahead of the bumps (package and chip supply network) comes on top of them.
+The measured drops leave part of the limit unspent.
+
+.. list-table:: Static IR drop, signoff-make-1
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Rail
+     - Slice (share 0.8%)
+     - Top with the slices' current (share 2.2%)
+     - Sum
+     - Unspent of 3%
+   * - VDD
+     - 0.59% (4.16 mV)
+     - 1.90% (13.3 mV)
+     - 2.50%
+     - 0.50%
+   * - VSS
+     - 0.62% (4.31 mV)
+     - 1.43% (10.0 mV)
+     - 2.04%
+     - 0.96%
+
+The sums are upper bounds, since the worst points of the two levels do not coincide.
+The drop is an estimate, because the macros draw the fixed 3 mW (128x64) and 5 mW (256x64) that
+the specification gives. The unit draws 502.6 mW at TT on the testbench's workload run (61.4 mW
+a slice), also an estimate for the same reason.
+
+Clocks and resets
+-----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 12 18 16 12 16 26
+
+   * - Clock
+     - Pin
+     - Func period
+     - Shift period
+     - Uncertainty, setup and hold
+     - Mean arrival at the port registers, SS, TT, FF
+   * - ``clk``
+     - north, M5
+     - 1.25 ns (800 MHz)
+     - 10 ns
+     - 38 ps, 10 ps
+     - 521.1, 376.7, 293.6 ps
+   * - ``reg_clk``
+     - south, M5
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+     - 300 ps, 10 ps
+     - 210.8, 151.4, 117.2 ps
+
+The arrival figures are those of the sign-off's clock check in signoff-make-1. The slice's own
+tree adds 250.0, 180.3 and 141.1 ps at SS, TT and FF from its clock pin, and the top's tree is
+balanced against it. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V,
+0 C), with 5% on-chip variation on cells and wires. ``clk`` enters at the middle of the north
+edge and runs down the central channel to the spine. ``reg_clk`` serves only the register front
+end at the south edge.
+
+The two clocks meet only in the register port's crossing. Its request and acknowledge levels pass
+through two-flop synchronizers (``rtu_sync``), and the words they qualify are held still. The
+constraints bound every path between the clocks to 1.25 ns and check no hold on them. You need
+no relation between the two clocks.
+
+Both resets are active low, asserted asynchronously and released through a reset synchronizer
+(``rtu_reset_sync``) in their own domain. You may assert and release them at any time, together or
+alone. The constraints bound the wire from each reset pin to its synchronizer to one period of
+its clock and check no hold on it. The synchronizers are outside the scan chains.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 14 12 20 22 32
+
+   * - Reset
+     - Pin
+     - Minimum time low
+     - Synchronizer
+     - Out of reset after release
+   * - ``rst_n``
+     - north, M5
+     - 16 ``clk`` cycles (20 ns)
+     - ``u_core_reset_sync``
+     - top after 4 ``clk`` cycles, slices after 6
+   * - ``reg_rst_n``
+     - south, M5
+     - 16 ``reg_clk`` cycles (160 ns)
+     - ``u_reg_reset_sync``
+     - register front end after 4 ``reg_clk`` cycles
+
+The minimum lengths and what each reset clears are derived in the Botein-RTU specification,
+section Resets. A core reset also clears ``CONTROL.enable``, and the interface document (section
+Resets at the ports) gives the port behaviour around each reset.
+
+Port budgets
+------------
+
+The unit's constraints leave the budgets below to the logic outside it. An input arrives at its
+pin up to its budget after the clock edge, and an output is valid at its pin its budget before
+the next edge. Every minimum delay is 0. The budgets count from the clock at one of the unit's
+registers near their mean arrival (the clock table above), not from the clock pin, so balance the
+clock of your own flops at the unit's boundary with that arrival. Every input is driven by
+``BUFx4_ASAP7_75t_R`` and every output drives 5 fF.
+
+.. list-table:: External delays by interface, ``constraints/rtu.func.sdc`` and ``constraints/rtu.shift.sdc``
+   :header-rows: 1
+   :widths: 18 34 10 14 12 12
+
+   * - Interface
+     - Ports
+     - Clock
+     - Func, in and out
+     - Shift, in and out
+     - Driver and load
+   * - ray input
+     - ``ray_in_valid``, ``ray_in_data``, ``ray_in_tag`` in, ``ray_in_ready`` out
+     - ``clk``
+     - 680 ps
+     - 5 ns
+     - BUFx4, 5 fF
+   * - node request
+     - ``node_req_valid``, ``node_req_addr`` out, ``node_req_ready`` in
+     - ``clk``
+     - 560 ps
+     - 5 ns
+     - BUFx4, 5 fF
+   * - node response
+     - ``node_rsp_valid``, ``node_rsp_data`` in, ``node_rsp_ready`` out
+     - ``clk``
+     - 500 ps
+     - 5 ns
+     - BUFx4, 5 fF
+   * - leaf work
+     - ``leaf_valid``, ``leaf_data`` out, ``leaf_ready`` in
+     - ``clk``
+     - 500 ps
+     - 5 ns
+     - BUFx4, 5 fF
+   * - t-max update
+     - ``tmax_valid``, ``tmax_data`` in, ``tmax_ready`` out
+     - ``clk``
+     - 560 ps
+     - 5 ns
+     - BUFx4, 5 fF
+   * - register port
+     - ``csr_req``, ``csr_write``, ``csr_addr``, ``csr_wdata`` in, ``csr_ack``, ``csr_rdata`` out
+     - ``reg_clk``
+     - 4 ns
+     - 5 ns
+     - BUFx4, 5 fF
+   * - scan, core chains
+     - ``scan_en``, ``scan_in`` and ``scan_out`` of every chain but 25
+     - ``clk``
+     - 625 ps
+     - 5 ns
+     - BUFx4, 5 fF
+   * - scan, register chain
+     - ``scan_in[25]``, ``scan_out[25]``
+     - ``reg_clk``
+     - 5 ns
+     - 5 ns
+     - BUFx4, 5 fF
+   * - resets
+     - ``rst_n``, ``reg_rst_n``
+     - own clock
+     - max delay 1.25 ns and 10 ns
+     - max delay 10 ns
+     - BUFx4
+
+In func mode ``scan_en`` is held at 0 by case analysis and in shift mode at 1. The thinnest
+margin at the ports in signoff-make-1 was the hold of ``csr_addr[7]`` into the register front end,
++4.7 ps at FF, which is also the unit's worst hold slack. Note that it assumes that the register
+port's inputs change no earlier than the reference clock. The worst output setup slack was
++134.9 ps at SS (``scan_out[14]``) and the worst output hold slack +59.6 ps at FF
+(``tmax_ready``).
+
+Scan
+----
+
+The unit has 282 scan chains side by side, with one ``scan_in`` and one ``scan_out`` pin each,
+all on the north edge. Chains 0 to 25 are the top's own and chains 26 to 281 pass through the
+top to the slices. Chain c of slice s is chain 26 + 32 s + c. No chain mixes clocks, and each
+holds at most 350 flops, as the specification requires. ``scan_en`` drives the test enable of
+every clock gate as well, so gated flops shift.
+
+.. list-table:: Chains, from the chain records of signoff-make-1's layouts
+   :header-rows: 1
+   :widths: 28 12 16 22 22
+
+   * - Chains
+     - Clock
+     - Flops a chain
+     - Parity
+     - Flops
+   * - 0 to 3 (top)
+     - ``clk``
+     - 333
+     - 1
+     - 1,332
+   * - 4 to 24 (top)
+     - ``clk``
+     - 332
+     - 0
+     - 6,972
+   * - 25 (top)
+     - ``reg_clk``
+     - 127
+     - 1
+     - 127
+   * - c = 0 to 7 of each slice
+     - ``clk``
+     - 343
+     - 1
+     - 8 x 2,744
+   * - c = 8 to 31 of each slice
+     - ``clk``
+     - 342
+     - 0
+     - 8 x 8,208
+
+That makes 96,047 scan flops, and a full load takes 343 shift cycles (3.43 us at 10 ns). Each
+link of a chain is taken from the inverted output of the flop ahead, so the flops at odd
+positions, counting from 0 at ``scan_in``, hold the complement of the bit shifted in, and a chain
+of parity 1 returns its bits inverted at ``scan_out``. The stitching scripts of both levels write
+the chain records (``scan_chains.tsv``, with the first and last flop of each chain) and the flop
+order (``scan_order.tsv``) into each level's build folder. A shift through every chain of the
+routed netlists was simulated in signoff-make-1, as the Sign-off document describes (section
+Top scan shift).
+
+Hand-off views
+--------------
+
+The unit is handed over as two sets of views, one of the frozen design as signed off in
+signoff-make-1 and one after the ECO onto the late kit update. ``make handoff`` writes them to
+``build/handoff/frozen/`` and ``build/handoff/eco/``, each with the views below for both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - View
+     - Slice
+     - Unit
+     - Written at
+   * - GDS
+     - yes
+     - yes, with the slice's GDS in its eight instances
+     - The routed database, merged with the kit's cell layouts. The SRAM macros have no layout in
+       the kit and stay empty cells, so you merge their layouts.
+   * - Netlist
+     - yes
+     - yes, module ``rtu`` only
+     - The routed, scan-stitched netlist without filler and tap cells. The unit's netlist instantiates
+       ``rtu_slice``, and the slice's instantiates the SRAM macros.
+   * - LEF abstract
+     - yes
+     - yes
+     - The slice's abstract is written at the end of its SS session, with M1 to M6 obstructed over
+       the whole outline, so that the top routes over it on M7 only. The unit's abstract carries
+       the outline and pins given under Outline and pins.
+   * - Liberty
+     - SS, TT, FF
+     - SS, TT, FF
+     - One session a corner, reading only that corner's kit Liberty, the routed database and the
+       func constraints without their driving-cell lines, with the clocks propagated and the
+       wires extracted. SS is 0.63 V and 100 C, TT 0.70 V and 25 C, FF 0.77 V and 0 C.
+   * - SPEF
+     - SS, TT, FF
+     - SS, TT, FF
+     - Extracted from the routed database with the kit's extraction rules. The kit has one set of
+       rules for every corner, so the three files of a set carry the same parasitics (45.98 pF of
+       wire in the slice and 117.0 pF in the top in signoff-make-1). The ECO set carries the
+       raised capacitance of the updated kit.
+   * - SDC
+     - func, shift
+     - func, shift
+     - A common file of each level and one file for each mode, as committed under
+       ``constraints/``. Set ``block_views`` before reading them to leave the driving cells out.
+
+Driving cells are left out of the Liberty sessions, because a timing view would otherwise count
+the clock driver into every arc. The constraints read the port-budget procedures of the sign-off
+installation (``/opt/signoff/sdc.tcl``), so you need that file, or you replace the lines that
+source it and set the budgets' reference with your own clock reference.
+
+As committed, ``make handoff`` writes one set, of the frozen design, into
+``build/handoff/rtu_slice/`` and ``build/handoff/rtu/``. It holds the GDS, netlist and SDC of both
+levels, the slice's LEF and its Liberty at the three corners, and one SPEF a level for every
+corner. The unit's LEF and Liberty and the split into the frozen and the ECO set are not written
+by it yet.
+
+Estimates resting on the SRAM models
+------------------------------------
+
+The SRAM macros (fakeram7_128x64 and fakeram_256x64, 64 in the unit) have a typical timing view
+only. The slice's constraints derate their own delays by 10% both ways (0.90 early, 1.10 late) at
+every corner, and the unit's flat timing check applies the same derate, because the top's
+constraints do not name them. Every figure that depends on these models is an estimate:
+
+.. list-table:: Estimates, signoff-make-1
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Worst setup slack at an SRAM input, SS
+     - +327.6 ps
+   * - Worst hold slack at an SRAM input, FF
+     - +17.3 ps
+   * - SRAM minimum period check
+     - +1.093 ns
+   * - Static IR drop and power
+     - see Power
+
+Paths that start at an SRAM's read data are estimates as well, but none of them is the worst path
+to its register at SS. The slice's worst setup path (+28.1 ps at SS) and worst hold path (+5.4 ps
+at FF) touch no SRAM. The slice's timing views model its
+ports, which are registered on both sides of the slice boundary, so no arc in them passes
+through an SRAM. The SRAM layouts are not part of the GDS, as noted under Hand-off views.
+
+ECO onto the late kit update
+----------------------------
+
+The foundry's late update is applied by script to the installed kit, and the routed slice and top
+are changed by ECO to meet it. The update bans the weakest buffers and inverters (``BUFx2``,
+``HB1xp67`` and ``INVxp33``) and the four-input AOI, OAI and compound gates in every flavour, as
+listed in the Botein-RTU specification (section Late kit update). It raises wire capacitance by
+8% on M1 to M4 and by 5% on M5 to M7. The ECO replaces every
+banned instance and repairs timing under the new capacitance. It keeps the outline, the macros
+and the pins, so the abstracts, the pin tables and the supply pins in this document hold for both
+sets of views. The netlists, GDS, Liberty and SPEF differ between the sets. Use the set that
+matches the kit that you build the chip with.
+
+The frozen design's scripts stay as they are, so that ``make`` rebuilds its database, and the ECO
+runs as a script on that routed database, with a sign-off configuration of its own under the same
+limits. Both sets must pass sign-off at both levels. The table gives what the ECO starts from,
+each figure with its run, and the rule that the ECO must meet. No ECO run has been made yet, so
+the ECO's own figures will stand in its run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 42 34
+
+   * - Item
+     - Frozen design, slice and top
+     - After the ECO
+   * - Banned instances
+     - 3,147 (2,398 ``BUFx2``, 593 ``OAI22x1``, 142 ``AOI22x1``, 14 ``AOI211x1``) and 12,506
+       (10,740 ``BUFx2``, 1,307 ``OAI22x1``, 432 ``AOI211x1``, 27 ``AOI22x1``), counted by
+       ``checks/banned_cells.py``'s list in the routed netlists of signoff-make-1
+     - none
+   * - Wire capacitance
+     - 45.98 pF and 117.0 pF at every corner, signoff-make-1
+     - 8% more on M1 to M4, 5% more on M5 to M7
+   * - Setup slack, SS
+     - +28.1 ps and +81.7 ps, signoff-make-1
+     - at least 0
+   * - Hold slack, FF
+     - +5.4 ps and +4.7 ps, signoff-make-1
+     - at least 0
+   * - Static IR drop
+     - 0.62% and 1.90%, signoff-make-1
+     - at most 0.8% and 2.2%
+   * - Outline
+     - 140.130 x 140.670 um and 600.336 x 341.820 um, routed DEF
+     - unchanged
+   * - Macros
+     - 8 SRAMs a slice, 8 slices at the places above, routed DEF
+     - unchanged
+   * - Pins
+     - 681 and 1,604, routed DEF
+     - unchanged
+   * - Sign-off
+     - SIGNOFF PASS at both levels, signoff-make-1
+     - SIGNOFF PASS at both levels
