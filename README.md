@@ -100,5 +100,5 @@ The test command is `make check`; CI runs it through `.ci/run`.
 | `flow/` | floorplan, power grid, scan, placement, clock tree and routing scripts by level |
 | `tools/` | tool versions, the make include with every tool command, the synthesis script |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the run table and a record of each run that decided something |
