@@ -122,3 +122,5 @@ include flow/ci.mk
 include flow/handoff.mk
 -include tb/bench.mk
 include flow/signoff.mk
+include tools/unit_cells.mk
+include flow/cells.mk
