@@ -941,3 +941,116 @@ counts ``make check-banned-frozen-fails`` records. ``make check-macros FROZEN_DE
 fails when an SRAM of the slice or a slice instance of the top differs in master, placement
 status, location or orientation, or is found on one side only. ``make check-macros-bad`` moves
 one SRAM by a site to show that it fails.
+
+
+Cell budget
+-----------
+
+The plan sized the slice at 26,000 cells and the top at 15,000, 223,000 for the unit. The routed
+layouts counted below hold 49,743 cells a slice and 54,252 in the top, 452,196 for the unit. An
+earlier routed slice, whose stage files were replaced before they could be read in full, held
+50,067 cells, 324 more hold buffers than this one, which made the unit 454,788 cells. Taps, end
+caps and fillers are counted apart. You can make the tables again with ``make cell-tables``,
+which reads the stage files named in them. Set ``CELL_TABLES_BUILD`` to read a copy of those files
+instead of ``build``.
+
+By unit
+~~~~~~~
+
+Each unit instantiated in ``rtu_slice`` and ``rtu`` is synthesized alone with the level's
+synthesis settings, its instance's parameters and its level's clock, and its ports get half the
+period (``make unit-cells``). The plan gives no figure for a unit, so each unit's plan share is the
+level's plan in proportion to the unit's registers in the level netlist. Both levels are well over
+their plans as a whole (1.69 and 2.34 times), so most units exceed 1.5 times their share. The
+units above 1.5 times their share are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Unit
+     - Cells / plan
+     - Reason
+   * - ``box_lane``
+     - 4.30
+     - Interval operands (design review R10, Number formats, section Box test). Each axis takes
+       nextup of the origin and of the magnitude, and each of the twelve planes has its own
+       subtract and multiply with directed rounding. The plan had one operand for each.
+   * - ``list_store``, ``ray_store``
+     - 100, 21
+     - No function left out. Bank arbiters and 64-bit read and write multiplexers hold almost no
+       registers, which a share by registers cannot cover (477 and 537 cells).
+   * - ``allocator``
+     - 5.65
+     - Child placement in two banks that are neither the span's own nor the next span's, with the
+       room and depth checks (R1, R2, Traversal, section Reservation and split).
+   * - ``span_retire``
+     - 2.68
+     - Trims and releases in whole words at the bank's top (R1, R6, Traversal, section End of a
+       span).
+   * - ``filter``
+     - 1.66
+     - Overflow items for refused spans (R2), leaf-queue room held for the rays in the lane (R3)
+       and the flush of partly filled words (R6).
+   * - ``list_reader``
+     - 1.63
+     - No function left out. Its read-ahead of list words and ray records is multiplexing more
+       than storage.
+   * - ``tmax_update``
+     - 1.56
+     - Generation and tag check before the write (R5, Slice units).
+   * - ``span_stack``
+     - 1.54
+     - Two pushes and a pop in one cycle, with both pointer cases decoded ahead and a registered
+       copy of the top (R2, Traversal, section Next span, pop and node request).
+   * - ``node_convert``
+     - 4.58
+     - No function left out. Twelve FP32 to FP16 conversions with directed rounding in one stage,
+       with few registers.
+   * - ``ray_convert``
+     - 3.80
+     - Three reciprocals by division steps over four stages and the outward rounding of origin
+       and t interval (R10, Number formats). The plan listed the reciprocals but not their cost.
+   * - ``csr_registers``
+     - 2.37
+     - A 32-bit counter for each event of each slice (Botein-RTU interface document, section
+       Register map), the dropped response and update counters (R5), the enable bit (R12) and the
+       wait after a core reset (Resets).
+   * - ``node_broadcast``
+     - 2.25
+     - The second spine stage is built twice, once for each half of the spine (R7, Floorplan).
+   * - ``tmax_route``, ``leaf_merge``, ``ray_dispatch``
+     - 2.21, 2.17, 2.07
+     - No function left out. The plan underestimated the top as a whole.
+   * - ``node_latency_monitor``
+     - 2.11
+     - Not in the plan's units. It measures every node response for ``NODE_LATENCY_MAX``, with
+       two stamps a slice (R3, Pipeline and node latency).
+   * - ``skid_buffer`` (``u_ray_port``)
+     - 1.98
+     - Not in the plan's units. The ray port's 272-bit skid buffer, which no finding names.
+   * - ``node_arbiter``
+     - 1.64
+     - Address echo check with its drop counter (R5) and the ready rule over both possible
+       heads of the FIFO (R3).
+   * - ``csr_frontend``
+     - 1.53
+     - No function left out.
+
+The units synthesized alone differ from the level netlists by -1,571 cells in the slice and
++1,364 in the top. The difference holds the level's own logic (43 and 20 registers with their
+multiplexers) and optimization across unit boundaries, which the tables cannot assign to a unit.
+
+By back-end step
+~~~~~~~~~~~~~~~~
+
+Each stage DEF is counted by class of instance name: numbered synthesis gates, registers and
+clock gates by their RTL names, and the names that each repair gives its cells (``input`` and
+``output`` port buffers, ``load_slew`` and ``max_length`` electrical repair, ``rebuffer`` and
+``remap`` setup repair, ``hold``, clock buffers and scan input buffers). The route stage is split
+by its log at the end of the repair on global routes. There the top's electrical repair buffers
+nets into or over the slices for sharper edges, and all 3,946 buffers of that repair are listed as
+crosstalk buffering, because its log does not separate them. At least 3,247 of their 3,845 nets
+were buffered for the edges alone. Resizing changes no count, so the tables do not show it.
+
+.. include:: cell_tables.rst
