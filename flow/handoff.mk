@@ -1,29 +1,116 @@
-# Hand-off views of both levels
+# Hand-off views of both levels, for the frozen design and for its ECO
+
+include tools/handoff.mk
 
 HANDOFF := build/handoff
+HANDOFF_WORK := build/handoff_work
+HANDOFF_CORNERS := SS TT FF
 
-.PHONY: handoff handoff-slice handoff-top
+# Each hand-off reads a slice folder, a top folder and a kit. The frozen one takes the installed kit.
+HANDOFF_SLICE_frozen := $(SLICE)
+HANDOFF_TOP_frozen := build/top
+HANDOFF_KIT_frozen :=
+HANDOFF_KIT_FILES_frozen :=
+HANDOFF_KIT_LIB_frozen := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+HANDOFF_KIT_RULES_frozen := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
-handoff: handoff-slice handoff-top
+KIT_ECO := build/kit_eco
+HANDOFF_SLICE_eco := build/eco/slice
+HANDOFF_TOP_eco := build/eco/top
+HANDOFF_KIT_LIB_eco := $(KIT_ECO)/lib/NLDM
+HANDOFF_KIT_RULES_eco := $(KIT_ECO)/rcx_patterns.rules
+HANDOFF_KIT_FILES_eco := $(HANDOFF_KIT_LIB_eco) $(HANDOFF_KIT_RULES_eco) $(KIT_ECO)/setRC.tcl
+HANDOFF_KIT_eco := KIT_LIB_DIR=$(HANDOFF_KIT_LIB_eco) KIT_RULES=$(HANDOFF_KIT_RULES_eco) KIT_RC=$(KIT_ECO)/setRC.tcl
 
-# GDS, netlist, abstract, timing views, parasitics and constraints of the slice
-handoff-slice: $(SLICE)/final.gds $(SLICE)/final.v $(SLICE)/rtu_slice.lef \
-               $(SLICE)/rtu_slice_SS.lib $(SLICE)/rtu_slice_TT.lib $(SLICE)/rtu_slice_FF.lib
-	@rm -rf $(HANDOFF)/rtu_slice && mkdir -p $(HANDOFF)/rtu_slice
-	cp $(SLICE)/final.gds $(HANDOFF)/rtu_slice/rtu_slice.gds
-	cp $(SLICE)/final.v $(HANDOFF)/rtu_slice/rtu_slice.v
-	cp $(SLICE)/rtu_slice.lef $(SLICE)/rtu_slice_SS.lib $(SLICE)/rtu_slice_TT.lib $(SLICE)/rtu_slice_FF.lib \
-	  $(HANDOFF)/rtu_slice/
-	cp constraints/rtu_slice.sdc constraints/rtu_slice.func.sdc constraints/rtu_slice.shift.sdc $(HANDOFF)/rtu_slice/
-	$(call layout,flow/handoff_spef.tcl,$(HANDOFF)/rtu_slice/spef.log,HANDOFF_LEVEL=slice \
-	  HANDOFF_SPEF=$(HANDOFF)/rtu_slice/rtu_slice.spef)
-	@ls $(HANDOFF)/rtu_slice
+HANDOFF_LEVEL_FILES := final.gds final.v final.def final.odb
+HANDOFF_SLICE_VIEWS := rtu_slice.lef $(foreach corner,$(HANDOFF_CORNERS),rtu_slice_$(corner).lib)
+HANDOFF_SDC := constraints/rtu_slice.sdc constraints/rtu_slice.func.sdc constraints/rtu_slice.shift.sdc \
+  constraints/rtu.sdc constraints/rtu.func.sdc constraints/rtu.shift.sdc
 
-# GDS, netlist, parasitics and constraints of the top
-handoff-top: $(TOP)/final.gds $(TOP)/final.v
-	@rm -rf $(HANDOFF)/rtu && mkdir -p $(HANDOFF)/rtu
-	cp $(TOP)/final.gds $(HANDOFF)/rtu/rtu.gds
-	cp $(TOP)/final.v $(HANDOFF)/rtu/rtu.v
-	cp constraints/rtu.sdc constraints/rtu.func.sdc constraints/rtu.shift.sdc $(HANDOFF)/rtu/
-	$(call layout,flow/handoff_spef.tcl,$(HANDOFF)/rtu/spef.log,HANDOFF_LEVEL=top HANDOFF_SPEF=$(HANDOFF)/rtu/rtu.spef)
-	@ls $(HANDOFF)/rtu
+.PHONY: handoff handoff-frozen handoff-eco check-unit-liberty check-unit-liberty-bad
+
+handoff: handoff-frozen handoff-eco
+
+# The ECO's databases and kit are written elsewhere, and handoff-eco only reads them.
+handoff-frozen handoff-eco: handoff-%:
+	@echo "handoff $*: slice $(HANDOFF_SLICE_$*), top $(HANDOFF_TOP_$*), Liberty $(HANDOFF_KIT_LIB_$*)"
+
+# Stop on a missing input, and on a slice view that is older than its routed database.
+	@missing=; \
+	for file in $(addprefix $(HANDOFF_SLICE_$*)/,$(HANDOFF_LEVEL_FILES) $(HANDOFF_SLICE_VIEWS)) \
+	    $(addprefix $(HANDOFF_TOP_$*)/,$(HANDOFF_LEVEL_FILES)) $(HANDOFF_KIT_FILES_$*) $(HANDOFF_SDC); do \
+	  test -e $$file || missing="$$missing $$file"; \
+	done; \
+	if [ -n "$$missing" ]; then echo "handoff $*: FAIL, missing inputs:$$missing"; exit 1; fi; \
+	for view in $(addprefix $(HANDOFF_SLICE_$*)/,$(HANDOFF_SLICE_VIEWS)); do \
+	  if [ $(HANDOFF_SLICE_$*)/final.odb -nt $$view ]; then \
+	    echo "handoff $*: FAIL, $$view is older than $(HANDOFF_SLICE_$*)/final.odb"; exit 1; \
+	  fi; \
+	done
+	rm -rf $(HANDOFF)/$* $(HANDOFF_WORK)/$*
+	mkdir -p $(HANDOFF)/$* $(HANDOFF_WORK)/$*
+
+# Extract the slice, one corner a session.
+	@for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_layout,flow/handoff_spef.tcl,$(HANDOFF_WORK)/$*/slice_spef_$$corner.log,HANDOFF_LEVEL=slice \
+	    HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF)/$*/rtu_slice_$$corner.spef SLICE_BUILD=$(HANDOFF_SLICE_$*) \
+	    $(HANDOFF_KIT_$*)); \
+	done
+
+# Write the unit's parasitics, timing view and abstract, one corner a session.
+	@for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_layout,flow/top/views.tcl,$(HANDOFF_WORK)/$*/views_$$corner.log,VIEW_CORNER=$$corner \
+	    VIEW_DIR=$(HANDOFF)/$* TOP_BUILD=$(HANDOFF_TOP_$*) SLICE_BUILD=$(HANDOFF_SLICE_$*) $(HANDOFF_KIT_$*)); \
+	done
+
+# Copy the layouts, netlists, slice views and constraints.
+	cp $(HANDOFF_SLICE_$*)/final.gds $(HANDOFF)/$*/rtu_slice.gds
+	cp $(HANDOFF_TOP_$*)/final.gds $(HANDOFF)/$*/rtu.gds
+	cp $(HANDOFF_SLICE_$*)/final.v $(HANDOFF)/$*/rtu_slice.v
+	cp $(HANDOFF_TOP_$*)/final.v $(HANDOFF)/$*/rtu.v
+	cp $(addprefix $(HANDOFF_SLICE_$*)/,$(HANDOFF_SLICE_VIEWS)) $(HANDOFF_SDC) $(HANDOFF)/$*/
+	sed -e 's|@VARIANT@|$*|' -e 's|@SLICE@|$(HANDOFF_SLICE_$*)|' -e 's|@TOP@|$(HANDOFF_TOP_$*)|' \
+	  -e 's|@KIT_LIB@|$(HANDOFF_KIT_LIB_$*)|' -e 's|@KIT_RULES@|$(HANDOFF_KIT_RULES_$*)|' \
+	  flow/handoff_readme.txt > $(HANDOFF)/$*/README.txt
+
+# Stop where a corner or a file is missing.
+	@missing=; \
+	for file in rtu_slice.gds rtu.gds rtu_slice.v rtu.v rtu_slice.lef rtu.lef README.txt $(notdir $(HANDOFF_SDC)) \
+	    $(foreach corner,$(HANDOFF_CORNERS),rtu_slice_$(corner).lib rtu_$(corner).lib rtu_slice_$(corner).spef \
+	      rtu_$(corner).spef); do \
+	  test -s $(HANDOFF)/$*/$$file || missing="$$missing $$file"; \
+	done; \
+	if [ -n "$$missing" ]; then echo "handoff $*: FAIL, not written:$$missing"; exit 1; fi
+	@echo "handoff $*: PASS, $$(ls $(HANDOFF)/$* | wc -l) files in $(HANDOFF)/$*"
+
+# Time the unit's slow view against flat timing of the routed unit with every slice copy.
+UNIT_CHECK_HANDOFF ?= frozen
+UNIT_CHECK := $(HANDOFF_WORK)/unit_liberty
+UNIT_CHECK_CORNER := SS
+UNIT_CHECK_INPUTS = UNIT_CORNER=$(UNIT_CHECK_CORNER) UNIT_HANDOFF=$(HANDOFF)/$(UNIT_CHECK_HANDOFF) \
+  UNIT_KIT_LIB_DIR=$(HANDOFF_KIT_LIB_$(UNIT_CHECK_HANDOFF)) UNIT_FIGURES=$(UNIT_CHECK)/flat_$(UNIT_CHECK_CORNER).txt
+
+check-unit-liberty:
+	@mkdir -p $(UNIT_CHECK)
+	@echo "unit liberty: $(HANDOFF)/$(UNIT_CHECK_HANDOFF)/rtu_$(UNIT_CHECK_CORNER).lib against flat timing"
+	@$(call unit_liberty,flat,$(UNIT_CHECK)/flat.log,$(UNIT_CHECK_INPUTS) \
+	  UNIT_LIBERTY=$(HANDOFF)/$(UNIT_CHECK_HANDOFF)/rtu_$(UNIT_CHECK_CORNER).lib) \
+	  || { grep '^unit liberty' $(UNIT_CHECK)/flat.log || tail -5 $(UNIT_CHECK)/flat.log; exit 1; }
+	@grep '^unit liberty' $(UNIT_CHECK)/flat.log
+	@$(call unit_liberty,view,$(UNIT_CHECK)/view.log,$(UNIT_CHECK_INPUTS) \
+	  UNIT_LIBERTY=$(HANDOFF)/$(UNIT_CHECK_HANDOFF)/rtu_$(UNIT_CHECK_CORNER).lib) \
+	  || { grep '^unit liberty' $(UNIT_CHECK)/view.log || tail -5 $(UNIT_CHECK)/view.log; exit 1; }
+	@grep '^unit liberty' $(UNIT_CHECK)/view.log
+
+# The check must fail on a copy of the view whose hold arc at ray_in_valid is scaled by 1.5.
+check-unit-liberty-bad: check-unit-liberty
+	tclsh tests/unit_liberty/scale_arc.tcl $(HANDOFF)/$(UNIT_CHECK_HANDOFF)/rtu_$(UNIT_CHECK_CORNER).lib \
+	  ray_in_valid hold_rising 1.5 $(UNIT_CHECK)/bad_$(UNIT_CHECK_CORNER).lib
+	@if $(call unit_liberty,view,$(UNIT_CHECK)/bad.log,$(UNIT_CHECK_INPUTS) \
+	    UNIT_LIBERTY=$(UNIT_CHECK)/bad_$(UNIT_CHECK_CORNER).lib); then \
+	  grep '^unit liberty' $(UNIT_CHECK)/bad.log; echo "unit liberty bad: the check passed a scaled arc"; exit 1; \
+	fi
+	@grep '^unit liberty' $(UNIT_CHECK)/bad.log
+	@grep -q '^unit liberty view .*: hold ray_in_valid .* OUT' $(UNIT_CHECK)/bad.log \
+	  || { echo "unit liberty bad: the check failed, but not on the hold of ray_in_valid"; exit 1; }
+	@echo "unit liberty bad: the check fails on the hold of ray_in_valid, as it must"
