@@ -6,8 +6,8 @@ proc use_extraction_rules {rules} {
 }
 
 # Repair setup, hold and limits on extracted wires, then route and extract again.
-proc repair_extracted {hold_margin rules} {
-  repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
+proc repair_extracted {hold_margin rules {setup_margin 0}} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
 }
 
 # Drop the router's buffering against switching neighbours. No limit of the specification asks for it,
