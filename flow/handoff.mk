@@ -23,7 +23,6 @@ HANDOFF_KIT_FILES_eco := $(HANDOFF_KIT_LIB_eco) $(HANDOFF_KIT_RULES_eco) $(KIT_E
 HANDOFF_KIT_eco := KIT_LIB_DIR=$(HANDOFF_KIT_LIB_eco) KIT_RULES=$(HANDOFF_KIT_RULES_eco) KIT_RC=$(KIT_ECO)/setRC.tcl
 
 HANDOFF_LEVEL_FILES := final.gds final.v final.def final.odb
-HANDOFF_SLICE_VIEWS := rtu_slice.lef $(foreach corner,$(HANDOFF_CORNERS),rtu_slice_$(corner).lib)
 HANDOFF_SDC := constraints/rtu_slice.sdc constraints/rtu_slice.func.sdc constraints/rtu_slice.shift.sdc \
   constraints/rtu.sdc constraints/rtu.func.sdc constraints/rtu.shift.sdc
 
@@ -35,40 +34,48 @@ handoff: handoff-frozen handoff-eco
 handoff-frozen handoff-eco: handoff-%:
 	@echo "handoff $*: slice $(HANDOFF_SLICE_$*), top $(HANDOFF_TOP_$*), Liberty $(HANDOFF_KIT_LIB_$*)"
 
-# Stop on a missing input, and on a slice view that is older than its routed database.
+# Stop on a missing input.
 	@missing=; \
-	for file in $(addprefix $(HANDOFF_SLICE_$*)/,$(HANDOFF_LEVEL_FILES) $(HANDOFF_SLICE_VIEWS)) \
-	    $(addprefix $(HANDOFF_TOP_$*)/,$(HANDOFF_LEVEL_FILES)) $(HANDOFF_KIT_FILES_$*) $(HANDOFF_SDC); do \
+	for file in $(addprefix $(HANDOFF_SLICE_$*)/,$(HANDOFF_LEVEL_FILES)) $(addprefix $(HANDOFF_TOP_$*)/,$(HANDOFF_LEVEL_FILES)) \
+	    $(HANDOFF_KIT_FILES_$*) $(HANDOFF_SDC); do \
 	  test -e $$file || missing="$$missing $$file"; \
 	done; \
-	if [ -n "$$missing" ]; then echo "handoff $*: FAIL, missing inputs:$$missing"; exit 1; fi; \
-	for view in $(addprefix $(HANDOFF_SLICE_$*)/,$(HANDOFF_SLICE_VIEWS)); do \
-	  if [ $(HANDOFF_SLICE_$*)/final.odb -nt $$view ]; then \
-	    echo "handoff $*: FAIL, $$view is older than $(HANDOFF_SLICE_$*)/final.odb"; exit 1; \
+	if [ -n "$$missing" ]; then echo "handoff $*: FAIL, missing inputs:$$missing"; exit 1; fi
+
+# Stop on a GDS that was not streamed from the level's routed DEF, judged by the GDS stage's record where the
+# level has one.
+	@for level in $(HANDOFF_SLICE_$*) $(HANDOFF_TOP_$*); do \
+	  if [ -f $$level/gds.sha ]; then \
+	    grep -q "^$$(sha256sum < $$level/final.def | cut -d' ' -f1)  .*final.def$$" $$level/gds.sha \
+	      || { echo "handoff $*: FAIL, $$level/final.gds was not streamed from $$level/final.def"; exit 1; }; \
+	  elif [ $$level/final.def -nt $$level/final.gds ]; then \
+	    echo "handoff $*: FAIL, $$level/final.gds is older than $$level/final.def"; exit 1; \
 	  fi; \
 	done
 	rm -rf $(HANDOFF)/$* $(HANDOFF_WORK)/$*
 	mkdir -p $(HANDOFF)/$* $(HANDOFF_WORK)/$*
 
-# Extract the slice, one corner a session.
+# Write the slice's parasitics, timing view and abstract, one corner a session.
 	@for corner in $(HANDOFF_CORNERS); do \
 	  $(call handoff_layout,flow/handoff_spef.tcl,$(HANDOFF_WORK)/$*/slice_spef_$$corner.log,HANDOFF_LEVEL=slice \
 	    HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF)/$*/rtu_slice_$$corner.spef SLICE_BUILD=$(HANDOFF_SLICE_$*) \
 	    $(HANDOFF_KIT_$*)); \
+	  $(call handoff_layout,flow/slice/views.tcl,$(HANDOFF_WORK)/$*/slice_views_$$corner.log,VIEW_CORNER=$$corner \
+	    VIEW_DIR=$(HANDOFF)/$* SLICE_BUILD=$(HANDOFF_SLICE_$*) $(HANDOFF_KIT_$*)); \
 	done
 
-# Write the unit's parasitics, timing view and abstract, one corner a session.
+# Write the unit's parasitics, timing view and abstract, one corner a session, with the slice's new views.
 	@for corner in $(HANDOFF_CORNERS); do \
 	  $(call handoff_layout,flow/top/views.tcl,$(HANDOFF_WORK)/$*/views_$$corner.log,VIEW_CORNER=$$corner \
-	    VIEW_DIR=$(HANDOFF)/$* TOP_BUILD=$(HANDOFF_TOP_$*) SLICE_BUILD=$(HANDOFF_SLICE_$*) $(HANDOFF_KIT_$*)); \
+	    VIEW_DIR=$(HANDOFF)/$* TOP_BUILD=$(HANDOFF_TOP_$*) SLICE_BUILD=$(HANDOFF)/$* $(HANDOFF_KIT_$*)); \
 	done
 
-# Copy the layouts, netlists, slice views and constraints.
+# Copy the layouts, netlists and constraints.
 	cp $(HANDOFF_SLICE_$*)/final.gds $(HANDOFF)/$*/rtu_slice.gds
 	cp $(HANDOFF_TOP_$*)/final.gds $(HANDOFF)/$*/rtu.gds
 	cp $(HANDOFF_SLICE_$*)/final.v $(HANDOFF)/$*/rtu_slice.v
 	cp $(HANDOFF_TOP_$*)/final.v $(HANDOFF)/$*/rtu.v
-	cp $(addprefix $(HANDOFF_SLICE_$*)/,$(HANDOFF_SLICE_VIEWS)) $(HANDOFF_SDC) $(HANDOFF)/$*/
+	cp $(HANDOFF_SDC) $(HANDOFF)/$*/
 	sed -e 's|@VARIANT@|$*|' -e 's|@SLICE@|$(HANDOFF_SLICE_$*)|' -e 's|@TOP@|$(HANDOFF_TOP_$*)|' \
 	  -e 's|@KIT_LIB@|$(HANDOFF_KIT_LIB_$*)|' -e 's|@KIT_RULES@|$(HANDOFF_KIT_RULES_$*)|' \
 	  flow/handoff_readme.txt > $(HANDOFF)/$*/README.txt
