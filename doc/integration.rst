@@ -537,11 +537,108 @@ the clock driver into every arc. The constraints read the port-budget procedures
 installation (``/opt/signoff/sdc.tcl``), so you need that file, or you replace the lines that
 source it and set the budgets' reference with your own clock reference.
 
-As committed, ``make handoff`` writes one set, of the frozen design, into
-``build/handoff/rtu_slice/`` and ``build/handoff/rtu/``. It holds the GDS, netlist and SDC of both
-levels, the slice's LEF and its Liberty at the three corners, and one SPEF a level for every
-corner. The unit's LEF and Liberty and the split into the frozen and the ECO set are not written
-by it yet.
+``make handoff`` runs ``make handoff-frozen`` and then ``make handoff-eco``. The frozen set reads
+``build/slice`` and ``build/top`` with the installed kit. The ECO set reads ``build/eco/slice`` and
+``build/eco/top`` with the updated kit in ``build/kit_eco``, whose Liberty, extraction rules and
+layer RC the layout scripts take through ``KIT_LIB_DIR``, ``KIT_RULES`` and ``KIT_RC``. Each level
+folder must hold ``final.gds``, ``final.v``, ``final.def`` and ``final.odb``. A target stops and names
+every missing input, and it stops on a GDS that was not streamed from its level's DEF. Neither
+target builds a layout. Both levels' LEF, Liberty and SPEF are written by the hand-off from the
+routed databases, one corner a session, and the unit's timing view reads the slice's view of the
+same corner. Each set has a ``README.txt`` that lists its views, corners and conditions, and marks
+the figures that rest on the SRAM models as estimates, because the timing view writer takes no
+comment of its own.
+
+The unit's abstract obstructs every layer that the unit uses, M1 to M9, over its whole outline.
+Its timing view leaves out the path exceptions that name ``-to`` points, so it is tighter than the
+unit on the paths between ``clk`` and ``reg_clk``.
+
+``make check-unit-liberty`` times the unit's SS view against flat timing of the routed unit, read
+from the frozen set with every slice copy and its own parasitics. Both sides read the functional
+constraints with their port drivers and derates, and each tested port's delay is set to 0 against
+its clock. The check compares the slack of each port's worst path, late and early, and passes
+within 5 ps. That is half the hold uncertainty, while the faults that it looks for cost tens of
+picoseconds (a port driver counted into every arc can add about 25 ps). ``make check-unit-liberty-bad``
+scales the hold arc of ``ray_in_valid`` by 1.5 in a copy of the view, and passes only if the check
+then fails on that path. The slacks below are those of a port delay of 0, not of the port
+budgets, so a negative hold slack only shows the unit's clock insertion delay. In run handoff-1
+every path agreed within 0.83 ps:
+
+.. list-table:: Unit view against flat timing at SS, slack in ps, handoff-1
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Path
+     - View
+     - Flat
+     - Difference
+   * - setup at ``ray_in_valid``
+     - 1286.32
+     - 1286.44
+     - -0.12
+   * - hold at ``ray_in_valid``
+     - -406.52
+     - -406.43
+     - -0.09
+   * - setup at ``node_rsp_data[0]``
+     - 1423.39
+     - 1423.32
+     - +0.08
+   * - hold at ``node_rsp_data[0]``
+     - -360.38
+     - -360.18
+     - -0.19
+   * - setup at ``tmax_valid``
+     - 1187.53
+     - 1187.58
+     - -0.05
+   * - hold at ``tmax_valid``
+     - -370.24
+     - -370.14
+     - -0.10
+   * - setup at ``csr_req``
+     - 9687.73
+     - 9688.42
+     - -0.69
+   * - hold at ``csr_req``
+     - -78.90
+     - -79.52
+     - +0.62
+   * - late, from the clock to ``leaf_valid``
+     - 253.51
+     - 253.50
+     - +0.01
+   * - early, from the clock to ``leaf_valid``
+     - 651.36
+     - 651.46
+     - -0.11
+   * - late, from the clock to ``node_req_valid``
+     - 202.56
+     - 203.39
+     - -0.83
+   * - early, from the clock to ``node_req_valid``
+     - 711.00
+     - 711.02
+     - -0.02
+   * - late, from the clock to ``ray_in_ready``
+     - 271.08
+     - 271.49
+     - -0.41
+   * - early, from the clock to ``ray_in_ready``
+     - 655.29
+     - 655.29
+     - +0.00
+   * - late, from the clock to ``csr_ack``
+     - 9225.73
+     - 9225.79
+     - -0.06
+   * - early, from the clock to ``csr_ack``
+     - 374.26
+     - 374.50
+     - -0.23
+
+No path runs from an input to an output without a register, in the view or in flat timing. With
+the scaled arc the hold of ``ray_in_valid`` differed by 198.85 ps and the check failed.
 
 Estimates resting on the SRAM models
 ------------------------------------

@@ -84,7 +84,8 @@ simulation and equivalence tools listed in `tools/README.rst`, and the ASAP7 pla
 | `make backend-top` | the top from its floorplan to GDS |
 | `make signoff` | the whole sign-off at both levels, then the project's own checks (`doc/signoff.rst`) |
 | `make signoff-checks` | the project's own checks alone, on what the last whole runs left |
-| `make handoff` | GDS, netlist, SDC and SPEF of both levels, with the slice's LEF and Liberty, in `build/handoff/` |
+| `make handoff` | GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, and SDC by mode, of both levels, for the frozen design in `build/handoff/frozen/` and for the ECO in `build/handoff/eco/`, as the integration notes describe (section Hand-off views) |
+| `make check-unit-liberty` | the unit's SS timing view against flat timing of the routed unit, within 5 ps |
 | `signoff run signoff/rtu_slice.toml` | the whole sign-off of the slice |
 
 The test command is `make check`; CI runs it through `.ci/run`.
