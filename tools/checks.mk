@@ -4,7 +4,7 @@
 define flat_timing
 FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(2).spef \
   FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_PARASITICS)/$(2).spef \
-  FLAT_LIBERTY=$(CHECK_LIBERTY) FLAT_REPORT=$(3)/$(1)_$(2).rpt \
+  FLAT_LIBERTY=$(CHECK_LIBERTY) FLAT_KIT_LIB=$(KIT_LIBERTY) FLAT_REPORT=$(3)/$(1)_$(2).rpt \
   laypnr -threads $(THREADS) -no_splash -exit checks/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1
 endef
 

@@ -1,7 +1,7 @@
 # Scan shift simulation of the slice netlist
 
-SCAN_SHIFT := $(SLICE)/scan_shift
-SCAN_SHIFT_NETLIST ?= $(SLICE)/final.v
+SCAN_SHIFT := $(CHECKED_SLICE)/scan_shift
+SCAN_SHIFT_NETLIST ?= $(CHECKED_SLICE)/final.v
 SCAN_SHIFT_SEED ?= 1
 SCAN_CUT_CHAIN ?= 17
 SCAN_CUT_POSITION ?= 200
@@ -22,17 +22,17 @@ $(SCAN_SHIFT)/cells_lvt.v: $(KIT_MODEL_FILES)
 define scan_shift
 poppy sim -nospecify --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS) --top scan_shift_tb \
   $(SCAN_SHIFT_SOURCES) $(1) $(addprefix -v ,$(KIT_MODEL_FILES) $(SCAN_SHIFT)/cells_lvt.v) \
-  +chains=$(SLICE)/scan_chains.tsv +seed=$(SCAN_SHIFT_SEED) > $(2) 2>&1
+  +chains=$(CHECKED_SLICE)/scan_chains.tsv +seed=$(SCAN_SHIFT_SEED) > $(2) 2>&1
 endef
 
-scan-shift-slice: $(SCAN_SHIFT_NETLIST) $(SLICE)/scan_chains.tsv $(SCAN_SHIFT)/cells_lvt.v
+scan-shift-slice: $(SCAN_SHIFT_NETLIST) $(CHECKED_SLICE)/scan_chains.tsv $(SCAN_SHIFT)/cells_lvt.v
 	@echo "scan shift: $(SCAN_SHIFT_NETLIST)"
 	$(call scan_shift,$(SCAN_SHIFT_NETLIST),$(SCAN_SHIFT)/shift.log) || { grep '^scan shift' $(SCAN_SHIFT)/shift.log; tail -5 $(SCAN_SHIFT)/shift.log; exit 1; }
 	grep -E '^scan shift: (PASS|chain)' $(SCAN_SHIFT)/shift.log
 
 # Open one link of a copy of the netlist, and pass only if the shift test then fails.
-scan-shift-slice-cut: $(SCAN_SHIFT_NETLIST) $(SLICE)/scan_order.tsv $(SCAN_SHIFT)/cells_lvt.v
-	tclsh tests/scan_shift/cut_chain.tcl $(SCAN_SHIFT_NETLIST) $(SLICE)/scan_order.tsv \
+scan-shift-slice-cut: $(SCAN_SHIFT_NETLIST) $(CHECKED_SLICE)/scan_order.tsv $(SCAN_SHIFT)/cells_lvt.v
+	tclsh tests/scan_shift/cut_chain.tcl $(SCAN_SHIFT_NETLIST) $(CHECKED_SLICE)/scan_order.tsv \
 	  $(SCAN_CUT_CHAIN) $(SCAN_CUT_POSITION) $(SCAN_SHIFT)/cut.v
 	if $(call scan_shift,$(SCAN_SHIFT)/cut.v,$(SCAN_SHIFT)/cut.log); then \
 	  echo "scan shift: the cut chain passed, so the test misses a break"; exit 1; fi
