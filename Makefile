@@ -9,6 +9,9 @@ CELL_VT ?= RVT LVT
 export CELL_VT
 
 SLICE := build/slice
+# Checks read the layouts in these folders. The ECO's checks name its own on make's command line.
+CHECKED_SLICE ?= $(SLICE)
+CHECKED_TOP ?= $(TOP)
 SLICE_SDC := constraints/rtu_slice.sdc constraints/rtu_slice.func.sdc constraints/rtu_slice.shift.sdc
 TOP_SDC := constraints/rtu.sdc constraints/rtu.func.sdc constraints/rtu.shift.sdc
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -122,5 +125,7 @@ include flow/ci.mk
 include flow/handoff.mk
 -include tb/bench.mk
 include flow/signoff.mk
+include flow/eco_kit.mk
+include flow/eco.mk
 include tools/unit_cells.mk
 include flow/cells.mk

@@ -9,6 +9,9 @@ set slice_spef $::env(FLAT_SLICE_SPEF)
 set liberty_dir $::env(FLAT_LIBERTY)
 set report_file $::env(FLAT_REPORT)
 set kit_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+if {[info exists ::env(FLAT_KIT_LIB)]} {
+  set kit_dir $::env(FLAT_KIT_LIB)
+}
 set name "flat timing $mode $corner"
 
 proc verdict {passed text} {

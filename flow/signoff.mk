@@ -5,16 +5,24 @@ include tools/checks.mk
 CHECKS := build/checks
 SIGNOFF_RUNS := build/signoff
 
+# The checks read these layouts and sign-off runs. The ECO's checks name their own on make's command line.
+SLICE_RUN ?= $(SIGNOFF_RUNS)/rtu_slice
+TOP_RUN ?= $(SIGNOFF_RUNS)/rtu
+
 # Recurse into the makefile that was read first, so that the steps also run when this file is given with -f.
 SIGNOFF_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE)
 
 # Every step runs, whatever failed before it, and the target fails if any step failed. The checks build
 # nothing and read what the steps before them left.
-SIGNOFF_STEPS := build-slice build-top signoff-slice signoff-top check-flat-timing check-reset-outputs check-slvt \
-  check-floorplan-final check-node-latency check-cells scan-shift-slice scan-shift-top
+FROZEN_CHECKS := check-flat-timing check-reset-outputs check-slvt check-floorplan-final check-node-latency check-cells \
+  scan-shift-slice scan-shift-top
+ECO_CHECKS := check-banned-eco check-macros-eco $(addprefix eco-,$(FROZEN_CHECKS))
+SIGNOFF_STEPS := build-slice build-top signoff-slice signoff-top $(FROZEN_CHECKS) \
+  build-eco signoff-slice-eco signoff-top-eco $(ECO_CHECKS)
 
-.PHONY: derive-slice-input-delay signoff build-slice build-top signoff-slice signoff-top signoff-checks check-flat-timing \
+.PHONY: derive-slice-input-delay signoff build-slice build-eco signoff-slice-eco signoff-top-eco check-banned-eco \
+        check-macros-eco build-top signoff-slice signoff-top signoff-checks check-flat-timing \
         check-reset-outputs check-reset-outputs-bad check-slvt check-floorplan-final check-node-latency check-cells \
         scan-shift-top scan-shift-top-cut
 
@@ -29,7 +37,7 @@ signoff:
 	    echo "== $$step: FAILED in $$((SECONDS - start)) s"; failed="$$failed $$step"; \
 	  fi; \
 	done; \
-	for name in rtu_slice rtu; do \
+	for name in rtu_slice rtu rtu_slice_eco rtu_eco; do \
 	  echo "sign-off $$name: $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
 	    $(SIGNOFF_RUNS)/$$name/report.json 2>/dev/null || echo 'no report')"; \
 	done; \
@@ -38,7 +46,7 @@ signoff:
 
 # the project's own checks alone, on what the last sign-off left in build/signoff
 signoff-checks:
-	@$(SIGNOFF_MAKE) signoff SIGNOFF_STEPS="$(filter check-% scan-%,$(SIGNOFF_STEPS))"
+	@$(SIGNOFF_MAKE) signoff SIGNOFF_STEPS="$(FROZEN_CHECKS) $(ECO_CHECKS)"
 
 # both levels to GDS, the slice's views included
 build-slice:
@@ -56,14 +64,40 @@ signoff-top:
 	@mkdir -p $(CHECKS)
 	set -o pipefail; signoff run signoff/rtu.toml 2>&1 | tee $(CHECKS)/signoff_rtu.log
 
+# both ECOs to GDS with the ECO slice's views, and their sign-off
+build-eco:
+	$(SIGNOFF_MAKE) eco
+
+signoff-slice-eco:
+	@mkdir -p $(CHECKS)
+	set -o pipefail; signoff run signoff/rtu_slice_eco.toml 2>&1 | tee $(CHECKS)/signoff_rtu_slice_eco.log
+
+signoff-top-eco:
+	@mkdir -p $(CHECKS)
+	set -o pipefail; signoff run signoff/rtu_eco.toml 2>&1 | tee $(CHECKS)/signoff_rtu_eco.log
+
+# The frozen design's checks again on the ECO's layouts and sign-off runs, with the updated kit.
+ECO_CHECK_VARIABLES = CHECKED_SLICE=$(ECO_SLICE) CHECKED_TOP=$(ECO_TOP) SLICE_RUN=$(SIGNOFF_RUNS)/rtu_slice_eco \
+  TOP_RUN=$(SIGNOFF_RUNS)/rtu_eco KIT_LIBERTY=$(KIT_ECO_LIB) CHECKS=build/checks/eco
+eco-%:
+	$(SIGNOFF_MAKE) $* $(ECO_CHECK_VARIABLES)
+
+# no banned instance left in the ECO netlists, and every macro where the frozen layout has it
+check-banned-eco:
+	$(SIGNOFF_MAKE) check-banned NETLISTS="$(ECO_SLICE)/final.v $(ECO_TOP)/final.v"
+
+check-macros-eco:
+	$(SIGNOFF_MAKE) check-macros FROZEN_DEF=$(SLICE)/final.def ECO_DEF=$(ECO_SLICE)/final.def
+	$(SIGNOFF_MAKE) check-macros FROZEN_DEF=$(TOP)/final.def ECO_DEF=$(ECO_TOP)/final.def
+
 # flat timing of the top with every slice copy, both modes at both corners
-FLAT_TOP_NETLIST ?= $(SIGNOFF_RUNS)/rtu/layout/final.v
-FLAT_TOP_PARASITICS ?= $(SIGNOFF_RUNS)/rtu/parasitics
-FLAT_SLICE_NETLIST ?= $(SIGNOFF_RUNS)/rtu_slice/layout/final.v
-FLAT_SLICE_PARASITICS ?= $(SIGNOFF_RUNS)/rtu_slice/parasitics
+FLAT_TOP_NETLIST ?= $(TOP_RUN)/layout/final.v
+FLAT_TOP_PARASITICS ?= $(TOP_RUN)/parasitics
+FLAT_SLICE_NETLIST ?= $(SLICE_RUN)/layout/final.v
+FLAT_SLICE_PARASITICS ?= $(SLICE_RUN)/parasitics
 FLAT_CORNERS := SS FF
-KIT_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-CHECK_LIBERTY := $(CHECKS)/liberty
+KIT_LIBERTY ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CHECK_LIBERTY ?= $(CHECKS)/liberty
 FLAT_LIBERTY_FILES := $(foreach flavour,RVT LVT SLVT,$(foreach corner,$(FLAT_CORNERS), \
   $(CHECK_LIBERTY)/asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib))
 
@@ -102,7 +136,8 @@ RESET_MODELS := sim/fakeram7_128x64.v sim/fakeram_256x64.v
 RESET_BENCH := rtl/rtu_pkg.sv checks/reset_outputs_tb.sv $(RESET_MODELS)
 RESET_RTL := $(filter-out rtl/rtu_pkg.sv,$(RTL))
 RESET_NETLISTS := build/synth/rtu.v build/synth/rtu_slice.v
-RESET_LAYOUT_NETLISTS := $(firstword $(wildcard build/top/final.v build/top/stitched.v) build/top/final.v) $(SLICE)/final.v
+RESET_LAYOUT_NETLISTS := $(firstword $(wildcard $(CHECKED_TOP)/final.v $(CHECKED_TOP)/stitched.v) $(CHECKED_TOP)/final.v) \
+  $(CHECKED_SLICE)/final.v
 
 # The kit has RVT cell models only. The LVT cells get a copy renamed at run time.
 $(CHECKS)/cells_lvt.v: $(KIT_MODEL_FILES)
@@ -148,38 +183,38 @@ check-reset-outputs-bad: $(CHECKS)/cells_lvt.v
 # SLVT share, counted on the latest stage that exists at each level
 check-slvt:
 	python3 checks/vt_share.py \
-	  --level rtu_slice $(SLICE)/final.v $(SLICE)/final.def $(SLICE)/stitched.v build/synth/rtu_slice.v \
-	  --level rtu build/top/final.def build/top/cts.def build/top/stitched.def build/top/placed.def build/synth/rtu.v
+	  --level rtu_slice $(CHECKED_SLICE)/final.v $(CHECKED_SLICE)/final.def $(CHECKED_SLICE)/stitched.v build/synth/rtu_slice.v \
+	  --level rtu $(CHECKED_TOP)/final.def $(CHECKED_TOP)/cts.def $(CHECKED_TOP)/stitched.def $(CHECKED_TOP)/placed.def build/synth/rtu.v
 
 # Hold both routed levels to the floorplan rules.
 check-floorplan-final:
-	$(SIGNOFF_MAKE) check-floorplan SLICE_CHECK_DEF=$(SLICE)/final.def TOP_CHECK_DEF=build/top/final.def
+	$(SIGNOFF_MAKE) check-floorplan SLICE_CHECK_DEF=$(CHECKED_SLICE)/final.def TOP_CHECK_DEF=$(CHECKED_TOP)/final.def
 
 # node latency from the bench runs of both sign-off runs
 check-node-latency:
-	python3 checks/node_latency.py $(SIGNOFF_RUNS)/rtu_slice $(SIGNOFF_RUNS)/rtu
+	python3 checks/node_latency.py $(SLICE_RUN) $(TOP_RUN)
 
 # placed cells of the unit against the plan
 check-cells:
 	python3 checks/cell_total.py \
-	  --slice $(SLICE)/final.def $(SLICE)/placed.def \
-	  --top build/top/final.def build/top/cts.def build/top/stitched.def build/top/placed.def \
+	  --slice $(CHECKED_SLICE)/final.def $(CHECKED_SLICE)/placed.def \
+	  --top $(CHECKED_TOP)/final.def $(CHECKED_TOP)/cts.def $(CHECKED_TOP)/stitched.def $(CHECKED_TOP)/placed.def \
 	  --slice-limits signoff/rtu_slice.limits.toml --top-limits signoff/rtu.limits.toml
 
 # Shift through every chain of the top. The slices' chains pass straight through the top's scan ports, and the
 # top's own chains need the record that the top's stitching writes.
 SCAN_SHIFT_TOP := $(CHECKS)/scan_shift_top
-SCAN_SHIFT_TOP_NETLIST ?= $(firstword $(wildcard build/top/final.v $(SIGNOFF_RUNS)/rtu/layout/final.v build/top/stitched.v) \
+SCAN_SHIFT_TOP_NETLIST ?= $(firstword $(wildcard $(CHECKED_TOP)/final.v $(TOP_RUN)/layout/final.v $(CHECKED_TOP)/stitched.v) \
   build/synth/rtu.v)
-TOP_SCAN_RECORD := build/top/scan_chains.tsv
+TOP_SCAN_RECORD := $(CHECKED_TOP)/scan_chains.tsv
 
 scan-shift-top: $(CHECKS)/cells_lvt.v
 	@mkdir -p $(SCAN_SHIFT_TOP)
 	@test -f $(TOP_SCAN_RECORD) || echo "scan shift top: $(TOP_SCAN_RECORD) does not exist, the top is not stitched yet"
-	@echo "scan shift top: $(SCAN_SHIFT_TOP_NETLIST) with $(SLICE)/final.v"
+	@echo "scan shift top: $(SCAN_SHIFT_TOP_NETLIST) with $(CHECKED_SLICE)/final.v"
 	@$(call four_state,scan_shift_top_tb,rtl/rtu_pkg.sv checks/scan_shift_top_tb.sv $(RESET_MODELS) \
-	  $(SCAN_SHIFT_TOP_NETLIST) $(SLICE)/final.v,$(SCAN_SHIFT_TOP)/shift.log, \
-	  +slice_chains=$(SLICE)/scan_chains.tsv $(if $(wildcard $(TOP_SCAN_RECORD)),+top_chains=$(TOP_SCAN_RECORD))) \
+	  $(SCAN_SHIFT_TOP_NETLIST) $(CHECKED_SLICE)/final.v,$(SCAN_SHIFT_TOP)/shift.log, \
+	  +slice_chains=$(CHECKED_SLICE)/scan_chains.tsv $(if $(wildcard $(TOP_SCAN_RECORD)),+top_chains=$(TOP_SCAN_RECORD))) \
 	  || { grep -E 'scan shift top: (no record|chain .*, cycle|FAIL)' $(SCAN_SHIFT_TOP)/shift.log \
 	         || tail -5 $(SCAN_SHIFT_TOP)/shift.log; \
 	       grep -c ', 0 wrong$$' $(SCAN_SHIFT_TOP)/shift.log | sed 's/^/scan shift top: chains passed: /'; exit 1; }
@@ -191,11 +226,11 @@ TOP_SCAN_CUT_POSITION ?= 60
 
 scan-shift-top-cut: $(CHECKS)/cells_lvt.v
 	@mkdir -p $(SCAN_SHIFT_TOP)
-	tclsh tests/scan_shift/cut_chain.tcl $(SCAN_SHIFT_TOP_NETLIST) build/top/scan_order.tsv \
+	tclsh tests/scan_shift/cut_chain.tcl $(SCAN_SHIFT_TOP_NETLIST) $(CHECKED_TOP)/scan_order.tsv \
 	  $(TOP_SCAN_CUT_CHAIN) $(TOP_SCAN_CUT_POSITION) $(SCAN_SHIFT_TOP)/cut.v
 	@if $(call four_state,scan_shift_top_tb,rtl/rtu_pkg.sv checks/scan_shift_top_tb.sv $(RESET_MODELS) \
-	    $(SCAN_SHIFT_TOP)/cut.v $(SLICE)/final.v,$(SCAN_SHIFT_TOP)/cut.log, \
-	    +slice_chains=$(SLICE)/scan_chains.tsv +top_chains=$(TOP_SCAN_RECORD)); then \
+	    $(SCAN_SHIFT_TOP)/cut.v $(CHECKED_SLICE)/final.v,$(SCAN_SHIFT_TOP)/cut.log, \
+	    +slice_chains=$(CHECKED_SLICE)/scan_chains.tsv +top_chains=$(TOP_SCAN_RECORD)); then \
 	  echo "scan shift top: the cut chain passed, so the test misses a break"; exit 1; \
 	fi
 	@grep -E 'scan shift top: (chain +$(TOP_SCAN_CUT_CHAIN),|FAIL)' $(SCAN_SHIFT_TOP)/cut.log

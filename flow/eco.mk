@@ -1,0 +1,85 @@
+# ECO of both routed levels onto the late kit update
+
+.PHONY: eco eco-slice eco-top eco-before-slice eco-before-top eco-views-slice eco-images check-eco
+
+ECO := build/eco
+ECO_SLICE := $(ECO)/slice
+ECO_TOP := $(ECO)/top
+ECO_SCRIPTS := eco/eco_steps.tcl eco/banned_cells.txt
+ECO_KIT := KIT_LIB_DIR=$(KIT_ECO_LIB) KIT_RULES=$(KIT_ECO_RULES) KIT_RC=$(KIT_ECO_SET_RC)
+ECO_SLICE_VIEWS := $(ECO_SLICE)/rtu_slice.lef $(ECO_SLICE)/rtu_slice_SS.lib $(ECO_SLICE)/rtu_slice_TT.lib \
+  $(ECO_SLICE)/rtu_slice_FF.lib
+
+eco: eco-slice eco-top
+eco-slice: $(ECO_SLICE)/final.gds $(ECO_SLICE_VIEWS) $(ECO_SLICE)/final.png
+eco-top: $(ECO_TOP)/final.gds $(ECO_TOP)/final.png
+
+# The frozen slice timed with the frozen Liberty under the update's wires, which also ranks each banned gate's inputs
+$(ECO_SLICE)/before.sha: $(SLICE)/final.def $(KIT_ECO_LOG) FORCE
+	$(call stamp,$(SLICE)/final.def $(KIT_ECO_LOG) $(SLICE_SDC) $(SLICE_SCRIPTS) $(ECO_SCRIPTS) eco/before.tcl)
+
+$(ECO_SLICE)/slacks.tsv: $(ECO_SLICE)/before.sha
+	@echo "eco: slice before the ECO"
+	$(call layout,eco/before.tcl,$(ECO_SLICE)/before.log,ECO_LEVEL=slice ECO_FROZEN=$(SLICE) SLICE_BUILD=$(ECO_SLICE) \
+	  KIT_RULES=$(KIT_ECO_RULES) KIT_RC=$(KIT_ECO_SET_RC))
+
+# Slice ECO on the routed database. It changes no scan flop and no chain, so the chain records carry over.
+$(ECO_SLICE)/eco.sha: $(ECO_SLICE)/slacks.tsv FORCE
+	$(call stamp,$(SLICE)/final.def $(ECO_SLICE)/slacks.tsv $(KIT_ECO_LOG) $(SLICE_SDC) $(SLICE_SCRIPTS) $(ECO_SCRIPTS) \
+	  eco/slice.tcl)
+
+$(ECO_SLICE)/final.def $(ECO_SLICE)/final.v &: $(ECO_SLICE)/eco.sha
+	@echo "eco: slice"
+	$(call layout,eco/slice.tcl,$(ECO_SLICE)/eco.log,$(ECO_KIT) ECO_FROZEN=$(SLICE) SLICE_BUILD=$(ECO_SLICE))
+	cp $(SLICE)/scan_chains.tsv $(SLICE)/scan_order.tsv $(ECO_SLICE)/
+
+$(ECO_SLICE)/final.gds: $(ECO_SLICE)/final.def flow/slice/gds.py
+	@echo "eco: slice GDS"
+	$(PYTHON_EXE) flow/slice/gds.py $< $@ > $(ECO_SLICE)/gds.log 2>&1 || { tail -20 $(ECO_SLICE)/gds.log; exit 1; }
+	grep '^gds: ' $(ECO_SLICE)/gds.log
+
+# the ECO slice's views under the update's wires, one corner a session
+$(ECO_SLICE)/views.sha: $(ECO_SLICE)/final.def FORCE
+	$(call stamp,$(ECO_SLICE)/final.def $(KIT_ECO_LOG) $(SLICE_SDC) $(SLICE_SCRIPTS) flow/slice/views.tcl)
+
+$(ECO_SLICE)/rtu_slice_SS.lib $(ECO_SLICE)/rtu_slice.lef &: $(ECO_SLICE)/views.sha
+	$(call layout,flow/slice/views.tcl,$(ECO_SLICE)/views_SS.log,$(ECO_KIT) SLICE_BUILD=$(ECO_SLICE) VIEW_CORNER=SS)
+
+$(ECO_SLICE)/rtu_slice_TT.lib: $(ECO_SLICE)/views.sha
+	$(call layout,flow/slice/views.tcl,$(ECO_SLICE)/views_TT.log,$(ECO_KIT) SLICE_BUILD=$(ECO_SLICE) VIEW_CORNER=TT)
+
+$(ECO_SLICE)/rtu_slice_FF.lib: $(ECO_SLICE)/views.sha
+	$(call layout,flow/slice/views.tcl,$(ECO_SLICE)/views_FF.log,$(ECO_KIT) SLICE_BUILD=$(ECO_SLICE) VIEW_CORNER=FF)
+
+$(ECO_SLICE)/final.png: $(ECO_SLICE)/final.def flow/slice/image.tcl
+	$(call picture,$<,$@)
+
+# The frozen top with the frozen slice views under the update's wires
+$(ECO_TOP)/before.sha: $(TOP)/final.def $(KIT_ECO_LOG) FORCE
+	$(call stamp,$(TOP)/final.def $(TOP_SLICE_VIEWS) $(KIT_ECO_LOG) $(TOP_SDC) $(TOP_SCRIPTS) $(ECO_SCRIPTS) eco/before.tcl)
+
+$(ECO_TOP)/slacks.tsv: $(ECO_TOP)/before.sha
+	@echo "eco: top before the ECO"
+	$(call layout,eco/before.tcl,$(ECO_TOP)/before.log,ECO_LEVEL=top ECO_FROZEN=$(TOP) TOP_BUILD=$(ECO_TOP) \
+	  KIT_RULES=$(KIT_ECO_RULES) KIT_RC=$(KIT_ECO_SET_RC))
+
+# top ECO on the routed database, with the ECO slice's views
+$(ECO_TOP)/eco.sha: $(ECO_TOP)/slacks.tsv $(ECO_SLICE_VIEWS) FORCE
+	$(call stamp,$(TOP)/final.def $(ECO_TOP)/slacks.tsv $(ECO_SLICE_VIEWS) $(KIT_ECO_LOG) $(TOP_SDC) $(TOP_SCRIPTS) \
+	  $(ECO_SCRIPTS) eco/top.tcl)
+
+$(ECO_TOP)/final.def $(ECO_TOP)/final.v &: $(ECO_TOP)/eco.sha
+	@echo "eco: top"
+	$(call layout,eco/top.tcl,$(ECO_TOP)/eco.log,$(ECO_KIT) ECO_FROZEN=$(TOP) TOP_BUILD=$(ECO_TOP) \
+	  SLICE_BUILD=$(ECO_SLICE) LAYOUT_THREADS=$(TOP_BACKEND_THREADS))
+	cp $(TOP)/scan_chains.tsv $(TOP)/scan_order.tsv $(ECO_TOP)/
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_SLICE)/final.gds flow/top/gds.py
+	@echo "eco: top GDS"
+	$(PYTHON_EXE) flow/top/gds.py $< $(ECO_SLICE)/rtu_slice.lef $(ECO_SLICE)/final.gds $@ > $(ECO_TOP)/gds.log 2>&1 \
+	  || { tail -20 $(ECO_TOP)/gds.log; exit 1; }
+	grep '^gds: ' $(ECO_TOP)/gds.log
+
+$(ECO_TOP)/final.png: $(ECO_TOP)/final.def flow/top/picture.tcl
+	@echo "picture: $@"
+	PICTURE_ROUTED=1 SLICE_BUILD=$(ECO_SLICE) $(call top_picture,$<,$@)

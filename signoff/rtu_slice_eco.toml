@@ -1,0 +1,74 @@
+# Slice ECO sign-off configuration
+include = "signoff/rtu_slice.limits.toml"
+design = "designs/rtu_slice.json"
+
+# Equivalence proves the ECO netlist against the frozen design's synthesized netlist.
+[files]
+synth = "build/synth/rtu_slice.v"
+def = "build/eco/slice/final.def"
+gds = "build/eco/slice/final.gds"
+
+# the late kit update: banned cells gone from the Liberty, wire capacitance scaled in the extraction rules
+[[corner]]
+name = "SS"
+role = "slow"
+lib = ["build/kit_eco/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*"]
+rcx = "build/kit_eco/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+lib = ["build/kit_eco/lib/NLDM/asap7sc7p5t_*_TT_nldm_2*.lib*"]
+rcx = "build/kit_eco/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+lib = ["build/kit_eco/lib/NLDM/asap7sc7p5t_*_FF_nldm_2*.lib*"]
+rcx = "build/kit_eco/rcx_patterns.rules"
+
+# The ECO replaces cells and reroutes their nets by design, so only the boundary stays as it was.
+[frozen]
+start = "build/slice/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the ECO replaces every banned cell, legalizes the changed cells, reroutes their nets and repairs timing, so logic and placement change by design; the clock tree's cells are repaired too"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rtu_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rtu_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+# scan flops are swapped in and stitched after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
+
+# slice port budgets: half the period outside, because the top registers each port beside the slice. The top's
+# launch delivers no input earlier than 10 ps after the slice's mean register clock (0.8% of the core period),
+# as measured in flat timing at FF and derived in the slice constraints.
+[[timing.port]]
+name = "*"
+input_pct = [0.8, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Synthesis re-encodes these lane registers, so they have no partner of the same function. The equivalence
+# target on the routed database (equivalence-slice-placed with PLACED_DATABASE=build/slice/final.odb) proves the
+# whole netlist equal to the RTL.
+[[retimed]]
+registers = ["g_lane[0].u_box_lane.scale_infinite_1*", "g_lane[0].u_box_lane.scale_up_infinite_1*", "g_lane[0].u_box_lane.out_hit*"]
+reason = "synthesis re-encodes the lane's infinity flags and hit outputs; the routed netlist is proved equal to the RTL by the equivalence target"
