@@ -7,8 +7,13 @@ import tomllib
 
 from netlist_cells import first_existing, flavour_counts
 
-PLANNED_UNIT_CELLS = 223000
+FIRST_ESTIMATE = 223000
 SLICE_COPIES = 8
+
+# The specification's corrected plan (section Cell budget): placed logic cells of each level, and the share
+# that the ECO onto the late kit update may add to the unit's total.
+CORRECTED_PLAN = {"rtu_slice": 50000, "rtu": 51500}
+ECO_ALLOWANCE = 0.04
 
 
 def planned(limits):
@@ -26,7 +31,6 @@ def main():
 
     # Count logic cells alone. Fill, decap, taps, SRAMs and slice instances are left out.
     counts = {}
-    ceilings = {}
     for name, candidates, limits in (("rtu_slice", arguments.slice, arguments.slice_limits),
                                      ("rtu", arguments.top, arguments.top_limits)):
         path = first_existing(candidates)
@@ -37,31 +41,33 @@ def main():
         stage = "" if path == candidates[0] else f", {candidates[0]} does not exist yet"
         try:
             cells = sum(flavour_counts(path).values())
-            plan = planned(limits)
+            ceiling = planned(limits)
         except (OSError, ValueError, KeyError) as error:
             print(f"cells: {name}: cannot read {error}", flush=True)
             print("cells: FAIL, the total cannot be made", flush=True)
             return 1
+        if cells == 0:
+            print(f"cells: {name}: no logic cell in {path}", flush=True)
+            print("cells: FAIL, the total cannot be made", flush=True)
+            return 1
         counts[name] = cells
-        ceilings[name] = plan
-        print(f"cells: {name}: {cells} placed cells in {path}{stage}; planned size {plan} "
-              f"({100.0 * cells / plan:.0f}%)", flush=True)
+        print(f"cells: {name}: {cells} placed cells in {path}{stage}; corrected plan {CORRECTED_PLAN[name]} "
+              f"({100.0 * cells / CORRECTED_PLAN[name]:.0f}%), synthesis size setting {ceiling}", flush=True)
 
     # add up the unit
     total = SLICE_COPIES * counts["rtu_slice"] + counts["rtu"]
-    ratio = total / PLANNED_UNIT_CELLS
-    print(f"cells: unit {SLICE_COPIES} x {counts['rtu_slice']} + {counts['rtu']} = {total} placed cells, "
-          f"{ratio:.2f} times the planned {PLANNED_UNIT_CELLS}", flush=True)
-    if total > PLANNED_UNIT_CELLS:
-        print(f"cells: the unit exceeds the plan by {total - PLANNED_UNIT_CELLS} cells ({100.0 * (ratio - 1):.0f}%)",
-              flush=True)
+    plan = SLICE_COPIES * CORRECTED_PLAN["rtu_slice"] + CORRECTED_PLAN["rtu"]
+    limit = round(plan * (1 + ECO_ALLOWANCE))
+    print(f"cells: unit {SLICE_COPIES} x {counts['rtu_slice']} + {counts['rtu']} = {total} placed cells; "
+          f"first estimate {FIRST_ESTIMATE}, corrected plan {plan}, {100.0 * total / plan:.1f}% of it", flush=True)
 
-    # Hold the total to the levels' planned ceilings, eight slices and the top.
-    ceiling = SLICE_COPIES * ceilings["rtu_slice"] + ceilings["rtu"]
-    if total > ceiling:
-        print(f"cells: FAIL, {total} placed cells exceed the planned ceilings' sum of {ceiling}", flush=True)
+    # Hold the total to the corrected plan with the ECO's allowance.
+    if total > limit:
+        print(f"cells: FAIL, {total} placed cells exceed the corrected plan of {plan} with its "
+              f"{100 * ECO_ALLOWANCE:.0f}% allowance ({limit})", flush=True)
         return 1
-    print(f"cells: PASS, {total} placed cells within the planned ceilings' sum of {ceiling}", flush=True)
+    print(f"cells: PASS, {total} placed cells within the corrected plan of {plan} with its "
+          f"{100 * ECO_ALLOWANCE:.0f}% allowance ({limit})", flush=True)
     return 0
 
 

@@ -23,7 +23,7 @@ SIGNOFF_STEPS := build-slice build-top signoff-slice signoff-top $(FROZEN_CHECKS
 
 .PHONY: derive-slice-input-delay signoff build-slice build-eco signoff-slice-eco signoff-top-eco check-banned-eco \
         check-macros-eco build-top signoff-slice signoff-top signoff-checks check-flat-timing \
-        check-reset-outputs check-reset-outputs-bad check-slvt check-floorplan-final check-node-latency check-cells \
+        check-reset-outputs check-reset-outputs-bad check-slvt check-cells-bad check-floorplan-final check-node-latency check-cells \
         scan-shift-top scan-shift-top-cut
 
 signoff:
@@ -200,6 +200,20 @@ check-cells:
 	  --slice $(CHECKED_SLICE)/final.def $(CHECKED_SLICE)/placed.def \
 	  --top $(CHECKED_TOP)/final.def $(CHECKED_TOP)/cts.def $(CHECKED_TOP)/stitched.def $(CHECKED_TOP)/placed.def \
 	  --slice-limits signoff/rtu_slice.limits.toml --top-limits signoff/rtu.limits.toml
+
+# The check must fail on a slice that holds every logic cell twice.
+CELLS_BAD := $(CHECKS)/cells_bad
+check-cells-bad:
+	@mkdir -p $(CELLS_BAD)
+	python3 checks/doubled_def.py $(CHECKED_SLICE)/final.def $(CELLS_BAD)/slice.def
+	@if python3 checks/cell_total.py --slice $(CELLS_BAD)/slice.def --top $(CHECKED_TOP)/final.def \
+	    --slice-limits signoff/rtu_slice.limits.toml --top-limits signoff/rtu.limits.toml > $(CELLS_BAD)/run.log 2>&1; then \
+	  cat $(CELLS_BAD)/run.log; echo "cells bad: the doubled slice passed, so the check misses a grown design"; exit 1; \
+	fi
+	@grep -E '^cells: (unit|FAIL)' $(CELLS_BAD)/run.log
+	@grep -q '^cells: FAIL, [0-9]* placed cells exceed the corrected plan' $(CELLS_BAD)/run.log \
+	  || { echo "cells bad: the check failed for another reason"; exit 1; }
+	@echo "cells bad: the doubled slice fails, as it must"
 
 # Shift through every chain of the top. The slices' chains pass straight through the top's scan ports, and the
 # top's own chains need the record that the top's stitching writes.
