@@ -21,3 +21,9 @@ FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SP
   FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_PARASITICS)/$(2).spef \
   FLAT_LIBERTY=$(CHECK_LIBERTY) laypnr -threads $(THREADS) -no_splash -exit checks/slice_input_delay.tcl > $(3)/input_delay_$(1)_$(2).log 2>&1
 endef
+
+# command lists of OpenROAD and of the router: $(call command_lists,FOLDER)
+define command_lists
+COMMAND_LIST=$(1)/openroad.txt openroad -no_splash -exit checks/command_list.tcl > $(1)/openroad.log 2>&1 && \
+  COMMAND_LIST=$(1)/router.txt laypnr -no_splash -exit checks/command_list.tcl > $(1)/router.log 2>&1
+endef
