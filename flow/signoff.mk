@@ -18,12 +18,13 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE)
 FROZEN_CHECKS := check-flat-timing check-reset-outputs check-slvt check-floorplan-final check-node-latency check-cells \
   scan-shift-slice scan-shift-top
 ECO_CHECKS := check-banned-eco check-macros-eco $(addprefix eco-,$(FROZEN_CHECKS))
+CHECK_CASES := check-commands check-commands-bad check-cells-bad check-banned-frozen-fails kit-eco-bad check-macros-bad
 SIGNOFF_STEPS := build-slice build-top signoff-slice signoff-top $(FROZEN_CHECKS) \
-  build-eco signoff-slice-eco signoff-top-eco $(ECO_CHECKS)
+  build-eco signoff-slice-eco signoff-top-eco $(ECO_CHECKS) $(CHECK_CASES)
 
 .PHONY: derive-slice-input-delay signoff build-slice build-eco signoff-slice-eco signoff-top-eco check-banned-eco \
         check-macros-eco build-top signoff-slice signoff-top signoff-checks check-flat-timing \
-        check-reset-outputs check-reset-outputs-bad check-slvt check-cells-bad check-floorplan-final check-node-latency check-cells \
+        check-reset-outputs check-reset-outputs-bad check-slvt check-cells-bad check-commands check-commands-bad check-floorplan-final check-node-latency check-cells \
         scan-shift-top scan-shift-top-cut
 
 signoff:
@@ -46,7 +47,7 @@ signoff:
 
 # the project's own checks alone, on what the last sign-off left in build/signoff
 signoff-checks:
-	@$(SIGNOFF_MAKE) signoff SIGNOFF_STEPS="$(FROZEN_CHECKS) $(ECO_CHECKS)"
+	@$(SIGNOFF_MAKE) signoff SIGNOFF_STEPS="$(FROZEN_CHECKS) $(ECO_CHECKS) $(CHECK_CASES)"
 
 # both levels to GDS, the slice's views included
 build-slice:
@@ -214,6 +215,27 @@ check-cells-bad:
 	@grep -q '^cells: FAIL, [0-9]* placed cells exceed the corrected plan' $(CELLS_BAD)/run.log \
 	  || { echo "cells bad: the check failed for another reason"; exit 1; }
 	@echo "cells bad: the doubled slice fails, as it must"
+
+# Every command in the flow, constraint and check scripts must be OpenROAD's own. The router's own commands
+# live in tools/. The check must fail on a copy of a routing script that calls one of them.
+COMMAND_CHECK := $(CHECKS)/commands
+FLOW_SCRIPTS = $(filter-out tools/%,$(shell git ls-files '*.tcl' '*.sdc'))
+check-commands:
+	@mkdir -p $(COMMAND_CHECK)
+	@$(call command_lists,$(COMMAND_CHECK)) || { echo "commands: FAIL, no command lists"; exit 1; }
+	python3 checks/flow_commands.py $(COMMAND_CHECK)/openroad.txt $(COMMAND_CHECK)/router.txt $(FLOW_SCRIPTS)
+
+check-commands-bad:
+	@mkdir -p $(COMMAND_CHECK)
+	@$(call command_lists,$(COMMAND_CHECK)) || { echo "commands: FAIL, no command lists"; exit 1; }
+	sed 's/^use_extraction_rules .*/set_extraction_rules_file $$extraction_rules/' \
+	  flow/slice/route.tcl > $(COMMAND_CHECK)/route_bad.tcl
+	@if python3 checks/flow_commands.py $(COMMAND_CHECK)/openroad.txt $(COMMAND_CHECK)/router.txt \
+	    $(COMMAND_CHECK)/route_bad.tcl > $(COMMAND_CHECK)/bad.log; then \
+	  cat $(COMMAND_CHECK)/bad.log; echo "commands bad: the router's command passed"; exit 1; \
+	fi
+	@grep -E '^commands: (router-only|FAIL)' $(COMMAND_CHECK)/bad.log
+	@echo "commands bad: the router's command is caught, as it must be"
 
 # Shift through every chain of the top. The slices' chains pass straight through the top's scan ports, and the
 # top's own chains need the record that the top's stitching writes.

@@ -45,6 +45,11 @@ step equivalence make equivalence PLACED_DATABASE=build/slice/stitched.odb
 step early-slice signoff run signoff/rtu_slice.toml --early build/slice/stitched.def --out build/signoff/early_rtu_slice
 step early-top signoff run signoff/rtu.toml --early build/synth/rtu.v --out build/signoff/early_rtu
 
+# OpenROAD's commands alone outside tools/, and the kit update's failure on a bad input
+step commands make check-commands
+step commands-bad make check-commands-bad
+step kit-update-bad make kit-eco-bad
+
 # floorplan and scan targets, and the check's own failure on a bad input
 step floorplan make check-floorplan-slice
 step floorplan-bad make check-floorplan-bad
