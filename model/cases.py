@@ -374,6 +374,24 @@ def deep_order():
         "and batch 2 positions 8 to 15. NODE_LEAD is 0."))
 
 
+# tmax_timing
+
+def tmax_timing():
+    refs = iter(references(71, 2))
+    build = TreeBuilder()
+    first = Child(line_box(0, 32), True, next(refs))
+    second = Child(line_box(24, 32), True, next(refs))
+    root = build.node(first, second)
+    tree = build.tree(root)
+    rays = line_rays(list(range(32)), make_tags(32, 71))
+    return Case("tmax_timing", tree, rays, batch_size=32, batch_timeout=16, summary=(
+        "One node whose two children are leaves, so that a t-max cut shows in the root "
+        "span's own results. Thirty-two rays on a line hit child 0, and the last eight also "
+        "hit child 1, which keeps the lane streaming through the first 24 rays. The t-max "
+        "run holds the root response back and cuts one ray at a set distance from it. The "
+        "batch closes by timeout."))
+
+
 # numeric
 
 def fp32(value):
@@ -573,4 +591,5 @@ CASES = {
     "numeric": numeric,
     "deep_order": deep_order,
     "small": small,
+    "tmax_timing": tmax_timing,
 }

@@ -207,6 +207,10 @@ def small_section(result):
     return text
 
 
+def tmax_timing_section(result):
+    return span_log_section(result, "Span sequence")
+
+
 EXTRA = {
     "workload": workload_section,
     "r1_sequence": r1_section,
@@ -216,6 +220,7 @@ EXTRA = {
     "r6_short": r6_section,
     "numeric": numeric_section,
     "small": small_section,
+    "tmax_timing": tmax_timing_section,
 }
 
 
