@@ -83,3 +83,16 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_SLICE)/final.gds flow/top/gds.p
 $(ECO_TOP)/final.png: $(ECO_TOP)/final.def flow/top/picture.tcl
 	@echo "picture: $@"
 	PICTURE_ROUTED=1 SLICE_BUILD=$(ECO_SLICE) $(call top_picture,$<,$@)
+
+# pictures of both ECO layouts beside the frozen ones, generated and committed
+.PHONY: images
+images: doc/images/rtu_slice.png doc/images/rtu.png doc/images/rtu_slice_eco.png doc/images/rtu_eco.png
+
+doc/images/rtu_slice_eco.png: $(ECO_SLICE)/final.def flow/slice/image.tcl
+	@mkdir -p $(@D)
+	IMAGE_RESOLUTION=0.3 $(call picture,$<,$(ECO_SLICE)/readme.png)
+	cp $(ECO_SLICE)/readme.png $@
+
+doc/images/rtu_eco.png: $(ECO_TOP)/final.png
+	@mkdir -p $(@D)
+	cp $< $@
