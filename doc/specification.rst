@@ -947,12 +947,11 @@ Cell budget
 -----------
 
 The plan sized the slice at 26,000 cells and the top at 15,000, 223,000 for the unit. The routed
-layouts counted below hold 49,743 cells a slice and 54,252 in the top, 452,196 for the unit. An
-earlier routed slice, whose stage files were replaced before they could be read in full, held
-50,067 cells, 324 more hold buffers than this one, which made the unit 454,788 cells. Taps, end
-caps and fillers are counted apart. You can make the tables again with ``make cell-tables``,
-which reads the stage files named in them. Set ``CELL_TABLES_BUILD`` to read a copy of those files
-instead of ``build``.
+layouts counted below hold 49,743 cells a slice and 51,289 in the top, 449,233 for the unit, after
+the router's crosstalk buffering was dropped and the slice's minimum input delay was derived from
+the top's launch (section Corrected plan). Taps, end caps and fillers are counted apart. You can
+make the tables again with ``make cell-tables``, which reads the stage files named in them. Set
+``CELL_TABLES_BUILD`` to read a copy of those files instead of ``build``.
 
 By unit
 ~~~~~~~
@@ -1048,9 +1047,79 @@ Each stage DEF is counted by class of instance name: numbered synthesis gates, r
 clock gates by their RTL names, and the names that each repair gives its cells (``input`` and
 ``output`` port buffers, ``load_slew`` and ``max_length`` electrical repair, ``rebuffer`` and
 ``remap`` setup repair, ``hold``, clock buffers and scan input buffers). The route stage is split
-by its log at the end of the repair on global routes. There the top's electrical repair buffers
-nets into or over the slices for sharper edges, and all 3,946 buffers of that repair are listed as
-crosstalk buffering, because its log does not separate them. At least 3,247 of their 3,845 nets
-were buffered for the edges alone. Resizing changes no count, so the tables do not show it.
+by its log at the end of the repair on global routes. Resizing changes no count, so the tables do
+not show it.
 
 .. include:: cell_tables.rst
+
+Added cells and their checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every class of cell that the back end adds serves a check or a function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Class
+     - Check or function that needs it
+   * - Port buffers
+     - Sign-off's port check asks for a buffer of its own at every port that switches.
+   * - Setup repair
+     - Setup at SS with 38 ps of uncertainty and 5% OCV.
+   * - Electrical repair
+     - Slew, capacitance and fanout limits of the kit.
+   * - Clock tree
+     - Clock slew at the registers and skew, and the balance of the top's branches with the slices'
+       own trees.
+   * - Hold repair
+     - Hold at FF with 10 ps of uncertainty, plus the flow's 5 ps margin, which covers the
+       difference between the flow's extraction and sign-off's (hold was +4.7 ps at the top and
+       +5.4 ps in the slice in signoff-make-1). In the top most hold buffers sit on paths from the
+       unit's input ports, whose minimum delay of 0 ps is the unit's contract with the chip, and on
+       scan shift paths. The fakeram views ask 50 ps of hold at every SRAM input.
+   * - Scan buffers
+     - Chain links that cross the slice.
+
+Two classes had no such reason and are gone. The router's repair buffered nets into and over the
+hardened slices for sharper edges against switching neighbours (3,946 buffers on the top's global
+routes, 710 at placement and 532 at stitching), which no limit of this specification asks for.
+The layout scripts now turn that buffering off. The slice padded every input for hold against a
+minimum input delay of 0 ps, although every input is launched by a top register beside the
+slice. Flat timing at FF of the routed unit (signoff-make-1) showed no input earlier than 11.6 ps
+after the slice's mean register clock, so the slice's constraints now assume 10 ps, and flat
+timing holds the boundary.
+
+=========================  ==============  ==============
+Figure                     Before          After
+=========================  ==============  ==============
+slice placed cells         50,067          49,743
+top placed cells           54,252          51,289
+unit placed cells          454,788         449,233
+=========================  ==============  ==============
+
+The before figures are those of signoff-make-1 (commit fdffc96), the after figures those of the
+rebuild from commit f6c2860. Setup, hold and power of both are in the run records.
+
+Corrected plan
+~~~~~~~~~~~~~~
+
+The first estimate of about 223,000 placed cells counted one operand a plane in the box lane and
+none of the functions that the design review added, and it sized the top at 15,000 cells. The
+unit table shows 43,932 synthesized cells a slice and 35,118 in the top, and the stage table shows
+what the back end adds for the checks above: 13% in the slice and 46% in the top, where hold
+padding on the unit's input paths and setup repair on the spine's long wires dominate. The
+corrected plan is therefore the following:
+
+==========================  ===============  ================
+Level                       First estimate   Corrected plan
+==========================  ===============  ================
+Slice, each                 26,000           50,000
+Top                         15,000           51,500
+Unit (eight slices, top)    223,000          451,500
+==========================  ===============  ================
+
+The corrected plan is 2.0 times the first estimate. The ECO onto the late kit update adds about 3%
+(the two-input halves of split four-input gates and hold buffers, section Late kit update), so the
+placed total is held to the corrected plan with a 4% allowance, 469,560 cells (``make
+check-cells``).
