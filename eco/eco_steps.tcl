@@ -37,49 +37,35 @@ proc count_by_master {insts} {
   return $counts
 }
 
-# Each four-input gate becomes a three-input gate whose inputs take the latest pins, and a two-input gate that
-# joins the other two into its third input. Entries: family, choices of {direct pins, joined pins, main cell, side
-# cell, main pin map, side pin map}. In a pin map, "side" stands for the side gate's output.
-set ::eco_rules {
-  AOI22 {
-    {{A1 A2} {B1 B2} AOI21x1 AND2x2 {A1 A1 A2 A2 B side} {A B1 B B2}}
-    {{B1 B2} {A1 A2} AOI21x1 AND2x2 {A1 B1 A2 B2 B side} {A A1 B A2}}
+# splits and resizes from eco/replacements.txt
+proc read_replacements {} {
+  set channel [open eco/replacements.txt]
+  set ::eco_rules {}
+  set ::eco_resizes {}
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    set fields [regexp -all -inline {\S+} $line]
+    switch [lindex $fields 0] {
+      resize {
+        dict set ::eco_resizes [lindex $fields 1] [lindex $fields 2]
+      }
+      split {
+        lassign $fields kind family direct joined main side main_pins side_pins
+        set main_map [concat {*}[lmap pair [split $main_pins ,] {split $pair =}]]
+        set side_map [concat {*}[lmap pair [split $side_pins ,] {split $pair =}]]
+        dict lappend ::eco_rules $family [list [split $direct ,] [split $joined ,] $main $side $main_map $side_map]
+      }
+      default {
+        error "eco: unread line in eco/replacements.txt: $line"
+      }
+    }
   }
-  OAI22 {
-    {{A1 A2} {B1 B2} OAI21x1 OR2x2 {A1 A1 A2 A2 B side} {A B1 B B2}}
-    {{B1 B2} {A1 A2} OAI21x1 OR2x2 {A1 B1 A2 B2 B side} {A A1 B A2}}
-  }
-  AOI211 {
-    {{A1 A2} {B C} AOI21x1 OR2x2 {A1 A1 A2 A2 B side} {A B B C}}
-    {{B C} {A1 A2} NOR3x1 AND2x2 {A side B B C C} {A A1 B A2}}
-  }
-  OAI211 {
-    {{A1 A2} {B C} OAI21x1 AND2x2 {A1 A1 A2 A2 B side} {A B B C}}
-    {{B C} {A1 A2} NAND3x1 OR2x2 {A side B B C C} {A A1 B A2}}
-  }
-  AOI31 {
-    {{A3 B} {A1 A2} AOI21x1 AND2x2 {A1 side A2 A3 B B} {A A1 B A2}}
-    {{A2 B} {A1 A3} AOI21x1 AND2x2 {A1 side A2 A2 B B} {A A1 B A3}}
-    {{A1 B} {A2 A3} AOI21x1 AND2x2 {A1 side A2 A1 B B} {A A2 B A3}}
-  }
-  OAI31 {
-    {{A3 B} {A1 A2} OAI21x1 OR2x2 {A1 side A2 A3 B B} {A A1 B A2}}
-    {{A2 B} {A1 A3} OAI21x1 OR2x2 {A1 side A2 A2 B B} {A A1 B A3}}
-    {{A1 B} {A2 A3} OAI21x1 OR2x2 {A1 side A2 A1 B B} {A A2 B A3}}
-  }
-  A2O1A1I {
-    {{B C} {A1 A2} OAI21x1 AND2x2 {A1 side A2 B B C} {A A1 B A2}}
-  }
-  O2A1O1I {
-    {{B C} {A1 A2} AOI21x1 OR2x2 {A1 side A2 B B C} {A A1 B A2}}
-  }
+  close $channel
 }
+read_replacements
 
 # Keep setup slack in hand for sign-off's own extraction, which read up to 8 ps less than the flow on the top.
 set eco_setup_margin 10
-
-# A banned buffer or inverter takes the next permitted drive of its family.
-set ::eco_resizes {BUFx2 BUFx3 HB1xp67 HB2xp67 INVxp33 INVx1}
 
 # Read the slack of each input pin of each banned gate, as the timing before the ECO left it.
 proc read_slacks {file} {

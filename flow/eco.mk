@@ -5,14 +5,28 @@
 ECO := build/eco
 ECO_SLICE := $(ECO)/slice
 ECO_TOP := $(ECO)/top
-ECO_SCRIPTS := eco/eco_steps.tcl eco/banned_cells.txt
+ECO_SCRIPTS := eco/eco_steps.tcl eco/banned_cells.txt eco/replacements.txt
 ECO_KIT := KIT_LIB_DIR=$(KIT_ECO_LIB) KIT_RULES=$(KIT_ECO_RULES) KIT_RC=$(KIT_ECO_SET_RC)
 ECO_SLICE_VIEWS := $(ECO_SLICE)/rtu_slice.lef $(ECO_SLICE)/rtu_slice_SS.lib $(ECO_SLICE)/rtu_slice_TT.lib \
   $(ECO_SLICE)/rtu_slice_FF.lib
 
-eco: eco-slice eco-top
+eco: eco-synth eco-slice eco-top
 eco-slice: $(ECO_SLICE)/final.gds $(ECO_SLICE_VIEWS) $(ECO_SLICE)/final.png
 eco-top: $(ECO_TOP)/final.gds $(ECO_TOP)/final.png
+
+# The frozen synthesized netlists in the updated kit, by the ECO's own replacements, as the reference of the
+# ECO's equivalence. The updated Liberty cannot map the frozen netlists, whose banned cells it lacks. Each is
+# proved equal to the RTL, with the frozen synthesis's stages as hints.
+ECO_SYNTH := $(ECO)/synth
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH)/rtu_slice.v $(ECO_SYNTH)/rtu.v
+	$(SIGNOFF_MAKE) eqcheck-slice-synth EQCHECK_SYNTH=$(ECO_SYNTH) EQCHECK_NAME=eco-slice-synth
+	$(SIGNOFF_MAKE) eqcheck-top-synth EQCHECK_SYNTH=$(ECO_SYNTH) EQCHECK_NAME=eco-top-synth
+
+$(ECO_SYNTH)/%.v: build/synth/%.v eco/synth_remap.py eco/replacements.txt eco/banned_cells.txt
+	@mkdir -p $(@D)
+	rm -rf $(ECO_SYNTH)/$*.stages && cp -r build/synth/$*.stages $(ECO_SYNTH)/
+	python3 eco/synth_remap.py $< $@
 
 # The frozen slice timed with the frozen Liberty under the update's wires, which also ranks each banned gate's inputs
 $(ECO_SLICE)/before.sha: $(SLICE)/final.def $(KIT_ECO_LOG) FORCE

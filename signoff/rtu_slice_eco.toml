@@ -2,9 +2,11 @@
 include = "signoff/rtu_slice.limits.toml"
 design = "designs/rtu_slice.json"
 
-# Equivalence proves the ECO netlist against the frozen design's synthesized netlist.
+# Equivalence proves the ECO netlist against the frozen synthesized netlist in the updated kit: its banned
+# cells rewritten by the ECO's replacements (eco/synth_remap.py), because the updated Liberty cannot map them.
+# make eco-synth proves that netlist equal to the RTL.
 [files]
-synth = "build/synth/rtu_slice.v"
+synth = "build/eco/synth/rtu_slice.v"
 def = "build/eco/slice/final.def"
 gds = "build/eco/slice/final.gds"
 
