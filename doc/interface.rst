@@ -386,6 +386,51 @@ the ports. The receiver may raise and lower ready at any time.
   cycles and no item is lost.
 - T-max update. Send an update only for a ray whose handle you took from one of its leaf items.
   ``tmax_ready`` can stay low for the length of a span while the lane reads the ray's bank.
+  When the new t-max takes effect is given under T-max update timing below.
+
+T-max update timing
+~~~~~~~~~~~~~~~~~~~
+
+An update changes the ray's record in its slice, and each box test uses the t-max that the
+record holds when the lane reads it for that test. The lane reads a record once for every box
+test of the ray. Edges here are rising ``clk`` edges counted from edge A, the handshake of the
+update at the port. For an update that meets no other update in its slice:
+
+- The slice reads the record on edge A + 4 and writes the smaller t-max on edge A + 7. A lane
+  read granted on edge A + 7 or later returns the new t-max, and one granted on edge A + 5 or
+  earlier returns the old one. No lane read is granted on edges A + 4 and A + 6.
+- The read on edge A + 4 waits one edge for every lane read that goes first, and the later
+  edges move with it. A lane read goes first only while fewer than two read records wait for
+  the lane, so the wait lasts at most as long as the span in the lane.
+- An update that arrives while the slice still handles an earlier one starts once the earlier
+  one has been compared, and its edges move by that wait.
+
+The lane reads the records of a span in list order, one an edge, and keeps at most six read
+records ahead of the lane. An update therefore takes effect from one box test of the ray on.
+Every test read before the write uses the old t-max and every later test the new one, and
+leaf items already sent are not withdrawn.
+
+A slice whose lane waits idle for a node has already read the first six records of that
+node's span. If the response is accepted on edge R, the record at list position 6 (counting
+from 0) is read on edge R + 5 and each later position on the next edge that an update leaves
+free, as long as the lane takes a ray every cycle. The first list position whose test uses
+the new t-max is then as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Update handshake
+     - First list position with the new t-max
+   * - A < R
+     - 6
+   * - A = R
+     - 7
+   * - A > R
+     - A - R + 6
+
+Positions 0 to 5 use the old t-max when the update's handshake comes after their records were
+read.
 
 Register port
 ~~~~~~~~~~~~~
@@ -560,8 +605,9 @@ Where two requests meet on one address or resource, the outcome is as follows.
        ``DROPPED_RESPONSES``, and sets ``ERROR_STATUS[1]``. The oldest request stays outstanding.
        With enable 0, every response is dropped and nothing is counted.
    * - T-max update and a lane read of the same ray
-     - The lane may use either the old or the new t-max. Both are at or above the exact new
-       value, so the test stays conservative, and leaf items already sent are not withdrawn.
+     - The lane uses the old t-max for a read before the update's write and the new one after
+       it, as T-max update timing gives. Both are at or above the exact new value, so the test
+       stays conservative, and leaf items already sent are not withdrawn.
    * - Two t-max updates to one ray
      - Applied in arrival order. The record keeps the minimum, so the result does not depend on
        the order.
