@@ -12,7 +12,7 @@ BENCH_SOURCES := rtl/rtu_pkg.sv $(filter-out rtl/rtu_pkg.sv,$(sort $(wildcard rt
 # four-state run; the tools include gives FOUR_STATE_SIM
 BENCH_FOUR_STATE_RUN := reset_both
 
-.PHONY: bench bench-build bench-four-state
+.PHONY: bench bench-build bench-four-state bench-tmax-late
 
 # build once, with the options that sign-off uses
 $(BENCH)/obj/rtu_tb: $(BENCH_SOURCES)
@@ -55,3 +55,32 @@ bench-four-state:
 	  echo "0 passed, 1 failed"; exit 1; \
 	fi; \
 	echo "1 passed, 0 failed"
+
+# Plant a bug that starts every t-max read in the slice one cycle late, and require the t-max
+# run to fail on its timed cuts.
+BENCH_TMAX_LATE := $(BENCH)/tmax_late
+BENCH_TMAX_LATE_SOURCES := $(patsubst rtl/%,$(BENCH_TMAX_LATE)/rtl/%,$(BENCH_SOURCES))
+
+bench-tmax-late:
+	@rm -rf $(BENCH_TMAX_LATE) && mkdir -p $(BENCH_TMAX_LATE)
+	@cp -r rtl $(BENCH_TMAX_LATE)/rtl
+	@sed -i -e 's/^  assign read_request = waiting && current;$$/  assign read_request = waiting \&\& current \&\& held_late;/' \
+	  -e 's/^  logic        held_next;$$/  logic        held_next;\n  logic        held_late;\n\n  always_ff @(posedge clk)\n    held_late <= held;/' \
+	  $(BENCH_TMAX_LATE)/rtl/tmax_update.sv
+	@test "$$(diff rtl/tmax_update.sv $(BENCH_TMAX_LATE)/rtl/tmax_update.sv | grep -c '^>')" -eq 5 \
+	  || { echo "t-max late: the edit of tmax_update.sv did not apply"; exit 1; }
+	@echo "t-max late: tmax_update.sv in $(BENCH_TMAX_LATE)/rtl reads the record one cycle late"
+	@echo "t-max late: building the bench on the copy"
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  -Wno-ZERODLY -Wno-SPECIFYIGN -Wno-INITIALDLY --x-initial unique --x-assign unique -j 2 -CFLAGS -O1 \
+	  --Mdir $(BENCH_TMAX_LATE)/obj --top-module rtu_tb -o rtu_tb $(BENCH_TMAX_LATE_SOURCES) \
+	  > $(BENCH_TMAX_LATE)/build.log 2>&1 || { tail -20 $(BENCH_TMAX_LATE)/build.log; exit 1; }
+	@echo "t-max late: run tmax"
+	@$(BENCH_TMAX_LATE)/obj/rtu_tb +test=tmax +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_TMAX_LATE)/tmax.log 2>&1; \
+	if [ "$$(grep -v '^- \|^FIGURE ' $(BENCH_TMAX_LATE)/tmax.log | tail -1)" = "BENCH PASS" ]; then \
+	  echo "t-max late: the run passed, so the bench misses a t-max update that lands a cycle late"; exit 1; \
+	fi
+	@grep '^BENCH FAIL' $(BENCH_TMAX_LATE)/tmax.log | head -5
+	@grep -q '^BENCH FAIL timed cut of position' $(BENCH_TMAX_LATE)/tmax.log \
+	  || { echo "t-max late: the run failed, but not on a timed cut"; exit 1; }
+	@echo "t-max late: the timed cuts fail, as they must"

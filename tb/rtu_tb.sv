@@ -15,6 +15,8 @@ module rtu_tb;
   localparam int END_MARGIN = 256;
   localparam int FULL_BATCH = 256;
   localparam int TMAX_WAIT_LIMIT = 1024;
+  localparam int READ_AHEAD = 6;
+  localparam int READ_AHEAD_WAIT = 32;
 
   // update kinds
   localparam int UPDATE_NOOP = 0;
@@ -129,6 +131,10 @@ module rtu_tb;
   string case_name = "";
   int ray_limit = 0;
   int seed = 1;
+  int latency_override = -1;
+  int lead_override = -1;
+  int leaf_override = -1;
+  int pressure_seed = 7;
   real clk_period = 1.25;
   real timeout_us = 0.0;
 
@@ -247,6 +253,10 @@ module rtu_tb;
     update_count = int'(meta[9]);
     model_box_tests = int'(meta[10]);
     model_spans = int'(meta[11]);
+    if (latency_override >= 0)
+      node_latency = latency_override;
+    if (lead_override >= 0)
+      node_lead = lead_override;
     if (ray_count < 1 || ray_count > MAX_RAYS || node_count < 1 || node_count > MAX_NODES
         || expected_count > MAX_ITEMS || exact_count > MAX_ITEMS || batch_size < 1 || batch_size > FULL_BATCH) begin
       fail($sformatf("case %s: sizes out of the bench's range (rays %0d, nodes %0d, items %0d, exact %0d, batch %0d)",
@@ -404,6 +414,8 @@ module rtu_tb;
   bit ray_case_updated [0:MAX_RAYS-1];
   bit ray_cut_seen [0:MAX_RAYS-1];
   longint unsigned ray_cut_cycle [0:MAX_RAYS-1];
+  int ray_root_cut [0:MAX_RAYS-1];
+  logic [63:0] ray_sequence [int][$];
 
   // per batch
   int batch_slice [0:MAX_BATCHES-1];
@@ -413,6 +425,8 @@ module rtu_tb;
   int order_position [0:MAX_BATCHES-1];
   bit order_broken [0:MAX_BATCHES-1];
   bit order_check = 0;
+  bit order_usable = 0;
+  bit timed_cuts = 0;
   bit case_updates_on = 0;
   bit hold_old_updates = 0;
   int kill_modulus = 0;
@@ -500,9 +514,11 @@ module rtu_tb;
       ray_case_updated[i] = case_updates_on && case_update_of[i] >= 0;
       ray_cut_seen[i] = 0;
       ray_cut_cycle[i] = 0;
+      ray_root_cut[i] = -1;
     end
-    order_check = order_present && (count == ray_count || count % batch_size == 0) && kill_modulus == 0
-                  && !case_updates_on;
+    ray_sequence.delete();
+    order_usable = order_present && (count == ray_count || count % batch_size == 0);
+    order_check = order_usable && kill_modulus == 0 && !case_updates_on && !timed_cuts;
     for (int b = 0; b < episode_batches; b++) begin
       batch_slice[b] = -1;
       batch_ordinal[b] = -1;
@@ -692,6 +708,8 @@ module rtu_tb;
     else
       reported[key] = 1;
     ray_items[ray]++;
+    if (order_usable && (ray_killed[ray] || kill_modulus > 0))
+      ray_sequence[ray].push_back(key);
     if (kind == ITEM_LEAF) begin
       tally_leaf[slice]++;
     end else begin
@@ -757,6 +775,23 @@ module rtu_tb;
                          ray_of_tag[int'(item_tag(k) ^ tag_mask)]));
     end
 
+    // A cut takes effect from one box test of the ray on, so its items must be the first ones
+    // of its own sequence in order.hex.
+    if (order_usable)
+      for (int ray = 0; ray < episode_rays; ray++)
+        if (ray_killed[ray] && !ray_case_updated[ray])
+          check_cut_prefix(label, ray);
+
+    // judge the cuts whose box test the bench placed
+    for (int ray = 0; ray < episode_rays; ray++) begin
+      if (ray_root_cut[ray] == 1 && ray_items[ray] != 0)
+        fail($sformatf("%s: ray %0d reported %0d items, its root test had to use the cut t-max", label, ray,
+                       ray_items[ray]));
+      if (ray_root_cut[ray] == 0 && ray_items[ray] != expected_items_of(ray))
+        fail($sformatf("%s: ray %0d reported %0d of its %0d items, its root test had to use the old t-max", label,
+                       ray, ray_items[ray], expected_items_of(ray)));
+    end
+
     // require every exact hit
     missing = 0;
     for (int i = 0; i < exact_count; i++) begin
@@ -788,6 +823,43 @@ module rtu_tb;
           fail($sformatf("%s: end item counts do not match the batches without items", label));
 
     note($sformatf("%s: %0d items checked, %0d batches ended", label, items_seen, ends_seen));
+  endfunction
+
+  function automatic int expected_items_of(input int ray);
+    int count;
+    count = 0;
+    for (int i = 0; i < expected_count; i++)
+      if (ray_of_tag[int'(item_tag(expected[i]))] == ray)
+        count++;
+    return count;
+  endfunction
+
+  // compare a cut ray's items with the start of its sequence in order.hex
+  function automatic void check_cut_prefix(input string label, input int ray);
+    logic [63:0] expected_sequence [$];
+    logic [63:0] wanted;
+    int batch;
+    int reported_count;
+    batch = ray / batch_size;
+    for (int i = batch_order_start[batch]; item_kind(order[i]) != ITEM_END; i++) begin
+      if (ray_of_tag[int'(item_tag(order[i]))] == ray) begin
+        wanted = order[i];
+        wanted[46:31] = wanted[46:31] ^ tag_mask;
+        expected_sequence.push_back(item_key(wanted));
+      end
+    end
+    reported_count = ray_sequence.exists(ray) ? ray_sequence[ray].size() : 0;
+    if (reported_count > expected_sequence.size()) begin
+      fail($sformatf("%s: cut ray %0d reported %0d items, order.hex has %0d", label, ray, reported_count,
+                     expected_sequence.size()));
+      return;
+    end
+    for (int i = 0; i < reported_count; i++)
+      if (ray_sequence[ray][i] != expected_sequence[i]) begin
+        fail($sformatf("%s: cut ray %0d item %0d is %016h, order.hex has %016h there, so the cut did not act from one box test on",
+                       label, ray, i, ray_sequence[ray][i], expected_sequence[i]));
+        return;
+      end
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -973,9 +1045,12 @@ module rtu_tb;
     open_updates = kept;
   endfunction
 
+  longint unsigned tmax_accepted_cycle = 0;
+
   function automatic void tmax_accepted(input update_t entry);
     open_update_t open;
     updates_sent++;
+    tmax_accepted_cycle = cycle;
     if (entry.old)
       old_updates_sent++;
     if (enable_changing) begin
@@ -1456,7 +1531,10 @@ module rtu_tb;
     power_on();
     program_case();
     set_enable(1);
+    if (leaf_override >= 0)
+      leaf_ready_percent = leaf_override;
     run_episode(name, ray_count, '0);
+    leaf_ready_percent = 100;
     check_registers(name);
 
     // clear the sticky overflow bit
@@ -1478,15 +1556,26 @@ module rtu_tb;
     test_directed("r2_deep");
     load_case("r2_pressure");
     program_case();
-    leaf_ready_percent = 4;
+    leaf_ready_percent = leaf_override >= 0 ? leaf_override : 4;
     run_episode("r2_pressure", ray_count, '0);
     leaf_ready_percent = 100;
     check_registers("r2_pressure");
+
+    // Play it again with the leaf port ready 8% of cycles, from a random stream of its own. The
+    // queue then drains just enough for some overflow span's node to arrive four cycles after the
+    // span ahead, while that span is still active and the queue is one or two entries from full.
+    void'($urandom(pressure_seed));
+    leaf_ready_percent = leaf_override >= 0 ? leaf_override : 8;
+    run_episode("r2_pressure again", ray_count, '0);
+    leaf_ready_percent = 100;
+    check_registers("r2_pressure again");
   endtask
 
   task automatic test_tmax();
     int count;
     int kill_slots [$];
+    bit boundary_cut;
+    bit boundary_kept;
     load_case(case_name);
     if (batch_size != FULL_BATCH || ray_count < FULL_BATCH || case_overflow_items > 0) begin
       fail("the t-max run needs a case of 256-ray batches without overflow items");
@@ -1576,11 +1665,106 @@ module rtu_tb;
       end
     join
     kill_modulus = 0;
+
+    // place a cut exactly at the first list position that must use it, and one position before
+    load_case("tmax_timing");
+    program_case();
+    noop_modulus = 0;
+    timed_cuts = 1;
+    boundary_cut = 0;
+    boundary_kept = 0;
+    timed_cut(9, 3, boundary_cut, boundary_kept);
+    timed_cut(9, 4, boundary_cut, boundary_kept);
+    timed_cut(7, 0, boundary_cut, boundary_kept);
+    timed_cut(6, -1, boundary_cut, boundary_kept);
+    timed_cut(5, -6, boundary_cut, boundary_kept);
+    timed_cuts = 0;
+    if (!boundary_cut || !boundary_kept)
+      fail("the timed cuts missed the boundary of the timing rule, the run did not test what it should");
     check_registers("tmax");
     note($sformatf("%0d t-max updates sent, %0d surely dropped, %0d may have been dropped", updates_sent,
                    updates_sure_dropped, updates_uncertain));
     note($sformatf("longest wait of an offered t-max update: %0d cycles", tmax_wait_longest));
     noop_modulus = 0;
+  endtask
+
+  // First list position of a held root span whose lane read returns an update's new t-max, from
+  // the update's handshake edge and the root response's (interface document, T-max update
+  // timing).
+  function automatic int first_new_position(input longint unsigned update_edge, input longint unsigned response_edge);
+    if (update_edge < response_edge)
+      return READ_AHEAD;
+    if (update_edge == response_edge)
+      return READ_AHEAD + 1;
+    return int'(update_edge - response_edge) + READ_AHEAD;
+  endfunction
+
+  // Hold the root response of a batch in slice 0, cut one ray a set number of edges from the
+  // response's handshake, and require exactly the result that the timing rule gives.
+  task automatic timed_cut(input int position, input int offset, inout bit boundary_cut,
+                           inout bit boundary_kept);
+    longint unsigned base;
+    longint unsigned response_edge;
+    longint unsigned update_edge;
+    int first_new;
+    bit released;
+    bit sent;
+    int requests_before;
+    int responses_before;
+    string verdict;
+
+    requests_before = node_cache.requests;
+    responses_before = node_cache.responses;
+    node_cache.hold = 1;
+    start_episode(ray_count, '0);
+    predicted_batch = 0;
+    predicted_slice = 0;
+    predicted_generation = slice_generation[0];
+    start_source(ray_count);
+
+    // let the lane read ahead while the root request waits
+    while (node_cache.requests == requests_before) begin
+      @(posedge clk);
+      if (cycle - progress_mark() > IDLE_LIMIT)
+        stall_report("waiting for the root request");
+    end
+    repeat (READ_AHEAD_WAIT) @(posedge clk);
+    #(0.1 * clk_period);
+
+    // release the response and offer the cut so that their handshakes fall offset edges apart
+    base = cycle + 8;
+    released = 0;
+    sent = 0;
+    while (!released || !sent) begin
+      if (!released && cycle == base - 1) begin
+        node_cache.hold = 0;
+        released = 1;
+      end
+      if (!sent && cycle == base + longint'(offset) - 1) begin
+        queue_update(UPDATE_KILL, position, make_handle(0, slice_generation[0], position),
+                     rays[position][271:256], FP32_MINUS_ONE, slice_ordinal[0]);
+        sent = 1;
+      end
+      @(posedge clk);
+      #(0.1 * clk_period);
+    end
+    while (update_queue.size() > 0 || node_cache.responses == responses_before)
+      @(posedge clk);
+    response_edge = node_cache.last_taken;
+    update_edge = tmax_accepted_cycle;
+
+    // judge the ray's root test
+    first_new = first_new_position(update_edge, response_edge);
+    ray_root_cut[position] = (position >= first_new) ? 1 : 0;
+    ray_killed[position] = ray_root_cut[position] == 1;
+    if (position == first_new)
+      boundary_cut = 1;
+    if (position == first_new - 1)
+      boundary_kept = 1;
+    verdict = position >= first_new ? "must report nothing" : "keeps its items";
+    note($sformatf("cut of list position %0d taken %0d edges after the root response: positions from %0d use it, so the ray %s",
+                   position, int'(update_edge) - int'(response_edge), first_new, verdict));
+    finish_episode($sformatf("timed cut of position %0d", position), 1);
   endtask
 
   // ray of the second half of a batch with the most expected items, not one that gets cut
@@ -2028,6 +2212,10 @@ module rtu_tb;
     if (!$value$plusargs("case=%s", case_name))
       case_name = default_case(test_name);
     void'($value$plusargs("rays=%d", ray_limit));
+    void'($value$plusargs("latency=%d", latency_override));
+    void'($value$plusargs("lead=%d", lead_override));
+    void'($value$plusargs("leaf_ready=%d", leaf_override));
+    void'($value$plusargs("pressure_seed=%d", pressure_seed));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("errors=%d", error_limit));
     void'($value$plusargs("timeout_us=%f", timeout_us));

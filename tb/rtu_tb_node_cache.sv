@@ -33,12 +33,14 @@ module rtu_tb_node_cache
   int stale_extra = 0;
   int ready_percent = 100;
   bit stale_hold = 0;
+  bit hold = 0;
 
   // tallies since the last clear
   int requests = 0;
   int responses = 0;
   int stale_responses = 0;
   longint unsigned last_activity = 0;
+  longint unsigned last_taken = 0;
 
   int errors = 0;
   longint unsigned cycle = 0;
@@ -150,12 +152,13 @@ module rtu_tb_node_cache
       if (entry.stale)
         stale_responses++;
       last_activity = cycle;
+      last_taken = cycle;
     end
 
     // present the oldest response once due
     present = 0;
     if (queue.size() > 0)
-      present = queue[0].due <= cycle + 1 && !(queue[0].stale && stale_hold);
+      present = queue[0].due <= cycle + 1 && !(queue[0].stale && stale_hold) && !hold;
     node_rsp_valid <= present;
     if (present)
       node_rsp_data <= response_word(queue[0].address);
