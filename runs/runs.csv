@@ -43,3 +43,5 @@ mutants-1,rtu,sign-off mutants,,,,,,,,
 signoff-make-1,rtu_slice,sign-off by make signoff,28.1,0.0,5.4,0,0,19636,63.3,50067
 signoff-make-1,rtu,sign-off by make signoff,81.7,0.0,4.7,0,0,203170,81.3,54252
 slice-signoff-6,rtu_slice,sign-off,19.8,0.0,5.4,0,0,19636,63.1,49743
+mutants-2,rtu_slice,sign-off mutants,,,,,,,,
+mutants-2,rtu,sign-off mutants,,,,,,,,
