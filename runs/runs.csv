@@ -45,3 +45,4 @@ signoff-make-1,rtu,sign-off by make signoff,81.7,0.0,4.7,0,0,203170,81.3,54252
 slice-signoff-6,rtu_slice,sign-off,19.8,0.0,5.4,0,0,19636,63.1,49743
 mutants-2,rtu_slice,sign-off mutants,,,,,,,,
 mutants-2,rtu,sign-off mutants,,,,,,,,
+top-signoff-5,rtu,sign-off,56.3,0.0,9.7,0,0,203170,81.2,51289
