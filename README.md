@@ -15,56 +15,67 @@ signal pin on the north edge, which faces the top's spine.
 
 ## Targets and measured results
 
-Slice figures come from the whole sign-off run slice-signoff-5 (commit 668c0ba), top figures
-from the whole run top-signoff-4 (commit 30a6f5c), and flat timing and the other project checks
-from `make signoff-checks` on those two runs. Both runs gave SIGNOFF PASS. The run of
-`make signoff` from commit fdffc96 (signoff-make-1) gave SIGNOFF PASS at both levels with the
-same figures. Each run has a record in `runs/`. Paths through the SRAMs are estimates, because the SRAM timing views are typical
-only. The routed top is pictured in `doc/images/rtu.png`.
+Frozen figures come from the whole sign-off runs slice-signoff-6 and top-signoff-5 (layouts of
+commit f6c2860, the top's moved figures renewed by top-record-1), and the project's own checks
+from frozen-checks-1 on those runs. slice-signoff-6 gave SIGNOFF PASS. top-signoff-5 passed every
+check but record, whose figures top-record-1 then renewed. The ECO figures come from
+slice-eco-signoff-2, which gave SIGNOFF PASS, and from the ECO scripts' own reports. Each run has
+a record in `runs/`. Paths through the SRAMs are estimates, because the SRAM timing views are
+typical only. The routed layouts are pictured in `doc/images/` (`rtu_slice.png`, `rtu.png`,
+`rtu_slice_eco.png`, `rtu_eco.png`).
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.25 ns, 38 ps uncertainty, 5% OCV | slice +28.1 ps, top +81.7 ps, flat +27.6 ps | slice-signoff-5, top-signoff-4, flat timing |
-| Hold at FF | 10 ps uncertainty | slice +5.4 ps, top +4.7 ps, flat +4.7 ps | slice-signoff-5, top-signoff-4, flat timing |
-| Register clock | 100 MHz, asynchronous, 300 ps uncertainty | met in both modes | top-signoff-4 |
-| Scan shift | 100 MHz, chains of at most 350 flops | 282 chains (26 top, 32 a slice), longest 343; shift simulated through all on the routed netlists | slice-signoff-5, scan-shift-slice, scan-shift-top |
-| SLVT share | at most 25% of cells at each level | 0% at both levels | check-slvt |
-| Slice utilization and aspect | 56%, about 1:1 | 55.4% at the floorplan (cells from synthesis), 63.3% routed; 140.13 x 140.67 um | slice-signoff-5, check-floorplan-final |
-| Channels between slices | at most 10 um | 9.918 um | check-floorplan-final |
-| Static IR drop | 0.8% slice, 2.2% top | slice 0.62%, top 1.90% with the slices' current counted | slice-signoff-5, top-signoff-4 |
-| Node latency, port to packing register | at most 14 core cycles | 12 | check-node-latency, both runs |
-| Throughput, workload run | at least 6,400 box tests per 1,000 cycles | 6,633 (model estimate 6,819) | bench, both runs |
-| Placed cells | about 223,000 in total | 8 x 50,067 + 54,252 = 454,788 | check-cells |
-| Routing layers | slice M1-M6, top M1-M7, M8-M9 power | as specified | check-floorplan-final |
-| Coverage | 90% of lines and branches | slice 99.7%, 99.7%; top 99.5%, 99.2% | slice-signoff-5, top-signoff-4 |
+| Target | Specification | Frozen design | ECO | Run |
+|---|---|---|---|---|
+| Core clock, setup at SS | 1.25 ns, 38 ps uncertainty, 5% OCV | slice +19.8 ps, top +56.3 ps, flat +27.3 ps | slice +18.2 ps, top +14.5 ps (flow) | slice-signoff-6, top-signoff-5, frozen-checks-1, slice-eco-signoff-2, ECO log |
+| Hold at FF | 10 ps uncertainty | slice +5.4 ps, top +9.7 ps, flat +5.4 ps | slice +8.0 ps, top +10.0 ps (flow) | as above |
+| Static IR drop | 0.8% slice, 2.2% top | slice 0.62%, top 1.98% | slice 0.62% | as above |
+| Banned cells of the late kit update | none left | 3,089 slice, 9,808 top | 0 and 0 | check-banned |
+| Outline, macros, pins | unchanged by the ECO | | unchanged (frozen check, check-macros) | slice-eco-signoff-2 |
+| Die area goals | slice at most 19,750 um2, top at most 206,000 um2 | 19,712.1 and 205,206.9 um2 | 19,712.1 um2 | slice-signoff-6, top-signoff-5 |
+| SLVT share | at most 25% | 0% | 0% | check-slvt |
+| Node latency | at most 14 core cycles | 12 | 12 | check-node-latency |
+| Throughput, workload run | at least 6,400 box tests per 1,000 cycles | 6,633 | 6,633 | bench |
+| Placed cells | first estimate about 223,000; corrected plan 451,500 with 4% for the ECO (469,560) | 8 x 49,743 + 51,289 = 449,233 | 8 x 51,102 + 53,412 = 462,228 | check-cells |
+| Scan shift | chains of at most 350 flops | 282 chains, longest 343, shift simulated | not run on the ECO | frozen-checks-1 |
+| Coverage | 90% of lines and branches | slice 99.7%, 99.7%; top 99.5%, 99.2% | slice 99.7%, 99.7% | slice-signoff-6, top-signoff-5 |
+| Mutants, control logic | 70% | slice 15 of 20, top 18 of 20 | | mutants-2 |
+| Power at TT, workload | | 61.42 mW a slice, 502.4 mW the unit | 61.48 mW a slice | as above |
 
-The workload behind the throughput figure is 4,096 tile-coherent camera rays in sixteen 256-ray
-batches on a 400-box scene, with a node-cache latency of 4 cycles, a mean span of 80.8 rays and
-0.067 leaf items a box test (the test cases' README, section workload). Its power at TT is
-61.4 mW a slice and 502.6 mW for the unit.
-
-`LANES` stays at 1. The first synthesis gave 44,955 cells for a slice and 35,181 for the top, so
-eight slices and the top come to about 395,000 synthesized cells at one lane, already above the
-planned 223,000. Two lanes would add a second box lane (about 15,700 cells) and a wider filter in
-every slice, moving further from the plan. The slice is within its ceiling of 52,000 cells, and
-the top's 35,118 synthesized cells are within the 1.5 times allowance on its planned 30,000.
+The cell budget and the corrected plan are in the specification (section Cell budget). The late
+kit update and its ECO are in the specification (section Late kit update) and in the integration
+notes.
 
 ## What is closed and what is open
 
-Both levels are routed to GDS, and each has had whole sign-off runs that gave SIGNOFF PASS
-(slice-signoff-5 and top-signoff-4, then both levels again in one `make signoff` run,
-signoff-make-1, from commit fdffc96). The project's own checks passed in that run except the
-placed-cell total, which is the only failing step.
+The design is not signed off and release 1.0 is not declared, because `make signoff` has not
+been run from a clean checkout with the ECO, and the whole sign-off of the top ECO
+(`signoff/rtu_eco.toml`) was stopped at the session limit before its verdict (`signoff/pending`).
+
+Closed: the router's crosstalk buffering is off, the slice's minimum input delay is derived from
+the top's launch, the router's own commands live in `tools/` (`make check-commands`), the cell
+total passes against the corrected plan, the t-max rule is stated and checked exactly, slice
+mutant 103 is caught, the late kit update is applied by script (`make kit-eco`), both levels
+have an ECO with no banned cell left, the slice ECO gives SIGNOFF PASS, and `make handoff` writes
+the frozen and the ECO sets (the unit's view within 0.2 ps of flat timing at SS for both).
 
 Open:
 
-- The total of placed cells is 2.04 times the planned 223,000 and above the levels' ceilings'
-  sum of 446,000 (`signoff/pending`).
-- The design is not signed off, because the placed-cell total fails in `make signoff`.
-- Mutant survivors stay at both levels (nine in the slice's draw, five in the top's, top mutant 107 now caught), each traced
-  in `runs/mutants-1.rst`. Most change no output under the interface rules.
-- Hold margins are thin: +5.4 ps in the slice and +4.7 ps at the top and flat, at FF.
-- The ECO onto the late kit update has not been started.
+- The top ECO's whole sign-off and `make signoff` from a clean checkout have not run to an end.
+- The ECO's own checks (flat timing under the new RC, scan shift and reset on the ECO netlists)
+  have not been run. The ECO layout scripts' own timing is given above.
+- Hold margins stay thin at FF in the slice (+5.4 ps).
+- Mutant survivors stay, each traced in `runs/mutants-1.rst` and `runs/mutants-2.rst`.
+
+Checks that the sign-off command reported as not applicable, with the report's reason:
+
+| Level | Check | Reason |
+|---|---|---|
+| slice, top | antenna | the kit has no antenna rules |
+| slice, top | frozen | the configuration freezes nothing |
+| slice, slice ECO | rebuilt | no [[rebuilt]] view is listed |
+| slice, slice ECO | levels | no macro is a hardened block with a gds and no netlist |
+| slice, top, slice ECO | faults | no [[fault]] is listed for this run |
+| slice ECO | record | figures were written to runs/signoff.csv, not compared (run with --record) |
 
 RTL freeze is declared at commit f6b5ec5, the last commit that changed `rtl/`. After freeze
 an RTL change needs a reason from a report, a review finding or a failing test, written in its
@@ -85,6 +96,7 @@ simulation and equivalence tools listed in `tools/README.rst`, and the ASAP7 pla
 | `make signoff` | the whole sign-off at both levels, then the project's own checks (`doc/signoff.rst`) |
 | `make signoff-checks` | the project's own checks alone, on what the last whole runs left |
 | `make handoff` | GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, and SDC by mode, of both levels, for the frozen design in `build/handoff/frozen/` and for the ECO in `build/handoff/eco/`, as the integration notes describe (section Hand-off views) |
+| `make eco` | the late kit update (`build/kit_eco/`) and the ECO of both routed levels (`build/eco/`) |
 | `make check-unit-liberty` | the unit's SS timing view against flat timing of the routed unit, within 5 ps |
 | `signoff run signoff/rtu_slice.toml` | the whole sign-off of the slice |
 
