@@ -381,9 +381,13 @@ def prepare(output, kit):
     kit_real = os.path.realpath(kit)
     if real == kit_real or real.startswith(kit_real + os.sep):
         raise UpdateError(f"{output} lies inside the installed kit")
+    # The build folder is the only place inside the repository that may take the views. It is a link to a
+    # cache folder on a work machine and a plain folder on a clean clone.
     repository_real = os.path.realpath(REPOSITORY)
-    if (real + os.sep).startswith(repository_real + os.sep):
-        raise UpdateError(f"{output} lies inside the repository's own files")
+    build_real = os.path.realpath(os.path.join(REPOSITORY, "build"))
+    inside_build = (real + os.sep).startswith(build_real + os.sep) and real != build_real
+    if (real + os.sep).startswith(repository_real + os.sep) and not inside_build:
+        raise UpdateError(f"{output} lies inside the repository's own files, outside its build folder")
     os.makedirs(output, exist_ok=True)
 
     # Remove the previous views first, so that a failed run leaves none behind.
