@@ -4,6 +4,8 @@ include tools/checks.mk
 
 CHECKS := build/checks
 SIGNOFF_RUNS := build/signoff
+# cores for each sign-off run, pinned so that runs repeat
+SIGNOFF_CORES := 12
 
 # The checks read these layouts and sign-off runs. The ECO's checks name their own on make's command line.
 SLICE_RUN ?= $(SIGNOFF_RUNS)/rtu_slice
@@ -59,11 +61,11 @@ build-top:
 # sign-off command at each level
 signoff-slice:
 	@mkdir -p $(CHECKS)
-	set -o pipefail; signoff run signoff/rtu_slice.toml 2>&1 | tee $(CHECKS)/signoff_rtu_slice.log
+	set -o pipefail; signoff run signoff/rtu_slice.toml -j $(SIGNOFF_CORES) 2>&1 | tee $(CHECKS)/signoff_rtu_slice.log
 
 signoff-top:
 	@mkdir -p $(CHECKS)
-	set -o pipefail; signoff run signoff/rtu.toml 2>&1 | tee $(CHECKS)/signoff_rtu.log
+	set -o pipefail; signoff run signoff/rtu.toml -j $(SIGNOFF_CORES) 2>&1 | tee $(CHECKS)/signoff_rtu.log
 
 # both ECOs to GDS with the ECO slice's views, and their sign-off
 build-eco:
@@ -71,11 +73,11 @@ build-eco:
 
 signoff-slice-eco:
 	@mkdir -p $(CHECKS)
-	set -o pipefail; signoff run signoff/rtu_slice_eco.toml 2>&1 | tee $(CHECKS)/signoff_rtu_slice_eco.log
+	set -o pipefail; signoff run signoff/rtu_slice_eco.toml -j $(SIGNOFF_CORES) 2>&1 | tee $(CHECKS)/signoff_rtu_slice_eco.log
 
 signoff-top-eco:
 	@mkdir -p $(CHECKS)
-	set -o pipefail; signoff run signoff/rtu_eco.toml 2>&1 | tee $(CHECKS)/signoff_rtu_eco.log
+	set -o pipefail; signoff run signoff/rtu_eco.toml -j $(SIGNOFF_CORES) 2>&1 | tee $(CHECKS)/signoff_rtu_eco.log
 
 # The frozen design's checks again on the ECO's layouts and sign-off runs, with the updated kit.
 ECO_CHECK_VARIABLES = CHECKED_SLICE=$(ECO_SLICE) CHECKED_TOP=$(ECO_TOP) SLICE_RUN=$(SIGNOFF_RUNS)/rtu_slice_eco \
