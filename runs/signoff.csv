@@ -14,6 +14,21 @@ rtu,setup_slack_ns,0.056343
 rtu,synth_cells,35118
 rtu,timed_endpoints,43104
 rtu,wire_length_um,771680
+rtu_eco,bench_box_tests_per_kcycle,6633
+rtu_eco,bench_node_latency_max,12
+rtu_eco,cell_area_um2,7373.72
+rtu_eco,core_area_um2,203170
+rtu_eco,die_area_um2,205207
+rtu_eco,excepted_endpoints,328
+rtu_eco,exceptions,9
+rtu_eco,hold_slack_ns,0.00986
+rtu_eco,max_delays_ns,11.25
+rtu_eco,period_ns,1.25
+rtu_eco,power_mw,503.002
+rtu_eco,setup_slack_ns,0.023653
+rtu_eco,synth_cells,36873
+rtu_eco,timed_endpoints,43104
+rtu_eco,wire_length_um,769302
 rtu_slice,bench_box_tests_per_kcycle,6633
 rtu_slice,bench_node_latency_max,12
 rtu_slice,cell_area_um2,8106.61
