@@ -46,3 +46,9 @@ slice-signoff-6,rtu_slice,sign-off,19.8,0.0,5.4,0,0,19636,63.1,49743
 mutants-2,rtu_slice,sign-off mutants,,,,,,,,
 mutants-2,rtu,sign-off mutants,,,,,,,,
 top-signoff-5,rtu,sign-off,56.3,0.0,9.7,0,0,203170,81.2,51289
+eco-layout-1,rtu_slice,ECO layout,10.9,0.0,8.1,,0,19636,63.8,51102
+eco-layout-1,rtu,ECO layout,14.5,0.0,10.0,,0,203170,81.3,53412
+slice-eco-signoff-1,rtu_slice,ECO sign-off (failed size equiv gatesim record),18.2,0.0,8.0,0,0,19636,63.8,51102
+slice-eco-signoff-2,rtu_slice,ECO sign-off,18.2,0.0,8.0,0,0,19636,63.8,51102
+top-eco-signoff-1,rtu,ECO sign-off (stopped before its verdict),,,,,,,,
+top-eco-signoff-2,rtu,ECO sign-off,23.7,0.0,9.9,0,0,203170,81.3,53412
