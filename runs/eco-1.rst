@@ -262,8 +262,21 @@ The top ECO's worst setup path runs from the input port ``ray_in_valid`` to
 top ECO 9 ps better in setup than the ECO script's own timing, which uses the router's extraction.
 Power and IR drop rest on the typical-only SRAM views and are estimates.
 
-Not run here
-------------
+Own checks
+----------
 
-The ECO's own checks (flat timing under the new capacitance, scan shift, four-state reset, SLVT
-share, floorplan, node latency and cells) are recorded with the whole ``make signoff`` run.
+eco-checks-1 ran the project's own checks on the ECO layouts and the two ECO sign-off runs, with
+the updated kit (``make signoff`` with the ECO steps alone). Every one passed:
+
+.. code-block:: text
+
+   banned: PASS, no banned instance in 2 files
+   flat timing func SS: PASS, setup 16.2 ps, hold 25.5 ps
+   flat timing func FF: PASS, setup 255.6 ps, hold 8.0 ps
+   node latency: largest 12 cycles (at most 14)
+   scan shift: PASS, 32 chains
+   scan shift top: PASS, 282 chains
+
+The macro comparison, four-state reset, SLVT share, floorplan and cell total passed as well.
+Flat timing of the ECO unit gives setup +16.2 ps at SS and hold +8.0 ps at FF, against +27.3 ps
+and +5.4 ps for the frozen unit (frozen-checks-1).
