@@ -7,14 +7,15 @@ slice holds eight SRAM macros. You place the unit, connect its pins, feed its M9
 the bump points given below, and time it with its timing views and constraints. The ports and
 their protocols are specified in the Botein-RTU interface document.
 
-Figures come from the whole sign-off run signoff-make-1 (``make signoff`` at commit fdffc96),
-which gave SIGNOFF PASS at both levels with the same figures as slice-signoff-5 and
-top-signoff-4, and from the routed layouts that it judged. Outline, pin and strap figures were
-computed from those routed DEF files by ``checks/pin_table.py``. The design is not signed off as
-a whole yet, because the placed-cell total is above the plan (Sign-off, section Last run). The
-layouts have since been rebuilt from later commits with fewer buffers. The rebuild keeps the
-outline, the slice places, the power grid, the bump points and every pin except the top's own
-scan pins, and its sign-off figures will replace the ones given here.
+Figures of the frozen design come from the whole sign-off runs slice-signoff-6 (slice) and
+top-signoff-5 (unit) on the layouts rebuilt from commit f6c2860, and from the routed layouts that
+they judged. slice-signoff-6 gave SIGNOFF PASS. top-signoff-5 passed every check but record,
+which failed only because the cell area and the setup slack had moved with the rebuild, and
+top-record-1 renewed those recorded figures. Flat timing, scan shift and the cell total of the
+unit come from frozen-checks-1 on the same layouts. Outline, pin and strap figures were computed
+from the routed DEF files by ``checks/pin_table.py``. ``make signoff`` has not been run on these
+layouts, so the design is not signed off as a whole yet. The ECO figures are given with their
+runs under ECO onto the late kit update.
 
 Outline and pins
 ----------------
@@ -51,8 +52,8 @@ Outline and pins
 Twenty-four units take 4.92 mm2 of outline. The origin of the unit is its lower left corner, and
 every position below is measured from it. The unit's signals are routed up to M7 and its power
 mesh covers the whole outline on M8 and M9, so leave no chip wire over the unit. The top routes
-over the slices on M7 only. Signal routing in signoff-make-1 used M2 to M7 in the top and M2 to
-M6 in the slice, with M1 inside the cells.
+over the slices on M7 only. Signal routing in top-signoff-5 used M2 to M7 in the top, and in
+slice-signoff-6 M2 to M6 in the slice, with M1 inside the cells.
 
 The unit's signal pins sit on all four edges, each interface together. East and west pins lie
 in the band of the spine (y 145.800 to 196.020 um) and use the horizontal layers M4 and M6.
@@ -126,12 +127,12 @@ North and south pins use the vertical layers M5 and M7.
      - 282
      - north
      - M5, M7
-     - x 4.140 to 575.436 um
+     - x 3.756 to 576.876 um
    * - ``scan_out``
      - 282
      - north
      - M5, M7
-     - x 7.404 to 590.508 um
+     - x 7.548 to 591.804 um
    * - ``VDD``, ``VSS``
      - 2
      - whole area
@@ -255,7 +256,7 @@ whole limit, so none of it is left to the chip. The analysis holds the bump poin
 supply, and any drop ahead of the bumps (package and chip supply network) comes on top of them.
 The measured drops leave part of the limit unspent.
 
-.. list-table:: Static IR drop, signoff-make-1
+.. list-table:: Static IR drop, slice-signoff-6 and top-signoff-5
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -266,19 +267,19 @@ The measured drops leave part of the limit unspent.
      - Unspent of 3%
    * - VDD
      - 0.59% (4.16 mV)
-     - 1.90% (13.3 mV)
-     - 2.50%
-     - 0.50%
+     - 1.98% (13.8 mV)
+     - 2.57%
+     - 0.43%
    * - VSS
      - 0.62% (4.31 mV)
-     - 1.43% (10.0 mV)
-     - 2.04%
-     - 0.96%
+     - 1.57% (11.0 mV)
+     - 2.18%
+     - 0.82%
 
 The sums are upper bounds, since the worst points of the two levels do not coincide.
 The drop is an estimate, because the macros draw the fixed 3 mW (128x64) and 5 mW (256x64) that
-the specification gives. The unit draws 502.6 mW at TT on the testbench's workload run (61.4 mW
-a slice), also an estimate for the same reason.
+the specification gives. The unit draws 502.4 mW at TT on the testbench's workload run in
+top-signoff-5 (61.4 mW a slice in slice-signoff-6), also an estimate for the same reason.
 
 Clocks and resets
 -----------------
@@ -298,20 +299,20 @@ Clocks and resets
      - 1.25 ns (800 MHz)
      - 10 ns
      - 38 ps, 10 ps
-     - 521.1, 376.7, 293.6 ps
+     - 510.4, 367.9, 286.0 ps
    * - ``reg_clk``
      - south, M5
      - 10 ns, asynchronous to ``clk``
      - 10 ns
      - 300 ps, 10 ps
-     - 210.8, 151.4, 117.2 ps
+     - 165.6, 120.4, 94.6 ps
 
-The arrival figures are those of the sign-off's clock check in signoff-make-1. The slice's own
-tree adds 250.0, 180.3 and 141.1 ps at SS, TT and FF from its clock pin, and the top's tree is
-balanced against it. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V,
-0 C), with 5% on-chip variation on cells and wires. ``clk`` enters at the middle of the north
-edge and runs down the central channel to the spine. ``reg_clk`` serves only the register front
-end at the south edge.
+The arrival figures are those of the sign-off's clock check in top-signoff-5. The slice's own
+tree adds 250.0, 180.2 and 140.9 ps at SS, TT and FF from its clock pin (slice-signoff-6), and
+the top's tree is balanced against it. Setup is signed off at SS (0.63 V, 100 C) and hold at SS
+and FF (0.77 V, 0 C), with 5% on-chip variation on cells and wires. ``clk`` enters at the middle
+of the north edge and runs down the central channel to the spine. ``reg_clk`` serves only the
+register front end at the south edge.
 
 The two clocks meet only in the register port's crossing. Its request and acknowledge levels pass
 through two-flop synchronizers (``rtu_sync``), and the words they qualify are held still. The
@@ -423,10 +424,11 @@ clock of your own flops at the unit's boundary with that arrival. Every input is
      - BUFx4
 
 In func mode ``scan_en`` is held at 0 by case analysis and in shift mode at 1. The thinnest
-margin at the ports in signoff-make-1 was the hold of ``csr_addr[7]`` into the register front end,
-+4.7 ps at FF, which is also the unit's worst hold slack. Note that it assumes that the register
+margin at the ports in top-signoff-5 was the setup of ``ray_in_data[176]`` into the ray port,
++56.3 ps at SS, which is also the unit's worst setup slack. The thinnest input hold was that of
+``csr_write`` into the register front end, +13.6 ps at FF. Note that it assumes that the register
 port's inputs change no earlier than the reference clock. The worst output setup slack was
-+134.9 ps at SS (``scan_out[14]``) and the worst output hold slack +59.6 ps at FF
++119.9 ps at SS (``scan_out[93]``) and the worst output hold slack +57.6 ps at FF
 (``tmax_ready``).
 
 Scan
@@ -438,7 +440,7 @@ top to the slices. Chain c of slice s is chain 26 + 32 s + c. No chain mixes clo
 holds at most 350 flops, as the specification requires. ``scan_en`` drives the test enable of
 every clock gate as well, so gated flops shift.
 
-.. list-table:: Chains, from the chain records of signoff-make-1's layouts
+.. list-table:: Chains, from the chain records of the layouts of slice-signoff-6 and top-signoff-5
    :header-rows: 1
    :widths: 28 12 16 22 22
 
@@ -479,15 +481,16 @@ positions, counting from 0 at ``scan_in``, hold the complement of the bit shifte
 of parity 1 returns its bits inverted at ``scan_out``. The stitching scripts of both levels write
 the chain records (``scan_chains.tsv``, with the first and last flop of each chain) and the flop
 order (``scan_order.tsv``) into each level's build folder. A shift through every chain of the
-routed netlists was simulated in signoff-make-1, as the Sign-off document describes (section
+routed netlists was simulated in frozen-checks-1, as the Sign-off document describes (section
 Top scan shift).
 
 Hand-off views
 --------------
 
-The unit is handed over as two sets of views, one of the frozen design as signed off in
-signoff-make-1 and one after the ECO onto the late kit update. ``make handoff`` writes them to
-``build/handoff/frozen/`` and ``build/handoff/eco/``, each with the views below for both levels.
+The unit is handed over as two sets of views, one of the frozen design that slice-signoff-6 and
+top-signoff-5 judged and one after the ECO onto the late kit update. ``make handoff`` writes
+them to ``build/handoff/frozen/`` and ``build/handoff/eco/``, each with the views below for both
+levels.
 
 .. list-table::
    :header-rows: 1
@@ -523,9 +526,10 @@ signoff-make-1 and one after the ECO onto the late kit update. ``make handoff`` 
      - SS, TT, FF
      - SS, TT, FF
      - Extracted from the routed database with the kit's extraction rules. The kit has one set of
-       rules for every corner, so the three files of a set carry the same parasitics (45.98 pF of
-       wire in the slice and 117.0 pF in the top in signoff-make-1). The ECO set carries the
-       raised capacitance of the updated kit.
+       rules for every corner, so the three files of a set carry the same parasitics (45.74 pF of
+       wire in the slice in slice-signoff-6 and 119.6 pF in the top in top-signoff-5). The ECO
+       set carries the raised capacitance of the updated kit (49.41 pF in the slice in
+       slice-eco-signoff-2, and 128.8 pF in the top in top-eco-signoff-2).
    * - SDC
      - func, shift
      - func, shift
@@ -648,14 +652,14 @@ only. The slice's constraints derate their own delays by 10% both ways (0.90 ear
 every corner, and the unit's flat timing check applies the same derate, because the top's
 constraints do not name them. Every figure that depends on these models is an estimate:
 
-.. list-table:: Estimates, signoff-make-1
+.. list-table:: Estimates, slice-signoff-6
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
      - Value
    * - Worst setup slack at an SRAM input, SS
-     - +327.6 ps
+     - +324.4 ps
    * - Worst hold slack at an SRAM input, FF
      - +17.3 ps
    * - SRAM minimum period check
@@ -664,8 +668,9 @@ constraints do not name them. Every figure that depends on these models is an es
      - see Power
 
 Paths that start at an SRAM's read data are estimates as well, but none of them is the worst path
-to its register at SS. The slice's worst setup path (+28.1 ps at SS) and worst hold path (+5.4 ps
-at FF) touch no SRAM. The slice's timing views model its
+to its register at SS. The slice's worst setup path (+19.8 ps at SS, from ``leaf_ready``) and
+worst hold path (+5.4 ps at FF) touch no SRAM. The SRAM input slacks were read from the
+sign-off's endpoint slacks of that run. The slice's timing views model its
 ports, which are registered on both sides of the slice boundary, so no arc in them passes
 through an SRAM. The SRAM layouts are not part of the GDS, as noted under Hand-off views.
 
@@ -684,43 +689,65 @@ matches the kit that you build the chip with.
 
 The frozen design's scripts stay as they are, so that ``make`` rebuilds its database, and the ECO
 runs as a script on that routed database, with a sign-off configuration of its own under the same
-limits. Both sets must pass sign-off at both levels. The table gives what the ECO starts from,
-each figure with its run, and the rule that the ECO must meet. No ECO run has been made yet, so
-the ECO's own figures will stand in its run records.
+limits. Both sets must pass sign-off at both levels. The ECO ran as eco-layout-1 on the layouts
+that slice-signoff-6 and top-signoff-5 judged. Its scripts time each database with the router's
+extraction, first with the frozen Liberty under the new capacitance (the before figures) and
+again after the changes, while sign-off times the written views on its own extraction.
+
+The slice ECO added 1,359 cells (the second gates of 749 split four-input gates and 610 hold
+buffers), resized 3,114 and rerouted 8,329 nets, as counted by slice-eco-signoff-2. The top ECO
+added 2,123 cells, resized 9,812 and rerouted 18,427 nets, as counted by top-eco-signoff-2, so
+the top grew from 51,289 to 53,412 placed cells. The table gives each figure with the run or
+run that produced it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 42 34
+   :widths: 18 30 34 18
 
    * - Item
      - Frozen design, slice and top
-     - After the ECO
+     - After the ECO, slice and top
+     - Rule
    * - Banned instances
-     - 3,147 (2,398 ``BUFx2``, 593 ``OAI22x1``, 142 ``AOI22x1``, 14 ``AOI211x1``) and 12,506
-       (10,740 ``BUFx2``, 1,307 ``OAI22x1``, 432 ``AOI211x1``, 27 ``AOI22x1``), counted by
-       ``checks/banned_cells.py``'s list in the routed netlists of signoff-make-1
+     - 3,089 (2,340 ``BUFx2``, 593 ``OAI22x1``, 142 ``AOI22x1``, 14 ``AOI211x1``) and 9,808
+       (8,046 ``BUFx2``, 1,311 ``OAI22x1``, 430 ``AOI211x1``, 21 ``AOI22x1``), eco-layout-1
+       before the changes and frozen-checks-1
+     - 0 and 0, eco-layout-1 and eco-checks-1
      - none
    * - Wire capacitance
-     - 45.98 pF and 117.0 pF at every corner, signoff-make-1
+     - 45.74 pF and 119.6 pF at every corner, slice-signoff-6 and top-signoff-5
+     - 49.41 pF, slice-eco-signoff-2, and 128.8 pF, top-eco-signoff-2
      - 8% more on M1 to M4, 5% more on M5 to M7
    * - Setup slack, SS
-     - +28.1 ps and +81.7 ps, signoff-make-1
+     - +19.8 ps and +56.3 ps, slice-signoff-6 and top-signoff-5. Under the new capacitance
+       +16.5 ps and +44.1 ps, eco-layout-1
+     - +18.2 ps, slice-eco-signoff-2, and +23.7 ps, top-eco-signoff-2. eco-layout-1
+       +10.9 ps and +14.5 ps
      - at least 0
    * - Hold slack, FF
-     - +5.4 ps and +4.7 ps, signoff-make-1
+     - +5.4 ps and +9.7 ps, slice-signoff-6 and top-signoff-5. Under the new capacitance
+       +5.8 ps and +9.8 ps, eco-layout-1
+     - +8.0 ps, slice-eco-signoff-2, and +9.9 ps, top-eco-signoff-2. eco-layout-1
+       +8.1 ps and +10.0 ps
      - at least 0
    * - Static IR drop
-     - 0.62% and 1.90%, signoff-make-1
+     - 0.62% and 1.98%, slice-signoff-6 and top-signoff-5
+     - 0.62%, slice-eco-signoff-2, and 1.97%, top-eco-signoff-2
      - at most 0.8% and 2.2%
-   * - Outline
-     - 140.130 x 140.670 um and 600.336 x 341.820 um, routed DEF
+   * - Placed cells
+     - 49,743 and 51,289, slice-signoff-6 and top-signoff-5
+     - 51,102 and 53,412, slice-eco-signoff-2 and top-eco-signoff-2
+     -
+   * - Outline and pins
+     - 140.130 x 140.670 um and 600.336 x 341.820 um, 681 and 1,604 pins, routed DEF
+     - no change, by the frozen check of slice-eco-signoff-2 and top-eco-signoff-2
      - unchanged
    * - Macros
      - 8 SRAMs a slice, 8 slices at the places above, routed DEF
-     - unchanged
-   * - Pins
-     - 681 and 1,604, routed DEF
+     - the same places, eco-checks-1
      - unchanged
    * - Sign-off
-     - SIGNOFF PASS at both levels, signoff-make-1
+     - SIGNOFF PASS, slice-signoff-6. Every check but record, top-signoff-5, whose moved
+       figures top-record-1 renewed
+     - SIGNOFF PASS, slice-eco-signoff-2. SIGNOFF PASS, top-eco-signoff-2
      - SIGNOFF PASS at both levels
