@@ -70,5 +70,7 @@ inputs, which the slice no longer pads itself. Many of the top's hold chains end
 by the unit's own input ports, whose minimum delay of 0 ps is the unit's contract with the chip,
 and on scan shift paths. At FF the slices' registers are clocked 14 to 15 ps after the top's,
 because the top's branches are balanced at SS. Balancing them at FF was not tried. Sign-off's
-worst setup path now runs in the register port, from ``u_csr_frontend.held_addr[5]`` to
-``u_csr_registers.access_addr[5]``.
+worst setup path at SS now runs in func mode from the input port ``ray_in_data[176]``, with its
+port budget, to ``u_ray_port.spare_data[176]``, and meets by 56.3 ps. In shift mode the worst runs
+in the register port, from ``u_csr_frontend.held_addr[5]`` to ``u_csr_registers.access_addr[5]``,
+with 946.7 ps to spare.
