@@ -13,9 +13,10 @@ they judged. slice-signoff-6 gave SIGNOFF PASS. top-signoff-5 passed every check
 which failed only because the cell area and the setup slack had moved with the rebuild, and
 top-record-1 renewed those recorded figures. Flat timing, scan shift and the cell total of the
 unit come from frozen-checks-1 on the same layouts. Outline, pin and strap figures were computed
-from the routed DEF files by ``checks/pin_table.py``. ``make signoff`` has not been run on these
-layouts, so the design is not signed off as a whole yet. The ECO figures are given with their
-runs under ECO onto the late kit update.
+from the routed DEF files by ``checks/pin_table.py``. ``make signoff`` from a clean checkout
+of commit f46af27 (signoff-make-2, release 1.0) rebuilt byte-identical DEF and GDS files at both
+levels and for both ECOs, and gave SIGNOFF PASS for all four configurations. The ECO figures are
+given with their runs under ECO onto the late kit update.
 
 Outline and pins
 ----------------

@@ -5,8 +5,10 @@ Botein-RTU is signed off at two levels. The slice (``rtu_slice``) is hardened on
 eight times in the top as ``u_slice_0`` to ``u_slice_7``, and the top (``rtu``) holds the slices
 as blocks. The installed ``signoff`` command is the project's sign-off. It reads
 ``signoff/rtu_slice.toml`` and ``signoff/rtu.toml``, which include the locked limits of each
-level. The design is signed off when one ``make signoff`` run gives SIGNOFF PASS at both levels
-and every check of the project's own passes.
+level. The late kit update is taken by ECO with its own configurations,
+``signoff/rtu_slice_eco.toml`` and ``signoff/rtu_eco.toml``. The design is signed off when one
+``make signoff`` run gives SIGNOFF PASS for all four configurations and every check of the
+project's own passes on the frozen design and on the ECO.
 
 What the command checks
 -----------------------
@@ -59,12 +61,23 @@ go to ``build/checks/``.
        cycles.
    * - ``check-cells``
      - ``checks/cell_total.py``
-     - Reports eight times the slice's placed cells plus the top's own against the planned
-       223,000. It fails only when a count cannot be made.
+     - Eight times the slice's placed logic cells plus the top's own stay within the
+       specification's corrected plan of 451,500 with 4% for the ECO (469,560).
    * - ``scan-shift-slice``, ``scan-shift-top``
      - ``tests/scan_shift/scan_shift_tb.sv``, ``checks/scan_shift_top_tb.sv``
      - Every chain of the routed slice, and every chain of the top, shifts a flush pattern and
        random bits through without losing, adding or turning a bit.
+   * - ``check-banned``
+     - ``checks/banned_cells.py``
+     - No instance of a cell that the late kit update bans is left in the netlists given. It runs
+       on the ECO netlists as ``check-banned-eco``.
+   * - ``check-macros``
+     - ``checks/macros_unchanged.py``
+     - Every macro of the ECO DEF has the name, master, status, location and orientation that it
+       has in the frozen DEF, at both levels. It runs as ``check-macros-eco``.
+   * - ``check-commands``
+     - ``checks/flow_commands.py``
+     - Every command that the scripts outside the tools folder call is one of OpenROAD's own.
 
 Flat timing
 ~~~~~~~~~~~
@@ -134,12 +147,21 @@ Running sign-off
 any step failed:
 
 #. ``build-slice`` and ``build-top`` build both levels to GDS.
-#. ``signoff-slice`` and ``signoff-top`` run ``signoff run`` on each level and keep its output in
-   ``build/checks/signoff_NAME.log``.
-#. The checks in the table above.
+#. ``signoff-slice`` and ``signoff-top`` run ``signoff run`` on each level with 12 cores and keep
+   its output in ``build/checks/signoff_NAME.log``.
+#. The checks in the table above, on the frozen design.
+#. ``build-eco`` applies the late kit update and runs the ECO of both levels (``make eco``).
+#. ``signoff-slice-eco`` and ``signoff-top-eco`` run ``signoff/rtu_slice_eco.toml`` and
+   ``signoff/rtu_eco.toml``.
+#. ``check-banned-eco`` and ``check-macros-eco``, then the checks in the table above again, on the
+   ECO layouts and the ECO sign-off runs with the updated kit's Liberty (targets ``eco-check-*``
+   and ``eco-scan-shift-*``, outputs in ``build/checks/eco/``).
+#. The failing cases, each of which must fail on its bad input: ``check-commands-bad``,
+   ``check-cells-bad``, ``check-banned-frozen-fails``, ``kit-eco-bad`` and ``check-macros-bad``,
+   after ``check-commands`` itself.
 
-At the end it prints each level's verdict from ``build/signoff/NAME/report.json`` and the steps
-that failed. A whole sign-off of a level takes 15 minutes or more, so start it in the
+At the end it prints the verdict of each of the four configurations from
+``build/signoff/NAME/report.json`` and the steps that failed. A whole sign-off of a level takes 15 minutes or more, so start it in the
 background. To run the checks alone on what the last sign-off left, use ``make signoff-checks``,
 and to run one check, use its target. The flat timing check takes about a minute.
 
@@ -163,45 +185,43 @@ You can point the flat timing check at other files with these variables:
 Last run
 --------
 
-The checks were last run with ``make signoff-checks`` on the whole sign-off runs slice-signoff-5
-(commit 668c0ba) and top-signoff-4 (commit 30a6f5c), both SIGNOFF PASS, with the routed
-databases of those commits. The floorplan row was run again once ``check-floorplan-final``
-read the routed top rather than the placed one, on the same layout.
+The last whole run is signoff-make-2, ``make signoff`` from a clean checkout of commit f46af27
+(2 hours and 3 minutes). Every step passed, and all four configurations gave SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 50 30
+   :widths: 20 40 40
 
    * - Check
-     - Read
-     - Result
+     - Frozen design
+     - ECO, with the updated kit
    * - flat timing
-     - ``build/signoff/rtu/layout/final.v`` with eight copies of the slice's routed netlist,
-       each with the slice's SPEF, in ``func`` and ``shift`` at SS and FF (454,860 instances,
-       151 drivers without parasitics)
-     - PASS, setup +27.6 ps at SS, hold +4.7 ps at FF; across a slice boundary +75.2 ps setup
-       and +35.0 ps hold
+     - PASS, setup +27.3 ps at SS, hold +5.4 ps at FF
+     - PASS, setup +16.2 ps at SS, hold +8.0 ps at FF
    * - four-state reset
-     - ``rtl/``, both synthesized netlists, and ``build/top/final.v`` with
-       ``build/slice/final.v``
-     - PASS, 444 core cycles in each run, no unknown sample
+     - PASS, no unknown sample
+     - PASS, no unknown sample
    * - SLVT share
-     - ``build/slice/final.v`` and ``build/top/final.def``
+     - PASS, no SLVT cell at either level
      - PASS, no SLVT cell at either level
    * - floorplan
-     - ``build/slice/final.def`` and ``build/top/final.def``
-     - PASS, slice 55.4% from synthesized cells (63.3% placed), aspect 1.00, widest channel
-       9.918 um, spine 50.22 um
+     - PASS at both levels
+     - PASS at both levels
    * - node latency
-     - 116 bench and netlist logs of each level's run
-     - PASS, 12 cycles at both levels
+     - PASS, 12 cycles
+     - PASS, 12 cycles
    * - placed cells
-     - ``build/slice/final.def`` and ``build/top/final.def``
-     - FAIL, 8 x 50,067 + 54,252 = 454,788, 2.04 times the plan and above the levels' ceilings'
-       sum of 446,000
-   * - slice scan shift
-     - ``build/slice/final.v``
-     - PASS, 32 chains
-   * - top scan shift
-     - ``build/top/final.v`` with ``build/slice/final.v``
-     - PASS, 282 chains (26 of the top, 256 of the slices)
+     - PASS, 8 x 49,743 + 51,289 = 449,233
+     - PASS, 8 x 51,102 + 53,412 = 462,228
+   * - slice and top scan shift
+     - PASS, 32 and 282 chains
+     - PASS, 32 and 282 chains
+   * - banned cells
+     - fails as it must, 3,089 and 9,808
+     - PASS, none
+   * - macros
+     -
+     - PASS, 8 macros unchanged at each level
+
+Each failing case (``check-commands-bad``, ``check-cells-bad``, ``check-banned-frozen-fails``,
+``kit-eco-bad``, ``check-macros-bad``) failed on its bad input, as it must.

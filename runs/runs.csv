@@ -52,3 +52,7 @@ slice-eco-signoff-1,rtu_slice,ECO sign-off (failed size equiv gatesim record),18
 slice-eco-signoff-2,rtu_slice,ECO sign-off,18.2,0.0,8.0,0,0,19636,63.8,51102
 top-eco-signoff-1,rtu,ECO sign-off (stopped before its verdict),,,,,,,,
 top-eco-signoff-2,rtu,ECO sign-off,23.7,0.0,9.9,0,0,203170,81.3,53412
+signoff-make-2,rtu_slice,sign-off by make signoff,19.8,0.0,5.4,0,0,19636,63.1,49743
+signoff-make-2,rtu,sign-off by make signoff,56.3,0.0,9.7,0,0,203170,81.2,51289
+signoff-make-2,rtu_slice_eco,ECO sign-off by make signoff,18.2,0.0,8.0,0,0,19636,63.8,51102
+signoff-make-2,rtu_eco,ECO sign-off by make signoff,23.7,0.0,9.9,0,0,203170,81.3,53412
