@@ -27,3 +27,9 @@ define command_lists
 COMMAND_LIST=$(1)/openroad.txt openroad -no_splash -exit checks/command_list.tcl > $(1)/openroad.log 2>&1 && \
   COMMAND_LIST=$(1)/router.txt laypnr -no_splash -exit checks/command_list.tcl > $(1)/router.log 2>&1
 endef
+
+# copy of a flow script that calls one of the router's own commands, the failing case of the command check:
+# $(call router_command_copy,SCRIPT,COPY)
+define router_command_copy
+sed 's/^use_extraction_rules .*/set_extraction_rules_file $$extraction_rules/' $(1) > $(2)
+endef

@@ -7,8 +7,8 @@ EQCHECK_FOLDER = $(EQCHECK_ROOT)/$(EQCHECK_NAME)
 EQCHECK_THREADS := $(or $(THREADS),4)
 EQCHECK_BUDGET ?= 600
 
-# netlists under proof
-EQCHECK_SYNTH ?= build/synth
+# netlists under proof, and the names that callers outside this folder give them
+EQCHECK_SYNTH ?= $(or $(EQUIVALENCE_SYNTH),build/synth)
 # PLACED_DATABASE names the placed or routed slice outside this folder
 PLACED_DATABASE ?= build/slice/placed.odb
 EQCHECK_PLACED ?= $(PLACED_DATABASE)
@@ -96,7 +96,7 @@ equivalence-bad: eqcheck-bad
 eqcheck: eqcheck-slice-synth eqcheck-slice-placed eqcheck-top-synth
 
 # slice netlist from synthesis
-eqcheck-slice-synth: EQCHECK_NAME := slice-synth
+eqcheck-slice-synth: EQCHECK_NAME := $(or $(EQUIVALENCE_NAME),slice-synth)
 eqcheck-slice-synth: EQCHECK_TOP := rtu_slice
 eqcheck-slice-synth: EQCHECK_SOURCE := synth-slice
 eqcheck-slice-synth: EQCHECK_NETLIST := $(EQCHECK_SYNTH)/rtu_slice.v
@@ -134,7 +134,7 @@ eqcheck-slice-placed:
 # two clocks the check needs control_rule off. It then does not look for a glitch that the netlist adds on a
 # clock, gated clock or asynchronous clear, nor for the crossings between clk and reg_clk, which are left to
 # sign-off's crossing check.
-eqcheck-top-synth: EQCHECK_NAME := top-synth
+eqcheck-top-synth: EQCHECK_NAME := $(or $(EQUIVALENCE_NAME),top-synth)
 eqcheck-top-synth: EQCHECK_TOP := rtu
 eqcheck-top-synth: EQCHECK_SOURCE := synth-top
 eqcheck-top-synth: EQCHECK_NETLIST := $(EQCHECK_SYNTH)/rtu.v
