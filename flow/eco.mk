@@ -20,8 +20,8 @@ eco-top: $(ECO_TOP)/final.gds $(ECO_TOP)/final.png
 ECO_SYNTH := $(ECO)/synth
 .PHONY: eco-synth
 eco-synth: $(ECO_SYNTH)/rtu_slice.v $(ECO_SYNTH)/rtu.v
-	$(SIGNOFF_MAKE) eqcheck-slice-synth EQCHECK_SYNTH=$(ECO_SYNTH) EQCHECK_NAME=eco-slice-synth
-	$(SIGNOFF_MAKE) eqcheck-top-synth EQCHECK_SYNTH=$(ECO_SYNTH) EQCHECK_NAME=eco-top-synth
+	$(SIGNOFF_MAKE) equivalence-slice-synth EQUIVALENCE_SYNTH=$(ECO_SYNTH) EQUIVALENCE_NAME=eco-slice-synth
+	$(SIGNOFF_MAKE) equivalence-top-synth EQUIVALENCE_SYNTH=$(ECO_SYNTH) EQUIVALENCE_NAME=eco-top-synth
 
 $(ECO_SYNTH)/%.v: build/synth/%.v eco/synth_remap.py eco/replacements.txt eco/banned_cells.txt
 	@mkdir -p $(@D)

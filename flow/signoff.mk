@@ -230,8 +230,7 @@ check-commands:
 check-commands-bad:
 	@mkdir -p $(COMMAND_CHECK)
 	@$(call command_lists,$(COMMAND_CHECK)) || { echo "commands: FAIL, no command lists"; exit 1; }
-	sed 's/^use_extraction_rules .*/set_extraction_rules_file $$extraction_rules/' \
-	  flow/slice/route.tcl > $(COMMAND_CHECK)/route_bad.tcl
+	$(call router_command_copy,flow/slice/route.tcl,$(COMMAND_CHECK)/route_bad.tcl)
 	@if python3 checks/flow_commands.py $(COMMAND_CHECK)/openroad.txt $(COMMAND_CHECK)/router.txt \
 	    $(COMMAND_CHECK)/route_bad.tcl > $(COMMAND_CHECK)/bad.log; then \
 	  cat $(COMMAND_CHECK)/bad.log; echo "commands bad: the router's command passed"; exit 1; \
