@@ -15,15 +15,17 @@ final-image-slice: $(SLICE)/final.png
 $(SLICE)/stitched.sha: $(SLICE)/placed.def FORCE
 	$(call stamp,$(SLICE)/placed.def $(SLICE_SDC) $(SLICE_SCRIPTS) flow/slice/scan_stitch.tcl)
 
-$(SLICE)/stitched.def $(SLICE)/stitched.v $(SLICE)/scan_chains.tsv $(SLICE)/scan_order.tsv &: $(SLICE)/stitched.sha
+$(SLICE)/stitched.def $(SLICE)/stitched.v $(SLICE)/scan_chains.tsv $(SLICE)/stitch_order.tsv &: $(SLICE)/stitched.sha
 	@echo "layout: slice scan stitching"
 	$(call layout,flow/slice/scan_stitch.tcl,$(SLICE)/stitch.log)
 
 # clock tree and repair at both corners
 $(SLICE)/cts.sha: $(SLICE)/stitched.def FORCE
-	$(call stamp,$(SLICE)/stitched.def $(SLICE_SDC) $(SLICE_SCRIPTS) flow/slice/cts.tcl)
+	$(call stamp,$(SLICE)/stitched.def $(SLICE)/stitch_order.tsv $(SLICE_SDC) $(SLICE_SCRIPTS) flow/slice/cts.tcl \
+	  flow/slice/scan_reorder.tcl)
 
-$(SLICE)/cts.def: $(SLICE)/cts.sha
+# The tree step reorders the chains by clock arrival and writes the final order record.
+$(SLICE)/cts.def $(SLICE)/scan_order.tsv &: $(SLICE)/cts.sha
 	@echo "layout: slice clock tree"
 	$(call layout,flow/slice/cts.tcl,$(SLICE)/cts.log)
 

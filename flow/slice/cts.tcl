@@ -27,6 +27,11 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Order the chains by clock arrival, so that shift links launch late and capture early.
+source flow/slice/scan_reorder.tcl
+reorder_scan_chains $build_dir/stitch_order.tsv $build_dir/scan_order.tsv
+estimate_parasitics -placement
+
 # tree reports
 foreach scene {slow fast} {
   report_clock_latency -clock clk -scenes $scene

@@ -83,7 +83,7 @@ proc chain_length {points} {
 set flops [lsort -integer -index 1 $flops]
 set record [open $build_dir/scan_chains.tsv w]
 puts $record "chain\tlength\tparity\tscan_in\tscan_out\tfirst\tlast"
-set order [open $build_dir/scan_order.tsv w]
+set order [open $build_dir/stitch_order.tsv w]
 puts $order "chain\tposition\tinstance"
 set start 0
 set total_length 0
