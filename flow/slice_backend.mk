@@ -22,7 +22,7 @@ $(SLICE)/stitched.def $(SLICE)/stitched.v $(SLICE)/scan_chains.tsv $(SLICE)/stit
 # clock tree and repair at both corners
 $(SLICE)/cts.sha: $(SLICE)/stitched.def FORCE
 	$(call stamp,$(SLICE)/stitched.def $(SLICE)/stitch_order.tsv $(SLICE_SDC) $(SLICE_SCRIPTS) flow/slice/cts.tcl \
-	  flow/slice/scan_reorder.tcl)
+	  flow/scan_reorder.tcl)
 
 # The tree step reorders the chains by clock arrival and writes the final order record.
 $(SLICE)/cts.def $(SLICE)/scan_order.tsv &: $(SLICE)/cts.sha

@@ -28,7 +28,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Order the chains by clock arrival, so that shift links launch late and capture early.
-source flow/slice/scan_reorder.tcl
+source flow/scan_reorder.tcl
 reorder_scan_chains $build_dir/stitch_order.tsv $build_dir/scan_order.tsv
 estimate_parasitics -placement
 
