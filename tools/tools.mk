@@ -25,6 +25,9 @@ endef
 # equivalence checks
 include tools/eqcheck.mk
 
+# bench build with the activity monitor
+include tools/activity.mk
+
 # placed-design check: $(call placed_check,LEVEL,LOG)
 # Fails on the check's own failures and on constraint names that matched nothing while they were read.
 define placed_check
