@@ -45,7 +45,7 @@ report_worst_slack -min -digits 1
 
 # repair at both corners
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_to_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -29,7 +29,7 @@ puts [format "route: global route, worst slack %.1f ps, worst hold slack %.1f ps
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_to_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 
