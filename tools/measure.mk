@@ -1,0 +1,39 @@
+# Tool commands of the measurements
+
+# hold buffers of a routed level by class: $(call hold_buffers,LEVEL,DATABASE,LOG[,ENVIRONMENT])
+define hold_buffers
+$(4) HOLD_LEVEL=$(1) HOLD_DATABASE=$(2) CELL_VT="$(CELL_VT)" laypnr -threads 1 -exit checks/hold_buffers.tcl > $(3) 2>&1 \
+  || { grep 'FAIL' $(3) || tail -5 $(3); exit 1; }
+grep '^hold buffers [st]' $(3)
+endef
+
+# hold slack by class before the clock tree step's repair, on a copy of the stitched database:
+# $(call hold_before_repair,LEVEL,LOG,ENVIRONMENT)
+define hold_before_repair
+$(3) HOLD_LEVEL=$(1) CELL_VT="$(CELL_VT)" laypnr -exit checks/hold_before_repair.tcl > $(2) 2>&1 \
+  || { grep 'FAIL' $(2) || tail -5 $(2); exit 1; }
+grep -E '^hold (slack|before repair)' $(2)
+endef
+
+# slack of a routed level on the flow's own extraction: $(call flow_slack,LEVEL,DATABASE,LOG[,ENVIRONMENT])
+define flow_slack
+$(4) SLACK_LEVEL=$(1) SLACK_DATABASE=$(2) CELL_VT="$(CELL_VT)" laypnr -exit checks/flow_slack.tcl > $(3) 2>&1 \
+  || { grep 'FAIL' $(3) || tail -5 $(3); exit 1; }
+grep '^flow slack' $(3)
+endef
+
+# register clock pin power of one level from a power run: $(call register_clock_power,RUN,DATABASE,LOG[,ENVIRONMENT])
+define register_clock_power
+$(4) POWER_RUN=$(1) POWER_DATABASE=$(2) CELL_VT="$(CELL_VT)" laypnr -threads 1 -exit checks/register_clock_power.tcl > $(3) 2>&1 \
+  || { grep 'FAIL' $(3) || tail -5 $(3); exit 1; }
+grep '^register clock power' $(3)
+endef
+
+# clock arrivals of every slice copy against its top registers in flat timing, one corner a session:
+# $(call clock_arrivals,CORNER,LIMIT,LOG)
+define clock_arrivals
+FLAT_MODE=func FLAT_CORNER=$(1) FLAT_TOP_NETLIST=$(ARRIVAL_TOP_NETLIST) FLAT_TOP_SPEF=$(ARRIVAL_TOP_PARASITICS)/$(1).spef \
+  FLAT_SLICE_NETLIST=$(ARRIVAL_SLICE_NETLIST) FLAT_SLICE_SPEF=$(ARRIVAL_SLICE_PARASITICS)/$(1).spef \
+  FLAT_LIBERTY=$(CHECK_LIBERTY) FLAT_KIT_LIB=$(KIT_LIBERTY) ARRIVAL_LIMIT=$(2) \
+  laypnr -threads $(THREADS) -no_splash -exit checks/clock_arrivals.tcl > $(3) 2>&1
+endef
