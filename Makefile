@@ -130,3 +130,4 @@ include flow/eco.mk
 include tools/unit_cells.mk
 include flow/cells.mk
 include flow/activity.mk
+include flow/measure.mk
