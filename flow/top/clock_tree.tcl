@@ -112,21 +112,16 @@ proc branch_arrivals {branches scene {verbose 0}} {
   return $arrivals
 }
 
-proc spread {arrivals} {
-  expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}
-}
-
-proc format_arrivals {arrivals} {
-  join [lmap {branch time} $arrivals {format "%s %.1f ps" $branch $time}] ", "
-}
-
-# The clk branches split in the middle of the spine: the slices through the H of the spine, the
-# top's registers and its clock gates through their taps.
+# The clk branches: the slices on the H of the spine, and the top's registers and clock gates on their taps
+# at the columns.
 proc clock_branches {} {
   set block [ord::get_db_block]
-  dict create slices [slice_instances] \
-    registers [clock_sinks [[[$block findInst clk_register_tap] findITerm Y] getNet]] \
-    gates [clock_sinks [[[$block findInst clk_gate_tap] findITerm Y] getNet]]
+  set branches [dict create slices [slice_instances]]
+  for {set number 0} {[set tap [$block findInst clk_register_tap_$number]] ne "NULL"} {incr number} {
+    dict set branches registers_$number [clock_sinks [[$tap findITerm Y] getNet]]
+  }
+  dict set branches gates [clock_sinks [[[$block findInst clk_gate_tap] findITerm Y] getNet]]
+  return $branches
 }
 
 # Take a buffer out again and give its loads back to its input net.
@@ -151,94 +146,257 @@ proc remove_buffer {buffer} {
   odb::dbNet_destroy $output
 }
 
-# Put one delay buffer at the split ahead of each of the given branches, time the design again and return
-# the buffers. On a routed design the step is routed globally.
-proc delay_branches {name branches routed} {
-  global trunk_buffer clock_delay_buffer
-  set loads [dict create slices {clk_west_1/A clk_east_1/A} registers clk_register_tap/A gates clk_gate_tap/A]
-  set buffers [dict create slices $trunk_buffer registers $clock_delay_buffer gates $clock_delay_buffer]
-  set split [[ord::get_db_block] findInst clk_register_tap]
-  set place [list [ord::dbu_to_microns [[$split getBBox] xCenter]] [ord::dbu_to_microns [[$split getBBox] yCenter]]]
-  if {$routed} {
-    global_route -start_incremental
-  }
-  set step {}
-  foreach branch $branches {
-    set load_cells [lmap pin [dict get $loads $branch] {get_cells [lindex [split $pin /] 0]}]
-    unset_dont_touch $load_cells
-    set buffer [insert_buffer -buffer_cell [dict get $buffers $branch] -load_pins [dict get $loads $branch] \
-      -location $place -buffer_name ${name}_$branch -net_name ${name}_$branch]
-    lappend step [sta::sta_to_db_inst $buffer]
-    set_dont_touch $load_cells
-  }
-  detailed_placement
-  retime $routed
-  return $step
-}
-
-# Take delay buffers out again and time the design again.
-proc undo_delay {step routed} {
-  if {$routed} {
-    global_route -start_incremental
-  }
-  foreach buffer $step {
-    remove_buffer $buffer
-  }
-  retime $routed
-}
-
+# Legalize the clock cells that were added or resized, and time the design again. On a routed design the
+# change is routed globally.
 proc retime {routed} {
+  detailed_placement
   if {$routed} {
     global_route -end_incremental
     estimate_parasitics -global_routing
+    global_route -start_incremental
   } else {
     estimate_parasitics -placement
   }
 }
 
-# Balance the clk branches at the slow corner, until their means lie within clock_balance_window. Each round
-# tries a delay buffer at the split ahead of the branches that are more than the window behind the latest,
-# and ahead of those more than half the window behind, and keeps the better try while the spread shrinks.
-# Ahead of the slices the delay is a trunk buffer, because it drives both halves of the H.
-proc balance_clock_branches {name routed} {
-  global clock_balance_window clock_balance_limit
-  set branches [clock_branches]
-  set arrivals [branch_arrivals $branches slow]
-  puts "clock: before balancing, [format_arrivals $arrivals]"
-  set added 0
-  set round 0
-  while {$added < $clock_balance_limit && [spread $arrivals] > $clock_balance_window} {
-    incr round
-    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-    set tries {}
-    foreach lag [list $clock_balance_window [expr {$clock_balance_window / 2}]] {
-      set early [lmap {branch time} $arrivals {expr {$latest - $time > $lag ? $branch : [continue]}}]
-      if {[llength $early] > 0 && $early ni $tries} {
-        lappend tries $early
-      }
-    }
+# The tap through which a register branch enters its column.
+proc branch_tap {branch} {
+  set block [ord::get_db_block]
+  if {$branch eq "gates"} {
+    return [$block findInst clk_gate_tap]
+  }
+  $block findInst clk_register_tap_[lindex [split $branch _] end]
+}
 
-    # time each try, then make the best one again
-    set best ""
-    foreach early $tries {
-      set step [delay_branches ${name}_$round $early $routed]
-      set trial [branch_arrivals $branches slow]
-      undo_delay $step $routed
-      puts "clock: delay ahead of [join $early { and }] would leave [format_arrivals $trial]"
-      if {$best eq "" || [spread $trial] < [spread [lindex $best 1]]} {
-        set best [list $early $trial]
+# The trim buffers of a branch, from the column towards its tap.
+proc trim_chain {branch} {
+  set block [ord::get_db_block]
+  set chain {}
+  for {set number 1} {[set inst [$block findInst clk_trim_${branch}_$number]] ne "NULL"} {incr number} {
+    lappend chain $inst
+  }
+  return $chain
+}
+
+# The cells whose drive sets a branch's delay: its trim buffers and its tap.
+proc trim_cells {branch} {
+  concat [trim_chain $branch] [list [branch_tap $branch]]
+}
+
+# Add a trim buffer ahead of a branch's tap.
+proc add_trim {branch} {
+  global clock_trim_cell
+  set number [expr {[llength [trim_chain $branch]] + 1}]
+  set tap [branch_tap $branch]
+  set place [list [ord::dbu_to_microns [[$tap getBBox] xCenter]] [ord::dbu_to_microns [[$tap getBBox] yCenter]]]
+  set buffer [insert_buffer -buffer_cell $clock_trim_cell -load_pins [list [$tap getName]/A] -location $place \
+    -buffer_name clk_trim_${branch}_$number -net_name clk_trim_${branch}_$number]
+
+  # insert_buffer numbers the name, so give the chain's own name back
+  [sta::sta_to_db_inst $buffer] rename clk_trim_${branch}_$number
+}
+
+# Time of a branch, the mean of its register arrivals at the slow and the fast corner.
+proc branch_time {arrivals branch} {
+  expr {([dict get $arrivals slow $branch] + [dict get $arrivals fast $branch]) / 2}
+}
+
+proc corner_arrivals {branches} {
+  dict create slow [branch_arrivals $branches slow] fast [branch_arrivals $branches fast]
+}
+
+proc format_corners {arrivals} {
+  join [lmap branch [dict keys [dict get $arrivals slow]] {
+    format "%s %.1f/%.1f ps" $branch [dict get $arrivals slow $branch] [dict get $arrivals fast $branch]
+  }] ", "
+}
+
+# A quick probe of a register branch while its trim cells are tried: the arrival at its tap's output at each
+# corner, to which the tree below adds a delay that is measured once. Return the errors against the target at
+# both corners.
+proc probe_errors {branch offsets targets} {
+  set pin "[[branch_tap $branch] getName]/Y"
+  lmap scene {slow fast} {
+    expr {[pin_arrival $pin $scene] + [dict get $offsets $scene] - [dict get $targets $scene]}
+  }
+}
+
+# Errors at both corners are weighed by the larger, then by their sum.
+proc worse {errors than} {
+  set this [lmap error $errors {expr {abs($error)}}]
+  set that [lmap error $than {expr {abs($error)}}]
+  set this_max [tcl::mathfunc::max {*}$this]
+  set that_max [tcl::mathfunc::max {*}$that]
+  if {abs($this_max - $that_max) > 0.05} {
+    return [expr {$this_max > $that_max}]
+  }
+  expr {[tcl::mathop::+ {*}$this] >= [tcl::mathop::+ {*}$that] - 0.05}
+}
+
+# Give each trim cell of a branch the drive and threshold flavour, out of clock_trim_cells, that brings the
+# branch nearest the slices at both corners, one cell after the other, until no change helps. The flavours
+# differ in how much slower they are at SS than at FF, which sets the two corners apart.
+proc trim_drives {branch arrivals} {
+  global clock_trim_cells
+  set db [ord::get_db]
+  set pin "[[branch_tap $branch] getName]/Y"
+  set offsets {}
+  set targets {}
+  foreach scene {slow fast} {
+    dict set offsets $scene [expr {[dict get $arrivals $scene $branch] - [pin_arrival $pin $scene]}]
+    dict set targets $scene [dict get $arrivals $scene slices]
+  }
+  set errors [probe_errors $branch $offsets $targets]
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set changed 0
+    foreach inst [trim_cells $branch] {
+      set best [$inst getMaster]
+      foreach cell $clock_trim_cells {
+        $inst swapMaster [$db findMaster $cell]
+        set trial [probe_errors $branch $offsets $targets]
+        if {![worse $trial $errors]} {
+          set errors $trial
+          set best [$inst getMaster]
+          set changed 1
+        }
       }
+      $inst swapMaster $best
     }
-    lassign $best early trial
-    if {[spread $trial] >= [spread $arrivals]} {
+    if {!$changed} {
       break
     }
-    foreach buffer [delay_branches ${name}_$round $early $routed] {
-      set_dont_touch [get_cells [$buffer getName]]
-      incr added
-    }
-    set arrivals [branch_arrivals $branches slow]
-    puts "clock: delay kept ahead of [join $early { and }], [format_arrivals $arrivals]"
   }
-  puts "clock: $added delay buffers added"
+}
+
+# Errors of a branch against the slices at both corners.
+proc branch_errors {arrivals branch} {
+  lmap scene {slow fast} {
+    expr {[dict get $arrivals $scene $branch] - [dict get $arrivals $scene slices]}
+  }
+}
+
+# Balance each register branch against the slices on the mean of both corners, to within half of
+# clock_balance_window. A branch that is early gets trim buffers ahead of its tap as long as their drives alone
+# cannot close the gap. Then the drive of each trim buffer and of the tap is chosen, and one trim buffer is added
+# or taken out where the drives cannot reach. The slices set the target because their own tree is fixed.
+proc balance_clock_branches {name routed} {
+  global clock_balance_window clock_balance_limit clock_trim_stage
+  set branches [clock_branches]
+  if {$routed} {
+    global_route -start_incremental
+  }
+
+  # free the cells that balancing changes
+  foreach branch [dict keys $branches] {
+    if {$branch ne "slices"} {
+      foreach inst [trim_cells $branch] {
+        $inst setDoNotTouch 0
+      }
+    }
+  }
+
+  set arrivals [corner_arrivals $branches]
+  puts "clock: $name before balancing, slow/fast [format_corners $arrivals]"
+  foreach round {1 2} {
+    foreach branch [dict keys $branches] {
+      if {$branch eq "slices"} {
+        continue
+      }
+
+      # add whole trim buffers while the gap is more than their drives can close
+      set gap [expr {[branch_time $arrivals slices] - [branch_time $arrivals $branch]}]
+      if {$round > 1 && abs($gap) <= $clock_balance_window / 2} {
+        continue
+      }
+      set added 0
+      while {$gap > $clock_trim_stage && [llength [trim_chain $branch]] < $clock_balance_limit} {
+        add_trim $branch
+        set gap [expr {$gap - $clock_trim_stage}]
+        incr added
+      }
+      if {$added > 0} {
+        retime $routed
+        set arrivals [corner_arrivals $branches]
+      }
+
+      # choose the drives, and add or take out one trim buffer where they cannot reach
+      set tried {}
+      while 1 {
+        trim_drives $branch $arrivals
+        retime $routed
+        set arrivals [corner_arrivals $branches]
+        set count [llength [trim_chain $branch]]
+        set errors [branch_errors $arrivals $branch]
+        dict set tried $count $errors
+        puts [format "clock: %s %s with %d trim buffers, %+.1f ps at SS and %+.1f ps at FF from the slices" \
+          $name $branch $count {*}$errors]
+        set mean [expr {([lindex $errors 0] + [lindex $errors 1]) / 2}]
+        if {abs($mean) <= $clock_balance_window / 2} {
+          break
+        }
+        set next [expr {$mean < 0 ? $count + 1 : $count - 1}]
+        if {$next < 0 || $next > $clock_balance_limit} {
+          break
+        }
+        if {[dict exists $tried $next]} {
+          # Both counts were tried: keep the nearer one.
+          if {![worse $errors [dict get $tried $next]]} {
+            break
+          }
+          set tried [dict remove $tried $next]
+        }
+        if {$next > $count} {
+          add_trim $branch
+        } else {
+          remove_buffer [lindex [trim_chain $branch] end]
+        }
+        retime $routed
+        set arrivals [corner_arrivals $branches]
+      }
+    }
+  }
+
+  # hold the clock cells again
+  foreach branch [dict keys $branches] {
+    if {$branch ne "slices"} {
+      foreach inst [trim_cells $branch] {
+        $inst setDoNotTouch 1
+      }
+    }
+  }
+  if {$routed} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  }
+  puts "clock: $name after balancing, slow/fast [format_corners $arrivals]"
+  puts "clock: $name [tcl::mathop::+ {*}[lmap branch [dict keys $branches] {llength [trim_chain $branch]}]] trim buffers\
+    in all"
+  report_slice_offsets $name
+}
+
+# Print each slice's registers against the mean of the top's registers, and the insertion delay, at both corners.
+proc report_slice_offsets {name} {
+  foreach scene {slow fast} {
+    set top [mean_clock_arrival clk $scene]
+    set offsets [lmap inst [slice_instances] {
+      lassign [slice_clock $inst $scene] arrival inside
+      format %+.1f [expr {$arrival + $inside - $top}]
+    }]
+    puts [format "clock: %s %s insertion delay %.1f ps, slices 0 to 7 from the top's registers %s ps" $name $scene \
+      $top [join $offsets " "]]
+  }
+}
+
+# Count the clock buffers of both clocks and the hold buffers.
+proc report_buffer_counts {name} {
+  set clock 0
+  set hold 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(clk_|clkbuf|clkload|reg_clk_root)} [$inst getName]]} {
+      incr clock
+    } elseif {[string match hold* [$inst getName]]} {
+      incr hold
+    }
+  }
+  puts "clock: $name $clock clock buffers, $hold hold buffers"
 }

@@ -87,19 +87,33 @@ foreach {south north} $slice_pins {
   lappend columns [list [lindex [centre [$south getBBox]] 0] $south $north]
 }
 set half [expr {[llength $columns] / 2}]
+set column_nets {}
+set side_nets {}
 foreach side {west east} part [list [lrange $columns 0 $half-1] [lrange $columns $half end]] {
   set side_x [expr {([lindex $part 0 0] + [lindex $part end 0]) / 2}]
   set side_net [run_trunk clk_$side $split_net [list $channel_x $spine_y] [list $side_x $spine_y]]
+  lappend side_nets [list $side_x $side_net]
   foreach column $part {
     lassign $column column_x south north
     set number [lsearch $columns $column]
     set column_net [run_trunk clk_column$number $side_net [list $side_x $spine_y] [list $column_x $spine_y]]
     move_pins [list $south $north] $column_net
+    lappend column_nets [list $column_x $column_net]
   }
 }
 
-# Register branches: the top's own registers on one tap, and its clock gates on another, so that the
-# registers behind the gates can be balanced against the rest.
+# Register branches: the top's own registers hang on the H at the column nearest to them, beside that
+# column's slices, so that both share the trunk and the H and differ only below the column. The clock gates
+# get a tap of their own one level higher, at the middle of the half of the H nearest to them, because the
+# trees behind the gates are deeper than the rest.
+
+# index of the place, out of a list of x and net, nearest to a point
+proc nearest {places x} {
+  set distances [lmap place $places {expr {abs([lindex $place 0] - $x)}}]
+  lsearch -exact $distances [tcl::mathfunc::min {*}$distances]
+}
+
+# taps by column, registers first
 set register_pins {}
 set gate_pins {}
 foreach pin [get_pins -of_objects [get_nets clk] -filter "direction == input"] {
@@ -111,18 +125,26 @@ foreach pin [get_pins -of_objects [get_nets clk] -filter "direction == input"] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend gate_pins $iterm
   } else {
-    lappend register_pins $iterm
+    dict lappend register_pins [nearest $column_nets [ord::dbu_to_microns [[$inst getBBox] xCenter]]] $iterm
   }
 }
-set register_tap [add_trunk_buffer clk_register_tap $channel_x $spine_y $split_net]
-set gate_tap [add_trunk_buffer clk_gate_tap $channel_x $spine_y $split_net]
-move_pins $register_pins $register_tap
+set tap_nets {}
+foreach number [lsort -integer [dict keys $register_pins]] {
+  lassign [lindex $column_nets $number] column_x column_net
+  set tap [add_trunk_buffer clk_register_tap_$number $column_x $spine_y $column_net]
+  move_pins [dict get $register_pins $number] $tap
+  lappend tap_nets [$tap getName]
+  puts "cts: [llength [dict get $register_pins $number]] registers on [$tap getName] at x [format %.1f $column_x] um"
+}
+set gate_x [expr {[tcl::mathop::+ {*}[lmap iterm $gate_pins {[[$iterm getInst] getBBox] xCenter}]] / [llength $gate_pins]}]
+lassign [lindex $side_nets [nearest $side_nets [ord::dbu_to_microns $gate_x]]] side_x side_net
+set gate_tap [add_trunk_buffer clk_gate_tap $side_x $spine_y $side_net]
 move_pins $gate_pins $gate_tap
+lappend tap_nets [$gate_tap getName]
 
 # note the nets behind the clock gates
 set gated_nets [lmap iterm $gate_pins {[[[$iterm getInst] findITerm GCLK] getNet] getName}]
-puts "cts: [llength $register_pins] registers on [$register_tap getName], [llength $gate_pins] clock gates on\
-  [$gate_tap getName]"
+puts "cts: [llength $gate_pins] clock gates on [$gate_tap getName] at x [format %.1f $side_x] um"
 
 # reg_clk: root at the south port, then its own tree in the register front end
 set register_clock_net [[$block findBTerm reg_clk] getNet]
@@ -144,8 +166,8 @@ set trunk_cells [lmap inst [$block getInsts] {
 puts "cts: [llength $trunk_cells] trunk buffers placed"
 
 # build the trees on the tap nets and behind the clock gates
-clock_tree_synthesis -clk_nets [list [$register_tap getName] [$gate_tap getName] [$register_clock_tap getName] \
-  {*}$gated_nets] -max_skew $clock_max_skew
+clock_tree_synthesis -clk_nets [list {*}$tap_nets [$register_clock_tap getName] {*}$gated_nets] \
+  -buf_list $clock_tree_cells -max_skew $clock_max_skew
 report_cts
 
 # The register front end is fenced, and the tree builder leaves the reg_clk buffers outside the fence, up to
@@ -201,7 +223,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # balance the branches on placement estimates
-balance_clock_branches clk_delay_cts 0
+balance_clock_branches cts 0
 
 # Keep the trunks as built. Repair would otherwise size and rebuffer cells that were put in by hand.
 foreach inst $trunk_cells {
@@ -239,6 +261,7 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1
 puts [format "cts: worst slack %.1f ps, total negative slack %.1f ps, worst hold slack %.1f ps" \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+report_buffer_counts cts
 
 write_db $build_dir/cts.odb
 write_def $build_dir/cts.def

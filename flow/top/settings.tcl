@@ -187,18 +187,40 @@ set place_density 0.55
 
 # clock tree
 # The trunks are built by hand along the planned route, with repeaters at most trunk_step apart and each
-# root buffer trunk_port_offset inside its port. Clock wires are estimated as M5.
+# root buffer trunk_port_offset inside its port. Clock wires are estimated as M5. The top's registers hang on
+# the H beside the slices, so that the trunk's wire delay, which stays the same at SS and FF, is common to both.
+# The step gives the shortest trunk, with one repeater between the root and the spine: at 40 um the slices'
+# clock pins came 130 ps later, and a second repeater in the channel cost 13 ps.
 set trunk_buffer BUFx16f_ASAP7_75t_R
-set trunk_step 160.0
+set trunk_step 180.0
 set trunk_port_offset 2.0
 set clock_wire_layer M5
 set clock_max_skew 30
 set hold_margin 5
 
-# The slices' registers and the top's are balanced at the slow corner to within about half a delay buffer.
-set clock_delay_buffer BUFx2_ASAP7_75t_R
-set clock_balance_window 12.0
-set clock_balance_limit 24
+# The trees below the taps are built of LVT buffers, which are about 1.75 times slower at SS than at FF, as the
+# slice's own tree is. RVT buffers at light load are about 1.9 times slower, and an RVT tree came 9 ps late at
+# SS and 9 ps early at FF against the slices.
+set clock_tree_cells {}
+foreach drive {4f 6f 8 10 12f 16f 24} {
+  lappend clock_tree_cells BUFx${drive}_ASAP7_75t_L
+}
+
+# Each register branch is balanced against the slices at both corners by trim buffers ahead of its tap, whose
+# count, drives and threshold flavours, with the drive of the tap, set the branch's delay in steps of 1 to 3 ps.
+# An LVT buffer is about 1.75 times slower at SS than at FF and an RVT one about 1.9 times, so the mix sets the
+# two corners apart. A trim buffer adds about clock_trim_stage on the mean of the corners. The weakest buffers
+# are banned by the kit update, so the drives start at BUFx3.
+set clock_trim_cell BUFx6f_ASAP7_75t_R
+set clock_trim_cells {}
+foreach flavour {R L} {
+  foreach drive {3 4f 6f 8 12f 16f 24} {
+    lappend clock_trim_cells BUFx${drive}_ASAP7_75t_$flavour
+  }
+}
+set clock_trim_stage 20.0
+set clock_balance_window 4.0
+set clock_balance_limit 8
 
 # global route
 set signal_layers M2-M7
