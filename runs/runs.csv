@@ -58,3 +58,4 @@ signoff-make-2,rtu_slice_eco,ECO sign-off by make signoff,18.2,0.0,8.0,0,0,19636
 signoff-make-2,rtu_eco,ECO sign-off by make signoff,23.7,0.0,9.9,0,0,203170,81.3,53412
 top-cts-2,rtu,clock tree,44.8,0.0,7.3,,,7001,,53063
 top-route-3,rtu,detailed route,35.9,0.0,10.0,0,0,7185,,55317
+top-timing-1,rtu,sign-off timing only,51.3,0.0,9.4,,,,,

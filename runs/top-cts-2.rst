@@ -93,9 +93,9 @@ Results
 Routed figures are on extracted wires (route.log). Before is release 1.0's
 build of commit f46af27, after is this run (top-cts-2 at the tree step and
 top-route-3 routed), both from the same placement, which the rebuild
-reproduced byte for byte. The run table gives the area with the taps' 142 um2. An offset is the
-slice's registers (clock pin plus own tree) less the mean of the top's
-registers.
+reproduced byte for byte. The run table gives the area with the taps' 142
+um2. An offset is the slice's registers (clock pin plus own tree) less the
+mean of the top's registers.
 
 =========  ===========  ===========  ===========  ===========
 Slice      SS before    SS after     FF before    FF after
@@ -134,6 +134,25 @@ It cannot fall much further while the slices set it: their clock pins are
 reached after 236 to 239 ps and their own tree adds 248 ps. The worst setup
 path runs between ``ray_convert``'s division stages, as before.
 
+Sign-off timing
+---------------
+
+top-timing-1 ran the sign-off command's timing groups on this layout
+(``--only corners,parasitics,slack,clocks,electrical``, 16 minutes on four
+cores, most of it in ``clocks``). All five passed. The last two lines below
+are items of its report:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 242 s
+   PASS  clocks       16 of 16 items passed, 980 s
+   figures: period_ns=1.25 setup_slack_ns=0.051333 hold_slack_ns=0.009381
+   port_skew/func/SS/clk: 0.016388 ns (at most 0.0625), u_node_arbiter.response_node[203]$_DFF_P_/CLK at 0.5095, mean 0.4931; 0 of 1409 port registers over
+   slew/func/TT: 30.884 ps (at most 60), u_leaf_merge.g_column[1].u_merge.spare_data[6]$_DFFE_PP_/CLK; 0 of 8435 pins over
+
+Setup at SS is +51.3 ps, on the division path named above, and hold at FF
++9.4 ps, against +56.3 ps and +9.7 ps for release 1.0 in top-signoff-5.
+
 What is open
 ------------
 
@@ -142,8 +161,11 @@ What is open
   columns now share their clock only up to the H, so a path between columns
   loses about 100 ps of common clock path. Which of the 6,637 hold buffers
   stand on such paths was not counted.
-* Sign-off, flat timing across the levels, the GDS and the ECO were not run on
-  this layout. The README and the integration notes still give release 1.0's
-  figures.
+* The full sign-off, flat timing across the levels, the GDS and the ECO were
+  not run on this layout. The README and the integration notes still give
+  release 1.0's figures.
+* A first start of top-timing-1 ended after 3 minutes with no verdict and no
+  report, while other runs were using half of the machine's memory. The cause
+  was not found, and the second start completed.
 * The rebuild from the floorplan to the routed top took 3.6 minutes on four
   threads, most of it in the balance step's trials of drives.
