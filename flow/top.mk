@@ -150,15 +150,17 @@ $(TOP)/placed.sha: private TOP_SCRIPTS += $(TOP)/scan.def
 $(TOP)/stitched.sha: $(TOP)/placed.def FORCE
 	$(call stamp,$(TOP)/placed.def $(TOP_SLICE_VIEWS) $(TOP_SDC) $(TOP_SCRIPTS) flow/top/scan_stitch.tcl)
 
-$(TOP)/stitched.def $(TOP)/stitched.v $(TOP)/scan_chains.tsv $(TOP)/scan_order.tsv &: $(TOP)/stitched.sha
+$(TOP)/stitched.def $(TOP)/stitched.v $(TOP)/scan_chains.tsv $(TOP)/stitch_order.tsv &: $(TOP)/stitched.sha
 	@echo "layout: top scan stitching"
 	$(call top_backend,flow/top/scan_stitch.tcl,$(TOP)/stitch.log)
 
 # clock trees and repair at both corners
 $(TOP)/cts.sha: $(TOP)/stitched.def FORCE
-	$(call stamp,$(TOP)/stitched.def $(TOP_SLICE_CORNERS) $(TOP_SDC) $(TOP_SCRIPTS) flow/top/clock_tree.tcl flow/top/cts.tcl)
+	$(call stamp,$(TOP)/stitched.def $(TOP)/stitch_order.tsv $(TOP_SLICE_CORNERS) $(TOP_SDC) $(TOP_SCRIPTS) \
+	  flow/top/clock_tree.tcl flow/top/cts.tcl flow/scan_reorder.tcl)
 
-$(TOP)/cts.def: $(TOP)/cts.sha
+# The tree step reorders the chains by clock arrival and writes the final order record.
+$(TOP)/cts.def $(TOP)/scan_order.tsv &: $(TOP)/cts.sha
 	@echo "layout: top clock trees"
 	$(call top_backend,flow/top/cts.tcl,$(TOP)/cts.log)
 

@@ -225,6 +225,11 @@ estimate_parasitics -placement
 # balance the branches on placement estimates
 balance_clock_branches cts 0
 
+# Order the chains by clock arrival, so that shift links launch late and capture early.
+source flow/scan_reorder.tcl
+reorder_scan_chains $build_dir/stitch_order.tsv $build_dir/scan_order.tsv
+estimate_parasitics -placement
+
 # Keep the trunks as built. Repair would otherwise size and rebuffer cells that were put in by hand.
 foreach inst $trunk_cells {
   set_dont_touch [get_cells [$inst getName]]
@@ -243,7 +248,7 @@ report_worst_slack -min -digits 1
 # Repair at both corners, then anneal the placement once more. Without that the hold buffers crowd the rows
 # of ray_convert's division stages, and global routing overflowed there.
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_to_margin $hold_margin
 buffer_bare_ports cts
 detailed_placement
 improve_placement

@@ -157,7 +157,7 @@ proc place_scan_pin {port x} {
 # near its pins on the north edge.
 set record [open $build_dir/scan_chains.tsv w]
 puts $record "chain\tlength\tparity\tscan_in\tscan_out\tfirst\tlast\tclock"
-set order [open $build_dir/scan_order.tsv w]
+set order [open $build_dir/stitch_order.tsv w]
 puts $order "chain\tposition\tinstance"
 set total_length 0
 foreach {clock first_chain count shortest longer} $plan {
