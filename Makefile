@@ -129,3 +129,4 @@ include flow/eco_kit.mk
 include flow/eco.mk
 include tools/unit_cells.mk
 include flow/cells.mk
+include flow/activity.mk
