@@ -3,6 +3,7 @@
 module batch_ctrl (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         cfg_enable,
 
@@ -99,12 +100,19 @@ module batch_ctrl (
       root_write <= full_word || partial_word;
   end
 
-  always_ff @(posedge clk) begin
-    if (full_word || partial_word) begin
-      root_addr <= {3'd0, batch_rays[7:3]};
-      for (int i = 0; i < 8; i++)
-        root_data[8 * i +: 8] <= 4'(i) < word_fill ? {batch_rays[7:3], 3'(i)} : 8'd0;
-    end
+  logic root_clk;
+
+  rtu_clock_gate u_root_gate (
+    .clk(clk),
+    .enable(full_word || partial_word),
+    .test_enable(scan_en),
+    .gclk(root_clk)
+  );
+
+  always_ff @(posedge root_clk) begin
+    root_addr <= {3'd0, batch_rays[7:3]};
+    for (int i = 0; i < 8; i++)
+      root_data[8 * i +: 8] <= 4'(i) < word_fill ? {batch_rays[7:3], 3'(i)} : 8'd0;
   end
 
   assign batch_start = close_in && batch_rays != 9'd0;

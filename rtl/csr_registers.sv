@@ -5,6 +5,7 @@ module csr_registers
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   // crossing from the register clock domain
   input  logic         request_level,
@@ -211,23 +212,40 @@ module csr_registers
 
   // count slice events
   logic [31:0] slice_counter [SLICES][SLICE_COUNTERS];
+  logic [1:0]  slice_increment [SLICES][SLICE_COUNTERS];
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int s = 0; s < SLICES; s++) begin
-        for (int k = 0; k < SLICE_COUNTERS; k++) begin
-          slice_counter[s][k] <= '0;
-        end
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      slice_increment[s][0] = {1'b0, loaded_reg[s]};
+      slice_increment[s][1] = box_tests_reg[s];
+      slice_increment[s][2] = {1'b0, span_reg[s]};
+      slice_increment[s][3] = {1'b0, leaf_reg[s]};
+      slice_increment[s][4] = {1'b0, overflow_reg[s]};
+      slice_increment[s][5] = {1'b0, batch_reg[s]};
+    end
+  end
+
+  // One clock gate a counter. The reset opens it too, so that the counter clears.
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    for (genvar k = 0; k < SLICE_COUNTERS; k++) begin : g_counter
+      logic gclk;
+      logic [31:0] count;
+
+      rtu_clock_gate u_gate (
+        .clk(clk),
+        .enable(rst || slice_increment[s][k] != 2'd0),
+        .test_enable(scan_en),
+        .gclk(gclk)
+      );
+
+      always_ff @(posedge gclk) begin
+        if (rst)
+          count <= '0;
+        else
+          count <= count + 32'(slice_increment[s][k]);
       end
-    end else begin
-      for (int s = 0; s < SLICES; s++) begin
-        slice_counter[s][0] <= slice_counter[s][0] + 32'(loaded_reg[s]);
-        slice_counter[s][1] <= slice_counter[s][1] + 32'(box_tests_reg[s]);
-        slice_counter[s][2] <= slice_counter[s][2] + 32'(span_reg[s]);
-        slice_counter[s][3] <= slice_counter[s][3] + 32'(leaf_reg[s]);
-        slice_counter[s][4] <= slice_counter[s][4] + 32'(overflow_reg[s]);
-        slice_counter[s][5] <= slice_counter[s][5] + 32'(batch_reg[s]);
-      end
+
+      assign slice_counter[s][k] = count;
     end
   end
 

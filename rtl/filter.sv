@@ -5,6 +5,7 @@ module filter
 (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
 
   input  logic [2:0]       cfg_slice,
   input  logic [3:0]       generation,
@@ -113,10 +114,17 @@ module filter
   assign refs_taken = lane_valid && lane_first;
   assign span_refs = lane_first ? node_refs : refs;
 
-  always_ff @(posedge clk) begin
-    if (refs_taken)
-      refs <= node_refs;
-  end
+  logic refs_clk;
+
+  rtu_clock_gate u_refs_gate (
+    .clk(clk),
+    .enable(refs_taken),
+    .test_enable(scan_en),
+    .gclk(refs_clk)
+  );
+
+  always_ff @(posedge refs_clk)
+    refs <= node_refs;
 
   // route each child's hit
   always_comb begin
@@ -171,12 +179,53 @@ module filter
 
   always_ff @(posedge clk) begin
     if (lane_valid) begin
-      for (int c = 0; c < 2; c++) begin
-        if (append[c])
-          pack[c][fill[c]] <= lane_slot;
+      for (int c = 0; c < 2; c++)
         next_addr[c] <= base_addr[c] + {8'd0, word_done[c]};
-      end
     end
+  end
+
+  // one clock gate a packing byte
+  for (genvar c = 0; c < 2; c++) begin : g_child
+    logic write_clk;
+
+    for (genvar i = 0; i < 8; i++) begin : g_byte
+      logic gclk;
+      logic [7:0] value;
+
+      rtu_clock_gate u_gate (
+        .clk(clk),
+        .enable(lane_valid && append[c] && fill[c] == 3'(i)),
+        .test_enable(scan_en),
+        .gclk(gclk)
+      );
+
+      always_ff @(posedge gclk)
+        value <= lane_slot;
+
+      assign pack[c][i] = value;
+    end
+
+    // list word of this child
+    rtu_clock_gate u_write_gate (
+      .clk(clk),
+      .enable(word_done[c]),
+      .test_enable(scan_en),
+      .gclk(write_clk)
+    );
+
+    logic [1:0]  list_bank;
+    logic [7:0]  list_addr;
+    logic [63:0] list_data;
+
+    always_ff @(posedge write_clk) begin
+      list_bank <= active_child_bank[c];
+      list_addr <= base_addr[c][7:0];
+      list_data <= word[c];
+    end
+
+    assign write_bank[c] = list_bank;
+    assign write_addr[c] = list_addr;
+    assign write_data[c] = list_data;
   end
 
   // full and final words go to the list banks
@@ -185,16 +234,6 @@ module filter
       write <= 2'b00;
     else
       write <= word_done;
-  end
-
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 2; c++) begin
-      if (word_done[c]) begin
-        write_bank[c] <= active_child_bank[c];
-        write_addr[c] <= base_addr[c][7:0];
-        write_data[c] <= word[c];
-      end
-    end
   end
 
   // end of span for span_retire
@@ -217,13 +256,27 @@ module filter
   assign put_second_item = item_second;
   assign put_count = {1'b0, put_first} + {1'b0, put_second};
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < LEAF_QUEUE_DEPTH; i++) begin
-      if (put_first && write_pointer == 4'(i))
-        queue[i] <= put_first_item;
-      else if (put_second && write_pointer + 4'd1 == 4'(i))
-        queue[i] <= put_second_item;
-    end
+  // one clock gate a queue entry
+  for (genvar i = 0; i < LEAF_QUEUE_DEPTH; i++) begin : g_queue
+    logic write_first;
+    logic write_second;
+    logic gclk;
+    logic [ITEM_WIDTH-1:0] value;
+
+    assign write_first = put_first && write_pointer == 4'(i);
+    assign write_second = put_second && write_pointer + 4'd1 == 4'(i);
+
+    rtu_clock_gate u_gate (
+      .clk(clk),
+      .enable(write_first || write_second),
+      .test_enable(scan_en),
+      .gclk(gclk)
+    );
+
+    always_ff @(posedge gclk)
+      value <= write_first ? put_first_item : put_second_item;
+
+    assign queue[i] = value;
   end
 
   // output register
@@ -249,10 +302,17 @@ module filter
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (unload)
-      leaf_data <= {head[56:55], cfg_slice, generation, head[7:0], head[23:8], head[54:24]};
-  end
+  logic leaf_clk;
+
+  rtu_clock_gate u_leaf_gate (
+    .clk(clk),
+    .enable(unload),
+    .test_enable(scan_en),
+    .gclk(leaf_clk)
+  );
+
+  always_ff @(posedge leaf_clk)
+    leaf_data <= {head[56:55], cfg_slice, generation, head[7:0], head[23:8], head[54:24]};
 
   // free entries less those held for rays in the lane
   assign free_next = {1'b0, leaf_free} + {5'd0, unload} + (lane_valid ? {4'd0, lane_need} : 6'd0)

@@ -5,6 +5,7 @@ module leaf_merge
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic [SLICES-1:0] slice_leaf_valid,
   output logic [SLICES-1:0] slice_leaf_ready,
@@ -34,6 +35,7 @@ module leaf_merge
     ) u_merge (
       .clk(clk),
       .rst(rst),
+      .scan_en(scan_en),
       .hold(1'b0),
       .in_valid(slice_leaf_valid[2*j+1:2*j]),
       .in_ready(slice_leaf_ready[2*j+1:2*j]),
@@ -51,6 +53,7 @@ module leaf_merge
   ) u_port_merge (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .hold(1'b0),
     .in_valid(column_valid),
     .in_ready(column_ready),

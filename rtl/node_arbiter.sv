@@ -56,6 +56,7 @@ module node_arbiter
     ) u_merge (
       .clk(clk),
       .rst(rst),
+      .scan_en(scan_en),
       .hold(1'b0),
       .in_valid(slice_req_valid[2*j+1:2*j]),
       .in_ready(slice_req_ready[2*j+1:2*j]),
@@ -92,6 +93,7 @@ module node_arbiter
   ) u_port_merge (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .hold(fifo_hold),
     .in_valid(column_valid),
     .in_ready(column_ready),
@@ -126,11 +128,26 @@ module node_arbiter
   assign count_next = count + POINTER_BITS'(push) - POINTER_BITS'(pop);
   assign fifo_hold = count_next >= POINTER_BITS'(REQUEST_FIFO_DEPTH);
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_slice[write_pointer[POINTER_BITS-2:0]] <= {request_column, request_data[32]};
-      entry_addr[write_pointer[POINTER_BITS-2:0]] <= request_data[31:0];
+  // one clock gate an entry
+  for (genvar i = 0; i < REQUEST_FIFO_DEPTH; i++) begin : g_entry
+    logic gclk;
+    logic [2:0]  slice;
+    logic [31:0] addr;
+
+    rtu_clock_gate u_gate (
+      .clk(clk),
+      .enable(push && write_pointer[POINTER_BITS-2:0] == (POINTER_BITS-1)'(i)),
+      .test_enable(scan_en),
+      .gclk(gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      slice <= {request_column, request_data[32]};
+      addr <= request_data[31:0];
     end
+
+    assign entry_slice[i] = slice;
+    assign entry_addr[i] = addr;
   end
 
   // clear outstanding records while disabled

@@ -5,6 +5,7 @@ module ray_dispatch
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic [15:0]  batch_timeout,
 
   // converted rays
@@ -141,6 +142,7 @@ module ray_dispatch
   ) u_dispatch (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .in_valid(item_valid),
     .in_ready(item_ready),
     .in_data(item),
@@ -160,6 +162,7 @@ module ray_dispatch
   ) u_spine (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .in_valid(dispatch_valid),
     .in_ready(dispatch_ready),
     .in_data(dispatch_item),

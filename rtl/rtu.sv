@@ -180,6 +180,7 @@ module rtu
   csr_registers u_csr_registers (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .request_level(request_level),
     .held_write(held_write),
     .held_addr(held_addr),
@@ -223,6 +224,7 @@ module rtu
   ) u_ray_port (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .in_valid(ray_in_valid && ray_open),
     .in_ready(ray_port_ready),
     .in_data({ray_in_tag, ray_in_data}),
@@ -247,6 +249,7 @@ module rtu
   ray_dispatch u_ray_dispatch (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .batch_timeout(batch_timeout),
     .in_valid(converted_valid),
     .in_ready(converted_ready),
@@ -331,6 +334,7 @@ module rtu
   leaf_merge u_leaf_merge (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .slice_leaf_valid(slice_leaf_valid),
     .slice_leaf_ready(slice_leaf_ready),
     .slice_leaf_data(slice_leaf_data),
@@ -343,6 +347,7 @@ module rtu
   tmax_route u_tmax_route (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .port_open(core_open),
     .enable(enable),
     .tmax_valid(tmax_valid),

@@ -207,6 +207,7 @@ module rtu_slice
   batch_ctrl u_batch_ctrl (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .cfg_enable(enable),
     .load_valid(load_valid),
     .load_ready(load_ready),
@@ -234,6 +235,7 @@ module rtu_slice
   span_issue u_span_issue (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .cfg_slice(slice_id),
     .cfg_node_lead(node_lead),
     .batch_start(batch_start),
@@ -286,6 +288,7 @@ module rtu_slice
   span_stack u_span_stack (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .pop(stack_pop),
     .push_count(push_count),
     .push_lower(push_lower),
@@ -448,6 +451,7 @@ module rtu_slice
   tmax_update u_tmax_update (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .tmax_valid(tmax_valid),
     .tmax_ready(tmax_ready),
     .tmax_slot(tmax_slot),
@@ -494,6 +498,7 @@ module rtu_slice
   filter u_filter (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .cfg_slice(slice_id),
     .generation(generation),
     .lane_valid(lane_out_valid[0]),

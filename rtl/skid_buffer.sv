@@ -5,6 +5,7 @@ module skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
 
   input  logic             in_valid,
   output logic             in_ready,
@@ -49,11 +50,17 @@ module skid_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write && !head_load) begin
-      spare_data <= in_data;
-    end
-  end
+  logic spare_clk;
+
+  rtu_clock_gate u_spare_gate (
+    .clk(clk),
+    .enable(write && !head_load),
+    .test_enable(scan_en),
+    .gclk(spare_clk)
+  );
+
+  always_ff @(posedge spare_clk)
+    spare_data <= in_data;
 
   // register the ready
   always_ff @(posedge clk) begin

@@ -5,6 +5,7 @@ module span_issue
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic [2:0]   cfg_slice,
   input  logic [7:0]   cfg_node_lead,
@@ -233,10 +234,17 @@ module span_issue
   assign node_arrived = capture;
 
   // second node register holds the node after its arrival cycle
-  always_ff @(posedge clk) begin
-    if (capture)
-      held_node <= input_node;
-  end
+  logic held_clk;
+
+  rtu_clock_gate u_held_gate (
+    .clk(clk),
+    .enable(capture),
+    .test_enable(scan_en),
+    .gclk(held_clk)
+  );
+
+  always_ff @(posedge held_clk)
+    held_node <= input_node;
 
   assign node_record = capture ? input_node : held_node;
 

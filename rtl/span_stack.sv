@@ -7,6 +7,7 @@ module span_stack
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
 
   input  logic             pop,
   input  logic [1:0]       push_count,
@@ -45,22 +46,45 @@ module span_stack
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < STACK_DEPTH; i++) begin
-      if (push_count != 2'd0 && lower_slot[i])
-        entry[i] <= push_lower;
-      else if (push_count == 2'd2 && upper_slot[i])
-        entry[i] <= push_upper;
-    end
+  // one clock gate an entry
+  for (genvar i = 0; i < STACK_DEPTH; i++) begin : g_entry
+    logic write_lower;
+    logic write_upper;
+    logic gclk;
+    logic [WIDTH-1:0] value;
+
+    assign write_lower = push_count != 2'd0 && lower_slot[i];
+    assign write_upper = push_count == 2'd2 && upper_slot[i];
+
+    rtu_clock_gate u_gate (
+      .clk(clk),
+      .enable(write_lower || write_upper),
+      .test_enable(scan_en),
+      .gclk(gclk)
+    );
+
+    always_ff @(posedge gclk)
+      value <= write_lower ? push_lower : push_upper;
+
+    assign entry[i] = value;
   end
 
   // keep a copy of the top entry so that readers see a register
-  always_ff @(posedge clk) begin
+  logic top_clk;
+
+  rtu_clock_gate u_top_gate (
+    .clk(clk),
+    .enable(push_count != 2'd0 || pop),
+    .test_enable(scan_en),
+    .gclk(top_clk)
+  );
+
+  always_ff @(posedge top_clk) begin
     if (push_count == 2'd2)
       top <= push_upper;
     else if (push_count == 2'd1)
       top <= push_lower;
-    else if (pop)
+    else
       top <= entry[below_index];
   end
 

@@ -7,6 +7,7 @@ module stream_merge #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
   input  logic                  hold,
 
   input  logic [INPUTS-1:0]     in_valid,
@@ -65,11 +66,17 @@ module stream_merge #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_valid && !read && taken) begin
-      spare_data <= taken_data;
-    end
-  end
+  logic spare_clk;
+
+  rtu_clock_gate u_spare_gate (
+    .clk(clk),
+    .enable(out_valid && !read && taken),
+    .test_enable(scan_en),
+    .gclk(spare_clk)
+  );
+
+  always_ff @(posedge spare_clk)
+    spare_data <= taken_data;
 
   // pick the next input round robin
   assign pointer = taken ? taken_index : last;

@@ -5,6 +5,7 @@ module tmax_route
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         port_open,
   input  logic         enable,
 
@@ -39,6 +40,7 @@ module tmax_route
   ) u_port (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .in_valid(tmax_valid && port_open),
     .in_ready(port_ready),
     .in_data(tmax_data[62:0]),
@@ -73,6 +75,7 @@ module tmax_route
   ) u_converted (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .in_valid(update_valid && enable),
     .in_ready(converted_ready),
     .in_data(converted),
@@ -98,6 +101,7 @@ module tmax_route
     ) u_column (
       .clk(clk),
       .rst(rst),
+      .scan_en(scan_en),
       .in_valid(route_valid && route_column == 2'(j)),
       .in_ready(column_ready[j]),
       .in_data(route[44:0]),

@@ -3,6 +3,7 @@
 module tmax_update (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        tmax_valid,
   output logic        tmax_ready,
@@ -90,17 +91,34 @@ module tmax_update (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      slot <= tmax_slot;
-      update_generation <= tmax_generation;
-      tag <= tmax_tag;
-      value <= tmax_value;
-    end
-    if (compare) begin
-      write_slot <= slot;
-      write_data <= {value, record_high[47:0]};
-    end
+  // one clock gate for the update taken and one for the record written
+  logic accept_clk;
+  logic compare_clk;
+
+  rtu_clock_gate u_accept_gate (
+    .clk(clk),
+    .enable(accept),
+    .test_enable(scan_en),
+    .gclk(accept_clk)
+  );
+
+  rtu_clock_gate u_compare_gate (
+    .clk(clk),
+    .enable(compare),
+    .test_enable(scan_en),
+    .gclk(compare_clk)
+  );
+
+  always_ff @(posedge accept_clk) begin
+    slot <= tmax_slot;
+    update_generation <= tmax_generation;
+    tag <= tmax_tag;
+    value <= tmax_value;
+  end
+
+  always_ff @(posedge compare_clk) begin
+    write_slot <= slot;
+    write_data <= {value, record_high[47:0]};
   end
 
 endmodule
