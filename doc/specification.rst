@@ -235,8 +235,8 @@ Slice units
      - Four 256x64 banks of ray-index lists, eight indices a word, with a bank arbiter for one read
        stream and two write streams.
    * - ``span_stack``
-     - 32 entries of node (32 bits), bank (2), start word (8) and count (9), in flops. A pop reads
-       the top and moves the pointer in one cycle.
+     - 32 entries of node (32 bits), bank (2), start word (8) and count (9), in flops, with a
+       clock gate an entry. A pop reads the top and moves the pointer in one cycle.
    * - ``allocator``
      - One top-of-bank pointer in words for each list bank.
    * - ``span_issue``
@@ -824,7 +824,55 @@ the slice's timing view. ``reg_clk`` enters at the south edge and serves only th
 end in the central channel. In shift mode both clocks run at 10 ns.
 
 Clock gates are ``rtu_clock_gate`` instances with ``scan_en`` on the test enable, so every gated
-flop shifts. ``tag_store`` has one gate a row.
+flop shifts. A bank goes behind a gate when it has a load enable that is high in under a quarter
+of the workload's cycles for each entry, so that the gate replaces the enable mux. The gate's
+enable is the bank's load condition, and for a bank with a synchronous reset it includes the
+reset. The gated banks are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Bank
+     - Flops
+     - Gates
+   * - ``tag_store`` rows
+     - 4,096
+     - one a row (256)
+   * - ``span_stack`` entries and top copy
+     - 1,650
+     - one an entry (32) and one for the top
+   * - ``filter`` leaf queue entries
+     - 912
+     - one an entry (16)
+   * - ``filter`` packing bytes, list words, references and leaf output register
+     - 388
+     - one a byte (14), one a child list (2), one each for the other two
+   * - ``span_issue`` held node
+     - 256
+     - one
+   * - ``batch_ctrl`` root list word
+     - 72
+     - one
+   * - ``tmax_update`` accepted update and record write
+     - 116
+     - two
+   * - ``csr_registers`` slice counters
+     - 1,536
+     - one a counter (48), also enabled by the reset
+   * - spare registers of every skid buffer and stream merge in the top
+     - 1,358
+     - one a buffer (19)
+   * - ``node_arbiter`` request FIFO entries and response registers
+     - 764
+     - one an entry (8) and one for the response
+   * - ``node_broadcast`` spine registers
+     - 777
+     - one a register (3)
+
+Synthesis removes the last packing byte of each child, with its gate, because a full word takes
+its eighth index straight from the lane. Gates hold 7,490 of the slice's 10,952 flops (68%) and 4,435 of the top's 8,435 (53%), as
+measured by clock-gating-1.
 
 The two clocks meet only in the register crossing. The request and acknowledge cross as levels
 through ``rtu_sync``, and the address, write data and read data they qualify are held still from
