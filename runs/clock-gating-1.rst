@@ -1,5 +1,5 @@
-Enable activity of the register banks before clock gating
-=========================================================
+Clock gating of rarely loaded register banks
+============================================
 
 Sign-off's power at TT on the workload gives 11.15 mW of cell power for a slice, of which
 3.63 mW is clock and 6.85 mW sequential, against 0.67 mW combinational. Most of that is spent
@@ -26,7 +26,8 @@ The count runs in the bench's throughput window, from the moment every slice hol
 the moment the ray source runs dry, on the core clock. The target fails when the run fails, when
 a bank has no count or when a register of the record has no flop in the netlist. It also failed
 once while the monitor read arrays of single bits as vectors, which the simulator refused to
-compare, and the script now reads those a bit at a time.
+compare, and the script now reads those a bit at a time. A register record with one flop renamed
+and a run log without the count of one slice's leaf queue each made it fail, as they must.
 
 Results
 -------
@@ -191,7 +192,7 @@ Bank                                                       Level  Flops   Gates
 ``u_span_issue.held_node``                                 slice  256     one
 ``u_filter.write_data``, ``write_addr``, ``write_bank``    slice  148     one a child list (2)
 ``u_filter.pack``                                          slice  112     one a byte (16)
-``u_batch_ctrl.root_data`` and ``root_addr``               slice  69      one
+``u_batch_ctrl.root_data`` and ``root_addr``               slice  72      one
 ``u_filter.leaf_data``                                     slice  64      one
 ``u_filter.refs``                                          slice  64      one
 ``u_tmax_update`` update and write registers               slice  116     two
@@ -216,3 +217,193 @@ These banks stay as they are:
 - The ray conversion pipeline advances in about half of the cycles.
 - ``u_list_reader.buffer_data`` changes in 21% of cycles across four load cases, near the bar.
 - The latency monitor's stamps (384 flops, 2% an entry) were not reached in this change.
+
+After the change
+----------------
+
+The RTL change puts each bank of the list above behind ``rtu_clock_gate``, with the bank's load
+condition on the enable and ``scan_en`` on the test enable, and loads the register from the
+gated clock without a condition. A bank that takes one of two values keeps that choice as a
+plain mux. The slice counters clear on the reset, so their gates open on the reset as well.
+Modules that had no ``scan_en`` got one, and the ports of the slice and the top are unchanged.
+Synthesis kept every register under its new name, and removed the last packing byte of each
+child with its gate, because a full word takes its eighth index straight from the lane. The
+netlists hold 71 more clock gates in the slice (327) and 75 more in the top (79).
+
+Synthesis
+~~~~~~~~~
+
+Both levels were synthesized before and after the change in this worktree, with the release's
+script and settings:
+
+=====================  ============  ============  ===========  ===========
+Figure                 Slice before  Slice after   Top before   Top after
+=====================  ============  ============  ===========  ===========
+cells                  43,940        39,722        35,126       33,665
+registers              10,952        10,952        8,435        8,435
+area                   10,758.1 um2  10,446.0 um2  5,047.7 um2  4,875.8 um2
+estimated worst slack  -137.0 ps     -52.1 ps      -123.3 ps    -126.0 ps
+=====================  ============  ============  ===========  ===========
+
+The slice loses 4,218 cells (9.6%) and the top 1,461 (4.2%), almost all of them enable muxes.
+The slack is synthesis's own estimate before layout, which the release's layouts also started
+from, and no layout was run on the new netlists.
+
+Checks
+~~~~~~
+
+``make bench`` passed all 13 runs before and after the change, with the same figures:
+
+.. code-block:: text
+
+   run workload
+     FIGURE box_tests_per_kcycle 6633
+     FIGURE node_latency_max 12
+   ...
+   13 passed, 0 failed
+
+Every other run printed ``node_latency_max 12`` both times. Equivalence proved both new netlists
+equal to the new RTL: ``make equivalence-slice-synth``
+passed in 20 s and ``make equivalence-top-synth`` in 10 s, each with one thread.
+
+Enable activity
+~~~~~~~~~~~~~~~
+
+``make enable-activity`` ran again on the new netlists, over the same window of 4,195 cycles, and
+the run gave the same figures as before. The gated banks now report their gates' enables, which
+match the change-based shares of the first run. A packing byte is loaded in 4.8% of cycles and a
+slice counter in 15.9%. The share of flops behind a gate rose from 37.4% to 68.4% in the slice and
+from 14.9% to 52.6% in the top:
+
+.. code-block:: text
+
+   enable-activity: rtu_slice: 10952 registers in 179 banks, 7490 behind a clock gate
+   enable-activity: rtu: 8435 registers in 142 banks, 4435 behind a clock gate
+   enable-activity: window of 4195 cycles
+
+=================================================  =====  =====  ============  ===========  ========  =======
+Unit                                               Level  Flops  Gated before  Gated after  Before %  After %
+=================================================  =====  =====  ============  ===========  ========  =======
+``rtu_slice``                                      slice  43     0             0            0.0       0.0
+``box_lane (u_box_lane)``                          slice  1514   0             0            0.0       0.0
+``allocator (u_allocator)``                        slice  36     0             0            0.0       0.0
+``batch_ctrl (u_batch_ctrl)``                      slice  244    0             72           0.0       29.5
+``filter (u_filter)``                              slice  1367   0             1300         0.0       95.1
+``list_reader (u_list_reader)``                    slice  1142   0             0            0.0       0.0
+``list_store (u_list_store)``                      slice  2      0             0            0.0       0.0
+``ray_store (u_ray_store)``                        slice  11     0             0            0.0       0.0
+``span_issue (u_span_issue)``                      slice  638    0             256          0.0       40.1
+``span_retire (u_span_retire)``                    slice  65     0             0            0.0       0.0
+``span_stack (u_span_stack)``                      slice  1656   0             1650         0.0       99.6
+``tag_store (u_tag_store)``                        slice  4112   4096          4096         99.6      99.6
+``tmax_update (u_tmax_update)``                    slice  122    0             116          0.0       95.1
+``rtu``                                            top    20     0             0            0.0       0.0
+``rtu_reset_sync (u_core_reset_sync)``             top    2      0             0            0.0       0.0
+``csr_frontend (u_csr_frontend)``                  top    125    0             0            0.0       0.0
+``csr_registers (u_csr_registers)``                top    1812   0             1536         0.0       84.8
+``leaf_merge (u_leaf_merge)``                      top    668    0             320          0.0       47.9
+``node_arbiter (u_node_arbiter)``                  top    1142   484           928          42.4      81.3
+``node_broadcast (u_node_broadcast)``              top    780    777           777          99.6      99.6
+``node_convert (u_node_convert)``                  top    260    0             0            0.0       0.0
+``node_latency_monitor (u_node_latency_monitor)``  top    528    0             0            0.0       0.0
+``ray_convert (u_ray_convert)``                    top    1267   0             0            0.0       0.0
+``ray_dispatch (u_ray_dispatch)``                  top    684    0             312          0.0       45.6
+``skid_buffer (u_ray_port)``                       top    547    0             272          0.0       49.7
+``rtu_reset_sync (u_reg_reset_sync)``              top    2      0             0            0.0       0.0
+``tmax_route (u_tmax_route)``                      top    598    0             290          0.0       48.5
+all                                                slice  10952  4096          7490         37.4      68.4
+all                                                top    8435   1261          4435         14.9      52.6
+=================================================  =====  =====  ============  ===========  ========  =======
+
+==============================================  =====  =====  =======  =============  ==============
+Bank                                            Level  Flops  Entries  Bank loaded %  Entry loaded %
+==============================================  =====  =====  =======  =============  ==============
+``u_tag_store.g_row.value``                     slice  4096   256      6.1            0.00
+``u_span_stack.g_entry.value``                  slice  1600   32       0.8            0.00
+``u_filter.g_queue.value``                      slice  912    16       4.9            0.30
+``u_span_issue.held_node``                      slice  256    1        1.1            1.10
+``u_filter.g_child.list_data``                  slice  128    2        9.4            5.00
+``u_filter.g_child.g_byte.value``               slice  112    14       60.1           4.80
+``u_batch_ctrl.root_data``                      slice  64     1        0.8            0.80
+``u_filter.leaf_data``                          slice  64     1        5.1            5.10
+``u_filter.refs``                               slice  64     1        1.0            1.00
+``u_tmax_update.write_data``                    slice  64     1        0.0            0.00
+``u_span_stack.top``                            slice  50     1        1.8            1.80
+``u_csr_registers.g_slice.g_counter.count``     top    1536   48       100.0          15.90
+``u_node_broadcast.g_copy.second_record``       top    518    2        8.4            8.40
+``u_node_arbiter.response_node``                top    448    1        8.4            8.40
+``u_ray_port.spare_data``                       top    272    1        0.2            0.20
+``u_node_broadcast.first_record``               top    259    1        8.4            8.40
+``u_leaf_merge.g_column.u_merge.spare_data``    top    256    4        14.9           3.70
+``u_node_arbiter.g_entry.addr``                 top    256    8        8.4            1.10
+``u_tmax_route.g_column.u_column.spare_data``   top    180    4        0.0            0.00
+``u_ray_dispatch.u_dispatch.spare_data``        top    156    1        0.0            0.00
+``u_ray_dispatch.u_spine.spare_data``           top    156    1        0.0            0.00
+``u_node_arbiter.g_column.u_merge.spare_data``  top    132    4        0.1            0.00
+``u_leaf_merge.u_port_merge.spare_data``        top    64     1        0.0            0.00
+``u_tmax_route.u_port.spare_data``              top    63     1        0.0            0.00
+``u_tmax_route.u_converted.spare_data``         top    47     1        0.0            0.00
+``u_node_arbiter.response_echo``                top    32     1        8.4            8.40
+``u_node_arbiter.u_port_merge.spare_data``      top    32     1        0.0            0.00
+==============================================  =====  =====  =======  =============  ==============
+
+Sign-off
+~~~~~~~~
+
+Sign-off ran the groups lock, design, bench, coverage and mutants on both levels. The slice ran
+with two jobs and the top first with one, so that the two runs together kept to three cores. The
+top's run passed lock, design, bench and coverage and was stopped in its mutants, which were too
+slow on one job. A second run on the top (``--only lock,coverage,mutants -j 3``) gave the figures
+below. Every group that ran passed:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 7 s
+   PASS  bench        15 of 15 items passed, 238 s
+   PASS  coverage     3 of 3 items passed, 240 s
+   PASS  mutants      2 of 2 items passed, 870 s
+   SIGNOFF PARTIAL rtu_slice (not signed off): 5 passed; not run: gatesim, size, ...
+   PASS  design       14 of 14 items passed, 11 s
+   PASS  bench        16 of 16 items passed, 487 s
+   PASS  coverage     3 of 3 items passed, 175 s
+   PASS  mutants      2 of 2 items passed, 1454 s
+   SIGNOFF PARTIAL rtu (not signed off): 3 passed; not run: design, bench, gatesim, ...
+
+=======================  ======================  ======================
+Figure                   Release 1.0             After
+=======================  ======================  ======================
+slice lines              99.7%                   99.7% (705 of 707)
+slice branches           99.7%                   99.7% (333 of 334)
+slice mutants            27 of 30                26 of 30, 1 equivalent
+slice control mutants    15 of 20                16 of 20, 2 equivalent
+top lines                99.5%                   99.5% (1,135 of 1,141)
+top branches             99.2%                   99.2% (504 of 508)
+top mutants              27 of 30                26 of 30
+top control mutants      18 of 20                18 of 20, 1 equivalent
+=======================  ======================  ======================
+
+The mutants are drawn over the RTL's sites, and one gate an entry puts 32 copies of each write
+condition of the span stack into the draw, so the two draws differ. Two of the slice's four
+survivors in the whole draw fall on those conditions. Survivor 5 holds ``write_upper`` of entry
+30 at 0, and no run fills the stack to 31 entries. Survivor 23 breaks ``push_count == 2'd2`` for
+entry 6 only, so an upper child is lost only when the stack later pops down to that entry after a
+deeper push. The other two survivors (2 and 29), and the four in the control draw (95, 96, 105
+and 110), lie in code that this change did not touch.
+
+Three of the top's six survivors fall on the new gates' enables. Survivor 23 opens the gate of
+span stack entry 0 whenever the entry is the next free one, and survivor 98 opens the gate of
+request FIFO entry 4 whenever the write pointer reaches it. Both write an entry that no one reads
+before its next proper write, so neither can show at the ports, although the prover did not
+settle them. Survivor 97 closes the gate of span stack entry 9 in slice 2, and no run pops a
+span from that entry in that slice after writing it below a deeper push. Survivors 0, 15 and 26
+are in untouched code. The bench gap behind 97 and the slice's survivor 5 is a deeper stack
+sequence in every slice, which is left open.
+
+Not run
+-------
+
+No layout was made from the new netlists, so timing at SS and FF, the clock trees with the
+added gates, scan stitching, the scan shift simulation, power and IR drop are not checked, and
+the power saved is not measured. The released layouts and sign-off figures belong to the
+release's RTL. The latency monitor's stamps, ``u_list_reader.buffer_data`` and the registers that
+load every cycle without an enable remain ungated.
