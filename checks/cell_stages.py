@@ -165,6 +165,9 @@ def level_stages(build, level, patterns, sources):
         with open(source(os.path.join(folder, name), sources)) as handle:
             text = handle.read()
         if stage == "final":
+            # Power recovery and fill run as a stage of their own after routing.
+            with open(source(os.path.join(folder, "recover.log"), sources)) as handle:
+                text += handle.read()
             if GLOBAL_ROUTE_END not in text:
                 raise Failure(f"{folder}/{name} has no line '{GLOBAL_ROUTE_END}'")
             global_part, routed_part = text.split(GLOBAL_ROUTE_END, 1)
@@ -176,7 +179,8 @@ def level_stages(build, level, patterns, sources):
             logs[stage] = log_figures(text, patterns)
     delay = re.search(r"^clock: (\d+) delay buffers added", open(os.path.join(folder, "route.log")).read(), re.M)
     logs["delay_buffers"] = int(delay.group(1)) if delay else 0
-    stamps = [os.path.join(folder, f"{stage}.sha") for stage in ("floorplan", "pdn", "scan", "placed", "stitched", "cts", "route")]
+    stamps = [os.path.join(folder, f"{stage}.sha")
+              for stage in ("floorplan", "pdn", "scan", "placed", "stitched", "cts", "route", "recover")]
     stamps = [stamp for stamp in stamps if os.path.exists(stamp)]
     if not stamps:
         raise Failure(f"{folder} has no stage stamps")

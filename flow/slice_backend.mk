@@ -2,7 +2,9 @@
 
 include tools/scan_shift.mk
 
-.PHONY: stitch-slice cts-slice route-slice gds-slice final-image-slice backend-slice
+RECOVERY_SCRIPTS := flow/power_recovery.tcl eco/banned_cells.txt
+
+.PHONY: stitch-slice cts-slice route-slice gds-slice final-image-slice backend-slice power-typical-slice
 
 backend-slice: route-slice gds-slice views-slice final-image-slice
 stitch-slice: $(SLICE)/stitched.def
@@ -27,13 +29,21 @@ $(SLICE)/cts.def: $(SLICE)/cts.sha
 	@echo "layout: slice clock tree"
 	$(call layout,flow/slice/cts.tcl,$(SLICE)/cts.log)
 
-# global and detailed routing, fill
+# global and detailed routing
 $(SLICE)/route.sha: $(SLICE)/cts.def FORCE
 	$(call stamp,$(SLICE)/cts.def $(SLICE_SDC) $(SLICE_SCRIPTS) flow/slice/route.tcl)
 
-$(SLICE)/final.def $(SLICE)/final.v &: $(SLICE)/route.sha
+$(SLICE)/routed.odb: $(SLICE)/route.sha
 	@echo "layout: slice routing"
 	$(call layout,flow/slice/route.tcl,$(SLICE)/route.log)
+
+# power recovery on paths with slack, fill
+$(SLICE)/recover.sha: $(SLICE)/routed.odb FORCE
+	$(call stamp,$(SLICE)/routed.odb $(SLICE_SDC) $(SLICE_SCRIPTS) $(RECOVERY_SCRIPTS) flow/slice/recover.tcl)
+
+$(SLICE)/final.def $(SLICE)/final.v &: $(SLICE)/recover.sha
+	@echo "layout: slice power recovery"
+	$(call layout,flow/slice/recover.tcl,$(SLICE)/recover.log)
 
 # GDS, with the kit's cell layouts merged by KLayout
 $(SLICE)/gds.sha: $(SLICE)/final.def FORCE
@@ -53,3 +63,9 @@ doc/images/rtu_slice.png: $(SLICE)/final.def flow/slice/image.tcl
 	@mkdir -p $(@D)
 	IMAGE_RESOLUTION=0.3 $(call picture,$<,$(SLICE)/readme.png)
 	cp $(SLICE)/readme.png $@
+
+# Power at TT of a routed slice database, by default the final one: make power-typical-slice POWER_DATABASE=...
+power-typical-slice:
+	@echo "power: slice at TT"
+	$(call layout,checks/power_typical.tcl,$(SLICE)/power_typical.log,POWER_LEVEL=slice \
+	  POWER_DATABASE=$(or $(POWER_DATABASE),$(SLICE)/final.odb))

@@ -122,7 +122,7 @@ clean-top:
 
 # Top back end: scan, clock tree, routing, GDS
 
-.PHONY: scan-top stitch-top cts-top route-top gds-top final-image-top backend-top clean-backend-top
+.PHONY: scan-top stitch-top cts-top route-top gds-top final-image-top backend-top clean-backend-top power-typical-top
 
 backend-top: route-top gds-top final-image-top
 scan-top: $(TOP)/scan.def
@@ -162,13 +162,22 @@ $(TOP)/cts.def: $(TOP)/cts.sha
 	@echo "layout: top clock trees"
 	$(call top_backend,flow/top/cts.tcl,$(TOP)/cts.log)
 
-# global and detailed routing, fill
+# global and detailed routing
 $(TOP)/route.sha: $(TOP)/cts.def FORCE
 	$(call stamp,$(TOP)/cts.def $(TOP_SLICE_CORNERS) $(TOP_SDC) $(TOP_SCRIPTS) flow/top/clock_tree.tcl flow/top/route.tcl)
 
-$(TOP)/final.def $(TOP)/final.v &: $(TOP)/route.sha
+$(TOP)/routed.odb: $(TOP)/route.sha
 	@echo "layout: top routing"
 	$(call top_backend,flow/top/route.tcl,$(TOP)/route.log)
+
+# power recovery on paths with slack, fill
+$(TOP)/recover.sha: $(TOP)/routed.odb FORCE
+	$(call stamp,$(TOP)/routed.odb $(TOP_SLICE_CORNERS) $(TOP_SDC) $(TOP_SCRIPTS) $(RECOVERY_SCRIPTS) \
+	  flow/top/clock_tree.tcl flow/top/recover.tcl)
+
+$(TOP)/final.def $(TOP)/final.v &: $(TOP)/recover.sha
+	@echo "layout: top power recovery"
+	$(call top_backend,flow/top/recover.tcl,$(TOP)/recover.log)
 	python3 checks/m7_over_slices.py $(TOP)/final.def $(SLICE)/rtu_slice.lef
 
 # GDS, with the kit's cells and the routed slice merged by KLayout
@@ -193,4 +202,10 @@ doc/images/rtu.png: $(TOP)/final.png
 clean-top: clean-backend-top
 clean-backend-top:
 	rm -rf $(TOP)/scan.* $(TOP)/stitch* $(TOP)/scan_*.tsv $(TOP)/cts.* $(TOP)/route.* $(TOP)/grouted.* \
-	  $(TOP)/route_* $(TOP)/final.* $(TOP)/final_* $(TOP)/gds.*
+	  $(TOP)/route_* $(TOP)/routed.* $(TOP)/recover.* $(TOP)/recover_* $(TOP)/final.* $(TOP)/final_* $(TOP)/gds.*
+
+# Power at TT of a routed top database, by default the final one: make power-typical-top POWER_DATABASE=...
+power-typical-top:
+	@echo "power: top at TT"
+	POWER_LEVEL=top POWER_DATABASE=$(or $(POWER_DATABASE),$(TOP)/final.odb) \
+	  $(call top_layout,checks/power_typical.tcl,$(TOP)/power_typical.log)

@@ -56,32 +56,7 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 # repair on extracted wires
 repair_extracted $hold_margin $extraction_rules
 
-# fill
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-detailed_route -check_only -output_drc $build_dir/final_drc.rpt
-set report [open $build_dir/final_drc.rpt]
-puts "route: [regexp -all {violation type} [read $report]] router markers after fill"
-close $report
-
-# Write the layout before extraction, which drops the router's patches.
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog -remove_cells $physical_cells $build_dir/final.v
-
-# timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $extraction_rules
-check_clock_arrival route
-report_clock_skew -setup
-report_clock_skew -hold
-report_design_area
-report_worst_slack -max -digits 1
-report_tns -digits 1
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1
-report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1
-puts [format "route: worst slack %.1f ps, total negative slack %.1f ps, worst hold slack %.1f ps" \
+# Write the routed layout. Power recovery and fill follow in a stage of their own.
+write_db $build_dir/routed.odb
+puts [format "route: routed, worst slack %.1f ps, total negative slack %.1f ps, worst hold slack %.1f ps" \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]

@@ -7,6 +7,9 @@ if {[info exists ::env(SLICE_BUILD)]} {
 }
 set platform $::env(FLOW_HOME)/platforms/asap7
 set thread_count 4
+if {[info exists ::env(LAYOUT_THREADS)]} {
+  set thread_count $::env(LAYOUT_THREADS)
+}
 
 # router steps that OpenROAD lacks
 source tools/router_steps.tcl
@@ -163,6 +166,12 @@ set extraction_rules $platform/rcx_patterns.rules
 if {[info exists ::env(KIT_RULES)]} {
   set extraction_rules $::env(KIT_RULES)
 }
+
+# power recovery
+# After routing, cells move to leaner masters only where setup keeps recovery_slack plus recovery_margin in
+# hand. The margin covers what sign-off's extraction reads worse than the flow's.
+set recovery_slack 15
+set recovery_margin 0
 
 # Fill after routing with plain fillers alone, in every flavour that the rows hold. Decap cells bring M1 shapes
 # that can break spacing to the wires already there.

@@ -101,6 +101,7 @@ simulation and equivalence tools listed in `tools/README.rst`, and the ASAP7 pla
 | `make handoff` | GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, and SDC by mode, of both levels, for the frozen design in `build/handoff/frozen/` and for the ECO in `build/handoff/eco/`, as the integration notes describe (section Hand-off views) |
 | `make eco` | the late kit update (`build/kit_eco/`) and the ECO of both routed levels (`build/eco/`) |
 | `make check-unit-liberty` | the unit's SS timing view against flat timing of the routed unit, within 5 ps |
+| `make power-typical-slice` | power at TT of the routed slice with the timer's default activity (`power-typical-top` for the top, `POWER_DATABASE=` for another database) |
 | `signoff run signoff/rtu_slice.toml` | the whole sign-off of the slice (`rtu.toml`, `rtu_slice_eco.toml` and `rtu_eco.toml` for the others) |
 
 The test command is `make check`; CI runs it through `.ci/run`.
@@ -113,7 +114,7 @@ The test command is `make check`; CI runs it through `.ci/run`.
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the reference model; `tests/cases/` holds the cases it generates |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, scan, placement, clock tree and routing scripts by level |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and power recovery scripts by level |
 | `tools/` | tool versions, the make include with every tool command, the synthesis script |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review |
