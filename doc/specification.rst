@@ -820,11 +820,11 @@ Clocks
 ``clk`` enters at the middle of the north edge, runs down the central channel to the middle of
 the spine, and branches along the spine in an H to one node at each column, which drives the
 clock pins of the column's two slices at the middle of their spine edges. The top's own registers
-take their clock from the same nodes. Each register hangs on a tap at the column nearest to it,
-and the clock gates hang on a tap one level higher, at the middle of their half of the H, because
-the trees behind them are deeper. The trunk and the H are thus common to the slices and the top,
-and the two differ only below a column: the slice's own tree on one side, and the tap, its trim
-buffers and its tree on the other.
+take their clock from the same nodes. Each register and each clock gate hangs on a tap at the
+column nearest to it. The trees behind the gates are built first, and the tree below each tap then
+counts their delay, so that the registers behind a gate are clocked with the free ones. The trunk
+and the H are thus common to the slices and the top, and the two differ only below a column: the
+slice's own tree on one side, and the tap, its trim buffers and its tree on the other.
 
 Each tap's branch is balanced against the slices' registers at SS and at FF. A slice register is
 clocked at its clock pin's arrival plus the slice's own tree delay, which the slice's timing view
@@ -834,11 +834,11 @@ about 1.75 times slower at SS than at FF, as the slice's tree is. ``reg_clk`` en
 edge and serves only the register front end in the central channel. In shift mode both clocks
 run at 10 ns.
 
-Release 1.0 hung the top's registers on two taps at the middle of the spine, balanced at SS
-alone. The H to the slice pins is mostly wire, whose delay is the same at both corners, while
-both trees are mostly cells, so the slices' registers came about 3 ps before the top's at SS and
-15 ps after them at FF. With the taps at the columns and the balance at both corners, the slices
-lie within 3 ps of the top's registers at both corners (run top-cts-2). The top's insertion
+Release 1.0 hung the top's registers on two taps at the middle of the spine, balanced at SS alone.
+The H to the slice pins is mostly wire, whose delay is the same at both corners, while both trees
+are mostly cells, so the slices' registers came about 3 ps before the top's at SS and 15 ps after
+them at FF. With the taps at the columns and the balance at both corners, the slices lie within
+4 ps of the top's registers at SS and within 5 ps at FF, routed (run top-cts-3). The top's insertion
 delay, about 485 ps at SS, is set by the slices. Their clock pins are reached after about 237 ps
 by the shortest trunk that was found, with one repeater in the channel, and their own tree adds
 248 ps.

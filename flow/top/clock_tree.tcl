@@ -84,6 +84,9 @@ proc clock_sinks {net} {
 # earliest and latest register of each branch.
 proc branch_arrivals {branches scene {verbose 0}} {
   set arrivals {}
+  if {$verbose} {
+    set gated [dict create {*}[concat {*}[lmap pin [gated_sinks] {list $pin 1}]]]
+  }
   dict for {branch sinks} $branches {
     if {$branch eq "slices"} {
       set times {}
@@ -107,21 +110,39 @@ proc branch_arrivals {branches scene {verbose 0}} {
       puts [format "clock: %s %-9s %4d sinks, mean %6.1f ps, earliest %6.1f ps, latest %6.1f ps, largest slew %5.1f ps" \
         $scene $branch [llength $times] [dict get $arrivals $branch] [tcl::mathfunc::min {*}$times] \
         [tcl::mathfunc::max {*}$times] $slew]
+
+      # the same for the registers behind the gates
+      set behind [lmap pin $sinks time $times {if {[dict exists $gated $pin]} {set time} else continue}]
+      if {[llength $behind] > 0} {
+        puts [format "clock: %s %-9s %4d sinks behind gates, mean %6.1f ps, earliest %6.1f ps, latest %6.1f ps" \
+          $scene $branch [llength $behind] [expr {[tcl::mathop::+ {*}$behind] / [llength $behind]}] \
+          [tcl::mathfunc::min {*}$behind] [tcl::mathfunc::max {*}$behind]]
+      }
     }
   }
   return $arrivals
 }
 
-# The clk branches: the slices on the H of the spine, and the top's registers and clock gates on their taps
-# at the columns.
+# The clk branches: the slices on the H of the spine, and the top's registers, with those behind the clock
+# gates, on their taps at the columns.
 proc clock_branches {} {
   set block [ord::get_db_block]
   set branches [dict create slices [slice_instances]]
   for {set number 0} {[set tap [$block findInst clk_register_tap_$number]] ne "NULL"} {incr number} {
     dict set branches registers_$number [clock_sinks [[$tap findITerm Y] getNet]]
   }
-  dict set branches gates [clock_sinks [[[$block findInst clk_gate_tap] findITerm Y] getNet]]
   return $branches
+}
+
+# register clock pins behind the clock gates
+proc gated_sinks {} {
+  set sinks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend sinks {*}[clock_sinks [[$inst findITerm GCLK] getNet]]
+    }
+  }
+  return $sinks
 }
 
 # Take a buffer out again and give its loads back to its input net.
@@ -162,9 +183,6 @@ proc retime {routed} {
 # The tap through which a register branch enters its column.
 proc branch_tap {branch} {
   set block [ord::get_db_block]
-  if {$branch eq "gates"} {
-    return [$block findInst clk_gate_tap]
-  }
   $block findInst clk_register_tap_[lindex [split $branch _] end]
 }
 

@@ -88,11 +88,9 @@ foreach {south north} $slice_pins {
 }
 set half [expr {[llength $columns] / 2}]
 set column_nets {}
-set side_nets {}
 foreach side {west east} part [list [lrange $columns 0 $half-1] [lrange $columns $half end]] {
   set side_x [expr {([lindex $part 0 0] + [lindex $part end 0]) / 2}]
   set side_net [run_trunk clk_$side $split_net [list $channel_x $spine_y] [list $side_x $spine_y]]
-  lappend side_nets [list $side_x $side_net]
   foreach column $part {
     lassign $column column_x south north
     set number [lsearch $columns $column]
@@ -102,10 +100,8 @@ foreach side {west east} part [list [lrange $columns 0 $half-1] [lrange $columns
   }
 }
 
-# Register branches: the top's own registers hang on the H at the column nearest to them, beside that
-# column's slices, so that both share the trunk and the H and differ only below the column. The clock gates
-# get a tap of their own one level higher, at the middle of the half of the H nearest to them, because the
-# trees behind the gates are deeper than the rest.
+# Register branches: the top's own registers and clock gates hang on the H at the column nearest to them,
+# beside that column's slices, so that both share the trunk and the H and differ only below the column.
 
 # index of the place, out of a list of x and net, nearest to a point
 proc nearest {places x} {
@@ -113,38 +109,34 @@ proc nearest {places x} {
   lsearch -exact $distances [tcl::mathfunc::min {*}$distances]
 }
 
-# taps by column, registers first
+# taps by column
 set register_pins {}
-set gate_pins {}
+set gate_counts {}
+set gated_nets {}
 foreach pin [get_pins -of_objects [get_nets clk] -filter "direction == input"] {
   set iterm [sta::sta_to_db_pin $pin]
   set inst [$iterm getInst]
   if {[$inst isBlock] || [$inst getName] eq "clk_root"} {
     continue
   }
+  set column [nearest $column_nets [ord::dbu_to_microns [[$inst getBBox] xCenter]]]
+  dict lappend register_pins $column $iterm
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gate_pins $iterm
-  } else {
-    dict lappend register_pins [nearest $column_nets [ord::dbu_to_microns [[$inst getBBox] xCenter]]] $iterm
+    dict incr gate_counts $column
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
 set tap_nets {}
 foreach number [lsort -integer [dict keys $register_pins]] {
   lassign [lindex $column_nets $number] column_x column_net
   set tap [add_trunk_buffer clk_register_tap_$number $column_x $spine_y $column_net]
-  move_pins [dict get $register_pins $number] $tap
+  set pins [dict get $register_pins $number]
+  move_pins $pins $tap
   lappend tap_nets [$tap getName]
-  puts "cts: [llength [dict get $register_pins $number]] registers on [$tap getName] at x [format %.1f $column_x] um"
+  set gates [expr {[dict exists $gate_counts $number] ? [dict get $gate_counts $number] : 0}]
+  puts "cts: [expr {[llength $pins] - $gates}] registers and $gates clock gates on [$tap getName] at x\
+    [format %.1f $column_x] um"
 }
-set gate_x [expr {[tcl::mathop::+ {*}[lmap iterm $gate_pins {[[$iterm getInst] getBBox] xCenter}]] / [llength $gate_pins]}]
-lassign [lindex $side_nets [nearest $side_nets [ord::dbu_to_microns $gate_x]]] side_x side_net
-set gate_tap [add_trunk_buffer clk_gate_tap $side_x $spine_y $side_net]
-move_pins $gate_pins $gate_tap
-lappend tap_nets [$gate_tap getName]
-
-# note the nets behind the clock gates
-set gated_nets [lmap iterm $gate_pins {[[[$iterm getInst] findITerm GCLK] getNet] getName}]
-puts "cts: [llength $gate_pins] clock gates on [$gate_tap getName] at x [format %.1f $side_x] um"
 
 # reg_clk: root at the south port, then its own tree in the register front end
 set register_clock_net [[$block findBTerm reg_clk] getNet]
@@ -165,8 +157,12 @@ set trunk_cells [lmap inst [$block getInsts] {
 }]
 puts "cts: [llength $trunk_cells] trunk buffers placed"
 
-# build the trees on the tap nets and behind the clock gates
-clock_tree_synthesis -clk_nets [list {*}$tap_nets [$register_clock_tap getName] {*}$gated_nets] \
+# Build the trees behind the clock gates first, then those on the taps. The second build keeps the first and
+# counts the delay behind each gate, 65 to 170 ps at SS, so it hangs the gates with deep trees higher than the
+# registers. Built in one pass, the registers behind the gates spread over 117 ps.
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_tree_cells -max_skew $clock_max_skew
+report_cts
+clock_tree_synthesis -clk_nets [list {*}$tap_nets [$register_clock_tap getName]] \
   -buf_list $clock_tree_cells -max_skew $clock_max_skew
 report_cts
 
