@@ -60,3 +60,5 @@ slice-scan-order-1,rtu_slice,detailed route,6.0,0.0,8.9,0,0,12309,63,48752
 top-cts-2,rtu,clock tree,44.8,0.0,7.3,,,7001,,53063
 top-route-3,rtu,detailed route,35.9,0.0,10.0,0,0,7185,,55317
 top-timing-1,rtu,sign-off timing only,51.3,0.0,9.4,,,,,
+top-cts-3,rtu,clock tree,37.6,0.0,3.6,,,6826,,51282
+top-route-4,rtu,detailed route,37.3,0.0,5.5,0,0,6936,,52548
