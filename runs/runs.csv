@@ -62,3 +62,5 @@ top-route-3,rtu,detailed route,35.9,0.0,10.0,0,0,7185,,55317
 top-timing-1,rtu,sign-off timing only,51.3,0.0,9.4,,,,,
 clock-gating-1,rtu_slice,synthesis,-52.1,,,,,10446,,39722
 clock-gating-1,rtu,synthesis,-126.0,,,,,4876,,33665
+top-cts-3,rtu,clock tree,37.6,0.0,3.6,,,6826,,51282
+top-route-4,rtu,detailed route,37.3,0.0,5.5,0,0,6936,,52548
