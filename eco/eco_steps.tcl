@@ -64,8 +64,12 @@ proc read_replacements {} {
 }
 read_replacements
 
-# Keep setup slack in hand for sign-off's own extraction, which read up to 8 ps less than the flow on the top.
-set eco_setup_margin 10
+# ECO repair margins on the late kit update
+# Each is the specification's floor plus what the flow's extraction reads better than sign-off's on the ECO's
+# routed layouts of release 1.0 (measure-1). Setup: floor 15 ps; the flow read 7.3 ps (slice) and 9.2 ps (top)
+# worse than sign-off, so nothing is added. Hold: floor 5 ps, and the flow read 0.1 ps better at both levels.
+set eco_setup_margin 15
+set eco_hold_margin 5.1
 
 # Read the slack of each input pin of each banned gate, as the timing before the ECO left it.
 proc read_slacks {file} {
@@ -262,7 +266,7 @@ proc report_eco_timing {stage} {
 
 # Replace the banned cells, route, repair, fill and write the layout, its netlist and parasitics.
 proc eco_round {} {
-  global block build_dir signal_layers hold_margin eco_setup_margin extraction_rules filler_cells physical_cells
+  global block build_dir signal_layers eco_hold_margin eco_setup_margin extraction_rules filler_cells physical_cells
 
   # Replace the banned cells, legalize them and route their nets again.
   remove_fillers
@@ -284,7 +288,7 @@ proc eco_round {} {
   report_eco_timing replaced
 
   # Repair setup, hold, slew and load at both corners on extracted wires.
-  repair_extracted $hold_margin $extraction_rules $eco_setup_margin
+  repair_extracted $eco_hold_margin $extraction_rules $eco_setup_margin
 
   # fill
   filler_placement $filler_cells

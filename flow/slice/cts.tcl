@@ -44,7 +44,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # repair at both corners
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_hold_to_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -28,7 +28,7 @@ puts [format "route: global route, worst slack %.1f ps, worst hold slack %.1f ps
 # repair on global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_hold_to_margin $hold_margin
 detailed_placement
 global_route -end_incremental
@@ -54,7 +54,7 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
   -output_drc $build_dir/route_drc.rpt
 
 # repair on extracted wires
-repair_extracted $hold_margin $extraction_rules
+repair_extracted $hold_margin $extraction_rules $setup_margin
 
 # Write the routed layout. Power recovery and fill follow in a stage of their own.
 write_db $build_dir/routed.odb

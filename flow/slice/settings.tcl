@@ -133,7 +133,14 @@ set routing_adjustment 0.25
 # times M5's and makes the tree look slow.
 set clock_wire_layer M5
 set clock_max_skew 40
-set hold_margin 5
+
+# repair margins
+# Each margin is the specification's floor plus what the flow's extraction reads better than sign-off's on the
+# same routed slice. Hold: floor 5 ps at FF, and the flow read +5.3 ps where sign-off read +4.6 ps on the gated
+# slice (slice-signoff-7). Setup: floor 15 ps at SS; the flow reads 7.7 ps worse than sign-off there, so it adds
+# nothing, but the margin also covers the 1.6 ps that the ECO lost at this level in release 1.0 (measure-1).
+set hold_margin 5.7
+set setup_margin 16.6
 
 # Report the mean register clock arrival at each corner, and stop where an SRAM is clocked further than the
 # window from it. The tree builder balances the SRAM clock pins with the registers, so they need no tree of
@@ -171,7 +178,7 @@ if {[info exists ::env(KIT_RULES)]} {
 # After routing, cells move to leaner masters only where setup keeps recovery_slack plus recovery_margin in
 # hand. The margin covers what sign-off's extraction reads worse than the flow's.
 set recovery_slack 15
-set recovery_margin 0
+set recovery_margin [expr {$setup_margin - $recovery_slack}]
 
 # Fill after routing with plain fillers alone, in every flavour that the rows hold. Decap cells bring M1 shapes
 # that can break spacing to the wires already there.

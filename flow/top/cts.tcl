@@ -243,7 +243,7 @@ report_worst_slack -min -digits 1
 
 # Repair at both corners, then anneal the placement once more. Without that the hold buffers crowd the rows
 # of ray_convert's division stages, and global routing overflowed there.
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_hold_to_margin $hold_margin
 buffer_bare_ports cts
 detailed_placement

@@ -196,7 +196,15 @@ set trunk_step 180.0
 set trunk_port_offset 2.0
 set clock_wire_layer M5
 set clock_max_skew 30
-set hold_margin 5
+
+# repair margins
+# Each margin is the specification's floor plus what the flow's extraction reads better than sign-off's on the
+# same routed top. Hold: floor 5 ps at FF, and the flow read +10.0 ps where sign-off read +9.4 ps on the
+# rebalanced top (top-route-3, top-timing-1). Setup: floor 15 ps at SS; the flow reads 6 to 15 ps worse than
+# sign-off there, so it adds nothing, but the margin also covers the 32.6 ps that the ECO lost at this level in
+# release 1.0 (measure-1), so that the ECO still closes.
+set hold_margin 5.6
+set setup_margin 47.6
 
 # The trees below the taps are built of LVT buffers, which are about 1.75 times slower at SS than at FF, as the
 # slice's own tree is. RVT buffers at light load are about 1.9 times slower, and an RVT tree came 9 ps late at
@@ -242,7 +250,7 @@ if {[info exists ::env(KIT_RULES)]} {
 # After routing, cells move to leaner masters only where setup keeps recovery_slack plus recovery_margin in
 # hand. The margin covers what sign-off's extraction reads worse than the flow's.
 set recovery_slack 15
-set recovery_margin 0
+set recovery_margin [expr {$setup_margin - $recovery_slack}]
 
 # Fill after routing with plain fillers alone, in every flavour that the rows hold. Decap cells bring M1 shapes
 # that can break spacing to the wires already there.
