@@ -34,16 +34,21 @@ set outside [at_mean_arrival clk]
 set port_budget [expr {0.5 * $clock_period}]
 
 # The top's registers beside the slice launch every input no earlier than its clock-to-output and spine wire
-# allow. In flat timing at FF of the routed unit (run signoff-make-1, commit fdffc96, both modes), the earliest
-# input over all eight slices came 11.6 ps after the slice's mean register clock, at scan_in[24] of u_slice_1,
-# with reset at 37.1 ps and every other input later. The slice assumes 10 ps, and flat timing holds the boundary.
-# checks/slice_input_delay.tcl (make derive-slice-input-delay) repeats the measurement.
-set input_hold_delay 10
+# allow. In flat timing at FF of the routed unit with the top's clock balanced at both corners (run
+# slice-input-delay-2, make derive-slice-input-delay, both modes), the earliest functional input over all eight
+# slices came 48.9 ps after the slice's mean register clock, at tmax_slot[4] of u_slice_5, and the earliest scan
+# input 13.7 ps after it, at scan_in[22] of u_slice_1. The slice assumes 45 ps and 12 ps, and flat timing holds
+# the boundary.
+set input_hold_delay 45
+set scan_hold_delay 12
 
-proc slice_inputs {ports} {
+proc slice_inputs {ports {hold_delay ""}} {
   upvar outside outside port_budget port_budget input_hold_delay input_hold_delay
+  if {$hold_delay eq ""} {
+    set hold_delay $input_hold_delay
+  }
   set_input_delay {*}$outside -max $port_budget $ports
-  set_input_delay {*}$outside -min $input_hold_delay $ports
+  set_input_delay {*}$outside -min $hold_delay $ports
 }
 
 proc slice_outputs {ports} {
@@ -76,5 +81,5 @@ slice_inputs [get_ports {cfg_slice[*] cfg_enable cfg_root_node[*] cfg_node_lead[
 slice_outputs [get_ports stat_*]
 
 # scan
-slice_inputs [get_ports {scan_en scan_in[*]}]
+slice_inputs [get_ports {scan_en scan_in[*]}] $scan_hold_delay
 slice_outputs [get_ports scan_out[*]]

@@ -31,11 +31,19 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
 
 # slice port budgets: half the period outside, because the top registers each port beside the slice. The top's
-# launch delivers no input earlier than 10 ps after the slice's mean register clock (0.8% of the core period),
-# as measured in flat timing at FF and derived in the slice constraints.
+# launch delivers no functional input earlier than 45 ps after the slice's mean register clock (3.6% of the core
+# period), and no scan input earlier than 12 ps (0.96%), as measured in flat timing at FF and derived in the
+# slice constraints.
 [[timing.port]]
 name = "*"
-input_pct = [0.8, 50.0]
+input_pct = [3.6, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.96, 50.0]
 output_pct = [0.0, 50.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
