@@ -64,3 +64,6 @@ clock-gating-1,rtu_slice,synthesis,-52.1,,,,,10446,,39722
 clock-gating-1,rtu,synthesis,-126.0,,,,,4876,,33665
 top-cts-3,rtu,clock tree,37.6,0.0,3.6,,,6826,,51282
 top-route-4,rtu,detailed route,37.3,0.0,5.5,0,0,6936,,52548
+slice-signoff-7,rtu_slice,sign-off (failed record),29.0,0.0,4.6,0,0,19636,60.9,43944
+slice-input-delay-2,rtu_slice,detailed route and power recovery,16.6,0.0,5.8,0,0,,,43216
+slice-input-delay-2,rtu,detailed route and power recovery,47.6,0.0,6.3,0,0,,,47009
