@@ -19,6 +19,10 @@ set_dont_use [concat $dont_use_cells [banned_cell_patterns]]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 
+# The kit's cells allow 320 ps of slew. Changed cells keep their loads under 304 ps, because sign-off read the
+# slew at loads of resized drivers up to 1.5% above the flow.
+set_max_transition 304 [current_design]
+
 # timing before recovery
 extract_parasitics -for_timing -ext_model_file $extraction_rules
 set setup_floor [expr {$recovery_slack + $recovery_margin}]
