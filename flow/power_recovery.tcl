@@ -167,7 +167,7 @@ proc limit_breakers {changed} {
 }
 
 # Put back the old master of every changed cell that drives a pin over its slew or capacitance limit. Timing
-# alone would let a net with no timed path, such as scan_en, go to the smallest driver. Returns the changes left.
+# alone would let the driver of a large net with much slack go to its smallest drive. Returns the changes left.
 proc undo_limit_misses {changed} {
   for {set round 1} {$round <= 5} {incr round} {
     set breakers [limit_breakers $changed]
