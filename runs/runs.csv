@@ -56,3 +56,5 @@ signoff-make-2,rtu_slice,sign-off by make signoff,19.8,0.0,5.4,0,0,19636,63.1,49
 signoff-make-2,rtu,sign-off by make signoff,56.3,0.0,9.7,0,0,203170,81.2,51289
 signoff-make-2,rtu_slice_eco,ECO sign-off by make signoff,18.2,0.0,8.0,0,0,19636,63.8,51102
 signoff-make-2,rtu_eco,ECO sign-off by make signoff,23.7,0.0,9.9,0,0,203170,81.3,53412
+recover-1,rtu_slice,power recovery,15.0,0.0,5.8,,0,19636,62.7,49743
+recover-1,rtu,power recovery,15.0,0.0,7.0,,0,203170,81.1,51289
