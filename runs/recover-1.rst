@@ -184,7 +184,9 @@ Sign-off's power check runs the testbench's workload on the final netlist.
 On release 1.0's slice it read 61.43 mW at TT (signoff-make-2). On the
 recovered slice as it stood before the 304 ps slew limit (``--only power -j 3
 --out build/so-power``) it read 61.40 mW (``power_mw=61.402``). The same check
-on the final layout had not ended when this was written. Leakage is a small share of the slice's power under the workload
+on the final layout (with the 304 ps limit) ended without a verdict: its
+process was gone during the workload's build, with no message in its log, and
+it was not run again. Leakage is a small share of the slice's power under the workload
 (1.04 mW, almost all of it in the SRAMs, whose own power is 50.27 mW), so the
 recovery moves the workload's power by some hundredths of a mW. It gains more
 at SS, where cell leakage is about 11 times that at TT, and in cell area.
