@@ -67,3 +67,5 @@ top-route-4,rtu,detailed route,37.3,0.0,5.5,0,0,6936,,52548
 slice-signoff-7,rtu_slice,sign-off (failed record),29.0,0.0,4.6,0,0,19636,60.9,43944
 slice-input-delay-2,rtu_slice,detailed route and power recovery,16.6,0.0,5.8,0,0,,,43216
 slice-input-delay-2,rtu,detailed route and power recovery,47.6,0.0,6.3,0,0,,,47009
+recover-1,rtu_slice,power recovery,15.0,0.0,5.8,,0,19636,62.7,49743
+recover-1,rtu,power recovery,15.0,0.0,7.0,,0,203170,81.1,51289
