@@ -136,10 +136,11 @@ set clock_max_skew 40
 
 # repair margins
 # Each margin is the specification's floor plus what the flow's extraction reads better than sign-off's on the
-# same routed slice. Hold: floor 5 ps at FF, and the flow read +5.3 ps where sign-off read +4.6 ps on the gated
-# slice (slice-signoff-7). Setup: floor 15 ps at SS; the flow reads 7.7 ps worse than sign-off there, so it adds
-# nothing, but the margin also covers the 1.6 ps that the ECO lost at this level in release 1.0 (measure-1).
-set hold_margin 5.7
+# same routed slice. Hold: floor 5 ps at FF, and the flow read +5.8 ps where sign-off read +3.6 ps on the
+# recovered slice (slice-signoff-8). Setup: floor 15 ps at SS; the flow reads 5 to 8 ps worse than sign-off
+# there, so it adds nothing, but the margin also covers the 1.6 ps that the ECO lost at this level in release
+# 1.0 (measure-1).
+set hold_margin 7.2
 set setup_margin 16.6
 
 # Report the mean register clock arrival at each corner, and stop where an SRAM is clocked further than the

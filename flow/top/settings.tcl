@@ -199,11 +199,13 @@ set clock_max_skew 30
 
 # repair margins
 # Each margin is the specification's floor plus what the flow's extraction reads better than sign-off's on the
-# same routed top. Hold: floor 5 ps at FF, and the flow read +10.0 ps where sign-off read +9.4 ps on the
-# rebalanced top (top-route-3, top-timing-1). Setup: floor 15 ps at SS; the flow reads 6 to 15 ps worse than
-# sign-off there, so it adds nothing, but the margin also covers the 32.6 ps that the ECO lost at this level in
-# release 1.0 (measure-1), so that the ECO still closes.
-set hold_margin 5.6
+# same routed top. Hold: floor 5 ps at FF. On the top's ECO of the release 1.1 candidate the flow read +5.2 ps
+# where sign-off read -5.4 ps (top-eco-signoff-3), because sign-off picks the input ports' reference register one
+# corner at a time and the flow picks one for both corners. The frozen top has the same ports and reference, so
+# its margin takes the same 10.6 ps. Setup: floor 15 ps at SS; the flow reads 6 to 15 ps worse than sign-off
+# there, so it adds nothing, but the margin also covers the 32.6 ps that the ECO lost at this level in release
+# 1.0 (measure-1), so that the ECO still closes.
+set hold_margin 15.6
 set setup_margin 47.6
 
 # The trees below the taps are built of LVT buffers, which are about 1.75 times slower at SS than at FF, as the
