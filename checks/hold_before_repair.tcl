@@ -19,9 +19,9 @@ set hold_check_stream [open $hold_check_flow_script]
 set hold_check_lines [split [read $hold_check_stream] \n]
 close $hold_check_stream
 set hold_check_first_repair [lsearch -regexp $hold_check_lines {^repair_timing }]
-set hold_check_hold_repair [lsearch -regexp $hold_check_lines {^repair_timing -hold}]
+set hold_check_hold_repair [lsearch -regexp $hold_check_lines {^(repair_timing -hold|repair_hold_to_margin)}]
 if {$hold_check_first_repair < 0 || $hold_check_hold_repair < $hold_check_first_repair} {
-  fail "no repair_timing, or no repair_timing -hold after it, in $hold_check_flow_script"
+  fail "no repair_timing, or no hold repair after it, in $hold_check_flow_script"
 }
 puts "$hold_check_name: stops $hold_check_flow_script before line [expr {$hold_check_first_repair + 1}] and before line [expr {$hold_check_hold_repair + 1}]"
 

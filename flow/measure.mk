@@ -64,9 +64,9 @@ hold-buffers:
 HOLD_COPY := $(MEASURE)/hold/copy
 hold-before-repair:
 	@rm -rf $(HOLD_COPY) && mkdir -p $(HOLD_COPY)/slice $(HOLD_COPY)/top
-	cp $(MEASURE_SLICE)/stitched.odb $(HOLD_COPY)/slice/
+	cp $(MEASURE_SLICE)/stitched.odb $(MEASURE_SLICE)/stitch_order.tsv $(HOLD_COPY)/slice/
 	@$(call hold_before_repair,slice,$(MEASURE)/hold/slice_before.log,SLICE_BUILD=$(HOLD_COPY)/slice)
-	cp $(MEASURE_TOP)/stitched.odb $(HOLD_COPY)/top/
+	cp $(MEASURE_TOP)/stitched.odb $(MEASURE_TOP)/stitch_order.tsv $(HOLD_COPY)/top/
 	@$(call hold_before_repair,top,$(MEASURE)/hold/top_before.log,TOP_BUILD=$(HOLD_COPY)/top SLICE_BUILD=$(MEASURE_SLICE))
 
 # setup at SS and hold at FF on the flow's extraction, to set against sign-off's
