@@ -22,9 +22,9 @@ set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
 set block [ord::get_db_block]
 set slices [slice_instances]
 
-# The kit's cells allow 320 ps of slew. Changed cells keep their loads under 304 ps, because sign-off read the
-# slew at loads of resized drivers up to 1.5% above the flow.
-set_max_transition 304 [current_design]
+# The kit's cells allow 320 ps of slew. Changed cells keep their loads under 288 ps, because sign-off read the
+# slew at the load of a resized driver on a 100 um net at 331 ps where the flow held it under 304 ps (top-record-1).
+set_max_transition 288 [current_design]
 
 # timing before recovery
 extract_parasitics -for_timing -ext_model_file $extraction_rules
