@@ -15,6 +15,10 @@ proc read_constraints {} {
   read_sdc $sdc_file
   free_scan_enable
   set_propagated_clock [all_clocks]
+
+  # Repair slew to 304 ps, under the kit's and the slice pins' 320 ps. Sign-off read 330 ps at a slice's scan
+  # input where this script read no miss (top-eco-record-1).
+  set_max_transition 304 [current_design]
 }
 read_constraints
 
