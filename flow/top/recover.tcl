@@ -28,6 +28,19 @@ set_max_transition 288 [current_design]
 
 # timing before recovery
 extract_parasitics -for_timing -ext_model_file $extraction_rules
+
+# Hold the cells on paths to and from the unit's ports. Their budgets count from a reference register, which
+# flat timing picks among the slices' registers as well, and there a recovered output path read -8.3 ps where
+# the top alone read +46.5 ps (flat timing of top-record-2).
+set port_cells {}
+foreach cell [concat [get_fanin -to [all_outputs] -flat -only_cells] [get_fanout -from [all_inputs -no_clocks] -flat -only_cells]] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend port_cells $inst
+  }
+}
+puts "recover: [llength $port_cells] cells on port paths held"
 set setup_floor [expr {$recovery_slack + $recovery_margin}]
 set hold_before [sta::worst_slack -min]
 report_power_line recover before slow
@@ -79,6 +92,11 @@ puts "recover: [regexp -all {violation type} [read $report]] router markers afte
 close $report
 
 puts "recover: [llength [bare_ports]] signal ports without a buffer of their own"
+
+# Free the port cells again for later steps such as the ECO.
+foreach inst $port_cells {
+  $inst setDoNotTouch 0
+}
 
 # Write the layout before extraction, which drops the router's patches.
 write_db $build_dir/final.odb
