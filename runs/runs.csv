@@ -69,3 +69,14 @@ slice-input-delay-2,rtu_slice,detailed route and power recovery,16.6,0.0,5.8,0,0
 slice-input-delay-2,rtu,detailed route and power recovery,47.6,0.0,6.3,0,0,,,47009
 recover-1,rtu_slice,power recovery,15.0,0.0,5.8,,0,19636,62.7,49743
 recover-1,rtu,power recovery,15.0,0.0,7.0,,0,203170,81.1,51289
+slice-signoff-8,rtu_slice,sign-off (stopped after timing),22.0,0.0,3.6,,,,,
+top-signoff-6,rtu,sign-off (killed by the machine),,,,,,,,
+slice-eco-signoff-3,rtu_slice,ECO sign-off (stopped after timing),16.1,0.0,3.8,,,,,
+top-eco-signoff-3,rtu,ECO sign-off (killed by the machine after timing),,,-5.4,,,,,
+slice-record-1,rtu_slice,sign-off record checks,20.1,0.0,5.1,0,0,19636,,43233
+slice-eco-record-1,rtu_slice,ECO sign-off record checks,16.1,0.0,5.5,0,0,19636,,43975
+top-record-1,rtu,sign-off record checks (failed electrical),,,,,,,,
+top-record-2,rtu,sign-off record checks,43.8,0.0,13.2,0,0,203170,,47255
+top-eco-record-1,rtu,ECO sign-off record checks (failed electrical),,,,,,,,
+top-eco-record-2,rtu,ECO sign-off record checks (failed electrical),13.0,0.0,10.0,0,0,203170,,48359
+top-eco-check-1,rtu,ECO sign-off electrical and slack,22.7,0.0,12.1,,,,,
