@@ -37,7 +37,7 @@ $(TOP)/pdn.def $(TOP)/bumps.toml &: $(TOP)/pdn.sha
 
 # pins, placement and repair at the slow corner
 $(TOP)/placed.sha: $(TOP)/pdn.def FORCE
-	$(call stamp,$(TOP)/pdn.def $(TOP_SLICE_VIEWS) $(TOP_SDC) $(TOP_SCRIPTS) flow/top/place.tcl)
+	$(call stamp,$(TOP)/pdn.def $(TOP_SLICE_VIEWS) $(TOP_SDC) $(TOP_SCRIPTS) flow/top/place.tcl flow/top/unit_pins.tcl)
 
 $(TOP)/placed.def: $(TOP)/placed.sha
 	@echo "layout: top placement"

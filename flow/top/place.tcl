@@ -22,23 +22,11 @@ set south_top [ord::dbu_to_microns [[[lindex $slices 0] getBBox] yMax]]
 set north_bottom [ord::dbu_to_microns [[[lindex $slices 1] getBBox] yMin]]
 set channel_west [ord::dbu_to_microns [[[lindex $slices 2] getBBox] xMax]]
 set channel_east [ord::dbu_to_microns [[[lindex $slices 4] getBBox] xMin]]
-set die [$block getDieArea]
-set die_width [ord::dbu_to_microns [$die xMax]]
-set die_height [ord::dbu_to_microns [$die yMax]]
 puts [format "place: spine y %.3f to %.3f, central channel x %.3f to %.3f" $south_top $north_bottom $channel_west $channel_east]
 
-# constrain the pins to their edges
-set_io_pin_constraint -pin_names [get_ports {ray_in_* node_req_* node_rsp_*}] -region left:$south_top-$north_bottom
-set_io_pin_constraint -pin_names [get_ports {leaf_* tmax_*}] -region right:$south_top-$north_bottom
-set_io_pin_constraint -pin_names [get_ports {csr_* reg_clk reg_rst_n}] -region bottom:$channel_west-$channel_east
-set_io_pin_constraint -pin_names [get_ports {scan_*}] -region top:*
-
-# Put the clock and reset at the top of the central channel, where the clock
-# runs down to the middle of the spine.
-set middle [expr {($channel_west + $channel_east) / 2}]
-place_pin -pin_name clk -layer M5 -location [list [expr {$middle - 0.5}] $die_height] -force_to_die_boundary
-place_pin -pin_name rst_n -layer M5 -location [list [expr {$middle + 0.5}] $die_height] -force_to_die_boundary
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+# Place every signal pin where release 1.0 placed it, so that the unit's abstract stays as it was. The pin
+# placer put the pins by the netlist, and the smaller netlist of release 1.1 moved 1,055 of them.
+source flow/top/unit_pins.tcl
 
 # buffer the ports
 buffer_ports

@@ -111,50 +111,8 @@ proc chain_length {points} {
   return $length
 }
 
-# Move the scan pins of the top's own chains on the north edge over their flops. Placement put them before
-# they were joined to anything. Each goes on the nearest track that keeps two pitches from every other pin
-# on its layer.
-set die_top [[$block getDieArea] yMax]
-set pin_layer [[ord::get_db_tech] findLayer $scan_pin_layer]
-set pin_pitch [$pin_layer getPitchX]
-set pin_tracks [lsort -integer [[$block findTrackGrid $pin_layer] getGridX]]
-proc place_scan_pin {port x} {
-  global block scan_pin_layer pin_layer pin_pitch pin_tracks die_top
-  set taken {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getName] eq $port} {
-      continue
-    }
-    foreach pin [$bterm getBPins] {
-      foreach box [$pin getBoxes] {
-        if {[$box yMax] == $die_top && [$box getTechLayer] eq $pin_layer} {
-          lappend taken [expr {([$box xMin] + [$box xMax]) / 2}]
-        }
-      }
-    }
-  }
-  set first [lindex $pin_tracks 0]
-  set nearest [expr {round(([ord::microns_to_dbu $x] - $first) / double($pin_pitch))}]
-  for {set step 0} {$step < [llength $pin_tracks]} {incr step} {
-    set best [expr {$first + ($nearest + ($step % 2 ? ($step + 1) / 2 : -$step / 2)) * $pin_pitch}]
-    set free 1
-    foreach other $taken {
-      if {abs($best - $other) < 2 * $pin_pitch} {
-        set free 0
-        break
-      }
-    }
-    if {$free} {
-      break
-    }
-  }
-  place_pin -pin_name $port -layer $scan_pin_layer -location [list [ord::dbu_to_microns $best] [ord::dbu_to_microns $die_top]] \
-    -force_to_die_boundary
-}
-
 # Cut each clock's flops into strips of equal flop count from west to east, one strip a chain. Each chain
-# runs south through the west half of its strip and back north through the east half, which keeps both ends
-# near its pins on the north edge.
+# runs south through the west half of its strip and back north through the east half.
 set record [open $build_dir/scan_chains.tsv w]
 puts $record "chain\tlength\tparity\tscan_in\tscan_out\tfirst\tlast\tclock"
 set order [open $build_dir/stitch_order.tsv w]
@@ -172,13 +130,9 @@ foreach {clock first_chain count shortest longer} $plan {
     set south [lsort -integer -decreasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
     set north [lsort -integer -index 2 [lrange $strip $half end]]
 
-    # put the pins over the two halves
+    # The scan pins stay where the unit's pin placement puts them.
     set scan_in "scan_in\[$chain\]"
     set scan_out "scan_out\[$chain\]"
-    set west_x [lindex $strip [expr {$half / 2}] 1]
-    set east_x [lindex $strip [expr {($half + $size) / 2}] 1]
-    place_scan_pin $scan_in [ord::dbu_to_microns $west_x]
-    place_scan_pin $scan_out [ord::dbu_to_microns $east_x]
 
     set points [concat [list [list $scan_in {*}[pin_centre $scan_in]]] $south $north \
       [list [list $scan_out {*}[pin_centre $scan_out]]]]

@@ -133,7 +133,6 @@ set scan_chain_limit 350
 set scan_clock_chains {clk 25 reg_clk 1}
 set scan_order_window 20
 set scan_buffer BUFx2_ASAP7_75t_R
-set scan_pin_layer M5
 set physical_cells {TAPCELL_ASAP7_75t_* FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
 
 # Free scan_en after the constraints are read, so that the shift paths through SI are timed and get hold
