@@ -78,7 +78,10 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
   -output_drc $build_dir/route_drc.rpt
 
 # repair on extracted wires
-repair_extracted $hold_margin $extraction_rules $setup_margin
+# Repair hold 1.1 ps above the margin. Power recovery routes the resized cells' nets again, which moved hold
+# by up to 1.1 ps on changed paths (recover-1) and by 0.2 ps on held port paths of the top.
+set routed_hold_margin [expr {$hold_margin + 1.1}]
+repair_extracted $routed_hold_margin $extraction_rules $setup_margin
 
 # Write the routed layout. Power recovery and fill follow in a stage of their own.
 write_db $build_dir/routed.odb
