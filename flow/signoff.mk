@@ -18,13 +18,14 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE)
 # Every step runs, whatever failed before it, and the target fails if any step failed. The checks build
 # nothing and read what the steps before them left.
 FROZEN_CHECKS := check-flat-timing check-reset-outputs check-slvt check-floorplan-final check-node-latency check-cells \
-  scan-shift-slice scan-shift-top
+  check-unit-pins scan-shift-slice scan-shift-top
 ECO_CHECKS := check-banned-eco check-macros-eco $(addprefix eco-,$(FROZEN_CHECKS))
-CHECK_CASES := check-commands check-commands-bad check-cells-bad check-banned-frozen-fails kit-eco-bad check-macros-bad
+CHECK_CASES := check-commands check-commands-bad check-cells-bad check-unit-pins-bad check-banned-frozen-fails kit-eco-bad \
+  check-macros-bad
 SIGNOFF_STEPS := build-slice build-top signoff-slice signoff-top $(FROZEN_CHECKS) \
   build-eco signoff-slice-eco signoff-top-eco $(ECO_CHECKS) $(CHECK_CASES)
 
-.PHONY: derive-slice-input-delay signoff build-slice build-eco signoff-slice-eco signoff-top-eco check-banned-eco \
+.PHONY: check-unit-pins check-unit-pins-bad derive-slice-input-delay signoff build-slice build-eco signoff-slice-eco signoff-top-eco check-banned-eco \
         check-macros-eco build-top signoff-slice signoff-top signoff-checks check-flat-timing \
         check-reset-outputs check-reset-outputs-bad check-slvt check-cells-bad check-commands check-commands-bad check-floorplan-final check-node-latency check-cells \
         scan-shift-top scan-shift-top-cut
@@ -196,6 +197,20 @@ check-floorplan-final:
 # node latency from the bench runs of both sign-off runs
 check-node-latency:
 	python3 checks/node_latency.py $(SLICE_RUN) $(TOP_RUN)
+
+# The unit's pins where the committed placement puts them, within 1 nm. The check must fail on a copy of the
+# top with one pin moved.
+check-unit-pins:
+	python3 checks/unit_pins.py --pins flow/top/unit_pins.tcl --def $(CHECKED_TOP)/final.def
+
+check-unit-pins-bad:
+	@mkdir -p $(CHECKS)
+	python3 checks/moved_pin_def.py $(CHECKED_TOP)/final.def $(CHECKS)/moved_pin.def
+	@if python3 checks/unit_pins.py --pins flow/top/unit_pins.tcl --def $(CHECKS)/moved_pin.def > $(CHECKS)/moved_pin.log; then \
+	  cat $(CHECKS)/moved_pin.log; echo "unit pins bad: the moved pin passed"; exit 1; \
+	fi
+	@grep -E '^unit pins: FAIL' $(CHECKS)/moved_pin.log
+	@echo "unit pins bad: the moved pin fails, as it must"
 
 # placed cells of the unit against the plan
 check-cells:
