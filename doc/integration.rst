@@ -7,16 +7,24 @@ slice holds eight SRAM macros. You place the unit, connect its pins, feed its M9
 the bump points given below, and time it with its timing views and constraints. The ports and
 their protocols are specified in the Botein-RTU interface document.
 
-Figures of the frozen design come from the whole sign-off runs slice-signoff-6 (slice) and
-top-signoff-5 (unit) on the layouts rebuilt from commit f6c2860, and from the routed layouts that
-they judged. slice-signoff-6 gave SIGNOFF PASS. top-signoff-5 passed every check but record,
-which failed only because the cell area and the setup slack had moved with the rebuild, and
-top-record-1 renewed those recorded figures. Flat timing, scan shift and the cell total of the
-unit come from frozen-checks-1 on the same layouts. Outline, pin and strap figures were computed
-from the routed DEF files by ``checks/pin_table.py``. ``make signoff`` from a clean checkout
-of commit f46af27 (signoff-make-2, release 1.0) rebuilt byte-identical DEF and GDS files at both
-levels and for both ECOs, and gave SIGNOFF PASS for all four configurations. The ECO figures are
-given with their runs under ECO onto the late kit update.
+This document describes release 1.1. Its figures come from the record runs of the release 1.1
+candidate, which ran sign-off's layout, power, timing, clock and electrical checks on each
+configuration: slice-record-1 (slice), top-record-2 (unit), slice-eco-record-1 and
+top-eco-record-2 (their ECO). After its record run the top was changed once more. Power recovery
+now leaves the cells on paths to and from the unit's ports as routing left them, and the top's
+ECO repairs slew to 288 ps. Figures of the top are therefore from before that change, and are
+marked so. signoff-make-3, ``make signoff`` from a clean checkout, gives the sign-off verdicts of
+all four configurations and the final figures of the top, and its record is
+``runs/signoff-make-3.rst``. Flat timing and clock arrivals of the unit were measured on the
+rebuilt top with the slice of slice-record-1 (``make check-flat-timing`` and ``make
+clock-arrivals``), and hold buffers were counted with ``make hold-buffers``. Outline, pin and
+strap figures were computed from the routed DEF files of the record runs by
+``checks/pin_table.py``. Release 1.0's figures are in ``runs/signoff-make-2.rst`` and
+``runs/measure-1.rst``.
+
+Release 1.1 keeps the outline, the power grid, the slice placement and the unit's port budgets
+of release 1.0. For you, it changes the positions of the unit's pins, the clock insertion delay,
+the slice's minimum input delays, the netlists and the power.
 
 Outline and pins
 ----------------
@@ -53,8 +61,8 @@ Outline and pins
 Twenty-four units take 4.92 mm2 of outline. The origin of the unit is its lower left corner, and
 every position below is measured from it. The unit's signals are routed up to M7 and its power
 mesh covers the whole outline on M8 and M9, so leave no chip wire over the unit. The top routes
-over the slices on M7 only. Signal routing in top-signoff-5 used M2 to M7 in the top, and in
-slice-signoff-6 M2 to M6 in the slice, with M1 inside the cells.
+over the slices on M7 only. Signal routing in top-record-2 used M2 to M7 in the top, and in
+slice-record-1 M2 to M6 in the slice, with M1 inside the cells.
 
 The unit's signal pins sit on all four edges, each interface together. East and west pins lie
 in the band of the spine (y 145.800 to 196.020 um) and use the horizontal layers M4 and M6.
@@ -73,12 +81,12 @@ North and south pins use the vertical layers M5 and M7.
      - 274
      - west
      - M4, M6
-     - y 146.508 to 193.168 um
+     - y 146.604 to 190.668 um
    * - node request (``node_req_``)
      - 34
      - west
      - M4, M6
-     - y 164.496 to 173.196 um
+     - y 168.780 to 173.580 um
    * - node response (``node_rsp_``)
      - 514
      - west
@@ -88,17 +96,17 @@ North and south pins use the vertical layers M5 and M7.
      - 66
      - east
      - M4, M6
-     - y 180.108 to 187.884 um
+     - y 181.520 to 187.020 um
    * - t-max update (``tmax_``)
      - 66
      - east
      - M4, M6
-     - y 145.808 to 174.480 um
+     - y 145.808 to 173.868 um
    * - register port (``csr_``)
      - 79
      - south
      - M5, M7
-     - x 295.308 to 303.468 um
+     - x 295.308 to 303.276 um
    * - ``clk``
      - 1
      - north
@@ -112,37 +120,40 @@ North and south pins use the vertical layers M5 and M7.
    * - ``reg_clk``
      - 1
      - south
-     - M5
-     - x 299.724 um
+     - M7
+     - x 299.920 um
    * - ``reg_rst_n``
      - 1
      - south
-     - M5
-     - x 298.860 um
+     - M7
+     - x 302.352 um
    * - ``scan_en``
      - 1
      - north
-     - M7
-     - x 200.720 um
+     - M5
+     - x 199.212 um
    * - ``scan_in``
      - 282
      - north
      - M5, M7
-     - x 3.756 to 576.876 um
+     - x 3.900 to 577.020 um
    * - ``scan_out``
      - 282
      - north
      - M5, M7
-     - x 7.548 to 591.804 um
+     - x 7.500 to 593.292 um
    * - ``VDD``, ``VSS``
      - 2
      - whole area
      - M9
      - see Power
 
-The top's stitching step places the scan pins of the top's own chains (26 of each kind) over
-their chains, so their positions follow the layout. Every other pin kept its place when the
-layouts were rebuilt.
+The placer sets the unit's signal pins within the range of their edge, and the top's stitching
+step places the scan pins of the top's own chains (26 of each kind) over their chains, so the pin
+positions follow the netlist and the layout. The ranges above moved by up to 4.3 um from those of
+release 1.0, and ``reg_clk``, ``reg_rst_n`` and ``scan_en`` changed layer, so take the pins from
+the abstract of the release that you build with. The top's ECO keeps every pin where the frozen
+top has it, and the routed DEF files of top-record-2 and top-eco-record-2 give the same table.
 
 Inside the unit the slices stand in two rows of four on a column pitch of 150.048 um, with
 channels of 9.918 um and a spine of 50.220 um. The north row is mirrored about the x axis, so
@@ -255,9 +266,9 @@ The specification's limit on static IR drop is 3% of the supply on each rail, sh
 inside the slice and 2.2% in the top, because the two levels' drops add. The two shares take the
 whole limit, so none of it is left to the chip. The analysis holds the bump points at the nominal
 supply, and any drop ahead of the bumps (package and chip supply network) comes on top of them.
-The measured drops leave part of the limit unspent.
+The drops measured in release 1.0 leave part of the limit unspent.
 
-.. list-table:: Static IR drop, slice-signoff-6 and top-signoff-5
+.. list-table:: Static IR drop of release 1.0, slice-signoff-6 and top-signoff-5
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -279,11 +290,72 @@ The measured drops leave part of the limit unspent.
 
 The sums are upper bounds, since the worst points of the two levels do not coincide.
 The drop is an estimate, because the macros draw the fixed 3 mW (128x64) and 5 mW (256x64) that
-the specification gives. The unit draws 502.4 mW at TT on the testbench's workload run in
-top-signoff-5 (61.4 mW a slice in slice-signoff-6), also an estimate for the same reason.
+the specification gives. The record runs of release 1.1 did not analyse the grid or the drop.
+Release 1.1 keeps the grid, the bumps and the macros' fixed power, and its slice cells draw less
+(below). signoff-make-3 gives release 1.1's drop.
+
+A slice draws 57.39 mW at TT on the testbench's workload in slice-record-1, of which 50.27 mW is
+in the SRAMs and 7.12 mW in its cells. Release 1.0 drew 61.42 mW and 11.15 mW (measure-1). The
+top's own cells drew 7.43 mW in top-record-2, before the last change to the top, so the unit
+draws about 466.6 mW, against 502.4 mW in release 1.0. These figures are estimates for the same
+reason.
+
+.. list-table:: Power at TT on the workload, mW
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - Slice, release 1.0
+     - Slice, slice-record-1
+     - Top, release 1.0
+     - Top, top-record-2
+   * - Total
+     - 61.42
+     - 57.39
+     - 11.02
+     - 7.43
+   * - SRAMs
+     - 50.27
+     - 50.27
+     - 0
+     - 0
+   * - Clock
+     - 3.63
+     - 2.67
+     - 3.31
+     - 2.63
+   * - Sequential
+     - 6.85
+     - 3.77
+     - 6.92
+     - 4.02
+   * - Combinational
+     - 0.67
+     - 0.68
+     - 0.79
+     - 0.77
+   * - of which leakage, SRAMs included
+     - 1.05
+     - 1.04
+     - 0.01
+     - 0.01
+
+The top's figures leave the slices out, because the top times and powers each slice by its
+timing view, which carries no power. Release 1.0's figures are those of measure-1. The saving is
+in the clock and sequential groups, where clock gating acts (clock-gating-1). Power recovery
+moved the workload's power by some hundredths of a mW (recover-1).
 
 Clocks and resets
 -----------------
+
+``clk`` enters at the middle of the north edge and runs down the central channel, through one
+repeater, to the middle of the spine. There it branches along the spine in an H to one node at
+each of the four slice columns. Each node drives the clock pins of the column's two slices and a
+tap for the top's registers and clock gates in that column. The trees below the taps are built
+of LVT buffers, and trim buffers ahead of each tap balance its branch against the slices'
+registers at SS and at FF, in steps of 1 to 3 ps. You therefore see one clock pin and one
+insertion delay, with the slices' registers and the top's clocked together at both corners.
+``reg_clk`` enters at the south edge and serves only the register front end.
 
 .. list-table:: Clocks
    :header-rows: 1
@@ -294,26 +366,36 @@ Clocks and resets
      - Func period
      - Shift period
      - Uncertainty, setup and hold
-     - Mean arrival at the port registers, SS, TT, FF
+     - Mean arrival at the top's registers, SS, TT, FF
    * - ``clk``
      - north, M5
      - 1.25 ns (800 MHz)
      - 10 ns
      - 38 ps, 10 ps
-     - 510.4, 367.9, 286.0 ps
+     - 502.3, 376.6, 303.0 ps
    * - ``reg_clk``
-     - south, M5
+     - south, M7
      - 10 ns, asynchronous to ``clk``
      - 10 ns
      - 300 ps, 10 ps
-     - 165.6, 120.4, 94.6 ps
+     - 138.6, 103.0, 83.4 ps
 
-The arrival figures are those of the sign-off's clock check in top-signoff-5. The slice's own
-tree adds 250.0, 180.2 and 140.9 ps at SS, TT and FF from its clock pin (slice-signoff-6), and
-the top's tree is balanced against it. Setup is signed off at SS (0.63 V, 100 C) and hold at SS
-and FF (0.77 V, 0 C), with 5% on-chip variation on cells and wires. ``clk`` enters at the middle
-of the north edge and runs down the central channel to the spine. ``reg_clk`` serves only the
-register front end at the south edge.
+The arrivals are those of sign-off's clock check in top-record-2. The later change to the top was
+made in power recovery, which changes no clock tree cell. Timed flat with every slice (``make
+clock-arrivals`` on the rebuilt top), the top's 8,306 ``clk`` registers are clocked at 499.9 ps at
+SS and 301.6 ps at FF, and the registers of every slice lie within 1.3 ps at SS and 0.9 ps at FF of
+the top registers that exchange data with that slice. In release 1.0 the slices came up to 4.2 ps
+from them at SS and 17.2 ps at FF (measure-1). Inside the unit a slice's own tree adds 222 ps at SS
+and 124 ps at FF to the arrival at its clock pin. Timed alone, the slice gives a mean arrival of
+245.9, 175.0 and 135.5 ps at SS, TT and FF (slice-record-1). With the balance at both corners, the
+scan reorder, the hold repair to its margin and the slice's new minimum input delays, the routed
+slice holds 624 hold buffers and the top 4,509, against 2,666 and 7,509 in release 1.0 (``make
+hold-buffers``, measure-1).
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C), with 5% on-chip
+variation on cells and wires. Clock gates (``rtu_clock_gate``) hold 68.4% of the slice's flops
+and 52.6% of the top's (clock-gating-1). ``scan_en`` drives their test enable, so every gated
+flop shifts in shift mode.
 
 The two clocks meet only in the register port's crossing. Its request and acknowledge levels pass
 through two-flop synchronizers (``rtu_sync``), and the words they qualify are held still. The
@@ -340,7 +422,7 @@ its clock and check no hold on it. The synchronizers are outside the scan chains
      - ``u_core_reset_sync``
      - top after 4 ``clk`` cycles, slices after 6
    * - ``reg_rst_n``
-     - south, M5
+     - south, M7
      - 16 ``reg_clk`` cycles (160 ns)
      - ``u_reg_reset_sync``
      - register front end after 4 ``reg_clk`` cycles
@@ -424,13 +506,54 @@ clock of your own flops at the unit's boundary with that arrival. Every input is
      - max delay 10 ns
      - BUFx4
 
-In func mode ``scan_en`` is held at 0 by case analysis and in shift mode at 1. The thinnest
-margin at the ports in top-signoff-5 was the setup of ``ray_in_data[176]`` into the ray port,
-+56.3 ps at SS, which is also the unit's worst setup slack. The thinnest input hold was that of
-``csr_write`` into the register front end, +13.6 ps at FF. Note that it assumes that the register
-port's inputs change no earlier than the reference clock. The worst output setup slack was
-+119.9 ps at SS (``scan_out[93]``) and the worst output hold slack +57.6 ps at FF
-(``tmax_ready``).
+In func mode ``scan_en`` is held at 0 by case analysis and in shift mode at 1. Note that the
+register port's inputs are assumed to change no earlier than the reference clock.
+
+The budgets count from a register near the mean arrival, and flat timing picks that register
+among the slices' registers too. Power recovery therefore leaves the top's cells on paths to and
+from the unit's ports as routing left them, because a port path that it had slowed met its budget
+against the top's registers but not in flat timing. That change came after top-record-2, so the
+port margins of the final top come from signoff-make-3. Flat timing of the rebuilt unit
+(``make check-flat-timing``) gives +23.0 ps of setup at SS, on a path inside a slice's box lane,
+and +5.1 ps of hold at FF, at an SRAM input of a slice. Its worst paths through a slice pin have
++48.6 ps of setup at SS (to ``scan_out[123]``) and +20.9 ps of hold at FF (from ``scan_in[61]``).
+
+Slice boundary
+~~~~~~~~~~~~~~
+
+You need the slice's own budgets only if you time or verify the unit flat. The top registers every
+slice port beside the slice, so the slice's constraints give half the period to the outside and
+count it from the slice's mean register clock. The top's registers cannot launch an input earlier
+than their clock-to-output delay and the spine wire allow, and the slice assumes that minimum, so
+that it needs no hold buffers for earlier inputs. Release 1.1 derived the minimum again from flat
+timing at FF of the routed unit, once the top's clock was balanced at both corners
+(slice-input-delay-2). Release 1.0 assumed 10 ps for every input.
+
+.. list-table:: Slice port budgets, ``constraints/rtu_slice.sdc``
+   :header-rows: 1
+   :widths: 28 20 22 30
+
+   * - Ports
+     - Maximum delay, func and shift
+     - Minimum delay
+     - Earliest input at FF, slice-input-delay-2
+   * - functional inputs
+     - 625 ps and 5 ns
+     - 45 ps (3.6% of the core period)
+     - 48.9 ps, ``tmax_slot[4]`` of ``u_slice_5``
+   * - ``scan_in``, ``scan_en``
+     - 625 ps and 5 ns
+     - 12 ps (0.96%)
+     - 13.7 ps, ``scan_in[22]`` of ``u_slice_1``
+   * - outputs
+     - 625 ps and 5 ns
+     - 0
+     -
+
+The sign-off configurations of the slice and of its ECO state the same budgets. Only the scan
+inputs come early, because the top passes them straight from its own chains. If logic of your own
+drives a slice pin, it must not change that input earlier than these delays after the slice's mean
+register clock, or the slice's hold is not covered. Flat timing of the unit checks the boundary.
 
 Scan
 ----
@@ -441,7 +564,7 @@ top to the slices. Chain c of slice s is chain 26 + 32 s + c. No chain mixes clo
 holds at most 350 flops, as the specification requires. ``scan_en`` drives the test enable of
 every clock gate as well, so gated flops shift.
 
-.. list-table:: Chains, from the chain records of the layouts of slice-signoff-6 and top-signoff-5
+.. list-table:: Chains, from the chain records of the layouts of slice-record-1 and top-record-2
    :header-rows: 1
    :widths: 28 12 16 22 22
 
@@ -479,19 +602,31 @@ every clock gate as well, so gated flops shift.
 That makes 96,047 scan flops, and a full load takes 343 shift cycles (3.43 us at 10 ns). Each
 link of a chain is taken from the inverted output of the flop ahead, so the flops at odd
 positions, counting from 0 at ``scan_in``, hold the complement of the bit shifted in, and a chain
-of parity 1 returns its bits inverted at ``scan_out``. The stitching scripts of both levels write
-the chain records (``scan_chains.tsv``, with the first and last flop of each chain) and the flop
-order (``scan_order.tsv``) into each level's build folder. A shift through every chain of the
-routed netlists was simulated in frozen-checks-1, as the Sign-off document describes (section
-Top scan shift).
+of parity 1 returns its bits inverted at ``scan_out``.
+
+The stitching step of each level links the flops by location after placement and writes the
+chain records (``scan_chains.tsv``, with the ports, length, parity and first and last flop of
+each chain) and the order as stitched (``stitch_order.tsv``). Once the clock tree is built, the
+tree step reorders each chain by clock arrival. It keeps the chain's flops and its first and
+last flop, and visits the flops from the latest clocked leaf of the tree to the earliest, so a
+link between two leaves launches late and captures early and needs fewer hold buffers
+(slice-scan-order-1). The tree step writes the final flop order (``scan_order.tsv``). The chain
+records keep their meaning, because the ports, lengths, parities and ends of the chains do not
+change. Both files are in each level's build folder. A shift through every chain of release
+1.1's routed netlists is one of the checks of signoff-make-3, as the Sign-off document describes
+(section Top scan shift). slice-scan-order-1 simulated it on the reordered slice.
 
 Hand-off views
 --------------
 
-The unit is handed over as two sets of views, one of the frozen design that slice-signoff-6 and
-top-signoff-5 judged and one after the ECO onto the late kit update. ``make handoff`` writes
-them to ``build/handoff/frozen/`` and ``build/handoff/eco/``, each with the views below for both
-levels.
+The unit is handed over as two sets of views, one of the frozen design and one after the ECO onto
+the late kit update. ``make handoff`` writes them to ``build/handoff/frozen/`` and
+``build/handoff/eco/``, each with the views below for both levels.
+
+The figures in this section come from release 1.0's hand-off run, handoff-1, on the layouts that
+slice-signoff-6, top-signoff-5 and their ECO runs judged. ``make handoff`` was not run again for
+release 1.1. Run it on release 1.1's build to get its views, whose abstract carries the pins given
+under Outline and pins.
 
 .. list-table::
    :header-rows: 1
@@ -653,27 +788,30 @@ only. The slice's constraints derate their own delays by 10% both ways (0.90 ear
 every corner, and the unit's flat timing check applies the same derate, because the top's
 constraints do not name them. Every figure that depends on these models is an estimate:
 
-.. list-table:: Estimates, slice-signoff-6
+.. list-table:: Estimates, slice-record-1
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
      - Value
    * - Worst setup slack at an SRAM input, SS
-     - +324.4 ps
+     - +77.3 ps (``ce_in`` of list bank 0)
    * - Worst hold slack at an SRAM input, FF
-     - +17.3 ps
+     - +5.1 ps (``wd_in[55]`` of ray bank 1)
    * - SRAM minimum period check
      - +1.093 ns
    * - Static IR drop and power
      - see Power
 
-Paths that start at an SRAM's read data are estimates as well, but none of them is the worst path
-to its register at SS. The slice's worst setup path (+19.8 ps at SS, from ``leaf_ready``) and
-worst hold path (+5.4 ps at FF) touch no SRAM. The SRAM input slacks were read from the
-sign-off's endpoint slacks of that run. The slice's timing views model its
-ports, which are registered on both sides of the slice boundary, so no arc in them passes
-through an SRAM. The SRAM layouts are not part of the GDS, as noted under Hand-off views.
+Paths that start at an SRAM's read data are estimates as well. Where one is the worst path to its
+register, it has at least +753.8 ps at SS. The slice's worst setup path (+20.1 ps at SS, from
+``leaf_ready``) touches no SRAM. Its worst hold path ends at an SRAM input, so the slice's hold
+slack of +5.1 ps at FF, and the same figure in flat timing of the unit, are estimates. The next
+worst hold path, at a scan input, has +6.9 ps and touches no SRAM. The slacks were read from
+sign-off's endpoint slacks of that run. Release 1.0 had +324.4 ps and +17.3 ps at the SRAM inputs
+(slice-signoff-6). The slice's timing views model its ports, which are registered on both sides of
+the slice boundary, so no arc in them passes through an SRAM. The SRAM layouts are not part of the
+GDS, as noted under Hand-off views.
 
 ECO onto the late kit update
 ----------------------------
@@ -681,25 +819,32 @@ ECO onto the late kit update
 The foundry's late update is applied by script to the installed kit, and the routed slice and top
 are changed by ECO to meet it. The update bans the weakest buffers and inverters (``BUFx2``,
 ``HB1xp67`` and ``INVxp33``) and the four-input AOI, OAI and compound gates in every flavour, as
-listed in the Botein-RTU specification (section Late kit update). It raises wire capacitance by
-8% on M1 to M4 and by 5% on M5 to M7. The ECO replaces every
-banned instance and repairs timing under the new capacitance. It keeps the outline, the macros
-and the pins, so the abstracts, the pin tables and the supply pins in this document hold for both
-sets of views. The netlists, GDS, Liberty and SPEF differ between the sets. Use the set that
-matches the kit that you build the chip with.
+listed in the Botein-RTU specification (section Late kit update). It raises wire capacitance by 8%
+on M1 to M4 and by 5% on M5 to M7. The ECO replaces every banned instance and repairs timing under
+the new capacitance. It keeps the outline, the macros and the pins, so the abstracts, the pin
+tables and the supply pins in this document hold for both sets of views. The netlists, GDS, Liberty
+and SPEF differ between the sets. Use the set that matches the kit that you build the chip with.
 
 The frozen design's scripts stay as they are, so that ``make`` rebuilds its database, and the ECO
 runs as a script on that routed database, with a sign-off configuration of its own under the same
-limits. Both sets must pass sign-off at both levels. The ECO ran as eco-layout-1 on the layouts
-that slice-signoff-6 and top-signoff-5 judged. Its scripts time each database with the router's
-extraction, first with the frozen Liberty under the new capacitance (the before figures) and
-again after the changes, while sign-off times the written views on its own extraction.
+limits. Both sets must pass sign-off at both levels. The ECO's scripts time each database with
+the router's extraction, first with the frozen Liberty under the new capacitance and again after
+the changes, while sign-off times the written views on its own extraction. The ECO repairs setup to a
+margin of 15 ps and hold to 7.3 ps in the slice and 15.6 ps in the top. Each margin is the
+specification's floor plus what the flow's extraction read better than sign-off's on the ECO of
+the release 1.1 candidate. The top's ECO also repairs slew to 288 ps, under the kit's 320 ps,
+because sign-off read 330.4 ps at ``u_slice_7/scan_in[25]`` in top-eco-record-2, where the ECO
+had repaired slew to 304 ps.
 
-The slice ECO added 1,359 cells (the second gates of 749 split four-input gates and 610 hold
-buffers), resized 3,114 and rerouted 8,329 nets, as counted by slice-eco-signoff-2. The top ECO
-added 2,123 cells, resized 9,812 and rerouted 18,427 nets, as counted by top-eco-signoff-2, so
-the top grew from 51,289 to 53,412 placed cells. The table gives each figure with the run or
-run that produced it.
+In release 1.1 the frozen slice holds 2,104 banned instances and the top 6,277 (the banned cell
+check, ``checks/banned_cells.py``, on the netlists that slice-record-1 and top-record-2 judged).
+The slice ECO resized the 1,367 ``BUFx2`` and split the 737 four-input gates in two, and the
+slice grew from 43,233 to 43,975 placed cells (slice-record-1, slice-eco-record-1). The top ECO
+resized 5,260 ``BUFx2`` and split 1,017 gates, and the top grew from 47,255 to 48,359 placed cells
+(top-record-2, top-eco-record-2). The ECO adds 4 hold buffers in the slice and 35 in the top
+(``make hold-buffers``). The table gives each figure with the run that produced it. Figures of
+the top are from before the last change to the top and to its ECO, and signoff-make-3 gives
+the final ones.
 
 .. list-table::
    :header-rows: 1
@@ -710,45 +855,50 @@ run that produced it.
      - After the ECO, slice and top
      - Rule
    * - Banned instances
-     - 3,089 (2,340 ``BUFx2``, 593 ``OAI22x1``, 142 ``AOI22x1``, 14 ``AOI211x1``) and 9,808
-       (8,046 ``BUFx2``, 1,311 ``OAI22x1``, 430 ``AOI211x1``, 21 ``AOI22x1``), eco-layout-1
-       before the changes and frozen-checks-1
-     - 0 and 0, eco-layout-1 and eco-checks-1
+     - 2,104 (1,367 ``BUFx2``, 605 ``OAI22x1``, 117 ``AOI22x1``, 15 ``AOI211x1``) and 6,277
+       (5,260 ``BUFx2``, 560 ``OAI22x1``, 429 ``AOI211x1``, 28 ``AOI22x1``), netlists of
+       slice-record-1 and top-record-2
+     - 0 and 0, netlists of slice-eco-record-1 and top-eco-record-2
      - none
    * - Wire capacitance
-     - 45.74 pF and 119.6 pF at every corner, slice-signoff-6 and top-signoff-5
-     - 49.41 pF, slice-eco-signoff-2, and 128.8 pF, top-eco-signoff-2
+     - the installed kit's extraction rules
+     - the updated kit's rules
      - 8% more on M1 to M4, 5% more on M5 to M7
    * - Setup slack, SS
-     - +19.8 ps and +56.3 ps, slice-signoff-6 and top-signoff-5. Under the new capacitance
-       +16.5 ps and +44.1 ps, eco-layout-1
-     - +18.2 ps, slice-eco-signoff-2, and +23.7 ps, top-eco-signoff-2. eco-layout-1
-       +10.9 ps and +14.5 ps
+     - +20.1 ps and +43.8 ps, slice-record-1 and top-record-2
+     - +16.1 ps and +13.0 ps, slice-eco-record-1 and top-eco-record-2
      - at least 0
    * - Hold slack, FF
-     - +5.4 ps and +9.7 ps, slice-signoff-6 and top-signoff-5. Under the new capacitance
-       +5.8 ps and +9.8 ps, eco-layout-1
-     - +8.0 ps, slice-eco-signoff-2, and +9.9 ps, top-eco-signoff-2. eco-layout-1
-       +8.1 ps and +10.0 ps
+     - +5.1 ps and +13.2 ps, slice-record-1 and top-record-2
+     - +5.5 ps and +10.0 ps, slice-eco-record-1 and top-eco-record-2
      - at least 0
+   * - Slew
+     - no pin over its limit, slice-record-1 and top-record-2
+     - no pin over in slice-eco-record-1. 330.4 ps at ``u_slice_7/scan_in[25]`` in
+       top-eco-record-2, before the repair to 288 ps
+     - at most 319.9 ps
    * - Static IR drop
-     - 0.62% and 1.98%, slice-signoff-6 and top-signoff-5
-     - 0.62%, slice-eco-signoff-2, and 1.97%, top-eco-signoff-2
+     - not run in the record runs, signoff-make-3
+     - not run in the record runs, signoff-make-3
      - at most 0.8% and 2.2%
    * - Placed cells
-     - 49,743 and 51,289, slice-signoff-6 and top-signoff-5
-     - 51,102 and 53,412, slice-eco-signoff-2 and top-eco-signoff-2
+     - 43,233 and 47,255, slice-record-1 and top-record-2
+     - 43,975 and 48,359, slice-eco-record-1 and top-eco-record-2
      -
    * - Outline and pins
      - 140.130 x 140.670 um and 600.336 x 341.820 um, 681 and 1,604 pins, routed DEF
-     - no change, by the frozen check of slice-eco-signoff-2 and top-eco-signoff-2
+     - the same outlines and pin tables from the routed DEF of the record runs. Sign-off's
+       frozen check runs in signoff-make-3
      - unchanged
    * - Macros
      - 8 SRAMs a slice, 8 slices at the places above, routed DEF
-     - the same places, eco-checks-1
+     - ``make check-macros-eco`` in signoff-make-3
      - unchanged
    * - Sign-off
-     - SIGNOFF PASS, slice-signoff-6. Every check but record, top-signoff-5, whose moved
-       figures top-record-1 renewed
-     - SIGNOFF PASS, slice-eco-signoff-2. SIGNOFF PASS, top-eco-signoff-2
+     - every group that the record runs ran passed. signoff-make-3 gives the verdicts
+     - every group passed in slice-eco-record-1, and every group but the electrical check in
+       top-eco-record-2. signoff-make-3 gives the verdicts
      - SIGNOFF PASS at both levels
+
+In release 1.0 the ECO replaced 3,089 banned instances in the slice and 9,808 in the top, and
+added 1,359 and 2,123 cells (eco-1).

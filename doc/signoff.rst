@@ -92,7 +92,8 @@ the top's constraints do not name them.
 
 Note that the port budgets count from the mean clock arrival over every register of the flat
 design, the slices' included. Port paths can therefore differ slightly from the top's own
-sign-off, which judges them against the top's registers alone.
+sign-off, which judges them against the top's registers alone. For this reason the top's power
+recovery leaves the cells on port paths as routing left them.
 
 Each session writes ``build/checks/flat/MODE_CORNER.log`` and a path report
 ``MODE_CORNER.rpt``, which lists the ten worst setup and hold paths through slice pins and the
@@ -146,7 +147,14 @@ Running sign-off
 ``make signoff`` runs these steps in order, every one whatever failed before it, and fails if
 any step failed:
 
-#. ``build-slice`` and ``build-top`` build both levels to GDS.
+#. ``build-slice`` and ``build-top`` build both levels to GDS. Each level runs synthesis,
+   floorplan, power grid, scan flop swap, placement, scan stitching, the clock tree, routing,
+   power recovery and the GDS merge, and the slice then writes its abstract and timing views for
+   the top. The clock tree step reorders each scan chain by clock arrival once the tree is
+   built, and writes the final flop order (``scan_order.tsv``).
+   Power recovery reads the routed database, moves cells with setup slack to spare to leaner
+   masters, routes what changed and writes the final layout. It keeps every clock tree cell, and
+   in the top every cell on a path to or from the unit's ports.
 #. ``signoff-slice`` and ``signoff-top`` run ``signoff run`` on each level with 12 cores and keep
    its output in ``build/checks/signoff_NAME.log``.
 #. The checks in the table above, on the frozen design.
@@ -185,43 +193,14 @@ You can point the flat timing check at other files with these variables:
 Last run
 --------
 
-The last whole run is signoff-make-2, ``make signoff`` from a clean checkout of commit f46af27
-(2 hours and 3 minutes). Every step passed, and all four configurations gave SIGNOFF PASS.
+The last whole run is signoff-make-3, ``make signoff`` from a clean checkout of release 1.1. It
+gives the sign-off verdicts of all four configurations and the results of the project's checks,
+and its table is in ``runs/signoff-make-3.rst``. Release 1.0's last whole run was signoff-make-2,
+in which every step passed and all four configurations gave SIGNOFF PASS.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 40 40
-
-   * - Check
-     - Frozen design
-     - ECO, with the updated kit
-   * - flat timing
-     - PASS, setup +27.3 ps at SS, hold +5.4 ps at FF
-     - PASS, setup +16.2 ps at SS, hold +8.0 ps at FF
-   * - four-state reset
-     - PASS, no unknown sample
-     - PASS, no unknown sample
-   * - SLVT share
-     - PASS, no SLVT cell at either level
-     - PASS, no SLVT cell at either level
-   * - floorplan
-     - PASS at both levels
-     - PASS at both levels
-   * - node latency
-     - PASS, 12 cycles
-     - PASS, 12 cycles
-   * - placed cells
-     - PASS, 8 x 49,743 + 51,289 = 449,233
-     - PASS, 8 x 51,102 + 53,412 = 462,228
-   * - slice and top scan shift
-     - PASS, 32 and 282 chains
-     - PASS, 32 and 282 chains
-   * - banned cells
-     - fails as it must, 3,089 and 9,808
-     - PASS, none
-   * - macros
-     -
-     - PASS, 8 macros unchanged at each level
-
-Each failing case (``check-commands-bad``, ``check-cells-bad``, ``check-banned-frozen-fails``,
-``kit-eco-bad``, ``check-macros-bad``) failed on its bad input, as it must.
+One target is known to miss in release 1.1 and is listed in ``signoff/pending`` as
+``check-floorplan-slice``. The synthesized cells and macros fill 53.8% of the slice's core, against
+the specification's 56 ± 2%. Release 1.1 keeps the outline of release 1.0, while clock gating
+removed 4,218 synthesized cells, and the placed slice fills 59.7%. ``check-floorplan-final``
+therefore fails on the slice's utilization, and the design is not signed off while the row stays
+in the list.

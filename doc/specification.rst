@@ -1010,16 +1010,55 @@ fails when an SRAM of the slice or a slice instance of the top differs in master
 status, location or orientation, or is found on one side only. ``make check-macros-bad`` moves
 one SRAM by a site to show that it fails.
 
+In release 1.1 the frozen slice holds 2,104 banned instances (1,367 ``BUFx2``, 605 ``OAI22x1``,
+117 ``AOI22x1`` and 15 ``AOI211x1``) and the top 6,277 (5,260 ``BUFx2``, 560 ``OAI22x1``, 429
+``AOI211x1`` and 28 ``AOI22x1``), as the banned cell check counts them in the netlists that
+slice-record-1 and top-record-2 judged. Release 1.0 held 3,089 and 9,808. The ECO resizes every
+banned buffer to a permitted drive and splits every banned four-input gate into two gates, and
+none is left in the netlists of slice-eco-record-1 and top-eco-record-2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Slice
+     - Top
+   * - Placed cells, frozen and after the ECO
+     - 43,233 and 43,975
+     - 47,255 and 48,359
+   * - Setup slack at SS after the ECO
+     - +16.1 ps
+     - +13.0 ps
+   * - Hold slack at FF after the ECO
+     - +5.5 ps
+     - +10.0 ps
+   * - ECO repair margins, setup and hold
+     - 15 ps and 7.3 ps
+     - 15 ps and 15.6 ps
+
+The placed cells and slacks are those of slice-record-1, slice-eco-record-1, top-record-2 and
+top-eco-record-2. Each ECO margin is the floor plus what the flow's extraction read better than
+sign-off's on the ECO of the release 1.1 candidate. The top's ECO also repairs slew to 288 ps,
+because sign-off read 330.4 ps at a slice's scan input (``u_slice_7/scan_in[25]``) in
+top-eco-record-2, over its limit of 319.9 ps, where the ECO had repaired to 304 ps. The top's
+figures come from before that repair, and signoff-make-3 gives the final ones.
+
 
 Cell budget
 -----------
 
 The plan sized the slice at 26,000 cells and the top at 15,000, 223,000 for the unit. The routed
-layouts counted below hold 49,743 cells a slice and 51,289 in the top, 449,233 for the unit, after
-the router's crosstalk buffering was dropped and the slice's minimum input delay was derived from
-the top's launch (section Corrected plan). Taps, end caps and fillers are counted apart. You can
-make the tables again with ``make cell-tables``, which reads the stage files named in them. Set
-``CELL_TABLES_BUILD`` to read a copy of those files instead of ``build``.
+layouts of release 1.1 hold 43,233 cells a slice and 47,255 in the top, 393,119 for the unit
+(slice-record-1, and top-record-2 before the top's last change in power recovery). Release 1.0
+held 49,743, 51,289 and 449,233. Clock gating removed most enable muxes (clock-gating-1), the hold
+repair now pads to its margin and no further (repair-margins-1), and the slice's minimum input
+delays were derived again from the top's launch (section Corrected plan). Taps, end caps and
+fillers are counted apart. The tables below come from the build of the release 1.1 candidate at
+commit d049336, which counted 43,208 routed cells a slice and 47,001 in the top before the hold
+margins were raised to their present values. You can make the tables again with ``make
+cell-tables``, which reads the stage files named in them. Set ``CELL_TABLES_BUILD`` to read a
+copy of those files instead of ``build``.
 
 By unit
 ~~~~~~~
@@ -1028,7 +1067,7 @@ Each unit instantiated in ``rtu_slice`` and ``rtu`` is synthesized alone with th
 synthesis settings, its instance's parameters and its level's clock, and its ports get half the
 period (``make unit-cells``). The plan gives no figure for a unit, so each unit's plan share is the
 level's plan in proportion to the unit's registers in the level netlist. Both levels are well over
-their plans as a whole (1.69 and 2.34 times), so most units exceed 1.5 times their share. The
+their plans as a whole (1.53 and 2.24 times), so many units exceed 1.5 times their share. The
 units above 1.5 times their share are these:
 
 .. list-table::
@@ -1055,21 +1094,10 @@ units above 1.5 times their share are these:
      - 2.68
      - Trims and releases in whole words at the bank's top (R1, R6, Traversal, section End of a
        span).
-   * - ``filter``
-     - 1.66
-     - Overflow items for refused spans (R2), leaf-queue room held for the rays in the lane (R3)
-       and the flush of partly filled words (R6).
    * - ``list_reader``
      - 1.63
      - No function left out. Its read-ahead of list words and ray records is multiplexing more
        than storage.
-   * - ``tmax_update``
-     - 1.56
-     - Generation and tag check before the write (R5, Slice units).
-   * - ``span_stack``
-     - 1.54
-     - Two pushes and a pop in one cycle, with both pointer cases decoded ahead and a registered
-       copy of the top (R2, Traversal, section Next span, pop and node request).
    * - ``node_convert``
      - 4.58
      - No function left out. Twelve FP32 to FP16 conversions with directed rounding in one stage,
@@ -1079,34 +1107,33 @@ units above 1.5 times their share are these:
      - Three reciprocals by division steps over four stages and the outward rounding of origin
        and t interval (R10, Number formats). The plan listed the reciprocals but not their cost.
    * - ``csr_registers``
-     - 2.37
+     - 2.50
      - A 32-bit counter for each event of each slice (Botein-RTU interface document, section
        Register map), the dropped response and update counters (R5), the enable bit (R12) and the
        wait after a core reset (Resets).
    * - ``node_broadcast``
      - 2.25
      - The second spine stage is built twice, once for each half of the spine (R7, Floorplan).
-   * - ``tmax_route``, ``leaf_merge``, ``ray_dispatch``
-     - 2.21, 2.17, 2.07
+   * - ``tmax_route``, ``ray_dispatch``, ``leaf_merge``
+     - 2.02, 1.95, 1.85
      - No function left out. The plan underestimated the top as a whole.
    * - ``node_latency_monitor``
      - 2.11
      - Not in the plan's units. It measures every node response for ``NODE_LATENCY_MAX``, with
        two stamps a slice (R3, Pipeline and node latency).
    * - ``skid_buffer`` (``u_ray_port``)
-     - 1.98
+     - 1.70
      - Not in the plan's units. The ray port's 272-bit skid buffer, which no finding names.
-   * - ``node_arbiter``
-     - 1.64
-     - Address echo check with its drop counter (R5) and the ready rule over both possible
-       heads of the FIFO (R3).
    * - ``csr_frontend``
      - 1.53
      - No function left out.
 
-The units synthesized alone differ from the level netlists by -1,571 cells in the slice and
-+1,364 in the top. The difference holds the level's own logic (43 and 20 registers with their
-multiplexers) and optimization across unit boundaries, which the tables cannot assign to a unit.
+Clock gating removed the enable muxes of the gated banks (clock-gating-1), which brought the span
+stack, the filter, the t-max update and the node arbiter under 1.5 times their shares (1.12, 1.25,
+1.08 and 1.41), where release 1.0 had 1.54, 1.66, 1.56 and 1.64. The units synthesized alone
+differ from the level netlists by -22 cells in the slice and +1,766 in the top. The difference
+holds the level's own logic (43 and 20 registers with their multiplexers) and optimization across
+unit boundaries, which the tables cannot assign to a unit.
 
 By back-end step
 ~~~~~~~~~~~~~~~~
@@ -1116,7 +1143,8 @@ clock gates by their RTL names, and the names that each repair gives its cells (
 ``output`` port buffers, ``load_slew`` and ``max_length`` electrical repair, ``rebuffer`` and
 ``remap`` setup repair, ``hold``, clock buffers and scan input buffers). The route stage is split
 by its log at the end of the repair on global routes. Resizing changes no count, so the tables do
-not show it.
+not show it. The power recovery after routing only resizes cells and changes their threshold
+flavour, so the final column counts the same cells as the routed design.
 
 .. include:: cell_tables.rst
 
@@ -1134,18 +1162,24 @@ Every class of cell that the back end adds serves a check or a function.
    * - Port buffers
      - Sign-off's port check asks for a buffer of its own at every port that switches.
    * - Setup repair
-     - Setup at SS with 38 ps of uncertainty and 5% OCV.
+     - Setup at SS with 38 ps of uncertainty and 5% OCV, repaired to the flow's margin of 16.6 ps
+       in the slice and 47.6 ps in the top. Each margin is the floor of 15 ps plus what the ECO onto
+       the late kit update lost at that level in release 1.0 (1.6 ps and 32.6 ps, measure-1), so
+       that the ECO still closes. The flow's extraction reads setup worse than sign-off's at both
+       levels, so it adds nothing. Section Late kit update gives the ECO's own margins.
    * - Electrical repair
      - Slew, capacitance and fanout limits of the kit.
    * - Clock tree
      - Clock slew at the registers and skew, and the balance of the top's branches with the slices'
        own trees.
    * - Hold repair
-     - Hold at FF with 10 ps of uncertainty, plus the flow's 5 ps margin, which covers the
-       difference between the flow's extraction and sign-off's (hold was +4.7 ps at the top and
-       +5.4 ps in the slice in signoff-make-1). In the top most hold buffers sit on paths from the
-       unit's input ports, whose minimum delay of 0 ps is the unit's contract with the chip, and on
-       scan shift paths. The fakeram views ask 50 ps of hold at every SRAM input.
+     - Hold at FF with 10 ps of uncertainty, repaired to the flow's margin of 7.2 ps in the slice
+       and 15.6 ps in the top and no further (repair-margins-1). Each margin is the floor of 5 ps
+       plus what the flow's extraction read better than sign-off's on the release 1.1 candidate,
+       2.2 ps in the slice and 10.6 ps in the top, where sign-off picks the reference register of
+       the input ports' budgets one corner at a time. In the top most hold buffers sit on paths
+       from the unit's input ports, whose minimum delay of 0 ps is the unit's contract with the
+       chip. The fakeram views ask 50 ps of hold at every SRAM input.
    * - Scan buffers
      - Chain links that cross the slice.
 
@@ -1155,29 +1189,32 @@ routes, 710 at placement and 532 at stitching), which no limit of this specifica
 The layout scripts now turn that buffering off. The slice padded every input for hold against a
 minimum input delay of 0 ps, although every input is launched by a top register beside the
 slice. Flat timing at FF of the routed unit (signoff-make-1) showed no input earlier than 11.6 ps
-after the slice's mean register clock, so the slice's constraints now assume 10 ps, and flat
-timing holds the boundary.
+after the slice's mean register clock, so release 1.0 assumed 10 ps. Once the top's clock was
+balanced at SS and FF, flat timing at FF showed no functional input earlier than 48.9 ps and no
+scan input earlier than 13.7 ps (slice-input-delay-2). Release 1.1 assumes 45 ps and 12 ps, and
+flat timing holds the boundary. The routed slice's hold buffers fell from 1,429 to 599 with it.
 
-=========================  ==============  ==============
-Figure                     Before          After
-=========================  ==============  ==============
-slice placed cells         50,067          49,743
-top placed cells           54,252          51,289
-unit placed cells          454,788         449,233
-=========================  ==============  ==============
+=========================  ==============  ==============  ==============
+Figure                     Before          Release 1.0     Release 1.1
+=========================  ==============  ==============  ==============
+slice placed cells         50,067          49,743          43,233
+top placed cells           54,252          51,289          47,255
+unit placed cells          454,788         449,233         393,119
+=========================  ==============  ==============  ==============
 
-The before figures are those of signoff-make-1 (commit fdffc96), the after figures those of the
-rebuild from commit f6c2860. Setup, hold and power of both are in the run records.
+The before figures are those of signoff-make-1 (commit fdffc96), and release 1.0's those of the
+rebuild from commit f6c2860. Release 1.1's come from slice-record-1 and top-record-2, the top's
+before its last change in power recovery. Setup, hold and power of each are in the run records.
 
 Corrected plan
 ~~~~~~~~~~~~~~
 
 The first estimate of about 223,000 placed cells counted one operand a plane in the box lane and
-none of the functions that the design review added, and it sized the top at 15,000 cells. The
-unit table shows 43,932 synthesized cells a slice and 35,118 in the top, and the stage table shows
-what the back end adds for the checks above: 13% in the slice and 46% in the top, where hold
-padding on the unit's input paths and setup repair on the spine's long wires dominate. The
-corrected plan is therefore the following:
+none of the functions that the design review added, and it sized the top at 15,000 cells. In
+release 1.0 the unit table showed 43,932 synthesized cells a slice and 35,118 in the top, and the
+stage table showed what the back end adds for the checks above: 13% in the slice and 46% in the
+top, where hold padding on the unit's input paths and setup repair on the spine's long wires
+dominate. The corrected plan is therefore the following:
 
 ==========================  ===============  ================
 Level                       First estimate   Corrected plan
@@ -1187,7 +1224,12 @@ Top                         15,000           51,500
 Unit (eight slices, top)    223,000          451,500
 ==========================  ===============  ================
 
-The corrected plan is 2.0 times the first estimate. The ECO onto the late kit update adds about 3%
-(the two-input halves of split four-input gates and hold buffers, section Late kit update), so the
-placed total is held to the corrected plan with a 4% allowance, 469,560 cells (``make
-check-cells``).
+The corrected plan is 2.0 times the first estimate. The ECO onto the late kit update added 2.9% in
+release 1.0 and 1.8% in release 1.1 (the two-input halves of split four-input gates and hold
+buffers, section Late kit update), so the placed total is held to the corrected plan with a 4%
+allowance, 469,560 cells (``make check-cells``).
+
+Release 1.1 stays well inside the plan. Its tables above show 39,714 synthesized cells a slice and
+33,657 in the top, and the back end adds 9% in the slice and 40% in the top. The record runs place
+393,119 cells in the unit and 400,159 after the ECO (8 x 43,975 + 48,359, slice-eco-record-1 and
+top-eco-record-2).
