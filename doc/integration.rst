@@ -22,9 +22,9 @@ strap figures were computed from the routed DEF files of the record runs by
 ``checks/pin_table.py``. Release 1.0's figures are in ``runs/signoff-make-2.rst`` and
 ``runs/measure-1.rst``.
 
-Release 1.1 keeps the outline, the power grid, the slice placement and the unit's port budgets
-of release 1.0. For you, it changes the positions of the unit's pins, the clock insertion delay,
-the slice's minimum input delays, the netlists and the power.
+Release 1.1 keeps the outline, the pins, the power grid, the slice placement and the unit's port
+budgets of release 1.0. For you, it changes the clock insertion delay, the slice's minimum input
+delays, the netlists and the power.
 
 Outline and pins
 ----------------
@@ -81,12 +81,12 @@ North and south pins use the vertical layers M5 and M7.
      - 274
      - west
      - M4, M6
-     - y 146.604 to 190.668 um
+     - y 146.508 to 193.168 um
    * - node request (``node_req_``)
      - 34
      - west
      - M4, M6
-     - y 168.780 to 173.580 um
+     - y 164.496 to 173.196 um
    * - node response (``node_rsp_``)
      - 514
      - west
@@ -96,17 +96,17 @@ North and south pins use the vertical layers M5 and M7.
      - 66
      - east
      - M4, M6
-     - y 181.520 to 187.020 um
+     - y 180.108 to 187.884 um
    * - t-max update (``tmax_``)
      - 66
      - east
      - M4, M6
-     - y 145.808 to 173.868 um
+     - y 145.808 to 174.480 um
    * - register port (``csr_``)
      - 79
      - south
      - M5, M7
-     - x 295.308 to 303.276 um
+     - x 295.308 to 303.468 um
    * - ``clk``
      - 1
      - north
@@ -120,40 +120,39 @@ North and south pins use the vertical layers M5 and M7.
    * - ``reg_clk``
      - 1
      - south
-     - M7
-     - x 299.920 um
+     - M5
+     - x 299.724 um
    * - ``reg_rst_n``
      - 1
      - south
-     - M7
-     - x 302.352 um
+     - M5
+     - x 298.860 um
    * - ``scan_en``
      - 1
      - north
-     - M5
-     - x 199.212 um
+     - M7
+     - x 200.720 um
    * - ``scan_in``
      - 282
      - north
      - M5, M7
-     - x 3.900 to 577.020 um
+     - x 3.756 to 576.876 um
    * - ``scan_out``
      - 282
      - north
      - M5, M7
-     - x 7.500 to 593.292 um
+     - x 7.548 to 591.804 um
    * - ``VDD``, ``VSS``
      - 2
      - whole area
      - M9
      - see Power
 
-The placer sets the unit's signal pins within the range of their edge, and the top's stitching
-step places the scan pins of the top's own chains (26 of each kind) over their chains, so the pin
-positions follow the netlist and the layout. The ranges above moved by up to 4.3 um from those of
-release 1.0, and ``reg_clk``, ``reg_rst_n`` and ``scan_en`` changed layer, so take the pins from
-the abstract of the release that you build with. The top's ECO keeps every pin where the frozen
-top has it, and the routed DEF files of top-record-2 and top-eco-record-2 give the same table.
+Every signal pin stands where release 1.0 put it, on the same layer, within 1 nm at the
+odd-length pins' ends. The flow places the pins from ``flow/top/unit_pins.tcl``, which
+``flow/top/pin_lock.py`` generated from release 1.0's routed top, and ``make check-unit-pins``
+holds the frozen top and its ECO to it. The scan pins of the top's own chains no longer move
+over their chains, so those chains run to fixed pins.
 
 Inside the unit the slices stand in two rows of four on a column pitch of 150.048 um, with
 channels of 9.918 um and a spine of 50.220 um. The north row is mirrored about the x axis, so
