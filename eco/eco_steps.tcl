@@ -67,11 +67,13 @@ read_replacements
 # ECO repair margins on the late kit update
 # Each is the specification's floor plus what the flow's extraction reads better than sign-off's on the ECO's
 # routed layouts. Setup: floor 15 ps; the flow read 7.3 ps (slice) and 9.2 ps (top) worse than sign-off on
-# release 1.0's ECO (measure-1), so nothing is added. Hold: floor 5 ps; on the ECO of the release 1.1 candidate
+# release 1.0's ECO (measure-1), so nothing is added in the slice, but on the top's ECO with the pins of release
+# 1.0 it read +15.8 ps where sign-off read -0.3 ps (top-eco-record-3), so the top adds 16.1 ps. Hold: floor 5 ps;
+# on the ECO of the release 1.1 candidate
 # the flow read +6.1 ps in the slice where sign-off read +3.8 ps (slice-eco-signoff-3), and +5.2 ps in the top
 # where sign-off read -5.4 ps (top-eco-signoff-3), because sign-off picks the input ports' reference register
 # one corner at a time.
-set eco_setup_margin 15
+set eco_setup_margin [dict get {rtu_slice 15 rtu 31.1} $design]
 set eco_hold_margin [dict get {rtu_slice 7.3 rtu 15.6} $design]
 
 # Read the slack of each input pin of each banned gate, as the timing before the ECO left it.

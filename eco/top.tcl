@@ -16,10 +16,10 @@ proc read_constraints {} {
   free_scan_enable
   set_propagated_clock [all_clocks]
 
-  # Repair slew to 288 ps, under the kit's and the slice pins' 320 ps. Sign-off read 330 ps at a slice's scan
-  # input both before and after this script repaired to 304 ps (top-eco-record-1, top-eco-record-2), and 315 ps
-  # at the same pin of the frozen top, where the flow held it under 288 ps (top-record-2).
-  set_max_transition 288 [current_design]
+  # Repair slew to 272 ps, under the kit's and the slice pins' 320 ps. Sign-off read 330 ps at a slice's scan
+  # input both before and after this script repaired to 304 ps (top-eco-record-1, top-eco-record-2), and 333 ps
+  # at a scan input after it repaired to 288 ps (top-eco-record-3), 16% over the script's own reading.
+  set_max_transition 272 [current_design]
 }
 read_constraints
 
