@@ -107,3 +107,33 @@ the 15,742 cells on paths to and from the unit's ports, and flat timing of the r
 The recorded figures of the top and the top ECO come from top-record-2 and top-eco-record-2,
 before these last two changes, which moved few cells. The clean ``make signoff``
 (signoff-make-3) judges them against those rows.
+
+The unit's pins, and the last round
+-----------------------------------
+
+A comparison of the routed top with release 1.0's then showed that 1,055 of the unit's 1,602
+signal pins had moved, by up to 44 um, and 500 had changed layer, because the pin placer sets
+them by the netlist. The flow now places every pin from ``flow/top/unit_pins.tcl``, generated
+from release 1.0's routed top, and ``make check-unit-pins`` holds the frozen top and its ECO to
+it within 1 nm (the odd-length pins' ends round by 1 nm). On the first build with these pins,
+power recovery stopped with hold at 15.4 ps, under the 15.6 ps margin, on held port paths that
+the new routes of resized cells had moved by 0.2 ps. The top's hold repair on extracted wires
+now aims 1.1 ps above the margin.
+
+=====================  =======================  ==========  ==========  ===========  ==========
+Run                    Result                   Setup SS    Hold FF     Cells        Power
+=====================  =======================  ==========  ==========  ===========  ==========
+top-record-3           every check passed       +23.2 ps    +13.3 ps    47,636       7.55 mW
+top-eco-record-3       electrical, slack failed -0.3 ps                              (stopped)
+top-eco-record-4       electrical failed        +0.1 ps     +12.7 ps    48,679       7.64 mW
+=====================  =======================  ==========  ==========  ===========  ==========
+
+top-eco-record-3 failed setup by 0.3 ps on a path from ``u_slice_0/leaf_valid`` into
+``u_leaf_merge``, where the ECO's own extraction read +15.8 ps, and slew at a scan input
+(333.4 ps at ``u_node_broadcast.g_copy[0].second_record[103]$_DFF_P_/SI``). The ECO then took
+a setup margin of 31.1 ps in the top and repaired slew to 272 ps. top-eco-record-4 passed
+setup by only 0.1 ps, and the same scan input still read 333.4 ps. The ECO resizes the banned
+BUFx2 slew buffer on that long scan link to BUFx3 and routes it again, and its own extraction
+reads the pin under 272 ps, so its slew repair leaves it. That miss stands in
+``signoff/pending``. The recorded figures of the top and the top ECO come from top-record-3 and
+top-eco-record-4, on the layouts that signoff-make-3 rebuilds.
