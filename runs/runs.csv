@@ -80,3 +80,6 @@ top-record-2,rtu,sign-off record checks,43.8,0.0,13.2,0,0,203170,,47255
 top-eco-record-1,rtu,ECO sign-off record checks (failed electrical),,,,,,,,
 top-eco-record-2,rtu,ECO sign-off record checks (failed electrical),13.0,0.0,10.0,0,0,203170,,48359
 top-eco-check-1,rtu,ECO sign-off electrical and slack,22.7,0.0,12.1,,,,,
+top-record-3,rtu,sign-off record checks,23.2,0.0,13.3,0,0,203170,,47636
+top-eco-record-3,rtu,ECO sign-off record checks (failed electrical and slack),-0.3,,,,,,,
+top-eco-record-4,rtu,ECO sign-off record checks (failed electrical),0.1,0.0,12.7,0,0,203170,,48679
