@@ -9,18 +9,14 @@ their protocols are specified in the Botein-RTU interface document.
 
 This document describes release 1.1. Its figures come from the record runs of the release 1.1
 candidate, which ran sign-off's layout, power, timing, clock and electrical checks on each
-configuration: slice-record-1 (slice), top-record-2 (unit), slice-eco-record-1 and
-top-eco-record-2 (their ECO). After its record run the top was changed once more. Power recovery
-now leaves the cells on paths to and from the unit's ports as routing left them, and the top's
-ECO repairs slew to 288 ps. Figures of the top are therefore from before that change, and are
-marked so. signoff-make-3, ``make signoff`` from a clean checkout, gives the sign-off verdicts of
-all four configurations and the final figures of the top, and its record is
-``runs/signoff-make-3.rst``. Flat timing and clock arrivals of the unit were measured on the
-rebuilt top with the slice of slice-record-1 (``make check-flat-timing`` and ``make
-clock-arrivals``), and hold buffers were counted with ``make hold-buffers``. Outline, pin and
-strap figures were computed from the routed DEF files of the record runs by
-``checks/pin_table.py``. Release 1.0's figures are in ``runs/signoff-make-2.rst`` and
-``runs/measure-1.rst``.
+configuration: slice-record-1 (slice), top-record-3 (unit), slice-eco-record-1 and
+top-eco-record-4 (their ECO). signoff-make-3, ``make signoff`` from a clean checkout, gives the
+sign-off verdicts of all four configurations, and its record is ``runs/signoff-make-3.rst``.
+Flat timing, clock arrivals, hold buffers and the unit's power were measured on the layouts of
+the record runs (measure-2, with ``make check-flat-timing``, ``make clock-arrivals``, ``make
+hold-buffers`` and ``make measure-power``). Outline, pin and strap figures were computed from
+the routed DEF files of the record runs by ``checks/pin_table.py``. Release 1.0's figures are in
+``runs/signoff-make-2.rst`` and ``runs/measure-1.rst``.
 
 Release 1.1 keeps the outline, the pins, the power grid, the slice placement and the unit's port
 budgets of release 1.0. For you, it changes the clock insertion delay, the slice's minimum input
@@ -61,7 +57,7 @@ Outline and pins
 Twenty-four units take 4.92 mm2 of outline. The origin of the unit is its lower left corner, and
 every position below is measured from it. The unit's signals are routed up to M7 and its power
 mesh covers the whole outline on M8 and M9, so leave no chip wire over the unit. The top routes
-over the slices on M7 only. Signal routing in top-record-2 used M2 to M7 in the top, and in
+over the slices on M7 only. Signal routing in top-record-3 used M2 to M7 in the top, and in
 slice-record-1 M2 to M6 in the slice, with M1 inside the cells.
 
 The unit's signal pins sit on all four edges, each interface together. East and west pins lie
@@ -295,9 +291,9 @@ Release 1.1 keeps the grid, the bumps and the macros' fixed power, and its slice
 
 A slice draws 57.39 mW at TT on the testbench's workload in slice-record-1, of which 50.27 mW is
 in the SRAMs and 7.12 mW in its cells. Release 1.0 drew 61.42 mW and 11.15 mW (measure-1). The
-top's own cells drew 7.43 mW in top-record-2, before the last change to the top, so the unit
-draws about 466.6 mW, against 502.4 mW in release 1.0. These figures are estimates for the same
-reason.
+top's own cells draw 7.55 mW in top-record-3, so the unit draws 466.7 mW, of which 64.50 mW is
+in cells, against 502.4 mW and 100.23 mW in release 1.0 (measure-2). After the ECO the unit draws
+467.1 mW, 64.94 mW of it in cells. These figures are estimates for the same reason.
 
 .. list-table:: Power at TT on the workload, mW
    :header-rows: 1
@@ -307,12 +303,12 @@ reason.
      - Slice, release 1.0
      - Slice, slice-record-1
      - Top, release 1.0
-     - Top, top-record-2
+     - Top, top-record-3
    * - Total
      - 61.42
      - 57.39
      - 11.02
-     - 7.43
+     - 7.55
    * - SRAMs
      - 50.27
      - 50.27
@@ -322,12 +318,12 @@ reason.
      - 3.63
      - 2.67
      - 3.31
-     - 2.63
+     - 2.75
    * - Sequential
      - 6.85
      - 3.77
      - 6.92
-     - 4.02
+     - 4.03
    * - Combinational
      - 0.67
      - 0.68
@@ -371,25 +367,25 @@ insertion delay, with the slices' registers and the top's clocked together at bo
      - 1.25 ns (800 MHz)
      - 10 ns
      - 38 ps, 10 ps
-     - 502.3, 376.6, 303.0 ps
+     - 502.5, 375.6, 301.4 ps
    * - ``reg_clk``
      - south, M7
      - 10 ns, asynchronous to ``clk``
      - 10 ns
      - 300 ps, 10 ps
-     - 138.6, 103.0, 83.4 ps
+     - 134.4, 100.8, 82.0 ps
 
-The arrivals are those of sign-off's clock check in top-record-2. The later change to the top was
-made in power recovery, which changes no clock tree cell. Timed flat with every slice (``make
-clock-arrivals`` on the rebuilt top), the top's 8,306 ``clk`` registers are clocked at 499.9 ps at
-SS and 301.6 ps at FF, and the registers of every slice lie within 1.3 ps at SS and 0.9 ps at FF of
-the top registers that exchange data with that slice. In release 1.0 the slices came up to 4.2 ps
+The arrivals are those of sign-off's clock check in top-record-3, which read 33.3 ps of clock
+skew and 10.1 ps of skew at the port registers. Timed flat with every slice (``make
+clock-arrivals``, measure-2), the top's 8,306 ``clk`` registers are clocked at 500.1 ps at SS and
+299.9 ps at FF, and the registers of every slice lie within 3.4 ps at SS and 3.5 ps at FF of the
+top registers that exchange data with that slice. In release 1.0 the slices came up to 4.2 ps
 from them at SS and 17.2 ps at FF (measure-1). Inside the unit a slice's own tree adds 222 ps at SS
 and 124 ps at FF to the arrival at its clock pin. Timed alone, the slice gives a mean arrival of
 245.9, 175.0 and 135.5 ps at SS, TT and FF (slice-record-1). With the balance at both corners, the
 scan reorder, the hold repair to its margin and the slice's new minimum input delays, the routed
-slice holds 624 hold buffers and the top 4,509, against 2,666 and 7,509 in release 1.0 (``make
-hold-buffers``, measure-1).
+slice holds 624 hold buffers and the top 4,718, 9,710 in the unit, against 28,837 in release 1.0
+(``make hold-buffers``, measure-2 and measure-1).
 
 Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C), with 5% on-chip
 variation on cells and wires. Clock gates (``rtu_clock_gate``) hold 68.4% of the slice's flops
@@ -509,13 +505,14 @@ In func mode ``scan_en`` is held at 0 by case analysis and in shift mode at 1. N
 register port's inputs are assumed to change no earlier than the reference clock.
 
 The budgets count from a register near the mean arrival, and flat timing picks that register
-among the slices' registers too. Power recovery therefore leaves the top's cells on paths to and
-from the unit's ports as routing left them, because a port path that it had slowed met its budget
-against the top's registers but not in flat timing. That change came after top-record-2, so the
-port margins of the final top come from signoff-make-3. Flat timing of the rebuilt unit
-(``make check-flat-timing``) gives +23.0 ps of setup at SS, on a path inside a slice's box lane,
-and +5.1 ps of hold at FF, at an SRAM input of a slice. Its worst paths through a slice pin have
-+48.6 ps of setup at SS (to ``scan_out[123]``) and +20.9 ps of hold at FF (from ``scan_in[61]``).
+among the slices' registers too. Power recovery in the top therefore keeps the 15,742 cells on
+paths to and from the unit's ports as routing left them, because a port path that it had slowed
+met its budget against the top's registers but read -8.3 ps in flat timing (at ``ray_in_ready``).
+In top-record-3 every port budget passed, and the port registers lie within 10.1 ps of their
+clock's mean arrival. Flat timing of the unit (``make check-flat-timing``, measure-2) gives
++23.0 ps of setup at SS, and +5.1 ps of hold at FF at an SRAM input of a slice. After the ECO it
+gives +9.6 ps of setup, on a path from ``u_slice_0/leaf_valid`` into ``u_leaf_merge``, and
++5.5 ps of hold. The check passes, but the ECO's setup misses the project's floor of 15 ps.
 
 Slice boundary
 ~~~~~~~~~~~~~~
@@ -563,7 +560,7 @@ top to the slices. Chain c of slice s is chain 26 + 32 s + c. No chain mixes clo
 holds at most 350 flops, as the specification requires. ``scan_en`` drives the test enable of
 every clock gate as well, so gated flops shift.
 
-.. list-table:: Chains, from the chain records of the layouts of slice-record-1 and top-record-2
+.. list-table:: Chains, from the chain records of the layouts of slice-record-1 and top-record-3
    :header-rows: 1
    :widths: 28 12 16 22 22
 
@@ -829,21 +826,25 @@ runs as a script on that routed database, with a sign-off configuration of its o
 limits. Both sets must pass sign-off at both levels. The ECO's scripts time each database with
 the router's extraction, first with the frozen Liberty under the new capacitance and again after
 the changes, while sign-off times the written views on its own extraction. The ECO repairs setup to a
-margin of 15 ps and hold to 7.3 ps in the slice and 15.6 ps in the top. Each margin is the
-specification's floor plus what the flow's extraction read better than sign-off's on the ECO of
-the release 1.1 candidate. The top's ECO also repairs slew to 288 ps, under the kit's 320 ps,
-because sign-off read 330.4 ps at ``u_slice_7/scan_in[25]`` in top-eco-record-2, where the ECO
-had repaired slew to 304 ps.
+margin of 15 ps in the slice and 31.1 ps in the top, and hold to 7.3 ps in the slice and 15.6 ps
+in the top. Each margin is the specification's floor plus what the flow's extraction read better
+than sign-off's on an earlier ECO of release 1.1 (eco-2). The top's ECO also repairs slew to
+272 ps, under the kit's 320 ps, because sign-off reads up to 16% more slew than the ECO's own
+extraction.
 
-In release 1.1 the frozen slice holds 2,104 banned instances and the top 6,277 (the banned cell
-check, ``checks/banned_cells.py``, on the netlists that slice-record-1 and top-record-2 judged).
-The slice ECO resized the 1,367 ``BUFx2`` and split the 737 four-input gates in two, and the
-slice grew from 43,233 to 43,975 placed cells (slice-record-1, slice-eco-record-1). The top ECO
-resized 5,260 ``BUFx2`` and split 1,017 gates, and the top grew from 47,255 to 48,359 placed cells
-(top-record-2, top-eco-record-2). The ECO adds 4 hold buffers in the slice and 35 in the top
-(``make hold-buffers``). The table gives each figure with the run that produced it. Figures of
-the top are from before the last change to the top and to its ECO, and signoff-make-3 gives
-the final ones.
+In release 1.1 the frozen slice holds 2,104 banned instances and the top 7,077 (eco-2). The
+slice ECO resized the 1,367 ``BUFx2`` and split the 737 four-input gates in two, and the slice
+grew from 43,233 to 43,975 placed cells (slice-record-1, slice-eco-record-1). The top ECO resized
+6,053 buffers and inverters and split 1,024 gates, and the top grew from 47,636 to 48,679 placed
+cells (top-record-3, top-eco-record-4). The ECO adds 4 hold buffers in the slice and 7 in the top
+(``make hold-buffers``, measure-2). The table gives each figure with the run that produced it.
+
+The top ECO passes sign-off's setup with only +0.1 ps, on the ``leaf_valid`` path above, and
+fails slew at one pin. Sign-off reads 333.4 ps at the scan input
+``u_node_broadcast.g_copy[0].second_record[103]$_DFF_P_/SI``, over the limit of 320 ps. The ECO
+resizes the banned ``BUFx2`` on that long scan link to ``BUFx3`` and routes it again, and its own
+extraction reads the pin under 272 ps, so its slew repair leaves it. The miss is listed in
+``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -854,35 +855,33 @@ the final ones.
      - After the ECO, slice and top
      - Rule
    * - Banned instances
-     - 2,104 (1,367 ``BUFx2``, 605 ``OAI22x1``, 117 ``AOI22x1``, 15 ``AOI211x1``) and 6,277
-       (5,260 ``BUFx2``, 560 ``OAI22x1``, 429 ``AOI211x1``, 28 ``AOI22x1``), netlists of
-       slice-record-1 and top-record-2
-     - 0 and 0, netlists of slice-eco-record-1 and top-eco-record-2
+     - 2,104 (1,367 ``BUFx2``, 605 ``OAI22x1``, 117 ``AOI22x1``, 15 ``AOI211x1``) and 7,077
+       (6,053 buffers and inverters, 1,024 four-input gates), eco-2
+     - 0 and 0, eco-2
      - none
    * - Wire capacitance
      - the installed kit's extraction rules
      - the updated kit's rules
      - 8% more on M1 to M4, 5% more on M5 to M7
    * - Setup slack, SS
-     - +20.1 ps and +43.8 ps, slice-record-1 and top-record-2
-     - +16.1 ps and +13.0 ps, slice-eco-record-1 and top-eco-record-2
+     - +20.1 ps and +23.2 ps, slice-record-1 and top-record-3
+     - +16.1 ps and +0.1 ps, slice-eco-record-1 and top-eco-record-4
      - at least 0
    * - Hold slack, FF
-     - +5.1 ps and +13.2 ps, slice-record-1 and top-record-2
-     - +5.5 ps and +10.0 ps, slice-eco-record-1 and top-eco-record-2
+     - +5.1 ps and +13.3 ps, slice-record-1 and top-record-3
+     - +5.5 ps and +12.7 ps, slice-eco-record-1 and top-eco-record-4
      - at least 0
    * - Slew
-     - no pin over its limit, slice-record-1 and top-record-2
-     - no pin over in slice-eco-record-1. 330.4 ps at ``u_slice_7/scan_in[25]`` in
-       top-eco-record-2, before the repair to 288 ps
-     - at most 319.9 ps
+     - no pin over its limit, slice-record-1 and top-record-3
+     - no pin over in slice-eco-record-1. One pin at 333.4 ps in top-eco-record-4
+     - at most 320 ps
    * - Static IR drop
      - not run in the record runs, signoff-make-3
      - not run in the record runs, signoff-make-3
      - at most 0.8% and 2.2%
    * - Placed cells
-     - 43,233 and 47,255, slice-record-1 and top-record-2
-     - 43,975 and 48,359, slice-eco-record-1 and top-eco-record-2
+     - 43,233 and 47,636, slice-record-1 and top-record-3
+     - 43,975 and 48,679, slice-eco-record-1 and top-eco-record-4
      -
    * - Outline and pins
      - 140.130 x 140.670 um and 600.336 x 341.820 um, 681 and 1,604 pins, routed DEF
@@ -896,7 +895,7 @@ the final ones.
    * - Sign-off
      - every group that the record runs ran passed. signoff-make-3 gives the verdicts
      - every group passed in slice-eco-record-1, and every group but the electrical check in
-       top-eco-record-2. signoff-make-3 gives the verdicts
+       top-eco-record-4. signoff-make-3 gives the verdicts
      - SIGNOFF PASS at both levels
 
 In release 1.0 the ECO replaced 3,089 banned instances in the slice and 9,808 in the top, and

@@ -93,7 +93,9 @@ the top's constraints do not name them.
 Note that the port budgets count from the mean clock arrival over every register of the flat
 design, the slices' included. Port paths can therefore differ slightly from the top's own
 sign-off, which judges them against the top's registers alone. For this reason the top's power
-recovery leaves the cells on port paths as routing left them.
+recovery leaves the 15,742 cells on port paths as routing left them. Before it did, a port path
+that it had slowed met its budget in the top's sign-off but read -8.3 ps here (at
+``ray_in_ready``).
 
 Each session writes ``build/checks/flat/MODE_CORNER.log`` and a path report
 ``MODE_CORNER.rpt``, which lists the ten worst setup and hold paths through slice pins and the
@@ -198,9 +200,18 @@ gives the sign-off verdicts of all four configurations and the results of the pr
 and its table is in ``runs/signoff-make-3.rst``. Release 1.0's last whole run was signoff-make-2,
 in which every step passed and all four configurations gave SIGNOFF PASS.
 
-One target is known to miss in release 1.1 and is listed in ``signoff/pending`` as
-``check-floorplan-slice``. The synthesized cells and macros fill 53.8% of the slice's core, against
-the specification's 56 ± 2%. Release 1.1 keeps the outline of release 1.0, while clock gating
-removed 4,218 synthesized cells, and the placed slice fills 59.7%. ``check-floorplan-final``
-therefore fails on the slice's utilization, and the design is not signed off while the row stays
-in the list.
+Two targets are known to miss in release 1.1 and are listed in ``signoff/pending``. The first is
+``check-floorplan-slice``. The synthesized cells and macros fill 53.8% of the slice's core,
+against the specification's 56 ± 2%. Release 1.1 keeps the outline of release 1.0, while clock
+gating removed 4,218 synthesized cells, and the placed slice fills 59.7%.
+``check-floorplan-final`` therefore fails on the slice's utilization.
+
+The second is slew in the top ECO (``rtu_eco:electrical:slew/*``). In top-eco-record-4 sign-off
+read 333.4 ps at the scan input ``u_node_broadcast.g_copy[0].second_record[103]$_DFF_P_/SI``,
+against the limit of 320 ps. The ECO resizes the banned ``BUFx2`` on that long scan link to
+``BUFx3`` and routes it again, and its own extraction reads the pin under the 272 ps that its
+slew repair aims at, so the repair leaves it. The same run passed setup with only +0.1 ps, and
+flat timing of the unit after the ECO reads +9.6 ps of setup, under the project's floor of
+15 ps (measure-2). The frozen top, top-record-3, passed every check that it ran, with +23.2 ps
+of setup at SS and +13.3 ps of hold at FF. The design is not signed off while a row stays in
+the list.

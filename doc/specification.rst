@@ -1011,11 +1011,10 @@ status, location or orientation, or is found on one side only. ``make check-macr
 one SRAM by a site to show that it fails.
 
 In release 1.1 the frozen slice holds 2,104 banned instances (1,367 ``BUFx2``, 605 ``OAI22x1``,
-117 ``AOI22x1`` and 15 ``AOI211x1``) and the top 6,277 (5,260 ``BUFx2``, 560 ``OAI22x1``, 429
-``AOI211x1`` and 28 ``AOI22x1``), as the banned cell check counts them in the netlists that
-slice-record-1 and top-record-2 judged. Release 1.0 held 3,089 and 9,808. The ECO resizes every
-banned buffer to a permitted drive and splits every banned four-input gate into two gates, and
-none is left in the netlists of slice-eco-record-1 and top-eco-record-2.
+117 ``AOI22x1`` and 15 ``AOI211x1``) and the top 7,077 (6,053 buffers and inverters and 1,024
+four-input gates), as the ECO counts them (eco-2). Release 1.0 held 3,089 and 9,808. The ECO
+resizes every banned buffer to a permitted drive and splits every banned four-input gate into two
+gates, and none is left after it.
 
 .. list-table::
    :header-rows: 1
@@ -1026,34 +1025,37 @@ none is left in the netlists of slice-eco-record-1 and top-eco-record-2.
      - Top
    * - Placed cells, frozen and after the ECO
      - 43,233 and 43,975
-     - 47,255 and 48,359
+     - 47,636 and 48,679
    * - Setup slack at SS after the ECO
      - +16.1 ps
-     - +13.0 ps
+     - +0.1 ps
    * - Hold slack at FF after the ECO
      - +5.5 ps
-     - +10.0 ps
+     - +12.7 ps
    * - ECO repair margins, setup and hold
      - 15 ps and 7.3 ps
-     - 15 ps and 15.6 ps
+     - 31.1 ps and 15.6 ps
 
-The placed cells and slacks are those of slice-record-1, slice-eco-record-1, top-record-2 and
-top-eco-record-2. Each ECO margin is the floor plus what the flow's extraction read better than
-sign-off's on the ECO of the release 1.1 candidate. The top's ECO also repairs slew to 288 ps,
-because sign-off read 330.4 ps at a slice's scan input (``u_slice_7/scan_in[25]``) in
-top-eco-record-2, over its limit of 319.9 ps, where the ECO had repaired to 304 ps. The top's
-figures come from before that repair, and signoff-make-3 gives the final ones.
+The placed cells and slacks are those of slice-record-1, slice-eco-record-1, top-record-3 and
+top-eco-record-4. Each ECO margin is the floor plus what the flow's extraction read better than
+sign-off's on an earlier ECO of release 1.1. The top's ECO also repairs slew to 272 ps, because
+sign-off reads up to 16% more slew than the ECO's own extraction. Even so, the top ECO passes
+sign-off's setup with only +0.1 ps, on a path from ``u_slice_0/leaf_valid`` into
+``u_leaf_merge``, and flat timing of the unit after the ECO reads +9.6 ps on the same path, under
+the floor of 15 ps. Sign-off also reads 333.4 ps of slew at one scan input
+(``u_node_broadcast.g_copy[0].second_record[103]$_DFF_P_/SI``), over its limit of 320 ps, where
+the ECO's own extraction reads under 272 ps. That miss is listed in ``signoff/pending``.
 
 
 Cell budget
 -----------
 
 The plan sized the slice at 26,000 cells and the top at 15,000, 223,000 for the unit. The routed
-layouts of release 1.1 hold 43,233 cells a slice and 47,255 in the top, 393,119 for the unit
-(slice-record-1, and top-record-2 before the top's last change in power recovery). Release 1.0
-held 49,743, 51,289 and 449,233. Clock gating removed most enable muxes (clock-gating-1), the hold
-repair now pads to its margin and no further (repair-margins-1), and the slice's minimum input
-delays were derived again from the top's launch (section Corrected plan). Taps, end caps and
+layouts of release 1.1 hold 43,233 cells a slice and 47,636 in the top, 393,500 for the unit
+(slice-record-1 and top-record-3). Release 1.0 held 49,743, 51,289 and 449,233. Clock gating
+removed most enable muxes (clock-gating-1), the hold repair now pads to its margin and no further
+(repair-margins-1), and the slice's minimum input delays were derived again from the top's
+launch (section Corrected plan). Taps, end caps and
 fillers are counted apart. The tables below come from the build of the release 1.1 candidate at
 commit d049336, which counted 43,208 routed cells a slice and 47,001 in the top before the hold
 margins were raised to their present values. You can make the tables again with ``make
@@ -1165,8 +1167,10 @@ Every class of cell that the back end adds serves a check or a function.
      - Setup at SS with 38 ps of uncertainty and 5% OCV, repaired to the flow's margin of 16.6 ps
        in the slice and 47.6 ps in the top. Each margin is the floor of 15 ps plus what the ECO onto
        the late kit update lost at that level in release 1.0 (1.6 ps and 32.6 ps, measure-1), so
-       that the ECO still closes. The flow's extraction reads setup worse than sign-off's at both
-       levels, so it adds nothing. Section Late kit update gives the ECO's own margins.
+       that the ECO still closes. The flow's extraction reads setup 3.6 ps worse than sign-off's
+       in the slice. In the top it reads 24.4 ps better (measure-2), because power recovery
+       spends every path's slack down to the flow's floor, and release 1.1 does not add that to
+       the margin. Section Late kit update gives the ECO's own margins.
    * - Electrical repair
      - Slew, capacitance and fanout limits of the kit.
    * - Clock tree
@@ -1177,9 +1181,11 @@ Every class of cell that the back end adds serves a check or a function.
        and 15.6 ps in the top and no further (repair-margins-1). Each margin is the floor of 5 ps
        plus what the flow's extraction read better than sign-off's on the release 1.1 candidate,
        2.2 ps in the slice and 10.6 ps in the top, where sign-off picks the reference register of
-       the input ports' budgets one corner at a time. In the top most hold buffers sit on paths
-       from the unit's input ports, whose minimum delay of 0 ps is the unit's contract with the
-       chip. The fakeram views ask 50 ps of hold at every SRAM input.
+       the input ports' budgets one corner at a time. The top's repair on extracted wires aims
+       1.1 ps higher, because the new routes of power recovery moved held paths by 0.2 ps. In the
+       top most hold buffers sit on paths from the unit's input ports, whose minimum delay of 0 ps
+       is the unit's contract with the chip. The fakeram views ask 50 ps of hold at every SRAM
+       input.
    * - Scan buffers
      - Chain links that cross the slice.
 
@@ -1198,13 +1204,13 @@ flat timing holds the boundary. The routed slice's hold buffers fell from 1,429 
 Figure                     Before          Release 1.0     Release 1.1
 =========================  ==============  ==============  ==============
 slice placed cells         50,067          49,743          43,233
-top placed cells           54,252          51,289          47,255
-unit placed cells          454,788         449,233         393,119
+top placed cells           54,252          51,289          47,636
+unit placed cells          454,788         449,233         393,500
 =========================  ==============  ==============  ==============
 
 The before figures are those of signoff-make-1 (commit fdffc96), and release 1.0's those of the
-rebuild from commit f6c2860. Release 1.1's come from slice-record-1 and top-record-2, the top's
-before its last change in power recovery. Setup, hold and power of each are in the run records.
+rebuild from commit f6c2860. Release 1.1's come from slice-record-1 and top-record-3. Setup,
+hold and power of each are in the run records.
 
 Corrected plan
 ~~~~~~~~~~~~~~
@@ -1230,6 +1236,6 @@ buffers, section Late kit update), so the placed total is held to the corrected 
 allowance, 469,560 cells (``make check-cells``).
 
 Release 1.1 stays well inside the plan. Its tables above show 39,714 synthesized cells a slice and
-33,657 in the top, and the back end adds 9% in the slice and 40% in the top. The record runs place
-393,119 cells in the unit and 400,159 after the ECO (8 x 43,975 + 48,359, slice-eco-record-1 and
-top-eco-record-2).
+33,657 in the top, and the back end adds 9% in the slice and 42% in the top. The record runs place
+393,500 cells in the unit and 400,479 after the ECO (8 x 43,975 + 48,679, slice-eco-record-1 and
+top-eco-record-4).
