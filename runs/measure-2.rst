@@ -91,7 +91,16 @@ u_slice_7  277.2     +0.4      177.8     +1.6
 =========  ========  ========  ========  ========
 
 Every slice's registers lie within 3.5 ps of the top registers that they exchange data with, at
-both corners, against +13 to +17 ps at FF in release 1.0. The slice's own tree is 222 ps at SS
+both corners, against +13 to +17 ps at FF in release 1.0. After the ECO (the ECO's record runs with the updated
+kit's views) the slices lie within 3.9 ps at SS, but two exceed the limit at FF by a little:
+
+.. code-block:: text
+
+   clock arrivals SS: PASS, every slice within 5 ps of its top registers, largest difference +3.9 ps
+   clock arrivals FF: FAIL, 2 of 8 slices differ from their top registers by more than 5 ps: u_slice_4 +5.2 ps, u_slice_5 +5.1 ps
+
+The ECO resizes the top's banned buffers but keeps its clock tree, and the update's heavier
+wires move the top's registers against the slices by about 2 ps at FF. The slice's own tree is 222 ps at SS
 and 124 ps at FF, against 247 and 140 ps.
 
 Flow against sign-off
