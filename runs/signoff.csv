@@ -9,7 +9,7 @@ rtu,exceptions,9
 rtu,hold_slack_ns,0.013276
 rtu,max_delays_ns,11.25
 rtu,period_ns,1.25
-rtu,power_mw,7.55035
+rtu,power_mw,466.671
 rtu,setup_slack_ns,0.023204
 rtu,synth_cells,33657
 rtu,timed_endpoints,43254
