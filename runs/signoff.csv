@@ -24,7 +24,7 @@ rtu_eco,exceptions,9
 rtu_eco,hold_slack_ns,0.012711
 rtu_eco,max_delays_ns,11.25
 rtu_eco,period_ns,1.25
-rtu_eco,power_mw,7.63579
+rtu_eco,power_mw,467.11
 rtu_eco,setup_slack_ns,0.000139
 rtu_eco,synth_cells,34668
 rtu_eco,timed_endpoints,43254
