@@ -83,3 +83,7 @@ top-eco-check-1,rtu,ECO sign-off electrical and slack,22.7,0.0,12.1,,,,,
 top-record-3,rtu,sign-off record checks,23.2,0.0,13.3,0,0,203170,,47636
 top-eco-record-3,rtu,ECO sign-off record checks (failed electrical and slack),-0.3,,,,,,,
 top-eco-record-4,rtu,ECO sign-off record checks (failed electrical),0.1,0.0,12.7,0,0,203170,,48679
+signoff-make-3,rtu_slice,sign-off by make signoff,20.1,0.0,5.1,0,0,19636,,43233
+signoff-make-3,rtu,sign-off by make signoff (failed record),23.2,0.0,13.3,0,0,203170,,47636
+signoff-make-3,rtu_slice_eco,ECO sign-off by make signoff,16.1,0.0,5.5,0,0,19636,,43975
+signoff-make-3,rtu_eco,ECO sign-off by make signoff (failed record; electrical open),0.1,0.0,12.7,0,0,203170,,48679
