@@ -87,3 +87,5 @@ signoff-make-3,rtu_slice,sign-off by make signoff,20.1,0.0,5.1,0,0,19636,,43233
 signoff-make-3,rtu,sign-off by make signoff (failed record),23.2,0.0,13.3,0,0,203170,,47636
 signoff-make-3,rtu_slice_eco,ECO sign-off by make signoff,16.1,0.0,5.5,0,0,19636,,43975
 signoff-make-3,rtu_eco,ECO sign-off by make signoff (failed record; electrical open),0.1,0.0,12.7,0,0,203170,,48679
+top-signoff-7,rtu,sign-off after the renewed record,23.2,0.0,13.3,0,0,203170,,47636
+top-eco-signoff-5,rtu,ECO sign-off after the renewed record (electrical open),0.1,0.0,12.7,0,0,203170,,48679

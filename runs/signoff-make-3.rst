@@ -154,3 +154,17 @@ Figures
      - +9.6 ps, +5.5 ps
 
 Power, IR drop and paths through the SRAMs rest on typical-only SRAM views and are estimates.
+
+Reruns after the renewed figure
+-------------------------------
+
+With the power figures renewed, the whole sign-off of the top and of the top ECO ran again on
+the same build of the clean clone, at 8 and 6 cores side by side:
+
+.. code-block:: text
+
+   SIGNOFF PASS rtu: 31 passed; not applicable: frozen, antenna, faults                       (top-signoff-7)
+   SIGNOFF OPEN rtu_eco (not signed off): 31 passed; open: electrical; not applicable: antenna, faults   (top-eco-signoff-5)
+
+These reruns are not a clean ``make signoff``. The top ECO stays open on the slew item listed in
+``signoff/pending``.
