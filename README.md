@@ -58,7 +58,7 @@ figures stand beside them.
 | Scan chains of at most 350 flops, unchanged | longest 343 | longest 343 | the same chains | scan records | yes |
 | Coverage unchanged or better | slice 99.7%, 99.7%; top 99.5%, 99.2% | the same | the same | clock-gating-1, local CI | yes |
 | Mutants unchanged or better | slice 27 of 30, 15 of 20; top 27 of 30, 18 of 20 | slice 26 of 30, 16 of 20; top 26 of 30, 18 of 20 | the same | clock-gating-1, local CI | no: one mutant fewer of 30 at each level, control mutants equal or better |
-| SIGNOFF PASS at all four configurations and every own check passing, from a clean `make signoff` | signoff-make-2 | slice PASS, top FAIL on its record alone | slice PASS, top FAIL on its record, one slew open | signoff-make-3 | no |
+| SIGNOFF PASS at all four configurations and every own check passing, from a clean `make signoff` | signoff-make-2 | slice PASS, top FAIL on its record alone (PASS in the rerun top-signoff-7) | slice PASS, top FAIL on its record, one slew open (OPEN in the rerun top-eco-signoff-5) | signoff-make-3 | no |
 
 The ECO rows of the setup target miss. Power recovery spends the top's slack down to the flow's
 floor, and on those paths the flow's extraction now reads setup 24 to 32 ps better than
