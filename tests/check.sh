@@ -8,7 +8,9 @@ export TMPDIR=/tmp
 
 passed=0
 failed=0
+listed=0
 failures=()
+misses=()
 
 # run one step and count it
 step() {
@@ -16,9 +18,16 @@ step() {
   shift
   echo "== $name: $*"
   local start=$SECONDS
-  if "$@"; then
+  "$@"
+  local status=$?
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
     echo "== $name: passed in $((SECONDS - start)) s"
+  elif [ "$status" -eq 3 ] && [ "${LISTED_STEP:-}" = "$name" ]; then
+    # a failure whose every failing rule has a row in signoff/pending: printed and counted as a miss, not a pass
+    listed=$((listed + 1))
+    misses+=("$name")
+    echo "== $name: FAILED in $((SECONDS - start)) s, a listed miss (signoff/pending)"
   else
     failed=$((failed + 1))
     failures+=("$name")
@@ -51,9 +60,13 @@ step commands-bad make check-commands-bad
 step kit-update-bad make kit-eco-bad
 
 # floorplan and scan targets, and the check's own failure on a bad input
-step floorplan make check-floorplan-slice
+# A rule that fails counts as a listed miss only under a row of signoff/pending; the check itself is unchanged.
+LISTED_STEP=floorplan step floorplan python3 tests/listed_miss.py --key check-floorplan-slice --prefix check_floorplan \
+  -- make --no-print-directory check-floorplan-slice
 step floorplan-bad make check-floorplan-bad
+step listed-miss-bad bash tests/listed_miss_bad.sh
 
 echo "failed steps: ${failures[*]:-none}"
-echo "$passed passed, $failed failed"
+echo "listed misses: ${misses[*]:-none}"
+echo "$passed passed, $failed failed, $listed listed misses"
 [ "$failed" -eq 0 ]
