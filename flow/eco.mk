@@ -77,14 +77,37 @@ $(ECO_TOP)/slacks.tsv: $(ECO_TOP)/before.sha
 	$(call layout,eco/before.tcl,$(ECO_TOP)/before.log,ECO_LEVEL=top ECO_FROZEN=$(TOP) TOP_BUILD=$(ECO_TOP) \
 	  KIT_RULES=$(KIT_ECO_RULES) KIT_RC=$(KIT_ECO_SET_RC))
 
-# top ECO on the routed database, with the ECO slice's views
+# Top ECO on the routed database, with the ECO slice's views, in two rounds. The first replaces the banned
+# cells and repairs on the flow's extraction; the second repairs on sign-off's parasitics of the first
+# round's layout (eco/top_round.tcl says why).
+ECO_ROUND1 := $(ECO_TOP)/round1
 $(ECO_TOP)/eco.sha: $(ECO_TOP)/slacks.tsv $(ECO_SLICE_VIEWS) FORCE
 	$(call stamp,$(TOP)/final.def $(ECO_TOP)/slacks.tsv $(ECO_SLICE_VIEWS) $(KIT_ECO_LOG) $(TOP_SDC) $(TOP_SCRIPTS) \
 	  $(ECO_SCRIPTS) eco/top.tcl)
 
-$(ECO_TOP)/final.def $(ECO_TOP)/final.v &: $(ECO_TOP)/eco.sha
-	@echo "eco: top"
-	$(call layout,eco/top.tcl,$(ECO_TOP)/eco.log,$(ECO_KIT) ECO_FROZEN=$(TOP) TOP_BUILD=$(ECO_TOP) \
+$(ECO_ROUND1)/final.def &: $(ECO_TOP)/eco.sha
+	@echo "eco: top, first round"
+	@mkdir -p $(ECO_ROUND1)
+	cp $(ECO_TOP)/slacks.tsv $(ECO_ROUND1)/
+	$(call layout,eco/top.tcl,$(ECO_ROUND1)/eco.log,$(ECO_KIT) ECO_FROZEN=$(TOP) TOP_BUILD=$(ECO_ROUND1) \
+	  SLICE_BUILD=$(ECO_SLICE) LAYOUT_THREADS=$(TOP_BACKEND_THREADS))
+
+# sign-off's parasitics of the first round's layout, from sign-off's own extraction alone
+$(ECO_ROUND1)/signoff/parasitics/SS.spef $(ECO_ROUND1)/signoff/parasitics/FF.spef &: $(ECO_ROUND1)/final.def
+	@echo "eco: sign-off's parasitics of the first round"
+	signoff run signoff/rtu_eco.toml -D eco_top=$(ECO_ROUND1) --only parasitics --out $(ECO_ROUND1)/signoff \
+	  > $(ECO_ROUND1)/signoff.log 2>&1 || { tail -20 $(ECO_ROUND1)/signoff.log; exit 1; }
+	grep -E '^(PASS|FAIL|SIGNOFF)' $(ECO_ROUND1)/signoff.log
+
+$(ECO_TOP)/round.sha: $(ECO_ROUND1)/signoff/parasitics/SS.spef FORCE
+	$(call stamp,$(ECO_ROUND1)/final.def $(ECO_ROUND1)/signoff/parasitics/SS.spef \
+	  $(ECO_ROUND1)/signoff/parasitics/FF.spef $(ECO_SLICE_VIEWS) $(KIT_ECO_LOG) $(TOP_SDC) $(TOP_SCRIPTS) \
+	  $(ECO_SCRIPTS) eco/top_round.tcl)
+
+$(ECO_TOP)/final.def $(ECO_TOP)/final.v &: $(ECO_TOP)/round.sha
+	@echo "eco: top, second round on sign-off's parasitics"
+	$(call layout,eco/top_round.tcl,$(ECO_TOP)/round.log,$(ECO_KIT) TOP_BUILD=$(ECO_TOP) \
+	  ECO_ROUND_IN=$(ECO_ROUND1) ECO_ROUND_PARASITICS=$(ECO_ROUND1)/signoff/parasitics \
 	  SLICE_BUILD=$(ECO_SLICE) LAYOUT_THREADS=$(TOP_BACKEND_THREADS))
 	cp $(TOP)/scan_chains.tsv $(TOP)/scan_order.tsv $(ECO_TOP)/
 

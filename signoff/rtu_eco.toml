@@ -7,8 +7,13 @@ design = "design.json"
 # make eco-synth proves that netlist equal to the RTL.
 [files]
 synth = "build/eco/synth/rtu.v"
-def = "build/eco/top/final.def"
-gds = "build/eco/top/final.gds"
+def = "$eco_top/final.def"
+gds = "$eco_top/final.gds"
+
+# The ECO's layout folder. The ECO's second round reads sign-off's parasitics of its first round's layout,
+# with -D eco_top=build/eco/top/round1 --only parasitics.
+[vars]
+eco_top = "build/eco/top"
 
 # the late kit update: banned cells gone from the Liberty, wire capacitance scaled in the extraction rules
 [[corner]]
