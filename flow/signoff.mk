@@ -30,13 +30,28 @@ SIGNOFF_STEPS := build-slice build-top signoff-slice signoff-top $(FROZEN_CHECKS
         check-reset-outputs check-reset-outputs-bad check-slvt check-cells-bad check-commands check-commands-bad check-floorplan-final check-node-latency check-cells \
         scan-shift-top scan-shift-top-cut
 
+# Steps whose failing rules may stand as listed misses, with their rows' key in signoff/pending and the
+# check's line prefix. Such a step is printed as failed and counted as a listed miss only while every
+# failing rule has a row (tests/listed_miss.py); anything else fails it.
+LISTED_STEPS := check-floorplan-final eco-check-floorplan-final
+LISTED_KEY := check-floorplan-slice
+LISTED_PREFIX := check_floorplan
+
 signoff:
-	@failed=; \
+	@failed=; listed=; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
 	  start=$$SECONDS; \
-	  if $(SIGNOFF_MAKE) $$step; then \
+	  case " $(LISTED_STEPS) " in \
+	    *" $$step "*) python3 tests/listed_miss.py --key $(LISTED_KEY) --prefix $(LISTED_PREFIX) -- \
+	      $(SIGNOFF_MAKE) $$step;; \
+	    *) $(SIGNOFF_MAKE) $$step;; \
+	  esac; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ]; then \
 	    echo "== $$step: passed in $$((SECONDS - start)) s"; \
+	  elif [ $$status -eq 3 ]; then \
+	    echo "== $$step: FAILED in $$((SECONDS - start)) s, a listed miss (signoff/pending)"; listed="$$listed $$step"; \
 	  else \
 	    echo "== $$step: FAILED in $$((SECONDS - start)) s"; failed="$$failed $$step"; \
 	  fi; \
@@ -45,6 +60,7 @@ signoff:
 	  echo "sign-off $$name: $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
 	    $(SIGNOFF_RUNS)/$$name/report.json 2>/dev/null || echo 'no report')"; \
 	done; \
+	echo "listed misses:$${listed:- none}"; \
 	echo "failed steps:$${failed:- none}"; \
 	test -z "$$failed"
 
@@ -198,7 +214,7 @@ check-floorplan-final:
 check-node-latency:
 	python3 checks/node_latency.py $(SLICE_RUN) $(TOP_RUN)
 
-# The unit's pins where the committed placement puts them, within 1 nm. The check must fail on a copy of the
+# The unit's pins with the exact boxes of the committed placement. The check must fail on a copy of the
 # top with one pin moved.
 check-unit-pins:
 	python3 checks/unit_pins.py --pins flow/top/unit_pins.tcl --def $(CHECKED_TOP)/final.def

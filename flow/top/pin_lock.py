@@ -34,6 +34,9 @@ def main():
         pin = name.replace("[", "\\[").replace("]", "\\]")
         lines.append(f"place_pin -pin_name {pin} -layer {layer} -location {{{centre_x:.4f} {centre_y:.4f}}} "
                      f"-pin_size {{{width:.4f} {height:.4f}}}")
+        # place_pin rounds a centre that falls on a half unit, which put pins of odd size 1 nm outside the
+        # die: give each pin its exact shape, in database units.
+        lines.append(f"lock_pin_shape {pin} {layer} {x + int(x1)} {y + int(y1)} {x + int(x2)} {y + int(y2)}")
         count += 1
     with open(output, "w") as stream:
         stream.write("\n".join(lines) + "\n")

@@ -83,6 +83,23 @@ proc set_wire_values {} {
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
+# Give a placed pin its exact shape, in database units: one box on one layer.
+proc lock_pin_shape {name layer x1 y1 x2 y2} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "pins: no pin $name"
+  }
+  set bpins [$bterm getBPins]
+  if {[llength $bpins] != 1} {
+    error "pins: $name has [llength $bpins] pin shapes, not one"
+  }
+  set status [[lindex $bpins 0] getPlacementStatus]
+  odb::dbBPin_destroy [lindex $bpins 0]
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
+  $bpin setPlacementStatus $status
+}
+
 # slices by number, taken from the instance name
 proc slice_instances {} {
   set found {}
