@@ -89,3 +89,9 @@ signoff-make-3,rtu_slice_eco,ECO sign-off by make signoff,16.1,0.0,5.5,0,0,19636
 signoff-make-3,rtu_eco,ECO sign-off by make signoff (failed record; electrical open),0.1,0.0,12.7,0,0,203170,,48679
 top-signoff-7,rtu,sign-off after the renewed record,23.2,0.0,13.3,0,0,203170,,47636
 top-eco-signoff-5,rtu,ECO sign-off after the renewed record (electrical open),0.1,0.0,12.7,0,0,203170,,48679
+eco-diag-1,rtu,ECO top of 233b0f4 timed on the flow's extraction and on sign-off's parasitics,32.5,,,,,,,
+eco-round-1,rtu,second ECO round tried on the ECO top of 233b0f4 (sign-off parasitics slack electrical),43.9,0.0,15.6,,,,,
+top-pins-1,rtu,top rebuilt with exact pin boxes (flow's reading after power recovery),47.6,0.0,13.1,0,0,,,
+eco-3,rtu,ECO of the rebuilt top: first round then the second on sign-off's parasitics (round's reading),19.1,0.0,12.7,,0,,,
+top-record-4,rtu,record run of the rebuilt top,3.0,0.0,10.1,0,0,203170,81.0,47270
+top-eco-record-5,rtu,record run of the top ECO with its second round,18.7,0.0,6.8,0,0,203170,81.1,48309

@@ -67,11 +67,18 @@ Own checks
 ----------
 
 ``check-floorplan-final`` failed at both levels of checks, frozen and ECO, on the slice's
-outline utilization alone, which is listed in ``signoff/pending``:
+outline utilization, which is listed in ``signoff/pending``, and on the top's pin sides, which
+this record first left out:
 
 .. code-block:: text
 
    check_floorplan: FAIL utilization: synthesized cells and macros 53.8% of the core (target 56 +- 2), placed 60.3%
+   check_floorplan: FAIL pin sides: 1602 signal pins, 238 misplaced, first scan_en on no edge, not north
+
+Correction, written later: the second line was read from the same log after the release. The
+pin lock of release 1.1 gave 238 M7 pins on the north edge a box 1 nm outside the die, and 683
+pins in all a box 1 nm off release 1.0's, which ``check-unit-pins`` passed at its tolerance of
+1 nm. The fix and the stricter check came with commit 16ff050.
 
 Every other own check passed, and every failing case failed as it must:
 
