@@ -64,9 +64,18 @@ def main():
     slice_figures = read_run(arguments.slice)
     top_figures = read_run(arguments.top)
 
-    # The top times each slice by its Liberty view, which holds no power, so its figure leaves the slices out.
+    # The top times each slice by its Liberty view, which holds no power. Where sign-off finds the slice's own
+    # run, it counts each copy with that run's power as macro power: take the copies out again, and stop on any
+    # other macro power, since the top has no macro of its own.
+    copies = SLICE_COPIES * slice_figures["power_mw"]
     if top_figures["macro_power_mw"] > 0.0:
-        fail(f"the top's macro power is {top_figures['macro_power_mw']:.3f} mW, so it may hold the slices")
+        if abs(top_figures["macro_power_mw"] - copies) > 0.001 * copies:
+            fail(f"the top's macro power is {top_figures['macro_power_mw']:.3f} mW, not the {copies:.3f} mW of "
+                 f"{SLICE_COPIES} slices")
+        print(f"power figures {arguments.name}: the top's run counts {SLICE_COPIES} slices at "
+              f"{slice_figures['power_mw']:.3f} mW as macro power; they are taken out of its figures")
+        top_figures["power_mw"] -= top_figures["macro_power_mw"]
+        top_figures["macro_power_mw"] = 0.0
 
     keys = ("power_mw", "macro_power_mw", "cell_power_mw", "clock_power_mw", "tree_power_mw", "gate_power_mw",
             "sequential_power_mw", "combinational_power_mw", "leakage_power_mw", "cell_leakage_mw")
