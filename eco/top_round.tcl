@@ -4,7 +4,7 @@
 # better than sign-off (+32.5 against +0.1 ps at SS) and a scan input's slew under 272 ps where sign-off read
 # 333 ps (signoff-make-3, top-eco-signoff-5). Read into this flow, sign-off's parasitics of the same layout
 # give -0.3 ps and 333.1 ps, within 0.4 ps of sign-off (eco-round-1). This round times the first round's
-# layout on those parasitics, resizes cells on the paths under the floor and repairs slew, then legalizes
+# layout on those parasitics, resizes or buffers the paths under the floor and repairs slew, then legalizes
 # the changed cells and routes their nets again. Cells and nets that it does not change keep sign-off's
 # parasitics as they were.
 
@@ -55,9 +55,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Slew first, then setup by sizing alone, so that every net but the repair's own keeps its wires.
+# Slew first, then setup with sizing and buffering but no cell moves, so that every net but the repair's own
+# keeps its wires. Sizing alone left one endpoint, u_slice_6/load_record[11], at 14.6 ps on the top of
+# commit bef2cce, under the floor: it found no size that gained more than it cost.
 repair_design
-repair_timing -setup -setup_margin $round_setup_margin -hold_margin $round_hold_margin -sequence {size vt_swap swap}
+repair_timing -setup -setup_margin $round_setup_margin -hold_margin $round_hold_margin -skip_cell_moves
 repair_timing -hold -hold_margin $round_hold_margin -hold_missed_only
 report_eco_timing repaired
 
