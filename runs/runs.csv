@@ -95,3 +95,13 @@ top-pins-1,rtu,top rebuilt with exact pin boxes (flow's reading after power reco
 eco-3,rtu,ECO of the rebuilt top: first round then the second on sign-off's parasitics (round's reading),19.1,0.0,12.7,,0,,,
 top-record-4,rtu,record run of the rebuilt top,3.0,0.0,10.1,0,0,203170,81.0,47270
 top-eco-record-5,rtu,record run of the top ECO with its second round,18.7,0.0,6.8,0,0,203170,81.1,48309
+signoff-make-4,rtu_slice,sign-off by make signoff of 2f6a4ec,20.1,0.0,5.1,0,0,19636,,43233
+signoff-make-4,rtu,sign-off by make signoff of 2f6a4ec (flat timing then failed -2.8 ps; run stopped),3.0,0.0,10.1,0,0,203170,,47270
+top-recover-2,rtu,top recovery with margin 50.4 ps (stopped by its hold guard at 13.074 against 13.079 ps),,,,,,,,
+top-recover-3,rtu,top recovery with margin 50.4 ps (flow's reading),55.0,0.0,13.1,0,0,,,47270
+top-quick-1,rtu,sign-off parasitics and slack of top-recover-3 (flat +23.0 setup +5.1 hold),32.4,0.0,10.3,,,,,
+eco-4,rtu,ECO second round by sizing alone (round's reading before routing),14.6,0.0,15.6,,0,,,
+top-eco-record-6,rtu,record run of eco-4 (stopped),,,,,,,,
+eco-5,rtu,ECO second round with buffering (round's reading before routing),48.5,0.0,15.6,,0,,,
+top-record-5,rtu,whole record run of the top of 24ab78c (SIGNOFF PASS),32.4,0.0,10.3,0,0,203170,81.0,47270
+top-eco-record-7,rtu,whole record run of the top ECO of 6756b39 (SIGNOFF PASS),51.2,0.0,6.2,0,0,203170,81.1,48337

@@ -1,34 +1,34 @@
 name,figure,value
 rtu,bench_box_tests_per_kcycle,6633
 rtu,bench_node_latency_max,12
-rtu,cell_area_um2,6739.85
+rtu,cell_area_um2,6741.3
 rtu,core_area_um2,203170
 rtu,die_area_um2,205207
 rtu,excepted_endpoints,328
 rtu,exceptions,9
-rtu,hold_slack_ns,0.010148
+rtu,hold_slack_ns,0.010342
 rtu,max_delays_ns,11.25
 rtu,period_ns,1.25
-rtu,power_mw,466.472
-rtu,setup_slack_ns,0.00296
+rtu,power_mw,466.474
+rtu,setup_slack_ns,0.032378
 rtu,synth_cells,33657
 rtu,timed_endpoints,43254
-rtu,wire_length_um,772586
+rtu,wire_length_um,772570
 rtu_eco,bench_box_tests_per_kcycle,6633
 rtu_eco,bench_node_latency_max,12
-rtu_eco,cell_area_um2,6881.69
+rtu_eco,cell_area_um2,6886.34
 rtu_eco,core_area_um2,203170
 rtu_eco,die_area_um2,205207
 rtu_eco,excepted_endpoints,328
 rtu_eco,exceptions,9
-rtu_eco,hold_slack_ns,0.00683
+rtu_eco,hold_slack_ns,0.006231
 rtu_eco,max_delays_ns,11.25
 rtu_eco,period_ns,1.25
-rtu_eco,power_mw,466.9
-rtu_eco,setup_slack_ns,0.01873
+rtu_eco,power_mw,466.902
+rtu_eco,setup_slack_ns,0.051232
 rtu_eco,synth_cells,34668
 rtu_eco,timed_endpoints,43254
-rtu_eco,wire_length_um,777239
+rtu_eco,wire_length_um,777178
 rtu_slice,bench_box_tests_per_kcycle,6633
 rtu_slice,bench_node_latency_max,12
 rtu_slice,cell_area_um2,7529.55
