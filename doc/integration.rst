@@ -7,16 +7,17 @@ slice holds eight SRAM macros. You place the unit, connect its pins, feed its M9
 the bump points given below, and time it with its timing views and constraints. The ports and
 their protocols are specified in the Botein-RTU interface document.
 
-This document describes release 1.1. Its figures come from the record runs of the release 1.1
-candidate, which ran sign-off's layout, power, timing, clock and electrical checks on each
-configuration: slice-record-1 (slice), top-record-3 (unit), slice-eco-record-1 and
-top-eco-record-4 (their ECO). signoff-make-3, ``make signoff`` from a clean checkout, gives the
-sign-off verdicts of all four configurations, and its record is ``runs/signoff-make-3.rst``.
-Flat timing, clock arrivals, hold buffers and the unit's power were measured on the layouts of
-the record runs (measure-2, with ``make check-flat-timing``, ``make clock-arrivals``, ``make
-hold-buffers`` and ``make measure-power``). Outline, pin and strap figures were computed from
-the routed DEF files of the record runs by ``checks/pin_table.py``. Release 1.0's figures are in
-``runs/signoff-make-2.rst`` and ``runs/measure-1.rst``.
+This document describes release 1.1, as commit 6756b39 builds it. Its figures come from the
+record runs of that layout: slice-record-1 (slice) and slice-eco-record-1 (its ECO), which ran
+sign-off's layout, power, timing, clock and electrical checks on layouts that did not change
+since, and top-record-5 (unit) and top-eco-record-7 (its ECO), which ran sign-off whole. No clean ``make signoff`` of that commit ran: the verdicts come from these whole runs and from
+the slice's whole runs in signoff-make-3 and signoff-make-4, as ``runs/signoff-make-4.rst``
+records. Flat timing, clock arrivals, hold buffers and the unit's power were
+measured on the layouts of the record runs (measure-4, with ``make check-flat-timing``, ``make
+clock-arrivals``, ``make hold-buffers`` and ``make measure-power``). Outline, pin and strap
+figures were computed from the routed DEF files of the earlier record runs by
+``checks/pin_table.py``; the outlines, pins and straps did not change since. Release 1.0's
+figures are in ``runs/signoff-make-2.rst`` and ``runs/measure-1.rst``.
 
 Release 1.1 keeps the outline, the pins, the power grid, the slice placement and the unit's port
 budgets of release 1.0. For you, it changes the clock insertion delay, the slice's minimum input
@@ -57,7 +58,7 @@ Outline and pins
 Twenty-four units take 4.92 mm2 of outline. The origin of the unit is its lower left corner, and
 every position below is measured from it. The unit's signals are routed up to M7 and its power
 mesh covers the whole outline on M8 and M9, so leave no chip wire over the unit. The top routes
-over the slices on M7 only. Signal routing in top-record-3 used M2 to M7 in the top, and in
+over the slices on M7 only. Signal routing in top-record-5 used M2 to M7 in the top, and in
 slice-record-1 M2 to M6 in the slice, with M1 inside the cells.
 
 The unit's signal pins sit on all four edges, each interface together. East and west pins lie
@@ -285,15 +286,16 @@ The drops measured in release 1.0 leave part of the limit unspent.
 
 The sums are upper bounds, since the worst points of the two levels do not coincide.
 The drop is an estimate, because the macros draw the fixed 3 mW (128x64) and 5 mW (256x64) that
-the specification gives. The record runs of release 1.1 did not analyse the grid or the drop.
-Release 1.1 keeps the grid, the bumps and the macros' fixed power, and its slice cells draw less
-(below). signoff-make-3 gives release 1.1's drop.
+the specification gives. Release 1.1 keeps the grid, the bumps and the macros' fixed power. In
+its whole runs the slice drops 0.59% on VDD and 0.62% on VSS (signoff-make-3, the same slice
+layout), and the top 1.57% (11.0 mV) on VDD and 1.27% (8.9 mV) on VSS, 1.58% and 1.28% after
+the ECO (top-record-5, top-eco-record-7). Both sums stay under 2.2%.
 
 A slice draws 57.39 mW at TT on the testbench's workload in slice-record-1, of which 50.27 mW is
 in the SRAMs and 7.12 mW in its cells. Release 1.0 drew 61.42 mW and 11.15 mW (measure-1). The
-top's own cells draw 7.55 mW in top-record-3, so the unit draws 466.7 mW, of which 64.50 mW is
-in cells, against 502.4 mW and 100.23 mW in release 1.0 (measure-2). After the ECO the unit draws
-467.1 mW, 64.94 mW of it in cells. These figures are estimates for the same reason.
+top's own cells draw 7.35 mW in top-record-5, so the unit draws 466.5 mW, of which 64.30 mW is
+in cells, against 502.4 mW and 100.23 mW in release 1.0 (measure-4, measure-1). After the ECO the
+unit draws 466.9 mW, 64.73 mW of it in cells. These figures are estimates for the same reason.
 
 .. list-table:: Power at TT on the workload, mW
    :header-rows: 1
@@ -303,12 +305,12 @@ in cells, against 502.4 mW and 100.23 mW in release 1.0 (measure-2). After the E
      - Slice, release 1.0
      - Slice, slice-record-1
      - Top, release 1.0
-     - Top, top-record-3
+     - Top, top-record-5
    * - Total
      - 61.42
      - 57.39
      - 11.02
-     - 7.55
+     - 7.35
    * - SRAMs
      - 50.27
      - 50.27
@@ -318,25 +320,26 @@ in cells, against 502.4 mW and 100.23 mW in release 1.0 (measure-2). After the E
      - 3.63
      - 2.67
      - 3.31
-     - 2.75
+     - 2.56
    * - Sequential
      - 6.85
      - 3.77
      - 6.92
-     - 4.03
+     - 4.04
    * - Combinational
      - 0.67
      - 0.68
      - 0.79
-     - 0.77
+     - 0.76
    * - of which leakage, SRAMs included
      - 1.05
      - 1.04
      - 0.01
      - 0.01
 
-The top's figures leave the slices out, because the top times and powers each slice by its
-timing view, which carries no power. Release 1.0's figures are those of measure-1. The saving is
+The top's figures leave the slices out: the top times each slice by its timing view, which
+carries no power, and sign-off's count of each slice copy with the slice's own run is taken out
+again (measure-3, measure-4). Release 1.0's figures are those of measure-1. The saving is
 in the clock and sequential groups, where clock gating acts (clock-gating-1). Power recovery
 moved the workload's power by some hundredths of a mW (recover-1).
 
@@ -361,31 +364,32 @@ insertion delay, with the slices' registers and the top's clocked together at bo
      - Func period
      - Shift period
      - Uncertainty, setup and hold
-     - Mean arrival at the top's registers, SS, TT, FF
+     - Mean arrival at the top's port registers, SS, TT, FF
    * - ``clk``
      - north, M5
      - 1.25 ns (800 MHz)
      - 10 ns
      - 38 ps, 10 ps
-     - 502.5, 375.6, 301.4 ps
+     - 511.6, 385.3, 310.9 ps
    * - ``reg_clk``
      - south, M7
      - 10 ns, asynchronous to ``clk``
      - 10 ns
      - 300 ps, 10 ps
-     - 134.4, 100.8, 82.0 ps
+     - 138.3, 105.0, 86.2 ps
 
-The arrivals are those of sign-off's clock check in top-record-3, which read 33.3 ps of clock
-skew and 10.1 ps of skew at the port registers. Timed flat with every slice (``make
-clock-arrivals``, measure-2), the top's 8,306 ``clk`` registers are clocked at 500.1 ps at SS and
-299.9 ps at FF, and the registers of every slice lie within 3.4 ps at SS and 3.5 ps at FF of the
-top registers that exchange data with that slice. In release 1.0 the slices came up to 4.2 ps
-from them at SS and 17.2 ps at FF (measure-1). Inside the unit a slice's own tree adds 222 ps at SS
-and 124 ps at FF to the arrival at its clock pin. Timed alone, the slice gives a mean arrival of
-245.9, 175.0 and 135.5 ps at SS, TT and FF (slice-record-1). With the balance at both corners, the
-scan reorder, the hold repair to its margin and the slice's new minimum input delays, the routed
-slice holds 624 hold buffers and the top 4,718, 9,710 in the unit, against 28,837 in release 1.0
-(``make hold-buffers``, measure-2 and measure-1).
+The arrivals are those of sign-off's clock check in top-record-5, which read at most 14.3 ps of
+skew at the port registers of ``clk`` (limit 62.5 ps). Timed flat with every slice (``make
+clock-arrivals``, measure-4), the top's 8,306 ``clk`` registers are clocked at 509.1 ps at SS and
+309.3 ps at FF, and the registers of every slice lie within 4.5 ps at SS and 4.4 ps at FF of the top
+registers that exchange data with that slice. In release 1.0 the slices came up to 4.2 ps from
+them at SS and 17.2 ps at FF (measure-1). After the ECO six slices lie up to 6.9 ps from them at SS
+and four up to 6.2 ps at FF (measure-4). Inside the unit a slice's own tree adds 222 ps at SS and 124 ps at FF to the arrival
+at its clock pin. Timed alone, the slice gives a mean arrival of 245.9, 175.0 and 135.5 ps at SS,
+TT and FF (slice-record-1). With the balance at both corners, the scan reorder, the hold repair to
+its margin and the slice's new minimum input delays, the routed slice holds 624 hold buffers and
+the top 4,965, 9,957 in the unit, against 28,837 in release 1.0 (``make hold-buffers``, measure-4
+and measure-1).
 
 Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C), with 5% on-chip
 variation on cells and wires. Clock gates (``rtu_clock_gate``) hold 68.4% of the slice's flops
@@ -505,14 +509,13 @@ In func mode ``scan_en`` is held at 0 by case analysis and in shift mode at 1. N
 register port's inputs are assumed to change no earlier than the reference clock.
 
 The budgets count from a register near the mean arrival, and flat timing picks that register
-among the slices' registers too. Power recovery in the top therefore keeps the 15,742 cells on
+among the slices' registers too. Power recovery in the top therefore keeps the 16,354 cells on
 paths to and from the unit's ports as routing left them, because a port path that it had slowed
 met its budget against the top's registers but read -8.3 ps in flat timing (at ``ray_in_ready``).
-In top-record-3 every port budget passed, and the port registers lie within 10.1 ps of their
-clock's mean arrival. Flat timing of the unit (``make check-flat-timing``, measure-2) gives
-+23.0 ps of setup at SS, and +5.1 ps of hold at FF at an SRAM input of a slice. After the ECO it
-gives +9.6 ps of setup, on a path from ``u_slice_0/leaf_valid`` into ``u_leaf_merge``, and
-+5.5 ps of hold. The check passes, but the ECO's setup misses the project's floor of 15 ps.
+In top-record-5 every port budget passed, and the port registers lie within 14.3 ps of their
+clock's mean arrival. Flat timing of the unit (``make check-flat-timing`` on top-record-5) gives
++23.0 ps of setup at SS and +5.1 ps of hold at FF; after the ECO it gives +21.9 ps
+of setup and +5.5 ps of hold.
 
 Slice boundary
 ~~~~~~~~~~~~~~
@@ -560,7 +563,7 @@ top to the slices. Chain c of slice s is chain 26 + 32 s + c. No chain mixes clo
 holds at most 350 flops, as the specification requires. ``scan_en`` drives the test enable of
 every clock gate as well, so gated flops shift.
 
-.. list-table:: Chains, from the chain records of the layouts of slice-record-1 and top-record-3
+.. list-table:: Chains, from the chain records of the layouts of slice-record-1 and top-record-5
    :header-rows: 1
    :widths: 28 12 16 22 22
 
@@ -609,7 +612,7 @@ link between two leaves launches late and captures early and needs fewer hold bu
 (slice-scan-order-1). The tree step writes the final flop order (``scan_order.tsv``). The chain
 records keep their meaning, because the ports, lengths, parities and ends of the chains do not
 change. Both files are in each level's build folder. A shift through every chain of release
-1.1's routed netlists is one of the checks of signoff-make-3, as the Sign-off document describes
+1.1's routed netlists is one of the checks of signoff-make-4, as the Sign-off document describes
 (section Top scan shift). slice-scan-order-1 simulated it on the reordered slice.
 
 Hand-off views
@@ -619,10 +622,12 @@ The unit is handed over as two sets of views, one of the frozen design and one a
 the late kit update. ``make handoff`` writes them to ``build/handoff/frozen/`` and
 ``build/handoff/eco/``, each with the views below for both levels.
 
-The figures in this section come from release 1.0's hand-off run, handoff-1, on the layouts that
-slice-signoff-6, top-signoff-5 and their ECO runs judged. ``make handoff`` was not run again for
-release 1.1. Run it on release 1.1's build to get its views, whose abstract carries the pins given
-under Outline and pins.
+``make handoff`` ran on the build of the candidate 2f6a4ec as handoff-2b (``runs/handoff-2.rst``),
+not on the final top, whose recovery kept more slack: both sets passed, with 25 files each, and the unit's SS view lay within 3.8 ps of flat timing on every
+tested path. The unit's views were written with a mean clock insertion delay of 486.4, 364.2 and
+292.7 ps at SS, TT and FF (494.0, 369.8 and 297.1 ps for the ECO set). The tables below that name
+handoff-1 give release 1.0's hand-off run, on the layouts that slice-signoff-6, top-signoff-5 and
+their ECO runs judged.
 
 .. list-table::
    :header-rows: 1
@@ -832,19 +837,20 @@ than sign-off's on an earlier ECO of release 1.1 (eco-2). The top's ECO also rep
 272 ps, under the kit's 320 ps, because sign-off reads up to 16% more slew than the ECO's own
 extraction.
 
-In release 1.1 the frozen slice holds 2,104 banned instances and the top 7,077 (eco-2). The
-slice ECO resized the 1,367 ``BUFx2`` and split the 737 four-input gates in two, and the slice
-grew from 43,233 to 43,975 placed cells (slice-record-1, slice-eco-record-1). The top ECO resized
-6,053 buffers and inverters and split 1,024 gates, and the top grew from 47,636 to 48,679 placed
-cells (top-record-3, top-eco-record-4). The ECO adds 4 hold buffers in the slice and 7 in the top
-(``make hold-buffers``, measure-2). The table gives each figure with the run that produced it.
+The top's ECO then runs a second round (``eco/top_round.tcl``, eco-3). The flow's extraction and
+sign-off's differ net by net, by up to 15% of a long net's capacitance, so no margin on the first
+kind can stand for the second. The second round therefore reads sign-off's own parasitics of the
+first round's layout, from sign-off's parasitics check alone, which agree with sign-off's slack
+within 0.4 ps. It repairs slew to 304 ps and setup to the 15 ps floor by sizing, and hold to the
+5 ps floor. It then routes only the nets of the cells that it changed.
 
-The top ECO passes sign-off's setup with only +0.1 ps, on the ``leaf_valid`` path above, and
-fails slew at one pin. Sign-off reads 333.4 ps at the scan input
-``u_node_broadcast.g_copy[0].second_record[103]$_DFF_P_/SI``, over the limit of 320 ps. The ECO
-resizes the banned ``BUFx2`` on that long scan link to ``BUFx3`` and routes it again, and its own
-extraction reads the pin under 272 ps, so its slew repair leaves it. The miss is listed in
-``signoff/pending``.
+In release 1.1 the frozen slice holds 2,104 banned instances and the top 6,090 (eco-2, eco-3).
+The slice ECO resized the 1,367 ``BUFx2`` and split the 737 four-input gates in two, and the
+slice grew from 43,233 to 43,975 placed cells (slice-record-1, slice-eco-record-1). The top ECO's
+first round resized 5,074 buffers and inverters and split 1,016 gates. On sign-off's parasitics
+it left +14.6 ps of setup at SS at one path into ``u_slice_6``, and the second round buffered and
+resized 91 cells for it, for slew and for hold. The top grew from 47,270 to 48,337 placed cells (top-record-5, top-eco-record-7). The table
+gives each figure with the run that produced it.
 
 .. list-table::
    :header-rows: 1
@@ -855,47 +861,48 @@ extraction reads the pin under 272 ps, so its slew repair leaves it. The miss is
      - After the ECO, slice and top
      - Rule
    * - Banned instances
-     - 2,104 (1,367 ``BUFx2``, 605 ``OAI22x1``, 117 ``AOI22x1``, 15 ``AOI211x1``) and 7,077
-       (6,053 buffers and inverters, 1,024 four-input gates), eco-2
-     - 0 and 0, eco-2
+     - 2,104 (1,367 ``BUFx2``, 605 ``OAI22x1``, 117 ``AOI22x1``, 15 ``AOI211x1``) and 6,090
+       (5,074 buffers, 1,016 four-input gates), eco-2 and eco-3
+     - 0 and 0, eco-2 and eco-3
      - none
    * - Wire capacitance
      - the installed kit's extraction rules
      - the updated kit's rules
      - 8% more on M1 to M4, 5% more on M5 to M7
    * - Setup slack, SS
-     - +20.1 ps and +23.2 ps, slice-record-1 and top-record-3
-     - +16.1 ps and +0.1 ps, slice-eco-record-1 and top-eco-record-4
+     - +20.1 ps and +32.4 ps, slice-record-1 and top-record-5
+     - +16.1 ps and +51.2 ps, slice-eco-record-1 and top-eco-record-7
      - at least 0
    * - Hold slack, FF
-     - +5.1 ps and +13.3 ps, slice-record-1 and top-record-3
-     - +5.5 ps and +12.7 ps, slice-eco-record-1 and top-eco-record-4
+     - +5.1 ps and +10.3 ps, slice-record-1 and top-record-5
+     - +5.5 ps and +6.2 ps, slice-eco-record-1 and top-eco-record-7
      - at least 0
    * - Slew
-     - no pin over its limit, slice-record-1 and top-record-3
-     - no pin over in slice-eco-record-1. One pin at 333.4 ps in top-eco-record-4
+     - no pin over its limit, slice-record-1 and top-record-5
+     - no pin over its limit, slice-eco-record-1 and top-eco-record-7
      - at most 320 ps
    * - Static IR drop
-     - not run in the record runs, signoff-make-3
-     - not run in the record runs, signoff-make-3
+     - 0.62% (signoff-make-3) and 1.57%, top-record-5
+     - 0.62% (signoff-make-3) and 1.58%, top-eco-record-7
      - at most 0.8% and 2.2%
    * - Placed cells
-     - 43,233 and 47,636, slice-record-1 and top-record-3
-     - 43,975 and 48,679, slice-eco-record-1 and top-eco-record-4
+     - 43,233 and 47,270, slice-record-1 and top-record-5
+     - 43,975 and 48,337, slice-eco-record-1 and top-eco-record-7
      -
    * - Outline and pins
-     - 140.130 x 140.670 um and 600.336 x 341.820 um, 681 and 1,604 pins, routed DEF
-     - the same outlines and pin tables from the routed DEF of the record runs. Sign-off's
-       frozen check runs in signoff-make-3
+     - 140.130 x 140.670 um and 600.336 x 341.820 um, 681 and 1,604 pins, routed DEF; the top's
+       pins have release 1.0's exact boxes (``make check-unit-pins``)
+     - the same outlines and pins; sign-off's frozen check passed in top-eco-record-7
      - unchanged
    * - Macros
      - 8 SRAMs a slice, 8 slices at the places above, routed DEF
-     - ``make check-macros-eco`` in signoff-make-3
+     - ``make check-macros-eco`` in signoff-make-4
      - unchanged
    * - Sign-off
-     - every group that the record runs ran passed. signoff-make-3 gives the verdicts
-     - every group passed in slice-eco-record-1, and every group but the electrical check in
-       top-eco-record-4. signoff-make-3 gives the verdicts
+     - every check that slice-record-1 ran passed, and SIGNOFF PASS in top-record-5.
+       signoff-make-4 gives the verdicts
+     - every check that slice-eco-record-1 ran passed, and SIGNOFF PASS in top-eco-record-7.
+       signoff-make-4 gives the verdicts
      - SIGNOFF PASS at both levels
 
 In release 1.0 the ECO replaced 3,089 banned instances in the slice and 9,808 in the top, and

@@ -27,6 +27,13 @@ specification.
 The project's checks
 --------------------
 
+A check whose failing rules each have a row ``TARGET:RULE`` in ``signoff/pending`` counts as a
+listed miss in CI and in ``make signoff``: the step still prints FAILED, and the run ends with a
+line that names it. ``tests/listed_miss.py`` decides this from the check's own rule lines, and
+fails the step on a failing rule without a row, on a row under which nothing fails, and on
+output that it cannot read. ``tests/listed_miss_bad.sh`` shows those three failures in CI. Only
+``check-floorplan-slice`` and ``check-floorplan-final`` are run this way.
+
 Each check prints its progress and ends with a PASS or FAIL line, and exits non-zero on a
 failure or on an input that it cannot read. The scripts are in ``checks/``, and their outputs
 go to ``build/checks/``.
@@ -55,6 +62,11 @@ go to ``build/checks/``.
      - ``flow/check_floorplan.py``
      - The routed slice and the top keep to the floorplan rules (slice utilization and aspect,
        channel width, keep-outs, pin sides, macro orientation, chains and layers).
+   * - ``check-unit-pins``
+     - ``checks/unit_pins.py``
+     - Every signal pin of the routed top has, on its layer, exactly the box that
+       ``flow/top/unit_pins.tcl`` gives it, which are release 1.0's boxes. ``check-unit-pins-bad``
+       moves one pin by 2 um in a copy of the DEF and must fail.
    * - ``check-node-latency``
      - ``checks/node_latency.py``
      - No run of the testbench in either sign-off run reports a node latency above 14 core
@@ -195,23 +207,19 @@ You can point the flat timing check at other files with these variables:
 Last run
 --------
 
-The last whole run is signoff-make-3, ``make signoff`` from a clean checkout of release 1.1. It
-gives the sign-off verdicts of all four configurations and the results of the project's checks,
-and its table is in ``runs/signoff-make-3.rst``. Release 1.0's last whole run was signoff-make-2,
-in which every step passed and all four configurations gave SIGNOFF PASS.
+The last ``make signoff`` is signoff-make-4, from a clean checkout of the candidate 2f6a4ec. It
+gave SIGNOFF PASS for the slice and the top, and then flat timing of the frozen unit failed by
+2.8 ps, and the run was stopped (``runs/signoff-make-4.rst``). Release 1.1, commit 6756b39, raises
+the top's recovery margin and lets the ECO's second round buffer. No clean ``make signoff`` of it
+ran. Its verdicts come from whole runs on one build brought forward stage by stage: SIGNOFF PASS
+for the top (top-record-5) and the top ECO (top-eco-record-7), with the slice's and slice ECO's
+whole runs of signoff-make-4 and signoff-make-3, whose layouts did not change. The project's own
+checks ran on those runs. Release 1.0's last whole run was signoff-make-2, in which every step
+passed and all four configurations gave SIGNOFF PASS.
 
-Two targets are known to miss in release 1.1 and are listed in ``signoff/pending``. The first is
-``check-floorplan-slice``. The synthesized cells and macros fill 53.8% of the slice's core,
-against the specification's 56 ± 2%. Release 1.1 keeps the outline of release 1.0, while clock
-gating removed 4,218 synthesized cells, and the placed slice fills 59.7%.
-``check-floorplan-final`` therefore fails on the slice's utilization.
-
-The second is slew in the top ECO (``rtu_eco:electrical:slew/*``). In top-eco-record-4 sign-off
-read 333.4 ps at the scan input ``u_node_broadcast.g_copy[0].second_record[103]$_DFF_P_/SI``,
-against the limit of 320 ps. The ECO resizes the banned ``BUFx2`` on that long scan link to
-``BUFx3`` and routes it again, and its own extraction reads the pin under the 272 ps that its
-slew repair aims at, so the repair leaves it. The same run passed setup with only +0.1 ps, and
-flat timing of the unit after the ECO reads +9.6 ps of setup, under the project's floor of
-15 ps (measure-2). The frozen top, top-record-3, passed every check that it ran, with +23.2 ps
-of setup at SS and +13.3 ps of hold at FF. The design is not signed off while a row stays in
-the list.
+One target is known to miss in release 1.1 and is listed in ``signoff/pending``, as
+``check-floorplan-slice:utilization``. The synthesized cells and macros fill 53.8% of the slice's
+core, against the specification's 56 ± 2%. Release 1.1 keeps the outline of release 1.0, while
+clock gating removed 4,218 synthesized cells, and the placed slice fills 59.7%.
+``check-floorplan-final`` therefore fails on the slice's utilization, and CI and ``make signoff``
+count it as a listed miss. The design is not signed off while a row stays in the list.
