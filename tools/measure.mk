@@ -37,3 +37,27 @@ FLAT_MODE=func FLAT_CORNER=$(1) FLAT_TOP_NETLIST=$(ARRIVAL_TOP_NETLIST) FLAT_TOP
   FLAT_LIBERTY=$(CHECK_LIBERTY) FLAT_KIT_LIB=$(KIT_LIBERTY) ARRIVAL_LIMIT=$(2) \
   laypnr -threads $(THREADS) -no_splash -exit checks/clock_arrivals.tcl > $(3) 2>&1
 endef
+
+# figures that size an outline, from one level's layout: $(call outline_figures,LEVEL,DATABASE,LOG[,ENVIRONMENT])
+define outline_figures
+$(4) OUTLINE_LEVEL=$(1) OUTLINE_DATABASE=$(2) OUTLINE_ADJUSTMENT=$(OUTLINE_ADJUSTMENT) \
+  laypnr -threads $(THREADS) -no_splash -exit checks/outline_figures.tcl > $(3) 2>&1 \
+  || { grep 'FAIL' $(3) || tail -5 $(3); exit 1; }
+grep '^outline' $(3)
+endef
+
+# Outline figures of a build's slice and top. Name another build's folders, its synthesis folder or another
+# stage on make's command line to measure it. OUTLINE_ADJUSTMENT replaces the route stage's layer adjustment.
+OUTLINE_SLICE ?= $(SLICE)
+OUTLINE_TOP ?= $(TOP)
+OUTLINE_SYNTH ?= build/synth
+OUTLINE_STAGE ?= final
+OUTLINE_ADJUSTMENT ?=
+OUTLINE_FIGURES ?= $(MEASURE)/outline
+
+.PHONY: outline-figures
+outline-figures:
+	@mkdir -p $(OUTLINE_FIGURES)
+	@$(call outline_figures,slice,$(OUTLINE_SLICE)/$(OUTLINE_STAGE).odb,$(OUTLINE_FIGURES)/slice.log, \
+	  OUTLINE_NETLIST=$(OUTLINE_SYNTH)/rtu_slice.v)
+	@$(call outline_figures,top,$(OUTLINE_TOP)/$(OUTLINE_STAGE).odb,$(OUTLINE_FIGURES)/top.log)
