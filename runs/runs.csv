@@ -105,3 +105,7 @@ top-eco-record-6,rtu,record run of eco-4 (stopped),,,,,,,,
 eco-5,rtu,ECO second round with buffering (round's reading before routing),48.5,0.0,15.6,,0,,,
 top-record-5,rtu,whole record run of the top of 24ab78c (SIGNOFF PASS),32.4,0.0,10.3,0,0,203170,81.0,47270
 top-eco-record-7,rtu,whole record run of the top ECO of 6756b39 (SIGNOFF PASS),51.2,0.0,6.2,0,0,203170,81.1,48337
+measure-5,rtu_slice,outline figures (new global route of the final layout),,,,0,,19636,60.3,43233
+measure-5,rtu,outline figures (new global route of the final layout),,,,0,,203170,81.0,47270
+measure-5,rtu_slice_eco,outline figures (new global route of the ECO's final layout),,,,0,,19636,60.6,43975
+measure-5,rtu_eco,outline figures (new global route of the ECO's final layout),,,,0,,203170,81.1,48337
