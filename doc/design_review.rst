@@ -3,9 +3,14 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by working concrete
 cases through it and recomputing its budgets. R1 to R9 come from the first review, R10 to R14
-from a second review of the revised plan, and R15 from the top's first sign-off of static IR drop. Every finding held, and each is fixed in the
-specification and the design. The last column names the testbench run, flow run or check that
-covers it.
+from a second review of the revised plan, and R15 from the top's first sign-off of static IR
+drop. Each later order that changed the design was reviewed in the same way against the records
+of the release before it. P1 to P5 come from the order for release 1.1's clock, hold and power
+recovery, and Q1 to Q4 from the order for release 1.2's new outline. Every finding held. R1 to
+R15 and P1 to P5 are fixed in the specification and the design. Q1 to Q4 are fixed in the
+release 1.2 order, and the runs that cover them belong to that release and have not run yet.
+The last column names the testbench run, flow run or check that covers each row. Flow runs are
+named as in their records under ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -131,6 +136,85 @@ covers it.
      - A row of bumps runs along the middle of the spine between the columns at the columns'
        pitch, alternating VDD and VSS, which brings the worst drop to 1.90%.
      - Sign-off's static IR drop check on the routed top
+   * - P1
+     - Halving the unit's 28,837 hold buffers needs 14,418 fewer, but 21,328 of them sit in the
+       slices against the slice's own constraints, which no change at the top reaches. Downsizing
+       and clock gating remove no cell, so a 5% cut of cells fails too.
+     - high
+     - Hold buffers are counted by endpoint class, and each class is fixed at its cause: clock
+       balance, chain order, hold repair to its margin and no further, and re-derived slice input
+       delays. The targets are 30% fewer hold buffers and 3% fewer cells.
+     - ``checks/hold_buffers.tcl`` with the classes of ``checks/hold_classes.tcl``, measure-1 to
+       measure-4, repair-margins-1
+   * - P2
+     - The routed top put the slices 9 to 12 ps before the top's registers at SS and 8 to 10.5 ps
+       after them at FF, because the trunk is mostly wire and the trees mostly cells. A delay cell
+       at the split moves both corners the same way, in steps of about 23 ps at SS.
+     - high
+     - A trunk repeated every 40 um narrowed the swing only from 20 to 16 ps and was dropped.
+       The top's registers and gates hang on the H's column nodes through trees of LVT buffers,
+       and trim buffers balance each column against its slices at SS and FF.
+     - top-cts-2, top-cts-3, clock arrivals at SS and FF in measure-4 (frozen design, see Q2 for
+       the ECO)
+   * - P3
+     - Downsizing lands on the cells that the late kit update bans (BUFx2, AOI22x1), and the ECO
+       resizes them back. With release 1.0's ECO losses (11.1 ps flat, 32.6 ps at the top), a
+       frozen design recovered to +15 ps ends near +4 ps after the ECO.
+     - high
+     - Power recovery and every new repair leave out the banned cells in every flavour. The
+       targets apply to the ECO design, and each level's frozen setup margin covers its measured
+       ECO loss.
+     - recover-1, eco-2, eco-3
+   * - P4
+     - The flow read the slice 1.4 ps better than sign-off, the top 6 ps worse and the ECOs 7 to
+       9 ps worse. A margin relieved by 9 ps everywhere fails the slice, and a hold margin set from
+       a 0.4 ps difference leaves sign-off hold near +1 ps.
+     - medium
+     - Each repair margin is its floor plus the amount by which the flow reads better than
+       sign-off, per level and kit. The two extractions also differ net by net, so the top ECO's
+       second round repairs on sign-off's own parasitics.
+     - ``checks/slack_difference.py``, repair-margins-1, eco-3, signoff-make-4
+   * - P5
+     - Sign-off adds the SRAMs' fixed estimates to their Liberty power, so 50.27 mW of the slice's
+       61.42 mW is macro power. Taking off only the fixed 32 mW booked about 18 mW a slice of SRAM
+       power as logic.
+     - medium
+     - Cell power is sign-off's ``power_mw`` less ``macro_power_mw`` at each level, split into
+       clock, sequential and combinational power. At the top the slices' copies are taken out of
+       the macro power.
+     - ``checks/power_figures.py``, measure-4
+   * - Q1
+     - The busiest cut of release 1.1 (1,081 nets) asks for a 44.8 um spine at the global route's
+       75% capacity. The 822 west-edge pins of ray input, node request and node response need at
+       least 45.1 um at release 1.0's M4 and M6 pin pitch, and the floorplan check's spine window
+       starts at 45 um.
+     - high
+     - The spine is the larger of the cut's need and the west pins' need, and the check's spine
+       window follows the specification.
+     - measure-5, the spine window of ``flow/check_floorplan.py``, outline-1
+   * - Q2
+     - After the ECO six slices at SS and four at FF lie 5.3 to 6.9 ps after their top registers.
+       The trunk and the H feed both sides alike, so the offset arises below the column nodes,
+       between the slice's tree and the top tap's branch with its trim buffers.
+     - high
+     - The ECO traces that branch and re-trims the buffers ahead of each tap, with outline,
+       macros and pins unchanged.
+     - eco-clock-1, clock arrivals of the ECO at SS and FF
+   * - Q3
+     - With the 5.4 um M7 pitch, about one slice width in four leaves no M7 strap offset clear of
+       all eight slice edges. A strap on a slice edge loses its M6-to-M7 vias.
+     - high
+     - The slice is sized by the floorplan check's own utilization, to a width for which the
+       offset search finds a positive clearance. The top's grid script stops with an error when
+       it finds none.
+     - the offset search of ``flow/top/pdn.tcl``, sign-off's ir check on the top
+   * - Q4
+     - With gaps of two M4 pitches between its banks, a macro column is 127.49 um tall and ends
+       at y 127.78 um, not 127.2 um. At about 509 rows that leaves about 32 rows above it.
+     - low
+     - The release 1.2 order takes the true height, and the slice's placement must show that the
+       lane and the node input register fit in the strip above the columns.
+     - outline-1 (slice placement)
 
 .. testbench run names
 
