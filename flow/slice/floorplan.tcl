@@ -11,19 +11,20 @@ link_design $design
 read_sdc constraints/$design.func.sdc
 
 # outline
-# The first synthesis gave 44,955 cells with 6,739 um2 of cell area, and the SRAMs take 4,254 um2 of outline
-# (four 16.72 x 21.6 um and four 16.72 x 42.0 um). At 56% utilization the core needs (6,739 + 4,254) / 0.56
-# = 19,630 um2, a square of 140.1 um. That is 519 rows of 0.27 um and 2,595 sites of 0.054 um, 140.13 um each
-# way (55.98%). The macro columns are 127.2 um tall and leave a 12.9 um strip of rows above them.
-set core_rows 519
-set core_sites 2595
+# Release 1.2 sizes the core from release 1.1's synthesized netlist, whose cells and SRAMs take 10,572 um2 by their
+# LEF outlines, as the floorplan check counts them. At 56% that is a core of 18,878 um2. 509 rows of 0.27 um and
+# 2,545 sites of 0.054 um give 137.43 um each way (55.97%). This width leaves the top's M7 straps an offset
+# 0.18 um clear of every slice edge, where 2,535 to 2,537 sites would leave none. The macro columns end at
+# y 127.78 um, which leaves 32 rows above their halo.
+set core_rows 509
+set core_sites 2545
 set site_width 0.054
 set row_height 0.27
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 
 # Leave one row of margin below and above the core, so that the supply rails on the outer row edges stay inside
-# the die. The die is 140.13 x 140.67 um.
+# the die. The die is 137.43 x 137.97 um.
 set core_bottom $row_height
 set die_height [expr {$core_height + 2 * $core_bottom}]
 initialize_floorplan -site $site -die_area [list 0 0 $core_width $die_height] \
