@@ -15,7 +15,8 @@ SLICE_UTILIZATION_TOLERANCE = 2.0
 SLICE_ASPECT = (0.9, 1.1)
 TOP_ASPECT = (1.6, 2.0)
 TOP_CHANNEL_MAX = 10.0
-TOP_SPINE = (45.0, 55.0)
+# The spine holds the west edge's ports on every second M4 and M6 track (45.1 um) and is planned at 50.22 um.
+TOP_SPINE = (45.1, 52.0)
 
 TOP_LAYER = {"slice": 6, "top": 7}
 TOP_SUPPLY_LAYER = {"slice": 6, "top": 9}

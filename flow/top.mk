@@ -8,7 +8,7 @@ TOP_SLICE_VIEWS := $(SLICE)/rtu_slice.lef $(SLICE)/rtu_slice_SS.lib
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 SLICE_CHECK_DEF ?= $(SLICE)/placed.def
 
-.PHONY: top floorplan-top pdn-top place-top groute-top image-top check-spine clean-top \
+.PHONY: top floorplan-top pdn-top place-top groute-top image-top check-spine clean-top unit-pins check-pdn-bad \
         check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-bad \
         check-floorplan-bad-top
 
@@ -34,6 +34,30 @@ $(TOP)/pdn.sha: $(TOP)/floorplan.def FORCE
 $(TOP)/pdn.def $(TOP)/bumps.toml &: $(TOP)/pdn.sha
 	@echo "layout: top power grid"
 	$(call top_layout,flow/top/pdn.tcl,$(TOP)/pdn.log)
+
+# Place the unit's pins on the floorplan and lock them. flow/top/unit_pins.tcl is generated and committed.
+unit-pins: $(TOP)/floorplan.def
+	@echo "layout: unit pins"
+	$(call top_layout,flow/top/pins.tcl,$(TOP)/pins.log)
+	python3 flow/top/pin_lock.py $(TOP)/pins.def "flow/top/pins.tcl on the top floorplan (make unit-pins)" \
+	  flow/top/unit_pins.tcl
+
+# The grid step must stop on a slice width that leaves no M7 strap offset clear of the slice edges, here 2,536
+# sites (136.944 um) in place of the slice's own.
+BAD_WIDTH := $(TOP)/bad_width
+check-pdn-bad: export SLICE_BUILD = $(BAD_WIDTH)/slice
+check-pdn-bad: export TOP_BUILD = $(BAD_WIDTH)/top
+check-pdn-bad: $(TOP_SLICE_VIEWS) $(SLICE)/rtu_slice_TT.lib $(SLICE)/rtu_slice_FF.lib build/synth/rtu.v
+	@mkdir -p $(BAD_WIDTH)/slice $(BAD_WIDTH)/top
+	sed -E 's/^  SIZE [0-9.]+ BY/  SIZE 136.944 BY/' $(SLICE)/rtu_slice.lef > $(BAD_WIDTH)/slice/rtu_slice.lef
+	cp $(SLICE)/rtu_slice_SS.lib $(SLICE)/rtu_slice_TT.lib $(SLICE)/rtu_slice_FF.lib $(BAD_WIDTH)/slice/
+	$(call top_layout,flow/top/floorplan.tcl,$(BAD_WIDTH)/floorplan.log)
+	-$(call top_layout,flow/top/pdn.tcl,$(BAD_WIDTH)/pdn.log)
+	@if grep -q "no M7 strap offset clears every slice edge" $(BAD_WIDTH)/pdn.log && [ ! -e $(BAD_WIDTH)/top/pdn.def ]; then \
+	  echo "check-pdn-bad: the grid step stopped on the bad slice width, as it must"; \
+	else \
+	  echo "check-pdn-bad: the grid step did not stop on the bad slice width"; exit 1; \
+	fi
 
 # pins, placement and repair at the slow corner
 $(TOP)/placed.sha: $(TOP)/pdn.def FORCE

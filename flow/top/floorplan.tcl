@@ -29,11 +29,11 @@ proc snap_down {value grid} {
 set column_pitch [snap_down [expr {$slice_width + $channel_width}] $slice_grid]
 set channel [expr {$column_pitch - $slice_width}]
 set west_x [snap_up $margin_x $slice_grid]
-set south_y [snap_up $margin_y $row_height]
+set south_y [snap_up [expr {$core_space + $south_margin_rows * $row_height + $slice_halo}] $row_height]
 set north_y [snap_up [expr {$south_y + $slice_height + $spine_height}] $row_height]
 set spine [expr {$north_y - $south_y - $slice_height}]
 set die_width [snap_up [expr {$west_x + 3 * $column_pitch + $slice_width + $margin_x}] $slice_grid]
-set die_height [snap_up [expr {$north_y + $slice_height + $margin_y}] $row_height]
+set die_height [snap_up [expr {$north_y + $slice_height + $slice_halo + $north_margin_rows * $row_height + $core_space}] $row_height]
 puts [format "floorplan: die %.3f x %.3f um, slice %.3f x %.3f um" $die_width $die_height $slice_width $slice_height]
 puts [format "floorplan: channel %.3f um, spine %.3f um (y %.3f to %.3f)" $channel $spine [expr {$south_y + $slice_height}] $north_y]
 

@@ -37,6 +37,10 @@ for {set step 0} {$step < 100} {incr step} {
     set best_offset $offset
   }
 }
+if {$best_clearance - $m7_half <= 0} {
+  error [format "pdn: no M7 strap offset clears every slice edge (best %.3f um); choose another slice width" \
+    [expr {$best_clearance - $m7_half}]]
+}
 dict set m7_strap -offset [format %.3f $best_offset]
 puts [format "pdn: M7 straps at offset %.3f um, %.3f um clear of every slice edge" $best_offset \
   [expr {$best_clearance - $m7_half}]]

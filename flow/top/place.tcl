@@ -24,8 +24,7 @@ set channel_west [ord::dbu_to_microns [[[lindex $slices 2] getBBox] xMax]]
 set channel_east [ord::dbu_to_microns [[[lindex $slices 4] getBBox] xMin]]
 puts [format "place: spine y %.3f to %.3f, central channel x %.3f to %.3f" $south_top $north_bottom $channel_west $channel_east]
 
-# Place every signal pin where release 1.0 placed it, so that the unit's abstract stays as it was. The pin
-# placer put the pins by the netlist, and the smaller netlist of release 1.1 moved 1,055 of them.
+# Place every signal pin at its locked box, so that the unit's abstract stays the same through the ECO.
 source flow/top/unit_pins.tcl
 
 # buffer the ports

@@ -115,9 +115,19 @@ proc slice_instances {} {
 # floorplan
 set slice_count 8
 set margin_x 5.0
-set margin_y 5.0
 set channel_width 10.0
-set spine_height 50.0
+
+# The west edge's 822 ports need 45.1 um of the spine on every second M4 and M6 track, more than its busiest
+# cut. At 46.17 and 48.06 um the global route still went a track over beside the north slices' pin edge,
+# at 48.06 um in the routing step after the clock tree, so the spine keeps release 1.1's 50.22 um
+# (specification, section Spine tracks).
+set spine_height 50.22
+
+# The north margin holds the scan ports' repeaters, about 500 cells and 52 um2 in release 1.1, in clusters
+# over each column's slice chains: six rows keep them under half full there. The south margin holds a few
+# register port cells: two rows. Each margin adds the core's inset and the slices' halo to its rows.
+set north_margin_rows 6
+set south_margin_rows 2
 set slice_halo 1.08
 set core_space 1.08
 set site asap7sc7p5t
