@@ -180,7 +180,7 @@ def level_stages(build, level, patterns, sources):
     delay = re.search(r"^clock: (\d+) delay buffers added", open(os.path.join(folder, "route.log")).read(), re.M)
     logs["delay_buffers"] = int(delay.group(1)) if delay else 0
     stamps = [os.path.join(folder, f"{stage}.sha")
-              for stage in ("floorplan", "pdn", "scan", "placed", "stitched", "cts", "route", "recover")]
+              for stage in ("floorplan", "pdn", "scan", "placed", "stitched", "cts", "route", "recover", "round")]
     stamps = [stamp for stamp in stamps if os.path.exists(stamp)]
     if not stamps:
         raise Failure(f"{folder} has no stage stamps")

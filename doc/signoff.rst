@@ -168,7 +168,11 @@ any step failed:
    built, and writes the final flop order (``scan_order.tsv``).
    Power recovery reads the routed database, moves cells with setup slack to spare to leaner
    masters, routes what changed and writes the final layout. It keeps every clock tree cell, and
-   in the top every cell on a path to or from the unit's ports.
+   in the top every cell on a path to or from the unit's ports. In the top, recovery writes its
+   layout to ``build/top/recovered``, and sign-off's parasitics check extracts it
+   (``--only parasitics``). A round then repairs setup to the floor plus a small margin on those
+   parasitics, keeps hold, routes what changed and writes the final layout
+   (``flow/top/round.tcl``).
 #. ``signoff-slice`` and ``signoff-top`` run ``signoff run`` on each level with 12 cores and keep
    its output in ``build/checks/signoff_NAME.log``.
 #. The checks in the table above, on the frozen design.

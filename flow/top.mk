@@ -173,13 +173,31 @@ $(TOP)/routed.odb: $(TOP)/route.sha
 	$(call top_backend,flow/top/route.tcl,$(TOP)/route.log)
 
 # power recovery on paths with slack, fill
+TOP_RECOVERED := $(TOP)/recovered
 $(TOP)/recover.sha: $(TOP)/routed.odb FORCE
 	$(call stamp,$(TOP)/routed.odb $(TOP_SLICE_CORNERS) $(TOP_SDC) $(TOP_SCRIPTS) $(RECOVERY_SCRIPTS) \
 	  flow/top/clock_tree.tcl flow/top/recover.tcl)
 
-$(TOP)/final.def $(TOP)/final.v &: $(TOP)/recover.sha
+$(TOP_RECOVERED)/final.def &: $(TOP)/recover.sha
 	@echo "layout: top power recovery"
 	$(call top_backend,flow/top/recover.tcl,$(TOP)/recover.log)
+
+# sign-off's parasitics of the recovered layout, from sign-off's own extraction alone
+$(TOP_RECOVERED)/signoff/parasitics/SS.spef $(TOP_RECOVERED)/signoff/parasitics/FF.spef &: $(TOP_RECOVERED)/final.def
+	@echo "layout: sign-off's parasitics of the recovered top"
+	signoff run signoff/rtu.toml -D top=$(TOP_RECOVERED) --only parasitics --out $(TOP_RECOVERED)/signoff \
+	  > $(TOP_RECOVERED)/signoff.log 2>&1 || { tail -20 $(TOP_RECOVERED)/signoff.log; exit 1; }
+	grep -E '^(PASS|FAIL|SIGNOFF)' $(TOP_RECOVERED)/signoff.log
+
+# Repair setup and keep hold on those parasitics, route the changes and fill.
+$(TOP)/round.sha: $(TOP_RECOVERED)/signoff/parasitics/SS.spef FORCE
+	$(call stamp,$(TOP_RECOVERED)/final.def $(TOP_RECOVERED)/signoff/parasitics/SS.spef \
+	  $(TOP_RECOVERED)/signoff/parasitics/FF.spef $(TOP_SLICE_CORNERS) $(TOP_SDC) $(TOP_SCRIPTS) $(RECOVERY_SCRIPTS) \
+	  tools/round_steps.tcl flow/top/round.tcl)
+
+$(TOP)/final.def $(TOP)/final.v &: $(TOP)/round.sha
+	@echo "layout: top round on sign-off's parasitics"
+	$(call top_backend,flow/top/round.tcl,$(TOP)/round.log)
 	python3 checks/m7_over_slices.py $(TOP)/final.def $(SLICE)/rtu_slice.lef
 
 # GDS, with the kit's cells and the routed slice merged by KLayout
@@ -204,7 +222,8 @@ doc/images/rtu.png: $(TOP)/final.png
 clean-top: clean-backend-top
 clean-backend-top:
 	rm -rf $(TOP)/scan.* $(TOP)/stitch* $(TOP)/scan_*.tsv $(TOP)/cts.* $(TOP)/route.* $(TOP)/grouted.* \
-	  $(TOP)/route_* $(TOP)/routed.* $(TOP)/recover.* $(TOP)/recover_* $(TOP)/final.* $(TOP)/final_* $(TOP)/gds.*
+	  $(TOP)/route_* $(TOP)/routed.* $(TOP)/recover.* $(TOP)/recover_* $(TOP_RECOVERED) $(TOP)/round.* $(TOP)/round_* \
+	  $(TOP)/final.* $(TOP)/final_* $(TOP)/gds.*
 
 # Power at TT of a routed top database, by default the final one: make power-typical-top POWER_DATABASE=...
 power-typical-top:

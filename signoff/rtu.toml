@@ -4,8 +4,13 @@ design = "design.json"
 
 [files]
 synth = "build/synth/rtu.v"
-def = "build/top/final.def"
-gds = "build/top/final.gds"
+def = "$top/final.def"
+gds = "$top/final.gds"
+
+# The top's layout folder. The top's round after power recovery reads sign-off's parasitics of the recovered
+# layout, with -D top=build/top/recovered --only parasitics.
+[vars]
+top = "build/top"
 
 [[mode]]
 name = "func"

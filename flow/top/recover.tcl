@@ -88,22 +88,24 @@ if {[sta::worst_slack -min] < min($hold_margin, $hold_before) - 0.01} {
 report_power_line recover after slow
 
 # router check after fill
-detailed_route -check_only -output_drc $build_dir/final_drc.rpt
-set report [open $build_dir/final_drc.rpt]
+set recovered_dir $build_dir/recovered
+file mkdir $recovered_dir
+detailed_route -check_only -output_drc $recovered_dir/final_drc.rpt
+set report [open $recovered_dir/final_drc.rpt]
 puts "recover: [regexp -all {violation type} [read $report]] router markers after fill"
 close $report
 
 puts "recover: [llength [bare_ports]] signal ports without a buffer of their own"
 
-# Free the port cells again for later steps such as the ECO.
+# Free the port cells again for the round on sign-off's parasitics and for the ECO.
 foreach inst $port_cells {
   $inst setDoNotTouch 0
 }
 
-# Write the layout before extraction, which drops the router's patches.
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog -remove_cells $physical_cells $build_dir/final.v
+# Write the layout before extraction, which drops the router's patches. Sign-off extracts it for the round.
+write_db $recovered_dir/final.odb
+write_def $recovered_dir/final.def
+write_verilog -remove_cells $physical_cells $recovered_dir/final.v
 
 # timing on extracted wires
 extract_parasitics -for_timing -ext_model_file $extraction_rules

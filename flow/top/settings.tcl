@@ -266,13 +266,17 @@ if {[info exists ::env(KIT_RULES)]} {
 
 # power recovery
 # After routing, cells move to leaner masters only where setup keeps recovery_slack plus recovery_margin in
-# hand. The margin covers what sign-off reads worse than the flow's extraction. With the routing margin's
-# 32.6 ps, the recovered top came out at the flow's floor of 47.6 ps, and flat timing of the unit read -2.8 ps
-# on a path from u_ray_dispatch.u_spine.out_data[124] into u_slice_7 (sign-off's top alone +3.0 ps;
-# measure-3, signoff-make-4). The margin is therefore the 50.4 ps by which the flow read better than flat
-# timing there.
+# hand on the flow's extraction, which is the routing repair's own margin, as in the slice. Sign-off's extraction
+# reads the top's nets worse than the flow's by an amount that changes net by net (eco-3), so no margin here can
+# stand for it. The round that follows repairs on sign-off's own parasitics instead.
 set recovery_slack 15
-set recovery_margin 50.4
+set recovery_margin [expr {$setup_margin - $recovery_slack}]
+
+# repair on sign-off's parasitics
+# After recovery, setup is repaired on sign-off's parasitics of the recovered layout to recovery_slack plus
+# round_setup_margin. The margin covers what flat timing of the unit reads worse than the top with its slice
+# views, which is 5.8 ps on the worst path of signoff-make-4.
+set round_setup_margin 10
 
 # Fill after routing with plain fillers alone, in every flavour that the rows hold. Decap cells bring M1 shapes
 # that can break spacing to the wires already there.
