@@ -105,3 +105,8 @@ top-eco-record-6,rtu,record run of eco-4 (stopped),,,,,,,,
 eco-5,rtu,ECO second round with buffering (round's reading before routing),48.5,0.0,15.6,,0,,,
 top-record-5,rtu,whole record run of the top of 24ab78c (SIGNOFF PASS),32.4,0.0,10.3,0,0,203170,81.0,47270
 top-eco-record-7,rtu,whole record run of the top ECO of 6756b39 (SIGNOFF PASS),51.2,0.0,6.2,0,0,203170,81.1,48337
+top-recover-4,rtu,top recovery with margin 32.6 ps on release 1.1's routed top (flow's reading),47.6,0.0,13.1,0,0,,,47270
+top-quick-2,rtu,sign-off parasitics slack and electrical of top-recover-4 (flat -2.8 setup +5.1 hold),3.0,0.0,10.1,,,,,
+top-round-1,rtu,round on sign-off's parasitics of top-recover-4 (round's reading before routing),45.5,0.0,16.7,,0,,,47320
+top-quick-3,rtu,sign-off parasitics slack and electrical of top-round-1 (flat +23.0 setup +5.1 hold),45.2,0.0,9.9,,,,,
+top-make-1,rtu,make backend-top with the round (same final layout as top-round-1; flow's reading),46.4,0.0,16.9,0,0,,,47320
