@@ -275,7 +275,8 @@ set recovery_margin [expr {$setup_margin - $recovery_slack}]
 # repair on sign-off's parasitics
 # After recovery, setup is repaired on sign-off's parasitics of the recovered layout to recovery_slack plus
 # round_setup_margin. The margin covers what flat timing of the unit reads worse than the top with its slice
-# views, which is 5.8 ps on the worst path of signoff-make-4.
+# views: 5.6 to 5.8 ps on the worst path into u_slice_7 (signoff-make-4, top-record-5), and up to 4.5 ps more
+# where a slice's registers are clocked later than its top registers (measure-4).
 set round_setup_margin 10
 
 # Fill after routing with plain fillers alone, in every flavour that the rows hold. Decap cells bring M1 shapes
