@@ -44,7 +44,8 @@ configuration now takes its layout folder from the variable ``top``, which defau
 The round (``flow/top/round.tcl``) reads those SPEF files, one a corner. It repairs slew to
 304 ps, then setup to 25 ps, which is the 15 ps floor plus ``round_setup_margin``. That margin of
 10 ps covers what flat timing reads worse than the top with its slice views, 5.6 to 5.8 ps on
-the worst path of signoff-make-4 and top-record-5. Setup repair sizes and buffers but moves no
+the worst path of signoff-make-4 and top-record-5, with up to 4.5 ps more where a slice's
+registers are clocked later than its top registers (measure-4). Setup repair sizes and buffers but moves no
 cell, so every other net keeps sign-off's wires. Hold is kept at the flow's margin of 15.6 ps,
 or at the worst hold of the recovered layout where that is lower. The round bars the banned
 cells, as recovery does. It finds the changed cells by comparing each cell's master and nets
@@ -164,7 +165,7 @@ under the workload did not move (0.001 mW), and leakage at SS stays 2.02 uW unde
 The build (top-make-1)
 ----------------------
 
-``make backend-top`` at the change, in the same build with the slice of release 1.1 and three
+``make backend-top`` at commit 6be475a, in the same build with the slice of release 1.1 and three
 threads (``TOP_THREADS=3 TOP_BACKEND_THREADS=3``), rebuilt the top from its floorplan, because
 the settings changed, and took 11 min 23 s to GDS and picture. Its ``routed.odb`` equals release
 1.1's byte for byte, and its ``recovered/final.odb``, ``final.def`` and ``final.v`` equal the
