@@ -109,3 +109,8 @@ measure-5,rtu_slice,outline figures (new global route of the final layout),,,,0,
 measure-5,rtu,outline figures (new global route of the final layout),,,,0,,203170,81.0,47270
 measure-5,rtu_slice_eco,outline figures (new global route of the ECO's final layout),,,,0,,19636,60.6,43975
 measure-5,rtu_eco,outline figures (new global route of the ECO's final layout),,,,0,,203170,81.1,48337
+top-recover-4,rtu,top recovery with margin 32.6 ps on release 1.1's routed top (flow's reading),47.6,0.0,13.1,0,0,,,47270
+top-quick-2,rtu,sign-off parasitics slack and electrical of top-recover-4 (flat -2.8 setup +5.1 hold),3.0,0.0,10.1,,,,,
+top-round-1,rtu,round on sign-off's parasitics of top-recover-4 (round's reading before routing),45.5,0.0,16.7,,0,,,47320
+top-quick-3,rtu,sign-off parasitics slack and electrical of top-round-1 (flat +23.0 setup +5.1 hold),45.2,0.0,9.9,,,,,
+top-make-1,rtu,make backend-top with the round (same final layout as top-round-1; flow's reading),46.4,0.0,16.9,0,0,,,47320
