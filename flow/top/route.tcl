@@ -18,6 +18,10 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
 
+# Keep 70% of M2, where the router does not see the cells' pin access. At 80%, single M2 edges beside the
+# north slices' pin edge went a track over in the spine of the smaller slices.
+set_global_routing_layer_adjustment M2 0.3
+
 set block [ord::get_db_block]
 set slices [slice_instances]
 
