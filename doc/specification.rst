@@ -664,34 +664,50 @@ Floorplan
 Slice
 ~~~~~
 
-The slice is square and its outline follows from the first synthesis at 56% utilization, counting
-the macros as used area. The macro columns, 2 x 42.0 + 2 x 21.6 = 127.2 um tall, must fit its
-height. The layout leaves 0.096 um (two M4 pitches) between stacked banks, because an abutted
-bank's lowest read-data pin sits too close to the M4 obstruction of the bank below, so a column
-is 127.49 um tall.
+The slice is square, and its core is sized for 56% utilization by the floorplan check's own
+measure: the synthesized netlist's cells and SRAMs, by their LEF outlines, over the core area.
+Release 1.0 sized it from the first synthesis. Release 1.2 sizes it from the netlist of release
+1.1, which clock gating made smaller, so that utilization is back at 56% (measure-5). The
+synthesis report's cell area is about 1% smaller than the LEF outlines and would give another
+width.
+
+The width must also leave the top's M7 straps an offset that clears all eight slice edges (see
+the power grid below). Of the widths near 56%, 2,535 to 2,537 sites leave none. The macro
+columns are 2 x 42.0 + 2 x 21.6 = 127.2 um of banks with 0.096 um (two M4 pitches) between
+stacked banks, because an abutted bank's lowest read-data pin sits too close to the M4
+obstruction of the bank below. A column is thus 127.49 um tall and ends at y 127.78 um.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 27 27
 
    * - Quantity
-     - Planned
-     - First synthesis
-   * - Cell area
-     - 5,200 um2 (estimate)
-     - 6,739 um2
-   * - Macro area, 4 x 16.72 x 21.6 + 4 x 16.72 x 42.0
-     - 4,254 um2
-     - 4,254 um2
-   * - Outline area, (cells + macros) / 0.56
-     - 16,900 um2
-     - 19,630 um2
-   * - Side
-     - 130 um
-     - 140.1 um
-   * - Room above the macro columns
-     - 2.8 um
-     - 12.9 um
+     - Release 1.1
+     - Release 1.2
+   * - Synthesized cells and SRAMs, by LEF outline
+     - 10,572 um2
+     - 10,572 um2
+   * - Core, rows x sites
+     - 519 x 2,595
+     - 509 x 2,545
+   * - Core
+     - 140.13 x 140.13 um, 19,636 um2
+     - 137.43 x 137.43 um, 18,887 um2
+   * - Utilization by the floorplan check
+     - 53.8%
+     - 56.0%
+   * - Die, with one row above and below the core
+     - 140.13 x 140.67 um, 19,712 um2
+     - 137.43 x 137.97 um, 18,962 um2
+   * - Rows above the macro columns' halo
+     - 42
+     - 32
+   * - North-edge pin pitch, 679 pins
+     - 0.203 um
+     - 0.197 um
+   * - Clearance of the top's M7 straps from the slice edges
+     - 0.160 um
+     - 0.178 um
 
 The macros stand in two columns on the west and east edges, each column holding two list banks
 and two ray banks, with their pins turned toward the logic between the columns. The ray banks
@@ -709,50 +725,75 @@ Top
 
 The top is two rows of four slices along a horizontal spine. Column j holds slice 2j in the
 south row and slice 2j + 1 in the north row, which is mirrored (MX) so that every slice faces the
-spine. The channels between columns are at most 10 um wide.
+spine. The channels between columns are at most 10 um wide. The die follows from the slice
+abstract, the channels, the spine (section Spine tracks) and the margins, which keep 5 um on the
+west and east sides and rows for their repeaters on the north and south sides.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 27 27
 
    * - Quantity
-     - Planned slice
-     - First-synthesis slice
-   * - Width: 4 slices + 3 channels of 10 um + 2 x 5 um margin
-     - 560 um
-     - 600 um
-   * - Height: 2 slices + 50 um spine + 2 x 5 um margin
-     - 320 um
-     - 340 um
+     - Release 1.1
+     - Release 1.2
+   * - Column pitch and channel
+     - 150.048 um, 9.918 um
+     - 147.312 um, 9.882 um
+   * - Spine
+     - 50.22 um
+     - 50.22 um
+   * - North margin: core inset, rows, slice halo
+     - 1.08 + 11 x 0.27 + 1.08 um
+     - 1.08 + 6 x 0.27 + 1.08 um
+   * - South margin
+     - 1.08 + 11 x 0.27 + 1.08 um
+     - 1.08 + 2 x 0.27 + 1.08 um
+   * - Die
+     - 600.336 x 341.820 um
+     - 589.536 x 332.640 um
+   * - Die area
+     - 205,206.9 um2
+     - 196,103.3 um2 (-4.44%)
    * - Aspect
-     - 1.75
      - 1.76
+     - 1.77
 
-The layout has a die of 600.336 x 341.820 um, a column pitch of 150.048 um, channels of 9.918 um
-and a spine of 50.22 um. Cells of the top are placed in the spine, in the central channel between
-the second and third columns, and in eleven rows (2.97 um) along the north and south margins. The
-margin rows were added because every scan wire crosses a north-row slice on M7, and without them
-a scan output's repeater landed at the north end of the central channel, 113 um from its pin. The
-west end of the spine holds ``ray_convert``, ``ray_dispatch``,
-``node_arbiter`` and ``node_convert`` beside the west-edge ports, and the east end holds
-``leaf_merge`` and ``tmax_route`` beside the east-edge ports. The register front end sits at the
-south edge in the central channel. The top routes over the slices on M7 only.
+Cells of the top are placed in the spine, in the central channel between the second and third
+columns, and in rows along the north and south margins. Every scan wire crosses a north-row slice
+on M7, so the scan ports' repeaters stand in the north margin, right under their pins. In release
+1.1 the north margin held 505 cells (52 um2) in four clusters, one over each column's slice
+chains, and the south margin 24 (4.3 um2), in rows of 1,785 um2 each (measure-5). Six rows in the
+north keep a cluster of about 150 repeaters, some 50 um of cell width over the 14 um of its pins,
+under 60% of its rows, and two rows in the south hold the register port's few cells. The west end
+of the spine holds ``ray_convert``, ``ray_dispatch``, ``node_arbiter`` and ``node_convert``
+beside the west-edge ports, and the east end holds ``leaf_merge`` and ``tmax_route`` beside the
+east-edge ports. The register front end sits at the south edge in the central channel. The top
+routes over the slices on M7 only.
+
+The unit's pins are placed on the floorplan by ``flow/top/pins.tcl`` and locked into
+``flow/top/unit_pins.tcl`` (``make unit-pins``), which every later build and the ECO keep. The
+west and east ports lie in the spine's band on every second M4 and M6 track, in interface order
+from south to north. The register port lies under the central channel on every second M5 and M7
+track. On the north edge the clock, the core reset and the scan enable stand at the top of the
+central channel, and each scan port stands over the scan pin of the slice that it serves, or over
+its strip of the top's own chains, on every fourth M5 and M7 track.
 
 Spine tracks
 ~~~~~~~~~~~~
 
-M7 crosses the slices vertically, so every horizontal top wire runs in the spine on M4 or M6.
-Each column merges its two slices' leaf work and node requests before the spine, which leaves
-about 760 wires at the busiest cut. The spine's power grid takes some of the tracks. On M4, the
-via stacks from the M2 rails up to the M5 straps sit on every rail line (one every 0.27 um row),
-and a long wire cannot use the track that they interrupt. On M6, each 0.288 um strap blocks 6
-tracks, and about five straps cross the spine. The count of usable tracks is an estimate.
+M7 crosses the slices vertically, so every horizontal top wire runs in the spine on M2, M4 or M6.
+Each column merges its two slices' leaf work and node requests before the spine. The spine's
+power grid takes some of the tracks. On M4, the via stacks from the M2 rails up to the M5 straps
+sit on every rail line in a column every 5.4 um, and a long wire cannot use the track that they
+interrupt. The global router's own capacities count this, with the layer adjustment that keeps
+part of each layer for detailed routing. Release 1.1's routed top gives these figures
+(measure-5, at the routing step's adjustment of 0.2):
 
 .. list-table::
    :header-rows: 1
    :widths: 55 15 15 15
 
-   * - 50 um spine
+   * - 50.22 um spine, release 1.1
      - M4
      - M6
      - Total
@@ -760,21 +801,39 @@ tracks, and about five straps cross the spine. The count of usable tracks is an 
      - 48 nm
      - 64 nm
      -
-   * - Tracks
-     - 1,041
-     - 781
-     - 1,822
-   * - Blocked by the power grid
-     - 185
-     - 30
-     - 215
-   * - Usable for through wires
-     - 856
-     - 751
-     - 1,607
+   * - Tracks by pitch
+     - 1,046
+     - 784
+     - 1,830
+   * - Usable at the router's capacity, between strap columns
+     - 779
+     - 583
+     - 1,362
+   * - Usable at a strap column
+     - 690
+     - 583
+     - 1,273
+   * - Busiest cut (x 294.7 um)
+     - 477 nets
+     - 376 nets
+     - 851 nets on 907 tracks
 
-The busiest cut thus uses under half of the usable tracks, which leaves the rest for the spine's
-own cells and for pin access.
+At a strap column the spine thus offers 25.3 usable M4 and M6 tracks per um, and the busiest cut
+needs 35.8 um of it. The west edge's 822 ports (ray input, node request and node response) lie
+in the spine's band on every second M4 and M6 track, 18.2 pins per um, and need 45.1 um. The
+ports, not the cut, set the spine.
+
+Release 1.2 first took a spine of 46.17 um (171 rows). Its placement's global route, which keeps
+75% of the tracks, overflowed by a track in 14 gcells in the spine's north half, at strap columns,
+where the node response bus met the broadcast to the north slices. With the ports in interface
+order, the node response's 514 ports filled the band's north 62%, and the same happened at 48.06
+and 50.22 um (7 and 12 gcells). Spreading each of the edge's interfaces over the whole band, in its
+own order, left two gcells a track over at 46.17 and at 48.06 um, and at 48.06 um the routing
+step's global route, after the clock tree, still had one (outline-1). The spine therefore keeps
+release 1.1's 50.22 um (186 rows), at which the placement's global route has no overflow. The
+routing step keeps 70% of M2 for the global router, whose capacities leave out the cells' pin
+access there, and 80% of the other layers. The rest of the die area comes from the slice and the
+margin rows.
 
 Power grid and IR drop
 ----------------------
@@ -806,6 +865,13 @@ levels add up, the budget is shared.
    * - Bumps
      - over each pair of macro columns that face each other across a channel, at most 40 um
        apart on each rail, and a row along the middle of the spine between the columns
+
+The top's M7 straps land on the slices' M6 supply pins. They are 0.544 um wide, with VDD and VSS
+2.7 um apart, and a strap that straddles a slice edge loses its M6-to-M7 vias there. The grid step
+tries offsets in steps of 27 nm and takes the one with the widest clearance from all eight slice
+edges. For about one slice width in four no offset clears them, and the step then stops with an
+error (``make check-pdn-bad`` shows this at 2,536 sites). At release 1.2's 2,545 sites the straps
+clear every slice edge by 0.178 um.
 
 The slice, fed over its whole area through its M6 pins, needs little of its share. Most of the
 drop is in the top, and the bumps over the macro columns carry the densest load the shortest way.
