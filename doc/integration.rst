@@ -7,21 +7,29 @@ slice holds eight SRAM macros. You place the unit, connect its pins, feed its M9
 the bump points given below, and time it with its timing views and constraints. The ports and
 their protocols are specified in the Botein-RTU interface document.
 
-This document describes release 1.1, as commit 6756b39 builds it. Its figures come from the
-record runs of that layout: slice-record-1 (slice) and slice-eco-record-1 (its ECO), which ran
-sign-off's layout, power, timing, clock and electrical checks on layouts that did not change
-since, and top-record-5 (unit) and top-eco-record-7 (its ECO), which ran sign-off whole. No clean ``make signoff`` of that commit ran: the verdicts come from these whole runs and from
-the slice's whole runs in signoff-make-3 and signoff-make-4, as ``runs/signoff-make-4.rst``
-records. Flat timing, clock arrivals, hold buffers and the unit's power were
-measured on the layouts of the record runs (measure-4, with ``make check-flat-timing``, ``make
-clock-arrivals``, ``make hold-buffers`` and ``make measure-power``). Outline, pin and strap
-figures were computed from the routed DEF files of the earlier record runs by
-``checks/pin_table.py``; the outlines, pins and straps did not change since. Release 1.0's
-figures are in ``runs/signoff-make-2.rst`` and ``runs/measure-1.rst``.
+This document describes release 1.2, which is release 1.1 on a smaller outline. Its outline, pin,
+slice placement, strap and bump figures are release 1.2's. The outlines, pins, slice places and M9
+straps were computed by ``checks/pin_table.py`` from the routed DEF files of the release 1.2 build,
+and the M7 and M8 straps were read from the same top DEF. The bumps come from the feed point list
+that its power grid step wrote. Every other figure is release 1.1's, as commit 6756b39 builds it,
+and comes from the record runs of that layout: slice-record-1 (slice) and slice-eco-record-1 (its
+ECO), which ran sign-off's layout, power, timing, clock and electrical checks on layouts that did
+not change since, and top-record-5 (unit) and top-eco-record-7 (its ECO), which ran sign-off whole.
+No clean ``make signoff`` of that commit ran: the verdicts come from these whole runs and from the
+slice's whole runs in signoff-make-3 and signoff-make-4, as ``runs/signoff-make-4.rst`` records.
+Flat timing, clock arrivals, hold buffers and the unit's power were measured on the layouts of the
+record runs (measure-4, with ``make check-flat-timing``, ``make clock-arrivals``, ``make
+hold-buffers`` and ``make measure-power``). Release 1.0's figures are in
+``runs/signoff-make-2.rst`` and ``runs/measure-1.rst``.
 
 Release 1.1 keeps the outline, the pins, the power grid, the slice placement and the unit's port
 budgets of release 1.0. For you, it changes the clock insertion delay, the slice's minimum input
 delays, the netlists and the power.
+
+Release 1.2 keeps the function, the RTL, the macros, the port budgets, the clock plan and the
+testbench of release 1.1. For you, it changes the outlines, the unit's pins, the slice placement
+and the positions of the power straps and bumps, so you must take its abstracts and its bump list.
+The Botein-RTU specification derives the new outline (section Floorplan).
 
 Outline and pins
 ----------------
@@ -35,12 +43,12 @@ Outline and pins
      - Slice (``rtu_slice``)
      - Specification's goal
    * - Outline
-     - 600.336 x 341.820 um
-     - 140.130 x 140.670 um
+     - 589.536 x 332.640 um
+     - 137.430 x 137.970 um
      -
    * - Area
-     - 205,207 um2
-     - 19,712 um2
+     - 196,103 um2
+     - 18,961 um2
      - at most 206,000 and 19,750 um2
    * - Pins
      - 1,604
@@ -55,15 +63,21 @@ Outline and pins
      - M6 pins
      - M8 and M9 at the top
 
-Twenty-four units take 4.92 mm2 of outline. The origin of the unit is its lower left corner, and
-every position below is measured from it. The unit's signals are routed up to M7 and its power
-mesh covers the whole outline on M8 and M9, so leave no chip wire over the unit. The top routes
-over the slices on M7 only. Signal routing in top-record-5 used M2 to M7 in the top, and in
-slice-record-1 M2 to M6 in the slice, with M1 inside the cells.
+In release 1.1 the unit was 600.336 x 341.820 um (205,207 um2) and the slice 140.130 x 140.670 um
+(19,712 um2). The slice's core is now sized back to 56% utilization, and the top keeps fewer rows
+in its north and south margins, so the unit's area is 4.4% smaller. The pin counts are unchanged.
+Twenty-four units take 4.71 mm2 of outline, against 4.92 mm2 in release 1.1.
 
-The unit's signal pins sit on all four edges, each interface together. East and west pins lie
-in the band of the spine (y 145.800 to 196.020 um) and use the horizontal layers M4 and M6.
-North and south pins use the vertical layers M5 and M7.
+The origin of the unit is its lower left corner, and every position below is measured from it.
+The unit's signals are routed up to M7 and its power mesh covers the whole outline on M8 and M9,
+so leave no chip wire over the unit. The top routes over the slices on M7 only. Signal routing in
+the release 1.2 build used M2 to M7 in the top and M2 to M6 in the slice, with M1 inside the
+cells.
+
+The unit's signal pins sit on all four edges. East and west pins lie in the band of the spine
+(y 140.670 to 190.890 um) on every second track of the horizontal layers M4 and M6. Each interface
+of these edges is spread over the whole band in its own order, between the pins of the other
+interfaces of its edge. North and south pins use the vertical layers M5 and M7.
 
 .. list-table:: Unit pins
    :header-rows: 1
@@ -78,82 +92,89 @@ North and south pins use the vertical layers M5 and M7.
      - 274
      - west
      - M4, M6
-     - y 146.508 to 193.168 um
+     - y 140.816 to 190.716 um
    * - node request (``node_req_``)
      - 34
      - west
      - M4, M6
-     - y 164.496 to 173.196 um
+     - y 141.468 to 190.044 um
    * - node response (``node_rsp_``)
      - 514
      - west
      - M4, M6
-     - y 145.808 to 195.984 um
+     - y 140.796 to 190.736 um
    * - leaf work (``leaf_``)
      - 66
      - east
      - M4, M6
-     - y 180.108 to 187.884 um
+     - y 140.796 to 190.352 um
    * - t-max update (``tmax_``)
      - 66
      - east
      - M4, M6
-     - y 145.808 to 174.480 um
+     - y 141.180 to 190.736 um
    * - register port (``csr_``)
      - 79
      - south
      - M5, M7
-     - x 295.308 to 303.468 um
+     - x 290.412 to 299.244 um
    * - ``clk``
      - 1
      - north
      - M5
-     - x 299.676 um
+     - x 294.252 um
    * - ``rst_n``
      - 1
      - north
      - M5
-     - x 300.684 um
+     - x 295.212 um
    * - ``reg_clk``
      - 1
      - south
-     - M5
-     - x 299.724 um
+     - M7
+     - x 290.192 um
    * - ``reg_rst_n``
      - 1
      - south
      - M5
-     - x 298.860 um
+     - x 290.316 um
    * - ``scan_en``
      - 1
      - north
-     - M7
-     - x 200.720 um
+     - M5
+     - x 296.172 um
    * - ``scan_in``
      - 282
      - north
      - M5, M7
-     - x 3.756 to 576.876 um
+     - x 5.868 to 571.884 um
    * - ``scan_out``
      - 282
      - north
      - M5, M7
-     - x 7.548 to 591.804 um
+     - x 17.772 to 583.596 um
    * - ``VDD``, ``VSS``
      - 2
      - whole area
      - M9
      - see Power
 
-Every signal pin stands where release 1.0 put it, on the same layer, within 1 nm at the
-odd-length pins' ends. The flow places the pins from ``flow/top/unit_pins.tcl``, which
-``flow/top/pin_lock.py`` generated from release 1.0's routed top, and ``make check-unit-pins``
-holds the frozen top and its ECO to it. The scan pins of the top's own chains no longer move
-over their chains, so those chains run to fixed pins.
+Release 1.2's pins differ from release 1.1's in place and in layer, so you must take the new
+abstract. They are placed on the release 1.2 floorplan by ``flow/top/pins.tcl``. The west and east
+edges spread their interfaces over the spine's band as above, and the south edge spreads the
+register port, ``reg_clk`` and ``reg_rst_n`` under the central channel. On the north edge ``clk``,
+``rst_n`` and ``scan_en`` stand at the top of the central channel, where the clock trunk starts.
+Each scan port stands over the slice scan pin that it serves, or, for a ``clk`` chain of the top's
+own, over the strip of the top that the chain covers. The ports of the ``reg_clk`` chain (chain 25)
+stand beside the clock pins. ``make unit-pins`` locks these places into ``flow/top/unit_pins.tcl``
+(with ``flow/top/pin_lock.py``), and every later build and the ECO keep them. ``make
+check-unit-pins`` holds the frozen top and its ECO to those boxes exactly. The routed top of the
+release 1.2 build matches them on all 1,602 signal pins.
 
-Inside the unit the slices stand in two rows of four on a column pitch of 150.048 um, with
-channels of 9.918 um and a spine of 50.220 um. The north row is mirrored about the x axis, so
-that every slice's pin edge faces the spine.
+Inside the unit the slices stand in two rows of four on a column pitch of 147.312 um, with
+channels of 9.882 um and a spine of 50.220 um. Release 1.1 had a pitch of 150.048 um, channels of
+9.918 um and the same spine. The north row is mirrored about the x axis, so that every slice's pin
+edge faces the spine.
 
 .. list-table:: Slice placement in the unit
    :header-rows: 1
@@ -163,11 +184,11 @@ that every slice's pin edge faces the spine.
      - Lower left corners (um)
      - Orientation
    * - ``u_slice_0``, ``u_slice_2``, ``u_slice_4``, ``u_slice_6``
-     - (5.040, 5.130), (155.088, 5.130), (305.136, 5.130), (455.184, 5.130)
-     - R0
+     - (5.040, 2.700), (152.352, 2.700), (299.664, 2.700), (446.976, 2.700)
+     - R0 (N in the DEF)
    * - ``u_slice_1``, ``u_slice_3``, ``u_slice_5``, ``u_slice_7``
-     - (5.040, 196.020), (155.088, 196.020), (305.136, 196.020), (455.184, 196.020)
-     - MX
+     - (5.040, 190.890), (152.352, 190.890), (299.664, 190.890), (446.976, 190.890)
+     - MX (FS in the DEF)
 
 You need the slice's own pins only if you time or verify the unit flat. In the slice's master
 orientation every signal pin is on the north edge, on M3 and M5, and the supply pins are
@@ -182,31 +203,31 @@ horizontal M6 straps.
      - Pin centres
    * - batch load (``load_``)
      - 155
-     - x 1.989 to 32.949 um
+     - x 1.989 to 32.337 um
    * - node request (``node_req_``, ``node_ready``)
      - 35
-     - x 33.180 to 39.996 um
+     - x 32.556 to 39.228 um
    * - node broadcast (``bcast_``)
      - 260
-     - x 40.221 to 92.268 um
+     - x 39.465 to 90.492 um
    * - configuration and reset (``cfg_``, ``rst``)
      - 44
-     - x 92.493 to 101.148 um
+     - x 90.693 to 99.180 um
    * - event pulses (``stat_``)
      - 7
-     - x 101.349 to 102.537 um
+     - x 99.369 to 100.557 um
    * - scan (``scan_``)
      - 65
-     - x 102.732 to 115.596 um
+     - x 100.764 to 113.340 um
    * - t-max update (``tmax_``)
      - 46
-     - x 115.821 to 124.860 um
+     - x 113.553 to 122.412 um
    * - leaf work (``leaf_``)
      - 66
-     - x 125.073 to 138.108 um
+     - x 122.625 to 135.420 um
    * - ``clk`` (M5 only)
      - 1
-     - x 70.044 um
+     - x 68.700 um
 
 Power
 -----
@@ -214,7 +235,7 @@ Power
 The top feeds its own cells through M1 and M2 rails with M5 and M6 straps, lands M7 straps on
 the slices' M6 supply pins, and carries everything through an M8 and M9 mesh. The M9 straps are
 the unit's supply pins. The settings are in the top's power grid script and its layout settings,
-and the positions below were read from the routed DEF.
+and the positions below were read from the routed DEF of the release 1.2 build.
 
 .. list-table:: Upper power grid of the unit
    :header-rows: 1
@@ -230,33 +251,36 @@ and the positions below were read from the routed DEF.
      - vertical
      - 0.544 um
      - 5.4 um
-     - VSS x 3.186, VDD x 5.886 um
-     - 111 VSS, 110 VDD
+     - VSS x 3.132, VDD x 5.832 um
+     - 109 VSS, 108 VDD
    * - M8
      - horizontal
      - 1.6 um
      - 10.0 um
      - VSS y 6.080, VDD y 11.080 um
-     - 34 VSS, 33 VDD
+     - 33 VSS, 33 VDD
    * - M9
      - vertical
      - 1.6 um
      - 10.0 um
      - VSS x 6.080, VDD x 11.080 um
-     - 60 VSS, 59 VDD
+     - 59 VSS, 58 VDD
 
-The M7 offset (2.106 um from the core edge) was chosen by the grid script so that no strap
-straddles a slice edge. The slice's own supply pins are 26 M6 straps a net, 0.288 um wide at a
-pitch of 5.4 um, VSS first at y 0.782 um and VDD at y 1.166 um.
+Widths and pitches are those of release 1.1, and only the offsets and counts follow the new
+outline. The grid script chose the M7 offset (2.052 um from the core edge, 2.106 um in release 1.1)
+so that no strap straddles a slice edge, and the straps clear every slice edge by 0.178 um. The
+slice's own supply pins are 26 M6 straps a net, 0.288 um wide at a pitch of 5.4 um, VSS first at
+y 0.782 um and VDD at y 1.166 um.
 
-The grid was analysed with ideal supplies at 148 bumps of 16 um. There are 128 over the macro
-columns, at x 13.40, 136.81, 163.45, 286.86, 313.50, 436.91, 463.54 and 586.95 um, one every
-20 um along each column, VDD and VSS alternating so that each net has a bump every 40 um. The
-other 20 stand in a row along the middle of the spine at y 170.91 um, between the columns. Under
-each bump the feed points lie on every M9 strap of its net within the bump, three along the
-strap 6 um apart. That gives 444 VDD and 321 VSS feed points on M9, listed in
-``signoff/rtu_bumps.toml``, which the power grid step writes and sign-off compares with the
-committed copy. If your bump map feeds the unit elsewhere, its drop must be analysed again.
+The grid is analysed with ideal supplies at 148 bumps of 16 um. There are 128 over the macro
+columns, at x 13.40, 134.11, 160.71, 281.42, 308.02, 428.73, 455.34 and 576.05 um, one every
+20 um along each column from y 20 to 320 um, VDD and VSS alternating so that each net has a bump
+every 40 um. The other 20 stand in a row along the middle of the spine at y 165.78 um, between the
+columns. Under each bump the feed points lie on every M9 strap of its net within the bump, three
+along the strap 6 um apart. That gives 390 VDD and 339 VSS feed points on M9 (444 and 321 in
+release 1.1), listed in ``signoff/rtu_bumps.toml``, which the power grid step writes and sign-off
+compares with the committed copy. If your bump map feeds the unit elsewhere, its drop must be
+analysed again.
 
 The specification's limit on static IR drop is 3% of the supply on each rail, shared as 0.8%
 inside the slice and 2.2% in the top, because the two levels' drops add. The two shares take the
@@ -289,7 +313,10 @@ The drop is an estimate, because the macros draw the fixed 3 mW (128x64) and 5 m
 the specification gives. Release 1.1 keeps the grid, the bumps and the macros' fixed power. In
 its whole runs the slice drops 0.59% on VDD and 0.62% on VSS (signoff-make-3, the same slice
 layout), and the top 1.57% (11.0 mV) on VDD and 1.27% (8.9 mV) on VSS, 1.58% and 1.28% after
-the ECO (top-record-5, top-eco-record-7). Both sums stay under 2.2%.
+the ECO (top-record-5, top-eco-record-7). Both sums stay under 2.2%. Release 1.2 keeps the grid's
+layers, widths and pitches, the bump pattern and the macros' fixed power on its smaller outline.
+Its slice drops 0.62% on its worst rail, as in release 1.1 (outline-1). No drop of release 1.2's
+top is recorded yet, so the top's figures above are those of release 1.1.
 
 A slice draws 57.39 mW at TT on the testbench's workload in slice-record-1, of which 50.27 mW is
 in the SRAMs and 7.12 mW in its cells. Release 1.0 drew 61.42 mW and 11.15 mW (measure-1). The
@@ -421,7 +448,7 @@ its clock and check no hold on it. The synchronizers are outside the scan chains
      - ``u_core_reset_sync``
      - top after 4 ``clk`` cycles, slices after 6
    * - ``reg_rst_n``
-     - south, M7
+     - south, M5
      - 16 ``reg_clk`` cycles (160 ns)
      - ``u_reg_reset_sync``
      - register front end after 4 ``reg_clk`` cycles
@@ -850,7 +877,7 @@ slice grew from 43,233 to 43,975 placed cells (slice-record-1, slice-eco-record-
 first round resized 5,074 buffers and inverters and split 1,016 gates. On sign-off's parasitics
 it left +14.6 ps of setup at SS at one path into ``u_slice_6``, and the second round buffered and
 resized 91 cells for it, for slew and for hold. The top grew from 47,270 to 48,337 placed cells (top-record-5, top-eco-record-7). The table
-gives each figure with the run that produced it.
+gives release 1.1's figures, each with the run that produced it.
 
 .. list-table::
    :header-rows: 1
@@ -890,8 +917,8 @@ gives each figure with the run that produced it.
      - 43,975 and 48,337, slice-eco-record-1 and top-eco-record-7
      -
    * - Outline and pins
-     - 140.130 x 140.670 um and 600.336 x 341.820 um, 681 and 1,604 pins, routed DEF; the top's
-       pins have release 1.0's exact boxes (``make check-unit-pins``)
+     - release 1.1's 140.130 x 140.670 um and 600.336 x 341.820 um, 681 and 1,604 pins, routed
+       DEF; the top's pins have release 1.0's exact boxes (``make check-unit-pins``)
      - the same outlines and pins; sign-off's frozen check passed in top-eco-record-7
      - unchanged
    * - Macros
