@@ -190,8 +190,9 @@ named as in their records under ``runs/``.
        starts at 45 um.
      - high
      - The spine is the larger of the cut's need and the west pins' need, and the check's spine
-       window follows the specification.
-     - measure-5, the spine window of ``flow/check_floorplan.py``, outline-1
+       window follows the specification. The routing tries then kept release 1.1's 50.22 um,
+       because narrower spines went a track over at the north slices' pin edge.
+     - measure-5, outline-1, the spine window of ``flow/check_floorplan.py``
    * - Q2
      - After the ECO six slices at SS and four at FF lie 5.3 to 6.9 ps after their top registers.
        The trunk and the H feed both sides alike, so the offset arises below the column nodes,
@@ -207,7 +208,8 @@ named as in their records under ``runs/``.
      - The slice is sized by the floorplan check's own utilization, to a width for which the
        offset search finds a positive clearance. The top's grid script stops with an error when
        it finds none.
-     - the offset search of ``flow/top/pdn.tcl``, sign-off's ir check on the top
+     - the offset search of ``flow/top/pdn.tcl``, which ``make check-pdn-bad`` stops at 2,536
+       sites, and sign-off's ir check on the top
    * - Q4
      - With gaps of two M4 pitches between its banks, a macro column is 127.49 um tall and ends
        at y 127.78 um, not 127.2 um. At about 509 rows that leaves about 32 rows above it.

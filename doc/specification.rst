@@ -698,7 +698,7 @@ obstruction of the bank below. A column is thus 127.49 um tall and ends at y 127
      - 56.0%
    * - Die, with one row above and below the core
      - 140.13 x 140.67 um, 19,712 um2
-     - 137.43 x 137.97 um, 18,962 um2
+     - 137.43 x 137.97 um, 18,961 um2
    * - Rows above the macro columns' halo
      - 42
      - 32

@@ -1,9 +1,9 @@
 name,figure,value
 rtu,bench_box_tests_per_kcycle,6633
 rtu,bench_node_latency_max,12
-rtu,cell_area_um2,6741.3
-rtu,core_area_um2,203170
-rtu,die_area_um2,205207
+rtu,cell_area_um2,6666.63
+rtu,core_area_um2,194110
+rtu,die_area_um2,196103
 rtu,excepted_endpoints,328
 rtu,exceptions,9
 rtu,hold_slack_ns,0.010342
@@ -13,12 +13,12 @@ rtu,power_mw,466.474
 rtu,setup_slack_ns,0.032378
 rtu,synth_cells,33657
 rtu,timed_endpoints,43254
-rtu,wire_length_um,772570
+rtu,wire_length_um,769135
 rtu_eco,bench_box_tests_per_kcycle,6633
 rtu_eco,bench_node_latency_max,12
-rtu_eco,cell_area_um2,6886.34
-rtu_eco,core_area_um2,203170
-rtu_eco,die_area_um2,205207
+rtu_eco,cell_area_um2,6812.65
+rtu_eco,core_area_um2,194110
+rtu_eco,die_area_um2,196103
 rtu_eco,excepted_endpoints,328
 rtu_eco,exceptions,9
 rtu_eco,hold_slack_ns,0.006231
@@ -28,12 +28,12 @@ rtu_eco,power_mw,466.902
 rtu_eco,setup_slack_ns,0.051232
 rtu_eco,synth_cells,34668
 rtu_eco,timed_endpoints,43254
-rtu_eco,wire_length_um,777178
+rtu_eco,wire_length_um,773693
 rtu_slice,bench_box_tests_per_kcycle,6633
 rtu_slice,bench_node_latency_max,12
-rtu_slice,cell_area_um2,7529.55
-rtu_slice,core_area_um2,19636.4
-rtu_slice,die_area_um2,19712.1
+rtu_slice,cell_area_um2,7545.53
+rtu_slice,core_area_um2,18887
+rtu_slice,die_area_um2,18961.2
 rtu_slice,excepted_endpoints,0
 rtu_slice,exceptions,1
 rtu_slice,hold_slack_ns,0.005109
@@ -42,18 +42,18 @@ rtu_slice,power_mw,57.3901
 rtu_slice,setup_slack_ns,0.020123
 rtu_slice,synth_cells,39714
 rtu_slice,timed_endpoints,45888
-rtu_slice,wire_length_um,341494
+rtu_slice,wire_length_um,356079
 rtu_slice_eco,bench_box_tests_per_kcycle,6633
 rtu_slice_eco,bench_node_latency_max,12
-rtu_slice_eco,cell_area_um2,7594.26
-rtu_slice_eco,core_area_um2,19636.4
-rtu_slice_eco,die_area_um2,19712.1
+rtu_slice_eco,cell_area_um2,7610.76
+rtu_slice_eco,core_area_um2,18887
+rtu_slice_eco,die_area_um2,18961.2
 rtu_slice_eco,excepted_endpoints,0
 rtu_slice_eco,exceptions,1
-rtu_slice_eco,hold_slack_ns,0.005539
+rtu_slice_eco,hold_slack_ns,0.005436
 rtu_slice_eco,period_ns,1.25
-rtu_slice_eco,power_mw,57.4342
-rtu_slice_eco,setup_slack_ns,0.016087
+rtu_slice_eco,power_mw,57.5939
+rtu_slice_eco,setup_slack_ns,0.022419
 rtu_slice_eco,synth_cells,40442
 rtu_slice_eco,timed_endpoints,45888
-rtu_slice_eco,wire_length_um,342475
+rtu_slice_eco,wire_length_um,357050
