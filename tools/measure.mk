@@ -37,3 +37,12 @@ FLAT_MODE=func FLAT_CORNER=$(1) FLAT_TOP_NETLIST=$(ARRIVAL_TOP_NETLIST) FLAT_TOP
   FLAT_LIBERTY=$(CHECK_LIBERTY) FLAT_KIT_LIB=$(KIT_LIBERTY) ARRIVAL_LIMIT=$(2) \
   laypnr -threads $(THREADS) -no_splash -exit checks/clock_arrivals.tcl > $(3) 2>&1
 endef
+
+# clock branches of every slice copy and its partner top registers in flat timing, one corner a session:
+# $(call clock_branches,CORNER,LOG)
+define clock_branches
+FLAT_CORNER=$(1) FLAT_TOP_NETLIST=$(ARRIVAL_TOP_NETLIST) FLAT_TOP_SPEF=$(ARRIVAL_TOP_PARASITICS)/$(1).spef \
+  FLAT_SLICE_NETLIST=$(ARRIVAL_SLICE_NETLIST) FLAT_SLICE_SPEF=$(ARRIVAL_SLICE_PARASITICS)/$(1).spef \
+  FLAT_LIBERTY=$(CHECK_LIBERTY) FLAT_KIT_LIB=$(KIT_LIBERTY) \
+  laypnr -threads $(THREADS) -no_splash -exit checks/clock_branches.tcl > $(2) 2>&1
+endef
