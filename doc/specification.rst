@@ -1046,6 +1046,17 @@ the floor of 15 ps. Sign-off also reads 333.4 ps of slew at one scan input
 (``u_node_broadcast.g_copy[0].second_record[103]$_DFF_P_/SI``), over its limit of 320 ps, where
 the ECO's own extraction reads under 272 ps. That miss is listed in ``signoff/pending``.
 
+The update also moves the slices against their partner top registers. Below each column node the
+slice's clock runs mostly on M2 to M4, whose capacitance rises by 8%, and the tap's branch runs
+half on M5 to M7, whose capacitance rises by 5%. The slices therefore come 1.0 to 2.4 ps later
+on their partners than in the frozen design, which already leaves them up to 4.5 ps late. Before
+its second round the top ECO trims each tap's branch again (``eco/clock_trim.tcl``). It times
+the first round's layout flat, with sign-off's parasitics of both levels, measures every permitted
+buffer on each trim buffer and tap, and picks one change a branch so that all four branches move by
+nearly the same amount at each corner. The top's columns then keep their balance with each other,
+and with it the hold of the paths between them and from the unit's ports. The second round applies
+the new masters to the routed database and repairs around them. Run eco-clock-1 gives the figures.
+
 
 Cell budget
 -----------

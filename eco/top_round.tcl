@@ -3,10 +3,10 @@
 # The first round (eco/top.tcl) repairs on the flow's extraction, which read the top ECO's setup 32.4 ps
 # better than sign-off (+32.5 against +0.1 ps at SS) and a scan input's slew under 272 ps where sign-off read
 # 333 ps (signoff-make-3, top-eco-signoff-5). Read into this flow, sign-off's parasitics of the same layout
-# give -0.3 ps and 333.1 ps, within 0.4 ps of sign-off (eco-round-1). This round times the first round's
-# layout on those parasitics, resizes or buffers the paths under the floor and repairs slew, then legalizes
-# the changed cells and routes their nets again. Cells and nets that it does not change keep sign-off's
-# parasitics as they were.
+# give -0.3 ps and 333.1 ps, within 0.4 ps of sign-off (eco-round-1). This round applies the clock trim, times
+# the first round's layout on those parasitics, resizes or buffers the paths under the floor and repairs slew,
+# then legalizes the changed cells and routes their nets again. Cells and nets that it does not change keep
+# sign-off's parasitics as they were.
 
 source flow/top/settings.tcl
 source eco/eco_steps.tcl
@@ -51,6 +51,28 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
+
+# Apply the clock trim that eco/clock_trim.tcl chose in flat timing of the first round's layout. The trim
+# buffers and taps stay held by dont_touch, so that the repairs below leave them as trimmed.
+set trim [open $::env(ECO_CLOCK_TRIM)]
+foreach line [split [read $trim] \n] {
+  if {[llength $line] != 3} continue
+  lassign $line name old_master new_master
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old_master} {
+    error "eco: clock trim names $name of $old_master, which the layout does not hold"
+  }
+  set master [[ord::get_db] findMaster $new_master]
+  if {$master eq "NULL"} {
+    error "eco: no master $new_master for the clock trim"
+  }
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster $master
+  $inst setDoNotTouch $held
+  puts "eco: clock trim $name $old_master to $new_master"
+}
+close $trim
 
 remove_fillers
 global_route -start_incremental

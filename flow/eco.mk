@@ -78,8 +78,8 @@ $(ECO_TOP)/slacks.tsv: $(ECO_TOP)/before.sha
 	  KIT_RULES=$(KIT_ECO_RULES) KIT_RC=$(KIT_ECO_SET_RC))
 
 # Top ECO on the routed database, with the ECO slice's views, in two rounds. The first replaces the banned
-# cells and repairs on the flow's extraction; the second repairs on sign-off's parasitics of the first
-# round's layout (eco/top_round.tcl says why).
+# cells and repairs on the flow's extraction; the second applies the clock trim and repairs on sign-off's
+# parasitics of the first round's layout (eco/top_round.tcl says why).
 ECO_ROUND1 := $(ECO_TOP)/round1
 $(ECO_TOP)/eco.sha: $(ECO_TOP)/slacks.tsv $(ECO_SLICE_VIEWS) FORCE
 	$(call stamp,$(TOP)/final.def $(ECO_TOP)/slacks.tsv $(ECO_SLICE_VIEWS) $(KIT_ECO_LOG) $(TOP_SDC) $(TOP_SCRIPTS) \
@@ -99,16 +99,48 @@ $(ECO_ROUND1)/signoff/parasitics/SS.spef $(ECO_ROUND1)/signoff/parasitics/FF.spe
 	  > $(ECO_ROUND1)/signoff.log 2>&1 || { tail -20 $(ECO_ROUND1)/signoff.log; exit 1; }
 	grep -E '^(PASS|FAIL|SIGNOFF)' $(ECO_ROUND1)/signoff.log
 
-$(ECO_TOP)/round.sha: $(ECO_ROUND1)/signoff/parasitics/SS.spef FORCE
+# sign-off's parasitics of the ECO slice, for the clock trim's flat timing
+$(ECO_SLICE)/signoff/parasitics/SS.spef $(ECO_SLICE)/signoff/parasitics/FF.spef &: $(ECO_SLICE)/final.def
+	@echo "eco: sign-off's parasitics of the slice"
+	signoff run signoff/rtu_slice_eco.toml --only parasitics --out $(ECO_SLICE)/signoff \
+	  > $(ECO_SLICE)/signoff.log 2>&1 || { tail -20 $(ECO_SLICE)/signoff.log; exit 1; }
+	grep -E '^(PASS|FAIL|SIGNOFF)' $(ECO_SLICE)/signoff.log
+
+# sequential views of the updated kit whose clock gate arcs hold in every state, as the flat timing reads them
+ECO_FLAT_LIBERTY := build/checks/eco/liberty
+ECO_FLAT_LIBERTY_FILES := $(foreach flavour,RVT LVT SLVT,$(foreach corner,SS FF, \
+  $(ECO_FLAT_LIBERTY)/asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib))
+$(ECO_FLAT_LIBERTY)/%.lib: $(KIT_ECO_LIB)/%.lib
+	@mkdir -p $(@D)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+	@! cmp -s $< $@ || { echo "eco: no clock gate condition found in $<"; rm $@; exit 1; }
+
+# Clock trim: the update scales the slices' clock wires more than the taps' branches, so the slices come late on
+# their partner top registers. In flat timing of the first round's layout, with both levels' sign-off
+# parasitics, the trim buffers and taps are resized until each slice stands nearest its partners at SS and FF.
+# The second round applies the new masters to the routed database.
+$(ECO_TOP)/trim.sha: $(ECO_ROUND1)/signoff/parasitics/SS.spef $(ECO_SLICE)/signoff/parasitics/SS.spef FORCE
+	$(call stamp,$(ECO_ROUND1)/final.v $(ECO_ROUND1)/signoff/parasitics/SS.spef \
+	  $(ECO_ROUND1)/signoff/parasitics/FF.spef $(ECO_SLICE)/final.v $(ECO_SLICE)/signoff/parasitics/SS.spef \
+	  $(ECO_SLICE)/signoff/parasitics/FF.spef $(KIT_ECO_LOG) $(TOP_SDC) $(TOP_SCRIPTS) $(ECO_SCRIPTS) eco/clock_trim.tcl)
+
+$(ECO_TOP)/clock_trim.tsv: $(ECO_TOP)/trim.sha $(ECO_FLAT_LIBERTY_FILES)
+	@echo "eco: top clock trim in flat timing of the first round"
+	$(call layout,eco/clock_trim.tcl,$(ECO_TOP)/clock_trim.log,$(ECO_KIT) TRIM_TOP_NETLIST=$(ECO_ROUND1)/final.v \
+	  TRIM_TOP_PARASITICS=$(ECO_ROUND1)/signoff/parasitics TRIM_SLICE_NETLIST=$(ECO_SLICE)/final.v \
+	  TRIM_SLICE_PARASITICS=$(ECO_SLICE)/signoff/parasitics TRIM_LIBERTY=$(ECO_FLAT_LIBERTY) TRIM_TABLE=$@ \
+	  TRIM_LIMIT=$(ARRIVAL_LIMIT) LAYOUT_THREADS=$(TOP_BACKEND_THREADS))
+
+$(ECO_TOP)/round.sha: $(ECO_ROUND1)/signoff/parasitics/SS.spef $(ECO_TOP)/clock_trim.tsv FORCE
 	$(call stamp,$(ECO_ROUND1)/final.def $(ECO_ROUND1)/signoff/parasitics/SS.spef \
-	  $(ECO_ROUND1)/signoff/parasitics/FF.spef $(ECO_SLICE_VIEWS) $(KIT_ECO_LOG) $(TOP_SDC) $(TOP_SCRIPTS) \
-	  $(ECO_SCRIPTS) eco/top_round.tcl)
+	  $(ECO_ROUND1)/signoff/parasitics/FF.spef $(ECO_TOP)/clock_trim.tsv $(ECO_SLICE_VIEWS) $(KIT_ECO_LOG) $(TOP_SDC) \
+	  $(TOP_SCRIPTS) $(ECO_SCRIPTS) eco/top_round.tcl)
 
 $(ECO_TOP)/final.def $(ECO_TOP)/final.v &: $(ECO_TOP)/round.sha
 	@echo "eco: top, second round on sign-off's parasitics"
 	$(call layout,eco/top_round.tcl,$(ECO_TOP)/round.log,$(ECO_KIT) TOP_BUILD=$(ECO_TOP) \
 	  ECO_ROUND_IN=$(ECO_ROUND1) ECO_ROUND_PARASITICS=$(ECO_ROUND1)/signoff/parasitics \
-	  SLICE_BUILD=$(ECO_SLICE) LAYOUT_THREADS=$(TOP_BACKEND_THREADS))
+	  ECO_CLOCK_TRIM=$(ECO_TOP)/clock_trim.tsv SLICE_BUILD=$(ECO_SLICE) LAYOUT_THREADS=$(TOP_BACKEND_THREADS))
 	cp $(TOP)/scan_chains.tsv $(TOP)/scan_order.tsv $(ECO_TOP)/
 
 $(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_SLICE)/final.gds flow/top/gds.py

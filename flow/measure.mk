@@ -21,7 +21,7 @@ MEASURE_CORES ?= 4
 MEASURED_CONFIGURATIONS := rtu_slice rtu rtu_slice_eco rtu_eco
 
 .PHONY: measure measure-signoff measure-power hold-buffers hold-before-repair flow-slack clock-arrivals \
-        clock-arrivals-bad
+        clock-arrivals-bad clock-branches
 
 # every measurement on runs that measure-signoff left
 measure: measure-power hold-buffers hold-before-repair flow-slack clock-arrivals
@@ -99,6 +99,17 @@ clock-arrivals: $(FLAT_LIBERTY_FILES)
 	  grep '^clock arrivals' $(ARRIVALS)/$${corner}.log || tail -5 $(ARRIVALS)/$${corner}.log; \
 	done; \
 	exit $$status
+
+# The same flat timing split into the column nodes, and the wire and cell delays below them, of each slice and
+# of its partner top registers, with the trim buffers and tap of each register branch.
+clock-branches: $(FLAT_LIBERTY_FILES)
+	@mkdir -p $(ARRIVALS)
+	@for corner in $(FLAT_CORNERS); do \
+	  echo "clock branches: corner $$corner"; \
+	  $(call clock_branches,$${corner},$(ARRIVALS)/branches_$${corner}.log) \
+	    || { tail -5 $(ARRIVALS)/branches_$${corner}.log; exit 1; }; \
+	  grep '^clock branches' $(ARRIVALS)/branches_$${corner}.log; \
+	done
 
 # The check must fail at FF when every slice must stand within 0.1 ps of its top registers.
 clock-arrivals-bad: $(FLAT_LIBERTY_FILES)

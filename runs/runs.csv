@@ -105,3 +105,4 @@ top-eco-record-6,rtu,record run of eco-4 (stopped),,,,,,,,
 eco-5,rtu,ECO second round with buffering (round's reading before routing),48.5,0.0,15.6,,0,,,
 top-record-5,rtu,whole record run of the top of 24ab78c (SIGNOFF PASS),32.4,0.0,10.3,0,0,203170,81.0,47270
 top-eco-record-7,rtu,whole record run of the top ECO of 6756b39 (SIGNOFF PASS),51.2,0.0,6.2,0,0,203170,81.1,48337
+eco-clock-1,rtu,ECO clock trim and second round (sign-off parasitics and slack),51.2,0.0,6.3,,0,,,
