@@ -114,3 +114,4 @@ top-quick-2,rtu,sign-off parasitics slack and electrical of top-recover-4 (flat 
 top-round-1,rtu,round on sign-off's parasitics of top-recover-4 (round's reading before routing),45.5,0.0,16.7,,0,,,47320
 top-quick-3,rtu,sign-off parasitics slack and electrical of top-round-1 (flat +23.0 setup +5.1 hold),45.2,0.0,9.9,,,,,
 top-make-1,rtu,make backend-top with the round (same final layout as top-round-1; flow's reading),46.4,0.0,16.9,0,0,,,47320
+eco-clock-1,rtu,ECO clock trim and second round (sign-off parasitics and slack),51.2,0.0,6.3,,0,,,
