@@ -6,11 +6,11 @@ rtu,core_area_um2,194110
 rtu,die_area_um2,196103
 rtu,excepted_endpoints,328
 rtu,exceptions,9
-rtu,hold_slack_ns,0.010342
+rtu,hold_slack_ns,0.011598
 rtu,max_delays_ns,11.25
 rtu,period_ns,1.25
-rtu,power_mw,466.474
-rtu,setup_slack_ns,0.032378
+rtu,power_mw,467.731
+rtu,setup_slack_ns,0.055374
 rtu,synth_cells,33657
 rtu,timed_endpoints,43254
 rtu,wire_length_um,769135
