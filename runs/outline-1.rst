@@ -90,7 +90,9 @@ detail with no violation:
    route: 0 overflowing gcells after the clock tree
    route: 0 overflowing gcells after repair
    route: repaired global route, worst slack 42.2 ps, total negative slack 0.0 ps, worst hold slack 4.0 ps
-   route: routed, worst slack 48.6 ps, total negative slack 0.0 ps, worst hold slack 16.7 ps The die is 589.536 x 332.640 um, 196,103 um2,
+   route: routed, worst slack 48.6 ps, total negative slack 0.0 ps, worst hold slack 16.7 ps
+
+The die is 589.536 x 332.640 um, 196,103 um2,
 4.4% under release 1.1's, of which the slice gives 3.4 points and the margin rows the rest.
 
 Not judged here: sign-off of the top, which the release's later records cover. The tries ran on one build folder in turn, and the pictures of tries 1 to 6 were not kept.

@@ -115,3 +115,23 @@ top-round-1,rtu,round on sign-off's parasitics of top-recover-4 (round's reading
 top-quick-3,rtu,sign-off parasitics slack and electrical of top-round-1 (flat +23.0 setup +5.1 hold),45.2,0.0,9.9,,,,,
 top-make-1,rtu,make backend-top with the round (same final layout as top-round-1; flow's reading),46.4,0.0,16.9,0,0,,,47320
 eco-clock-1,rtu,ECO clock trim and second round (sign-off parasitics and slack),51.2,0.0,6.3,,0,,,
+outline-1,rtu_slice,release 1.2 slice placed on the 56% core (flow's reading),61.9,0.0,,,,18887,61.8,42304
+outline-1,rtu,try 1: 46.17 um spine and ports in interface order (placement's global route at 75%),66.3,0.0,,14,,,,
+outline-1,rtu,try 2: 46.17 um spine and density 0.45 and rows kept 2.16 um off the pin edges (placement's global route at 75%),63.5,0.0,,16,,,,
+outline-1,rtu,try 3: 48.06 um spine and ports in interface order (placement's global route at 75%),34.5,0.0,,7,,,,
+outline-1,rtu,try 4: 50.22 um spine and ports in interface order (placement's global route at 75%),74.6,0.0,,12,,,,
+outline-1,rtu,try 5: 46.17 um spine and interfaces spread (placement's global route at 75%),70.1,0.0,,2,,,,
+outline-1,rtu,try 6: 48.06 um spine and interfaces spread (placement's global route at 75%),46.0,0.0,,2,,,,
+outline-1,rtu,try 7: 50.22 um spine and interfaces spread (placement's global route at 75%),59.7,0.0,,0,,,,
+outline-1,rtu,try 6 routing step after the clock tree (1 M2 edge a track over; stopped),,,,1,,,,
+outline-1,rtu,try 7 routed with 70% of M2 for the global router (flow's reading),48.6,0.0,16.7,0,0,,,46385
+slice-signoff-9,rtu_slice,whole sign-off of the release 1.2 slice (FAIL on record alone; recorded after),20.3,0.0,5.3,0,0,18961,62.8,43237
+top-signoff-8,rtu,whole sign-off of the release 1.2 top (FAIL on ir and rebuilt with the old bump list and levels on slice-signoff-9),55.4,0.0,11.6,0,0,196103,81.7,46386
+slice-eco-signoff-4,rtu_slice_eco,whole sign-off of the release 1.2 slice ECO (SIGNOFF PASS),22.4,0.0,5.4,0,0,18961,63.1,44001
+top-ir-1,rtu,ir and rebuilt checks on top-signoff-8's layout with the committed new bump list (PASS; IR drop 1.51%),,,,,,,,
+signoff-make-5,rtu_slice,make signoff of d0c9ca5 (SIGNOFF PASS),20.3,0.0,5.3,0,0,18961,62.8,43237
+signoff-make-5,rtu,make signoff of d0c9ca5 (SIGNOFF PASS; flat +23.6 setup +5.4 hold),55.4,0.0,11.6,0,0,196103,81.7,46386
+signoff-make-5,rtu_slice_eco,make signoff of d0c9ca5 (SIGNOFF PASS),22.4,0.0,5.4,0,0,18961,63.1,44001
+signoff-make-5,rtu_eco,make signoff of d0c9ca5 (SIGNOFF PASS; flat +24.7 setup +5.5 hold),32.5,0.0,9.1,0,0,196103,,47551
+handoff-3,rtu,make handoff on signoff-make-5's build (both sets written; unit view 7.45 and 7.94 ps off flat at csr_ack),,,,,,,,
+measure-6,rtu,unit cell power 65.56 and 66.04 mW; clock arrivals frozen +7.9/+7.6 ps and ECO +3.4/+3.7 ps,,,,,,,,
