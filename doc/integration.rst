@@ -7,7 +7,8 @@ slice holds eight SRAM macros. You place the unit, connect its pins, feed its M9
 the bump points given below, and time it with its timing views and constraints. The ports and
 their protocols are specified in the Botein-RTU interface document.
 
-This document describes release 1.2, which is release 1.1 on a smaller outline. Its outline, pin,
+This document describes release 1.2, which is release 1.1 on a smaller outline. Release 1.2's
+verdicts and main figures come from signoff-make-5 and are given in the README. Its outline, pin,
 slice placement, strap and bump figures are release 1.2's. The outlines, pins, slice places and M9
 straps were computed by ``checks/pin_table.py`` from the routed DEF files of the release 1.2 build,
 and the M7 and M8 straps were read from the same top DEF. The bumps come from the feed point list
@@ -315,8 +316,9 @@ its whole runs the slice drops 0.59% on VDD and 0.62% on VSS (signoff-make-3, th
 layout), and the top 1.57% (11.0 mV) on VDD and 1.27% (8.9 mV) on VSS, 1.58% and 1.28% after
 the ECO (top-record-5, top-eco-record-7). Both sums stay under 2.2%. Release 1.2 keeps the grid's
 layers, widths and pitches, the bump pattern and the macros' fixed power on its smaller outline.
-Its slice drops 0.62% on its worst rail, as in release 1.1 (outline-1). No drop of release 1.2's
-top is recorded yet, so the top's figures above are those of release 1.1.
+In the whole runs of signoff-make-5 its slice drops 0.62% on its worst rail, as in release 1.1,
+and its top 1.51% (10.6 mV) on VDD and 1.50% (10.5 mV) on VSS, so both sums stay under 2.2%. The
+table above gives release 1.1's figures.
 
 A slice draws 57.39 mW at TT on the testbench's workload in slice-record-1, of which 50.27 mW is
 in the SRAMs and 7.12 mW in its cells. Release 1.0 drew 61.42 mW and 11.15 mW (measure-1). The

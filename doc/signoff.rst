@@ -31,8 +31,10 @@ A check whose failing rules each have a row ``TARGET:RULE`` in ``signoff/pending
 listed miss in CI and in ``make signoff``: the step still prints FAILED, and the run ends with a
 line that names it. ``tests/listed_miss.py`` decides this from the check's own rule lines, and
 fails the step on a failing rule without a row, on a row under which nothing fails, and on
-output that it cannot read. ``tests/listed_miss_bad.sh`` shows those three failures in CI. Only
-``check-floorplan-slice`` and ``check-floorplan-final`` are run this way.
+output that it cannot read. ``tests/listed_miss_bad.sh`` shows those three failures in CI, on a
+copy of the placed slice with one SRAM turned, and shows the same fault counted as a listed miss
+under its row. Only ``check-floorplan-slice`` and ``check-floorplan-final`` are run this way. In
+release 1.2 the pending list is empty.
 
 Each check prints its progress and ends with a PASS or FAIL line, and exits non-zero on a
 failure or on an input that it cannot read. The scripts are in ``checks/``, and their outputs
@@ -211,19 +213,12 @@ You can point the flat timing check at other files with these variables:
 Last run
 --------
 
-The last ``make signoff`` is signoff-make-4, from a clean checkout of the candidate 2f6a4ec. It
-gave SIGNOFF PASS for the slice and the top, and then flat timing of the frozen unit failed by
-2.8 ps, and the run was stopped (``runs/signoff-make-4.rst``). Release 1.1, commit 6756b39, raises
-the top's recovery margin and lets the ECO's second round buffer. No clean ``make signoff`` of it
-ran. Its verdicts come from whole runs on one build brought forward stage by stage: SIGNOFF PASS
-for the top (top-record-5) and the top ECO (top-eco-record-7), with the slice's and slice ECO's
-whole runs of signoff-make-4 and signoff-make-3, whose layouts did not change. The project's own
-checks ran on those runs. Release 1.0's last whole run was signoff-make-2, in which every step
-passed and all four configurations gave SIGNOFF PASS.
+The last ``make signoff`` is signoff-make-5, from a clean checkout of commit d0c9ca5, release
+1.2's build commit. It gave SIGNOFF PASS for all four configurations in 117 minutes, and every step passed.
+The project's own checks ran on those runs. The layouts
+are byte for byte those on which release 1.2 was developed (``runs/signoff-make-5.rst``).
+Release 1.1's verdicts came from whole runs on one build (``runs/signoff-make-4.rst``), and
+release 1.0's last whole run was signoff-make-2.
 
-One target is known to miss in release 1.1 and is listed in ``signoff/pending``, as
-``check-floorplan-slice:utilization``. The synthesized cells and macros fill 53.8% of the slice's
-core, against the specification's 56 ± 2%. Release 1.1 keeps the outline of release 1.0, while
-clock gating removed 4,218 synthesized cells, and the placed slice fills 59.7%.
-``check-floorplan-final`` therefore fails on the slice's utilization, and CI and ``make signoff``
-count it as a listed miss. The design is not signed off while a row stays in the list.
+The pending list is empty in release 1.2. The targets that the command does not measure, and
+their misses, are in the README.

@@ -1105,12 +1105,12 @@ gates, and none is left after it.
 The placed cells and slacks are those of slice-record-1, slice-eco-record-1, top-record-3 and
 top-eco-record-4. Each ECO margin is the floor plus what the flow's extraction read better than
 sign-off's on an earlier ECO of release 1.1. The top's ECO also repairs slew to 272 ps, because
-sign-off reads up to 16% more slew than the ECO's own extraction. Even so, the top ECO passes
-sign-off's setup with only +0.1 ps, on a path from ``u_slice_0/leaf_valid`` into
-``u_leaf_merge``, and flat timing of the unit after the ECO reads +9.6 ps on the same path, under
-the floor of 15 ps. Sign-off also reads 333.4 ps of slew at one scan input
-(``u_node_broadcast.g_copy[0].second_record[103]$_DFF_P_/SI``), over its limit of 320 ps, where
-the ECO's own extraction reads under 272 ps. That miss is listed in ``signoff/pending``.
+sign-off reads up to 16% more slew than the ECO's own extraction. Even so, on release 1.1's first
+candidate the top ECO passed sign-off's setup with only +0.1 ps, on a path from
+``u_slice_0/leaf_valid`` into ``u_leaf_merge``, flat timing of the unit read +9.6 ps on the same
+path, under the floor of 15 ps, and sign-off read 333.4 ps of slew at one scan input, over its
+limit of 320 ps. The top ECO's second round, which repairs on sign-off's own parasitics of the
+first round's layout, closed all three (eco-3).
 
 The update also moves the slices against their partner top registers. Below each column node the
 slice's clock runs mostly on M2 to M4, whose capacitance rises by 8%, and the tap's branch runs

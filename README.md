@@ -10,165 +10,140 @@ the node every cycle and packing the hits into child lists in four list SRAMs.
 
 ![Routed slice](doc/images/rtu_slice.png)
 
-The routed slice (140.1 x 140.7 um): list and ray SRAM columns on the west and east edges, every
+The routed slice (137.4 x 138.0 um): list and ray SRAM columns on the west and east edges, every
 signal pin on the north edge, which faces the top's spine.
 
 ## Releases
 
-| Release | Commit | Sign-off run | Verdicts | Unit cell power at TT, frozen and ECO | Placed cells, frozen and ECO | Hold buffers, frozen and ECO |
+| Release | Commit | Sign-off run | Verdicts | Unit die area | Unit cell power at TT, frozen and ECO | Placed cells, frozen and ECO |
 |---|---|---|---|---|---|---|
-| 1.0 | f46af27 | signoff-make-2 | SIGNOFF PASS at all four configurations | 100.2 and 100.8 mW | 449,233 and 462,228 | 28,837 and 34,077 |
-| 1.1 | 6756b39 | whole runs on one build (see below) | SIGNOFF PASS at all four configurations, in whole runs; no clean `make signoff` of this commit | 64.30 and 64.73 mW | 393,134 and 400,137 | 9,957 and 10,012 |
+| 1.0 | f46af27 | signoff-make-2 | SIGNOFF PASS at all four configurations | 205,206.9 um2 | 100.2 and 100.8 mW | 449,233 and 462,228 |
+| 1.1 | 6756b39 | whole runs on one build | SIGNOFF PASS at all four configurations, in whole runs; no clean `make signoff` of this commit | 205,206.9 um2 | 64.30 and 64.73 mW | 393,134 and 400,137 |
+| 1.2 | d0c9ca5 | signoff-make-5 | SIGNOFF PASS at all four configurations, every own check passing | 196,103.3 um2 | 65.56 and 66.04 mW | 392,282 and 399,559 |
 
-Release 1.0 stays buildable from its commit. Release 1.1 keeps the function, the outline, the
-macros, the pins, the unit's port budgets and the testbench of release 1.0, and takes back clock
-power, cells and hold buffers at their causes: clock gates on the register banks that the
-workload loads rarely, a top clock tree balanced against the slices at both corners, scan chains
-ordered by clock arrival, hold repaired to measured margins and no further, re-derived slice
-input delays and a power recovery stage after routing. The top's ECO repairs a second round on
-sign-off's own parasitics. `runs/measure-1.rst` measured release 1.0, and `runs/measure-4.rst`
-measures release 1.1 the same way.
+Releases 1.0 and 1.1 stay buildable from their commits. Release 1.1 kept release 1.0's outline
+and took back clock power, cells and hold buffers at their causes. Release 1.2 keeps release
+1.1's function, RTL, macros, port budgets, clock plan and testbench, and takes back the area that
+release 1.1 freed: a slice sized for the specification's 56%, a smaller top, new unit pins, and
+the ECO onto the late kit update applied again.
 
-Two earlier candidates of release 1.1 were replaced. Commit 233b0f4 (signoff-make-3) had unit
-pins 1 nm off release 1.0's, 238 of them 1 nm outside the die, and its top ECO kept only +0.1 ps
-of setup and failed one slew. Commit 2f6a4ec (signoff-make-4, stopped) failed flat timing of the
-frozen unit by 2.8 ps, because power recovery had spent the top's slack on the flow's reading.
+## Release 1.2
 
-## Release 1.1
+Release 1.2 is built by commit d0c9ca5; later commits change only documents and records.
+Its clean `make signoff` (signoff-make-5) gave SIGNOFF PASS for the slice, the top, the slice ECO and the
+top ECO, and every step of the project's own checks passed. `make handoff` on the same build wrote both
+sets of views. The figures below come from that run and from the measurements on its layouts
+(measure-6). Paths through the SRAMs, power and IR drop are estimates, because the SRAM views are
+typical only. The routed layouts are pictured in `doc/images/`.
 
-Release 1.1 is built by commit 6756b39; later commits change only documents and records. No clean
-`make signoff` of that commit ran. The clean clone of the previous candidate, 2f6a4ec
-(signoff-make-4), gave SIGNOFF PASS for the slice and the top and then failed flat timing of the
-frozen unit, and was stopped. The top's recovery margin and the ECO's second round were then
-changed, and the clean build of 233b0f4, brought to each commit with only the changed stages
-rebuilt, was signed off by whole runs (`runs/signoff-make-4.rst`): SIGNOFF PASS for the top
-(top-record-5) and the top ECO (top-eco-record-7). The slice and the slice ECO did not change
-since their whole runs in signoff-make-4 and signoff-make-3, which gave SIGNOFF PASS. The
-project's own checks ran on these runs: all passed but the listed slice utilization. The figures
-below come from these runs and from the measurements on them (measure-4). Paths through the
-SRAMs, power and IR drop are estimates, because the SRAM views are typical only. The routed
-layouts are pictured in `doc/images/` (`rtu_slice.png`, `rtu.png`, `rtu_slice_eco.png`,
-`rtu_eco.png`).
+The outline is derived in the specification (section Floorplan) from the measurements of release
+1.1's routed layouts (measure-5). The slice's core is 509 rows by 2,545 sites, 137.43 um square,
+which the floorplan check fills to 56.0% with the synthesized cells and SRAMs, on a width that
+leaves the top's M7 straps 0.178 um clear of every slice edge. The top keeps release 1.1's 50.22
+um spine, takes six margin rows in the north and two in the south for the repeaters that they
+hold, and places the unit's pins on the floorplan, each edge's interfaces spread over its span
+(outline-1). Its die is 589.536 x 332.640 um.
 
-### Targets of release 1.1
+Two open items of release 1.1 were taken with the new layout. The frozen top's power recovery
+keeps the routing margin and is followed by a repair round on sign-off's own parasitics of the
+recovered layout, in place of a margin taken from one path (recover-2). The top ECO times the
+first round's layout flat on both levels' sign-off parasitics and re-trims the buffers ahead of
+each tap, so that every slice stands within 5 ps of its partner top registers after the late
+kit update (eco-clock-1).
 
-The targets apply to the ECO design, which ships on the late kit update. The frozen design's
-figures stand beside them.
+### Targets of release 1.2
 
-| Target | Release 1.0 | Release 1.1 frozen | Release 1.1 ECO | Run | Met |
+The targets apply to the ECO design, which ships. The frozen design's figures stand beside them.
+
+| Target | Release 1.1 (ECO) | Release 1.2 frozen | Release 1.2 ECO | Run | Met |
 |---|---|---|---|---|---|
-| Unit cell power at TT on the workload, at least 5% below release 1.0 | 100.23 mW frozen, 100.83 mW ECO | 64.30 mW (-35.8%) | 64.73 mW (-35.8%) | measure-1, measure-4 | yes |
-| Placed cells of the unit, at least 3% below release 1.0 | 449,233 and 462,228 | 393,134 (-12.5%) | 400,137 (-13.4%) | record runs | yes |
-| Hold buffers of the unit, at least 30% fewer | 28,837 and 34,077 | 9,957 (-65.5%) | 10,012 (-70.6%) | measure-1, measure-4 | yes |
-| Each slice's mean register clock within 5 ps of its partner top registers, SS and FF | +4.2 ps at SS, +17.2 ps at FF | +4.5 ps at SS, +4.4 ps at FF | +6.9 ps at SS, +6.2 ps at FF | measure-1, measure-4 | frozen yes, ECO no (six slices at SS and four at FF over 5 ps) |
-| Setup at SS at least +15 ps, each level and flat | | slice +20.1, top +32.4, flat +23.0 ps | slice +16.1, top +51.2, flat +21.9 ps | whole runs, flat timing | yes |
-| Hold at FF at least +5 ps, each level and flat | | slice +5.1, top +10.3, flat +5.1 ps | slice +5.5, top +6.2, flat +5.5 ps | whole runs, flat timing | yes |
-| Throughput and node latency unchanged or better | 6,633 box tests per 1,000 cycles, 12 cycles | 6,633, 12 | the same | record runs | yes |
-| Scan chains of at most 350 flops, unchanged | longest 343 | longest 343 | the same chains | scan records | yes |
-| Coverage unchanged or better | slice 99.7%, 99.7%; top 99.5%, 99.2% | the same | the same | clock-gating-1, record runs, local CI | yes |
-| Mutants unchanged or better | slice 27 of 30, 15 of 20; top 27 of 30, 18 of 20 | slice 26 of 30, 16 of 20; top 26 of 30, 18 of 20 | the same | clock-gating-1, record runs | no: one mutant fewer of 30 at each level, control mutants equal or better |
-| SIGNOFF PASS at all four configurations and every own check passing, from a clean `make signoff` | signoff-make-2 | SIGNOFF PASS for slice and top in whole runs; own checks pass but the listed utilization | SIGNOFF PASS for slice ECO and top ECO in whole runs; own checks pass but the listed utilization | signoff-make-3, signoff-make-4, top-record-5, top-eco-record-7 | no: whole runs on one build, not one clean `make signoff`, and the listed utilization |
-
-The top ECO's setup was the target that release 1.1's first candidate missed (+0.1 ps). Three
-attempts were made. A larger margin on the flow's extraction was the first. The second found the
-cause: the flow's extraction and sign-off's differ net by net, by up to 15% of a long net's
-capacitance, so no margin can stand for the difference; the ECO's second round repairs on
-sign-off's own parasitics of the first round's layout (`runs/eco-3.rst`). The third let that
-round buffer as well as size, after sizing alone left one path at +14.6 ps (`runs/signoff-make-4.rst`).
-
-The frozen top's recovery margin was raised to 50.4 ps, the amount by which the flow had read a
-path into `u_slice_7` better than flat timing of the unit, where flat timing had failed by 2.8 ps
-(signoff-make-4).
+| Slice utilization at the specification's 56% +- 2, by the floorplan check's measure | 53.8% (listed miss) | 56.0% | 56.0% | signoff-make-5 (check-floorplan-final) | yes; the pending row is removed |
+| Unit die area at least 4% below 205,206.9 um2; slice at most 19,750 um2 and top at most 206,000 um2 | 205,206.9 um2 | 196,103.3 um2 (-4.44%); slice 18,961.2 um2 | the same | signoff-make-5 | yes |
+| Channels at most 10 um, top about 2:1, slice about 1:1 | 9.918 um, 1.76, 1.00 | 9.882 um, 1.77, 1.00 | the same | signoff-make-5 (check-floorplan-final) | yes |
+| Global route with no overflow, and no routing DRC at sign-off, at both levels | | no overflow; 0 DRC at both levels | 0 DRC at both levels | outline-1, signoff-make-5 | yes, with 70% of M2 kept for the top's global router |
+| Setup at SS at least +15 ps, each level and flat | slice +16.1, top +51.2, flat +21.9 ps | slice +20.3, top +55.4, flat +23.6 ps | slice +22.4, top +32.5, flat +24.7 ps | signoff-make-5 | yes |
+| Hold at FF at least +5 ps, each level and flat | slice +5.5, top +6.2, flat +5.5 ps | slice +5.3, top +11.6, flat +5.4 ps | slice +5.4, top +9.1, flat +5.5 ps | signoff-make-5 | yes |
+| IR drop within 0.8% in the slice and 2.2% in the top | 0.62% and 1.58% | 0.62% and 1.51% | 0.62% and 1.51% | signoff-make-5 | yes |
+| Unit cell power at TT on the workload at most 2% above 64.73 mW (66.02 mW) | 64.73 mW | 65.56 mW | 66.04 mW | measure-6 on signoff-make-5 | no: 0.02 mW over 66.02 mW |
+| Placed cells of the unit at most 2% above 400,137 (408,140) | 400,137 | 392,282 | 399,559 | signoff-make-5 (check-cells) | yes |
+| Each slice's mean register clock within 5 ps of its partner top registers, SS and FF | +6.9 and +6.2 ps | +7.9 ps at SS, +7.6 ps at FF | +3.4 ps at SS, +3.7 ps at FF | measure-6 on signoff-make-5 | ECO yes; frozen no (six slices at SS and four at FF over 5 ps) |
+| Throughput, node latency, scan chains of at most 350 flops, coverage and mutants unchanged | 6,633, 12 cycles, 343, slice 99.7/99.7%, top 99.5/99.2%, mutants 26 of 30 each | 6,633, 12 cycles, 343, slice 99.7/99.7%, top 99.5/99.2%, mutants 26 of 30 each, control 16 and 18 of 20 | the same | signoff-make-5 | yes |
+| SIGNOFF PASS at all four configurations and every own check passing, from one clean `make signoff`, and `make handoff` on that build | whole runs, no clean run | SIGNOFF PASS for slice and top, own checks pass; unit view 7.45 ps off flat timing at csr_ack | SIGNOFF PASS for slice ECO and top ECO, own checks pass; unit view 7.94 ps off at csr_ack | signoff-make-5, handoff-3 | yes for sign-off and own checks; no for the unit view's 5 ps at csr_ack |
 
 ### Specification targets
 
 | Target | Specification | Frozen design | ECO |
 |---|---|---|---|
-| Core clock, setup at SS | 1.25 ns, 38 ps uncertainty, 5% OCV | slice +20.1 ps, top +32.4 ps, flat +23.0 ps | slice +16.1 ps, top +51.2 ps, flat +21.9 ps |
-| Hold at FF | 10 ps uncertainty | slice +5.1 ps, top +10.3 ps, flat +5.1 ps | slice +5.5 ps, top +6.2 ps, flat +5.5 ps |
-| Static IR drop | 0.8% slice, 2.2% top | slice 0.62%, top 1.57% | slice 0.62%, top 1.58% |
-| Banned cells of the late kit update | none left after the ECO | 2,104 slice, 6,090 top | 0 and 0 |
-| Outline, macros, pins | unchanged by the ECO, and in release 1.1 unchanged from release 1.0 | outline, macros and the exact pin boxes of release 1.0 | unchanged at both levels |
-| Slice utilization | 56% | 53.8% of the core by the synthesized netlist (miss, see below) | |
-| Die area goals | slice at most 19,750 um2, top at most 206,000 um2 | 19,712.1 and 205,206.9 um2 | 19,712.1 and 205,206.9 um2 |
+| Core clock, setup at SS | 1.25 ns, 38 ps uncertainty, 5% OCV | slice +20.3 ps, top +55.4 ps, flat +23.6 ps | slice +22.4 ps, top +32.5 ps, flat +24.7 ps |
+| Hold at FF | 10 ps uncertainty | slice +5.3 ps, top +11.6 ps, flat +5.4 ps | slice +5.4 ps, top +9.1 ps, flat +5.5 ps |
+| Static IR drop | 0.8% slice, 2.2% top | slice 0.62%, top 1.51% | slice 0.62%, top 1.51% |
+| Banned cells of the late kit update | none left after the ECO | 1,882 slice, 5,492 top | 0 and 0 |
+| Outline, macros, pins | unchanged by the ECO | release 1.2's outline and locked pins | unchanged at both levels |
+| Slice utilization | 56% +- 2 | 56.0% of the core by the synthesized netlist | |
+| Die area goals | slice at most 19,750 um2, top at most 206,000 um2 | 18,961.2 and 196,103.3 um2 | the same |
 | SLVT share | at most 25% | 0% | 0% |
 | Node latency | at most 14 core cycles | 12 | 12 |
 | Throughput, workload run | at least 6,400 box tests per 1,000 cycles | 6,633 | 6,633 |
-| Placed cells | corrected plan 451,500 with 4% for the ECO (469,560) | 8 x 43,233 + 47,270 = 393,134 | 8 x 43,975 + 48,337 = 400,137 |
+| Placed cells | corrected plan 451,500 with 4% for the ECO (469,560) | 8 x 43,237 + 46,386 = 392,282 | 8 x 44,001 + 47,551 = 399,559 |
 | Scan shift | chains of at most 350 flops | 282 chains, longest 343, shift simulated | the same chains, shift simulated |
-| Power at TT, workload | | 57.39 mW a slice, 466.5 mW the unit | 57.43 mW a slice, 466.9 mW the unit |
-
-The ECO's changes are in `runs/eco-2.rst`, `runs/eco-3.rst` and `runs/signoff-make-4.rst`, the cell budget in the
-specification (section Cell budget) and the late kit update in the specification (section Late
-kit update) and the integration notes (section ECO onto the late kit update).
+| Power at TT, workload | | 57.54 mW a slice, 467.7 mW the unit | 57.59 mW a slice, 468.2 mW the unit |
 
 ## What is closed and what is open
 
-Closed in release 1.1:
+Closed in release 1.2:
 
-- The testbench is locked with the limits, and `signoff lock` passes.
-- Release 1.0 is measured (measure-1).
-- The register banks that the workload loads in under a quarter of cycles are gated
-  (clock-gating-1). 68.4% of the slice's flops and 52.6% of the top's stand behind a gate.
-- The top's tree hangs its registers and gates on the H's column nodes and is balanced against
-  the slices at SS and FF in steps of 1 to 3 ps (top-cts-2, top-cts-3).
-- The scan chains are ordered by clock arrival at both levels (slice-scan-order-1).
-- Hold is repaired to its margin and no further, and every margin is the floor plus a measured
-  difference (repair-margins-1).
-- The slice's minimum input delays are re-derived (slice-input-delay-2).
-- Power recovery runs after routing at both levels with no banned cell (recover-1).
-- The ECO is applied again (eco-2), and the top's ECO repairs a second round on sign-off's own
-  parasitics (eco-3, eco-5), which closed its setup floor and its slew.
-- The top's power recovery keeps a margin measured against flat timing of the unit, and flat
-  timing passes at both levels' floors for the frozen design.
-- The failing case of the command check and the equivalence targets take their tool names from
-  `tools/`.
-- The unit's pins have the exact boxes of release 1.0 (`make check-unit-pins`, which compares
-  the boxes exactly since commit 16ff050).
-- `make handoff` wrote both sets for the candidate 2f6a4ec, and the unit's timing view lay
-  within 3.8 ps of flat timing (handoff-2b); it was not run again on the final top.
+- The slice is sized for the specification's 56% by the floorplan check's own measure (56.0%),
+  and the pending list is empty (outline-1).
+- The unit's die is 196,103.3 um2, 4.44% under release 1.1's, with channels of 9.882 um, the top
+  at 1.77:1 and the slice at 1:1. The margin rows are sized from the repeaters that release 1.1's
+  margins held (measure-5).
+- The unit's pins are placed on the floorplan (`flow/top/pins.tcl`) and locked with the exact-box
+  generator and check (`make unit-pins`, `make check-unit-pins`), and the ECO keeps them.
+- The top's power grid step stops where no M7 strap offset clears the slice edges, and
+  `make check-pdn-bad` shows it stopping at 2,536 sites. At 2,545 sites the straps clear every
+  slice edge by 0.178 um.
+- Both levels route globally with no overflow and in detail with no violation. Spreading the west
+  edge's interfaces over the spine's band took the top's overflow from 14 gcells to none (outline-1).
+- The frozen top's power recovery is followed by a round on sign-off's own parasitics in place of
+  a margin from one path (recover-2). On release 1.2 the round lifted setup on those parasitics
+  from 18.0 to 43.9 ps with three cells.
+- The top ECO re-trims the buffers ahead of each tap in flat timing of its first round, and after
+  the ECO every slice stands within 3.4 ps at SS and 3.7 ps at FF of its partner top
+  registers (eco-clock-1, measure-6).
+- Release 1.1 is measured for the outline (measure-5), and the design review holds the rows of
+  release 1.1's and release 1.2's orders.
+- One clean `make signoff` of the build commit gave SIGNOFF PASS for all four configurations,
+  with every own check passing (signoff-make-5), and `make handoff` wrote both sets on that build.
+- Local CI on a clean clone of d0c9ca5 with an empty HOME passed 17 steps with no listed miss in
+  17 min 42 s, while signoff-make-5 shared the machine.
 
 Open, with their figures:
 
-- The slice's outline utilization is 53.8% of the core by the synthesized netlist, against the
-  specification's 56% +- 2, because release 1.1 keeps the outline of release 1.0 while clock
-  gating removed 4,218 synthesized cells (`signoff/pending`, row
-  `check-floorplan-slice:utilization`). The floorplan check still fails on it. CI and `make
-  signoff` print that step as FAILED and count it as a listed miss, not as a pass, while that is
-  its only failing rule (`tests/listed_miss.py`); any other failing rule fails them.
-- No clean `make signoff` of the final commit ran; the last one (signoff-make-4, of 2f6a4ec)
-  was stopped after flat timing failed. The verdicts come from whole runs on one build that was
-  brought forward stage by stage (`runs/signoff-make-4.rst`).
-- The frozen top's recovery margin rests on one path's difference between the flow and flat
-  timing (50.4 ps). A round on sign-off's parasitics after power recovery, as in the ECO, would
-  take the difference at its cause; it was not built.
-- After the ECO six slices lie 5.3 to 6.9 ps after their top registers at SS and four lie 5.7 to
-  6.2 ps after them at FF, against the 5 ps target; the frozen design keeps them within 4.5 ps
-  (measure-4). The ECO does not touch the clock trees, and the cause was not traced further.
-- Mutant scores fell by one of the 30 at each level (slice 26, top 26, against 27), with the
-  control mutants at 16 of 20 in the slice (15 before) and 18 of 20 in the top. The draw moved
-  with the new clock gates, and survivors 5 and 23 of the slice and 23, 97 and 98 of the top lie
-  on them (clock-gating-1). No bench run fills or pops the span stack deeply in every slice, and
-  the locked testbench can't take a new test.
-- Hold at FF stays thin in the slice: +5.1 ps frozen, at an SRAM input, which rests on a
-  typical-only SRAM view.
-- The frozen flow's hold and setup repairs still use cells that the late kit update bans (BUFx2
-  and four-input gates), so the ECO still resizes 1,367 buffers in the slice and 5,074 in the
-  top. Only the new steps of release 1.1 avoid banned cells.
-- The ECO's second round runs sign-off's parasitics check (`signoff run ... --only
-  parasitics`) inside `make eco`, so the ECO needs the sign-off command as well as the layout
-  tools. Its hold repair also runs again after its setup repair and resized 51 cells on the first
-  candidate, although hold met the margin (eco-3).
-- Power recovery does not use the SRAM flavour, because the GDS merge, flat timing, the views
-  and the scan shift simulation don't cover it (recover-1).
-- The top's unit input ports take about 4,440 hold buffers, as far as their fixed budgets and
-  the shorter insertion allow (measure-4).
-- `make handoff` was not run on the final top. On the candidate 2f6a4ec the unit's timing view
-  lay within 3.8 ps of flat timing at `csr_req`, against the check's 5 ps; a long port net is a
-  lumped load in the view and an RC net in flat timing, which on the first candidate cost 6.0 ps
-  and failed the check (handoff-2a).
-- Local CI on a clean clone of commit 6756b39 with an empty HOME passed 16 steps with one
-  listed miss (the floorplan step) in 19 min 24 s, while a sign-off run shared the machine.
+- The frozen design misses the clock target: six slices lie 5.9 to 7.9 ps after their partner
+  top registers at SS and four 6.0 to 7.6 ps at FF (measure-6). The frozen top balances its tap
+  branches on the flow's extraction, which reads them within 1.8 ps, while sign-off's extraction
+  reads the column nets into the slices' clock pins up to 16 ps later. The ECO's trim, run by hand
+  on the frozen layout, predicts every slice within 3.7 ps, but the frozen round does not apply it.
+- The unit's SS timing view differs from flat timing at `csr_ack` by -7.45 ps (late) and +6.13 ps
+  (early), over the check's 5 ps, on the frozen set (signoff-make-5); the other 14 port arcs agree
+  within 1.6 ps. After the ECO the same arcs differ by -7.94 and +6.50 ps. The cause was not traced.
+- Unit cell power rose to 65.56 mW frozen and 66.04 mW after the ECO, against release 1.1's
+  64.30 and 64.73 mW and the target of at most 66.02 mW. The slice's wire grew by 4.3% and its
+  clock power by 5% on the smaller core, and the cause was not traced (measure-6).
+- The spine keeps release 1.1's 50.22 um. At 46.17 and 48.06 um the global route went a track over
+  beside the north slices' pin edge, so the area comes from the slice and the margin rows alone.
+  The routing step keeps 70% of M2 for the top's global router.
+- Mutant scores stay at release 1.1's: 26 of 30 at each level, control mutants 16 of 20 in the
+  slice and 18 of 20 in the top. No bench run fills or pops the span stack deeply in every slice,
+  and the locked testbench can't take a new test.
+- Hold at FF stays thin in the slice: +5.3 ps frozen and +5.4 ps after the ECO, at an SRAM
+  input, which rests on a typical-only SRAM view.
+- The frozen flow's repairs still use cells that the late kit update bans, so the ECO replaces
+  1,882 instances in the slice and 5,492 in the top.
+- `make backend-top` and `make eco` run sign-off's parasitics check inside the flow (recovered top,
+  ECO first round, ECO slice), so the layout needs the sign-off command as well as the layout tools.
+- Power recovery does not use the SRAM flavour, because the GDS merge, flat timing, the views and
+  the scan shift simulation don't cover it (recover-1).
 
 Checks that the sign-off command reported as not applicable, with the report's reason:
 
@@ -181,8 +156,8 @@ Checks that the sign-off command reported as not applicable, with the report's r
 | slice, top, slice ECO, top ECO | faults | no [[fault]] is listed for this run |
 
 RTL freeze is declared at commit f6b5ec5. The one RTL change after it, commit 6105bd4, gates
-the rarely loaded register banks, with the report `runs/clock-gating-1.rst` as its reason. The
-ECO changed no RTL.
+the rarely loaded register banks, with the report `runs/clock-gating-1.rst` as its reason.
+Neither the ECO nor release 1.2 changed the RTL.
 
 ## Running it
 
@@ -202,8 +177,11 @@ simulation and equivalence tools listed in `tools/README.rst`, and the ASAP7 pla
 | `make eco` | the late kit update (`build/kit_eco/`) and the ECO of both routed levels (`build/eco/`); the top's second round runs sign-off's parasitics check on the first round's layout |
 | `make check-unit-liberty` | the unit's SS timing view against flat timing of the routed unit, within 5 ps |
 | `make check-unit-pins` | the unit's pins against their committed boxes (`flow/top/unit_pins.tcl`), exactly |
+| `make unit-pins` | places the unit's pins on the top's floorplan and writes `flow/top/unit_pins.tcl`, which is committed |
+| `make check-pdn-bad` | shows the top's power grid step stopping on a slice width whose M7 straps can't clear the slice edges |
+| `make outline-figures` | the figures that size an outline, from a build's routed layouts (`runs/measure-5.rst`) |
 | `make enable-activity` | the load activity of every register bank on the workload run, and the share behind clock gates |
-| `make measure` | power by level with the clock split, hold buffers by class, hold before repair, flow against sign-off slack and clock arrivals of a routed build (`flow/measure.mk`) |
+| `make measure` | power by level with the clock split, hold buffers by class, hold before repair, flow against sign-off slack and clock arrivals of a routed build (`flow/measure.mk`); `make clock-branches` splits the clock arrivals at the column nodes |
 | `make power-typical-slice` | power at TT of the routed slice with the timer's default activity (`power-typical-top` for the top, `POWER_DATABASE=` for another database) |
 | `signoff run signoff/rtu_slice.toml` | the whole sign-off of the slice (`rtu.toml`, `rtu_slice_eco.toml` and `rtu_eco.toml` for the others) |
 
