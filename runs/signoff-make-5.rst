@@ -15,6 +15,14 @@ Before it, the new layouts had these whole runs, whose figures were recorded int
   bump list (the new list was committed while the run went on), and ``levels``, which reads
   slice-signoff-9's verdict. top-ir-1 then passed ``ir`` and ``rebuilt`` on the committed list,
   with a drop of 1.51%.
+
+  The commit that took the new list, de4a0ba, gives 140 bumps in its message. The list holds the
+  feed points of 148 bumps, 20 of them along the spine, as the grid step's log shows:
+
+  .. code-block:: text
+
+     pdn: 148 bumps in 8 columns at x 13.40 134.11 160.71 281.42 308.02 428.73 455.34 576.05, 390 VDD and 339 VSS feed points
+
 - slice-eco-signoff-4, the slice ECO: SIGNOFF PASS.
 - The top ECO's area and wire length were recorded with ``--only placement,routing,size``. Its
   whole run was stopped once the clock trim changed the layout.
