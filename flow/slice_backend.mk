@@ -4,10 +4,11 @@ include tools/scan_shift.mk
 
 RECOVERY_SCRIPTS := flow/power_recovery.tcl eco/banned_cells.txt
 
-.PHONY: stitch-slice cts-slice route-slice gds-slice final-image-slice backend-slice power-typical-slice
+.PHONY: stitch-slice spares-slice cts-slice route-slice gds-slice final-image-slice backend-slice power-typical-slice
 
 backend-slice: route-slice gds-slice views-slice final-image-slice
 stitch-slice: $(SLICE)/stitched.def
+spares-slice: $(SLICE)/spares.def
 cts-slice: $(SLICE)/cts.def
 route-slice: $(SLICE)/final.def
 gds-slice: $(SLICE)/final.gds
@@ -21,9 +22,18 @@ $(SLICE)/stitched.def $(SLICE)/stitched.v $(SLICE)/scan_chains.tsv $(SLICE)/stit
 	@echo "layout: slice scan stitching"
 	$(call layout,flow/slice/scan_stitch.tcl,$(SLICE)/stitch.log)
 
+# spare cells on the plan's grid
+$(SLICE)/spares.sha: $(SLICE)/stitched.def FORCE
+	$(call stamp,$(SLICE)/stitched.def $(SLICE_SDC) $(SLICE_SCRIPTS) flow/spare_plan.tsv flow/spares.tcl \
+	  flow/slice/spares.tcl)
+
+$(SLICE)/spares.def: $(SLICE)/spares.sha
+	@echo "layout: slice spare cells"
+	$(call layout,flow/slice/spares.tcl,$(SLICE)/spares.log)
+
 # clock tree and repair at both corners
-$(SLICE)/cts.sha: $(SLICE)/stitched.def FORCE
-	$(call stamp,$(SLICE)/stitched.def $(SLICE)/stitch_order.tsv $(SLICE_SDC) $(SLICE_SCRIPTS) flow/slice/cts.tcl \
+$(SLICE)/cts.sha: $(SLICE)/spares.def FORCE
+	$(call stamp,$(SLICE)/spares.def $(SLICE)/stitch_order.tsv $(SLICE_SDC) $(SLICE_SCRIPTS) flow/slice/cts.tcl \
 	  flow/scan_reorder.tcl)
 
 # The tree step reorders the chains by clock arrival and writes the final order record.

@@ -146,11 +146,12 @@ clean-top:
 
 # Top back end: scan, clock tree, routing, GDS
 
-.PHONY: scan-top stitch-top cts-top route-top gds-top final-image-top backend-top clean-backend-top power-typical-top
+.PHONY: scan-top stitch-top spares-top cts-top route-top gds-top final-image-top backend-top clean-backend-top power-typical-top
 
 backend-top: route-top gds-top final-image-top
 scan-top: $(TOP)/scan.def
 stitch-top: $(TOP)/stitched.def
+spares-top: $(TOP)/spares.def
 cts-top: $(TOP)/cts.def
 route-top: $(TOP)/final.def
 gds-top: $(TOP)/final.gds
@@ -178,9 +179,18 @@ $(TOP)/stitched.def $(TOP)/stitched.v $(TOP)/scan_chains.tsv $(TOP)/stitch_order
 	@echo "layout: top scan stitching"
 	$(call top_backend,flow/top/scan_stitch.tcl,$(TOP)/stitch.log)
 
+# spare cells on the plan's grid
+$(TOP)/spares.sha: $(TOP)/stitched.def FORCE
+	$(call stamp,$(TOP)/stitched.def $(TOP_SLICE_VIEWS) $(TOP_SDC) $(TOP_SCRIPTS) flow/spare_plan.tsv flow/spares.tcl \
+	  flow/top/spares.tcl)
+
+$(TOP)/spares.def: $(TOP)/spares.sha
+	@echo "layout: top spare cells"
+	$(call top_backend,flow/top/spares.tcl,$(TOP)/spares.log)
+
 # clock trees and repair at both corners
-$(TOP)/cts.sha: $(TOP)/stitched.def FORCE
-	$(call stamp,$(TOP)/stitched.def $(TOP)/stitch_order.tsv $(TOP_SLICE_CORNERS) $(TOP_SDC) $(TOP_SCRIPTS) \
+$(TOP)/cts.sha: $(TOP)/spares.def FORCE
+	$(call stamp,$(TOP)/spares.def $(TOP)/stitch_order.tsv $(TOP_SLICE_CORNERS) $(TOP_SDC) $(TOP_SCRIPTS) \
 	  flow/top/clock_tree.tcl flow/top/cts.tcl flow/scan_reorder.tcl)
 
 # The tree step reorders the chains by clock arrival and writes the final order record.
@@ -245,7 +255,7 @@ doc/images/rtu.png: $(TOP)/final.png
 
 clean-top: clean-backend-top
 clean-backend-top:
-	rm -rf $(TOP)/scan.* $(TOP)/stitch* $(TOP)/scan_*.tsv $(TOP)/cts.* $(TOP)/route.* $(TOP)/grouted.* \
+	rm -rf $(TOP)/scan.* $(TOP)/stitch* $(TOP)/scan_*.tsv $(TOP)/spares.* $(TOP)/cts.* $(TOP)/route.* $(TOP)/grouted.* \
 	  $(TOP)/route_* $(TOP)/routed.* $(TOP)/recover.* $(TOP)/recover_* $(TOP_RECOVERED) $(TOP)/round.* $(TOP)/round_* \
 	  $(TOP)/final.* $(TOP)/final_* $(TOP)/gds.*
 

@@ -4,7 +4,7 @@ source flow/slice/settings.tcl
 set_thread_count $thread_count
 
 read_kit_corners
-read_db $build_dir/stitched.odb
+read_db $build_dir/spares.odb
 leave_crosstalk_uncured
 read_sdc constraints/$design.func.sdc
 unset_case_analysis [get_ports scan_en]

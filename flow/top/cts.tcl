@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
 
-read_db $build_dir/stitched.odb
+read_db $build_dir/spares.odb
 leave_crosstalk_uncured
 read_kit_corners
 read_sdc $sdc_file
