@@ -17,11 +17,16 @@ proc banned_cells {} {
 }
 
 # instances of banned masters, in every flavour
+# Spares keep their names and places through the ECO, so a banned spare is a fault of the spare plan, not a
+# cell to replace.
 proc banned_instances {block} {
   set banned [banned_cells]
   set found {}
   foreach inst [$block getInsts] {
     if {[regexp {^(\w+)_ASAP7_75t_(R|L|SL|SRAM)$} [[$inst getMaster] getName] -> base flavour] && $base in $banned} {
+      if {[string match spare_* [$inst getName]]} {
+        error "eco: spare [$inst getName] is of the banned cell $base"
+      }
       lappend found $inst
     }
   }

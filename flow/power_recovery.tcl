@@ -52,14 +52,14 @@ proc leaner_masters {master} {
   return $found
 }
 
-# A cell on the clock network, or one that the flow holds, keeps its master. So does every register and clock
+# A cell on the clock network, one that the flow holds, or a spare keeps its master. So does every register and clock
 # gate, because their clock pins load the tree, and a new master there moves the clock of other registers.
 proc held_cell {inst} {
   set master [$inst getMaster]
   if {[$inst isDoNotTouch] || [$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP|ICG|DFF|SDF|DHL|DLL)} [$master getName]]} {
     return 1
   }
-  if {[regexp {^(clkbuf_|clk_|reg_clk_root)} [$inst getName]]} {
+  if {[regexp {^(clkbuf_|clk_|reg_clk_root|spare_)} [$inst getName]]} {
     return 1
   }
   foreach iterm [$inst getITerms] {

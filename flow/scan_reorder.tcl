@@ -165,10 +165,11 @@ proc reorder_scan_chains {order_file new_order_file} {
   }
   close $record
 
-  # Remove buffers that fed only scan inputs and now feed nothing.
+  # Remove buffers that fed only scan inputs and now feed nothing. Spare buffers drive nothing by design and
+  # stay, whatever their hold flag, because this sweep destroys instances directly.
   set removed 0
   foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} {
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
       continue
     }
     set output [lindex [lsearch -all -inline -not [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : ""}}] {}] 0]

@@ -14,10 +14,10 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set ground [$block findNet VSS]
 
-# Collect the scan flops with their centres in database units.
+# Collect the scan flops with their centres in database units. Spare flops stay off the chains.
 set flops {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set box [$inst getBBox]
@@ -148,7 +148,7 @@ puts [format "scan: %.0f um of chain wire by Manhattan distance" [ord::dbu_to_mi
 
 # Remove the tie cells that only fed scan_out.
 foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} {
+  if {![string match TIE* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set net NULL

@@ -138,7 +138,7 @@ proc clock_branches {} {
 proc gated_sinks {} {
   set sinks {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       lappend sinks {*}[clock_sinks [[$inst findITerm GCLK] getNet]]
     }
   }

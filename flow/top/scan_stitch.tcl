@@ -26,11 +26,12 @@ dict for {clock count} $scan_clock_chains {
 }
 
 # collect the scan flops by clock, with their centres in database units
+# Spare flops have their clock tied and stay off the chains.
 dict for {clock count} $scan_clock_chains {
   set flops($clock) {}
 }
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   if {![dict exists $flop_clock $inst]} {
@@ -202,7 +203,7 @@ set removed 1
 while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
       continue
     }
     set net NULL
@@ -225,7 +226,8 @@ while {$removed} {
 # check that every scan input is on a chain
 set open 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] &&
+      [[$inst findITerm SI] getNet] eq "NULL"} {
     incr open
   }
 }
