@@ -5,7 +5,7 @@ import argparse
 import sys
 import tomllib
 
-from netlist_cells import first_existing, flavour_counts
+from netlist_cells import first_existing, flavour_counts, spare_count
 
 FIRST_ESTIMATE = 223000
 SLICE_COPIES = 8
@@ -29,8 +29,10 @@ def main():
     parser.add_argument("--top-limits", required=True)
     arguments = parser.parse_args()
 
-    # Count logic cells alone. Fill, decap, taps, SRAMs and slice instances are left out.
+    # Count logic cells alone. Fill, decap, taps, SRAMs and slice instances are left out, and the spare cells
+    # with their tie cells are counted beside the total, because the target holds the design's own cells.
     counts = {}
+    spares = {}
     for name, candidates, limits in (("rtu_slice", arguments.slice, arguments.slice_limits),
                                      ("rtu", arguments.top, arguments.top_limits)):
         path = first_existing(candidates)
@@ -40,7 +42,8 @@ def main():
             return 1
         stage = "" if path == candidates[0] else f", {candidates[0]} does not exist yet"
         try:
-            cells = sum(flavour_counts(path).values())
+            cells = sum(flavour_counts(path, spares=False).values())
+            spares[name] = spare_count(path)
             ceiling = planned(limits)
         except (OSError, ValueError, KeyError) as error:
             print(f"cells: {name}: cannot read {error}", flush=True)
@@ -51,8 +54,9 @@ def main():
             print("cells: FAIL, the total cannot be made", flush=True)
             return 1
         counts[name] = cells
-        print(f"cells: {name}: {cells} placed cells in {path}{stage}; corrected plan {CORRECTED_PLAN[name]} "
-              f"({100.0 * cells / CORRECTED_PLAN[name]:.0f}%), synthesis size setting {ceiling}", flush=True)
+        print(f"cells: {name}: {cells} placed cells in {path}{stage}, and {spares[name]} spare and spare tie cells; "
+              f"corrected plan {CORRECTED_PLAN[name]} ({100.0 * cells / CORRECTED_PLAN[name]:.0f}%), "
+              f"synthesis size setting {ceiling}", flush=True)
 
     # add up the unit
     total = SLICE_COPIES * counts["rtu_slice"] + counts["rtu"]
@@ -60,6 +64,9 @@ def main():
     limit = round(plan * (1 + ECO_ALLOWANCE))
     print(f"cells: unit {SLICE_COPIES} x {counts['rtu_slice']} + {counts['rtu']} = {total} placed cells; "
           f"first estimate {FIRST_ESTIMATE}, corrected plan {plan}, {100.0 * total / plan:.1f}% of it", flush=True)
+    spare_total = SLICE_COPIES * spares["rtu_slice"] + spares["rtu"]
+    print(f"cells: unit spares {SLICE_COPIES} x {spares['rtu_slice']} + {spares['rtu']} = {spare_total} "
+          f"spare and spare tie cells beside them", flush=True)
 
     # Hold the total to the corrected plan with the ECO's allowance.
     if total > limit:

@@ -7,26 +7,40 @@ PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 
 
-def masters(path):
-    """Give the master of every instance in a Verilog netlist or a DEF."""
+SPARE = re.compile(r"^\\?spare_")
+
+
+def named_masters(path):
+    """Give the name and master of every instance in a Verilog netlist or a DEF."""
     with open(path) as handle:
         text = handle.read()
     if path.endswith(".def"):
         section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.M | re.S)
         if not section:
             raise ValueError(f"{path} has no COMPONENTS section")
-        return re.findall(r"^\s*-\s+\S+\s+(\S+)", section.group(1), re.M)
-    return re.findall(r"^\s*(\w+)\s+\\?\S+\s*\(", text, re.M)
+        return [(name, master) for name, master in re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section.group(1), re.M)]
+    return [(name, master) for master, name in re.findall(r"^\s*(\w+)\s+(\\?\S+)\s*\(", text, re.M)]
 
 
-def flavour_counts(path):
-    """Count the kit's logic cells by threshold flavour, without fill, decap and taps."""
+def masters(path):
+    """Give the master of every instance in a Verilog netlist or a DEF."""
+    return [master for _, master in named_masters(path)]
+
+
+def flavour_counts(path, spares=True):
+    """Count the kit's logic cells by threshold flavour, without fill, decap and taps, and with or without the
+    spare cells and their tie cells (spare_*)."""
     counts = {flavour: 0 for flavour in FLAVOURS.values()}
-    for master in masters(path):
+    for name, master in named_masters(path):
         match = KIT_CELL.match(master)
-        if match and not PHYSICAL.match(master):
+        if match and not PHYSICAL.match(master) and (spares or not SPARE.match(name)):
             counts[FLAVOURS[match.group(2)]] += 1
     return counts
+
+
+def spare_count(path):
+    """Count the spare cells and their tie cells (spare_*)."""
+    return sum(1 for name, _ in named_masters(path) if SPARE.match(name))
 
 
 def first_existing(paths):

@@ -375,6 +375,15 @@ def main():
     used = sum(masters[component[0]]["size"][0] * masters[component[0]]["size"][1]
                for component in components.values() if not FILL.match(component[0]))
     utilization = 100.0 * used / core_area
+
+    # The placed figure counts the spare cells and their tie cells (spare_*), as the rows hold them. It is also
+    # given without them, beside it.
+    spare_area = sum(masters[component[0]]["size"][0] * masters[component[0]]["size"][1]
+                     for name, component in components.items() if name.lstrip("\\").startswith("spare_"))
+    spare_count = sum(1 for name in components if name.lstrip("\\").startswith("spare_"))
+    without_spares = 100.0 * (used - spare_area) / core_area
+    print(f"check_floorplan: note spares: {spare_count} spare and spare tie cells, {spare_area:.1f} um2; placed "
+          f"utilization {utilization:.2f}% with them, {without_spares:.2f}% without", flush=True)
     if level == "slice":
         # The outline is sized from the synthesized netlist, before scan
         # flops, taps and repairs, which the placed figure counts too.
@@ -483,7 +492,9 @@ def main():
                f"{spine or 0:.3f} um between the rows (target {TOP_SPINE[0]:.0f} to {TOP_SPINE[1]:.0f})")
 
     # scan chains
-    flops = [name for name, component in cells.items() if FLOP.match(component[0])]
+    # Spare flops (spare_*) stay off the chains by design, with their scan pins tied, so they are not counted.
+    flops = [name for name, component in cells.items()
+             if FLOP.match(component[0]) and not name.lstrip("\\").startswith("spare_")]
     chains = trace_chains(design, masters)
     if chains:
         longest = max(chains, key=lambda chain: chain[1])

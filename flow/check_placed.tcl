@@ -47,14 +47,15 @@ foreach mode {func shift} {
 }
 
 # An endpoint must be timed in some mode. Scan enables are held in every mode by case analysis, and scan
-# outputs stay tied low until the chains are stitched.
+# outputs stay tied low until the chains are stitched. Spare flops and clock gates (spare_*) have their clock
+# tied low until a metal change takes one into use, so their pins are untimed by design.
 set func_names [dict get $unconstrained_by_mode func]
 set unconstrained 0
 foreach name [dict get $unconstrained_by_mode shift] {
   if {$name ni $func_names} {
     continue
   }
-  if {[regexp {/SE$} $name] || ([regexp {^scan_out\[} $name] && $level eq "slice" && ![file exists $build_dir/stitched.odb])} {
+  if {[regexp {/SE$} $name] || [string match spare_* $name] || ([regexp {^scan_out\[} $name] && $level eq "slice" && ![file exists $build_dir/stitched.odb])} {
     continue
   }
   incr unconstrained
