@@ -134,7 +134,8 @@ proc spare_tie {name master x y} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set tie [odb::dbInst_create $block [$db findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  # The net takes its own name, because a netlist cannot give a net and an instance the same one.
+  set net [odb::dbNet_create $block ${name}_net]
   [$tie findITerm [expr {[string match TIEHI* $master] ? "H" : "L"}]] connect $net
   place_cell $tie $x $y
   return [list $tie $net]
