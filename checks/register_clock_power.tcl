@@ -62,8 +62,11 @@ dict for {values ports} $port_groups {
 }
 puts "$power_name: activity set on [llength [concat {*}[dict values $pin_groups]]] pins in [dict size $pin_groups] groups"
 
-# Sum the registers as simulated, then again with every pin but the clock held at its level.
-set registers [all_registers -cells -edge_triggered]
+# Sum the registers as simulated, then again with every pin but the clock held at its level. Spare flops and
+# clock gates (spare_*) have their clock tied low and hold no state, so they are left out of the count.
+set registers [lmap register [all_registers -cells -edge_triggered] {
+  expr {[string match spare_* [get_full_name $register]] ? [continue] : $register}
+}]
 if {![llength $registers]} {
   fail "no register found"
 }
