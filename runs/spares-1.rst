@@ -113,9 +113,31 @@ read +16.6 ps after recovery as in release 1.2. The worst path is the input port
 This is open. The path does not pass a spare, and the spares moved the design's cells at legalization,
 which changed the tree and the routing.
 
+ECO
+---
+
+``make eco`` took both levels onto the late kit update with no banned instance left. Every spare and tie
+cell has the same name, master, place and orientation in the frozen and the ECO layouts at both levels
+(1,040 and 2,329 cells compared). On the slice's ECO layout, slice-eco-spares-logic and
+slice-eco-spares-timing passed every check of the logic group, ``frozen`` included, and of the timing group.
+
+========================  ===============  ===============  ===============  ===============
+Figure                    Slice ECO 1.2    Slice ECO        Top ECO 1.2      Top ECO
+========================  ===============  ===============  ===============  ===============
+setup at SS (sign-off)    +22.4 ps         +15.6 ps         +32.5 ps         not run
+hold at FF (sign-off)     +5.4 ps          +6.5 ps          +9.1 ps          not run
+setup at SS (flow)                         +16.5 ps                          +31.7 ps
+hold (flow, fast)                          +7.6 ps                           +13.7 ps
+own placed cells          44,001           44,280           47,551           48,537
+========================  ===============  ===============  ===============  ===============
+
+The unit's own placed cells after the ECO are 8 x 44,280 + 48,537 = 402,777, with 10,649 spare and tie
+cells beside them (``checks/cell_total.py``).
+
 Not run
 -------
 
-The top's logic and timing groups waited for the sign-off lock and had not run when this record was
-written. The top ECO was still running. No whole sign-off run was made, and the project's spare check is
-not written yet: the names and places were compared by a short script on the DEF files.
+The top's logic and timing groups waited for the sign-off lock, which other runs held, and had not run when
+this record was written. No whole sign-off run was made, and the project's spare check is not written yet:
+the names and places were compared by a short script on the DEF files. The first round of the top ECO read
+sign-off's parasitics through the flow's own target, outside the sign-off lock.
