@@ -1,10 +1,7 @@
 # Spare cells on the plan's grid
 
-# Every spare and every tie cell that feeds one carries this prefix, which the flow's sweeps, the stitchers,
-# the tap assignment, recovery and the ECO skip.
-proc spare_name {name} {
-  string match spare_* $name
-}
+# Every spare and every tie cell that feeds one is named spare_*, a prefix that the flow's sweeps, the
+# stitchers, the tap assignment, recovery and the ECO skip.
 
 # Read the plan rows of one level.
 proc read_spare_plan {level} {
