@@ -18,10 +18,10 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE)
 # Every step runs, whatever failed before it, and the target fails if any step failed. The checks build
 # nothing and read what the steps before them left.
 FROZEN_CHECKS := check-flat-timing check-reset-outputs check-slvt check-floorplan-final check-node-latency check-cells \
-  check-unit-pins scan-shift-slice scan-shift-top
+  check-unit-pins check-spares-levels scan-shift-slice scan-shift-top
 ECO_CHECKS := check-banned-eco check-macros-eco $(addprefix eco-,$(FROZEN_CHECKS))
 CHECK_CASES := check-commands check-commands-bad check-cells-bad check-unit-pins-bad check-banned-frozen-fails kit-eco-bad \
-  check-macros-bad
+  check-macros-bad check-spares-bad
 SIGNOFF_STEPS := build-slice build-top signoff-slice signoff-top $(FROZEN_CHECKS) \
   build-eco signoff-slice-eco signoff-top-eco $(ECO_CHECKS) $(CHECK_CASES)
 
