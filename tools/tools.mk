@@ -22,6 +22,13 @@ QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(1) IMAGE_PNG=$(2) CELL_VT="$(CELL_VT)" ope
   > $(2:.png=.image.log) 2>&1 || { tail -20 $(2:.png=.image.log); exit 1; }
 endef
 
+# layout picture with the spare cells highlighted, which needs the GUI: $(call spare_picture,DEF,PNG)
+define spare_picture
+QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(1) IMAGE_PNG=$(2) IMAGE_SPARES=1 CELL_VT="$(CELL_VT)" \
+  openroad -gui -no_splash -exit flow/slice/image.tcl > $(2:.png=.image.log) 2>&1 || { tail -20 $(2:.png=.image.log); exit 1; }
+grep -E '^picture: ' $(2:.png=.image.log)
+endef
+
 # equivalence checks
 include tools/eqcheck.mk
 
