@@ -153,9 +153,10 @@ $(ECO_TOP)/final.png: $(ECO_TOP)/final.def flow/top/picture.tcl
 	@echo "picture: $@"
 	PICTURE_ROUTED=1 SLICE_BUILD=$(ECO_SLICE) $(call top_picture,$<,$@)
 
-# pictures of both ECO layouts beside the frozen ones, generated and committed
+# pictures of both ECO layouts beside the frozen ones and of the spares, generated and committed
 .PHONY: images
-images: doc/images/rtu_slice.png doc/images/rtu.png doc/images/rtu_slice_eco.png doc/images/rtu_eco.png
+images: doc/images/rtu_slice.png doc/images/rtu.png doc/images/rtu_slice_eco.png doc/images/rtu_eco.png \
+  doc/images/rtu_slice_spares.png doc/images/rtu_spares.png
 
 doc/images/rtu_slice_eco.png: $(ECO_SLICE)/final.def flow/slice/image.tcl
 	@mkdir -p $(@D)

@@ -62,3 +62,20 @@ check-spares-bad:
 	  rm -f $(SPARES_BAD)/$$kind.def; \
 	done; \
 	exit $$status
+
+# pictures of both levels with their spares, generated and committed
+$(SLICE)/spares.png: $(SLICE)/final.def flow/slice/image.tcl
+	@echo "picture: $@"
+	$(call spare_picture,$<,$@)
+
+$(TOP)/spares.png: $(TOP)/final.def flow/top/picture.tcl
+	@echo "picture: $@"
+	PICTURE_SPARES=1 $(call top_picture,$<,$@)
+
+doc/images/rtu_slice_spares.png: $(SLICE)/spares.png
+	@mkdir -p $(@D)
+	cp $< $@
+
+doc/images/rtu_spares.png: $(TOP)/spares.png
+	@mkdir -p $(@D)
+	cp $< $@

@@ -35,8 +35,24 @@ if {[info exists ::env(PICTURE_CONGESTION)]} {
   puts "picture: $count overflowing gcells"
 }
 
+# Show the spare cells alone over the slices, coloured by kind: gates green, inverters and buffers red, flops
+# cyan and clock gates magenta. The finer resolution keeps a spare more than a pixel tall.
+set resolution 0.25
+if {[info exists ::env(PICTURE_SPARES)]} {
+  foreach group {Layers Nets Instances/StdCells Instances/Physical} {
+    gui::set_display_controls "$group/*" visible false
+  }
+  foreach {group pattern} {0 spare_nand2_* 0 spare_nor2_* 0 spare_and2_* 0 spare_or2_* 0 spare_ao22_*
+                           0 spare_xor2_* 0 spare_aoi21_* 0 spare_oai21_* 4 spare_inv_* 4 spare_buf_*
+                           2 spare_dff_* 2 spare_dffr_* 3 spare_icg_*} {
+    puts "picture: [select -type Inst -name $pattern -highlight $group] $pattern"
+  }
+  gui::clear_selections
+  set resolution 0.1
+}
+
 # An area must be given, because an offscreen window has no size of its own.
 set die [[ord::get_db_block] getDieArea]
 save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
-  -resolution 0.25 $::env(PICTURE_FILE)
+  -resolution $resolution $::env(PICTURE_FILE)
 puts "picture: wrote $::env(PICTURE_FILE)"
