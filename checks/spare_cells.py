@@ -30,11 +30,14 @@ TIE = re.compile(r"^TIE(HI|LO)")
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL|TIE)")
 KIT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
 
+# Print the first few failures of a rule, and count the rest.
+shown = 10
 failures = []
 
 
 def fail(rule, text):
-    print(f"FAIL {rule}: {text}", flush=True)
+    if failures.count(rule) < shown:
+        print(f"FAIL {rule}: {text}", flush=True)
     failures.append(rule)
 
 
@@ -528,7 +531,7 @@ def compare_frozen(frozen_path, spares):
     say(f"reading the frozen layout {frozen_path}")
     _, placed = components(frozen_path)
     frozen = {component["name"]: component for component in placed
-              if component["name"].startswith("spare_") and not TIE_NAME.match(component["name"])}
+              if SPARE_NAME.match(component["name"]) and not TIE_NAME.match(component["name"])}
     changed = 0
     for name in sorted(set(frozen) | set(spares)):
         if name not in spares:
@@ -556,7 +559,10 @@ def main():
     parser.add_argument("--scan-record", action="append", required=True)
     parser.add_argument("--banned", required=True)
     parser.add_argument("--frozen", help="frozen layout whose spares the ECO layout must keep")
+    parser.add_argument("--shown", type=int, default=10, help="failures printed for each rule")
     arguments = parser.parse_args()
+    global shown
+    shown = arguments.shown
 
     try:
         plan = read_plan(arguments.plan, arguments.level)
@@ -573,6 +579,9 @@ def main():
     except (OSError, ValueError, KeyError) as error:
         fail("input", str(error))
 
+    for rule, count in sorted(collections.Counter(failures).items()):
+        if count > shown:
+            print(f"FAIL {rule}: {count - shown} more not shown")
     if failures:
         rules = ", ".join(f"{rule} x{count}" for rule, count in sorted(collections.Counter(failures).items()))
         print(f"spare cells: FAIL {arguments.level} {arguments.def_file}: {rules}")

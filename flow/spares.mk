@@ -39,7 +39,7 @@ SPARE_FAULTS := lost-buffer:count floating-input:tied chained-spare:scan moved-s
 
 check-spares-bad:
 	@mkdir -p $(SPARES_BAD)
-	@$(SPARE_CHECK) --level slice $(SPARE_SLICE_VIEWS) --def $(CHECKED_SLICE)/final.def \
+	@$(SPARE_CHECK) --level slice $(SPARE_SLICE_VIEWS) --def $(CHECKED_SLICE)/final.def --shown 100000 \
 	  --scan-record $(CHECKED_SLICE)/scan_chains.tsv --scan-record $(CHECKED_SLICE)/scan_order.tsv \
 	  > $(SPARES_BAD)/good.log; grep '^FAIL' $(SPARES_BAD)/good.log > $(SPARES_BAD)/good_failures.txt; \
 	grep -E '^spare cells: (PASS|FAIL)' $(SPARES_BAD)/good.log || { tail -5 $(SPARES_BAD)/good.log; exit 1; }
@@ -49,12 +49,13 @@ check-spares-bad:
 	  python3 checks/spare_fault.py $$kind $(CHECKED_SLICE)/final.def $(CHECKED_SLICE)/scan_order.tsv $(SPARES_BAD) \
 	    || { status=1; continue; }; \
 	  frozen=; [ $$kind = moved-spare ] && frozen="--frozen $(CHECKED_SLICE)/final.def"; \
-	  $(SPARE_CHECK) --level slice $(SPARE_SLICE_VIEWS) --def $(SPARES_BAD)/$$kind.def \
+	  $(SPARE_CHECK) --level slice $(SPARE_SLICE_VIEWS) --def $(SPARES_BAD)/$$kind.def --shown 100000 \
 	    --scan-record $(CHECKED_SLICE)/scan_chains.tsv --scan-record $(SPARES_BAD)/$$kind.scan_order.tsv $$frozen \
 	    > $(SPARES_BAD)/$$kind.log; code=$$?; \
-	  grep -E '^(FAIL|spare cells: (PASS|FAIL))' $(SPARES_BAD)/$$kind.log; \
-	  if [ $$code -ne 0 ] && grep "^FAIL $$rule:" $(SPARES_BAD)/$$kind.log \
-	      | grep -qvxF -f $(SPARES_BAD)/good_failures.txt; then \
+	  grep "^FAIL $$rule:" $(SPARES_BAD)/$$kind.log | grep -vxF -f $(SPARES_BAD)/good_failures.txt \
+	    > $(SPARES_BAD)/$$kind.new; \
+	  cat $(SPARES_BAD)/$$kind.new; grep -E '^spare cells: (PASS|FAIL)' $(SPARES_BAD)/$$kind.log; \
+	  if [ $$code -ne 0 ] && [ -s $(SPARES_BAD)/$$kind.new ]; then \
 	    echo "spares bad: $$kind failed the rule $$rule, as it must"; \
 	  else \
 	    echo "spares bad: $$kind was not caught by the rule $$rule"; status=1; \
