@@ -15,12 +15,16 @@ if {[info exists ::env(IMAGE_SPARES)]} {
   foreach group {Layers Nets Tracks Instances/StdCells Instances/Physical} {
     gui::set_display_controls "$group/*" visible false
   }
-  foreach {group pattern} {0 spare_nand2_* 0 spare_nor2_* 0 spare_and2_* 0 spare_or2_* 0 spare_ao22_*
-                           0 spare_xor2_* 0 spare_aoi21_* 0 spare_oai21_* 4 spare_inv_* 4 spare_buf_*
-                           2 spare_dff_* 2 spare_dffr_* 3 spare_icg_*} {
-    puts "picture: [select -type Inst -name $pattern -highlight $group] $pattern"
+  set groups {inv 4 buf 4 dff 2 dffr 2 icg 3}
+  set drawn {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare_([a-z0-9]+)_[a-z]+_\d+$} [$inst getName] -> kind]} {
+      set group [expr {[dict exists $groups $kind] ? [dict get $groups $kind] : 0}]
+      gui::highlight_inst [$inst getName] $group
+      dict incr drawn $kind
+    }
   }
-  gui::clear_selections
+  puts "picture: spares $drawn"
   set die [[ord::get_db_block] getDieArea]
   save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
     -resolution $resolution $::env(IMAGE_PNG)
