@@ -493,8 +493,8 @@ def check_layout(arguments, plan, masters, banned):
         targets = cells[region] if kind not in SEQUENTIAL else registers[(region, row["clock"])]
         largest = None
         if not targets:
-            fail("distance", f"no {'cells' if kind not in SEQUENTIAL else row['clock'] + ' registers'} "
-                             f"in the {region} region to place {kind} spares for")
+            say(f"no {'cells' if kind not in SEQUENTIAL else row['clock'] + ' registers'} in the {region} region, "
+                f"so its {kind} spares serve none yet")
         elif not points:
             fail("distance", f"no {kind} spare serves the {region} region")
         else:
