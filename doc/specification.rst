@@ -835,6 +835,184 @@ routing step keeps 70% of M2 for the global router, whose capacities leave out t
 access there, and 80% of the other layers. The rest of the die area comes from the slice and the
 margin rows.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a late functional fix can be made in metal only, with the
+base layers unchanged. A spare is placed, powered and filled around like any other cell. Its inputs
+are tied and its output is open, and a fix connects it with new wires on M2 and above.
+
+Mix
+~~~
+
+The kinds follow from the fixes that this design would most likely need: an enable inverted or
+gated, a select changed, a sticky status bit or a counter bit added in the register file, and a
+valid qualified in a slice's control. The kit has no multiplexer cell, so a select is built from an
+AO22 and an inverter. Every spare is an RVT cell of a mid drive and of a family that the late kit
+update keeps (section Late kit update), so the frozen and the ECO layouts carry the same spares and
+the ECO's replacement of banned cells never touches one. ``BUFx2`` is banned, so the spare buffer
+is ``BUFx4``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Kind
+     - Cell
+     - Used for
+   * - nand2, nor2
+     - NAND2x1, NOR2x1
+     - gating or qualifying an enable or a valid, and building the other kinds where a fix is
+       timing-critical
+   * - inv, buf
+     - INVx2, BUFx4
+     - inverting an enable, completing a select, rebuffering a net
+   * - and2, or2
+     - AND2x2, OR2x2
+     - qualifying a valid, merging two conditions
+   * - ao22
+     - AO22x1
+     - a two-way select, with an inverter on its select
+   * - xor2
+     - XOR2x1
+     - a counter bit, a compare or a parity
+   * - aoi21, oai21
+     - AOI21x1, OAI21x1
+     - a condition of three inputs
+   * - dff
+     - SDFHx1
+     - a status or counter bit, as the design's own scan flops
+   * - dffr
+     - DFFASRHQNx1
+     - a bit with an asynchronous reset, as the reset synchronizers of the top
+   * - icg
+     - ICGx2
+     - a gated bank, as the register file's counters
+
+Clocks
+~~~~~~
+
+The register file, its sticky error bits and its 48 gated counters run on ``clk``. Only the register
+front end (``csr_frontend`` with the register reset's synchronizer and pipeline, 129 flops) runs on
+``reg_clk``. The spare flops and clock gates of the spine and the central channel are therefore on
+``clk`` like the register file's own registers. The ``reg_clk`` spares stand beside the front end
+only and are sized for its 129 flops. A ``reg_clk`` spare used for core logic would be an
+unsynchronized crossing, so a fix takes its flops from the clock of the logic that it changes.
+
+Amount and spacing
+~~~~~~~~~~~~~~~~~~
+
+A fix joins a spare with new wires on M2 to M4, about as long as the distance from the cells that
+it changes to the spare. At SS such a wire adds R c L + r c L\ :sup:`2`/2, with the mean wire values
+of M2 to M4 (r = 0.0343 kOhm/um, c = 0.176 fF/um) and a mid-drive driver (``INVx2``, 2.81 kOhm
+at SS, the mean of rise and fall). That is 5.2 ps at 10 um, 8.1 ps at 15 um and 17.6 ps at 30 um.
+A hook-up of 8 ps, about half of the setup floor of 15 ps, sets 15 um for the kinds that most
+fixes need (nand2, nor2, inv and buf). The other kinds may lie 30 um away, because each
+combinational one can be built from the first four within 15 um where a fix is timing-critical,
+and a spare flop or clock gate starts a new register path, which is timed when it is taken into
+use. One distance of 15 um for every kind would take about 3.5% of the top's cells.
+
+The spares of a kind stand on a staggered grid, with rows a pitch apart, sites two pitches apart
+along a row and every second row shifted by one pitch, which puts every point within one pitch of
+a site. The 15 um kinds have a pitch of 12.96 um (48 cell rows) and the 30 um kinds 25.92 um,
+which leaves 2 um or more for the spread of the kinds that share a site and for legalization. The top's
+central channel and front end are 7.7 um wide and get one column each, with sites 20 um and 40 um
+apart. A site on a macro or a slice moves beside it, and a site is added wherever a free point of
+the region lies more than 2.5 um inside the distance from every site, so the counts follow from
+the floorplan alone.
+
+The distance is measured from every standard cell of a region to the nearest spare of each
+combinational kind, and from every register of a clock to the nearest spare flop and clock gate of
+that clock: the slice's logic, the top's spine and central channel for ``clk``, and the front end
+for ``reg_clk``. The front end lies in the south half of the central channel, and its cells count
+as the channel's for the combinational kinds. The margin rows hold repeaters and port cells but no
+registers, about 164 um from the spine's clock taps, so they get the 15 um kinds only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 34 18
+
+   * - Region
+     - nand2, nor2, inv, buf (15 um)
+     - and2, or2, ao22, xor2, aoi21, oai21, dff, dffr, icg (30 um)
+     - Spares
+   * - Slice core
+     - 82 each
+     - 24 each, no dffr
+     - 520
+   * - Top spine
+     - 117 each
+     - 37 each
+     - 801
+   * - Top central channel, north half
+     - 9 each
+     - 5 each
+     - 81
+   * - Top margins
+     - 61 each
+     - none
+     - 244
+   * - Top front end, ``reg_clk``
+     - none
+     - 5 each of dff, dffr and icg
+     - 15
+
+The slice's 520 spares are 1.20% of release 1.2's 43,237 placed cells. The top's 1,141 are 2.46%
+of its 46,386, above the 1 to 2% expected, because only about 21% of the top's row area holds cells
+and a distance rule sets the count by area. The unit carries 5,301 spares. Each spare has a tie
+cell of its own, and a ``dffr`` a second one. Tied spares leak 40 nW in a slice and 90 nW in the
+top at TT, 0.41 uW for the unit.
+
+Connections
+~~~~~~~~~~~
+
+Every input of a spare is tied through the kit's tie cells, and every output is open. The spare
+flops and clock gates have their clock, data, scan, enable and reset pins tied as well, low except
+for the reset and set of ``DFFASRHQNx1``, which are tied high. A flop clocked on the tree costs up
+to about 1.5 uW at TT (clock-gating-1), so a thousand clocked spares would cost more than the power
+target leaves, while a tied spare costs leakage alone.
+
+The combinational spares are ``dont_touch``, which keeps them from repair, resizing, power recovery
+and removal. The spare flops and clock gates are not, because a ``dont_touch`` flop stops the tree
+builder. The flow's own sweeps, both scan stitchers, the top's tap assignment and the clock tree
+stage, which deletes a buffer that drives nothing directly, skip every instance whose name begins
+with ``spare_``.
+
+When you take a spare flop or clock gate into use, clock it from a leaf net of its own clock, the
+net of the clock buffer or clock gate that drives the registers it exchanges data with, and join
+that net at its nearest point with at most 10 um of new wire on M2 to M4. With the clock pin
+(0.45 fF for ``SDFHx1``) this adds about 2.2 fF to the leaf, which delays its registers by up to
+3 ps at SS behind the slice's leaf drivers (0.70 to 1.36 kOhm). A clock gate's clock pin takes
+2.06 fF, so a spare gate adds about 3.8 fF and up to 5 ps. The change is accepted when sign-off's timing of the changed layout meets the floors at SS
+and FF and ``make clock-arrivals`` keeps every slice within 5 ps of its partner top registers.
+
+Spare flops are in no scan chain, because their scan input and scan enable are tied. A flop taken
+into use joins a chain of its own clock in the same metal change. Its scan enable goes to
+``scan_en``, and its scan input and output are put between two neighbouring flops of the chain,
+which grows by one. The slice's chains hold at most 343 flops and the top's at most 333, so every
+chain has room under the limit of 350. The chain records gain the flop, and the scan shift
+simulation through every chain (``make scan-shift-slice`` and ``make scan-shift-top``) tests it.
+
+Names
+~~~~~
+
+A spare is named ``spare_<kind>_<region>_<index>`` with the kind and region of the table above and
+a three-digit index, for example ``spare_ao22_spine_012`` or ``spare_dffr_front_001``. Its tie cells
+are named ``spare_tie_lo_<kind>_<region>_<index>`` and ``spare_tie_hi_<kind>_<region>_<index>``.
+Sign-off's messages and the timing reports show these names as they are, and the project's own
+checks that count flops or chains or fail on an unconstrained endpoint take the spares by their
+prefix.
+
+``make check-spares`` holds both levels, frozen and ECO, to the plan. It fails unless each kind has
+its planned count in each region, every cell or register lies within the planned distance of a
+spare of its kind, every spare input is driven by a spare tie cell alone, every spare output is
+open, no spare is in a chain record or a DEF scan chain, and the ECO layouts hold every spare of the
+frozen layouts with the same name, cell, flavour, place and orientation. It finds the registers of
+each clock by tracing their clock pins through the tree to the ``clk`` and ``reg_clk`` ports.
+``make check-spares-bad`` shows it failing on a spare buffer deleted as the clock tree stage deletes
+one, a spare input left floating, a spare flop put into a chain and a spare moved in the ECO's
+copy, each on its own rule.
+
 Power grid and IR drop
 ----------------------
 
