@@ -77,6 +77,13 @@ go to ``build/checks/``.
      - ``checks/cell_total.py``
      - Eight times the slice's placed logic cells plus the top's own stay within the
        specification's corrected plan of 451,500 with 4% for the ECO (469,560).
+   * - ``check-spares-levels``
+     - ``checks/spare_cells.py``
+     - The spare cells of both routed levels match the specification's plan (section Spare cells):
+       count per kind and region, distance to the nearest spare of each kind, inputs tied by spare
+       tie cells alone, outputs open, none in a chain. In the ECO's run every spare must also be the
+       frozen layout's, with the same cell, place and orientation. ``make check-spares`` runs both
+       designs.
    * - ``scan-shift-slice``, ``scan-shift-top``
      - ``tests/scan_shift/scan_shift_tb.sv``, ``checks/scan_shift_top_tb.sv``
      - Every chain of the routed slice, and every chain of the top, shifts a flush pattern and
@@ -185,8 +192,8 @@ any step failed:
    ECO layouts and the ECO sign-off runs with the updated kit's Liberty (targets ``eco-check-*``
    and ``eco-scan-shift-*``, outputs in ``build/checks/eco/``).
 #. The failing cases, each of which must fail on its bad input: ``check-commands-bad``,
-   ``check-cells-bad``, ``check-banned-frozen-fails``, ``kit-eco-bad`` and ``check-macros-bad``,
-   after ``check-commands`` itself.
+   ``check-cells-bad``, ``check-banned-frozen-fails``, ``kit-eco-bad``, ``check-macros-bad`` and
+   ``check-spares-bad``, after ``check-commands`` itself.
 
 At the end it prints the verdict of each of the four configurations from
 ``build/signoff/NAME/report.json`` and the steps that failed. A whole sign-off of a level takes 15 minutes or more, so start it in the

@@ -177,6 +177,7 @@ simulation and equivalence tools listed in `tools/README.rst`, and the ASAP7 pla
 | `make eco` | the late kit update (`build/kit_eco/`) and the ECO of both routed levels (`build/eco/`); the top's second round runs sign-off's parasitics check on the first round's layout |
 | `make check-unit-liberty` | the unit's SS timing view against flat timing of the routed unit, within 5 ps |
 | `make check-unit-pins` | the unit's pins against their committed boxes (`flow/top/unit_pins.tcl`), exactly |
+| `make check-spares` | the spare cells of both levels, frozen and ECO, against the plan (`flow/spare_plan.tsv`); `make check-spares-bad` shows it failing on four faults |
 | `make unit-pins` | places the unit's pins on the top's floorplan and writes `flow/top/unit_pins.tcl`, which is committed |
 | `make check-pdn-bad` | shows the top's power grid step stopping on a slice width whose M7 straps can't clear the slice edges |
 | `make outline-figures` | the figures that size an outline, from a build's routed layouts (`runs/measure-5.rst`) |
