@@ -471,7 +471,8 @@ def check_layout(arguments, plan, masters, banned):
         if clocks.get(name) == "reg_clk":
             front.append(point)
 
-    # The front end is measured as its reg_clk registers and the cells within their bounding box.
+    # The front end is measured as its reg_clk registers and the cells within their bounding box. Its cells stay in
+    # the central channel as well, so that the channel's combinational spares must reach them.
     if arguments.level == "top":
         registers[("front", "reg_clk")] = front
         for region in ("spine", "channel"):
