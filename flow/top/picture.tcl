@@ -35,8 +35,28 @@ if {[info exists ::env(PICTURE_CONGESTION)]} {
   puts "picture: $count overflowing gcells"
 }
 
+# Show the spare cells alone over the slices, coloured by kind: gates green, inverters and buffers red, flops
+# cyan and clock gates magenta. The finer resolution keeps a spare more than a pixel tall.
+set resolution 0.25
+if {[info exists ::env(PICTURE_SPARES)]} {
+  foreach group {Layers Nets Instances/StdCells Instances/Physical} {
+    gui::set_display_controls "$group/*" visible false
+  }
+  set groups {inv 4 buf 4 dff 2 dffr 2 icg 3}
+  set drawn {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare_([a-z0-9]+)_[a-z]+_\d+$} [$inst getName] -> kind]} {
+      set group [expr {[dict exists $groups $kind] ? [dict get $groups $kind] : 0}]
+      gui::highlight_inst [$inst getName] $group
+      dict incr drawn $kind
+    }
+  }
+  puts "picture: spares $drawn"
+  set resolution 0.1
+}
+
 # An area must be given, because an offscreen window has no size of its own.
 set die [[ord::get_db_block] getDieArea]
 save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
-  -resolution 0.25 $::env(PICTURE_FILE)
+  -resolution $resolution $::env(PICTURE_FILE)
 puts "picture: wrote $::env(PICTURE_FILE)"
