@@ -1,4 +1,4 @@
-# Top ECO clock trim against the slices
+# Top clock trim against the slices
 
 source flow/top/settings.tcl
 source eco/eco_steps.tcl
@@ -323,7 +323,7 @@ dict for {node chain} $branches {
 # grid of 0.2 ps, each branch takes its option nearest that pair, and the offsets that result are predicted
 # from the options' measured moves. Of the choices that bring every slice within trim_goal of its partners,
 # the one whose branches spread least wins; where none does, the one with the smallest largest offset. The goal
-# leaves 2 ps of the 5 ps limit to the routes of the changed nets and to the second round's repairs.
+# leaves 2 ps of the 5 ps limit to the routes of the changed nets and to the repairs that follow the trim.
 set trim_goal 3.0
 proc ahead {score than} {
   foreach this $score that $than {

@@ -213,11 +213,44 @@ $(TOP_RECOVERED)/signoff/parasitics/SS.spef $(TOP_RECOVERED)/signoff/parasitics/
 	  > $(TOP_RECOVERED)/signoff.log 2>&1 || { tail -20 $(TOP_RECOVERED)/signoff.log; exit 1; }
 	grep -E '^(PASS|FAIL|SIGNOFF)' $(TOP_RECOVERED)/signoff.log
 
-# Repair setup and keep hold on those parasitics, route the changes and fill.
-$(TOP)/round.sha: $(TOP_RECOVERED)/signoff/parasitics/SS.spef FORCE
+# sign-off's parasitics of the routed slice, from sign-off's own extraction alone, for the clock trim
+$(SLICE)/signoff/parasitics/SS.spef $(SLICE)/signoff/parasitics/FF.spef &: $(SLICE)/final.def
+	@echo "layout: sign-off's parasitics of the slice"
+	signoff run signoff/rtu_slice.toml --only parasitics --out $(SLICE)/signoff \
+	  > $(SLICE)/signoff.log 2>&1 || { tail -20 $(SLICE)/signoff.log; exit 1; }
+	grep -E '^(PASS|FAIL|SIGNOFF)' $(SLICE)/signoff.log
+
+# sequential views whose clock gate arcs hold in every state, as the flat timing reads them
+TOP_TRIM_LIBERTY := $(TOP)/trim_liberty
+TOP_TRIM_LIBERTY_FILES := $(foreach flavour,RVT LVT SLVT,$(foreach corner,SS FF, \
+  $(TOP_TRIM_LIBERTY)/asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib))
+$(TOP_TRIM_LIBERTY)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+	@! cmp -s $< $@ || { echo "trim: no clock gate condition found in $<"; rm $@; exit 1; }
+
+# Clock trim: the route stage balances the register branches against the slices on the flow's extraction,
+# which reads the column nets into the slices' clock pins earlier than sign-off's does. In flat timing of the
+# recovered layout, with both levels' sign-off parasitics, the trim buffers and taps are resized until each
+# slice stands nearest its partner top registers at SS and FF. The round applies the new masters.
+$(TOP)/trim.sha: $(TOP_RECOVERED)/signoff/parasitics/SS.spef $(SLICE)/signoff/parasitics/SS.spef FORCE
+	$(call stamp,$(TOP_RECOVERED)/final.v $(TOP_RECOVERED)/signoff/parasitics/SS.spef \
+	  $(TOP_RECOVERED)/signoff/parasitics/FF.spef $(SLICE)/final.v $(SLICE)/signoff/parasitics/SS.spef \
+	  $(SLICE)/signoff/parasitics/FF.spef $(TOP_SDC) $(TOP_SCRIPTS) eco/eco_steps.tcl eco/banned_cells.txt \
+	  eco/replacements.txt eco/clock_trim.tcl)
+
+$(TOP)/clock_trim.tsv: $(TOP)/trim.sha $(TOP_TRIM_LIBERTY_FILES)
+	@echo "layout: top clock trim in flat timing of the recovered layout"
+	TRIM_TOP_NETLIST=$(TOP_RECOVERED)/final.v TRIM_TOP_PARASITICS=$(TOP_RECOVERED)/signoff/parasitics \
+	  TRIM_SLICE_NETLIST=$(SLICE)/final.v TRIM_SLICE_PARASITICS=$(SLICE)/signoff/parasitics \
+	  TRIM_LIBERTY=$(TOP_TRIM_LIBERTY) TRIM_TABLE=$@ TRIM_LIMIT=$(ARRIVAL_LIMIT) \
+	  $(call top_backend,eco/clock_trim.tcl,$(TOP)/clock_trim.log)
+
+# Apply the trim, repair setup and keep hold on those parasitics, route the changes and fill.
+$(TOP)/round.sha: $(TOP_RECOVERED)/signoff/parasitics/SS.spef $(TOP)/clock_trim.tsv FORCE
 	$(call stamp,$(TOP_RECOVERED)/final.def $(TOP_RECOVERED)/signoff/parasitics/SS.spef \
-	  $(TOP_RECOVERED)/signoff/parasitics/FF.spef $(TOP_SLICE_CORNERS) $(TOP_SDC) $(TOP_SCRIPTS) $(RECOVERY_SCRIPTS) \
-	  tools/round_steps.tcl flow/top/round.tcl)
+	  $(TOP_RECOVERED)/signoff/parasitics/FF.spef $(TOP)/clock_trim.tsv $(TOP_SLICE_CORNERS) $(TOP_SDC) \
+	  $(TOP_SCRIPTS) $(RECOVERY_SCRIPTS) tools/round_steps.tcl flow/top/round.tcl)
 
 $(TOP)/final.def $(TOP)/final.v &: $(TOP)/round.sha
 	@echo "layout: top round on sign-off's parasitics"
@@ -246,8 +279,8 @@ doc/images/rtu.png: $(TOP)/final.png
 clean-top: clean-backend-top
 clean-backend-top:
 	rm -rf $(TOP)/scan.* $(TOP)/stitch* $(TOP)/scan_*.tsv $(TOP)/cts.* $(TOP)/route.* $(TOP)/grouted.* \
-	  $(TOP)/route_* $(TOP)/routed.* $(TOP)/recover.* $(TOP)/recover_* $(TOP_RECOVERED) $(TOP)/round.* $(TOP)/round_* \
-	  $(TOP)/final.* $(TOP)/final_* $(TOP)/gds.*
+	  $(TOP)/route_* $(TOP)/routed.* $(TOP)/recover.* $(TOP)/recover_* $(TOP_RECOVERED) $(TOP)/trim.* \
+	  $(TOP)/clock_trim.* $(TOP_TRIM_LIBERTY) $(TOP)/round.* $(TOP)/round_* $(TOP)/final.* $(TOP)/final_* $(TOP)/gds.*
 
 # Power at TT of a routed top database, by default the final one: make power-typical-top POWER_DATABASE=...
 power-typical-top:

@@ -70,6 +70,29 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_record $inst]
 }
 
+# Apply the clock trim chosen in flat timing of this layout. The trim buffers and taps stay held by
+# dont_touch, so that the repairs below leave them as trimmed.
+set trim [open $build_dir/clock_trim.tsv]
+foreach line [split [read $trim] \n] {
+  if {[llength $line] != 3} continue
+  lassign $line name old_master new_master
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old_master} {
+    error "round: clock trim names $name of $old_master, which the layout does not hold"
+  }
+  set master [[ord::get_db] findMaster $new_master]
+  if {$master eq "NULL"} {
+    error "round: no master $new_master for the clock trim"
+  }
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster $master
+  $inst setDoNotTouch $held
+  puts "round: clock trim $name $old_master to $new_master"
+}
+close $trim
+report_round trimmed
+
 # repair slew, setup and hold
 global_route -start_incremental
 repair_design
