@@ -135,3 +135,6 @@ signoff-make-5,rtu_slice_eco,make signoff of d0c9ca5 (SIGNOFF PASS),22.4,0.0,5.4
 signoff-make-5,rtu_eco,make signoff of d0c9ca5 (SIGNOFF PASS; flat +24.7 setup +5.5 hold),32.5,0.0,9.1,0,0,196103,,47551
 handoff-3,rtu,make handoff on signoff-make-5's build (both sets written; unit view 7.45 and 7.94 ps off flat at csr_ack),,,,,,,,
 measure-6,rtu,unit cell power 65.56 and 66.04 mW; clock arrivals frozen +7.9/+7.6 ps and ECO +3.4/+3.7 ps,,,,,,,,
+top-trim-timing-1,rtu,sign-off timing groups of the frozen top with the clock trim in its round (PASS),55.4,0.0,12.2,,,,,46400
+flat-trim-1,rtu,flat timing of the unit with top-trim-timing-1 and the slice's sign-off parasitics (PASS),23.6,0.0,5.4,,,,,
+frozen-trim-1,rtu,frozen clock arrivals after the trim: SS -4.1 to +0.5 ps and FF -3.7 to +2.9 ps (PASS); ECO not rerun,,,,,,,,
