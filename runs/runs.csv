@@ -139,3 +139,6 @@ spares-1,rtu_slice,spare cells through recovery (sign-off timing and logic group
 spares-1,rtu,spare cells through the round on sign-off's parasitics (flow figures; sign-off not run),47.6,0.0,16.9,0,0,196103,81.7,47492
 spares-1,rtu_slice_eco,ECO with spares (sign-off timing and logic groups passed; spares unchanged),15.6,0.0,6.5,0,0,18961,,44280
 spares-1,rtu_eco,ECO with spares (flow figures; sign-off not run; spares unchanged),31.7,0.0,13.7,0,0,196103,,48537
+top-trim-timing-1,rtu,sign-off timing groups of the frozen top with the clock trim in its round (PASS),55.4,0.0,12.2,,,,,46400
+flat-trim-1,rtu,flat timing of the unit with top-trim-timing-1 and the slice's sign-off parasitics (PASS),23.6,0.0,5.4,,,,,
+frozen-trim-1,rtu,frozen clock arrivals after the trim: SS -4.1 to +0.5 ps and FF -3.7 to +2.9 ps (PASS); ECO not rerun,,,,,,,,
