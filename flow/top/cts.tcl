@@ -149,6 +149,11 @@ set register_clock_tap [add_trunk_buffer reg_clk_root [lindex $register_port_xy 
   [expr {[lindex $register_port_xy 1] + $trunk_port_offset}] $register_clock_net]
 move_pins $register_clock_pins $register_clock_tap
 
+# Take the root into the register front end's fence, whose rows the placer keeps every other cell out of.
+# Left outside, the root was legalized to the fence's north end, 140 um from its port, and the unit's timing
+# view then took that port wire as a lumped load on the port's driver.
+[$block findGroup register_port] addInst [$block findInst reg_clk_root]
+
 # legalize the trunks
 detailed_placement
 set trunk_cells [lmap inst [$block getInsts] {
