@@ -154,6 +154,25 @@ move_pins $register_clock_pins $register_clock_tap
 # view then took that port wire as a lumped load on the port's driver.
 [$block findGroup register_port] addInst [$block findInst reg_clk_root]
 
+# Move the register port's buffers to their pins, at the fence's south end. The placer takes them up the channel
+# to the front end's logic, up to 115 um from their pins, and the unit's timing view then counts each port wire
+# as a lumped load on the driver outside (4 ps off flat timing at csr_req).
+set fence_box [[lindex [[[$block findGroup register_port] getRegion] getBoundaries] 0] getBox]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$bterm getBBox] yMin] > 0} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} continue
+  set inst [[lindex $iterms 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set width [[$inst getMaster] getWidth]
+  set x [expr {min(max([[$bterm getBBox] xCenter] - $width / 2, [$fence_box xMin]), [$fence_box xMax] - $width)}]
+  $inst setLocation $x [$fence_box yMin]
+  incr moved
+}
+puts "cts: $moved register port buffers moved to their pins"
+
 # legalize the trunks
 detailed_placement
 set trunk_cells [lmap inst [$block getInsts] {
