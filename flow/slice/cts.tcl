@@ -16,7 +16,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # one tree from the clk pin
-clock_tree_synthesis -max_skew $clock_max_skew
+clock_tree_synthesis -max_skew $clock_max_skew -sink_clustering_size $clock_sink_cluster
 report_cts
 
 # Re-read the constraints with the tree built, so that the port budgets count from the mean register clock

@@ -134,6 +134,11 @@ set routing_adjustment 0.25
 set clock_wire_layer M5
 set clock_max_skew 40
 
+# Cap the sink clusters at 32 pins. At the 37.5 ps slew aim a leaf drives 16 to 21 registers, and under the
+# default cap of 64 the builder fills each cluster and then splits it under a driver of its own, which on this
+# core took 141 branch buffers in six levels where 93 in five serve (power-trace-1).
+set clock_sink_cluster 32
+
 # repair margins
 # Each margin is the specification's floor plus what the flow's extraction reads better than sign-off's on the
 # same routed slice. Hold: floor 5 ps at FF, and the flow read +5.8 ps where sign-off read +3.6 ps on the
