@@ -134,9 +134,9 @@ set routing_adjustment 0.25
 set clock_wire_layer M5
 set clock_max_skew 40
 
-# Cap the sink clusters at 32 pins. At the 37.5 ps slew aim a leaf drives 16 to 21 registers, and under the
-# default cap of 64 the builder fills each cluster and then splits it under a driver of its own, which on this
-# core took 141 branch buffers in six levels where 93 in five serve (power-trace-1).
+# Cap the sink clusters at 32 pins. At the 37.5 ps slew aim a leaf drives 16 to 21 registers, and with the
+# default cap of 64 the tree on this core grew a level of cluster drivers (141 branch buffers against 93). The
+# saving depends on the placement, so measure the clock power again when the placement changes (power-trace-1).
 set clock_sink_cluster 32
 
 # repair margins
