@@ -72,9 +72,10 @@ read_replacements
 # on the ECO of the release 1.1 candidate
 # the flow read +6.1 ps in the slice where sign-off read +3.8 ps (slice-eco-signoff-3), and +5.2 ps in the top
 # where sign-off read -5.4 ps (top-eco-signoff-3), because sign-off picks the input ports' reference register
-# one corner at a time.
+# one corner at a time. On the slice with capped clock clusters the flow read +7.4 ps where sign-off read +4.2 ps
+# (power-trace-1), on a scan input's shift link, so the slice keeps 8.2 ps.
 set eco_setup_margin [dict get {rtu_slice 15 rtu 31.1} $design]
-set eco_hold_margin [dict get {rtu_slice 7.3 rtu 15.6} $design]
+set eco_hold_margin [dict get {rtu_slice 8.2 rtu 15.6} $design]
 
 # Read the slack of each input pin of each banned gate, as the timing before the ECO left it.
 proc read_slacks {file} {
