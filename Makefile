@@ -127,6 +127,7 @@ include flow/handoff.mk
 include flow/signoff.mk
 include flow/eco_kit.mk
 include flow/eco.mk
+include flow/metal_trial.mk
 include tools/unit_cells.mk
 include flow/cells.mk
 include flow/activity.mk
