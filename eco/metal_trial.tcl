@@ -69,9 +69,13 @@ proc cell_record {block} {
 }
 set cells_before [cell_record $block]
 
-# pin slacks, with an unconstrained pin taken as ample
+# Read a pin's slack. An unconstrained pin counts as ample, and one that timing cannot find by its name
+# counts as none, so that it is passed by.
 proc pin_slack {iterm kind} {
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  if {[llength $pin] != 1} {
+    return -1e9
+  }
   set slack [get_property $pin slack_$kind]
   if {$slack eq "INF" || $slack eq "inf" || $slack eq ""} {
     return 1e9
