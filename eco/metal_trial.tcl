@@ -356,7 +356,7 @@ global_route -end_incremental
 step_done "incremental global route"
 
 lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -bridge_antennas \
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $build_dir/route_drc.rpt
 step_done "detailed route"
 
