@@ -128,6 +128,7 @@ include flow/signoff.mk
 include flow/eco_kit.mk
 include flow/eco.mk
 include flow/spares.mk
+include flow/metal_trial.mk
 include tools/unit_cells.mk
 include flow/cells.mk
 include flow/activity.mk
