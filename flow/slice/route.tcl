@@ -53,8 +53,9 @@ lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $build_dir/route_drc.rpt
 
-# repair on extracted wires
-repair_extracted $hold_margin $extraction_rules $setup_margin
+# Repair on extracted wires, hold 0.3 ps above the margin, because the wires that power recovery routes
+# again moved an SRAM input's hold by 0.1 ps under it (integration-1).
+repair_extracted [expr {$hold_margin + 0.3}] $extraction_rules $setup_margin
 
 # Write the routed layout. Power recovery and fill follow in a stage of their own.
 write_db $build_dir/routed.odb

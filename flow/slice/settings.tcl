@@ -141,11 +141,11 @@ set clock_sink_cluster 32
 
 # repair margins
 # Each margin is the specification's floor plus what the flow's extraction reads better than sign-off's on the
-# same routed slice. Hold: floor 5 ps at FF, and the flow read +5.8 ps where sign-off read +3.6 ps on the
-# recovered slice (slice-signoff-8). Setup: floor 15 ps at SS; the flow reads 5 to 8 ps worse than sign-off
+# same routed slice. Hold: floor 5 ps at FF, and the flow read +7.4 ps where sign-off read +4.3 ps at an SRAM
+# data input of the recovered slice with spare cells (integration-1). Setup: floor 15 ps at SS; the flow reads 5 to 8 ps worse than sign-off
 # there, so it adds nothing, but the margin also covers the 1.6 ps that the ECO lost at this level in release
 # 1.0 (measure-1).
-set hold_margin 7.2
+set hold_margin 8.4
 set setup_margin 16.6
 
 # Report the mean register clock arrival at each corner, and stop where an SRAM is clocked further than the
