@@ -136,6 +136,6 @@ signoff-make-5,rtu_eco,make signoff of d0c9ca5 (SIGNOFF PASS; flat +24.7 setup +
 handoff-3,rtu,make handoff on signoff-make-5's build (both sets written; unit view 7.45 and 7.94 ps off flat at csr_ack),,,,,,,,
 measure-6,rtu,unit cell power 65.56 and 66.04 mW; clock arrivals frozen +7.9/+7.6 ps and ECO +3.4/+3.7 ps,,,,,,,,
 spares-1,rtu_slice,spare cells through recovery (sign-off timing and logic groups passed; setup under the 15 ps floor),13.8,0.0,5.4,0,0,18961,62.8,43540
-spares-1,rtu,spare cells through the round on sign-off's parasitics (flow figures; sign-off not run),47.6,0.0,16.9,0,0,196103,81.7,47492
+spares-1,rtu,spare cells through the round on sign-off's parasitics (flow figures; sign-off logic group passed; timing not run),47.6,0.0,16.9,0,0,196103,81.7,47492
 spares-1,rtu_slice_eco,ECO with spares (sign-off timing and logic groups passed; spares unchanged),15.6,0.0,6.5,0,0,18961,,44280
 spares-1,rtu_eco,ECO with spares (flow figures; sign-off not run; spares unchanged),31.7,0.0,13.7,0,0,196103,,48537

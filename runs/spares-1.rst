@@ -137,7 +137,9 @@ cells beside them (``checks/cell_total.py``).
 Not run
 -------
 
-The top's logic and timing groups waited for the sign-off lock, which other runs held, and had not run when
-this record was written. No whole sign-off run was made, and the project's spare check is not written yet:
+top-spares-logic (``signoff run signoff/rtu.toml --only logic``) passed every check of the logic group on the
+routed top with spares: size, structure, equiv, crossings and rtl. The reg_clk spares in the front end
+connect to nothing, so they add no crossing. The top's timing group waited for the sign-off lock, which
+other runs held, and had not given its result when this record was written. No whole sign-off run was made, and the project's spare check is not written yet:
 the names and places were compared by a short script on the DEF files. The first round of the top ECO read
 sign-off's parasitics through the flow's own target, outside the sign-off lock.
