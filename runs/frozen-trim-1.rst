@@ -136,28 +136,60 @@ first round ran, in 41 s:
    eco: after fast setup WNS 302.9 ps, TNS 0.0 ps, hold WNS 15.6 ps, TNS 0.0 ps
 
 Release 1.2's first round read +33.0 ps and +15.7 ps here. Sign-off's parasitics of the first
-round, the ECO's trim, its second round and the measurement did not run: they wait for the
-sign-off lock, which another top-level run with DRC and LVS held from 21:59 until after this
-record was written. The queued command, run under the lock, is:
+round waited 50 minutes for the sign-off lock. They, the ECO's trim, the second round, sign-off's
+parasitics, slack, electrical and corners checks of the result (eco-trim-timing-1, 4 min) and the
+arrivals and flat timing (flat-trim-eco-1) then ran under the lock in one go, with the ECO
+slice's sign-off parasitics and the updated kit, as measure-6 measured the ECO:
 
 .. code-block:: text
 
-   make build/eco/top/round1/signoff/parasitics/SS.spef && make build/eco/top/final.def
-   signoff run signoff/rtu_eco.toml --only parasitics,slack,electrical,corners -j 4 --out build/runs/eco-trim-timing-1
-   make clock-arrivals ARRIVAL_TOP_RUN=build/runs/eco-trim-timing-1 ARRIVAL_SLICE_RUN=build/eco/slice/signoff \
-     KIT_LIBERTY=build/kit_eco/lib/NLDM CHECKS=build/checks/eco MEASURE=build/runs/measure-trim-eco
+   trim: before SS slices from their partners +0.2 +0.1 -1.4 -1.3 -3.5 -3.6 -4.4 -4.5 ps
+   trim: before FF slices from their partners -0.6 -0.6 -1.5 -1.3 -0.6 -0.7 -2.5 -2.6 ps
+   trim: largest offset 4.4 ps and branches within 0.4 ps of each other predicted
+   trim: clk_trim_registers_1_1 BUFx6f_ASAP7_75t_L to BUFx12f_ASAP7_75t_L
+   clock arrivals SS: PASS, every slice within 5 ps of its top registers, largest difference -4.4 ps
+   clock arrivals FF: PASS, every slice within 5 ps of its top registers, largest difference -2.7 ps
 
-The ECO's offsets cannot be derived from the frozen ones. In release 1.2 the update and the first
-round together moved the slices against their partners by -4.4 to +2.6 ps at SS (measure-6 against the ECO trim's reading
-before it changed anything, ``+7.5 +7.4 +5.9 +6.0 +3.6 +3.5 +2.3 +2.2 ps``), and the ECO's trim
-works from whatever the first round leaves. The ECO's arrivals after this change stay open.
+=========  ==========  ==========  ==========  ==========
+Slice      SS before   SS after    FF before   FF after
+=========  ==========  ==========  ==========  ==========
+u_slice_0  +3.4 ps     +0.4 ps     +3.7 ps     -0.7 ps
+u_slice_1  +3.0 ps     +0.3 ps     +3.3 ps     -0.8 ps
+u_slice_2  +2.6 ps     -0.4 ps     +2.5 ps     -1.2 ps
+u_slice_3  +2.8 ps     -0.3 ps     +2.7 ps     -1.1 ps
+u_slice_4  +0.3 ps     -3.4 ps     +3.1 ps     -0.7 ps
+u_slice_5  +0.2 ps     -3.5 ps     +3.0 ps     -0.8 ps
+u_slice_6  -2.1 ps     -4.3 ps     +1.1 ps     -2.6 ps
+u_slice_7  -2.4 ps     -4.4 ps     +0.9 ps     -2.7 ps
+=========  ==========  ==========  ==========  ==========
+
+Before is release 1.2's ECO (measure-6). The ECO now stands within 5 ps at both corners, but with
+0.6 ps to spare at SS, against 1.6 ps before. Against the frozen design, the update and the first
+round move the slices of columns 0 and 1 later on their partners by 1.2 to 2.8 ps at SS and those
+of columns 2 and 3 earlier by 4.0 to 4.1 ps, much as in release 1.2 (+1.3 to +2.6 and -4.3 to
+-4.4 ps), and the cause was not traced. The ECO's trim moves every branch by one common amount,
+so it cannot close the 4.9 ps spread between the slices. No choice reached its goal of 3 ps, and
+it changed one cell.
+
+=================================================  ==================  ==================
+Figure                                             Release 1.2 ECO     After the trim
+=================================================  ==================  ==================
+sign-off setup at SS / hold at FF, top ECO         +32.5 / +9.1 ps     +34.7 / +11.0 ps
+flat timing setup at SS / hold at FF               +24.7 / +5.5 ps     +24.7 / +5.5 ps
+top insertion delay at SS / FF (flat)              not recorded        513.8 / 307.5 ps
+second round's changed cells                       not recorded        1
+router markers after fill                          0                   0
+=================================================  ==================  ==================
+
+Sign-off's parasitics, slack, electrical and corners checks passed on the ECO top. Its clocks,
+sdc, constrained and exceptions checks were not run.
 
 Not run
 -------
 
-The ECO's figures after this change, as above. No whole sign-off ran on the new frozen top: of
-sign-off, only the timing groups did, so DRC, LVS, routing, power, IR drop and the equivalence
-and record checks were not run on it, and the unit's power was not measured. The hand-off views,
-the unit view check at ``csr_ack``, the scan shift simulation and the floorplan check were not
-run on it either. ``make signoff`` from a clean clone was not run. TT and shift mode were not
+No whole sign-off ran on the new frozen top or its ECO. Of sign-off, the timing groups ran on the
+frozen top and four of them on the ECO, so DRC, LVS, routing, power, IR drop and the equivalence
+and record checks were not run on either, and the unit's power was not measured. The ECO's GDS
+and picture were not remade. The hand-off views, the unit view check at ``csr_ack``, the scan
+shift simulation and the floorplan check were not run on either. ``make signoff`` from a clean clone was not run. TT and shift mode were not
 measured by the clock arrival check.

@@ -137,4 +137,6 @@ handoff-3,rtu,make handoff on signoff-make-5's build (both sets written; unit vi
 measure-6,rtu,unit cell power 65.56 and 66.04 mW; clock arrivals frozen +7.9/+7.6 ps and ECO +3.4/+3.7 ps,,,,,,,,
 top-trim-timing-1,rtu,sign-off timing groups of the frozen top with the clock trim in its round (PASS),55.4,0.0,12.2,,,,,46400
 flat-trim-1,rtu,flat timing of the unit with top-trim-timing-1 and the slice's sign-off parasitics (PASS),23.6,0.0,5.4,,,,,
-frozen-trim-1,rtu,frozen clock arrivals after the trim: SS -4.1 to +0.5 ps and FF -3.7 to +2.9 ps (PASS); ECO not rerun,,,,,,,,
+eco-trim-timing-1,rtu_eco,sign-off parasitics slack electrical and corners of the ECO rerun on the trimmed frozen top (PASS),34.7,0.0,11.0,,,,,
+flat-trim-eco-1,rtu_eco,flat timing of the ECO unit with eco-trim-timing-1 and the ECO slice's sign-off parasitics (PASS),24.7,0.0,5.5,,,,,
+frozen-trim-1,rtu,clock arrivals after the frozen trim: frozen SS -4.1 to +0.5 ps and FF -3.7 to +2.9 ps; ECO SS -4.4 to +0.4 ps and FF -2.7 to -0.7 ps (PASS),,,,,,,,
