@@ -135,3 +135,7 @@ signoff-make-5,rtu_slice_eco,make signoff of d0c9ca5 (SIGNOFF PASS),22.4,0.0,5.4
 signoff-make-5,rtu_eco,make signoff of d0c9ca5 (SIGNOFF PASS; flat +24.7 setup +5.5 hold),32.5,0.0,9.1,0,0,196103,,47551
 handoff-3,rtu,make handoff on signoff-make-5's build (both sets written; unit view 7.45 and 7.94 ps off flat at csr_ack),,,,,,,,
 measure-6,rtu,unit cell power 65.56 and 66.04 mW; clock arrivals frozen +7.9/+7.6 ps and ECO +3.4/+3.7 ps,,,,,,,,
+unit-view-1a,rtu,trace of csr_ack on release 1.2's sets (view less flat -7.45/+6.13 ps frozen and -7.94/+6.50 ps ECO; reg_clk root 141 um from its pin),,,,,,,,
+unit-view-1b,rtu,top from the clock tree with reg_clk's root at its port; frozen hand-off and unit view check PASS (csr_ack -0.11/-0.10 ps; csr_req -3.52/+3.34 ps),44.3,0.0,13.8,0,0,196103,,47313
+unit-view-1c,rtu,register port buffers moved after global placement; stopped at global route (1 overflowing gcell in the spine),,,,1,,196103,,
+unit-view-1d,rtu,top to power recovery with reg_clk's root and the register port buffers at their pins; unit view within 1.74 ps frozen and 1.72 ps on the ECO's first round (csr_ack -0.37/+0.10 ps; csr_req +0.09/-0.26 ps),47.7,0.0,9.9,0,0,196103,,47605
