@@ -144,3 +144,7 @@ flat-trim-1,rtu,flat timing of the unit with top-trim-timing-1 and the slice's s
 eco-trim-timing-1,rtu_eco,sign-off parasitics slack electrical and corners of the ECO rerun on the trimmed frozen top (PASS),34.7,0.0,11.0,,,,,
 flat-trim-eco-1,rtu_eco,flat timing of the ECO unit with eco-trim-timing-1 and the ECO slice's sign-off parasitics (PASS),24.7,0.0,5.5,,,,,
 frozen-trim-1,rtu,clock arrivals after the frozen trim: frozen SS -4.1 to +0.5 ps and FF -3.7 to +2.9 ps; ECO SS -4.4 to +0.4 ps and FF -2.7 to -0.7 ps (PASS),,,,,,,,
+unit-view-1a,rtu,trace of csr_ack on release 1.2's sets (view less flat -7.45/+6.13 ps frozen and -7.94/+6.50 ps ECO; reg_clk root 141 um from its pin),,,,,,,,
+unit-view-1b,rtu,top from the clock tree with reg_clk's root at its port; frozen hand-off and unit view check PASS (csr_ack -0.11/-0.10 ps; csr_req -3.52/+3.34 ps),44.3,0.0,13.8,0,0,196103,,47313
+unit-view-1c,rtu,register port buffers moved after global placement; stopped at global route (1 overflowing gcell in the spine),,,,1,,196103,,
+unit-view-1d,rtu,top to power recovery with reg_clk's root and the register port buffers at their pins; unit view within 1.74 ps frozen and 1.72 ps on the ECO's first round (csr_ack -0.37/+0.10 ps; csr_req +0.09/-0.26 ps),47.7,0.0,9.9,0,0,196103,,47605
