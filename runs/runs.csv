@@ -135,3 +135,5 @@ signoff-make-5,rtu_slice_eco,make signoff of d0c9ca5 (SIGNOFF PASS),22.4,0.0,5.4
 signoff-make-5,rtu_eco,make signoff of d0c9ca5 (SIGNOFF PASS; flat +24.7 setup +5.5 hold),32.5,0.0,9.1,0,0,196103,,47551
 handoff-3,rtu,make handoff on signoff-make-5's build (both sets written; unit view 7.45 and 7.94 ps off flat at csr_ack),,,,,,,,
 measure-6,rtu,unit cell power 65.56 and 66.04 mW; clock arrivals frozen +7.9/+7.6 ps and ECO +3.4/+3.7 ps,,,,,,,,
+power-trace-1,rtu_slice,routed slice with clock sink clusters capped at 32 (sign-off power and slack; cell power 6.985 mW at TT),25.2,0.0,5.7,0,,18961,62.6,43227
+power-trace-1,rtu_slice_eco,ECO of that slice at hold margin 8.2 ps (sign-off power and slack; cell power 7.034 mW; hold 0.1 ps under the floor),24.4,0.0,4.9,,,18961,,
