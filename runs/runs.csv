@@ -148,3 +148,5 @@ unit-view-1a,rtu,trace of csr_ack on release 1.2's sets (view less flat -7.45/+6
 unit-view-1b,rtu,top from the clock tree with reg_clk's root at its port; frozen hand-off and unit view check PASS (csr_ack -0.11/-0.10 ps; csr_req -3.52/+3.34 ps),44.3,0.0,13.8,0,0,196103,,47313
 unit-view-1c,rtu,register port buffers moved after global placement; stopped at global route (1 overflowing gcell in the spine),,,,1,,196103,,
 unit-view-1d,rtu,top to power recovery with reg_clk's root and the register port buffers at their pins; unit view within 1.74 ps frozen and 1.72 ps on the ECO's first round (csr_ack -0.37/+0.10 ps; csr_req +0.09/-0.26 ps),47.7,0.0,9.9,0,0,196103,,47605
+power-trace-1,rtu_slice,routed slice with clock sink clusters capped at 32 (sign-off power and slack; cell power 6.985 mW at TT),25.2,0.0,5.7,0,,18961,62.6,43227
+power-trace-1,rtu_slice_eco,ECO of that slice at hold margin 8.2 ps (sign-off power and slack; cell power 7.034 mW; hold 0.1 ps under the floor),24.4,0.0,4.9,,,18961,,
