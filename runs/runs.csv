@@ -135,3 +135,5 @@ signoff-make-5,rtu_slice_eco,make signoff of d0c9ca5 (SIGNOFF PASS),22.4,0.0,5.4
 signoff-make-5,rtu_eco,make signoff of d0c9ca5 (SIGNOFF PASS; flat +24.7 setup +5.5 hold),32.5,0.0,9.1,0,0,196103,,47551
 handoff-3,rtu,make handoff on signoff-make-5's build (both sets written; unit view 7.45 and 7.94 ps off flat at csr_ack),,,,,,,,
 measure-6,rtu,unit cell power 65.56 and 66.04 mW; clock arrivals frozen +7.9/+7.6 ps and ECO +3.4/+3.7 ps,,,,,,,,
+metal-trial-1,rtu_slice_trial,metal-only trial on the release 1.2 slice ECO with two gate inputs swapped (frozen equiv timing routing drc and lvs PASS),22.4,0.0,5.4,,0,18961,,44001
+metal-trial-1,rtu_trial,metal-only trial on the release 1.2 top ECO with two gate inputs swapped (frozen equiv timing routing drc and lvs PASS),32.5,0.0,9.1,,0,196103,,47551
