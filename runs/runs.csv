@@ -150,3 +150,5 @@ unit-view-1c,rtu,register port buffers moved after global placement; stopped at 
 unit-view-1d,rtu,top to power recovery with reg_clk's root and the register port buffers at their pins; unit view within 1.74 ps frozen and 1.72 ps on the ECO's first round (csr_ack -0.37/+0.10 ps; csr_req +0.09/-0.26 ps),47.7,0.0,9.9,0,0,196103,,47605
 power-trace-1,rtu_slice,routed slice with clock sink clusters capped at 32 (sign-off power and slack; cell power 6.985 mW at TT),25.2,0.0,5.7,0,,18961,62.6,43227
 power-trace-1,rtu_slice_eco,ECO of that slice at hold margin 8.2 ps (sign-off power and slack; cell power 7.034 mW; hold 0.1 ps under the floor),24.4,0.0,4.9,,,18961,,
+metal-trial-1,rtu_slice_trial,metal-only trial on the release 1.2 slice ECO with two gate inputs swapped (frozen equiv timing routing drc and lvs PASS),22.4,0.0,5.4,,0,18961,,44001
+metal-trial-1,rtu_trial,metal-only trial on the release 1.2 top ECO with two gate inputs swapped (frozen equiv timing routing drc and lvs PASS),32.5,0.0,9.1,,0,196103,,47551
