@@ -6,8 +6,9 @@ cases through it and recomputing its budgets. R1 to R9 come from the first revie
 from a second review of the revised plan, and R15 from the top's first sign-off of static IR
 drop. Each later order that changed the design was reviewed in the same way against the records
 of the release before it. P1 to P5 come from the order for release 1.1's clock, hold and power
-recovery, and Q1 to Q4 from the order for release 1.2's new outline. Every finding held. R1 to
-R15 and P1 to P5 are fixed in the specification and the design, and Q1 to Q4 in release 1.2.
+recovery, Q1 to Q4 from the order for release 1.2's new outline, and S1 to S5 from the order for
+release 1.3's spare cells. Every finding held. R1 to R15 and P1 to P5 are fixed in the specification
+and the design, Q1 to Q4 in release 1.2, and S1 to S5 in release 1.3.
 The last column names the testbench run, flow run or check that covers each row. Flow runs are
 named as in their records under ``runs/``.
 
@@ -216,6 +217,49 @@ named as in their records under ``runs/``.
      - The release 1.2 order takes the true height, and the slice's placement must show that the
        lane and the node input register fit in the strip above the columns.
      - outline-1 (slice placement)
+   * - S1
+     - The flow's own sweeps delete spare cells. The clock tree stage removes every buffer whose
+       output drives nothing, directly, so dont_touch does not protect it. The top's stitch removes
+       idle buffers and tie cells, both stitchers take every scan flop, a flop with a tied clock
+       stops the top's stitch, and the tap assignment stops on a clock gate with an open output.
+     - high
+     - Spares and their tie cells take the prefix ``spare_``, which every sweep, both stitchers,
+       the chain reorder and the tap assignment skip. The combinational spares and the tie cells
+       are dont_touch, the flops and clock gates are not, and every spare is fixed in place.
+     - spares-1, ``make check-spares`` on both levels, frozen and ECO, and ``make
+       check-spares-bad`` (a spare buffer lost at the tree stage)
+   * - S2
+     - The register file, its sticky error bits and its 48 gated counters run on ``clk``. Only the
+       register front end (129 flops) runs on ``reg_clk``, so a ``reg_clk`` spare used in the
+       register file would be an unsynchronized crossing.
+     - high
+     - The register file's spares are ``clk`` flops and a ``clk`` clock gate. ``reg_clk`` spares
+       stand in the front end's fence only, and the spare check measures each flop kind against
+       the registers of its own clock, traced from the clock ports.
+     - the clock rule of ``checks/spare_cells.py`` (``make check-spares``)
+   * - S3
+     - A spare flop on the clock tree costs up to about 1.5 uW at TT (clock-gating-1), so a
+       thousand clocked spares would take more than the power target leaves.
+     - medium
+     - Spare flops and clock gates have every input tied, clock included, and cost leakage alone.
+       The specification gives the rule by which a later change joins one to its clock's tree.
+     - the tied rule of ``checks/spare_cells.py``, power-trace-1 and the unit power figures
+   * - S4
+     - A register behind ``csr_ack`` would change the RTL and the acknowledge timing that the
+       interface description fixes, so the view's offset at ``csr_ack`` must be mended in the layout.
+     - high
+     - The offset came from the ``reg_clk`` port wire, 141 um to a root that legalization had
+       moved out of the front end's fence. The root and the register port's buffers now stand at
+       their pins, and the RTL is unchanged.
+     - unit-view-1, ``make check-unit-liberty``
+   * - S5
+     - A distance rule that counts flops against every standard cell would put spare flops in the
+       margin rows, which hold repeaters and port cells but no registers, about 164 um from the
+       spine's clock taps.
+     - medium
+     - Flops and clock gates are measured against the registers of their own clock only, and the
+       margin rows take gates, inverters and buffers alone.
+     - the plan's margin rows and the distance rule of ``checks/spare_cells.py``
 
 .. testbench run names
 
