@@ -924,8 +924,9 @@ the floorplan alone.
 The distance is measured from every standard cell of a region to the nearest spare of each
 combinational kind, and from every register of a clock to the nearest spare flop and clock gate of
 that clock: the slice's logic, the top's spine and central channel for ``clk``, and the front end
-for ``reg_clk``. The front end lies in the south half of the central channel, and its cells count
-as the channel's for the combinational kinds. The margin rows hold repeaters and port cells but no
+for ``reg_clk``. The front end lies in the south half of the central channel, inside a fence that
+keeps out every cell not of its group, so it takes combinational spares of its own on the channel's
+pitches, and its cells count as the channel's as well. The margin rows hold repeaters and port cells but no
 registers, about 164 um from the spine's clock taps, so they get the 15 um kinds only.
 
 .. list-table::
@@ -952,10 +953,10 @@ registers, about 164 um from the spine's clock taps, so they get the 15 um kinds
      - 61 each
      - none
      - 244
-   * - Top front end, ``reg_clk``
-     - none
-     - 5 each of dff, dffr and icg
-     - 15
+   * - Top front end (dff, dffr and icg on ``reg_clk``)
+     - 14 each
+     - 5 each
+     - 101
 
 The slice's 520 spares are 1.20% of release 1.2's 43,237 placed cells. The top's 1,141 are 2.46%
 of its 46,386, above the 1 to 2% expected, because only about 21% of the top's row area holds cells
