@@ -132,6 +132,9 @@ proc spare {block name} {
   if {$inst eq "NULL"} {
     error "trial: no spare $name in the layout"
   }
+
+  # Release a spare taken into use from dont_touch, which the flow sets to keep it from repair and removal.
+  $inst setDoNotTouch 0
   return $inst
 }
 
@@ -140,9 +143,17 @@ proc move_pin {iterm net} {
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     dict set ::touched_nets $old 1
+    set held [$old isDoNotTouch]
+    $old setDoNotTouch 0
     $iterm disconnect
+    $old setDoNotTouch $held
   }
+
+  # Keep a spare tie net's dont_touch once the pin has joined it.
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   $iterm connect $net
+  $net setDoNotTouch $held
   dict set ::touched_nets $net 1
 }
 
