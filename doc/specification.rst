@@ -958,11 +958,12 @@ registers, about 164 um from the spine's clock taps, so they get the 15 um kinds
      - 5 each
      - 101
 
-The slice's 520 spares are 1.20% of release 1.2's 43,237 placed cells. The top's 1,141 are 2.46%
-of its 46,386, above the 1 to 2% expected, because only about 21% of the top's row area holds cells
-and a distance rule sets the count by area. The unit carries 5,301 spares. Each spare has a tie
-cell of its own, and a ``dffr`` a second one. Tied spares leak 40 nW in a slice and 90 nW in the
-top at TT, 0.41 uW for the unit.
+The slice's 520 spares are 1.20% of its 43,341 placed cells, and the top's 1,227 are 2.61% of its
+46,963, in the frozen layouts of release 1.3 (integration-1). The top is above the 1 to 2% expected,
+because only about 21% of its row area holds cells and a distance rule sets the count by area. The
+unit carries 5,387 spares, 1.37% of its 393,691 placed cells. Each spare has a tie cell of its own,
+and a ``dffr`` a second one, so the unit holds 10,821 spare and spare tie cells. Tied spares leak
+about 0.4 uW for the unit at TT, by the kit's leakage tables.
 
 Connections
 ~~~~~~~~~~~

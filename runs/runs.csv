@@ -152,3 +152,7 @@ power-trace-1,rtu_slice,routed slice with clock sink clusters capped at 32 (sign
 power-trace-1,rtu_slice_eco,ECO of that slice at hold margin 8.2 ps (sign-off power and slack; cell power 7.034 mW; hold 0.1 ps under the floor),24.4,0.0,4.9,,,18961,,
 metal-trial-1,rtu_slice_trial,metal-only trial on the release 1.2 slice ECO with two gate inputs swapped (frozen equiv timing routing drc and lvs PASS),22.4,0.0,5.4,,0,18961,,44001
 metal-trial-1,rtu_trial,metal-only trial on the release 1.2 top ECO with two gate inputs swapped (frozen equiv timing routing drc and lvs PASS),32.5,0.0,9.1,,0,196103,,47551
+integration-1,rtu_slice,slice with spares and capped clusters at hold margin 7.2 (sign-off slack; hold under the floor),20.2,0.0,4.3,0,,18961,,
+integration-1,rtu_slice,slice at hold margin 8.4 with routed repair 0.3 ps above it (sign-off slack and electrical PASS),21.9,0.0,5.7,0,,18961,,43341
+integration-1,rtu_slice_eco,ECO of that slice (sign-off slack and electrical PASS),25.0,0.0,5.1,0,,18961,,44077
+integration-1,rtu,top with front end spares (flow figures after the round),47.7,0.0,16.8,0,,196103,,46963
