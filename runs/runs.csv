@@ -156,3 +156,5 @@ integration-1,rtu_slice,slice with spares and capped clusters at hold margin 7.2
 integration-1,rtu_slice,slice at hold margin 8.4 with routed repair 0.3 ps above it (sign-off slack and electrical PASS),21.9,0.0,5.7,0,,18961,,43341
 integration-1,rtu_slice_eco,ECO of that slice (sign-off slack and electrical PASS),25.0,0.0,5.1,0,,18961,,44077
 integration-1,rtu,top with front end spares (flow figures after the round),47.7,0.0,16.8,0,,196103,,46963
+metal-trial-2,rtu_slice,metal-only rebuffer through two spare inverters and a spare OR2 on the ECO slice (frozen base_layers pins outline; equiv timing routing drc lvs PASS),25.0,0.0,5.1,0,0,18961,,
+metal-trial-2,rtu,metal-only rebuffer through two spare inverters and a spare AND2 on the top ECO (frozen base_layers pins outline; equiv timing routing drc lvs PASS),44.6,0.0,11.9,0,0,196103,,
