@@ -62,13 +62,27 @@ foreach slice $slices {
 puts "$name: parasitics read from $top_spef and 8 copies of $slice_spef"
 
 # Count drivers without parasitics. A few tie cells and open outputs have no wires, but a netlist that does not
-# match its parasitics leaves thousands.
-with_output_to_variable text {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+# match its parasitics leaves thousands. Spare cells' outputs are open by design and are counted apart, so that
+# the 5,387 spares of the unit do not hide a netlist that misses its parasitics.
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+set lines [split [string trim $text] "\n"]
+if {![regexp {^Found (\d+) unannotated drivers} [lindex $lines 0] -> listed]} {
   verdict 0 "no count of drivers without parasitics"
 }
+set drivers {}
+foreach line [lrange $lines 1 end] {
+  if {[string match "Found *" [string trim $line]]} {
+    break
+  }
+  lappend drivers [string trim $line]
+}
+if {[llength $drivers] != $listed} {
+  verdict 0 "[llength $drivers] drivers listed without parasitics, where the report counts $listed"
+}
+set spare_outputs [llength [lsearch -all -regexp $drivers {(^|/)spare_[^/]*/[^/]+$}]]
+set unannotated [expr {$listed - $spare_outputs}]
 set annotation_limit [expr {[llength [get_cells -hierarchical *]] / 100}]
-puts "$name: $unannotated drivers without parasitics (at most $annotation_limit)"
+puts "$name: $unannotated drivers without parasitics (at most $annotation_limit), and $spare_outputs open spare outputs"
 if {$unannotated > $annotation_limit} {
   lappend failures "$unannotated drivers without parasitics"
 }
