@@ -1,7 +1,7 @@
 name,figure,value
 rtu,bench_box_tests_per_kcycle,6633
 rtu,bench_node_latency_max,12
-rtu,cell_area_um2,6666.63
+rtu,cell_area_um2,6941.19
 rtu,core_area_um2,194110
 rtu,die_area_um2,196103
 rtu,excepted_endpoints,328
@@ -13,10 +13,10 @@ rtu,power_mw,467.731
 rtu,setup_slack_ns,0.055374
 rtu,synth_cells,33657
 rtu,timed_endpoints,43254
-rtu,wire_length_um,769135
+rtu,wire_length_um,775167
 rtu_eco,bench_box_tests_per_kcycle,6633
 rtu_eco,bench_node_latency_max,12
-rtu_eco,cell_area_um2,6812.65
+rtu_eco,cell_area_um2,7119.01
 rtu_eco,core_area_um2,194110
 rtu_eco,die_area_um2,196103
 rtu_eco,excepted_endpoints,328
@@ -28,7 +28,7 @@ rtu_eco,power_mw,466.902
 rtu_eco,setup_slack_ns,0.051232
 rtu_eco,synth_cells,34668
 rtu_eco,timed_endpoints,43254
-rtu_eco,wire_length_um,773693
+rtu_eco,wire_length_um,780291
 rtu_slice,bench_box_tests_per_kcycle,6633
 rtu_slice,bench_node_latency_max,12
 rtu_slice,cell_area_um2,7545.53
@@ -45,7 +45,7 @@ rtu_slice,timed_endpoints,45888
 rtu_slice,wire_length_um,356079
 rtu_slice_eco,bench_box_tests_per_kcycle,6633
 rtu_slice_eco,bench_node_latency_max,12
-rtu_slice_eco,cell_area_um2,7610.76
+rtu_slice_eco,cell_area_um2,7679.3
 rtu_slice_eco,core_area_um2,18887
 rtu_slice_eco,die_area_um2,18961.2
 rtu_slice_eco,excepted_endpoints,0
@@ -56,4 +56,4 @@ rtu_slice_eco,power_mw,57.5939
 rtu_slice_eco,setup_slack_ns,0.022419
 rtu_slice_eco,synth_cells,40442
 rtu_slice_eco,timed_endpoints,45888
-rtu_slice_eco,wire_length_um,357050
+rtu_slice_eco,wire_length_um,359525
