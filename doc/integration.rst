@@ -32,6 +32,12 @@ testbench of release 1.1. For you, it changes the outlines, the unit's pins, the
 and the positions of the power straps and bumps, so you must take its abstracts and its bump list.
 The Botein-RTU specification derives the new outline (section Floorplan).
 
+Release 1.3 keeps release 1.2's function, RTL, macros, outline, unit pins, port budgets, clock plan
+and testbench. It adds spare cells at both levels for late fixes in metal only, described below.
+For you, it also changes the netlists, the power and the timing views. The register clock's root
+buffer and the register port's buffers now stand at their pins, so the views agree with flat timing
+at ``csr_ack`` and ``csr_req``. Release 1.3's verdicts and figures are given in the README.
+
 Outline and pins
 ----------------
 
@@ -936,3 +942,73 @@ gives release 1.1's figures, each with the run that produced it.
 
 In release 1.0 the ECO replaced 3,089 banned instances in the slice and 9,808 in the top, and
 added 1,359 and 2,123 cells (eco-1).
+
+Spare cells
+-----------
+
+Both levels carry spare cells, placed on a grid that the Botein-RTU specification derives (section
+Spare cells), so that a late functional fix can be made in metal only, with the base layers and
+every cell in place. The spares are RVT cells of families that the late kit update keeps, so the
+frozen and the ECO layouts hold the same spares at the same places. Their inputs are tied through
+tie cells of their own and their outputs are open, so they cost leakage only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 16 16 18
+
+   * - Kind
+     - Cell
+     - Slice core
+     - Top
+     - Distance
+   * - nand2, nor2, inv, buf
+     - NAND2x1, NOR2x1, INVx2, BUFx4
+     - 82 each
+     - 201 each
+     - 15 um
+   * - and2, or2, ao22, xor2, aoi21, oai21
+     - AND2x2, OR2x2, AO22x1, XOR2x1, AOI21x1, OAI21x1
+     - 24 each
+     - 47 each
+     - 30 um
+   * - dff, icg on ``clk``
+     - SDFHx1, ICGx2
+     - 24 each
+     - 42 each
+     - 30 um
+   * - dffr on ``clk``
+     - DFFASRHQNx1
+     - none
+     - 42
+     - 30 um
+   * - dff, dffr, icg on ``reg_clk``
+     - SDFHx1, DFFASRHQNx1, ICGx2
+     - none
+     - 5 each, in the register front end's fence
+     - 30 um
+
+A spare is named ``spare_<kind>_<region>_<index>``, where the region is ``core`` in the slice and
+``spine``, ``channel``, ``margin`` or ``front`` in the top, for example ``spare_nand2_spine_017``.
+Its tie cells are named ``spare_tie_lo_...`` and ``spare_tie_hi_...`` after it. The distance is the
+largest from a standard cell of the region, or from a register of the same clock for the flops and
+clock gates, to the nearest spare of the kind. ``make check-spares`` holds the final layouts of
+both levels, frozen and ECO, to the plan. A slice carries 520 spares and the top 1,227, 5,387 for
+the unit. They stay out of the placed cell counts and the scan chains.
+
+Compared with release 1.2, the netlists gain the spares and their tie cells, and the layouts
+hold them at fixed places. Nothing else changes for you: no port, pin or timing arc comes from a
+spare.
+
+Metal-only changes
+------------------
+
+A fix in metal only is made on a copy of the routed ECO database by ``eco/metal_trial.tcl`` (``make
+metal-trial-slice`` and ``make metal-trial-top``). The script reconnects the pins inside an
+incremental global route, removes the wires of every net that it touched and routes those nets
+again in detail, with every cell and filler in its place. It stops if any cell changed its master,
+place or orientation. A spare taken into use loses its ``dont_touch``. The trial sign-off
+configurations (``signoff/rtu_slice_trial.toml`` and ``signoff/rtu_trial.toml``) then judge the
+result with sign-off's ``frozen`` check on the base layers, pins and outline against the ECO
+layout, together with equivalence, timing, DRC and LVS. For a real fix, the netlist synthesized
+from the changed RTL takes the place of the synthesized netlist in those configurations.
+
