@@ -51,7 +51,8 @@ go to ``build/checks/``.
      - ``checks/flat_timing.tcl``
      - Setup and hold slack is not negative in func and shift mode, at SS and at FF, with the
        top's routed netlist and every slice copy's netlist and parasitics linked into one
-       design.
+       design. At most 1% of the drivers may lack parasitics. The spare cells' open outputs are
+       counted apart, because they have no net.
    * - ``check-reset-outputs``
      - ``checks/reset_outputs_tb.sv``
      - No control output of the top or of a slice is X or Z from the end of a reset of the
