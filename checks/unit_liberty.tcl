@@ -94,12 +94,26 @@ if {$side eq "flat"} {
   }
 
   # Count drivers without parasitics, which a netlist that does not match its parasitics leaves by thousands.
-  with_output_to_variable text {report_parasitic_annotation}
-  if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+  # Spare cells' open outputs have no net and are counted apart.
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  set lines [split [string trim $text] "\n"]
+  if {![regexp {^Found (\d+) unannotated drivers} [lindex $lines 0] -> listed]} {
     verdict 0 "no count of drivers without parasitics"
   }
+  set drivers {}
+  foreach line [lrange $lines 1 end] {
+    if {[string match "Found *" [string trim $line]]} {
+      break
+    }
+    lappend drivers [string trim $line]
+  }
+  if {[llength $drivers] != $listed} {
+    verdict 0 "[llength $drivers] drivers listed without parasitics, where the report counts $listed"
+  }
+  set spare_outputs [llength [lsearch -all -regexp $drivers {(^|/)spare_[^/]*/[^/]+$}]]
+  set unannotated [expr {$listed - $spare_outputs}]
   set annotation_limit [expr {[llength [get_cells -hierarchical *]] / 100}]
-  puts "$name: $unannotated drivers without parasitics (at most $annotation_limit)"
+  puts "$name: $unannotated drivers without parasitics (at most $annotation_limit), and $spare_outputs open spare outputs"
   if {$unannotated > $annotation_limit} {
     verdict 0 "$unannotated drivers without parasitics"
   }
