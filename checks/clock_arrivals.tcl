@@ -52,12 +52,26 @@ read_spef $top_spef
 foreach slice $slices {
   read_spef -path [get_full_name $slice] $slice_spef
 }
-with_output_to_variable text {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+# Count the spare cells' open outputs, which have no net, apart from the drivers without parasitics.
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+set lines [split [string trim $text] "\n"]
+if {![regexp {^Found (\d+) unannotated drivers} [lindex $lines 0] -> listed]} {
   fail "no count of drivers without parasitics"
 }
+set drivers {}
+foreach line [lrange $lines 1 end] {
+  if {[string match "Found *" [string trim $line]]} {
+    break
+  }
+  lappend drivers [string trim $line]
+}
+if {[llength $drivers] != $listed} {
+  fail "[llength $drivers] drivers listed without parasitics, where the report counts $listed"
+}
+set spare_outputs [llength [lsearch -all -regexp $drivers {(^|/)spare_[^/]*/[^/]+$}]]
+set unannotated [expr {$listed - $spare_outputs}]
 set annotation_limit [expr {[llength [get_cells -hierarchical *]] / 100}]
-puts "$name: parasitics read, $unannotated drivers without them (at most $annotation_limit)"
+puts "$name: parasitics read, $unannotated drivers without them (at most $annotation_limit), and $spare_outputs open spare outputs"
 if {$unannotated > $annotation_limit} {
   fail "$unannotated drivers without parasitics"
 }
