@@ -158,3 +158,9 @@ integration-1,rtu_slice_eco,ECO of that slice (sign-off slack and electrical PAS
 integration-1,rtu,top with front end spares (flow figures after the round),47.7,0.0,16.8,0,,196103,,46963
 metal-trial-2,rtu_slice,metal-only rebuffer through two spare inverters and a spare OR2 on the ECO slice (frozen base_layers pins outline; equiv timing routing drc lvs PASS),25.0,0.0,5.1,0,0,18961,,
 metal-trial-2,rtu,metal-only rebuffer through two spare inverters and a spare AND2 on the top ECO (frozen base_layers pins outline; equiv timing routing drc lvs PASS),44.6,0.0,11.9,0,0,196103,,
+signoff-make-6,rtu_slice,make signoff of e6e5fe0 (SIGNOFF PASS),21.9,0.0,5.7,2,0,18961,63.1,43341
+signoff-make-6,rtu,make signoff of e6e5fe0 (SIGNOFF PASS; flat +22.6 setup +5.7 hold),52.7,0.0,12.8,0,0,196103,81.8,46963
+signoff-make-6,rtu_slice_eco,make signoff of e6e5fe0 (SIGNOFF PASS; hold +7.4 at FF and +5.1 at SS),25.0,0.0,5.1,,0,18961,63.5,44077
+signoff-make-6,rtu_eco,make signoff of e6e5fe0 (SIGNOFF PASS; flat +25.0 setup +7.4 hold),44.6,0.0,11.9,,0,196103,,48523
+handoff-4,rtu,make handoff and make check-unit-liberty on signoff-make-6's build (both sets PASS; every arc within 1.52 ps),,,,,,,,
+measure-7,rtu,unit cell power 64.45 and 64.91 mW; clock arrivals frozen -3.0/+3.0 ps and ECO -3.5/+3.7 ps,,,,,,,,
