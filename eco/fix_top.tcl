@@ -422,8 +422,10 @@ step_done "reconnecting"
 
 # Drop the wires of every touched net, so that only they are routed anew.
 set cleared 0
+set length_before {}
 foreach net [dict keys $touched_nets] {
   set wire [$net getWire]
+  dict set length_before $net [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr cleared
@@ -463,6 +465,14 @@ close $report
 puts "fix: $markers router markers"
 check_cells $block $cells_before
 step_done "checking"
+
+# Report the wire that each touched net gained, the clock leaf's against the 10 um of the spare rule.
+dict for {net before} $length_before {
+  set wire [$net getWire]
+  set after [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
+  puts [format "fix: net %s %.2f um of wire, %+.2f um" [$net getName] [expr {$after / double($dbu)}] \
+    [expr {($after - $before) / double($dbu)}]]
+}
 
 # record of the patch
 set record [open $build_dir/fix_top.tsv w]

@@ -46,3 +46,12 @@ eco-fix-bad: $(ECO_TOP)/final.odb
 	    || { echo "eco-fix-bad: $$fault stopped for another reason"; tail -3 $(ECO_FIX_BAD)/$$fault/fix.log; exit 1; }; \
 	  echo "eco-fix-bad: $$fault stopped: $$(grep -m1 'fix: the base layers changed' $(ECO_FIX_BAD)/$$fault/fix.log)"; \
 	done
+
+# picture of the fix's region for the README, generated and committed
+$(ECO_FIX_TOP)/fix.png: $(ECO_FIX_TOP)/final.def eco/fix_top.tsv flow/top/picture.tcl
+	@echo "picture: $@"
+	PICTURE_ROUTED=1 PICTURE_FIX=eco/fix_top.tsv SLICE_BUILD=$(ECO_SLICE) $(call top_picture,$<,$@)
+
+doc/images/rtu_eco_fix.png: $(ECO_FIX_TOP)/fix.png
+	@mkdir -p $(@D)
+	cp $< $@

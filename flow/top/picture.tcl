@@ -55,8 +55,52 @@ if {[info exists ::env(PICTURE_SPARES)]} {
   set resolution 0.1
 }
 
-# An area must be given, because an offscreen window has no size of its own.
+# Show the region of a metal-only fix: the spares that its record lists in cyan (the flop) and green (the
+# gates), the nets that it changed in yellow and the clock leaf in magenta, over the dimmed layout.
 set die [[ord::get_db_block] getDieArea]
-save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
-  -resolution $resolution $::env(PICTURE_FILE)
+set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+if {[info exists ::env(PICTURE_FIX)]} {
+  set block [ord::get_db_block]
+  set record [open $::env(PICTURE_FIX)]
+  set spares {}
+  set nets {}
+  while {[gets $record line] >= 0} {
+    if {[string match #* $line] || [string match instance* $line]} {
+      continue
+    }
+    lassign [split $line "\t"] instance master pin before after
+    if {[string match spare_* $instance]} {
+      dict set spares $instance 1
+    }
+    dict set nets $after 1
+  }
+  close $record
+  set x_min 1e9
+  set y_min 1e9
+  set x_max -1e9
+  set y_max -1e9
+  foreach name [dict keys $spares] {
+    set inst [$block findInst $name]
+    gui::highlight_inst $name [expr {[string match spare_dff_* $name] ? 2 : 0}]
+    set box [$inst getBBox]
+    set x_min [expr {min($x_min, [ord::dbu_to_microns [$box xMin]])}]
+    set y_min [expr {min($y_min, [ord::dbu_to_microns [$box yMin]])}]
+    set x_max [expr {max($x_max, [ord::dbu_to_microns [$box xMax]])}]
+    set y_max [expr {max($y_max, [ord::dbu_to_microns [$box yMax]])}]
+  }
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    if {[$net getSigType] eq "CLOCK"} {
+      gui::highlight_net $name 3
+    } else {
+      gui::highlight_net $name 1
+    }
+  }
+  set area [list [expr {$x_min - 8}] [expr {$y_min - 8}] [expr {$x_max + 8}] [expr {$y_max + 8}]]
+  set resolution 0.02
+  puts "picture: fix with [dict size $spares] spares and [dict size $nets] nets"
+}
+
+# An area must be given, because an offscreen window has no size of its own.
+save_image -area $area -resolution $resolution $::env(PICTURE_FILE)
 puts "picture: wrote $::env(PICTURE_FILE)"
