@@ -97,7 +97,7 @@ if {[info exists ::env(PICTURE_FIX)]} {
     }
   }
   set area [list [expr {$x_min - 8}] [expr {$y_min - 8}] [expr {$x_max + 8}] [expr {$y_max + 8}]]
-  set resolution 0.02
+  set resolution 0.04
   puts "picture: fix with [dict size $spares] spares and [dict size $nets] nets"
 }
 
