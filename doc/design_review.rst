@@ -6,9 +6,10 @@ cases through it and recomputing its budgets. R1 to R9 come from the first revie
 from a second review of the revised plan, and R15 from the top's first sign-off of static IR
 drop. Each later order that changed the design was reviewed in the same way against the records
 of the release before it. P1 to P5 come from the order for release 1.1's clock, hold and power
-recovery, Q1 to Q4 from the order for release 1.2's new outline, and S1 to S5 from the order for
-release 1.3's spare cells. Every finding held. R1 to R15 and P1 to P5 are fixed in the specification
-and the design, Q1 to Q4 in release 1.2, and S1 to S5 in release 1.3.
+recovery, Q1 to Q4 from the order for release 1.2's new outline, S1 to S5 from the order for
+release 1.3's spare cells, and T1 to T5 from the order for release 1.4's metal-only fix of the
+t-max error bit. Every finding held. R1 to R15 and P1 to P5 are fixed in the specification
+and the design, Q1 to Q4 in release 1.2, S1 to S5 in release 1.3, and T1 to T5 in release 1.4.
 The last column names the testbench run, flow run or check that covers each row. Flow runs are
 named as in their records under ``runs/``.
 
@@ -260,6 +261,50 @@ named as in their records under ``runs/``.
      - Flops and clock gates are measured against the registers of their own clock only, and the
        margin rows take gates, inverters and buffers alone.
      - the plan's margin rows and the distance rule of ``checks/spare_cells.py``
+   * - T1
+     - If ``rtl/`` took the new bit while the base synthesis stayed at release 1.3, ``make
+       eco-synth`` would prove the base netlist against the new RTL and fail, so ``make eco`` and
+       CI's equivalence step would stop. The flow also reads sign-off's parasitics through the
+       base configurations, so re-aiming them at the fixed layout would move the base's clock trim.
+     - high
+     - ``rtl/``, the flow and the four base configurations stay at release 1.3. The RTL and
+       testbench changes are patches in ``eco/fix/`` that make applies to copies, and the fixed
+       design has its own configuration with the same limits and a ``[frozen]`` table.
+     - ``make check-base-identity``, sign-off of ``rtu_eco_fix``
+   * - T2
+     - The hand-off and the project's checks read ``build/top`` and ``build/eco/top``. A fix that
+       writes its own folder would leave them passing on release 1.3's layouts, and a note that
+       the top's views are unchanged would be wrong, because its GDS, DEF, netlist, SPEF and
+       Liberty are reissued.
+     - high
+     - The fix writes ``build/eco_fix/top`` with its own GDS stamp. The hand-off writes a third
+       set for it, and every own check runs on it as well as on the base designs.
+     - ``make handoff``, ``make check-unit-liberty`` and the own checks of ``make signoff``
+   * - T3
+     - At 26 of 30 each level has four survivors. Top 23 and 98 write an entry that nobody reads
+       before its next write, so no port shows them. Sign-off takes at most twelve bench runs,
+       and the design file already lists twelve, so a new run fails the design check.
+     - medium
+     - Every survivor is listed with its trace. Slice 5, slice 23 and top 97 get tests inside
+       existing runs, and top 23 and 98 are traced. The bench time is recorded before and after.
+     - sign-off's mutants and bench checks, mutants-3
+   * - T4
+     - The base's byte identity had no record: signoff-make-6 compared the final DEF files with
+       the integration build but kept no hash and compared no GDS.
+     - medium
+     - The hashes of release 1.3's final DEF and GDS at both levels, frozen and ECO, are recorded
+       from a build of e6e5fe0, and ``make signoff`` compares the base against the record.
+     - ``make check-base-identity``, base-identity-1
+   * - T5
+     - The interface gave neither the edge on which a dropped update is counted nor the core edge
+       on which a register write takes effect. A drop passes three registers before the count,
+       so a sweep of the update against the clear shows a boundary of the same shape whichever
+       wins, and a mutant on the priority would survive.
+     - medium
+     - The rule is stated on the counting edge, the interface gives both edges in the manner of
+       its t-max update timing, and the test sweeps across the boundary that they give, with
+       expected values resting only on certain drops.
+     - the fixed design's |tmax| and |csr| runs, sign-off's mutants on the patched RTL
 
 .. testbench run names
 
