@@ -38,6 +38,11 @@ For you, it also changes the netlists, the power and the timing views. The regis
 buffer and the register port's buffers now stand at their pins, so the views agree with flat timing
 at ``csr_ack`` and ``csr_req``. Release 1.3's verdicts and figures are given in the README.
 
+Release 1.4 adds one register bit, ``ERROR_STATUS[2]``, to the ECO design in metal only, on release
+1.3's spare cells. It is the design that ships. The frozen and ECO base designs stay release 1.3's,
+byte for byte, and keep release 1.3's register map. The change and the views that it reissues are
+described below (section Release 1.4 fix).
+
 Outline and pins
 ----------------
 
@@ -1011,4 +1016,55 @@ configurations (``signoff/rtu_slice_trial.toml`` and ``signoff/rtu_trial.toml``)
 result with sign-off's ``frozen`` check on the base layers, pins and outline against the ECO
 layout, together with equivalence, timing, DRC and LVS. For a real fix, the netlist synthesized
 from the changed RTL takes the place of the synthesized netlist in those configurations.
+
+Release 1.4 fix
+---------------
+
+The shipping unit is release 1.3's routed ECO top with the t-max error bit added in metal only.
+Its RTL is ``rtl/`` with the patch ``eco/fix/rtl.patch`` applied, and the Botein-RTU interface
+document describes the register (``ERROR_STATUS``, bit 2, t-max update dropped). The bit is set on
+the edge on which ``DROPPED_TMAX`` counts a dropped update, is cleared by writing 1 to it, and is
+cleared by a core reset only. A driver that polls ``ERROR_STATUS`` once a frame therefore sees a
+dropped update without reading ``DROPPED_TMAX``. Bits 0 and 1 and every other register are
+unchanged, and the slice is release 1.3's ECO slice.
+
+The fix is ``eco/fix_top.tcl`` (``make eco-fix``), in the manner of the metal-only trial. It finds
+the register file's flops by name and the nets it joins through their pins, takes ten spares,
+connects them, removes the wires of the 33 nets that it touched and routes those again, with every
+cell and filler in its place. It writes ``build/eco_fix/top`` and leaves ``build/eco/top`` as it
+was. The record of every pin that it moved is ``eco/fix_top.tsv``, and make stops if a new run
+writes another. ``make eco-fix-bad`` shows the script stopping a patch that moves, resizes or adds
+a cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Spare
+     - Cell
+     - Function
+   * - ``spare_dff_spine_018``
+     - SDFHx1
+     - the bit, clocked from the leaf ``clknet_leaf_49_clk_register_tap_2_clk`` of ``ERROR_STATUS[1]``
+       and put into scan chain 16 ahead of ``DROPPED_TMAX[3]``, which grows from 332 to 333 flops
+   * - ``spare_nand2_spine_035``, ``spare_nand2_spine_011``, ``spare_or2_spine_006``
+     - NAND2x1, NAND2x1, OR2x2
+     - the event, any non-zero bit of the registered drop count
+   * - ``spare_aoi21_spine_018``
+     - AOI21x1
+     - the kept value, cleared by the write decode of ``ERROR_STATUS`` with write data bit 2
+   * - ``spare_nor2_spine_035``, ``spare_nor2_spine_058``
+     - NOR2x1, NOR2x1
+     - the next state, with the core reset
+   * - ``spare_nand2_spine_012``, ``spare_or2_spine_018``, ``spare_and2_spine_018``
+     - NAND2x1, OR2x2, AND2x2
+     - the read term at index 4, joined to the read terms of bit 2
+
+The top keeps 1,217 spares for later fixes. In the spine, nand2 has 114 left, nor2 115, or2 35, and
+aoi21, and2 and dff 36 each. Every other kind and region keeps its release 1.3 count. The slice keeps
+all 520.
+
+The spare rule of the Botein-RTU specification (section Spare cells, Connections) asks for at most
+10 um of new wire on the clock leaf. The nearest ``clk`` spare flop lies 11.4 um from the leaf's
+wires, and the leaf gained 12.38 um. The rule is missed by 2.4 um, about 0.4 fF.
 
