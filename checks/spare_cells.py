@@ -230,6 +230,39 @@ def read_scan_record(path):
     return members, rows
 
 
+# the metal-only patch's record: one row per pin changed
+RECORD_COLUMNS = ["instance", "master", "pin", "net_before", "net_after"]
+
+
+def read_record(path):
+    rows = []
+    header = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.rstrip("\n")
+            if not line.strip() or line.lstrip().startswith("#"):
+                continue
+            fields = line.split("\t")
+            if header is None:
+                if fields != RECORD_COLUMNS:
+                    raise ValueError(f"{path}:{number}: the header is not {' '.join(RECORD_COLUMNS)}")
+                header = fields
+                continue
+            if len(fields) != len(RECORD_COLUMNS) or not all(fields):
+                raise ValueError(f"{path}:{number}: unread line '{line.strip()}'")
+            rows.append(dict(zip(RECORD_COLUMNS, fields)))
+    if header is None:
+        raise ValueError(f"{path} has no header")
+    if not rows:
+        raise ValueError(f"{path} lists no change")
+    return rows
+
+
+# DEF writers escape brackets and some tools do not, so names are compared without backslashes.
+def plain(name):
+    return name.replace("\\", "")
+
+
 def centre(component, masters, scale):
     width, height = masters[component["master"]]["size"]
     if component["orientation"] in ("W", "E", "FW", "FE"):
@@ -331,7 +364,7 @@ def trace_clocks(nets, ports, placed_by_name, masters, output_nets):
     return found, gates, stops
 
 
-def check_layout(arguments, plan, masters, banned):
+def check_layout(arguments, plan, masters, banned, record):
     path = arguments.def_file
     say(f"reading {path}")
     scale, placed = components(path)
@@ -377,6 +410,29 @@ def check_layout(arguments, plan, masters, banned):
         spares[name] = (match.group(2), match.group(1), component)
     say(f"{len(spares)} spares and {len(ties)} spare tie cells")
 
+    # Every pin of the record must stand on its net_after, and every spare that it names is in use.
+    used = set()
+    listed = set()
+    if record is not None:
+        by_plain = {plain(name): name for name in placed_by_name}
+        plain_pins = {(plain(owner), pin): plain(net) for (owner, pin), net in pin_net.items()}
+        for row in record:
+            name = by_plain.get(plain(row["instance"]))
+            if name is None:
+                fail("record", f"{row['instance']} of the record is no component")
+                continue
+            if name in spares or (name.startswith("spare_") and not TIE_NAME.match(name)):
+                used.add(name)
+            listed.add((name, row["pin"]))
+            if placed_by_name[name]["master"] != row["master"]:
+                fail("record", f"{name} is a {placed_by_name[name]['master']}, the record gives {row['master']}")
+            wanted = None if row["net_after"] == "-" else plain(row["net_after"])
+            found = plain_pins.get((plain(name), row["pin"]))
+            if found != wanted:
+                fail("record", f"{name}/{row['pin']} is on {found or 'no net'}, the record gives {row['net_after']}")
+        say(f"{len(used)} spares in use by the record ({', '.join(sorted(used)) or 'none'}), "
+            f"{len(record)} pins changed, {len(spares) - len(used)} spares left")
+
     # masters, places and counts
     counts = collections.Counter()
     for name, (region, kind, component) in spares.items():
@@ -396,19 +452,21 @@ def check_layout(arguments, plan, masters, banned):
 
     # inputs tied, outputs open
     tied_inputs = 0
+    unlisted = ", and the patch's record does not list it" if record is not None else ""
     for name, (region, kind, component) in sorted(spares.items()):
         for pin, shape in sorted(masters[component["master"]]["pins"].items()):
-            if shape["use"] in ("POWER", "GROUND"):
+            if shape["use"] in ("POWER", "GROUND") or (name, pin) in listed:
                 continue
             net = pin_net.get((name, pin))
             if shape["direction"] == "OUTPUT":
                 others = [terminal for terminal in nets.get(net, []) if terminal != (name, pin)]
                 if others:
                     fail("open", f"{name}/{pin} drives {net}, which reaches "
-                                 f"{', '.join(' '.join(terminal) for terminal in others[:3])}")
+                                 f"{', '.join(' '.join(terminal) for terminal in others[:3])}"
+                                 f"{'' if name in used else unlisted}")
                 continue
             if net is None:
-                fail("tied", f"{name}/{pin} is on no net")
+                fail("tied", f"{name}/{pin} is on no net{'' if name in used else unlisted}")
                 continue
             drivers = []
             for owner, other in nets[net]:
@@ -419,11 +477,12 @@ def check_layout(arguments, plan, masters, banned):
                 if masters[placed_by_name[owner]["master"]]["pins"].get(other, {}).get("direction") == "OUTPUT":
                     drivers.append(f"{owner}/{other}")
             if len(drivers) != 1:
-                fail("tied", f"{name}/{pin} is on {net}, driven by {len(drivers)}: {', '.join(drivers[:3]) or 'none'}")
+                fail("tied", f"{name}/{pin} is on {net}, driven by {len(drivers)}: {', '.join(drivers[:3]) or 'none'}"
+                             f"{'' if name in used else unlisted}")
                 continue
             owner = drivers[0].split("/")[0]
             if owner.startswith("pin ") or not TIE.match(placed_by_name[owner]["master"]):
-                fail("tied", f"{name}/{pin} is driven by {drivers[0]}, not by a tie cell")
+                fail("tied", f"{name}/{pin} is driven by {drivers[0]}, not by a tie cell{'' if name in used else unlisted}")
             elif not TIE_NAME.match(owner):
                 fail("tied", f"{name}/{pin} is tied by {owner}, which is no spare tie cell")
             else:
@@ -432,12 +491,12 @@ def check_layout(arguments, plan, masters, banned):
 
     # scan chains
     records = 0
-    for record in arguments.scan_record:
-        members, rows = read_scan_record(record)
+    for scan_record in arguments.scan_record:
+        members, rows = read_scan_record(scan_record)
         records += rows
-        for name in sorted(members & set(spares)):
-            fail("scan", f"{name} is in a chain of {record}")
-    for name in sorted(scan_members & set(spares)):
+        for name in sorted(members & (set(spares) - used)):
+            fail("scan", f"{name} is in a chain of {scan_record}")
+    for name in sorted(scan_members & (set(spares) - used)):
         fail("scan", f"{name} is in the SCANCHAINS section of {path}")
     say(f"{len(arguments.scan_record)} chain records read, {records} rows")
 
@@ -451,7 +510,8 @@ def check_layout(arguments, plan, masters, banned):
     if stops:
         say(f"clock nets also reach {', '.join(f'{pin} x{count}' for pin, count in stops.most_common(4))}")
     unclocked = sorted(component["name"] for component in placed
-                       if REGISTER.match(component["master"]) and component["name"] not in spares
+                       if REGISTER.match(component["master"])
+                       and (component["name"] not in spares or component["name"] in used)
                        and component["name"] not in clocks)
     if unclocked:
         fail("clock", f"{len(unclocked)} registers trace to no clock port, such as {', '.join(unclocked[:3])}")
@@ -460,7 +520,7 @@ def check_layout(arguments, plan, masters, banned):
     front = []
     for component in placed:
         name, master = component["name"], component["master"]
-        if name in spares or name.startswith("spare_") or masters[master]["class"] != "CORE" \
+        if (name.startswith("spare_") and name not in used) or masters[master]["class"] != "CORE" \
                 or PHYSICAL.match(master) or component["x"] is None:
             continue
         point = centre(component, masters, scale)
@@ -491,8 +551,12 @@ def check_layout(arguments, plan, masters, banned):
         points = [centre(component, masters, scale) for spare_region, spare_kind, component in spares.values()
                   if spare_kind == kind and plan[(spare_region, spare_kind)]["clock"] == row["clock"]
                   and component["x"] is not None]
+        left = [centre(component, masters, scale) for name, (spare_region, spare_kind, component) in spares.items()
+                if spare_kind == kind and plan[(spare_region, spare_kind)]["clock"] == row["clock"]
+                and component["x"] is not None and name not in used]
         targets = cells[region] if kind not in SEQUENTIAL else registers[(region, row["clock"])]
         largest = None
+        largest_left = None
         if not targets:
             say(f"no {'cells' if kind not in SEQUENTIAL else row['clock'] + ' registers'} in the {region} region, "
                 f"so its {kind} spares serve none yet")
@@ -510,25 +574,42 @@ def check_layout(arguments, plan, masters, banned):
                 fail("distance", f"a {'cell' if kind not in SEQUENTIAL else 'register'} of the {region} region "
                                  f"at ({worst[0]:.2f} {worst[1]:.2f}) um is {largest:.1f} um from the nearest "
                                  f"{kind} spare, over the plan's {row['max_distance_um']:.1f} um")
+
+            # Measure again without the spares in use. This is reported, not held to the plan.
+            if used and left:
+                remaining = Nearest(left, max(row["pitch_x_um"], row["pitch_y_um"], 1.0))
+                largest_left = max(remaining.distance(x, y) for x, y in targets)
+                if largest_left > row["max_distance_um"]:
+                    say(f"without the spares in use, the {region} region's "
+                        f"{'cells' if kind not in SEQUENTIAL else 'registers'} lie up to {largest_left:.1f} um from "
+                        f"the nearest {kind} spare, over the plan's {row['max_distance_um']:.1f} um "
+                        f"(reported, not enforced)")
         summary.append((kind, region, row["clock"], counts[(region, kind)], row["count"], largest,
-                        row["max_distance_um"], len(targets)))
+                        row["max_distance_um"], len(targets),
+                        sum(1 for name in used if spares[name][:2] == (region, kind)), largest_left))
 
     # summary table
+    unused_columns = f" {'in use':>6} {'unused um':>9}" if used else ""
     print(f"{'kind':<6} {'region':<8} {'clock':<7} {'count':>5} {'planned':>7} {'largest um':>10} {'limit um':>8} "
-          f"{'measured from':>13}")
-    for kind, region, clock, count, planned, largest, limit, measured in summary:
+          f"{'measured from':>13}{unused_columns}")
+    for kind, region, clock, count, planned, largest, limit, measured, in_use, largest_left in summary:
         shown = f"{largest:.1f}" if largest is not None else "-"
-        print(f"{kind:<6} {region:<8} {clock:<7} {count:>5} {planned:>7} {shown:>10} {limit:>8.1f} {measured:>13}")
+        extra = ""
+        if used:
+            shown_left = f"{largest_left:.1f}" if largest_left is not None else "-"
+            extra = f" {in_use:>6} {shown_left:>9}"
+        print(f"{kind:<6} {region:<8} {clock:<7} {count:>5} {planned:>7} {shown:>10} {limit:>8.1f} {measured:>13}{extra}")
     total = sum(counts.values())
     real = sum(1 for component in placed if masters[component["master"]]["class"] == "CORE"
-               and not PHYSICAL.match(component["master"]) and not component["name"].startswith("spare_"))
+               and not PHYSICAL.match(component["master"])
+               and (not component["name"].startswith("spare_") or component["name"] in used))
     say(f"{total} spares and {len(ties)} tie cells beside {real} placed cells "
         f"({100.0 * total / real if real else 0:.2f}%)")
     return {name: component for name, (_, _, component) in spares.items()}
 
 
 # The ECO must keep every spare exactly: name, master with its flavour, place and orientation.
-def compare_frozen(frozen_path, spares):
+def compare_frozen(frozen_path, spares, record):
     say(f"reading the frozen layout {frozen_path}")
     _, placed = components(frozen_path)
     frozen = {component["name"]: component for component in placed
@@ -550,6 +631,20 @@ def compare_frozen(frozen_path, spares):
         changed += 1
     say(f"{len(frozen)} spares in the frozen layout, {changed} changed or missing")
 
+    # The record's pins must have stood on its net_before in the layout that the patch started from.
+    if record is not None:
+        _, nets, _, _ = read_connections(frozen_path)
+        before = {(plain(owner), pin): plain(net) for net, terminals in nets.items() for owner, pin in terminals}
+        wrong = 0
+        for row in record:
+            wanted = None if row["net_before"] == "-" else plain(row["net_before"])
+            found = before.get((plain(row["instance"]), row["pin"]))
+            if found != wanted:
+                fail("record", f"{row['instance']}/{row['pin']} was on {found or 'no net'} in {frozen_path}, "
+                               f"the record gives {row['net_before']}")
+                wrong += 1
+        say(f"{len(record) - wrong} of the record's {len(record)} pins stood on their net_before in the frozen layout")
+
 
 def main():
     parser = argparse.ArgumentParser(description="Hold a level's spare cells to the plan.")
@@ -560,6 +655,7 @@ def main():
     parser.add_argument("--scan-record", action="append", required=True)
     parser.add_argument("--banned", required=True)
     parser.add_argument("--frozen", help="frozen layout whose spares the ECO layout must keep")
+    parser.add_argument("--record", help="record of a metal-only patch, whose spares are in use")
     parser.add_argument("--shown", type=int, default=10, help="failures printed for each rule")
     arguments = parser.parse_args()
     global shown
@@ -574,9 +670,10 @@ def main():
         masters = {}
         for lef in arguments.lef:
             read_lef(lef, masters)
-        spares = check_layout(arguments, plan, masters, banned) if plan else None
+        record = read_record(arguments.record) if arguments.record else None
+        spares = check_layout(arguments, plan, masters, banned, record) if plan else None
         if spares is not None and arguments.frozen:
-            compare_frozen(arguments.frozen, spares)
+            compare_frozen(arguments.frozen, spares, record)
     except (OSError, ValueError, KeyError) as error:
         fail("input", str(error))
 
