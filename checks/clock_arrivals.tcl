@@ -20,6 +20,15 @@ proc fail {text} {
   exit 1
 }
 
+# Spares that a metal-only patch took into use count as design cells.
+source [file join [file dirname [info script]] spare_record.tcl]
+if {[catch {spares_in_use} used]} {
+  fail $used
+}
+if {[llength $used]} {
+  puts "$name: [llength $used] spares in use by $::env(SPARE_RECORD): [join $used {, }]"
+}
+
 # stop on a missing input
 foreach file [list $top_netlist $top_spef $slice_netlist $slice_spef constraints/rtu.$mode.sdc] {
   if {![file readable $file]} {
@@ -52,7 +61,7 @@ read_spef $top_spef
 foreach slice $slices {
   read_spef -path [get_full_name $slice] $slice_spef
 }
-# Count the spare cells' open outputs, which have no net, apart from the drivers without parasitics.
+# Count the open outputs of spares not in use, which have no net, apart from the drivers without parasitics.
 with_output_to_variable text {report_parasitic_annotation -report_unannotated}
 set lines [split [string trim $text] "\n"]
 if {![regexp {^Found (\d+) unannotated drivers} [lindex $lines 0] -> listed]} {
@@ -68,7 +77,7 @@ foreach line [lrange $lines 1 end] {
 if {[llength $drivers] != $listed} {
   fail "[llength $drivers] drivers listed without parasitics, where the report counts $listed"
 }
-set spare_outputs [llength [lsearch -all -regexp $drivers {(^|/)spare_[^/]*/[^/]+$}]]
+set spare_outputs [open_spare_outputs $drivers $used]
 set unannotated [expr {$listed - $spare_outputs}]
 set annotation_limit [expr {[llength [get_cells -hierarchical *]] / 100}]
 puts "$name: parasitics read, $unannotated drivers without them (at most $annotation_limit), and $spare_outputs open spare outputs"

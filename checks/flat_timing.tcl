@@ -20,6 +20,15 @@ proc verdict {passed text} {
   exit [expr {$passed ? 0 : 1}]
 }
 
+# Spares that a metal-only patch took into use count as design cells.
+source [file join [file dirname [info script]] spare_record.tcl]
+if {[catch {spares_in_use} used]} {
+  verdict 0 $used
+}
+if {[llength $used]} {
+  puts "$name: [llength $used] spares in use by $::env(SPARE_RECORD): [join $used {, }]"
+}
+
 # stop on a missing input
 foreach file [list $top_netlist $slice_netlist $slice_spef constraints/rtu.$mode.sdc] {
   if {![file readable $file]} {
@@ -63,7 +72,7 @@ puts "$name: parasitics read from $top_spef and 8 copies of $slice_spef"
 
 # Count drivers without parasitics. A few tie cells and open outputs have no wires, but a netlist that does not
 # match its parasitics leaves thousands. Spare cells' outputs are open by design and are counted apart, so that
-# the 5,387 spares of the unit do not hide a netlist that misses its parasitics.
+# the 5,387 spares of the unit do not hide a netlist that misses its parasitics. Spares in use are not set apart.
 with_output_to_variable text {report_parasitic_annotation -report_unannotated}
 set lines [split [string trim $text] "\n"]
 if {![regexp {^Found (\d+) unannotated drivers} [lindex $lines 0] -> listed]} {
@@ -79,7 +88,7 @@ foreach line [lrange $lines 1 end] {
 if {[llength $drivers] != $listed} {
   verdict 0 "[llength $drivers] drivers listed without parasitics, where the report counts $listed"
 }
-set spare_outputs [llength [lsearch -all -regexp $drivers {(^|/)spare_[^/]*/[^/]+$}]]
+set spare_outputs [open_spare_outputs $drivers $used]
 set unannotated [expr {$listed - $spare_outputs}]
 set annotation_limit [expr {[llength [get_cells -hierarchical *]] / 100}]
 puts "$name: $unannotated drivers without parasitics (at most $annotation_limit), and $spare_outputs open spare outputs"

@@ -10,6 +10,15 @@ proc fail {text} {
   exit 1
 }
 
+# Spares that a metal-only patch took into use count as design cells.
+source [file join [file dirname [info script]] spare_record.tcl]
+if {[catch {spares_in_use} used]} {
+  fail $used
+}
+if {[llength $used]} {
+  puts "$power_name: [llength $used] spares in use by $::env(SPARE_RECORD): [join $used {, }]"
+}
+
 # stop on a missing input
 set parasitics $power_run/parasitics/TT.spef
 set activity $power_run/activity/activity.tcl
@@ -63,10 +72,15 @@ dict for {values ports} $port_groups {
 puts "$power_name: activity set on [llength [concat {*}[dict values $pin_groups]]] pins in [dict size $pin_groups] groups"
 
 # Sum the registers as simulated, then again with every pin but the clock held at its level. Spare flops and
-# clock gates (spare_*) have their clock tied low and hold no state, so they are left out of the count.
+# clock gates (spare_*) have their clock tied low and hold no state, so they are left out of the count. A spare
+# flop that the patch took into use is a register of the design.
 set registers [lmap register [all_registers -cells -edge_triggered] {
-  expr {[string match spare_* [get_full_name $register]] ? [continue] : $register}
+  set register_name [get_full_name $register]
+  expr {[string match spare_* $register_name] && $register_name ni $used ? [continue] : $register}
 }]
+set spare_registers [llength [lmap register $registers {
+  expr {[string match spare_* [get_full_name $register]] ? 1 : [continue]}
+}]]
 if {![llength $registers]} {
   fail "no register found"
 }
@@ -79,6 +93,9 @@ proc register_power {registers scene} {
   return $sum
 }
 lassign [register_power $registers $scene] internal switching leakage
+if {[llength $used]} {
+  puts "$power_name: $spare_registers registers among the spares in use"
+}
 puts [format "%s: %d registers, workload %.3f mW: internal %.3f mW, switching %.3f mW, leakage %.3f mW" $power_name \
   [llength $registers] [expr {($internal + $switching + $leakage) * 1e3}] [expr {$internal * 1e3}] \
   [expr {$switching * 1e3}] [expr {$leakage * 1e3}]]

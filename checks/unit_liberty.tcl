@@ -38,6 +38,15 @@ proc verdict {passed text} {
   exit [expr {$passed ? 0 : 1}]
 }
 
+# Spares that a metal-only patch took into use count as design cells.
+source [file join [file dirname [info script]] spare_record.tcl]
+if {[catch {spares_in_use} used]} {
+  verdict 0 $used
+}
+if {[llength $used]} {
+  puts "$name: [llength $used] spares in use by $::env(SPARE_RECORD): [join $used {, }]"
+}
+
 # stop on a missing input
 set inputs [list constraints/rtu.func.sdc $handoff/rtu.v]
 if {$side eq "flat"} {
@@ -94,7 +103,7 @@ if {$side eq "flat"} {
   }
 
   # Count drivers without parasitics, which a netlist that does not match its parasitics leaves by thousands.
-  # Spare cells' open outputs have no net and are counted apart.
+  # Open outputs of spares not in use have no net and are counted apart.
   with_output_to_variable text {report_parasitic_annotation -report_unannotated}
   set lines [split [string trim $text] "\n"]
   if {![regexp {^Found (\d+) unannotated drivers} [lindex $lines 0] -> listed]} {
@@ -110,7 +119,7 @@ if {$side eq "flat"} {
   if {[llength $drivers] != $listed} {
     verdict 0 "[llength $drivers] drivers listed without parasitics, where the report counts $listed"
   }
-  set spare_outputs [llength [lsearch -all -regexp $drivers {(^|/)spare_[^/]*/[^/]+$}]]
+  set spare_outputs [open_spare_outputs $drivers $used]
   set unannotated [expr {$listed - $spare_outputs}]
   set annotation_limit [expr {[llength [get_cells -hierarchical *]] / 100}]
   puts "$name: $unannotated drivers without parasitics (at most $annotation_limit), and $spare_outputs open spare outputs"
