@@ -1,6 +1,6 @@
 # Spare cells against their plan
 
-.PHONY: check-spares check-spares-levels check-spares-bad
+.PHONY: check-spares check-spares-levels check-spares-bad check-spares-unlisted
 
 SPARE_PLAN := flow/spare_plan.tsv
 SPARE_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef \
@@ -17,11 +17,16 @@ SPARE_TOP = $(SPARE_CHECK) --level top --lef $(CHECKED_SLICE)/rtu_slice.lef \
 SPARE_FROZEN_SLICE = $(if $(filter-out $(SLICE),$(CHECKED_SLICE)),--frozen $(SLICE)/final.def)
 SPARE_FROZEN_TOP = $(if $(filter-out $(TOP),$(CHECKED_TOP)),--frozen $(TOP)/final.def)
 
+# A metal-only patch's record names the top's spares in use. The spare check holds them to it, and the checks
+# that set spares apart by name count them as design cells.
+SPARE_RECORD ?=
+SPARE_IN_USE = $(if $(SPARE_RECORD),--record $(SPARE_RECORD))
+
 # both levels of one design, the frozen one unless the ECO's folders are named
 check-spares-levels:
 	@status=0; \
 	$(SPARE_SLICE) --def $(CHECKED_SLICE)/final.def $(SPARE_FROZEN_SLICE) || status=1; \
-	$(SPARE_TOP) --def $(CHECKED_TOP)/final.def $(SPARE_FROZEN_TOP) || status=1; \
+	$(SPARE_TOP) --def $(CHECKED_TOP)/final.def $(SPARE_FROZEN_TOP) $(SPARE_IN_USE) || status=1; \
 	exit $$status
 
 check-spares:
@@ -63,6 +68,23 @@ check-spares-bad:
 	  rm -f $(SPARES_BAD)/$$kind.def; \
 	done; \
 	exit $$status
+
+# The check must fail on the patched top when a copy of its record leaves out one spare that the patch uses.
+check-spares-unlisted:
+	@mkdir -p $(SPARES_BAD)
+	@test -n "$(SPARE_RECORD)" || { echo "spares unlisted: no record given (SPARE_RECORD)"; exit 1; }
+	@spare=$$(awk -F'\t' '$$1 ~ /^spare_/ { print $$1; exit }' $(SPARE_RECORD)); \
+	test -n "$$spare" || { echo "spares unlisted: $(SPARE_RECORD) names no spare"; exit 1; }; \
+	awk -F'\t' -v spare=$$spare '$$1 != spare' $(SPARE_RECORD) > $(SPARES_BAD)/unlisted.tsv; \
+	echo "spares unlisted: $$spare left out of a copy of $(SPARE_RECORD)"; \
+	if $(SPARE_TOP) --def $(CHECKED_TOP)/final.def $(SPARE_FROZEN_TOP) --record $(SPARES_BAD)/unlisted.tsv \
+	    > $(SPARES_BAD)/unlisted.log; then \
+	  echo "spares unlisted: the check passed a spare in use that the record does not list"; exit 1; \
+	fi; \
+	grep -E '^(FAIL|spare cells: (PASS|FAIL))' $(SPARES_BAD)/unlisted.log; \
+	grep -q "^FAIL [a-z]*: $$spare/.*the patch's record does not list it$$" $(SPARES_BAD)/unlisted.log \
+	  || { echo "spares unlisted: the check failed, but not on $$spare"; exit 1; }; \
+	echo "spares unlisted: $$spare fails as a spare in use outside the record, as it must"
 
 # pictures of both levels with their spares, generated and committed
 $(SLICE)/spares.png: $(SLICE)/final.def flow/slice/image.tcl
