@@ -66,7 +66,7 @@ signoff:
 
 # the project's own checks alone, on what the last sign-off left in build/signoff
 signoff-checks:
-	@$(SIGNOFF_MAKE) signoff SIGNOFF_STEPS="$(FROZEN_CHECKS) $(ECO_CHECKS) $(CHECK_CASES)"
+	@$(SIGNOFF_MAKE) signoff SIGNOFF_STEPS="$(FROZEN_CHECKS) $(ECO_CHECKS) $(CHECK_CASES) $(FIX_STEPS)"
 
 # both levels to GDS, the slice's views included
 build-slice:
@@ -303,3 +303,27 @@ scan-shift-top-cut: $(CHECKS)/cells_lvt.v
 	fi
 	@grep -E 'scan shift top: (chain +$(TOP_SCAN_CUT_CHAIN),|FAIL)' $(SCAN_SHIFT_TOP)/cut.log
 	@echo "scan shift top: the cut chain fails, as it must"
+
+# ECO design's own checks
+# The base design's checks again on the patched top and its sign-off run, with the ECO slice, the updated kit
+# and the patch's record. The spare check holds the frozen spares to the ECO top that the patch started from.
+FIX_CHECK_TOP ?= build/eco_fix/top
+FIX_CHECK_RUN ?= $(SIGNOFF_RUNS)/rtu_eco_fix
+FIX_RECORD ?= eco/fix_top.tsv
+FIX_CHECK_VARIABLES = CHECKED_SLICE=$(ECO_SLICE) CHECKED_TOP=$(FIX_CHECK_TOP) SLICE_RUN=$(SIGNOFF_RUNS)/rtu_slice_eco \
+  TOP_RUN=$(FIX_CHECK_RUN) KIT_LIBERTY=$(KIT_ECO_LIB) CHECKS=build/checks/eco_fix SPARE_RECORD=$(FIX_RECORD) \
+  SPARE_FROZEN_TOP="--frozen $(ECO_TOP)/final.def" ARRIVAL_TOP_RUN=$(FIX_CHECK_RUN) \
+  ARRIVAL_SLICE_RUN=$(SIGNOFF_RUNS)/rtu_slice_eco ARRIVALS=build/checks/eco_fix/arrivals POWER_NAME=eco-fix
+FIX_CHECKS := check-flat-timing clock-arrivals check-unit-pins check-spares-levels check-spares-unlisted scan-shift-top \
+  check-power
+FIX_STEPS := $(addsuffix -eco-fix,$(FIX_CHECKS)) scan-chain-gain-eco-fix
+SIGNOFF_STEPS += $(FIX_STEPS)
+
+.PHONY: $(FIX_STEPS)
+$(addsuffix -eco-fix,$(FIX_CHECKS)): %-eco-fix:
+	$(SIGNOFF_MAKE) $* $(FIX_CHECK_VARIABLES)
+
+# The patched top's chains must gain the record's spare flops and change in nothing else, so that the top's scan
+# shift runs through the new links.
+scan-chain-gain-eco-fix:
+	python3 checks/scan_chain_gain.py --before $(ECO_TOP) --after $(FIX_CHECK_TOP) --record $(FIX_RECORD)
