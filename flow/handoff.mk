@@ -95,17 +95,7 @@ UNIT_CHECK_HANDOFF ?= frozen
 UNIT_CHECK := $(HANDOFF_WORK)/unit_liberty
 UNIT_CHECK_CORNER := SS
 UNIT_CHECK_INPUTS = UNIT_CORNER=$(UNIT_CHECK_CORNER) UNIT_HANDOFF=$(HANDOFF)/$(UNIT_CHECK_HANDOFF) \
-  UNIT_KIT_LIB_DIR=$(HANDOFF_KIT_LIB_$(UNIT_CHECK_HANDOFF)) UNIT_FIGURES=$(UNIT_CHECK)/flat_$(UNIT_CHECK_CORNER).txt \
-  SPARE_RECORD=$(UNIT_CHECK_RECORD_$(UNIT_CHECK_HANDOFF))
-
-# The ECO design's set is the ECO's with the patched top. It is timed with the updated kit, and the spares
-# that its patch uses count as design cells.
-HANDOFF_KIT_LIB_fix ?= $(HANDOFF_KIT_LIB_eco)
-UNIT_CHECK_RECORD_fix = $(FIX_RECORD)
-
-.PHONY: check-unit-liberty-eco-fix check-unit-liberty-bad-eco-fix
-check-unit-liberty-eco-fix check-unit-liberty-bad-eco-fix: %-eco-fix:
-	$(SIGNOFF_MAKE) $* UNIT_CHECK_HANDOFF=fix UNIT_CHECK=$(HANDOFF_WORK)/unit_liberty_fix
+  UNIT_KIT_LIB_DIR=$(HANDOFF_KIT_LIB_$(UNIT_CHECK_HANDOFF)) UNIT_FIGURES=$(UNIT_CHECK)/flat_$(UNIT_CHECK_CORNER).txt
 
 check-unit-liberty:
 	@mkdir -p $(UNIT_CHECK)
@@ -131,3 +121,10 @@ check-unit-liberty-bad: check-unit-liberty
 	@grep -q '^unit liberty view .*: hold ray_in_valid .* OUT' $(UNIT_CHECK)/bad.log \
 	  || { echo "unit liberty bad: the check failed, but not on the hold of ray_in_valid"; exit 1; }
 	@echo "unit liberty bad: the check fails on the hold of ray_in_valid, as it must"
+
+# Unit view check of the ECO design's set
+# The set is timed with the updated kit, and the spares that its patch uses count as design cells. The record
+# is chosen by the set's folder, the last one of UNIT_HANDOFF in the check's environment.
+HANDOFF_KIT_LIB_fix ?= $(HANDOFF_KIT_LIB_eco)
+UNIT_CHECK_RECORD_fix = $(FIX_RECORD)
+unit_check_record = $(UNIT_CHECK_RECORD_$(notdir $(patsubst UNIT_HANDOFF=%,%,$(filter UNIT_HANDOFF=%,$(1)))))
