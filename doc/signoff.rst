@@ -210,8 +210,8 @@ the updated kit's Liberty, the sign-off runs ``build/signoff/rtu_eco_fix`` and
 
 Flat timing, the clock arrivals, the unit view check and register clock power set the spare
 cells apart by name. Given the record (``SPARE_RECORD``), they count the spares in use as design
-cells. ``make check-unit-liberty-eco-fix`` checks the third hand-off set, ``build/handoff/fix``,
-in the same way. To run these checks on another patched layout, set ``FIX_CHECK_TOP``,
+cells. The unit view check counts them in the same way on the third hand-off set,
+``build/handoff/fix`` (``make check-unit-liberty UNIT_CHECK_HANDOFF=fix``). To run these checks on another patched layout, set ``FIX_CHECK_TOP``,
 ``FIX_CHECK_RUN`` and ``FIX_RECORD``.
 
 Running sign-off

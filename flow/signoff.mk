@@ -307,7 +307,7 @@ scan-shift-top-cut: $(CHECKS)/cells_lvt.v
 # ECO design's own checks
 # The base design's checks again on the patched top and its sign-off run, with the ECO slice, the updated kit
 # and the patch's record. The spare check holds the frozen spares to the ECO top that the patch started from.
-FIX_CHECK_TOP ?= build/eco_fix/top
+FIX_CHECK_TOP ?= $(ECO_FIX_TOP)
 FIX_CHECK_RUN ?= $(SIGNOFF_RUNS)/rtu_eco_fix
 FIX_RECORD ?= eco/fix_top.tsv
 FIX_CHECK_VARIABLES = CHECKED_SLICE=$(ECO_SLICE) CHECKED_TOP=$(FIX_CHECK_TOP) SLICE_RUN=$(SIGNOFF_RUNS)/rtu_slice_eco \
