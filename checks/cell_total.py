@@ -6,6 +6,7 @@ import sys
 import tomllib
 
 from netlist_cells import first_existing, flavour_counts, spare_count
+from spare_cells import read_record
 
 FIRST_ESTIMATE = 223000
 SLICE_COPIES = 8
@@ -27,7 +28,20 @@ def main():
     parser.add_argument("--top", nargs="+", required=True, help="top DEFs, latest stage first")
     parser.add_argument("--slice-limits", required=True)
     parser.add_argument("--top-limits", required=True)
+    parser.add_argument("--record", help="record of a metal-only patch of the top, whose spares are in use")
     arguments = parser.parse_args()
+
+    # Spares that a patch of the top took into use count as design cells.
+    in_use = {"rtu_slice": set(), "rtu": set()}
+    if arguments.record:
+        try:
+            in_use["rtu"] = {row["instance"].replace("\\", "") for row in read_record(arguments.record)
+                             if row["instance"].startswith("spare_") and not row["instance"].startswith("spare_tie_")}
+        except (OSError, ValueError) as error:
+            print(f"cells: cannot read the patch's record: {error}", flush=True)
+            print("cells: FAIL, the total cannot be made", flush=True)
+            return 1
+        print(f"cells: {len(in_use['rtu'])} spares of the top in use by {arguments.record}", flush=True)
 
     # Count logic cells alone. Fill, decap, taps, SRAMs and slice instances are left out, and the spare cells
     # with their tie cells are counted beside the total, because the target holds the design's own cells.
@@ -42,8 +56,8 @@ def main():
             return 1
         stage = "" if path == candidates[0] else f", {candidates[0]} does not exist yet"
         try:
-            cells = sum(flavour_counts(path, spares=False).values())
-            spares[name] = spare_count(path)
+            cells = sum(flavour_counts(path, spares=False, in_use=in_use[name]).values())
+            spares[name] = spare_count(path, in_use[name])
             ceiling = planned(limits)
         except (OSError, ValueError, KeyError) as error:
             print(f"cells: {name}: cannot read {error}", flush=True)

@@ -27,20 +27,25 @@ def masters(path):
     return [master for _, master in named_masters(path)]
 
 
-def flavour_counts(path, spares=True):
+def is_spare(name, in_use=()):
+    """Tell a spare cell or spare tie cell (spare_*) that no metal-only patch has taken into use."""
+    return bool(SPARE.match(name)) and name.lstrip("\\") not in in_use
+
+
+def flavour_counts(path, spares=True, in_use=()):
     """Count the kit's logic cells by threshold flavour, without fill, decap and taps, and with or without the
-    spare cells and their tie cells (spare_*)."""
+    spare cells and their tie cells (spare_*). Spares in use count as design cells."""
     counts = {flavour: 0 for flavour in FLAVOURS.values()}
     for name, master in named_masters(path):
         match = KIT_CELL.match(master)
-        if match and not PHYSICAL.match(master) and (spares or not SPARE.match(name)):
+        if match and not PHYSICAL.match(master) and (spares or not is_spare(name, in_use)):
             counts[FLAVOURS[match.group(2)]] += 1
     return counts
 
 
-def spare_count(path):
-    """Count the spare cells and their tie cells (spare_*)."""
-    return sum(1 for name, _ in named_masters(path) if SPARE.match(name))
+def spare_count(path, in_use=()):
+    """Count the spare cells and their tie cells (spare_*) that are not in use."""
+    return sum(1 for name, _ in named_masters(path) if is_spare(name, in_use))
 
 
 def first_existing(paths):

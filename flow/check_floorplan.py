@@ -319,6 +319,25 @@ def trace_chains(design, masters):
     return chains
 
 
+# spares named in a metal-only patch's record (instance, master, pin, net_before, net_after)
+def spares_in_use(path):
+    with open(path) as handle:
+        lines = [line.rstrip("\n") for line in handle if line.strip() and not line.lstrip().startswith("#")]
+    if not lines or lines[0].split("\t") != ["instance", "master", "pin", "net_before", "net_after"]:
+        raise ValueError(f"{path} does not begin with the record's header")
+    if len(lines) < 2:
+        raise ValueError(f"{path} lists no change")
+    names = set()
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != 5:
+            raise ValueError(f"{path}: unread line '{line}'")
+        name = fields[0].replace("\\", "")
+        if name.startswith("spare_") and not name.startswith("spare_tie_"):
+            names.add(name)
+    return names
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed design to the floorplan and scan rules.")
     parser.add_argument("--level", choices=["slice", "top"], required=True)
@@ -327,9 +346,23 @@ def main():
     parser.add_argument("--settings", action="append", required=True)
     parser.add_argument("--package", required=True)
     parser.add_argument("--netlist", help="synthesized netlist, which sets the slice's outline")
+    parser.add_argument("--record", help="record of a metal-only patch, whose spares are in use")
     arguments = parser.parse_args()
     level = arguments.level
     print(f"check_floorplan: {level} level, {arguments.def_file}", flush=True)
+
+    # Spares that a metal-only patch took into use count as design cells.
+    in_use = set()
+    if arguments.record:
+        try:
+            in_use = spares_in_use(arguments.record)
+        except (OSError, ValueError) as error:
+            report(False, "read", str(error))
+            return 1
+        print(f"check_floorplan: note record: {len(in_use)} spares in use by {arguments.record}", flush=True)
+
+    def spare(name):
+        return name.lstrip("\\").startswith("spare_") and name.lstrip("\\") not in in_use
 
     # read the views
     masters = {}
@@ -379,8 +412,8 @@ def main():
     # The placed figure counts the spare cells and their tie cells (spare_*), as the rows hold them. It is also
     # given without them, beside it.
     spare_area = sum(masters[component[0]]["size"][0] * masters[component[0]]["size"][1]
-                     for name, component in components.items() if name.lstrip("\\").startswith("spare_"))
-    spare_count = sum(1 for name in components if name.lstrip("\\").startswith("spare_"))
+                     for name, component in components.items() if spare(name))
+    spare_count = sum(1 for name in components if spare(name))
     without_spares = 100.0 * (used - spare_area) / core_area
     print(f"check_floorplan: note spares: {spare_count} spare and spare tie cells, {spare_area:.1f} um2; placed "
           f"utilization {utilization:.2f}% with them, {without_spares:.2f}% without", flush=True)
@@ -493,8 +526,7 @@ def main():
 
     # scan chains
     # Spare flops (spare_*) stay off the chains by design, with their scan pins tied, so they are not counted.
-    flops = [name for name, component in cells.items()
-             if FLOP.match(component[0]) and not name.lstrip("\\").startswith("spare_")]
+    flops = [name for name, component in cells.items() if FLOP.match(component[0]) and not spare(name)]
     chains = trace_chains(design, masters)
     if chains:
         longest = max(chains, key=lambda chain: chain[1])

@@ -111,7 +111,7 @@ check-floorplan-top:
 check-floorplan:
 	@status=0; \
 	$(CHECK_SLICE) --def $(SLICE_CHECK_DEF) || status=1; \
-	$(CHECK_TOP) --def $(TOP_CHECK_DEF) || status=1; \
+	$(CHECK_TOP) --def $(TOP_CHECK_DEF) $(if $(SPARE_RECORD),--record $(SPARE_RECORD)) || status=1; \
 	exit $$status
 
 # The check must fail on a moved pin and on a turned macro, each made afresh
