@@ -183,6 +183,10 @@ the updated kit's Liberty, the sign-off runs ``build/signoff/rtu_eco_fix`` and
      - Rule
    * - ``check-flat-timing-eco-fix``
      - As ``check-flat-timing``.
+   * - ``check-slvt-eco-fix``, ``check-floorplan-final-eco-fix``, ``check-node-latency-eco-fix``,
+       ``check-cells-eco-fix``
+     - As the checks of the same names. The floorplan and cell checks count the spares in use as
+       design cells.
    * - ``clock-arrivals-eco-fix``
      - Every slice copy's clock arrival is within 5 ps of its partner top registers at SS and FF
        (``checks/clock_arrivals.tcl``).
@@ -208,8 +212,8 @@ the updated kit's Liberty, the sign-off runs ``build/signoff/rtu_eco_fix`` and
      - The unit's cell power from the power steps of both sign-off runs
        (``checks/power_figures.py``), and the top's register clock power.
 
-Flat timing, the clock arrivals, the unit view check and register clock power set the spare
-cells apart by name. Given the record (``SPARE_RECORD``), they count the spares in use as design
+Flat timing, the clock arrivals, the unit view check, register clock power, the cell count and the
+floorplan check's count of chained flops set the spare cells apart by name. Given the record (``SPARE_RECORD``), they count the spares in use as design
 cells. The unit view check counts them in the same way on the third hand-off set,
 ``build/handoff/fix`` (``make check-unit-liberty UNIT_CHECK_HANDOFF=fix``). To run these checks on another patched layout, set ``FIX_CHECK_TOP``,
 ``FIX_CHECK_RUN`` and ``FIX_RECORD``.

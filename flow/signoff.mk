@@ -233,7 +233,8 @@ check-cells:
 	python3 checks/cell_total.py \
 	  --slice $(CHECKED_SLICE)/final.def $(CHECKED_SLICE)/placed.def \
 	  --top $(CHECKED_TOP)/final.def $(CHECKED_TOP)/cts.def $(CHECKED_TOP)/stitched.def $(CHECKED_TOP)/placed.def \
-	  --slice-limits signoff/rtu_slice.limits.toml --top-limits signoff/rtu.limits.toml
+	  --slice-limits signoff/rtu_slice.limits.toml --top-limits signoff/rtu.limits.toml \
+	  $(if $(SPARE_RECORD),--record $(SPARE_RECORD))
 
 # The check must fail on a slice that holds every logic cell twice.
 CELLS_BAD := $(CHECKS)/cells_bad
@@ -314,8 +315,8 @@ FIX_CHECK_VARIABLES = CHECKED_SLICE=$(ECO_SLICE) CHECKED_TOP=$(FIX_CHECK_TOP) SL
   TOP_RUN=$(FIX_CHECK_RUN) KIT_LIBERTY=$(KIT_ECO_LIB) CHECKS=build/checks/eco_fix SPARE_RECORD=$(FIX_RECORD) \
   SPARE_FROZEN_TOP="--frozen $(ECO_TOP)/final.def" ARRIVAL_TOP_RUN=$(FIX_CHECK_RUN) \
   ARRIVAL_SLICE_RUN=$(SIGNOFF_RUNS)/rtu_slice_eco ARRIVALS=build/checks/eco_fix/arrivals POWER_NAME=eco-fix
-FIX_CHECKS := check-flat-timing clock-arrivals check-unit-pins check-spares-levels check-spares-unlisted scan-shift-top \
-  check-power
+FIX_CHECKS := check-flat-timing clock-arrivals check-slvt check-floorplan-final check-node-latency check-cells \
+  check-unit-pins check-spares-levels check-spares-unlisted scan-shift-top check-power
 FIX_STEPS := $(addsuffix -eco-fix,$(FIX_CHECKS)) scan-chain-gain-eco-fix
 SIGNOFF_STEPS += $(FIX_STEPS)
 
