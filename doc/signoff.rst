@@ -165,59 +165,6 @@ Without the record the check fails and says that the top is not stitched yet. Th
 top's routed one, or its stitched one before routing. ``make scan-shift-top-cut`` opens one link
 of a chain in a copy of that netlist and passes only if the shift then fails.
 
-ECO design
-~~~~~~~~~~
-
-The ECO design is the routed ECO top with the metal-only patch applied (``build/eco_fix/top``),
-beside the unchanged ECO slice. The patch's record ``eco/fix_top.tsv`` has one row for every pin
-that the patch changed, and the spares that it took into use are the instances named ``spare_*``
-in it. ``make signoff`` runs the checks below on the ECO design after its own sign-off run, with
-the updated kit's Liberty, the sign-off runs ``build/signoff/rtu_eco_fix`` and
-``build/signoff/rtu_slice_eco``, and outputs in ``build/checks/eco_fix/``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Make target
-     - Rule
-   * - ``check-flat-timing-eco-fix``
-     - As ``check-flat-timing``.
-   * - ``check-slvt-eco-fix``, ``check-floorplan-final-eco-fix``, ``check-node-latency-eco-fix``,
-       ``check-cells-eco-fix``
-     - As the checks of the same names. The floorplan and cell checks count the spares in use as
-       design cells.
-   * - ``clock-arrivals-eco-fix``
-     - Every slice copy's clock arrival is within 5 ps of its partner top registers at SS and FF
-       (``checks/clock_arrivals.tcl``).
-   * - ``check-unit-pins-eco-fix``
-     - As ``check-unit-pins``.
-   * - ``check-spares-levels-eco-fix``
-     - As ``check-spares-levels``, with the record. Each spare in use must be connected as the
-       record lists, and each pin of the record must have stood on its ``net_before`` in the ECO
-       top. Every other spare must still be tied and open, and every spare of the ECO top must
-       still be in its place. The largest distances with the spares in use left out are printed
-       beside the plan's, and are not enforced.
-   * - ``check-spares-unlisted-eco-fix``
-     - Leaves the record's first spare out of a copy of the record, and passes only if the spare
-       check then fails on that spare.
-   * - ``scan-shift-top-eco-fix``
-     - As ``scan-shift-top``, with the patched top's chain record.
-   * - ``scan-chain-gain-eco-fix``
-     - The patched top's chains gain exactly the spare flops that the record joins by their scan
-       input, keep every other flop in its order and hold at most 350 flops
-       (``checks/scan_chain_gain.py``). It prints the chain and the two neighbours of each new
-       link, which the top's scan shift then runs through.
-   * - ``check-power-eco-fix``
-     - The unit's cell power from the power steps of both sign-off runs
-       (``checks/power_figures.py``), and the top's register clock power.
-
-Flat timing, the clock arrivals, the unit view check, register clock power, the cell count and the
-floorplan check's count of chained flops set the spare cells apart by name. Given the record (``SPARE_RECORD``), they count the spares in use as design
-cells. The unit view check counts them in the same way on the third hand-off set,
-``build/handoff/fix`` (``make check-unit-liberty UNIT_CHECK_HANDOFF=fix``). To run these checks on another patched layout, set ``FIX_CHECK_TOP``,
-``FIX_CHECK_RUN`` and ``FIX_RECORD``.
-
 Running sign-off
 ----------------
 
@@ -270,6 +217,59 @@ You can point the flat timing check at other files with these variables:
      - ``build/signoff/rtu_slice/layout/final.v``
    * - ``FLAT_SLICE_PARASITICS``
      - ``build/signoff/rtu_slice/parasitics``
+
+Checks of the ECO design
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO design is the routed ECO top with the metal-only patch applied (``build/eco_fix/top``),
+beside the unchanged ECO slice. The patch's record ``eco/fix_top.tsv`` has one row for every pin
+that the patch changed, and the spares that it took into use are the instances named ``spare_*``
+in it. ``make signoff`` runs the checks below on the ECO design after its own sign-off run, with
+the updated kit's Liberty, the sign-off runs ``build/signoff/rtu_eco_fix`` and
+``build/signoff/rtu_slice_eco``, and outputs in ``build/checks/eco_fix/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Make target
+     - Rule
+   * - ``check-flat-timing-eco-fix``
+     - As ``check-flat-timing``.
+   * - ``check-slvt-eco-fix``, ``check-floorplan-final-eco-fix``, ``check-node-latency-eco-fix``,
+       ``check-cells-eco-fix``
+     - As the checks of the same names. The floorplan and cell checks count the spares in use as
+       design cells.
+   * - ``clock-arrivals-eco-fix``
+     - Every slice copy's clock arrival is within 5 ps of its partner top registers at SS and FF
+       (``checks/clock_arrivals.tcl``).
+   * - ``check-unit-pins-eco-fix``
+     - As ``check-unit-pins``.
+   * - ``check-spares-levels-eco-fix``
+     - As ``check-spares-levels``, with the record. Each spare in use must be connected as the
+       record lists, and each pin of the record must have stood on its ``net_before`` in the ECO
+       top. Every other spare must still be tied and open, and every spare of the ECO top must
+       still be in its place. The largest distances with the spares in use left out are printed
+       beside the plan's, and are not enforced.
+   * - ``check-spares-unlisted-eco-fix``
+     - Leaves the record's first spare out of a copy of the record, and passes only if the spare
+       check then fails on that spare.
+   * - ``scan-shift-top-eco-fix``
+     - As ``scan-shift-top``, with the patched top's chain record.
+   * - ``scan-chain-gain-eco-fix``
+     - The patched top's chains gain exactly the spare flops that the record joins by their scan
+       input, keep every other flop in its order and hold at most 350 flops
+       (``checks/scan_chain_gain.py``). It prints the chain and the two neighbours of each new
+       link, which the top's scan shift then runs through.
+   * - ``check-power-eco-fix``
+     - The unit's cell power from the power steps of both sign-off runs
+       (``checks/power_figures.py``), and the top's register clock power.
+
+Flat timing, the clock arrivals, the unit view check, register clock power, the cell count and the
+floorplan check's count of chained flops set the spare cells apart by name. Given the record (``SPARE_RECORD``), they count the spares in use as design
+cells. The unit view check counts them in the same way on the third hand-off set,
+``build/handoff/fix`` (``make check-unit-liberty UNIT_CHECK_HANDOFF=fix``). To run these checks on another patched layout, set ``FIX_CHECK_TOP``,
+``FIX_CHECK_RUN`` and ``FIX_RECORD``.
 
 Last run
 --------
