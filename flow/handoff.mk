@@ -121,3 +121,10 @@ check-unit-liberty-bad: check-unit-liberty
 	@grep -q '^unit liberty view .*: hold ray_in_valid .* OUT' $(UNIT_CHECK)/bad.log \
 	  || { echo "unit liberty bad: the check failed, but not on the hold of ray_in_valid"; exit 1; }
 	@echo "unit liberty bad: the check fails on the hold of ray_in_valid, as it must"
+
+# Unit view check of the ECO design's set
+# The set is timed with the updated kit, and the spares that its patch uses count as design cells. The record
+# is chosen by the set's folder, the last one of UNIT_HANDOFF in the check's environment.
+HANDOFF_KIT_LIB_fix ?= $(HANDOFF_KIT_LIB_eco)
+UNIT_CHECK_RECORD_fix = $(FIX_RECORD)
+unit_check_record = $(UNIT_CHECK_RECORD_$(notdir $(patsubst UNIT_HANDOFF=%,%,$(filter UNIT_HANDOFF=%,$(1)))))
