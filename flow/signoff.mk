@@ -20,12 +20,12 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE)
 FROZEN_CHECKS := check-flat-timing check-reset-outputs check-slvt check-floorplan-final check-node-latency check-cells \
   check-unit-pins check-spares-levels scan-shift-slice scan-shift-top
 ECO_CHECKS := check-banned-eco check-macros-eco $(addprefix eco-,$(FROZEN_CHECKS))
-CHECK_CASES := check-commands check-commands-bad check-cells-bad check-unit-pins-bad check-banned-frozen-fails kit-eco-bad \
+CHECK_CASES := check-base-identity-bad check-commands check-commands-bad check-cells-bad check-unit-pins-bad check-banned-frozen-fails kit-eco-bad \
   check-macros-bad check-spares-bad
 SIGNOFF_STEPS := build-slice build-top signoff-slice signoff-top $(FROZEN_CHECKS) \
-  build-eco signoff-slice-eco signoff-top-eco $(ECO_CHECKS) $(CHECK_CASES)
+  build-eco check-base-identity signoff-slice-eco signoff-top-eco $(ECO_CHECKS) $(CHECK_CASES)
 
-.PHONY: check-unit-pins check-unit-pins-bad derive-slice-input-delay signoff build-slice build-eco signoff-slice-eco signoff-top-eco check-banned-eco \
+.PHONY: check-base-identity check-base-identity-bad check-unit-pins check-unit-pins-bad derive-slice-input-delay signoff build-slice build-eco signoff-slice-eco signoff-top-eco check-banned-eco \
         check-macros-eco build-top signoff-slice signoff-top signoff-checks check-flat-timing \
         check-reset-outputs check-reset-outputs-bad check-slvt check-cells-bad check-commands check-commands-bad check-floorplan-final check-node-latency check-cells \
         scan-shift-top scan-shift-top-cut
@@ -63,6 +63,63 @@ signoff:
 	echo "listed misses:$${listed:- none}"; \
 	echo "failed steps:$${failed:- none}"; \
 	test -z "$$failed"
+
+# The base layouts against release 1.3's, by the record that checks/base_identity.py wrote from that release's
+# clean sign-off build. BASE_IDENTITY_BUILD names another build folder.
+BASE_IDENTITY_RECORD := flow/base_layouts.tsv
+BASE_IDENTITY_BUILD ?= build
+BASE_IDENTITY_LAYOUTS := slice/final.def slice/final.gds top/final.def top/final.gds eco/slice/final.def \
+  eco/slice/final.gds eco/top/final.def eco/top/final.gds
+
+check-base-identity:
+	python3 checks/base_identity.py check $(BASE_IDENTITY_RECORD) $(BASE_IDENTITY_BUILD)
+
+# The check must fail on a GDS with one changed byte and on a missing DEF, and pass a GDS that differs in its
+# dates alone. Each case is a folder of links to the build's layouts with one of them replaced.
+BASE_IDENTITY_BAD := $(CHECKS)/base_identity_bad
+define base_identity_case
+rm -rf $(BASE_IDENTITY_BAD)/$(1); \
+for layout in $(BASE_IDENTITY_LAYOUTS); do \
+  mkdir -p $(BASE_IDENTITY_BAD)/$(1)/$$(dirname $$layout); \
+  ln -s $$(realpath $(BASE_IDENTITY_BUILD)/$$layout) $(BASE_IDENTITY_BAD)/$(1)/$$layout || exit 1; \
+done
+endef
+
+check-base-identity-bad:
+	@mkdir -p $(BASE_IDENTITY_BAD)
+	@$(call base_identity_case,byte)
+	@rm $(BASE_IDENTITY_BAD)/byte/slice/final.gds
+	python3 checks/base_identity.py bad-copy $(BASE_IDENTITY_BUILD)/slice/final.gds \
+	  $(BASE_IDENTITY_BAD)/byte/slice/final.gds --change byte
+	@if python3 checks/base_identity.py check $(BASE_IDENTITY_RECORD) $(BASE_IDENTITY_BAD)/byte \
+	    > $(BASE_IDENTITY_BAD)/byte.log; then \
+	  cat $(BASE_IDENTITY_BAD)/byte.log; echo "base identity bad: the changed byte passed"; exit 1; \
+	fi
+	@grep -E 'DIFFERS|FAIL' $(BASE_IDENTITY_BAD)/byte.log
+	@grep -q 'byte/slice/final.gds DIFFERS' $(BASE_IDENTITY_BAD)/byte.log \
+	  || { echo "base identity bad: the check failed, but not on the changed GDS"; exit 1; }
+	@echo "base identity bad: the changed byte fails, as it must"
+
+	@$(call base_identity_case,missing)
+	@rm $(BASE_IDENTITY_BAD)/missing/top/final.def
+	@if python3 checks/base_identity.py check $(BASE_IDENTITY_RECORD) $(BASE_IDENTITY_BAD)/missing \
+	    > $(BASE_IDENTITY_BAD)/missing.log; then \
+	  cat $(BASE_IDENTITY_BAD)/missing.log; echo "base identity bad: the missing DEF passed"; exit 1; \
+	fi
+	@grep -E ' missing$$|FAIL' $(BASE_IDENTITY_BAD)/missing.log
+	@grep -q 'missing/top/final.def missing' $(BASE_IDENTITY_BAD)/missing.log \
+	  || { echo "base identity bad: the check failed, but not on the missing DEF"; exit 1; }
+	@echo "base identity bad: the missing DEF fails, as it must"
+
+	@$(call base_identity_case,date)
+	@rm $(BASE_IDENTITY_BAD)/date/eco/slice/final.gds
+	python3 checks/base_identity.py bad-copy $(BASE_IDENTITY_BUILD)/eco/slice/final.gds \
+	  $(BASE_IDENTITY_BAD)/date/eco/slice/final.gds --change date
+	@python3 checks/base_identity.py check $(BASE_IDENTITY_RECORD) $(BASE_IDENTITY_BAD)/date \
+	  > $(BASE_IDENTITY_BAD)/date.log || { cat $(BASE_IDENTITY_BAD)/date.log; echo "base identity bad: a date alone failed"; exit 1; }
+	@grep -E 'dates|PASS' $(BASE_IDENTITY_BAD)/date.log
+	@echo "base identity bad: the GDS dates alone pass, as they must"
+	rm -rf $(BASE_IDENTITY_BAD)/byte/slice/final.gds $(BASE_IDENTITY_BAD)/date/eco/slice/final.gds
 
 # the project's own checks alone, on what the last sign-off left in build/signoff
 signoff-checks:
