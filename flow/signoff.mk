@@ -23,9 +23,9 @@ ECO_CHECKS := check-banned-eco check-macros-eco $(addprefix eco-,$(FROZEN_CHECKS
 CHECK_CASES := check-base-identity-bad check-commands check-commands-bad check-cells-bad check-unit-pins-bad check-banned-frozen-fails kit-eco-bad \
   check-macros-bad check-spares-bad
 SIGNOFF_STEPS := build-slice build-top signoff-slice signoff-top $(FROZEN_CHECKS) \
-  build-eco check-base-identity signoff-slice-eco signoff-top-eco $(ECO_CHECKS) $(CHECK_CASES)
+  build-eco check-base-identity signoff-slice-eco signoff-top-eco $(ECO_CHECKS) build-eco-fix signoff-eco-fix $(CHECK_CASES)
 
-.PHONY: check-base-identity check-base-identity-bad check-unit-pins check-unit-pins-bad derive-slice-input-delay signoff build-slice build-eco signoff-slice-eco signoff-top-eco check-banned-eco \
+.PHONY: build-eco-fix signoff-eco-fix check-base-identity check-base-identity-bad check-unit-pins check-unit-pins-bad derive-slice-input-delay signoff build-slice build-eco signoff-slice-eco signoff-top-eco check-banned-eco \
         check-macros-eco build-top signoff-slice signoff-top signoff-checks check-flat-timing \
         check-reset-outputs check-reset-outputs-bad check-slvt check-cells-bad check-commands check-commands-bad check-floorplan-final check-node-latency check-cells \
         scan-shift-top scan-shift-top-cut
@@ -56,7 +56,7 @@ signoff:
 	    echo "== $$step: FAILED in $$((SECONDS - start)) s"; failed="$$failed $$step"; \
 	  fi; \
 	done; \
-	for name in rtu_slice rtu rtu_slice_eco rtu_eco; do \
+	for name in rtu_slice rtu rtu_slice_eco rtu_eco rtu_eco_fix; do \
 	  echo "sign-off $$name: $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
 	    $(SIGNOFF_RUNS)/$$name/report.json 2>/dev/null || echo 'no report')"; \
 	done; \
@@ -152,6 +152,16 @@ signoff-slice-eco:
 signoff-top-eco:
 	@mkdir -p $(CHECKS)
 	set -o pipefail; signoff run signoff/rtu_eco.toml -j $(SIGNOFF_CORES) 2>&1 | tee $(CHECKS)/signoff_rtu_eco.log
+
+# the ECO design: its patched netlist and patched top, with the ECO slice unchanged
+build-eco-fix:
+	$(SIGNOFF_MAKE) eco-fix-synth eco-fix
+
+# The ECO design's sign-off takes the lock that keeps top-level runs one at a time.
+signoff-eco-fix:
+	@mkdir -p $(CHECKS)
+	set -o pipefail; flock /var/cache/botein-signoff.lock signoff run signoff/rtu_eco_fix.toml -j $(SIGNOFF_CORES) \
+	  --out $(SIGNOFF_RUNS)/rtu_eco_fix 2>&1 | tee $(CHECKS)/signoff_rtu_eco_fix.log
 
 # The frozen design's checks again on the ECO's layouts and sign-off runs, with the updated kit.
 ECO_CHECK_VARIABLES = CHECKED_SLICE=$(ECO_SLICE) CHECKED_TOP=$(ECO_TOP) SLICE_RUN=$(SIGNOFF_RUNS)/rtu_slice_eco \
