@@ -653,9 +653,10 @@ change. Both files are in each level's build folder. A shift through every chain
 Hand-off views
 --------------
 
-The unit is handed over as two sets of views, one of the frozen design and one after the ECO onto
-the late kit update. ``make handoff`` writes them to ``build/handoff/frozen/`` and
-``build/handoff/eco/``, each with the views below for both levels.
+The unit is handed over as three sets of views: the frozen design, its ECO onto the late kit
+update, and release 1.4's ECO design, which is the ECO with the metal-only patch for
+``ERROR_STATUS[2]``. ``make handoff`` writes them to ``build/handoff/frozen/``,
+``build/handoff/eco/`` and ``build/handoff/fix/``, each with the views below for both levels.
 
 ``make handoff`` ran on the build of the candidate 2f6a4ec as handoff-2b (``runs/handoff-2.rst``),
 not on the final top, whose recovery kept more slack: both sets passed, with 25 files each, and the unit's SS view lay within 3.8 ps of flat timing on every
@@ -677,6 +678,10 @@ their ECO runs judged.
      - yes, with the slice's GDS in its eight instances
      - The routed database, merged with the kit's cell layouts. The SRAM macros have no layout in
        the kit and stay empty cells, so you merge their layouts.
+   * - DEF
+     - yes
+     - yes, with the slices as placed blocks
+     - The routed database's final DEF.
    * - Netlist
      - yes
      - yes, module ``rtu`` only
@@ -713,9 +718,9 @@ the clock driver into every arc. The constraints read the port-budget procedures
 installation (``/opt/signoff/sdc.tcl``), so you need that file, or you replace the lines that
 source it and set the budgets' reference with your own clock reference.
 
-``make handoff`` runs ``make handoff-frozen`` and then ``make handoff-eco``. The frozen set reads
-``build/slice`` and ``build/top`` with the installed kit. The ECO set reads ``build/eco/slice`` and
-``build/eco/top`` with the updated kit in ``build/kit_eco``, whose Liberty, extraction rules and
+``make handoff`` runs ``make handoff-frozen``, ``make handoff-eco`` and ``make handoff-fix``. The
+frozen set reads ``build/slice`` and ``build/top`` with the installed kit. The ECO set reads
+``build/eco/slice`` and ``build/eco/top`` with the updated kit in ``build/kit_eco``, whose Liberty, extraction rules and
 layer RC the layout scripts take through ``KIT_LIB_DIR``, ``KIT_RULES`` and ``KIT_RC``. Each level
 folder must hold ``final.gds``, ``final.v``, ``final.def`` and ``final.odb``. A target stops and names
 every missing input, and it stops on a GDS that was not streamed from its level's DEF. Neither
@@ -725,12 +730,21 @@ same corner. Each set has a ``README.txt`` that lists its views, corners and con
 the figures that rest on the SRAM models as estimates, because the timing view writer takes no
 comment of its own.
 
+``make handoff-fix`` writes the ECO design's set from the patched top in ``build/eco_fix/top`` and
+the slice ECO in ``build/eco/slice``, with the updated kit. The patch joins spare cells inside the
+top and reroutes the nets that it touches, so the set reissues the top's GDS, DEF, netlist, SPEF
+and Liberty views. The unit's pins, outline and LEF abstract are unchanged from the ECO set,
+because sign-off's frozen check holds the ports, pin shapes, pin order and outline of the ECO top,
+and the slice's views are those of the ECO set. The target stops unless the patched top's GDS
+record (``gds.sha``) names the top's ``final.def`` as it stands.
+
 The unit's abstract obstructs every layer that the unit uses, M1 to M9, over its whole outline.
 Its timing view leaves out the path exceptions that name ``-to`` points, so it is tighter than the
 unit on the paths between ``clk`` and ``reg_clk``.
 
-``make check-unit-liberty`` times the unit's SS view against flat timing of the routed unit, read
-from the frozen set with every slice copy and its own parasitics. Both sides read the functional
+``make check-unit-liberty`` times the unit's SS view of each set against flat timing of the
+routed unit, read from the same set with every slice copy and its own parasitics (``make
+check-unit-liberty-frozen``, ``-eco`` and ``-fix`` check one set). Both sides read the functional
 constraints with their port drivers and derates, and each tested port's delay is set to 0 against
 its clock. The check compares the slack of each port's worst path, late and early, and passes
 within 5 ps. That is half the hold uncertainty, while the faults that it looks for cost tens of

@@ -1,4 +1,4 @@
-# Hand-off views of both levels, for the frozen design and for its ECO
+# Hand-off views of both levels, for the frozen design, its ECO and the ECO design
 
 include tools/handoff.mk
 
@@ -22,16 +22,28 @@ HANDOFF_KIT_RULES_eco := $(KIT_ECO)/rcx_patterns.rules
 HANDOFF_KIT_FILES_eco := $(HANDOFF_KIT_LIB_eco) $(HANDOFF_KIT_RULES_eco) $(KIT_ECO)/setRC.tcl
 HANDOFF_KIT_eco := KIT_LIB_DIR=$(HANDOFF_KIT_LIB_eco) KIT_RULES=$(HANDOFF_KIT_RULES_eco) KIT_RC=$(KIT_ECO)/setRC.tcl
 
+# The ECO design is the patched ECO top around the ECO slice, which the patch leaves as it is.
+HANDOFF_SLICE_fix := build/eco/slice
+HANDOFF_TOP_fix ?= build/eco_fix/top
+HANDOFF_KIT_LIB_fix := $(HANDOFF_KIT_LIB_eco)
+HANDOFF_KIT_RULES_fix := $(HANDOFF_KIT_RULES_eco)
+HANDOFF_KIT_FILES_fix := $(HANDOFF_KIT_FILES_eco)
+HANDOFF_KIT_fix := $(HANDOFF_KIT_eco)
+
+# Levels whose GDS stage must have left its record. The patched top's GDS is judged by it alone.
+HANDOFF_GDS_RECORDED_fix := $(HANDOFF_TOP_fix)
+
 HANDOFF_LEVEL_FILES := final.gds final.v final.def final.odb
 HANDOFF_SDC := constraints/rtu_slice.sdc constraints/rtu_slice.func.sdc constraints/rtu_slice.shift.sdc \
   constraints/rtu.sdc constraints/rtu.func.sdc constraints/rtu.shift.sdc
 
-.PHONY: handoff handoff-frozen handoff-eco check-unit-liberty check-unit-liberty-bad
+.PHONY: handoff handoff-frozen handoff-eco handoff-fix check-unit-liberty check-unit-liberty-frozen \
+  check-unit-liberty-eco check-unit-liberty-fix check-unit-liberty-bad
 
-handoff: handoff-frozen handoff-eco
+handoff: handoff-frozen handoff-eco handoff-fix
 
-# The ECO's databases and kit are written elsewhere, and handoff-eco only reads them.
-handoff-frozen handoff-eco: handoff-%:
+# The ECOs' databases and kit are written elsewhere, and handoff-eco and handoff-fix only read them.
+handoff-frozen handoff-eco handoff-fix: handoff-%:
 	@echo "handoff $*: slice $(HANDOFF_SLICE_$*), top $(HANDOFF_TOP_$*), Liberty $(HANDOFF_KIT_LIB_$*)"
 
 # Stop on a missing input.
@@ -48,6 +60,8 @@ handoff-frozen handoff-eco: handoff-%:
 	  if [ -f $$level/gds.sha ]; then \
 	    grep -q "^$$(sha256sum < $$level/final.def | cut -d' ' -f1)  .*final.def$$" $$level/gds.sha \
 	      || { echo "handoff $*: FAIL, $$level/final.gds was not streamed from $$level/final.def"; exit 1; }; \
+	  elif case " $(HANDOFF_GDS_RECORDED_$*) " in *" $$level "*) true;; *) false;; esac; then \
+	    echo "handoff $*: FAIL, $$level/gds.sha does not exist"; exit 1; \
 	  elif [ $$level/final.def -nt $$level/final.gds ]; then \
 	    echo "handoff $*: FAIL, $$level/final.gds is older than $$level/final.def"; exit 1; \
 	  fi; \
@@ -73,6 +87,8 @@ handoff-frozen handoff-eco: handoff-%:
 # Copy the layouts, netlists and constraints.
 	cp $(HANDOFF_SLICE_$*)/final.gds $(HANDOFF)/$*/rtu_slice.gds
 	cp $(HANDOFF_TOP_$*)/final.gds $(HANDOFF)/$*/rtu.gds
+	cp $(HANDOFF_SLICE_$*)/final.def $(HANDOFF)/$*/rtu_slice.def
+	cp $(HANDOFF_TOP_$*)/final.def $(HANDOFF)/$*/rtu.def
 	cp $(HANDOFF_SLICE_$*)/final.v $(HANDOFF)/$*/rtu_slice.v
 	cp $(HANDOFF_TOP_$*)/final.v $(HANDOFF)/$*/rtu.v
 	cp $(HANDOFF_SDC) $(HANDOFF)/$*/
@@ -82,7 +98,7 @@ handoff-frozen handoff-eco: handoff-%:
 
 # Stop where a corner or a file is missing.
 	@missing=; \
-	for file in rtu_slice.gds rtu.gds rtu_slice.v rtu.v rtu_slice.lef rtu.lef README.txt $(notdir $(HANDOFF_SDC)) \
+	for file in rtu_slice.gds rtu.gds rtu_slice.def rtu.def rtu_slice.v rtu.v rtu_slice.lef rtu.lef README.txt $(notdir $(HANDOFF_SDC)) \
 	    $(foreach corner,$(HANDOFF_CORNERS),rtu_slice_$(corner).lib rtu_$(corner).lib rtu_slice_$(corner).spef \
 	      rtu_$(corner).spef); do \
 	  test -s $(HANDOFF)/$*/$$file || missing="$$missing $$file"; \
@@ -90,30 +106,34 @@ handoff-frozen handoff-eco: handoff-%:
 	if [ -n "$$missing" ]; then echo "handoff $*: FAIL, not written:$$missing"; exit 1; fi
 	@echo "handoff $*: PASS, $$(ls $(HANDOFF)/$* | wc -l) files in $(HANDOFF)/$*"
 
-# Time the unit's slow view against flat timing of the routed unit with every slice copy.
-UNIT_CHECK_HANDOFF ?= frozen
-UNIT_CHECK := $(HANDOFF_WORK)/unit_liberty
+# Time each set's slow view of the unit against flat timing of the routed unit with every slice copy.
+UNIT_CHECK_SETS ?= frozen eco fix
 UNIT_CHECK_CORNER := SS
-UNIT_CHECK_INPUTS = UNIT_CORNER=$(UNIT_CHECK_CORNER) UNIT_HANDOFF=$(HANDOFF)/$(UNIT_CHECK_HANDOFF) \
-  UNIT_KIT_LIB_DIR=$(HANDOFF_KIT_LIB_$(UNIT_CHECK_HANDOFF)) UNIT_FIGURES=$(UNIT_CHECK)/flat_$(UNIT_CHECK_CORNER).txt
+unit_check_dir = $(HANDOFF_WORK)/unit_liberty/$(1)
+unit_check_inputs = UNIT_CORNER=$(UNIT_CHECK_CORNER) UNIT_HANDOFF=$(HANDOFF)/$(1) \
+  UNIT_KIT_LIB_DIR=$(HANDOFF_KIT_LIB_$(1)) UNIT_FIGURES=$(call unit_check_dir,$(1))/flat_$(UNIT_CHECK_CORNER).txt
 
-check-unit-liberty:
-	@mkdir -p $(UNIT_CHECK)
-	@echo "unit liberty: $(HANDOFF)/$(UNIT_CHECK_HANDOFF)/rtu_$(UNIT_CHECK_CORNER).lib against flat timing"
-	@$(call unit_liberty,flat,$(UNIT_CHECK)/flat.log,$(UNIT_CHECK_INPUTS) \
-	  UNIT_LIBERTY=$(HANDOFF)/$(UNIT_CHECK_HANDOFF)/rtu_$(UNIT_CHECK_CORNER).lib) \
-	  || { grep '^unit liberty' $(UNIT_CHECK)/flat.log || tail -5 $(UNIT_CHECK)/flat.log; exit 1; }
-	@grep '^unit liberty' $(UNIT_CHECK)/flat.log
-	@$(call unit_liberty,view,$(UNIT_CHECK)/view.log,$(UNIT_CHECK_INPUTS) \
-	  UNIT_LIBERTY=$(HANDOFF)/$(UNIT_CHECK_HANDOFF)/rtu_$(UNIT_CHECK_CORNER).lib) \
-	  || { grep '^unit liberty' $(UNIT_CHECK)/view.log || tail -5 $(UNIT_CHECK)/view.log; exit 1; }
-	@grep '^unit liberty' $(UNIT_CHECK)/view.log
+check-unit-liberty: $(addprefix check-unit-liberty-,$(UNIT_CHECK_SETS))
+
+check-unit-liberty-frozen check-unit-liberty-eco check-unit-liberty-fix: check-unit-liberty-%:
+	@mkdir -p $(call unit_check_dir,$*)
+	@echo "unit liberty: $(HANDOFF)/$*/rtu_$(UNIT_CHECK_CORNER).lib against flat timing"
+	@$(call unit_liberty,flat,$(call unit_check_dir,$*)/flat.log,$(call unit_check_inputs,$*) \
+	  UNIT_LIBERTY=$(HANDOFF)/$*/rtu_$(UNIT_CHECK_CORNER).lib) \
+	  || { grep '^unit liberty' $(call unit_check_dir,$*)/flat.log || tail -5 $(call unit_check_dir,$*)/flat.log; exit 1; }
+	@grep '^unit liberty' $(call unit_check_dir,$*)/flat.log
+	@$(call unit_liberty,view,$(call unit_check_dir,$*)/view.log,$(call unit_check_inputs,$*) \
+	  UNIT_LIBERTY=$(HANDOFF)/$*/rtu_$(UNIT_CHECK_CORNER).lib) \
+	  || { grep '^unit liberty' $(call unit_check_dir,$*)/view.log || tail -5 $(call unit_check_dir,$*)/view.log; exit 1; }
+	@grep '^unit liberty' $(call unit_check_dir,$*)/view.log
 
 # The check must fail on a copy of the view whose hold arc at ray_in_valid is scaled by 1.5.
-check-unit-liberty-bad: check-unit-liberty
+UNIT_CHECK_HANDOFF ?= frozen
+UNIT_CHECK := $(call unit_check_dir,$(UNIT_CHECK_HANDOFF))
+check-unit-liberty-bad: check-unit-liberty-$(UNIT_CHECK_HANDOFF)
 	tclsh tests/unit_liberty/scale_arc.tcl $(HANDOFF)/$(UNIT_CHECK_HANDOFF)/rtu_$(UNIT_CHECK_CORNER).lib \
 	  ray_in_valid hold_rising 1.5 $(UNIT_CHECK)/bad_$(UNIT_CHECK_CORNER).lib
-	@if $(call unit_liberty,view,$(UNIT_CHECK)/bad.log,$(UNIT_CHECK_INPUTS) \
+	@if $(call unit_liberty,view,$(UNIT_CHECK)/bad.log,$(call unit_check_inputs,$(UNIT_CHECK_HANDOFF)) \
 	    UNIT_LIBERTY=$(UNIT_CHECK)/bad_$(UNIT_CHECK_CORNER).lib); then \
 	  grep '^unit liberty' $(UNIT_CHECK)/bad.log; echo "unit liberty bad: the check passed a scaled arc"; exit 1; \
 	fi
