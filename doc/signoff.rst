@@ -6,9 +6,39 @@ eight times in the top as ``u_slice_0`` to ``u_slice_7``, and the top (``rtu``) 
 as blocks. The installed ``signoff`` command is the project's sign-off. It reads
 ``signoff/rtu_slice.toml`` and ``signoff/rtu.toml``, which include the locked limits of each
 level. The late kit update is taken by ECO with its own configurations,
-``signoff/rtu_slice_eco.toml`` and ``signoff/rtu_eco.toml``. The design is signed off when one
-``make signoff`` run gives SIGNOFF PASS for all four configurations and every check of the
-project's own passes on the frozen design and on the ECO.
+``signoff/rtu_slice_eco.toml`` and ``signoff/rtu_eco.toml``. Release 1.4 adds the ECO design,
+the ECO top with the metal-only patch for ``ERROR_STATUS[2]``, which has a configuration of its
+own. The design is signed off when one ``make signoff`` run gives SIGNOFF PASS for all five
+configurations and every check of the project's own passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 28 28
+
+   * - Configuration
+     - Design
+     - Layout
+     - Reference netlist
+   * - ``signoff/rtu_slice.toml``
+     - frozen slice
+     - ``build/slice``
+     - ``build/synth/rtu_slice.v``
+   * - ``signoff/rtu.toml``
+     - frozen top
+     - ``build/top``
+     - ``build/synth/rtu.v``
+   * - ``signoff/rtu_slice_eco.toml``
+     - slice ECO
+     - ``build/eco/slice``
+     - ``build/eco/synth/rtu_slice.v``
+   * - ``signoff/rtu_eco.toml``
+     - top ECO
+     - ``build/eco/top``
+     - ``build/eco/synth/rtu.v``
+   * - ``signoff/rtu_eco_fix.toml``
+     - ECO design
+     - ``build/eco_fix/top``, with the slice ECO
+     - ``build/eco_fix/synth/rtu.v``
 
 What the command checks
 -----------------------
@@ -165,6 +195,49 @@ Without the record the check fails and says that the top is not stitched yet. Th
 top's routed one, or its stitched one before routing. ``make scan-shift-top-cut`` opens one link
 of a chain in a copy of that netlist and passes only if the shift then fails.
 
+The ECO design and its base
+---------------------------
+
+The four base configurations, their RTL in ``rtl/`` and the flow that builds them are release
+1.3's, so their verdicts are rerun at release 1.4 on layouts equal to release 1.3's. The ECO
+design is judged against those base layouts. Its configuration includes the same locked limits
+and kit update as ``signoff/rtu_eco.toml`` and differs from it in these keys:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Key
+     - Value
+   * - ``design``
+     - ``designs/rtu_eco_fix.json``, which names the patched RTL and testbench in
+       ``build/eco_fix/rtl`` and ``build/eco_fix/tb``
+   * - ``files.synth``
+     - ``build/eco_fix/synth/rtu.v``, the patched RTL synthesized and remapped to the updated
+       kit as the ECO's reference is, and proved equal to the patched RTL
+   * - ``files.def``, ``files.gds``
+     - ``build/eco_fix/top/final.def`` and ``final.gds``
+   * - ``[frozen]``
+     - start ``build/eco/top/final.def``; keeps ``base_layers``, ``ports``, ``pins``,
+       ``pin_order`` and ``outline``
+   * - ``[[macro]] rtu_slice``
+     - the slice ECO in ``build/eco/slice``, which the patch leaves unchanged
+
+The ``[frozen]`` table makes the patch metal-only in sign-off's own terms: every cell and
+filler of the ECO top must stand in the same place with the same master, and the ports, pin
+shapes, pin order and outline must not change. You can judge another layout with ``-D
+fix_top=FOLDER`` and ``-D fix_synth=NETLIST``.
+
+``make check-base-identity`` holds the eight base layouts (the final DEF and GDS of the slice,
+the top, the slice ECO and the top ECO) to the sha256 sums of release 1.3's clean sign-off
+build, signoff-make-6 of commit e6e5fe0, recorded in ``flow/base_layouts.tsv``. A layout that
+differs or is missing fails the check. The GDS merge writes no dates (every BGNLIB and BGNSTR
+date is zero), and two writes of the same slice a minute apart were equal byte for byte. The
+check still compares each GDS with the dates of its BGNLIB and BGNSTR records set to zero, so
+that a date alone is reported but does not fail it. ``make check-base-identity-bad`` must fail
+on a copy with one changed GDS byte and on a missing DEF, and must pass a copy whose dates alone
+are set. The sums and the runs that showed this are in base-identity-1.
+
 Running sign-off
 ----------------
 
@@ -187,16 +260,20 @@ any step failed:
    its output in ``build/checks/signoff_NAME.log``.
 #. The checks in the table above, on the frozen design.
 #. ``build-eco`` applies the late kit update and runs the ECO of both levels (``make eco``).
+#. ``check-base-identity`` compares the base layouts with release 1.3's.
 #. ``signoff-slice-eco`` and ``signoff-top-eco`` run ``signoff/rtu_slice_eco.toml`` and
    ``signoff/rtu_eco.toml``.
 #. ``check-banned-eco`` and ``check-macros-eco``, then the checks in the table above again, on the
    ECO layouts and the ECO sign-off runs with the updated kit's Liberty (targets ``eco-check-*``
    and ``eco-scan-shift-*``, outputs in ``build/checks/eco/``).
-#. The failing cases, each of which must fail on its bad input: ``check-commands-bad``,
-   ``check-cells-bad``, ``check-banned-frozen-fails``, ``kit-eco-bad``, ``check-macros-bad`` and
-   ``check-spares-bad``, after ``check-commands`` itself.
+#. ``build-eco-fix`` writes the ECO design's reference netlist and its patched top
+   (``make eco-fix-synth eco-fix``), and ``signoff-eco-fix`` runs ``signoff/rtu_eco_fix.toml``
+   into ``build/signoff/rtu_eco_fix``, under the lock that keeps top-level runs one at a time.
+#. The failing cases, each of which must fail on its bad input: ``check-base-identity-bad``,
+   ``check-commands-bad``, ``check-cells-bad``, ``check-banned-frozen-fails``, ``kit-eco-bad``,
+   ``check-macros-bad`` and ``check-spares-bad``, after ``check-commands`` itself.
 
-At the end it prints the verdict of each of the four configurations from
+At the end it prints the verdict of each of the five configurations from
 ``build/signoff/NAME/report.json`` and the steps that failed. A whole sign-off of a level takes 15 minutes or more, so start it in the
 background. To run the checks alone on what the last sign-off left, use ``make signoff-checks``,
 and to run one check, use its target. The flat timing check takes about a minute.
