@@ -269,6 +269,8 @@ any step failed:
 #. ``build-eco-fix`` writes the ECO design's reference netlist and its patched top
    (``make eco-fix-synth eco-fix``), and ``signoff-eco-fix`` runs ``signoff/rtu_eco_fix.toml``
    into ``build/signoff/rtu_eco_fix``, under the lock that keeps top-level runs one at a time.
+   When you run the whole ``make signoff`` under that lock, the step goes ahead under it instead
+   of waiting for it (``flow/top_lock.sh``).
 #. The failing cases, each of which must fail on its bad input: ``check-base-identity-bad``,
    ``check-commands-bad``, ``check-cells-bad``, ``check-banned-frozen-fails``, ``kit-eco-bad``,
    ``check-macros-bad`` and ``check-spares-bad``, after ``check-commands`` itself.

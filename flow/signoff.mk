@@ -157,10 +157,12 @@ signoff-top-eco:
 build-eco-fix:
 	$(SIGNOFF_MAKE) eco-fix-synth eco-fix
 
-# The ECO design's sign-off takes the lock that keeps top-level runs one at a time.
+# The ECO design's sign-off takes the lock that keeps top-level runs one at a time, unless this make already
+# runs under it.
+SIGNOFF_LOCK ?= /var/cache/botein-signoff.lock
 signoff-eco-fix:
 	@mkdir -p $(CHECKS)
-	set -o pipefail; flock /var/cache/botein-signoff.lock signoff run signoff/rtu_eco_fix.toml -j $(SIGNOFF_CORES) \
+	set -o pipefail; flow/top_lock.sh $(SIGNOFF_LOCK) signoff run signoff/rtu_eco_fix.toml -j $(SIGNOFF_CORES) \
 	  --out $(SIGNOFF_RUNS)/rtu_eco_fix 2>&1 | tee $(CHECKS)/signoff_rtu_eco_fix.log
 
 # The frozen design's checks again on the ECO's layouts and sign-off runs, with the updated kit.
