@@ -165,3 +165,4 @@ signoff-make-6,rtu_eco,make signoff of e6e5fe0 (SIGNOFF PASS; flat +25.0 setup +
 handoff-4,rtu,make handoff and make check-unit-liberty on signoff-make-6's build (both sets PASS; every arc within 1.52 ps),,,,,,,,
 measure-7,rtu,unit cell power 64.45 and 64.91 mW; clock arrivals frozen -3.0/+3.0 ps and ECO -3.5/+3.7 ps,,,,,,,,
 base-identity-1,rtu,base layouts of signoff-make-6 recorded (8 DEF and GDS; GDS dates all zero; check passes on the kept and integration builds),,,,,,,,
+fix-config-1,rtu,ECO design configuration and hand-off set on metal-trial-2's top (frozen 5 of 5 with 0 changes; unit view within 1.52 ps),44.6,0.0,11.9,,,,,
