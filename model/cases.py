@@ -362,7 +362,9 @@ def deep_order():
         return (low, high), (8, 9)
 
     tree = double_comb(20, comb_a, comb_b, side_leaves, refs)
-    positions = list(range(1, 9)) + list(range(8, 16))
+
+    # four copies of both batches, so that every slice takes one
+    positions = (list(range(1, 9)) + list(range(8, 16))) * 4
     rays = line_rays(positions, make_tags(len(positions), 31))
     return Case("deep_order", tree, rays, batch_size=8, node_lead=0, summary=(
         "Stack depth under the overlapped order. Two combs of 20 levels hang under the "
@@ -370,8 +372,10 @@ def deep_order():
         "overlapped order walks both combs at once and pushes one side node a span, so the "
         "stack would reach its limit without the deep-stack rule. The other seven rays of a "
         "batch follow one comb only, so spans of eight rays and spans of one ray alternate, "
-        "which exercises the pop timing of a one-ray span. Batch 1 holds positions 1 to 8 "
-        "and batch 2 positions 8 to 15. NODE_LEAD is 0."))
+        "which exercises the pop timing of a one-ray span. Odd batches hold positions 1 to 8 "
+        "and even batches positions 8 to 15. The two batches are sent four times with their "
+        "own tags, eight batches in all, and each batch is still traversing when the next "
+        "one closes, so every slice takes one and fills its stack. NODE_LEAD is 0."))
 
 
 # tmax_timing

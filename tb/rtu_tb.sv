@@ -1571,6 +1571,64 @@ module rtu_tb;
     check_registers("r2_pressure again");
   endtask
 
+  // Hold the node cache's answers until it owes all eight requests, then answer one. Each step
+  // adds one request, so the eight outstanding requests stand at successive request counts.
+  task automatic answer_one_at_a_time(input int steps);
+    longint unsigned start;
+    for (int step = 0; step < steps; step++) begin
+      node_cache.answers_left = 0;
+      start = cycle;
+      while (node_cache.owed() < 8) begin
+        @(posedge clk);
+        if (cycle - start > 4000) begin
+          fail($sformatf("answers held: the node cache owes %0d requests after %0d cycles, not 8",
+                         node_cache.owed(), cycle - start));
+          node_cache.answers_left = -1;
+          return;
+        end
+      end
+      repeat (4)
+        @(posedge clk);
+      node_cache.answers_left = 1;
+      while (node_cache.answers_left != 0)
+        @(posedge clk);
+    end
+    node_cache.answers_left = -1;
+    note($sformatf("eight requests owed at %0d successive request counts", steps));
+  endtask
+
+  // Send one deep batch to every slice. Once all eight traverse, answer the node requests one at
+  // a time while eight are outstanding.
+  task automatic test_deep_order();
+    int slices;
+    load_case(case_name);
+    power_on();
+    program_case();
+    set_enable(1);
+    if (leaf_override >= 0)
+      leaf_ready_percent = leaf_override;
+    start_episode(ray_count, '0);
+    start_source(ray_count);
+    fork
+      begin
+        while (accepted_rays < ray_count)
+          @(posedge clk);
+        answer_one_at_a_time(8);
+      end
+      finish_episode(case_name, kill_modulus == 0);
+    join
+    leaf_ready_percent = 100;
+    check_registers(case_name);
+
+    // check that the batches reached every slice
+    slices = 0;
+    for (int b = 0; b < episode_batches; b++)
+      if (batch_slice[b] >= 0)
+        slices |= 1 << batch_slice[b];
+    if (episode_batches >= 8 && slices != 8'hFF)
+      fail($sformatf("the case's batches reached slices %08b, not all eight", slices[7:0]));
+  endtask
+
   task automatic test_tmax();
     int count;
     int kill_slots [$];
@@ -2242,6 +2300,7 @@ module rtu_tb;
       "reset_reg": test_reset_reg();
       "reset_both": test_reset_both();
       "r2_deep": test_overflow();
+      "deep_order": test_deep_order();
       default: test_directed(test_name);
     endcase
 

@@ -34,6 +34,7 @@ module rtu_tb_node_cache
   int ready_percent = 100;
   bit stale_hold = 0;
   bit hold = 0;
+  int answers_left = -1;
 
   // tallies since the last clear
   int requests = 0;
@@ -113,6 +114,7 @@ module rtu_tb_node_cache
     request_t entry;
     int extra;
     bit present;
+    bit taken;
 
     cycle <= cycle + 1;
 
@@ -146,8 +148,11 @@ module rtu_tb_node_cache
     held_address <= node_req_addr;
 
     // retire a taken response
-    if (armed && node_rsp_valid && node_rsp_ready === 1'b1) begin
+    taken = armed && node_rsp_valid && node_rsp_ready === 1'b1;
+    if (taken) begin
       entry = queue.pop_front();
+      if (answers_left > 0)
+        answers_left--;
       responses++;
       if (entry.stale)
         stale_responses++;
@@ -156,9 +161,11 @@ module rtu_tb_node_cache
     end
 
     // present the oldest response once due
+    // A response already offered stays offered when the answer count runs out.
     present = 0;
     if (queue.size() > 0)
-      present = queue[0].due <= cycle + 1 && !(queue[0].stale && stale_hold) && !hold;
+      present = queue[0].due <= cycle + 1 && !(queue[0].stale && stale_hold) && !hold
+                && (answers_left != 0 || (node_rsp_valid && !taken));
     node_rsp_valid <= present;
     if (present)
       node_rsp_data <= response_word(queue[0].address);
