@@ -306,6 +306,8 @@ Not run and left open
 
 - Coverage was not run again. Only ``deep_order`` changed, and it now sends more of the same
   spans.
+- The gate-level runs were not repeated with the new ``deep_order``, which now takes about
+  half as long again on each netlist.
 - The ECO design's configuration was not run. Its bench is this bench with the ECO's test patch,
   so the same two checks apply to it.
 - Twelve survivors remain at the two levels, and every one of them is traced above to a change that
