@@ -166,3 +166,5 @@ handoff-4,rtu,make handoff and make check-unit-liberty on signoff-make-6's build
 measure-7,rtu,unit cell power 64.45 and 64.91 mW; clock arrivals frozen -3.0/+3.0 ps and ECO -3.5/+3.7 ps,,,,,,,,
 base-identity-1,rtu,base layouts of signoff-make-6 recorded (8 DEF and GDS; GDS dates all zero; check passes on the kept and integration builds),,,,,,,,
 fix-config-1,rtu,ECO design configuration and hand-off set on metal-trial-2's top (frozen 5 of 5 with 0 changes; unit view within 1.52 ps),44.6,0.0,11.9,,,,,
+mutants-3,rtu_slice,sign-off mutants (26 of 30; control 16 of 20; bench 24.5 s),,,,,,,,
+mutants-3,rtu,sign-off mutants (26 of 30; control 20 of 20; bench 21.3 s),,,,,,,,
