@@ -127,6 +127,7 @@ include flow/handoff.mk
 include flow/signoff.mk
 include flow/eco_kit.mk
 include flow/eco.mk
+include flow/eco_fix_rtl.mk
 include flow/spares.mk
 include flow/metal_trial.mk
 include tools/unit_cells.mk
