@@ -447,6 +447,24 @@ The register port is a four-phase request/acknowledge handshake on ``reg_clk``:
 An access takes a few ``reg_clk`` cycles, because the request and the acknowledge each cross
 between the clocks through a two-flop synchronizer.
 
+Register timing
+~~~~~~~~~~~~~~~
+
+A register access is made on one rising ``clk`` edge W. A write takes effect on edge W, and a
+read returns the register's value from before it. If ``csr_ack`` rises on ``reg_clk`` edge K,
+W is the fourth ``clk`` edge after ``reg_clk`` edge K - 3. A ``clk`` edge that falls within the
+synchronizer's setup and hold window of edge K - 3 may or may not see the request, and W can then
+be the fifth edge. This holds while five ``clk`` periods are shorter than one ``reg_clk`` period,
+as at the specified clocks.
+
+Edges of counted events are given from edge A, the handshake of a t-max update at the port. An
+update that is dropped because its handle names no batch in traversal (an idle slice, another
+generation, a slot beyond the batch, or a batch that has ended) is counted on edge A + 7. An update that is dropped on
+its tag is counted on edge A + 9, after the record read of edge A + 4, and both move with the
+waits given under T-max update timing. To place an update against a write on edge W, you send an
+update of the first kind with its handshake on edge W - 7 + n, and it is counted n edges after
+the write.
+
 Register map
 ------------
 
@@ -489,8 +507,8 @@ holds its reset value after a core reset. A register reset leaves them all uncha
      - RW1C
      - 0
      - [0] overflow, set when any slice sends an overflow item. [1] dropped node response.
-       Both are sticky. Writing 1 clears a bit, and an event in the same cycle wins over the
-       clear.
+       [2] t-max update dropped, in the ECO design only. Every bit is sticky. Writing 1 clears
+       a bit, and an event in the same cycle wins over the clear.
    * - 0x014
      - ``DROPPED_RESPONSES``
      - RO
@@ -541,6 +559,16 @@ holds its reset value after a core reset. A register reset leaves them all uncha
 Slices are numbered s = 0 to 7. Every counter is 32 bits wide and wraps. A span that could not
 be split leaves the overflow bit alone when none of its rays hits an internal child, because no
 ray is then abandoned.
+
+Release 1.4 has two register maps. The frozen design and the ECO base (the layouts of release
+1.3) have ``ERROR_STATUS`` bits [1:0], and bit [2] reads 0. The ECO design of release 1.4, the
+ECO base with its metal-only fix, adds bit [2]. It is set on the edge on which ``DROPPED_TMAX``
+counts one or more dropped updates, a core reset clears it and a register reset leaves it. While
+enable is 0 no update is counted, so the bit keeps its value. A host driver that polls
+``ERROR_STATUS`` once a frame and reads the counters only when a bit is set needs this bit to see
+a dropped update, which means that a handle from the host named no ray in traversal: a stale
+generation, slot or tag, or an update sent after its batch ended. Without it the driver must read
+and compare ``DROPPED_TMAX`` every frame.
 
 Resets at the ports
 -------------------
@@ -619,7 +647,10 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - T-max update that matches no ray
      - Dropped and counted in ``DROPPED_TMAX`` unless enable is 0. It matches only when the
        handle's slice, generation and slot name a ray of that slice's batch in traversal and the
-       tag equals that ray's tag.
+       tag equals that ray's tag. In the ECO design it also sets ``ERROR_STATUS[2]``.
+   * - Dropped t-max update and a write of 1 to ``ERROR_STATUS[2]`` (ECO design)
+     - An update counted on the write's edge W or later leaves the bit set, and one counted on
+       edge W - 1 or earlier is cleared. Register timing gives both edges.
    * - Register write to a field in use
      - Takes effect at the field's next use: ``ROOT_NODE`` at the next batch close,
        ``NODE_LEAD`` at the next node-request decision and ``BATCH_TIMEOUT`` at the next idle
