@@ -7,7 +7,7 @@ include tools/eco_fix.mk
 ECO_FIX := build/eco_fix
 ECO_FIX_RTL := $(ECO_FIX)/rtl
 ECO_FIX_TB := $(ECO_FIX)/tb
-TB := $(sort $(wildcard tb/*))
+ECO_FIX_TB_SOURCES := $(sort $(wildcard tb/*))
 
 eco-fix-rtl: $(ECO_FIX)/rtl.patched
 eco-fix-bench: $(ECO_FIX)/tb.patched
@@ -17,7 +17,7 @@ $(ECO_FIX)/rtl.sha: FORCE
 	$(call stamp,$(RTL) eco/fix/rtl.patch)
 
 $(ECO_FIX)/tb.sha: FORCE
-	$(call stamp,$(TB) eco/fix/bench.patch)
+	$(call stamp,$(ECO_FIX_TB_SOURCES) eco/fix/bench.patch)
 
 $(ECO_FIX)/%.patched: $(ECO_FIX)/%.sha
 	@echo "eco-fix: $* with its patch"
