@@ -164,3 +164,4 @@ signoff-make-6,rtu_slice_eco,make signoff of e6e5fe0 (SIGNOFF PASS; hold +7.4 at
 signoff-make-6,rtu_eco,make signoff of e6e5fe0 (SIGNOFF PASS; flat +25.0 setup +7.4 hold),44.6,0.0,11.9,,0,196103,,48523
 handoff-4,rtu,make handoff and make check-unit-liberty on signoff-make-6's build (both sets PASS; every arc within 1.52 ps),,,,,,,,
 measure-7,rtu,unit cell power 64.45 and 64.91 mW; clock arrivals frozen -3.0/+3.0 ps and ECO -3.5/+3.7 ps,,,,,,,,
+eco-fix-function-1,rtu_eco_fix,synthesis of the patched top (equivalent to the patched RTL); patched bench fails 4 of 12 runs on release 1.3's RTL and passes all 12 on the patched RTL,-72.8,,,,,4868,,33437
