@@ -43,7 +43,7 @@ index 04eef53..d82efb4 100644
  - Valid stays high with its data unchanged until ready, on the node request and leaf ports.
  - An offered t-max update is taken within 1,024 cycles, four times the longest span.
 diff --git a/tb/rtu_tb.sv b/tb/rtu_tb.sv
-index 3ab91f0..843e11a 100644
+index 3ab91f0..85ca8f6 100644
 --- a/tb/rtu_tb.sv
 +++ b/tb/rtu_tb.sv
 @@ -949,12 +949,18 @@ module rtu_tb;
@@ -134,7 +134,7 @@ index 3ab91f0..843e11a 100644
      check_registers("tmax");
      note($sformatf("%0d t-max updates sent, %0d surely dropped, %0d may have been dropped", updates_sent,
                     updates_sure_dropped, updates_uncertain));
-@@ -1699,6 +1732,103 @@ module rtu_tb;
+@@ -1699,6 +1732,119 @@ module rtu_tb;
      return int'(update_edge - response_edge) + READ_AHEAD;
    endfunction
  
@@ -201,17 +201,33 @@ index 3ab91f0..843e11a 100644
 +    bit boundary_set;
 +    bit boundary_cleared;
 +    longint offset;
++    longint request_cycle;
++    longint latency;
 +    logic [31:0] value;
 +    boundary_set = 0;
 +    boundary_cleared = 0;
-+    for (int delay = 2; delay <= 6; delay++) begin
-+      drop_tmax_update(delay % 8);
++
++    // Time a plain clear from csr_req to its edge first. Simulators differ by a reg_clk cycle in
++    // when the port register first sees a request raised on a reg_clk edge.
++    fork
++      reg_write(REG_ERROR_STATUS, 32'h4);
++      begin
++        @(posedge csr_req);
++        request_cycle = longint'(cycle);
++      end
++    join
++    latency = longint'(write_edge) - request_cycle;
++
++    for (int step = -2; step <= 2; step++) begin
++      int delay;
++      delay = int'(latency) - TMAX_DROP_EDGES + step;
++      drop_tmax_update(step + 2);
 +      fork
 +        reg_write(REG_ERROR_STATUS, 32'h4);
 +        begin
 +          @(posedge csr_req);
 +          repeat (delay) @(posedge clk);
-+          queue_update(UPDATE_STALE, -1, make_handle(delay % 8, 15, 255), 16'hFFFF, FP32_MINUS_ONE, 0);
++          queue_update(UPDATE_STALE, -1, make_handle(step + 2, 15, 255), 16'hFFFF, FP32_MINUS_ONE, 0);
 +        end
 +      join
 +      while (update_queue.size() > 0)
@@ -238,7 +254,7 @@ index 3ab91f0..843e11a 100644
    // Hold the root response of a batch in slice 0, cut one ray a set number of edges from the
    // response's handshake, and require exactly the result that the timing rule gives.
    task automatic timed_cut(input int position, input int offset, inout bit boundary_cut,
-@@ -1842,6 +1972,7 @@ module rtu_tb;
+@@ -1842,6 +1988,7 @@ module rtu_tb;
      dropped_at_clear = 1;
      node_cache.clear_tallies();
      note("dropped response counted, sticky bit cleared by writing 1");
@@ -246,7 +262,7 @@ index 3ab91f0..843e11a 100644
  
      // send responses while disabled, to be taken and not counted
      set_enable(0);
-@@ -1851,7 +1982,10 @@ module rtu_tb;
+@@ -1851,7 +1998,10 @@ module rtu_tb;
        @(posedge clk);
      reg_expect(REG_DROPPED_RESPONSES, 32'd1, "DROPPED_RESPONSES after responses while disabled");
      reg_expect(REG_ERROR_STATUS, 32'h0, "ERROR_STATUS after responses while disabled");
@@ -258,7 +274,7 @@ index 3ab91f0..843e11a 100644
  
      // compare the counters with a run
      program_case();
-@@ -1860,7 +1994,9 @@ module rtu_tb;
+@@ -1860,7 +2010,9 @@ module rtu_tb;
      check_registers("counters");
  
      // check that a register reset alone keeps the core's registers and counters
@@ -268,7 +284,7 @@ index 3ab91f0..843e11a 100644
      reg_expect(REG_ROOT_NODE, 32'(root_node), "ROOT_NODE after the register reset");
      reg_expect(REG_CONTROL, 32'h1, "CONTROL after the register reset");
      reg_expect(REG_DROPPED_RESPONSES, 32'd1, "DROPPED_RESPONSES after the register reset");
-@@ -2088,7 +2224,10 @@ module rtu_tb;
+@@ -2088,7 +2240,10 @@ module rtu_tb;
      // sweep the core reset across a register write
      leaf_ready_percent = 100;
      node_cache.extra_percent = 0;
@@ -279,7 +295,7 @@ index 3ab91f0..843e11a 100644
      sweep_resets(0, "core reset sweep");
  
      // check results afterwards
-@@ -2140,8 +2279,10 @@ module rtu_tb;
+@@ -2140,8 +2295,10 @@ module rtu_tb;
  
      // sweep the register reset across a register write
      leaf_ready_percent = 100;
