@@ -43,11 +43,11 @@ included):
 .. code-block:: text
 
    run tmax
-     BENCH FAIL update counted 0 edges from the clear: ERROR_STATUS 0x00000000, t-max bit should be 1 (cycle 14132, 17665.000 ns)
-     BENCH FAIL update counted 1 edges from the clear: ERROR_STATUS 0x00000000, t-max bit should be 1 (cycle 14324, 17905.000 ns)
-     BENCH FAIL update counted 2 edges from the clear: ERROR_STATUS 0x00000000, t-max bit should be 1 (cycle 14516, 18145.000 ns)
-     BENCH FAIL after an update while disabled: ERROR_STATUS 0x00000000, t-max bit should be 1 (cycle 14884, 18605.000 ns)
-     BENCH FAIL tmax: ERROR_STATUS 0x00000000, t-max bit should be 1 after 1 surely dropped updates (cycle 19460, 24325.000 ns)
+     BENCH FAIL update counted 0 edges from the clear: ERROR_STATUS 0x00000000, t-max bit should be 1 (cycle 14220, 17775.000 ns)
+     BENCH FAIL update counted 1 edges from the clear: ERROR_STATUS 0x00000000, t-max bit should be 1 (cycle 14412, 18015.000 ns)
+     BENCH FAIL update counted 2 edges from the clear: ERROR_STATUS 0x00000000, t-max bit should be 1 (cycle 14604, 18255.000 ns)
+     BENCH FAIL after an update while disabled: ERROR_STATUS 0x00000000, t-max bit should be 1 (cycle 14972, 18715.000 ns)
+     BENCH FAIL tmax: ERROR_STATUS 0x00000000, t-max bit should be 1 after 1 surely dropped updates (cycle 19548, 24435.000 ns)
    run csr
      BENCH FAIL after a dropped update to slice 0: ERROR_STATUS 0x00000000, t-max bit should be 1 (cycle 12308, 15385.000 ns)
      ... the same for slices 1 to 7
@@ -72,8 +72,8 @@ puts the count on both sides of the clear:
 
 .. code-block:: text
 
-   [13940] update counted -1 edges from the clear, t-max bit 0
-   [14132] update counted 0 edges from the clear, t-max bit 1
+   [14028] update counted -1 edges from the clear, t-max bit 0
+   [14220] update counted 0 edges from the clear, t-max bit 1
 
 A throwaway copy of the patched RTL in which the clear wins over the event fails the ``tmax`` run
 at the boundary alone, so the sweep tells the two rules apart:
@@ -86,8 +86,13 @@ at the boundary alone, so the sweep tells the two rules apart:
    [14324] update counted 1 edges from the clear, t-max bit 1
 
 The first sweep, over 8 to 14 edges from the request, never reached the boundary and failed on the
-bench's own check for it. The delays were moved to 2 to 6, which give counts from two edges
-before the clear to two after.
+bench's own check for it. Fixed delays of 2 to 6 then hit it in Verilator but gave counts 10 to 6
+edges before the clear in the four-state simulator, which first sees a request raised on a
+``reg_clk`` edge one ``reg_clk`` cycle later. The sweep now times a plain clear from ``csr_req``
+to its edge first and places the five updates from that, so both simulators count them from two
+edges before the clear to two after. ``make bench-four-state`` with the patched bench passes
+``tmax``, ``csr``, ``reset_core``, ``reset_reg`` and ``reset_both`` on the patched RTL, and fails
+the first four on release 1.3's RTL with the same lines as above.
 
 Netlist
 -------
@@ -105,21 +110,23 @@ Bench time
 ----------
 
 The twelve runs were timed in turn, each base run followed by the patched one, twice, on a shared
-machine at a load of about 7.
+machine whose load rose from about 5 in the first round to more than that in the second.
 
-==========================  ============  ============
+==========================  ============  ==================
 Runs                        Base bench    ECO design's bench
-==========================  ============  ============
-all twelve, first round     31.6 s        31.9 s
-all twelve, second round    32.2 s        32.2 s
+==========================  ============  ==================
+all twelve, first round     34.6 s        35.5 s
+all twelve, second round    52.0 s        55.0 s
 ``tmax``, simulated         23 us         25 us
 ``csr``, simulated          26 us         29 us
-==========================  ============  ============
+all twelve, simulated       238 us        243 us
+==========================  ============  ==================
 
-The base bench is that of the four existing configurations, which this change leaves alone.
-Sign-off measured 37.8 s for ``rtu`` in signoff-make-6, so the ECO design's bench should stay
-near 38.3 s against the limit of 40 s. Sign-off's own bench check of the ECO design was not run
-in this record.
+The base bench is that of the four existing configurations, which this change leaves alone. The
+new checks add 2.1% of simulated time and 2.6% of wall time in the quieter round. Sign-off
+measured 37.8 s for ``rtu`` in signoff-make-6, so the ECO design's bench should come to about
+38.8 s against the limit of 40 s, before any other change to ``tb/``. Sign-off's own bench check
+of the ECO design was not run in this record.
 
-Not checked here: gate-level runs, mutants and coverage of the patched RTL, and the four-state
-run of the patched bench.
+Not checked here: gate-level runs, mutants and coverage of the patched RTL, and the other seven
+runs in the four-state simulator.
