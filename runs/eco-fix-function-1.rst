@@ -80,10 +80,10 @@ at the boundary alone, so the sweep tells the two rules apart:
 
 .. code-block:: text
 
-   [13940] update counted -1 edges from the clear, t-max bit 0
-   [14132] update counted 0 edges from the clear, t-max bit 0
-   BENCH FAIL update counted 0 edges from the clear: ERROR_STATUS 0x00000000, t-max bit should be 1 (cycle 14132, 17665.000 ns)
-   [14324] update counted 1 edges from the clear, t-max bit 1
+   [14028] update counted -1 edges from the clear, t-max bit 0
+   [14220] update counted 0 edges from the clear, t-max bit 0
+   BENCH FAIL update counted 0 edges from the clear: ERROR_STATUS 0x00000000, t-max bit should be 1 (cycle 14220, 17775.000 ns)
+   [14412] update counted 1 edges from the clear, t-max bit 1
 
 The first sweep, over 8 to 14 edges from the request, never reached the boundary and failed on the
 bench's own check for it. Fixed delays of 2 to 6 then hit it in Verilator but gave counts 10 to 6
