@@ -112,21 +112,25 @@ Bench time
 The twelve runs were timed in turn, each base run followed by the patched one, twice, on a shared
 machine whose load rose from about 5 in the first round to more than that in the second.
 
-==========================  ============  ==================
-Runs                        Base bench    ECO design's bench
-==========================  ============  ==================
-all twelve, first round     34.6 s        35.5 s
-all twelve, second round    52.0 s        55.0 s
-``tmax``, simulated         23 us         25 us
-``csr``, simulated          26 us         29 us
-all twelve, simulated       238 us        243 us
-==========================  ============  ==================
+Sign-off's bench check was then run on ``signoff/rtu.toml`` and on a configuration of the ECO
+design kept outside the repository (``rtu_eco.toml`` with the ECO design's design file), one after
+the other, each with ``--only bench``. Both pass 16 of 16 items.
+
+============================================  ============  ==================
+Runs                                          Base bench    ECO design's bench
+============================================  ============  ==================
+sign-off's ``rtl_simulation_s``               32.3 s        32.9 s
+all twelve by hand, first round               34.6 s        35.5 s
+all twelve by hand, second round              52.0 s        55.0 s
+``tmax``, simulated                           23 us         25 us
+``csr``, simulated                            26 us         29 us
+all twelve, simulated                         238 us        243 us
+============================================  ============  ==================
 
 The base bench is that of the four existing configurations, which this change leaves alone. The
-new checks add 2.1% of simulated time and 2.6% of wall time in the quieter round. Sign-off
-measured 37.8 s for ``rtu`` in signoff-make-6, so the ECO design's bench should come to about
-38.8 s against the limit of 40 s, before any other change to ``tb/``. Sign-off's own bench check
-of the ECO design was not run in this record.
+new checks add 2.1% of simulated time. Sign-off measured 37.8 s for ``rtu`` in signoff-make-6,
+when the configurations ran together, so the same share would take the ECO design's bench to
+about 38.6 s there against the limit of 40 s, before any other change to ``tb/``.
 
 Not checked here: gate-level runs, mutants and coverage of the patched RTL, and the other seven
 runs in the four-state simulator.
