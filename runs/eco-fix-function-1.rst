@@ -13,8 +13,8 @@ Edges
 -----
 
 The edges in the interface document (section Register timing) were derived from the RTL and then
-timed in a throwaway build of the patched bench with monitors on ``dut.u_csr_registers``, which is
-not kept. A dropped update is counted on edge A + 7 from its handshake A when its handle names no
+timed in a throwaway build of the first version of the patched bench with monitors on
+``dut.u_csr_registers``, which is not kept. A dropped update is counted on edge A + 7 from its handshake A when its handle names no
 batch in traversal. It passes seven registers, loaded on edges A to A + 6: two skid buffers in
 ``tmax_route``, the column buffer, the slice's update register, its drop flag, the register
 file's event register and ``tmax_drop_count``. A write takes
