@@ -168,3 +168,4 @@ base-identity-1,rtu,base layouts of signoff-make-6 recorded (8 DEF and GDS; GDS 
 fix-config-1,rtu,ECO design configuration and hand-off set on metal-trial-2's top (frozen 5 of 5 with 0 changes; unit view within 1.52 ps),44.6,0.0,11.9,,,,,
 mutants-3,rtu_slice,sign-off mutants (26 of 30; control 16 of 20; bench 24.5 s),,,,,,,,
 mutants-3,rtu,sign-off mutants (26 of 30; control 20 of 20; bench 21.3 s),,,,,,,,
+eco-fix-function-1,rtu_eco_fix,synthesis of the patched top (equivalent to the patched RTL); patched bench fails 4 of 12 runs on release 1.3's RTL and passes all 12 on the patched RTL,-72.8,,,,,4868,,33437
