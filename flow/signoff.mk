@@ -155,7 +155,7 @@ signoff-top-eco:
 
 # the ECO design: its patched netlist and patched top, with the ECO slice unchanged
 build-eco-fix:
-	$(SIGNOFF_MAKE) eco-fix-synth eco-fix
+	$(SIGNOFF_MAKE) eco-fix-bench eco-fix-synth eco-fix
 
 # The ECO design's sign-off takes the lock that keeps top-level runs one at a time, unless this make already
 # runs under it.
