@@ -29,6 +29,21 @@ rtu_eco,setup_slack_ns,0.051232
 rtu_eco,synth_cells,34668
 rtu_eco,timed_endpoints,43254
 rtu_eco,wire_length_um,780291
+rtu_eco_fix,bench_box_tests_per_kcycle,6633
+rtu_eco_fix,bench_node_latency_max,12
+rtu_eco_fix,cell_area_um2,7119.01
+rtu_eco_fix,core_area_um2,194110
+rtu_eco_fix,die_area_um2,196103
+rtu_eco_fix,excepted_endpoints,328
+rtu_eco_fix,exceptions,9
+rtu_eco_fix,hold_slack_ns,0.011885
+rtu_eco_fix,max_delays_ns,11.25
+rtu_eco_fix,period_ns,1.25
+rtu_eco_fix,power_mw,7.56657
+rtu_eco_fix,setup_slack_ns,0.040504
+rtu_eco_fix,synth_cells,34543
+rtu_eco_fix,timed_endpoints,43258
+rtu_eco_fix,wire_length_um,780673
 rtu_slice,bench_box_tests_per_kcycle,6633
 rtu_slice,bench_node_latency_max,12
 rtu_slice,cell_area_um2,7545.53
