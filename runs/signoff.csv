@@ -39,7 +39,7 @@ rtu_eco_fix,exceptions,9
 rtu_eco_fix,hold_slack_ns,0.011885
 rtu_eco_fix,max_delays_ns,11.25
 rtu_eco_fix,period_ns,1.25
-rtu_eco_fix,power_mw,7.56657
+rtu_eco_fix,power_mw,467.086
 rtu_eco_fix,setup_slack_ns,0.040504
 rtu_eco_fix,synth_cells,34543
 rtu_eco_fix,timed_endpoints,43258
