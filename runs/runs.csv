@@ -169,3 +169,9 @@ fix-config-1,rtu,ECO design configuration and hand-off set on metal-trial-2's to
 mutants-3,rtu_slice,sign-off mutants (26 of 30; control 16 of 20; bench 24.5 s),,,,,,,,
 mutants-3,rtu,sign-off mutants (26 of 30; control 20 of 20; bench 21.3 s),,,,,,,,
 eco-fix-function-1,rtu_eco_fix,synthesis of the patched top (equivalent to the patched RTL); patched bench fails 4 of 12 runs on release 1.3's RTL and passes all 12 on the patched RTL,-72.8,,,,,4868,,33437
+eco-fix-1,rtu_eco_fix,metal-only fix of the ECO top (10 spares; 33 nets rerouted; 0 cells changed; 0 router markers),40.5,0.0,11.9,,0,196103,,48533
+signoff-make-7,rtu_slice,make signoff of 0c5f844 (SIGNOFF PASS; layouts equal to release 1.3's),21.9,0.0,5.7,2,0,18961,63.1,43341
+signoff-make-7,rtu,make signoff of 0c5f844 (SIGNOFF PASS; flat +22.6 setup +5.7 hold),52.7,0.0,12.8,0,0,196103,81.8,46963
+signoff-make-7,rtu_slice_eco,make signoff of 0c5f844 (SIGNOFF PASS; hold +7.4 at FF and +5.1 at SS),25.0,0.0,5.1,,0,18961,63.5,44077
+signoff-make-7,rtu_eco,make signoff of 0c5f844 (SIGNOFF PASS; flat +25.0 setup +7.4 hold),44.6,0.0,11.9,0,0,196103,,48523
+signoff-make-7,rtu_eco_fix,make signoff of 0c5f844 (FAIL on record power_mw alone; PASS in a second whole run on the same build; flat +25.0 setup +7.4 hold),40.5,0.0,11.9,0,0,196103,,48533

@@ -21,7 +21,7 @@ signal pin on the north edge, which faces the top's spine.
 | 1.1 | 6756b39 | whole runs on one build | SIGNOFF PASS at all four configurations, in whole runs; no clean `make signoff` of this commit | 205,206.9 um2 | 64.30 and 64.73 mW | 393,134 and 400,137 |
 | 1.2 | d0c9ca5 | signoff-make-5 | SIGNOFF PASS at all four configurations, every own check passing | 196,103.3 um2 | 65.56 and 66.04 mW | 392,282 and 399,559 |
 | 1.3 | e6e5fe0 | signoff-make-6 | SIGNOFF PASS at all four configurations, every own check passing | 196,103.3 um2 | 64.44 and 64.91 mW | 393,691 and 401,139, with 10,821 spare and spare tie cells beside each |
-| 1.4 | 0c5f844 | signoff-make-7 | @VERDICTS_SHORT@ | 196,103.3 um2 | 64.44 and 64.91 mW (release 1.3's layouts); ECO design @POWER@ mW | 393,691 and 401,139 (release 1.3's layouts); ECO design @CELLS@ |
+| 1.4 | 0c5f844 | signoff-make-7 | SIGNOFF PASS at the four base configurations; the ECO design PASS in a second whole run on the same build, after its recorded power was corrected | 196,103.3 um2 | 64.44 and 64.91 mW (release 1.3's layouts); ECO design 64.92 mW | 393,691 and 401,139 (release 1.3's layouts); ECO design 401,149, with 10,811 spare and tie cells beside them |
 
 Releases 1.0 to 1.3 stay buildable from their commits. Release 1.1 kept release 1.0's outline
 and took back clock power, cells and hold buffers at their causes. Release 1.2 took back the area
@@ -34,9 +34,13 @@ metal only.
 ## Release 1.4
 
 Release 1.4 is built by commit 0c5f844; later commits change only documents and records. Its
-clean `make signoff` (signoff-make-7, @MIN@ minutes) gave @VERDICTS@. `make handoff` and
-`make check-unit-liberty` on the same build @HANDOFF@ (handoff-5). The figures below come from
-that run. Paths through the SRAMs, power and IR drop are estimates, because the SRAM views are
+clean `make signoff` (signoff-make-7, 167 minutes) gave SIGNOFF PASS for the slice, the top, the
+slice ECO and the top ECO, rebuilt all four base layouts byte for byte equal to release 1.3's, and
+passed every step of the project's own checks on all three designs. The ECO design's sign-off
+failed there on one item, `record`, because its recorded power had come from a run that lacked the
+slice ECO's run; with the record renewed, the ECO design's configuration ran whole again on the
+same build and gave SIGNOFF PASS. `make handoff` and `make check-unit-liberty` on that build wrote
+the three sets and passed on each. The figures below come from that build. Paths through the SRAMs, power and IR drop are estimates, because the SRAM views are
 typical only.
 
 Release 1.4 adds one register bit, `ERROR_STATUS[2]` (t-max update dropped), to the ECO design in
@@ -70,26 +74,40 @@ ECO design stands beside it.
 
 | Target | Release 1.3 ECO | Release 1.4 ECO design | Run | Met |
 |---|---|---|---|---|
-@TARGETS@
+| Frozen check against the ECO base: 0 cells added, removed, moved or resized; base_layers, ports, pins, pin_order and outline | | 0, 0, 0 and 0; all five kept; 33 nets rerouted | signoff-make-7 | yes |
+| Equivalence and RTL check against the patched netlist and the patched RTL | pass against release 1.3's | pass | signoff-make-7 | yes |
+| Gate-level runs pass on the patched netlist and the fixed layout's netlist | 24 of 24 | 24 of 24 on the patched bench | signoff-make-7 | yes |
+| Setup at SS, func and shift, at least +15 ps at the top and flat | top +44.6, flat +25.0 ps | top +40.5 (shift +929.3), flat +25.0 (shift +929.3) ps | signoff-make-7 | yes |
+| Hold at FF, func and shift, at least +5 ps at the top and flat | top +11.9, flat +7.4 ps | top +11.9, flat +7.4 ps in both modes | signoff-make-7 | yes |
+| DRC, LVS, routing | 0, pass, pass | 0, pass, pass | signoff-make-7 | yes |
+| IR drop within 2.2% in the top | 1.51% | 1.51% | signoff-make-7 | yes |
+| Every slice within 5 ps of its partner top registers, SS and FF | -3.5 and +3.7 ps | -3.5 and +3.7 ps | signoff-make-7 (clock-arrivals-eco-fix) | yes |
+| Unit views within 5 ps of flat timing on every arc | within 1.52 ps | within 1.52 ps; csr_ack -0.61 / +0.13 ps | signoff-make-7 hand-off | yes |
+| Unit cell power at TT on the workload at most 66.02 mW | 64.91 mW | 64.92 mW | signoff-make-7 (check-power-eco-fix) | yes |
+| Chains of at most 350 flops, shift simulated through the chain that gained the flop | 343 at most, shift simulated | chain 16 from 332 to 333 flops, 343 at most; shift simulated through all 282 top chains | signoff-make-7 | yes |
+| The new checks pass; throughput 6,633 box tests per 1,000 cycles and node latency 12 | | new checks pass; 6,633 and 12 | signoff-make-7, eco-fix-function-1 | yes |
+| Mutants kept or raised in both draws at each level, on the base and the ECO design; slice 5, slice 23 and top 97 caught; coverage at least 90% | 26 of 30 each; control 16 (slice) and 18 (top) of 20 | slice 26 and 16, top 26 and 20, ECO design 26 and 20; top 97 and 98 caught; slice 5 and 23 not caught, shown unreachable from the ports; lines and branches 99.7/99.7% slice, 99.5/99.2% top and ECO design | signoff-make-7, mutants-3 | figures yes; slice 5 and 23 no |
+| The four base layouts equal to release 1.3's record | | 8 of 8 DEF and GDS equal | signoff-make-7 (check-base-identity) | yes |
+| SIGNOFF PASS for all five configurations from one clean `make signoff`, then `make handoff` and `make check-unit-liberty` | four PASS | four PASS in the clean run; the ECO design failed only `record` on a wrong recorded power, and passed whole on the same build once the record was renewed; three hand-off sets written and checked | signoff-make-7 | four yes; the ECO design's PASS is from a second whole run on the clean build |
 
 ### Specification targets
 
-| Target | Specification | Frozen design | ECO |
-|---|---|---|---|
-| Core clock, setup at SS | 1.25 ns, 38 ps uncertainty, 5% OCV | slice +21.9, top +52.7, flat +22.6 ps | slice +25.0, top +44.6, flat +25.0 ps |
-| Hold at FF | 10 ps uncertainty | slice +5.7, top +12.8, flat +5.7 ps | slice +7.4 (+5.1 at SS), top +11.9, flat +7.4 ps |
-| Static IR drop | 0.8% slice, 2.2% top | 0.62% and 1.51% | 0.62% and 1.51% |
-| Banned cells of the late kit update | none left after the ECO | 2,027 slice, 5,341 top | 0 and 0 |
-| Outline, macros, pins | unchanged by the ECO | release 1.2's outline and locked pins | unchanged at both levels |
-| Slice utilization | 56% +- 2 | 56.0% of the core by the synthesized netlist | |
-| Die area goals | slice at most 19,750 um2, top at most 206,000 um2 | 18,961.2 and 196,103.3 um2 | the same |
-| SLVT share | at most 25% | 0% | 0% |
-| Node latency | at most 14 core cycles | 12 | 12 |
-| Throughput, workload run | at least 6,400 box tests per 1,000 cycles | 6,633 | 6,633 |
-| Placed cells | corrected plan 451,500 with 4% for the ECO (469,560) | 8 x 43,341 + 46,963 = 393,691 | 8 x 44,077 + 48,523 = 401,139 |
-| Spare cells | the specification's plan (section Spare cells) | 8 x 520 + 1,227 = 5,387, with 5,434 tie cells | the same cells at the same places |
-| Scan shift | chains of at most 350 flops | 282 chains at the top and 32 a slice, longest 343, shift simulated | the same chains, shift simulated |
-| Power at TT, workload | | 57.39 mW a slice, 466.6 mW the unit | 57.44 mW a slice, 467.1 mW the unit |
+| Target | Specification | Frozen design | ECO | ECO design (shipping) |
+|---|---|---|---|---|
+| Core clock, setup at SS | 1.25 ns, 38 ps uncertainty, 5% OCV | slice +21.9, top +52.7, flat +22.6 ps | slice +25.0, top +44.6, flat +25.0 ps | top +40.5, flat +25.0 ps |
+| Hold at FF | 10 ps uncertainty | slice +5.7, top +12.8, flat +5.7 ps | slice +7.4 (+5.1 at SS), top +11.9, flat +7.4 ps | top +11.9, flat +7.4 ps |
+| Static IR drop | 0.8% slice, 2.2% top | 0.62% and 1.51% | 0.62% and 1.51% | 0.62% and 1.51% |
+| Banned cells of the late kit update | none left after the ECO | 2,027 slice, 5,341 top | 0 and 0 | 0 and 0 |
+| Outline, macros, pins | unchanged by the ECO | release 1.2's outline and locked pins | unchanged at both levels | unchanged, base layers frozen |
+| Slice utilization | 56% +- 2 | 56.0% of the core by the synthesized netlist | | |
+| Die area goals | slice at most 19,750 um2, top at most 206,000 um2 | 18,961.2 and 196,103.3 um2 | the same | the same |
+| SLVT share | at most 25% | 0% | 0% | 0% |
+| Node latency | at most 14 core cycles | 12 | 12 | 12 |
+| Throughput, workload run | at least 6,400 box tests per 1,000 cycles | 6,633 | 6,633 | 6,633 |
+| Placed cells | corrected plan 451,500 with 4% for the ECO (469,560) | 8 x 43,341 + 46,963 = 393,691 | 8 x 44,077 + 48,523 = 401,139 | 8 x 44,077 + 48,533 = 401,149, the 10 spares in use counted |
+| Spare cells | the specification's plan (section Spare cells) | 8 x 520 + 1,227 = 5,387, with 5,434 tie cells | the same cells at the same places | 10 of the top's 1,227 in use, 5,377 left |
+| Scan shift | chains of at most 350 flops | 282 chains at the top and 32 a slice, longest 343, shift simulated | the same chains, shift simulated | chain 16 one flop longer (333), shift simulated |
+| Power at TT, workload | | 57.39 mW a slice, 466.6 mW the unit | 57.44 mW a slice, 467.1 mW the unit | 57.44 mW a slice, 467.1 mW the unit |
 
 ## What is closed and what is open
 
@@ -113,10 +131,19 @@ Closed in release 1.4:
 - The top's control mutants 97 and 98 are caught. Every survivor of release 1.3's draw is traced
   (mutants-3).
 - The design review holds rows T1 to T5 for this release's order.
-- @CLEAN@
+- The clean `make signoff` of 0c5f844 gave SIGNOFF PASS for the four base configurations with
+  every own check passing on the frozen design, the ECO and the ECO design, and the base layouts
+  equal to release 1.3's (signoff-make-7). `make handoff` and `make check-unit-liberty` passed on
+  all three sets of that build.
+- Local CI on a clean clone of 6a548b3 with an empty HOME passed 19 steps with no listed miss in
+  23 min 12 s. Later commits change only the record of sign-off figures and documents.
 
 Open, with their figures:
 
+- The ECO design's SIGNOFF PASS comes from a second whole run on the clean run's build, not from
+  the clean `make signoff` itself. That run failed the ECO design's `record` check alone, on a
+  power figure recorded from a run without the slice ECO's run (7.57 mW against 467.09 mW). The
+  record is renewed (signoff-make-7), but no second clean `make signoff` ran.
 - The new flop's clock leaf gained 12.38 um of wire, against the 10 um of the specification's
   spare rule (section Spare cells, Connections). The nearest `clk` spare flop stands 11.4 um from
   the leaf's wires, and no other is nearer (eco-fix-1).
@@ -150,11 +177,11 @@ Checks that the sign-off command reported as not applicable, with the report's r
 
 | Configuration | Check | Reason |
 |---|---|---|
-| slice, top, slice ECO, top ECO | antenna | the kit has no antenna rules |
+| slice, top, slice ECO, top ECO, ECO design | antenna | the kit has no antenna rules |
 | slice, top | frozen | the configuration freezes nothing |
 | slice, slice ECO | rebuilt | no [[rebuilt]] view is listed |
 | slice, slice ECO | levels | no macro is a hardened block with a gds and no netlist |
-| slice, top, slice ECO, top ECO | faults | no [[fault]] is listed for this run |
+| slice, top, slice ECO, top ECO, ECO design | faults | no [[fault]] is listed for this run |
 
 RTL freeze is declared at commit f6b5ec5. The one RTL change after it, commit 6105bd4, gates
 the rarely loaded register banks, with the report `runs/clock-gating-1.rst` as its reason.
