@@ -174,4 +174,4 @@ signoff-make-7,rtu_slice,make signoff of 0c5f844 (SIGNOFF PASS; layouts equal to
 signoff-make-7,rtu,make signoff of 0c5f844 (SIGNOFF PASS; flat +22.6 setup +5.7 hold),52.7,0.0,12.8,0,0,196103,81.8,46963
 signoff-make-7,rtu_slice_eco,make signoff of 0c5f844 (SIGNOFF PASS; hold +7.4 at FF and +5.1 at SS),25.0,0.0,5.1,,0,18961,63.5,44077
 signoff-make-7,rtu_eco,make signoff of 0c5f844 (SIGNOFF PASS; flat +25.0 setup +7.4 hold),44.6,0.0,11.9,0,0,196103,,48523
-signoff-make-7,rtu_eco_fix,make signoff of 0c5f844 (FAIL on record power_mw alone; PASS in a second whole run on the same build; flat +25.0 setup +7.4 hold),40.5,0.0,11.9,0,0,196103,,48533
+signoff-make-7,rtu_eco_fix,make signoff of 0c5f844 (FAIL on record power_mw alone; SIGNOFF PASS in a second whole run on the same build; flat +25.0 setup +7.4 hold),40.5,0.0,11.9,0,0,196103,,48533

@@ -40,7 +40,7 @@ figure to 467.086 mW, and the ECO design's configuration then ran whole again on
 
 .. code-block:: text
 
-   @RERUN@
+   SIGNOFF PASS rtu_eco_fix: 32 passed; not applicable: antenna, faults
 
 So the ECO design's SIGNOFF PASS comes from a second whole run on signoff-make-7's build, not from
 the clean run itself, which failed only on the record that this commit corrects.
