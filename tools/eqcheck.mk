@@ -24,7 +24,9 @@ EQCHECK_LIBS = $(realpath \
 EQCHECK_LIB_COUNT = $(words $(foreach vt,$(EQCHECK_VT),$(EQCHECK_LIB_GROUPS)) sram128 sram256)
 
 # RTL, package first
-EQCHECK_RTL_DIR ?= rtl
+# The RTL folder is named by the flow as EQUIVALENCE_RTL_DIR.
+EQUIVALENCE_RTL_DIR ?= rtl
+EQCHECK_RTL_DIR = $(EQUIVALENCE_RTL_DIR)
 EQCHECK_RTL := $(filter %/rtu_pkg.sv,$(wildcard $(EQCHECK_RTL_DIR)/*.sv)) \
   $(filter-out %/rtu_pkg.sv,$(sort $(wildcard $(EQCHECK_RTL_DIR)/*.sv)))
 
