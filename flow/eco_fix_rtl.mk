@@ -73,4 +73,4 @@ $(ECO_FIX_SYNTH)/rtu.v: $(ECO_FIX_FROZEN_SYNTH)/rtu.v eco/synth_remap.py eco/rep
 
 eco-fix-synth: $(ECO_FIX_SYNTH)/rtu.v
 	$(SIGNOFF_MAKE) equivalence-top-synth EQUIVALENCE_SYNTH=$(ECO_FIX_SYNTH) EQUIVALENCE_NAME=eco-fix-top-synth \
-	  EQCHECK_RTL_DIR=$(ECO_FIX_RTL)
+	  EQUIVALENCE_RTL_DIR=$(ECO_FIX_RTL)
