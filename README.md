@@ -33,7 +33,8 @@ metal only.
 
 ## Release 1.4
 
-Release 1.4 is built by commit 0c5f844; later commits change CI's ECO design step, the record of the
+Release 1.4 is built by commit 0c5f844; later commits change CI's ECO design step, the name of the
+equivalence check's RTL folder variable, the record of the
 ECO design's sign-off power, documents and records. Its
 clean `make signoff` (signoff-make-7, 167 minutes) gave SIGNOFF PASS for the slice, the top, the
 slice ECO and the top ECO, rebuilt all four base layouts byte for byte equal to release 1.3's, and
