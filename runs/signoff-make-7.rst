@@ -100,4 +100,5 @@ design sets:
 
 Local CI on a clean clone of 6a548b3 with an empty HOME passed 19 steps in 23 min 12 s, beside this
 run. A first CI run of c0ab881 failed its new ECO design step, because the kit update that the ECO
-design's corners read had not been built; 6a548b3 builds it in that step.
+design's corners read had not been built; 6a548b3 builds it in that step. Local CI on a clean clone
+of efb624a, which renames the equivalence check's RTL folder variable, passed 19 steps in 15 min 4 s.

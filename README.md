@@ -137,8 +137,8 @@ Closed in release 1.4:
   every own check passing on the frozen design, the ECO and the ECO design, and the base layouts
   equal to release 1.3's (signoff-make-7). `make handoff` and `make check-unit-liberty` passed on
   all three sets of that build.
-- Local CI on a clean clone of 6a548b3 with an empty HOME passed 19 steps with no listed miss in
-  23 min 12 s. Later commits change only the record of sign-off figures and documents.
+- Local CI on a clean clone of efb624a with an empty HOME passed 19 steps with no listed miss in
+  15 min 4 s.
 
 Open, with their figures:
 
