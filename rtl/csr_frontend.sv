@@ -19,7 +19,9 @@ module csr_frontend (
   output logic [11:0]  held_addr,
   output logic [31:0]  held_wdata,
   input  logic         ack_level,
-  input  logic [31:0]  read_data
+  input  logic [31:0]  read_data,
+  input  logic         serving,
+  output logic         serving_echo
 );
 
   // register the port
@@ -53,18 +55,18 @@ module csr_frontend (
     .q(ack_seen)
   );
 
-  // Raise the request only once the previous acknowledge has gone, so that an
-  // acknowledge left over from before a reset never completes a new access.
+  // The request stands from the start of an access until its acknowledge is
+  // taken, so that a core reset never makes an acknowledged access again.
   logic start;
   logic ack_reg;
 
-  assign start = req_reg && !request_level && !ack_seen;
+  assign start = req_reg && !request_level && !ack_seen && !ack_reg;
 
   always_ff @(posedge reg_clk) begin
     if (reg_rst) begin
       request_level <= 1'b0;
     end else begin
-      request_level <= req_reg && (request_level || !ack_seen);
+      request_level <= req_reg && !ack_seen && (request_level || !ack_reg);
     end
   end
 
@@ -84,13 +86,32 @@ module csr_frontend (
       ack_reg <= 1'b0;
       csr_rdata <= '0;
     end else begin
-      ack_reg <= ack_seen && (ack_reg || request_level);
-      if (ack_seen && request_level && !ack_reg) begin
+      ack_reg <= (ack_seen && request_level) || (ack_reg && (req_reg || ack_seen));
+      if (ack_seen && request_level) begin
         csr_rdata <= read_data;
       end
     end
   end
 
   assign csr_ack = ack_reg && port_open;
+
+  // Return the core's serving flag two stages behind the synchronizer. A flag
+  // cleared by a core reset then comes back only after an acknowledge sampled
+  // with it has lowered request_level.
+  logic serving_seen;
+  logic serving_delay;
+
+  rtu_sync #(
+    .WIDTH(1)
+  ) u_serving_sync (
+    .clk(reg_clk),
+    .d(serving),
+    .q(serving_seen)
+  );
+
+  always_ff @(posedge reg_clk) begin
+    serving_delay <= serving_seen;
+    serving_echo <= serving_delay;
+  end
 
 endmodule

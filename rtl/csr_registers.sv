@@ -16,6 +16,8 @@ module csr_registers
   /* verilator lint_on UNUSEDSIGNAL */
   output logic         ack_level,
   output logic [31:0]  read_data,
+  output logic         serving,
+  input  logic         serving_echo,
 
   // fields
   output logic         enable,
@@ -36,23 +38,31 @@ module csr_registers
 );
 
   localparam int SLICE_COUNTERS = 6;
-  localparam int HOLDOFF_CYCLES = 16;
 
-  // Wait after a core reset before serving a request. An acknowledge cut short
-  // by the reset may still be sampled in the register domain, and read_data
-  // must stay still until then.
-  logic [4:0] holdoff;
-  logic       serving;
+  // After a core reset, serve only once the front end has returned the cleared
+  // serving flag and then the set one. The front end may still be taking an
+  // acknowledge from before the reset, and request_level and read_data are
+  // current only after that.
+  logic echo_seen;
+  logic ready_to_serve;
+
+  rtu_sync #(
+    .WIDTH(1)
+  ) u_echo_sync (
+    .clk(clk),
+    .d(serving_echo),
+    .q(echo_seen)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      holdoff <= '0;
-    end else if (holdoff != 5'(HOLDOFF_CYCLES)) begin
-      holdoff <= holdoff + 1'b1;
+      serving <= 1'b0;
+    end else if (!echo_seen) begin
+      serving <= 1'b1;
     end
   end
 
-  assign serving = holdoff == 5'(HOLDOFF_CYCLES);
+  assign ready_to_serve = serving && echo_seen;
 
   // synchronize the request level
   logic request_seen;
@@ -72,7 +82,7 @@ module csr_registers
   logic [11:0] access_addr;
   logic [30:0] access_wdata;
 
-  assign copy = request_seen && serving && !ack_level && !access;
+  assign copy = request_seen && ready_to_serve && !ack_level && !access;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -182,7 +192,8 @@ module csr_registers
   end
 
   // set sticky errors, an event wins over a clear
-  logic [1:0] error_status;
+  logic [2:0] error_status;
+  logic [3:0] tmax_drop_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -190,13 +201,13 @@ module csr_registers
     end else begin
       error_status[0] <= (error_status[0] && !(write_error && access_wdata[0])) || |overflow_reg;
       error_status[1] <= (error_status[1] && !(write_error && access_wdata[1])) || dropped_reg;
+      error_status[2] <= (error_status[2] && !(write_error && access_wdata[2])) || tmax_drop_count != 4'd0;
     end
   end
 
   // count unit events
   logic [31:0] dropped_responses;
   logic [31:0] dropped_tmax;
-  logic [3:0]  tmax_drop_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -259,7 +270,7 @@ module csr_registers
       3'd1: global_value = {1'b0, root_node};
       3'd2: global_value = {16'd0, batch_timeout};
       3'd3: global_value = {24'd0, node_lead};
-      3'd4: global_value = {30'd0, error_status};
+      3'd4: global_value = {29'd0, error_status};
       3'd5: global_value = dropped_responses;
       3'd6: global_value = dropped_tmax;
       default: global_value = {16'd0, latency_max};

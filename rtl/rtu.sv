@@ -118,6 +118,8 @@ module rtu
   logic [31:0] held_wdata;
   logic        ack_level;
   logic [31:0] read_data;
+  logic        serving;
+  logic        serving_echo;
   logic        response_dropped;
   logic [15:0] latency_max;
 
@@ -174,7 +176,9 @@ module rtu
     .held_addr(held_addr),
     .held_wdata(held_wdata),
     .ack_level(ack_level),
-    .read_data(read_data)
+    .read_data(read_data),
+    .serving(serving),
+    .serving_echo(serving_echo)
   );
 
   csr_registers u_csr_registers (
@@ -187,6 +191,8 @@ module rtu
     .held_wdata(held_wdata),
     .ack_level(ack_level),
     .read_data(read_data),
+    .serving(serving),
+    .serving_echo(serving_echo),
     .enable(enable),
     .root_node(root_node),
     .batch_timeout(batch_timeout),
@@ -213,9 +219,9 @@ module rtu
   logic [15:0]  converted_tag;
   logic         ray_open;
 
-  // Every port handshake is also gated by the synchronizer output, which falls
-  // with rst_n at once, so no port takes a transfer before the pipelined reset
-  // has arrived.
+  // Take rays only while enabled and out of the pipelined reset. The ports follow rst, two
+  // edges behind the synchronizer, so a transfer on the first two edges after rst_n falls is
+  // still taken.
   assign ray_open = enable && core_open;
   assign ray_in_ready = ray_port_ready && ray_open;
 

@@ -173,7 +173,7 @@ module rtu_slice
   logic         head_last;
   logic         head_id;
   logic         committed_found;
-  logic [2:0]   committed_tail;
+  logic [3:0]   committed_tail;
   logic [4:0]   leaf_free;
   logic         enter;
   logic [1:0]   enter_need;

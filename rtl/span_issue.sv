@@ -48,7 +48,7 @@ module span_issue
   input  logic         head_last,
   input  logic         head_id,
   input  logic         committed_found,
-  input  logic [2:0]   committed_tail,
+  input  logic [3:0]   committed_tail,
   input  logic [4:0]   leaf_free,
 
   // node request
@@ -120,7 +120,7 @@ module span_issue
   logic [1:0]  need;
   logic        first_ready;
   logic        rest_ready;
-  logic [3:0]  tail_need;
+  logic [4:0]  tail_need;
   logic        ready_next;
 
   assign {top_node, top_bank, top_start, top_count} = stack_top;
@@ -293,18 +293,21 @@ module span_issue
       gap_block <= enter && head_last;
   end
 
-  // Raise node_ready only when a node sent now could start on arrival. The next span's first ray
-  // must be fetched, and the leaf queue must have room for the hits of the rays ahead of it.
+  // Raise node_ready only when a node that the top sends now can start on arrival. The top's
+  // arbiter and response path put the record on bcast_ six cycles after node_ready at the
+  // earliest, and the reader keeps eight records, so the next span's first ray is fetched while
+  // up to seven rays ahead of it still enter the lane. The leaf queue must have room for the
+  // hits of those rays and of the first ray.
   always_comb begin
     case (need)
-      2'd0: tail_need = 4'd0;
+      2'd0: tail_need = 5'd0;
       2'd1: tail_need = {1'b0, committed_tail};
       default: tail_need = {committed_tail, 1'b0};
     endcase
   end
 
   assign ready_next = outstanding && !capture && !refs_pending && committed_found
-                      && {1'b0, leaf_free} >= {2'd0, tail_need} + 6'd2;
+                      && {1'b0, leaf_free} >= {1'b0, tail_need} + 6'd2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
