@@ -949,12 +949,18 @@ module rtu_tb;
   open_update_t open_updates [$];
   int updates_sure_dropped = 0;
   int updates_uncertain = 0;
+  int tmax_sure_at_clear = 0;
+  int tmax_uncertain_at_clear = 0;
+  bit tmax_clear_raced = 0;
   int updates_sent = 0;
   int old_updates_sent = 0;
 
   function automatic void tmax_reset_accounting();
     updates_sure_dropped = 0;
     updates_uncertain = 0;
+    tmax_sure_at_clear = 0;
+    tmax_uncertain_at_clear = 0;
+    tmax_clear_raced = 0;
     open_updates.delete();
   endfunction
 
@@ -1163,6 +1169,7 @@ module rtu_tb;
   task automatic reg_write(input logic [11:0] address, input logic [31:0] value);
     logic [31:0] unused;
     int result;
+    int sent_before;
 
     // follow CONTROL.enable for the port checks and the dropped-response count
     if (address == REG_CONTROL) begin
@@ -1170,9 +1177,17 @@ module rtu_tb;
         dropped_accumulated += node_cache.responses - node_cache.requests;
       enable_changing = 1;
     end
+    sent_before = updates_sent;
     host.access(1'b1, address, value, unused, result);
     if (result != 0)
       fail($sformatf("write of 0x%03h did not complete", address));
+
+    // an update taken during a clear of the t-max bit may land on either side of it
+    if (address == REG_ERROR_STATUS && value[ERROR_TMAX_DROPPED]) begin
+      tmax_sure_at_clear = updates_sure_dropped;
+      tmax_uncertain_at_clear = updates_uncertain;
+      tmax_clear_raced = updates_sent != sent_before;
+    end
     if (address == REG_CONTROL) begin
       if (value[0] && !enabled)
         node_cache.clear_tallies();
@@ -1271,8 +1286,15 @@ module rtu_tb;
     if (value[ERROR_OVERFLOW] !== (overflow_since_clear > 0))
       fail($sformatf("%s: ERROR_STATUS 0x%08h, overflow bit should be %0d after %0d overflow items", label, value,
                      overflow_since_clear > 0, overflow_since_clear));
-    if (value[31:2] !== '0)
-      fail($sformatf("%s: ERROR_STATUS 0x%08h has bits above 1 set", label, value));
+    if (updates_sure_dropped > tmax_sure_at_clear && value[ERROR_TMAX_DROPPED] !== 1'b1)
+      fail($sformatf("%s: ERROR_STATUS 0x%08h, t-max bit should be 1 after %0d surely dropped updates", label, value,
+                     updates_sure_dropped - tmax_sure_at_clear));
+    if (updates_sure_dropped == tmax_sure_at_clear && updates_uncertain == tmax_uncertain_at_clear
+        && !tmax_clear_raced && value[ERROR_TMAX_DROPPED] !== 1'b0)
+      fail($sformatf("%s: ERROR_STATUS 0x%08h, t-max bit should be 0 with no dropped update since its clear", label,
+                     value));
+    if (value[31:3] !== '0)
+      fail($sformatf("%s: ERROR_STATUS 0x%08h has bits above 2 set", label, value));
     read_latency(label);
   endtask
 
@@ -1634,6 +1656,7 @@ module rtu_tb;
     int kill_slots [$];
     bit boundary_cut;
     bit boundary_kept;
+    logic [31:0] dropped_before;
     load_case(case_name);
     if (batch_size != FULL_BATCH || ray_count < FULL_BATCH || case_overflow_items > 0) begin
       fail("the t-max run needs a case of 256-ray batches without overflow items");
@@ -1739,6 +1762,16 @@ module rtu_tb;
     timed_cuts = 0;
     if (!boundary_cut || !boundary_kept)
       fail("the timed cuts missed the boundary of the timing rule, the run did not test what it should");
+
+    // place dropped updates against a clear of the t-max bit, then drop one while disabled
+    sweep_tmax_clear();
+    drop_tmax_update(5);
+    set_enable(0);
+    reg_read(REG_DROPPED_TMAX, dropped_before);
+    drop_tmax_update(6);
+    reg_expect(REG_DROPPED_TMAX, dropped_before, "DROPPED_TMAX after an update while disabled");
+    expect_tmax_bit(1, "after an update while disabled");
+    set_enable(1);
     check_registers("tmax");
     note($sformatf("%0d t-max updates sent, %0d surely dropped, %0d may have been dropped", updates_sent,
                    updates_sure_dropped, updates_uncertain));
@@ -1756,6 +1789,119 @@ module rtu_tb;
       return READ_AHEAD + 1;
     return int'(update_edge - response_edge) + READ_AHEAD;
   endfunction
+
+  // ---------------------------------------------------------------------------
+  // ERROR_STATUS t-max bit
+
+  // An update that names no open batch is counted on edge A + 7 from its handshake A. A register write
+  // takes effect on the fourth clk edge after reg_clk edge K - 3, where csr_ack rises on edge K
+  // (interface document, Register timing).
+  localparam int TMAX_DROP_EDGES = 7;
+  localparam int WRITE_ACK_REG_EDGES = 3;
+  localparam int WRITE_CLK_EDGES = 4;
+
+  longint unsigned reg_edge_cycle [WRITE_ACK_REG_EDGES + 1];
+  longint unsigned write_edge = 0;
+  logic ack_sampled = 1'b0;
+
+  // note the clk edge of every acknowledged access
+  always @(posedge reg_clk) begin
+    if (csr_ack === 1'b1 && ack_sampled !== 1'b1)
+      write_edge = reg_edge_cycle[WRITE_ACK_REG_EDGES] + WRITE_CLK_EDGES - 1;
+    for (int i = WRITE_ACK_REG_EDGES; i > 0; i--)
+      reg_edge_cycle[i] = reg_edge_cycle[i - 1];
+    reg_edge_cycle[0] = cycle;
+    ack_sampled = csr_ack;
+  end
+
+  // send an update to an idle slice, which surely drops it, and wait until it is counted
+  task automatic drop_tmax_update(input int slice);
+    int sent;
+    sent = updates_sent;
+    queue_update(UPDATE_STALE, -1, make_handle(slice, 15, 255), 16'hFFFF, FP32_MINUS_ONE, 0);
+    while (updates_sent == sent)
+      @(posedge clk);
+    repeat (TMAX_DROP_EDGES + 2) @(posedge clk);
+  endtask
+
+  task automatic expect_tmax_bit(input bit expected, input string what);
+    logic [31:0] value;
+    reg_read(REG_ERROR_STATUS, value);
+    if (value[ERROR_TMAX_DROPPED] !== expected)
+      fail($sformatf("%s: ERROR_STATUS 0x%08h, t-max bit should be %0d", what, value, expected));
+  endtask
+
+  // set the bit from every slice, then write each pattern that must leave it
+  task automatic check_tmax_bit_writes();
+    logic [31:0] keep [4] = '{32'h0, 32'h1, 32'h2, 32'h3};
+    for (int s = 0; s < 8; s++) begin
+      reg_write(REG_ERROR_STATUS, 32'h4);
+      drop_tmax_update(s);
+      expect_tmax_bit(1, $sformatf("after a dropped update to slice %0d", s));
+    end
+    foreach (keep[i])
+      reg_write(REG_ERROR_STATUS, keep[i]);
+    expect_tmax_bit(1, "after writing 0, 1, 2 and 3");
+    reg_write(REG_ERROR_STATUS, 32'h4);
+    expect_tmax_bit(0, "after writing 1 to the t-max bit");
+    note("t-max bit set by a dropped update from every slice, cleared by writing 1 to it alone");
+  endtask
+
+  // Sweep a dropped update across a clear of the t-max bit. An update counted on the clear's edge
+  // leaves the bit set, and one counted an edge earlier is cleared.
+  task automatic sweep_tmax_clear();
+    bit boundary_set;
+    bit boundary_cleared;
+    longint offset;
+    longint request_cycle;
+    longint latency;
+    logic [31:0] value;
+    boundary_set = 0;
+    boundary_cleared = 0;
+
+    // Time a plain clear from csr_req to its edge first. Simulators differ by a reg_clk cycle in
+    // when the port register first sees a request raised on a reg_clk edge.
+    fork
+      reg_write(REG_ERROR_STATUS, 32'h4);
+      begin
+        @(posedge csr_req);
+        request_cycle = longint'(cycle);
+      end
+    join
+    latency = longint'(write_edge) - request_cycle;
+
+    for (int step = -2; step <= 2; step++) begin
+      int delay;
+      delay = int'(latency) - TMAX_DROP_EDGES + step;
+      drop_tmax_update(step + 2);
+      fork
+        reg_write(REG_ERROR_STATUS, 32'h4);
+        begin
+          @(posedge csr_req);
+          repeat (delay) @(posedge clk);
+          queue_update(UPDATE_STALE, -1, make_handle(step + 2, 15, 255), 16'hFFFF, FP32_MINUS_ONE, 0);
+        end
+      join
+      while (update_queue.size() > 0)
+        @(posedge clk);
+      repeat (TMAX_DROP_EDGES + 2) @(posedge clk);
+      offset = longint'(tmax_accepted_cycle + TMAX_DROP_EDGES) - longint'(write_edge);
+      reg_read(REG_ERROR_STATUS, value);
+      note($sformatf("update counted %0d edges from the clear, t-max bit %b", offset, value[ERROR_TMAX_DROPPED]));
+      if (value[ERROR_TMAX_DROPPED] !== (offset >= 0))
+        fail($sformatf("update counted %0d edges from the clear: ERROR_STATUS 0x%08h, t-max bit should be %0d",
+                       offset, value, offset >= 0));
+      if (offset == 0)
+        boundary_set = 1;
+      if (offset == -1)
+        boundary_cleared = 1;
+      if (value[ERROR_TMAX_DROPPED] !== 1'b0)
+        reg_write(REG_ERROR_STATUS, 32'h4);
+    end
+    if (!boundary_set || !boundary_cleared)
+      fail("the sweep of an update against a clear missed the boundary, the run did not test what it should");
+    note("dropped updates swept across a clear of the t-max bit");
+  endtask
 
   // Hold the root response of a batch in slice 0, cut one ray a set number of edges from the
   // response's handshake, and require exactly the result that the timing rule gives.
@@ -1900,6 +2046,7 @@ module rtu_tb;
     dropped_at_clear = 1;
     node_cache.clear_tallies();
     note("dropped response counted, sticky bit cleared by writing 1");
+    check_tmax_bit_writes();
 
     // send responses while disabled, to be taken and not counted
     set_enable(0);
@@ -1909,7 +2056,10 @@ module rtu_tb;
       @(posedge clk);
     reg_expect(REG_DROPPED_RESPONSES, 32'd1, "DROPPED_RESPONSES after responses while disabled");
     reg_expect(REG_ERROR_STATUS, 32'h0, "ERROR_STATUS after responses while disabled");
-    note("responses while disabled taken and not counted");
+    drop_tmax_update(2);
+    reg_expect(REG_DROPPED_TMAX, 32'(updates_sure_dropped), "DROPPED_TMAX after an update while disabled");
+    expect_tmax_bit(0, "after an update while disabled");
+    note("responses and a t-max update while disabled taken and not counted");
 
     // compare the counters with a run
     program_case();
@@ -1918,7 +2068,9 @@ module rtu_tb;
     check_registers("counters");
 
     // check that a register reset alone keeps the core's registers and counters
+    drop_tmax_update(7);
     reg_reset_pulse(RESET_CYCLES);
+    expect_tmax_bit(1, "after the register reset");
     reg_expect(REG_ROOT_NODE, 32'(root_node), "ROOT_NODE after the register reset");
     reg_expect(REG_CONTROL, 32'h1, "CONTROL after the register reset");
     reg_expect(REG_DROPPED_RESPONSES, 32'd1, "DROPPED_RESPONSES after the register reset");
@@ -2146,7 +2298,10 @@ module rtu_tb;
     // sweep the core reset across a register write
     leaf_ready_percent = 100;
     node_cache.extra_percent = 0;
+    drop_tmax_update(4);
+    expect_tmax_bit(1, "before the core resets");
     first_cycle_access(0, "core reset");
+    expect_tmax_bit(0, "after the core resets");
     sweep_resets(0, "core reset sweep");
 
     // check results afterwards
@@ -2198,8 +2353,10 @@ module rtu_tb;
 
     // sweep the register reset across a register write
     leaf_ready_percent = 100;
+    drop_tmax_update(1);
     first_cycle_access(1, "register reset");
     sweep_resets(1, "register reset sweep");
+    expect_tmax_bit(1, "after the register resets");
     reg_write(REG_NODE_LEAD, 32'(node_lead));
 
     // check results afterwards

@@ -55,6 +55,7 @@ package rtu_tb_pkg;
   // error status bits
   localparam int ERROR_OVERFLOW = 0;
   localparam int ERROR_DROPPED_RESPONSE = 1;
+  localparam int ERROR_TMAX_DROPPED = 2;
 
   // limits of the specification
   localparam int NODE_LATENCY_LIMIT = 14;
