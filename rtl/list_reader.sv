@@ -36,10 +36,11 @@ module list_reader (
   output logic         head_last,
   output logic         head_id,
   output logic         committed_found,
-  output logic [3:0]   committed_tail
+  output logic         handover_found,
+  output logic [3:0]   handover_tail
 );
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 6;
 
   // span waiting to be read
   logic        pend_valid;
@@ -92,14 +93,15 @@ module list_reader (
   logic [7:0]  data_slot;
 
   // records waiting for the lane
-  logic [3:0]   fifo_count;
+  logic [2:0]   fifo_count;
   logic [127:0] fifo_record [DEPTH];
   logic [7:0]   fifo_slot [DEPTH];
   logic [15:0]  fifo_tag [DEPTH];
   logic [DEPTH-1:0] fifo_first;
   logic [DEPTH-1:0] fifo_last;
   logic [DEPTH-1:0] fifo_id;
-  logic [3:0]   write_position;
+  logic [2:0]   write_position;
+  logic [2:0]   committed_tail;
 
   // take the next span when the list ahead is fetched
   assign take = pend_valid && !fetch_active;
@@ -171,7 +173,7 @@ module list_reader (
   end
 
   // unpack indices, one ray read a cycle
-  assign credit = {1'b0, fifo_count} - {4'd0, pop} + {4'd0, access_valid} + {4'd0, data_valid} < 5'(DEPTH);
+  assign credit = {1'b0, fifo_count} - {3'd0, pop} + {3'd0, access_valid} + {3'd0, data_valid} < 4'(DEPTH);
   assign ray_read = buffer_valid[0] && credit;
   assign ray_read_slot = buffer_data[0][8 * position +: 8];
   assign issued = ray_read && ray_read_grant;
@@ -264,18 +266,18 @@ module list_reader (
     return i == DEPTH - 1 ? i : i + 1;
   endfunction
 
-  assign write_position = fifo_count - {3'd0, pop};
+  assign write_position = fifo_count - {2'd0, pop};
 
   always_ff @(posedge clk) begin
     if (rst)
-      fifo_count <= 4'd0;
+      fifo_count <= 3'd0;
     else
-      fifo_count <= write_position + {3'd0, data_valid};
+      fifo_count <= write_position + {2'd0, data_valid};
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (data_valid && write_position == 4'(i)) begin
+      if (data_valid && write_position == 3'(i)) begin
         fifo_record[i] <= ray_record;
         fifo_slot[i] <= data_slot;
         fifo_tag[i] <= ray_tag;
@@ -293,40 +295,61 @@ module list_reader (
     end
   end
 
-  assign head_valid = fifo_count != 4'd0;
+  assign head_valid = fifo_count != 3'd0;
   assign head_record = fifo_record[0];
   assign head_slot = fifo_slot[0];
   assign head_tag = fifo_tag[0];
   assign head_first = fifo_first[0];
   assign head_last = fifo_last[0];
   assign head_id = fifo_id[0];
-  assign reader_slack = fifo_count >= 4'd2;
+  assign reader_slack = fifo_count >= 3'd2;
 
   // rays committed ahead of the next span's first ray
   always_comb begin
     committed_found = 1'b0;
-    committed_tail = 4'd0;
+    committed_tail = 3'd0;
     for (int i = 0; i < DEPTH; i++) begin
-      if (4'(i) < fifo_count && !committed_found) begin
+      if (3'(i) < fifo_count && !committed_found) begin
         if (fifo_first[i])
           committed_found = 1'b1;
         else
-          committed_tail = committed_tail + 4'd1;
+          committed_tail = committed_tail + 3'd1;
       end
     end
     if (data_valid && !committed_found) begin
       if (data_first)
         committed_found = 1'b1;
       else
-        committed_tail = committed_tail + 4'd1;
+        committed_tail = committed_tail + 3'd1;
     end
     if (access_valid && !committed_found) begin
       if (access_first)
         committed_found = 1'b1;
       else
-        committed_tail = committed_tail + 4'd1;
+        committed_tail = committed_tail + 3'd1;
     end
   end
+
+  // The next span's first index in the word buffer also counts, while at most one index of the
+  // span ahead of it is still to be read. Its record and that index then take two of the next
+  // four read slots, which the lane gets first once node_ready is high.
+  logic       first_buffered;
+  logic [3:0] unread_ahead;
+
+  always_comb begin
+    first_buffered = 1'b0;
+    unread_ahead = 4'd0;
+    if (buffer_valid[0] && buffer_first[0] && position == 3'd0) begin
+      first_buffered = 1'b1;
+    end else if (buffer_valid[1] && buffer_first[1]) begin
+      first_buffered = 1'b1;
+      unread_ahead = buffer_count[0] - {1'b0, position};
+    end
+  end
+
+  assign handover_found = committed_found || (first_buffered && unread_ahead <= 4'd1);
+  assign handover_tail = committed_found ? {1'b0, committed_tail}
+                                         : {1'b0, fifo_count} + {3'd0, data_valid} + {3'd0, access_valid} + unread_ahead;
 
   always_ff @(posedge clk) begin
     if (!rst) begin

@@ -173,7 +173,9 @@ module rtu_slice
   logic         head_last;
   logic         head_id;
   logic         committed_found;
-  logic [3:0]   committed_tail;
+  logic         handover_found;
+  logic [3:0]   handover_tail;
+  logic         tmax_priority;
   logic [4:0]   leaf_free;
   logic         enter;
   logic [1:0]   enter_need;
@@ -266,8 +268,8 @@ module rtu_slice
     .head_first(head_first),
     .head_last(head_last),
     .head_id(head_id),
-    .committed_found(committed_found),
-    .committed_tail(committed_tail),
+    .handover_found(handover_found),
+    .handover_tail(handover_tail),
     .leaf_free(leaf_free),
     .node_req_valid(node_req_valid),
     .node_req_ready(node_req_ready),
@@ -387,7 +389,8 @@ module rtu_slice
     .head_last(head_last),
     .head_id(head_id),
     .committed_found(committed_found),
-    .committed_tail(committed_tail)
+    .handover_found(handover_found),
+    .handover_tail(handover_tail)
   );
 
   // root list shares the first write stream, only while loading
@@ -414,6 +417,10 @@ module rtu_slice
     .write_data(list_write_data)
   );
 
+  // Let t-max reads go first only while two read records wait for the lane, and not while
+  // node_ready promises a node whose first record is still to be read.
+  assign tmax_priority = reader_slack && !(node_ready && !committed_found);
+
   ray_store u_ray_store (
     .clk(clk),
     .rst(rst),
@@ -425,7 +432,7 @@ module rtu_slice
     .reader_grant(ray_read_grant),
     .tmax_request(tmax_read),
     .tmax_slot(tmax_read_slot),
-    .tmax_priority(reader_slack),
+    .tmax_priority(tmax_priority),
     .tmax_compare(tmax_compare),
     .tmax_grant(tmax_grant),
     .tmax_write(tmax_write),

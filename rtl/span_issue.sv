@@ -47,8 +47,8 @@ module span_issue
   input  logic         head_first,
   input  logic         head_last,
   input  logic         head_id,
-  input  logic         committed_found,
-  input  logic [3:0]   committed_tail,
+  input  logic         handover_found,
+  input  logic [3:0]   handover_tail,
   input  logic [4:0]   leaf_free,
 
   // node request
@@ -295,18 +295,20 @@ module span_issue
 
   // Raise node_ready only when a node that the top sends now can start on arrival. The top's
   // arbiter and response path put the record on bcast_ six cycles after node_ready at the
-  // earliest, and the reader keeps eight records, so the next span's first ray is fetched while
-  // up to seven rays ahead of it still enter the lane. The leaf queue must have room for the
-  // hits of those rays and of the first ray.
+  // earliest, so up to seven rays ahead of the next span's first ray may still enter the lane.
+  // The first ray must be read or waiting in the reader's word buffer, and the leaf queue must
+  // have room for the hits of the rays ahead of it and of the first ray.
+  localparam int TAIL_LIMIT = 7;
+
   always_comb begin
     case (need)
       2'd0: tail_need = 5'd0;
-      2'd1: tail_need = {1'b0, committed_tail};
-      default: tail_need = {committed_tail, 1'b0};
+      2'd1: tail_need = {1'b0, handover_tail};
+      default: tail_need = {handover_tail, 1'b0};
     endcase
   end
 
-  assign ready_next = outstanding && !capture && !refs_pending && committed_found
+  assign ready_next = outstanding && !capture && !refs_pending && handover_found && handover_tail <= 4'(TAIL_LIMIT)
                       && {1'b0, leaf_free} >= {1'b0, tail_need} + 6'd2;
 
   always_ff @(posedge clk) begin
