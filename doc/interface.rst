@@ -507,8 +507,8 @@ holds its reset value after a core reset. A register reset leaves them all uncha
      - RW1C
      - 0
      - [0] overflow, set when any slice sends an overflow item. [1] dropped node response.
-       [2] t-max update dropped, in the ECO design only. Every bit is sticky. Writing 1 clears
-       a bit, and an event in the same cycle wins over the clear.
+       [2] t-max update dropped. Every bit is sticky. Writing 1 clears a bit, and an event in
+       the same cycle wins over the clear.
    * - 0x014
      - ``DROPPED_RESPONSES``
      - RO
@@ -560,15 +560,11 @@ Slices are numbered s = 0 to 7. Every counter is 32 bits wide and wraps. A span 
 be split leaves the overflow bit alone when none of its rays hits an internal child, because no
 ray is then abandoned.
 
-Release 1.4 has two register maps. The frozen design and the ECO base (the layouts of release
-1.3) have ``ERROR_STATUS`` bits [1:0], and bit [2] reads 0. The ECO design of release 1.4, the
-ECO base with its metal-only fix, adds bit [2]. It is set on the edge on which ``DROPPED_TMAX``
-counts one or more dropped updates, a core reset clears it and a register reset leaves it. While
-enable is 0 no update is counted, so the bit keeps its value. A host driver that polls
-``ERROR_STATUS`` once a frame and reads the counters only when a bit is set needs this bit to see
-a dropped update, which means that a handle from the host named no ray in traversal: a stale
-generation, slot or tag, or an update sent after its batch ended. Without it the driver must read
-and compare ``DROPPED_TMAX`` every frame.
+``ERROR_STATUS[2]`` is set on the edge on which ``DROPPED_TMAX`` counts one or more dropped
+updates. While enable is 0 no update is counted, so the bit keeps its value. A dropped update
+means that a handle from the host named no ray in traversal (a stale generation, slot or tag, or
+an update sent after its batch ended). A driver that polls ``ERROR_STATUS`` once a frame can
+therefore read ``DROPPED_TMAX`` only when the bit is set.
 
 Resets at the ports
 -------------------
@@ -647,8 +643,8 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - T-max update that matches no ray
      - Dropped and counted in ``DROPPED_TMAX`` unless enable is 0. It matches only when the
        handle's slice, generation and slot name a ray of that slice's batch in traversal and the
-       tag equals that ray's tag. In the ECO design it also sets ``ERROR_STATUS[2]``.
-   * - Dropped t-max update and a write of 1 to ``ERROR_STATUS[2]`` (ECO design)
+       tag equals that ray's tag. It also sets ``ERROR_STATUS[2]``.
+   * - Dropped t-max update and a write of 1 to ``ERROR_STATUS[2]``
      - An update counted on the write's edge W or later leaves the bit set, and one counted on
        edge W - 1 or earlier is cleared. Register timing gives both edges.
    * - Register write to a field in use

@@ -210,10 +210,8 @@ Top units
      - Rounds the new t-max up to FP16 and sends the update to the slice named in the handle.
    * - ``csr``
      - The register front end on ``reg_clk``, the four-phase crossing and the register file in
-       the core domain. In the ECO design of release 1.4 the register file also keeps
-       ``ERROR_STATUS[2]``, set from the registered count of dropped t-max updates on the edge on
-       which ``DROPPED_TMAX`` adds it. The frozen design and the ECO base keep release 1.3's
-       register file.
+       the core domain. The register file sets ``ERROR_STATUS[2]`` from the registered count of
+       dropped t-max updates, on the edge on which ``DROPPED_TMAX`` adds it.
 
 Kit cells are used only inside the wrappers ``rtu_sync`` (two-flop synchronizer),
 ``rtu_reset_sync``, ``rtu_clock_gate`` (ICGx1 with its test enable on ``scan_en``),
