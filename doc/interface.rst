@@ -442,10 +442,12 @@ The register port is a four-phase request/acknowledge handshake on ``reg_clk``:
 2. The unit performs the access in the core domain and raises ``csr_ack``. For a read,
    ``csr_rdata`` is valid from that edge until the next access acknowledges.
 3. You lower ``csr_req``.
-4. The unit lowers ``csr_ack``. You may raise ``csr_req`` again in the next cycle.
+4. The unit lowers ``csr_ack`` once the core domain has lowered its own acknowledge. You may
+   raise ``csr_req`` again in the next cycle.
 
-An access takes a few ``reg_clk`` cycles, because the request and the acknowledge each cross
-between the clocks through a two-flop synchronizer.
+``csr_ack`` never rises while ``csr_req`` is low, and once it has risen it stays high until you
+lower ``csr_req``. An access takes a few ``reg_clk`` cycles, because the request and the
+acknowledge each cross between the clocks through a two-flop synchronizer.
 
 Register timing
 ~~~~~~~~~~~~~~~
@@ -454,8 +456,10 @@ A register access is made on one rising ``clk`` edge W. A write takes effect on 
 read returns the register's value from before it. If ``csr_ack`` rises on ``reg_clk`` edge K,
 W is the fourth ``clk`` edge after ``reg_clk`` edge K - 3. A ``clk`` edge that falls within the
 synchronizer's setup and hold window of edge K - 3 may or may not see the request, and W can then
-be the fifth edge. This holds while five ``clk`` periods are shorter than one ``reg_clk`` period,
-as at the specified clocks.
+be the fifth edge. An access that a core reset cut is made again at the earliest on the fourth
+``clk`` edge after the fourth ``reg_clk`` edge that follows ``clk`` edge 5 after ``rst_n`` rises.
+``reg_clk`` may have any period longer than five ``clk`` periods, in any phase to ``clk``, and
+these edges hold for every such period.
 
 Edges of counted events are given from edge A, the handshake of a t-max update at the port. An
 update that is dropped because its handle names no batch in traversal (an idle slice, another
@@ -582,8 +586,9 @@ ordinary flops behind its synchronizer, every output changes only on a clock edg
    * - ``rst_n`` falls, by edge 3
      - ``ray_in_ready``, ``node_rsp_ready``, ``tmax_ready``, ``node_req_valid`` and ``leaf_valid``
        are low and stay low until the core leaves reset.
-   * - ``rst_n`` falls, by ``reg_clk`` edge 4
-     - ``csr_ack`` is low, even if ``csr_req`` is still high.
+   * - ``rst_n`` falls
+     - ``csr_ack`` keeps to the handshake and is not withdrawn. Section Ordering and collisions
+       gives what happens to the access.
    * - ``rst_n`` rises, from edge 5
      - ``node_rsp_ready`` and ``tmax_ready`` may rise. ``ray_in_ready`` stays low until you set
        ``CONTROL.enable``.
@@ -655,8 +660,10 @@ Where two requests meet on one address or resource, the outcome is as follows.
      - Not acknowledged. An access in progress when ``reg_rst_n`` falls may or may not have been
        performed, and ``csr_rdata`` returns to 0.
    * - Register access during a core reset
-     - Not performed while the core is in reset nor for 16 ``clk`` cycles after. If ``csr_ack``
-       falls while ``csr_req`` is still high, the core was reset during the access. Keep
-       ``csr_req`` high and the access is performed again, with a new acknowledge. Every rising
-       ``csr_ack`` completes an access, and its read data is the register's value from before or
-       after the reset. A write acknowledged before the core left reset may be undone by it.
+     - Not performed while the core is in reset, nor before the earliest edge that Register
+       timing gives. An access whose ``csr_ack`` has risen is complete and is never made again.
+       An access that the reset cut before its ``csr_ack`` rose is made again once while you keep
+       ``csr_req`` high, with one ``csr_ack``. Every rising ``csr_ack`` completes exactly the
+       access that you requested, and its read data is that register's value from before or
+       after the reset. A write acknowledged before the core left reset may still be undone by
+       the reset.

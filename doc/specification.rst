@@ -66,6 +66,8 @@ box-test lanes in a slice. It is 1 as planned and may be 2, and the peak through
      - 300 ps
      - 10 ps
 
+``reg_clk`` may have any period longer than five ``clk`` periods, in any phase to ``clk``.
+
 The two modes are func and shift. In shift mode ``scan_en`` is held at 1. Setup is signed off
 at SS (0.63 V, 100 C) with maximum RC and hold at SS and at FF with minimum RC, all with 5%
 on-chip variation. At most 25% of the cells of each level may be SLVT.
@@ -95,8 +97,9 @@ A core reset clears the slices and the core side of the top. Batches in traversa
 stacks, list pointers, leaf queues and the requester FIFO are emptied, the register file returns
 to its reset values and every counter to 0. The rays of those batches get no further items and
 no end item, so you must send them again. The register front end keeps running. An access that
-it has in progress gets its acknowledge withdrawn and is performed again once the core is out
-of reset, as the interface document describes (section Ordering and collisions).
+the reset cuts before the front end has taken its acknowledge is performed again once the
+register file serves again, as the interface document describes (section Ordering and
+collisions).
 
 The node cache and the primitive tester may still owe responses and t-max updates for work from
 before the reset. The address echo and the generation check do not catch all of them. Generation
@@ -172,11 +175,11 @@ together or overlap in any way, each for at least its own minimum length.
 On release the top leaves reset 4 ``clk`` cycles after ``rst_n`` rises and the slices 6 cycles
 after it. The register domain leaves reset 4 ``reg_clk`` cycles after ``reg_rst_n`` rises.
 
-A core reset withdraws the crossing's acknowledge at cycle 3, but the front end needs up to two
-``reg_clk`` periods (16 ``clk`` cycles) to see it fall. The register file therefore serves no
-request for 16 ``clk`` cycles after it leaves reset, so that an acknowledge from before the
-reset is never merged with a new one. Read data that was presented before the reset is held
-still over this time, because the front end may still be sampling it.
+After a core reset the register file serves again only once its serving flag, cleared by the
+reset and then set, has made a round trip through the front end, where it passes two flops
+behind the acknowledge's synchronizer. The front end may still take an acknowledge from before
+the reset, and the round trip makes sure that this acknowledge has lowered the request level
+before the core serves again, whatever the ``reg_clk`` period.
 
 Top units
 ---------
@@ -210,8 +213,12 @@ Top units
      - Rounds the new t-max up to FP16 and sends the update to the slice named in the handle.
    * - ``csr``
      - The register front end on ``reg_clk``, the four-phase crossing and the register file in
-       the core domain. The register file sets ``ERROR_STATUS[2]`` from the registered count of
-       dropped t-max updates, on the edge on which ``DROPPED_TMAX`` adds it.
+       the core domain. The front end holds its request level only until it takes the core's
+       acknowledge, and then keeps ``csr_ack`` high until ``csr_req`` is low and the core's
+       acknowledge has fallen. After a core reset the register file serves again only once its
+       serving flag has made a round trip through the front end (section Resets). The register
+       file sets ``ERROR_STATUS[2]`` from the registered count of dropped t-max updates, on the
+       edge on which ``DROPPED_TMAX`` adds it.
 
 Kit cells are used only inside the wrappers ``rtu_sync`` (two-flop synchronizer),
 ``rtu_reset_sync``, ``rtu_clock_gate`` (ICGx1 with its test enable on ``scan_en``),
@@ -1141,9 +1148,10 @@ Synthesis removes the last packing byte of each child, with its gate, because a 
 its eighth index straight from the lane. Gates hold 7,490 of the slice's 10,952 flops (68%) and 4,435 of the top's 8,435 (53%), as
 measured by clock-gating-1.
 
-The two clocks meet only in the register crossing. The request and acknowledge cross as levels
-through ``rtu_sync``, and the address, write data and read data they qualify are held still from
-before the level changes until it is acknowledged. The timing exceptions are these:
+The two clocks meet only in the register crossing. The request, the acknowledge and the register
+file's serving flag cross as levels through ``rtu_sync``. The address, write data and read data
+that the request and the acknowledge qualify are held still from before the level changes until
+it is acknowledged. The timing exceptions are these:
 
 .. list-table::
    :header-rows: 1
