@@ -402,19 +402,23 @@ update at the port. For an update that meets no other update in its slice:
 - The read on edge A + 4 waits one edge for every lane read that goes first, and the later
   edges move with it. A lane read goes first only while fewer than two read records wait for
   the lane, so the wait lasts at most as long as the span in the lane.
-- An update that arrives while the slice still handles an earlier one starts once the earlier
-  one has been compared, and its edges move by that wait.
+- An update that arrives while the slice still handles an earlier one reads its record on edge
+  A + 4 or four edges after the earlier one's read, whichever is later, and its later edges move
+  with it.
 
-The lane reads the records of a span in list order, one an edge, and keeps at most six read
+The lane reads the records of a span in list order, one an edge, and keeps at most eight read
 records ahead of the lane. An update therefore takes effect from one box test of the ray on.
 Every test read before the write uses the old t-max and every later test the new one, and
 leaf items already sent are not withdrawn.
 
-A slice whose lane waits idle for a node has already read the first six records of that
-node's span. If the response is accepted on edge R, the record at list position 6 (counting
-from 0) is read on edge R + 5 and each later position on the next edge that an update leaves
-free, as long as the lane takes a ray every cycle. The first list position whose test uses
-the new t-max is then as follows.
+A slice whose lane waits idle for a node has already read the first eight records of that
+node's span. If that span has fewer than eight rays and the span after it is already chosen (the
+shallow case in the specification, section Traversal), the rest of the eight are the first
+records of that next span. If the response is accepted on edge R, the record at list position 8
+(counting from 0) is read on edge R + 5 and each later position on the next edge that an update
+leaves free, as long as the lane takes a ray every cycle. The lane also pauses while the
+16-entry leaf queue lacks room for a hit on each leaf child of every ray in the lane. The first
+list position whose test uses the new t-max is then as follows.
 
 .. list-table::
    :header-rows: 1
@@ -423,13 +427,13 @@ the new t-max is then as follows.
    * - Update handshake
      - First list position with the new t-max
    * - A < R
-     - 6
+     - 8
    * - A = R
-     - 7
+     - 9
    * - A > R
-     - A - R + 6
+     - A - R + 8
 
-Positions 0 to 5 use the old t-max when the update's handshake comes after their records were
+Positions 0 to 7 use the old t-max when the update's handshake comes after their records were
 read.
 
 Register port

@@ -251,8 +251,8 @@ Slice units
      - Chooses the next span, sends its node request and pops it, following Traversal below, and
        reports ``node_ready`` to the top.
    * - ``list_reader``
-     - Reads the next span's list and ray records ahead of the lane, so that its first ray is
-       waiting when its node arrives.
+     - Reads the next span's list and ray records ahead of the lane and keeps at most eight read
+       records waiting, so that the span's first ray is waiting when its node arrives.
    * - ``box_lane``
      - The FP16 slab test of one ray against both children a cycle, in five stages (subtract,
        multiply, per-axis order, interval reduce, hit).
@@ -286,7 +286,7 @@ relies on are these:
      - Valid/ready, with at most one request outstanding until its node has arrived.
    * - ``node_ready``
      - A flop output. High in cycle t, it promises that a record for the outstanding request seen
-       on ``bcast_`` in any cycle from t + 4 on is started on arrival, with its first ray in the
+       on ``bcast_`` in any cycle from t + 6 on is started on arrival, with its first ray in the
        lane in the cycle after the slice input register and leaf-queue room for every hit of the
        rays then in the lane. Once high it stays high until the record arrives.
    * - ``bcast_``
@@ -580,9 +580,12 @@ pipeline uses 12 and keeps 2 in reserve.
 raises it to 6 and leaves one cycle of reserve.
 
 The limit holds under load because the top accepts a response only when its slice can start it
-on arrival. The next span's list and first records are read before its node arrives, so its first
-ray enters the lane in the cycle after the slice input register, and the second node register
-holds the new node until the previous span's last ray has left the lane's first stage.
+on arrival. A record reaches ``bcast_`` six cycles after the slice's ``node_ready`` rises at the
+earliest, because the top registers ``node_ready`` and then ``node_rsp_ready``, and the response
+passes the port register, ``node_convert`` and the two spine stages. The next span's list and
+first records are read before its node arrives, so its first ray enters the lane in the cycle
+after the slice input register, and the second node register holds the new node until the
+previous span's last ray has left the lane's first stage.
 
 The top measures the latency of every response. It stamps each accepted response with a
 free-running count, one stamp a slice, and on that slice's ``stat_first_result`` stores the
@@ -591,15 +594,16 @@ largest latency seen in ``NODE_LATENCY_MAX``. The testbench reads it at the end 
 Throughput
 ----------
 
-With spans issued back to back, a span of c rays holds the lane for c + 1 cycles, one cycle
-being the hand-over between spans. Two delays limit how soon the next span can start:
+With spans issued back to back, a shallow span of c rays whose node has internal children holds
+the lane for c + 1 cycles, one cycle being the hand-over between spans. Two delays limit how soon the next span can start:
 
 - E runs from a span's last ray entering the lane to the next span's reservation. It covers the
   5 lane stages, the filter select, the packing register and the trims and pushes, about 8
   cycles.
 - R runs from a node request to its first ray entering the lane. It covers the slice and port
   registers, the node-cache latency and the 5 cycles of the response path, about 12 cycles with
-  a node-cache latency of 4.
+  a node-cache latency of 4. The node-cache latency counts edges from the ``node_req`` handshake
+  to the ``node_rsp`` handshake.
 
 Both are estimates until the RTL is measured. With D = E + R, about 20 cycles:
 
@@ -620,6 +624,13 @@ So a span wastes 1 cycle when it is shallow and longer than about 19 rays, D - c
 shallow and shorter, and D cycles when it is deep or follows an empty stack. ``NODE_LEAD`` must be
 at least R, or every long span waits R - ``NODE_LEAD`` cycles for its successor's node.
 Its reset value is 16.
+
+A span whose node has leaf children can hold the lane longer, because ``node_ready`` waits until
+the 16-entry leaf queue has room for a hit on each leaf child of every ray still to enter ahead
+of the next span's first ray, and for that first ray. With both children leaves and a full lane
+this comes to c + 7 cycles. The top accepts a response only when its slice can start it on
+arrival whatever the leaf port does, so room for every possible hit must be there before
+``node_ready`` rises.
 
 The unit's ports set further limits, since each carries one item a cycle for all eight slices.
 At a rate of P box tests a cycle for the unit:
@@ -646,7 +657,7 @@ Expected figure
 
 The workload run measures box tests per 1,000 core cycles summed over the slices, from the cycle
 in which every slice first holds a batch to the cycle in which the ray source runs dry. The goal
-is 6,400, 80% of the one-lane peak of 8,000.
+is 6,400, 80% of the one-lane peak of 8,000, and it is set for the workload case.
 
 A slice traverses a batch of B box tests in K spans in T = B + K w̄ + E cycles, w̄ being the mean
 waste a span from the table above. It then waits L cycles for its next batch to load, 256 for a
@@ -665,6 +676,10 @@ spans, mean span, box tests a ray, leaf items a test, stack depth) and the figur
 reference model's per-span cost model predicts from them are listed with the workload case in
 Test cases, section Cases. With ``LANES`` at 2 the peak doubles but D and the ports do not, and
 this derivation must be redone.
+
+The cost model leaves out the lane's pauses while a span's leaf items come faster than the shared
+leaf port takes them, and node responses that wait behind another slice's. Other workloads with
+these properties can therefore come out lower than the model predicts.
 
 Floorplan
 ---------
