@@ -376,7 +376,8 @@ the ports. The receiver may raise and lower ready at any time.
   for a few rays while no slice is free. Rays go to one slice in batches, slot 0 first. A batch closes after 256 rays or
   when ``BATCH_TIMEOUT`` core cycles pass without a ray (a value of 0 acts as 1), and the next
   ray opens a batch on the lowest-numbered slice that is free. Tags should be unique among the
-  rays in flight, because t-max updates are matched by tag.
+  rays in flight, because t-max updates are matched by tag. A ray is in flight until you have
+  taken its batch's end item and sent every t-max update for it.
 - Node request. Each slice has at most one request outstanding, so at most eight are outstanding
   for the unit. The node cache must answer in request order, one response a request, after any
   latency.
@@ -658,8 +659,8 @@ Where two requests meet on one address or resource, the outcome is as follows.
        edge W - 1 or earlier is cleared. Register timing gives both edges.
    * - Register write to a field in use
      - Takes effect at the field's next use: ``ROOT_NODE`` at the next batch close,
-       ``NODE_LEAD`` at the next node-request decision and ``BATCH_TIMEOUT`` at the next idle
-       count.
+       ``NODE_LEAD`` at the next node-request decision and ``BATCH_TIMEOUT`` from the next idle
+       cycle on, against the idle count already running.
    * - Register access during a register reset
      - Not acknowledged. An access in progress when ``reg_rst_n`` falls may or may not have been
        performed, and ``csr_rdata`` returns to 0.
