@@ -345,8 +345,8 @@ Each FP16 value is the directed rounding of the exact real result. RD rounds tow
 infinity, RU toward plus infinity and RZ toward zero. Rounded down, a value above 65504 gives
 65504 and a value below -65504 gives -inf. Rounded up, a value above 65504 gives +inf and a value
 below -65504 gives -65504. RZ never turns a finite value into an infinity. These limits apply to
-finite values. An infinite input converts to the infinity of its sign. The value nextup(x)
-is the next FP16 value above x, with nextup(65504) = +inf and nextup(-inf) = -65504. The two
+finite values. An infinite input to RD or RU converts to the infinity of its sign. The value
+nextup(x) is the next FP16 value above x, with nextup(65504) = +inf and nextup(-inf) = -65504. The two
 zeros compare equal everywhere.
 
 .. list-table::
