@@ -10,6 +10,9 @@ recovery, Q1 to Q4 from the order for release 1.2's new outline, S1 to S5 from t
 release 1.3's spare cells, and T1 to T5 from the order for release 1.4's metal-only fix of the
 t-max error bit. Every finding held. R1 to R15 and P1 to P5 are fixed in the specification
 and the design, Q1 to Q4 in release 1.2, S1 to S5 in release 1.3, and T1 to T5 in release 1.4.
+U1 and U2 are faults of the RTL in the register crossing and in the span hand-over. U1 and the
+internal-children case of U2 are fixed in the RTL, and the leaf-children case of U2 stays for the
+reason given in its row.
 The last column names the testbench run, flow run or check that covers each row. Flow runs are
 named as in their records under ``runs/``.
 
@@ -305,6 +308,32 @@ named as in their records under ``runs/``.
        its t-max update timing, and the test sweeps across the boundary that they give, with
        expected values resting only on certain drops.
      - the fixed design's |tmax| and |csr| runs, sign-off's mutants on the patched RTL
+   * - U1
+     - The core performs a register read, and a core reset of the minimum length follows just
+       after it. The front end still holds its request level when the register file serves again,
+       so the read gives a second ``csr_ack``, or the next read takes the old acknowledge and
+       returns the previous read's data.
+     - high
+     - The front end holds its request level only until it takes the core's acknowledge. After a
+       core reset the register file serves again only once its serving flag has made a round trip
+       through the front end, in place of a fixed wait of 16 ``clk`` cycles, so an acknowledged
+       access is never made again at any ``reg_clk`` period longer than five ``clk`` periods.
+     - |reset_core| (a register read cut by a core reset, with ``reg_clk`` at 10 ns and at a
+       slower period)
+   * - U2
+     - With spans issued back to back, a long shallow span of c rays holds the lane for c + 3
+       cycles when its node has internal children and c + 7 when it has leaf children, against
+       the c + 1 of the throughput model.
+     - medium
+     - For internal children, the list reader keeps eight records ahead of the lane, and
+       ``node_ready`` promises a start from t + 6, the top's shortest path from ``node_ready`` to
+       ``bcast_``, so it rises two cycles earlier and the span takes c + 1. For leaf children
+       there is no fix. ``node_ready`` must wait until the 16-entry leaf queue has room for a hit
+       on each leaf child of every ray still to enter ahead of the next span's first ray and of
+       that ray. Raising it earlier would break its promise of a start on arrival whatever the
+       leaf port does, and reserving less room would break the leaf queue's guarantee that no hit
+       is lost. The specification gives the c + 7 under Throughput.
+     - |span_spacing|
 
 .. testbench run names
 
@@ -319,3 +348,4 @@ named as in their records under ``runs/``.
 .. |reset_core| replace:: ``reset_core``
 .. |reset_reg| replace:: ``reset_reg``
 .. |reset_both| replace:: ``reset_both``
+.. |span_spacing| replace:: ``span_spacing``
