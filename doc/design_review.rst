@@ -345,6 +345,7 @@ named as in their records under ``runs/``.
 .. |numeric| replace:: ``numeric``
 .. |deep_order| replace:: ``deep_order``
 .. |tmax| replace:: ``tmax``
+.. |csr| replace:: ``csr``
 .. |reset_core| replace:: ``reset_core``
 .. |reset_reg| replace:: ``reset_reg``
 .. |reset_both| replace:: ``reset_both``
