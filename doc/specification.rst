@@ -596,7 +596,8 @@ Throughput
 ----------
 
 With spans issued back to back, a shallow span of c rays whose node has internal children holds
-the lane for c + 1 cycles, one cycle being the hand-over between spans. Two delays limit how soon the next span can start:
+the lane for c + 1 cycles, one cycle being the hand-over between spans. Two delays limit how soon
+the next span can start:
 
 - E runs from a span's last ray entering the lane to the next span's reservation. It covers the
   5 lane stages, the filter select, the packing register and the trims and pushes, about 8
