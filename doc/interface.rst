@@ -401,21 +401,22 @@ update at the port. For an update that meets no other update in its slice:
   read granted on edge A + 7 or later returns the new t-max, and one granted on edge A + 5 or
   earlier returns the old one. No lane read is granted on edges A + 4 and A + 6.
 - The read on edge A + 4 waits one edge for every lane read that goes first, and the later
-  edges move with it. A lane read goes first only while fewer than two read records wait for
-  the lane, so the wait lasts at most as long as the span in the lane.
+  edges move with it. A lane read goes first while fewer than two read records wait for the
+  lane, and while the slice holds ``node_ready`` high for a node whose first record is not yet
+  read. The wait therefore lasts at most as long as the span in the lane.
 - An update that arrives while the slice still handles an earlier one reads its record on edge
   A + 4 or four edges after the earlier one's read, whichever is later, and its later edges move
   with it.
 
-The lane reads the records of a span in list order, one an edge, and keeps at most eight read
+The lane reads the records of a span in list order, one an edge, and keeps at most six read
 records ahead of the lane. An update therefore takes effect from one box test of the ray on.
 Every test read before the write uses the old t-max and every later test the new one, and
 leaf items already sent are not withdrawn.
 
-A slice whose lane waits idle for a node has already read the first eight records of that
-node's span. If that span has fewer than eight rays and the span after it is already chosen (the
-shallow case in the specification, section Traversal), the rest of the eight are the first
-records of that next span. If the response is accepted on edge R, the record at list position 8
+A slice whose lane waits idle for a node has already read the first six records of that
+node's span. If that span has fewer than six rays and the span after it is already chosen (the
+shallow case in the specification, section Traversal), the rest of the six are the first
+records of that next span. If the response is accepted on edge R, the record at list position 6
 (counting from 0) is read on edge R + 5 and each later position on the next edge that an update
 leaves free, as long as the lane takes a ray every cycle. The lane also pauses while the
 16-entry leaf queue lacks room for a hit on each leaf child of every ray in the lane. The first
@@ -428,13 +429,13 @@ list position whose test uses the new t-max is then as follows.
    * - Update handshake
      - First list position with the new t-max
    * - A < R
-     - 8
+     - 6
    * - A = R
-     - 9
+     - 7
    * - A > R
-     - A - R + 8
+     - A - R + 6
 
-Positions 0 to 7 use the old t-max when the update's handshake comes after their records were
+Positions 0 to 5 use the old t-max when the update's handshake comes after their records were
 read.
 
 Register port

@@ -236,7 +236,9 @@ Slice units
    * - ``ray_store``
      - Four 128x64 banks. An even slot keeps its record's low half in bank 0 and its high half in
        bank 1, an odd slot in banks 2 and 3, at row ``slot[7:1]``. A bank takes one access a
-       cycle, in the priority batch load, lane read, t-max read, t-max write.
+       cycle, in the priority batch load, lane read, t-max read, t-max write. A t-max read goes
+       before a lane read while two or more read records wait for the lane, except while
+       ``node_ready`` is high and the next span's first record is still to be read.
    * - ``tag_store``
      - 256 16-bit tags in flops, with a clock gate a row, and the batch generation.
    * - ``list_store``
@@ -251,7 +253,7 @@ Slice units
      - Chooses the next span, sends its node request and pops it, following Traversal below, and
        reports ``node_ready`` to the top.
    * - ``list_reader``
-     - Reads the next span's list and ray records ahead of the lane and keeps at most eight read
+     - Reads the next span's list and ray records ahead of the lane and keeps at most six read
        records waiting, so that the span's first ray is waiting when its node arrives.
    * - ``box_lane``
      - The FP16 slab test of one ray against both children a cycle, in five stages (subtract,
@@ -583,9 +585,12 @@ raises it to 6 and leaves one cycle of reserve.
 The limit holds under load because the top accepts a response only when its slice can start it
 on arrival. A record reaches ``bcast_`` six cycles after the slice's ``node_ready`` rises at the
 earliest, because the top registers ``node_ready`` and then ``node_rsp_ready``, and the response
-passes the port register, ``node_convert`` and the two spine stages. The next span's list and
-first records are read before its node arrives, so its first ray enters the lane in the cycle
-after the slice input register, and the second node register holds the new node until the
+passes the port register, ``node_convert`` and the two spine stages. ``node_ready`` rises once
+the next span's first record is read, or once its index waits in the reader's word buffer with at
+most one index of the span ahead still to be read, and once at most seven rays ahead of it are
+still to enter. The two reads left then take two of the next four read slots, which the lane gets
+before t-max reads. The first ray therefore enters the lane in the cycle after the slice input
+register, and the second node register holds the new node until the
 previous span's last ray has left the lane's first stage.
 
 The top measures the latency of every response. It stamps each accepted response with a
