@@ -325,9 +325,11 @@ named as in their records under ``runs/``.
        cycles when its node has internal children and c + 7 when it has leaf children, against
        the c + 1 of the throughput model.
      - medium
-     - For internal children, the list reader keeps eight records ahead of the lane, and
-       ``node_ready`` promises a start from t + 6, the top's shortest path from ``node_ready`` to
-       ``bcast_``, so it rises two cycles earlier and the span takes c + 1. For leaf children
+     - For internal children, ``node_ready`` promises a start from t + 6, the top's shortest path
+       from ``node_ready`` to ``bcast_``, and may rise while the next span's first index waits in
+       the reader's word buffer with one index ahead of it still to be read, with lane reads
+       going before t-max reads until that record is read. It rises two cycles earlier and the
+       span takes c + 1. For leaf children
        there is no fix. ``node_ready`` must wait until the 16-entry leaf queue has room for a hit
        on each leaf child of every ray still to enter ahead of the next span's first ray and of
        that ray. Raising it earlier would break its promise of a start on arrival whatever the
