@@ -376,7 +376,8 @@ the ports. The receiver may raise and lower ready at any time.
   for a few rays while no slice is free. Rays go to one slice in batches, slot 0 first. A batch closes after 256 rays or
   when ``BATCH_TIMEOUT`` core cycles pass without a ray (a value of 0 acts as 1), and the next
   ray opens a batch on the lowest-numbered slice that is free. Tags should be unique among the
-  rays in flight, because t-max updates are matched by tag.
+  rays in flight, because t-max updates are matched by tag. A ray is in flight until you have
+  taken its batch's end item and sent every t-max update for it.
 - Node request. Each slice has at most one request outstanding, so at most eight are outstanding
   for the unit. The node cache must answer in request order, one response a request, after any
   latency.
@@ -400,10 +401,12 @@ update at the port. For an update that meets no other update in its slice:
   read granted on edge A + 7 or later returns the new t-max, and one granted on edge A + 5 or
   earlier returns the old one. No lane read is granted on edges A + 4 and A + 6.
 - The read on edge A + 4 waits one edge for every lane read that goes first, and the later
-  edges move with it. A lane read goes first only while fewer than two read records wait for
-  the lane, so the wait lasts at most as long as the span in the lane.
-- An update that arrives while the slice still handles an earlier one starts once the earlier
-  one has been compared, and its edges move by that wait.
+  edges move with it. A lane read goes first while fewer than two read records wait for the
+  lane, and while the slice holds ``node_ready`` high for a node whose first record is not yet
+  read. The wait therefore lasts at most as long as the span in the lane.
+- An update that arrives while the slice still handles an earlier one reads its record on edge
+  A + 4 or four edges after the earlier one's read, whichever is later, and its later edges move
+  with it.
 
 The lane reads the records of a span in list order, one an edge, and keeps at most six read
 records ahead of the lane. An update therefore takes effect from one box test of the ray on.
@@ -411,10 +414,13 @@ Every test read before the write uses the old t-max and every later test the new
 leaf items already sent are not withdrawn.
 
 A slice whose lane waits idle for a node has already read the first six records of that
-node's span. If the response is accepted on edge R, the record at list position 6 (counting
-from 0) is read on edge R + 5 and each later position on the next edge that an update leaves
-free, as long as the lane takes a ray every cycle. The first list position whose test uses
-the new t-max is then as follows.
+node's span. If that span has fewer than six rays and the span after it is already chosen (the
+shallow case in the specification, section Traversal), the rest of the six are the first
+records of that next span. If the response is accepted on edge R, the record at list position 6
+(counting from 0) is read on edge R + 5 and each later position on the next edge that an update
+leaves free, as long as the lane takes a ray every cycle. The lane also pauses while the
+16-entry leaf queue lacks room for a hit on each leaf child of every ray in the lane. The first
+list position whose test uses the new t-max is then as follows.
 
 .. list-table::
    :header-rows: 1
@@ -442,10 +448,12 @@ The register port is a four-phase request/acknowledge handshake on ``reg_clk``:
 2. The unit performs the access in the core domain and raises ``csr_ack``. For a read,
    ``csr_rdata`` is valid from that edge until the next access acknowledges.
 3. You lower ``csr_req``.
-4. The unit lowers ``csr_ack``. You may raise ``csr_req`` again in the next cycle.
+4. The unit lowers ``csr_ack`` once the core domain has lowered its own acknowledge. You may
+   raise ``csr_req`` again in the next cycle.
 
-An access takes a few ``reg_clk`` cycles, because the request and the acknowledge each cross
-between the clocks through a two-flop synchronizer.
+``csr_ack`` never rises while ``csr_req`` is low, and once it has risen it stays high until you
+lower ``csr_req``. An access takes a few ``reg_clk`` cycles, because the request and the
+acknowledge each cross between the clocks through a two-flop synchronizer.
 
 Register timing
 ~~~~~~~~~~~~~~~
@@ -454,8 +462,10 @@ A register access is made on one rising ``clk`` edge W. A write takes effect on 
 read returns the register's value from before it. If ``csr_ack`` rises on ``reg_clk`` edge K,
 W is the fourth ``clk`` edge after ``reg_clk`` edge K - 3. A ``clk`` edge that falls within the
 synchronizer's setup and hold window of edge K - 3 may or may not see the request, and W can then
-be the fifth edge. This holds while five ``clk`` periods are shorter than one ``reg_clk`` period,
-as at the specified clocks.
+be the fifth edge. An access that a core reset cut is made again at the earliest on the fourth
+``clk`` edge after the fourth ``reg_clk`` edge that follows ``clk`` edge 5 after ``rst_n`` rises.
+``reg_clk`` may have any period longer than five ``clk`` periods, in any phase to ``clk``, and
+these edges hold for every such period.
 
 Edges of counted events are given from edge A, the handshake of a t-max update at the port. An
 update that is dropped because its handle names no batch in traversal (an idle slice, another
@@ -507,8 +517,8 @@ holds its reset value after a core reset. A register reset leaves them all uncha
      - RW1C
      - 0
      - [0] overflow, set when any slice sends an overflow item. [1] dropped node response.
-       [2] t-max update dropped, in the ECO design only. Every bit is sticky. Writing 1 clears
-       a bit, and an event in the same cycle wins over the clear.
+       [2] t-max update dropped. Every bit is sticky. Writing 1 clears a bit, and an event in
+       the same cycle wins over the clear.
    * - 0x014
      - ``DROPPED_RESPONSES``
      - RO
@@ -560,15 +570,11 @@ Slices are numbered s = 0 to 7. Every counter is 32 bits wide and wraps. A span 
 be split leaves the overflow bit alone when none of its rays hits an internal child, because no
 ray is then abandoned.
 
-Release 1.4 has two register maps. The frozen design and the ECO base (the layouts of release
-1.3) have ``ERROR_STATUS`` bits [1:0], and bit [2] reads 0. The ECO design of release 1.4, the
-ECO base with its metal-only fix, adds bit [2]. It is set on the edge on which ``DROPPED_TMAX``
-counts one or more dropped updates, a core reset clears it and a register reset leaves it. While
-enable is 0 no update is counted, so the bit keeps its value. A host driver that polls
-``ERROR_STATUS`` once a frame and reads the counters only when a bit is set needs this bit to see
-a dropped update, which means that a handle from the host named no ray in traversal: a stale
-generation, slot or tag, or an update sent after its batch ended. Without it the driver must read
-and compare ``DROPPED_TMAX`` every frame.
+``ERROR_STATUS[2]`` is set on the edge on which ``DROPPED_TMAX`` counts one or more dropped
+updates. While enable is 0 no update is counted, so the bit keeps its value. A dropped update
+means that a handle from the host named no ray in traversal (a stale generation, slot or tag, or
+an update sent after its batch ended). A driver that polls ``ERROR_STATUS`` once a frame can
+therefore read ``DROPPED_TMAX`` only when the bit is set.
 
 Resets at the ports
 -------------------
@@ -586,8 +592,9 @@ ordinary flops behind its synchronizer, every output changes only on a clock edg
    * - ``rst_n`` falls, by edge 3
      - ``ray_in_ready``, ``node_rsp_ready``, ``tmax_ready``, ``node_req_valid`` and ``leaf_valid``
        are low and stay low until the core leaves reset.
-   * - ``rst_n`` falls, by ``reg_clk`` edge 4
-     - ``csr_ack`` is low, even if ``csr_req`` is still high.
+   * - ``rst_n`` falls
+     - ``csr_ack`` keeps to the handshake and is not withdrawn. Section Ordering and collisions
+       gives what happens to the access.
    * - ``rst_n`` rises, from edge 5
      - ``node_rsp_ready`` and ``tmax_ready`` may rise. ``ray_in_ready`` stays low until you set
        ``CONTROL.enable``.
@@ -647,20 +654,22 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - T-max update that matches no ray
      - Dropped and counted in ``DROPPED_TMAX`` unless enable is 0. It matches only when the
        handle's slice, generation and slot name a ray of that slice's batch in traversal and the
-       tag equals that ray's tag. In the ECO design it also sets ``ERROR_STATUS[2]``.
-   * - Dropped t-max update and a write of 1 to ``ERROR_STATUS[2]`` (ECO design)
+       tag equals that ray's tag. It also sets ``ERROR_STATUS[2]``.
+   * - Dropped t-max update and a write of 1 to ``ERROR_STATUS[2]``
      - An update counted on the write's edge W or later leaves the bit set, and one counted on
        edge W - 1 or earlier is cleared. Register timing gives both edges.
    * - Register write to a field in use
      - Takes effect at the field's next use: ``ROOT_NODE`` at the next batch close,
-       ``NODE_LEAD`` at the next node-request decision and ``BATCH_TIMEOUT`` at the next idle
-       count.
+       ``NODE_LEAD`` at the next node-request decision and ``BATCH_TIMEOUT`` from the next idle
+       cycle on, against the idle count already running.
    * - Register access during a register reset
      - Not acknowledged. An access in progress when ``reg_rst_n`` falls may or may not have been
        performed, and ``csr_rdata`` returns to 0.
    * - Register access during a core reset
-     - Not performed while the core is in reset nor for 16 ``clk`` cycles after. If ``csr_ack``
-       falls while ``csr_req`` is still high, the core was reset during the access. Keep
-       ``csr_req`` high and the access is performed again, with a new acknowledge. Every rising
-       ``csr_ack`` completes an access, and its read data is the register's value from before or
-       after the reset. A write acknowledged before the core left reset may be undone by it.
+     - Not performed while the core is in reset, nor before the earliest edge that Register
+       timing gives. An access whose ``csr_ack`` has risen is complete and is never made again.
+       An access that the reset cut before its ``csr_ack`` rose is made again once while you keep
+       ``csr_req`` high, with one ``csr_ack``. Every rising ``csr_ack`` completes exactly the
+       access that you requested, and its read data is that register's value from before or
+       after the reset. A write acknowledged before the core left reset may still be undone by
+       the reset.

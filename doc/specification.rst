@@ -66,6 +66,8 @@ box-test lanes in a slice. It is 1 as planned and may be 2, and the peak through
      - 300 ps
      - 10 ps
 
+``reg_clk`` may have any period longer than five ``clk`` periods, in any phase to ``clk``.
+
 The two modes are func and shift. In shift mode ``scan_en`` is held at 1. Setup is signed off
 at SS (0.63 V, 100 C) with maximum RC and hold at SS and at FF with minimum RC, all with 5%
 on-chip variation. At most 25% of the cells of each level may be SLVT.
@@ -95,8 +97,9 @@ A core reset clears the slices and the core side of the top. Batches in traversa
 stacks, list pointers, leaf queues and the requester FIFO are emptied, the register file returns
 to its reset values and every counter to 0. The rays of those batches get no further items and
 no end item, so you must send them again. The register front end keeps running. An access that
-it has in progress gets its acknowledge withdrawn and is performed again once the core is out
-of reset, as the interface document describes (section Ordering and collisions).
+the reset cuts before the front end has taken its acknowledge is performed again once the
+register file serves again, as the interface document describes (section Ordering and
+collisions).
 
 The node cache and the primitive tester may still owe responses and t-max updates for work from
 before the reset. The address echo and the generation check do not catch all of them. Generation
@@ -172,11 +175,11 @@ together or overlap in any way, each for at least its own minimum length.
 On release the top leaves reset 4 ``clk`` cycles after ``rst_n`` rises and the slices 6 cycles
 after it. The register domain leaves reset 4 ``reg_clk`` cycles after ``reg_rst_n`` rises.
 
-A core reset withdraws the crossing's acknowledge at cycle 3, but the front end needs up to two
-``reg_clk`` periods (16 ``clk`` cycles) to see it fall. The register file therefore serves no
-request for 16 ``clk`` cycles after it leaves reset, so that an acknowledge from before the
-reset is never merged with a new one. Read data that was presented before the reset is held
-still over this time, because the front end may still be sampling it.
+After a core reset the register file serves again only once its serving flag, cleared by the
+reset and then set, has made a round trip through the front end, where it passes two flops
+behind the acknowledge's synchronizer. The front end may still take an acknowledge from before
+the reset, and the round trip makes sure that this acknowledge has lowered the request level
+before the core serves again, whatever the ``reg_clk`` period.
 
 Top units
 ---------
@@ -210,10 +213,12 @@ Top units
      - Rounds the new t-max up to FP16 and sends the update to the slice named in the handle.
    * - ``csr``
      - The register front end on ``reg_clk``, the four-phase crossing and the register file in
-       the core domain. In the ECO design of release 1.4 the register file also keeps
-       ``ERROR_STATUS[2]``, set from the registered count of dropped t-max updates on the edge on
-       which ``DROPPED_TMAX`` adds it. The frozen design and the ECO base keep release 1.3's
-       register file.
+       the core domain. The front end holds its request level only until it takes the core's
+       acknowledge, and then keeps ``csr_ack`` high until ``csr_req`` is low and the core's
+       acknowledge has fallen. After a core reset the register file serves again only once its
+       serving flag has made a round trip through the front end (section Resets). The register
+       file sets ``ERROR_STATUS[2]`` from the registered count of dropped t-max updates, on the
+       edge on which ``DROPPED_TMAX`` adds it.
 
 Kit cells are used only inside the wrappers ``rtu_sync`` (two-flop synchronizer),
 ``rtu_reset_sync``, ``rtu_clock_gate`` (ICGx1 with its test enable on ``scan_en``),
@@ -231,7 +236,9 @@ Slice units
    * - ``ray_store``
      - Four 128x64 banks. An even slot keeps its record's low half in bank 0 and its high half in
        bank 1, an odd slot in banks 2 and 3, at row ``slot[7:1]``. A bank takes one access a
-       cycle, in the priority batch load, lane read, t-max read, t-max write.
+       cycle, in the priority batch load, lane read, t-max read, t-max write. A t-max read goes
+       before a lane read while two or more read records wait for the lane, except while
+       ``node_ready`` is high and the next span's first record is still to be read.
    * - ``tag_store``
      - 256 16-bit tags in flops, with a clock gate a row, and the batch generation.
    * - ``list_store``
@@ -246,8 +253,8 @@ Slice units
      - Chooses the next span, sends its node request and pops it, following Traversal below, and
        reports ``node_ready`` to the top.
    * - ``list_reader``
-     - Reads the next span's list and ray records ahead of the lane, so that its first ray is
-       waiting when its node arrives.
+     - Reads the next span's list and ray records ahead of the lane and keeps at most six read
+       records waiting, so that the span's first ray is waiting when its node arrives.
    * - ``box_lane``
      - The FP16 slab test of one ray against both children a cycle, in five stages (subtract,
        multiply, per-axis order, interval reduce, hit).
@@ -281,7 +288,7 @@ relies on are these:
      - Valid/ready, with at most one request outstanding until its node has arrived.
    * - ``node_ready``
      - A flop output. High in cycle t, it promises that a record for the outstanding request seen
-       on ``bcast_`` in any cycle from t + 4 on is started on arrival, with its first ray in the
+       on ``bcast_`` in any cycle from t + 6 on is started on arrival, with its first ray in the
        lane in the cycle after the slice input register and leaf-queue room for every hit of the
        rays then in the lane. Once high it stays high until the record arrives.
    * - ``bcast_``
@@ -339,8 +346,9 @@ converted node are laid out as follows, bit 0 first.
 Each FP16 value is the directed rounding of the exact real result. RD rounds toward minus
 infinity, RU toward plus infinity and RZ toward zero. Rounded down, a value above 65504 gives
 65504 and a value below -65504 gives -inf. Rounded up, a value above 65504 gives +inf and a value
-below -65504 gives -65504. RZ never turns a finite value into an infinity. The value nextup(x)
-is the next FP16 value above x, with nextup(65504) = +inf and nextup(-inf) = -65504. The two
+below -65504 gives -65504. RZ never turns a finite value into an infinity. These limits apply to
+finite values. An infinite input to RD or RU converts to the infinity of its sign. The value
+nextup(x) is the next FP16 value above x, with nextup(65504) = +inf and nextup(-inf) = -65504. The two
 zeros compare equal everywhere.
 
 .. list-table::
@@ -575,9 +583,15 @@ pipeline uses 12 and keeps 2 in reserve.
 raises it to 6 and leaves one cycle of reserve.
 
 The limit holds under load because the top accepts a response only when its slice can start it
-on arrival. The next span's list and first records are read before its node arrives, so its first
-ray enters the lane in the cycle after the slice input register, and the second node register
-holds the new node until the previous span's last ray has left the lane's first stage.
+on arrival. A record reaches ``bcast_`` six cycles after the slice's ``node_ready`` rises at the
+earliest, because the top registers ``node_ready`` and then ``node_rsp_ready``, and the response
+passes the port register, ``node_convert`` and the two spine stages. ``node_ready`` rises once
+the next span's first record is read, or once its index waits in the reader's word buffer with at
+most one index of the span ahead still to be read, and once at most seven rays ahead of it are
+still to enter. The two reads left then take two of the next four read slots, which the lane gets
+before t-max reads. The first ray therefore enters the lane in the cycle after the slice input
+register, and the second node register holds the new node until the
+previous span's last ray has left the lane's first stage.
 
 The top measures the latency of every response. It stamps each accepted response with a
 free-running count, one stamp a slice, and on that slice's ``stat_first_result`` stores the
@@ -586,15 +600,17 @@ largest latency seen in ``NODE_LATENCY_MAX``. The testbench reads it at the end 
 Throughput
 ----------
 
-With spans issued back to back, a span of c rays holds the lane for c + 1 cycles, one cycle
-being the hand-over between spans. Two delays limit how soon the next span can start:
+With spans issued back to back, a shallow span of c rays whose node has internal children holds
+the lane for c + 1 cycles, one cycle being the hand-over between spans. Two delays limit how soon
+the next span can start:
 
 - E runs from a span's last ray entering the lane to the next span's reservation. It covers the
   5 lane stages, the filter select, the packing register and the trims and pushes, about 8
   cycles.
 - R runs from a node request to its first ray entering the lane. It covers the slice and port
   registers, the node-cache latency and the 5 cycles of the response path, about 12 cycles with
-  a node-cache latency of 4.
+  a node-cache latency of 4. The node-cache latency counts edges from the ``node_req`` handshake
+  to the ``node_rsp`` handshake.
 
 Both are estimates until the RTL is measured. With D = E + R, about 20 cycles:
 
@@ -615,6 +631,13 @@ So a span wastes 1 cycle when it is shallow and longer than about 19 rays, D - c
 shallow and shorter, and D cycles when it is deep or follows an empty stack. ``NODE_LEAD`` must be
 at least R, or every long span waits R - ``NODE_LEAD`` cycles for its successor's node.
 Its reset value is 16.
+
+A span whose node has leaf children can hold the lane longer, because ``node_ready`` waits until
+the 16-entry leaf queue has room for a hit on each leaf child of every ray still to enter ahead
+of the next span's first ray, and for that first ray. With both children leaves and a full lane
+this comes to c + 7 cycles. The top accepts a response only when its slice can start it on
+arrival whatever the leaf port does, so room for every possible hit must be there before
+``node_ready`` rises.
 
 The unit's ports set further limits, since each carries one item a cycle for all eight slices.
 At a rate of P box tests a cycle for the unit:
@@ -641,7 +664,7 @@ Expected figure
 
 The workload run measures box tests per 1,000 core cycles summed over the slices, from the cycle
 in which every slice first holds a batch to the cycle in which the ray source runs dry. The goal
-is 6,400, 80% of the one-lane peak of 8,000.
+is 6,400, 80% of the one-lane peak of 8,000, and it is set for the workload case.
 
 A slice traverses a batch of B box tests in K spans in T = B + K w̄ + E cycles, w̄ being the mean
 waste a span from the table above. It then waits L cycles for its next batch to load, 256 for a
@@ -654,12 +677,16 @@ The workload has tile-coherent camera rays in batches of 256, a node-cache laten
 span c̄ of at least 32 rays and at most 0.1 leaf items a box test, so the port limits hold with a
 wide margin (0.2 spans and 0.64 leaf items a cycle). With K = B / c̄ and B = 256 v the condition
 becomes w̄ <= c̄ / 4 - (E + L) c̄ / B, which is 8 - 33 / v cycles at c̄ = 32. A workload of 10 box
-tests a ray may thus waste up to 4.7 cycles a span, against the 1 cycle of a long shallow span,
-so at most about one span in five can be short or deep. The workload's own statistics (rays,
+tests a ray may thus waste up to 4.7 cycles a span, against the 1 cycle of a long shallow span
+with internal children, so at most about one span in five can be short or deep. The workload's own statistics (rays,
 spans, mean span, box tests a ray, leaf items a test, stack depth) and the figure that the
 reference model's per-span cost model predicts from them are listed with the workload case in
 Test cases, section Cases. With ``LANES`` at 2 the peak doubles but D and the ports do not, and
 this derivation must be redone.
+
+The cost model leaves out the lane's pauses while a span's leaf items come faster than the shared
+leaf port takes them, and node responses that wait behind another slice's. Other workloads with
+these properties can therefore come out lower than the model predicts.
 
 Floorplan
 ---------
@@ -1143,9 +1170,10 @@ Synthesis removes the last packing byte of each child, with its gate, because a 
 its eighth index straight from the lane. Gates hold 7,490 of the slice's 10,952 flops (68%) and 4,435 of the top's 8,435 (53%), as
 measured by clock-gating-1.
 
-The two clocks meet only in the register crossing. The request and acknowledge cross as levels
-through ``rtu_sync``, and the address, write data and read data they qualify are held still from
-before the level changes until it is acknowledged. The timing exceptions are these:
+The two clocks meet only in the register crossing. The request, the acknowledge and the register
+file's serving flag cross as levels through ``rtu_sync``. The address, write data and read data
+that the request and the acknowledge qualify are held still from before the level changes until
+it is acknowledged. The timing exceptions are these:
 
 .. list-table::
    :header-rows: 1
