@@ -127,11 +127,8 @@ include flow/handoff.mk
 include flow/signoff.mk
 include flow/eco_kit.mk
 include flow/eco.mk
-include flow/eco_fix_rtl.mk
 include flow/spares.mk
 include flow/metal_trial.mk
-include tools/layout_command.mk
-include flow/eco_fix.mk
 include tools/unit_cells.mk
 include flow/cells.mk
 include flow/activity.mk

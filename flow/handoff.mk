@@ -22,28 +22,17 @@ HANDOFF_KIT_RULES_eco := $(KIT_ECO)/rcx_patterns.rules
 HANDOFF_KIT_FILES_eco := $(HANDOFF_KIT_LIB_eco) $(HANDOFF_KIT_RULES_eco) $(KIT_ECO)/setRC.tcl
 HANDOFF_KIT_eco := KIT_LIB_DIR=$(HANDOFF_KIT_LIB_eco) KIT_RULES=$(HANDOFF_KIT_RULES_eco) KIT_RC=$(KIT_ECO)/setRC.tcl
 
-# The ECO design is the patched ECO top around the ECO slice, which the patch leaves as it is.
-HANDOFF_SLICE_fix := build/eco/slice
-HANDOFF_TOP_fix ?= build/eco_fix/top
-HANDOFF_KIT_LIB_fix := $(HANDOFF_KIT_LIB_eco)
-HANDOFF_KIT_RULES_fix := $(HANDOFF_KIT_RULES_eco)
-HANDOFF_KIT_FILES_fix := $(HANDOFF_KIT_FILES_eco)
-HANDOFF_KIT_fix := $(HANDOFF_KIT_eco)
-
-# Levels whose GDS stage must have left its record. The patched top's GDS is judged by it alone.
-HANDOFF_GDS_RECORDED_fix := $(HANDOFF_TOP_fix)
-
 HANDOFF_LEVEL_FILES := final.gds final.v final.def final.odb
 HANDOFF_SDC := constraints/rtu_slice.sdc constraints/rtu_slice.func.sdc constraints/rtu_slice.shift.sdc \
   constraints/rtu.sdc constraints/rtu.func.sdc constraints/rtu.shift.sdc
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-fix check-unit-liberty check-unit-liberty-frozen \
-  check-unit-liberty-eco check-unit-liberty-fix check-unit-liberty-bad
+.PHONY: handoff handoff-frozen handoff-eco check-unit-liberty check-unit-liberty-frozen \
+  check-unit-liberty-eco check-unit-liberty-bad
 
-handoff: handoff-frozen handoff-eco handoff-fix
+handoff: handoff-frozen handoff-eco
 
-# The ECOs' databases and kit are written elsewhere, and handoff-eco and handoff-fix only read them.
-handoff-frozen handoff-eco handoff-fix: handoff-%:
+# The ECO's databases and kit are written elsewhere, and handoff-eco only reads them.
+handoff-frozen handoff-eco: handoff-%:
 	@echo "handoff $*: slice $(HANDOFF_SLICE_$*), top $(HANDOFF_TOP_$*), Liberty $(HANDOFF_KIT_LIB_$*)"
 
 # Stop on a missing input.
@@ -107,7 +96,7 @@ handoff-frozen handoff-eco handoff-fix: handoff-%:
 	@echo "handoff $*: PASS, $$(ls $(HANDOFF)/$* | wc -l) files in $(HANDOFF)/$*"
 
 # Time each set's slow view of the unit against flat timing of the routed unit with every slice copy.
-UNIT_CHECK_SETS ?= frozen eco fix
+UNIT_CHECK_SETS ?= frozen eco
 UNIT_CHECK_CORNER := SS
 unit_check_dir = $(HANDOFF_WORK)/unit_liberty/$(1)
 unit_check_inputs = UNIT_CORNER=$(UNIT_CHECK_CORNER) UNIT_HANDOFF=$(HANDOFF)/$(1) \
@@ -115,7 +104,7 @@ unit_check_inputs = UNIT_CORNER=$(UNIT_CHECK_CORNER) UNIT_HANDOFF=$(HANDOFF)/$(1
 
 check-unit-liberty: $(addprefix check-unit-liberty-,$(UNIT_CHECK_SETS))
 
-check-unit-liberty-frozen check-unit-liberty-eco check-unit-liberty-fix: check-unit-liberty-%:
+check-unit-liberty-frozen check-unit-liberty-eco: check-unit-liberty-%:
 	@mkdir -p $(call unit_check_dir,$*)
 	@echo "unit liberty: $(HANDOFF)/$*/rtu_$(UNIT_CHECK_CORNER).lib against flat timing"
 	@$(call unit_liberty,flat,$(call unit_check_dir,$*)/flat.log,$(call unit_check_inputs,$*) \
@@ -142,9 +131,5 @@ check-unit-liberty-bad: check-unit-liberty-$(UNIT_CHECK_HANDOFF)
 	  || { echo "unit liberty bad: the check failed, but not on the hold of ray_in_valid"; exit 1; }
 	@echo "unit liberty bad: the check fails on the hold of ray_in_valid, as it must"
 
-# Unit view check of the ECO design's set
-# The set is timed with the updated kit, and the spares that its patch uses count as design cells. The record
-# is chosen by the set's folder, the last one of UNIT_HANDOFF in the check's environment.
-HANDOFF_KIT_LIB_fix ?= $(HANDOFF_KIT_LIB_eco)
-UNIT_CHECK_RECORD_fix = $(FIX_RECORD)
+# spare record of a set, by its folder's name
 unit_check_record = $(UNIT_CHECK_RECORD_$(notdir $(patsubst UNIT_HANDOFF=%,%,$(filter UNIT_HANDOFF=%,$(1)))))

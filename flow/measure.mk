@@ -10,7 +10,6 @@ MEASURE_SLICE ?= $(SLICE)
 MEASURE_TOP ?= $(TOP)
 MEASURE_ECO_SLICE ?= $(ECO_SLICE)
 MEASURE_ECO_TOP ?= $(ECO_TOP)
-MEASURE_FIX_TOP ?= $(ECO_FIX_TOP)
 MEASURE_KIT_ECO ?= $(KIT_ECO)
 MEASURE_ECO_KIT = KIT_LIB_DIR=$(MEASURE_KIT_ECO)/lib/NLDM KIT_RULES=$(MEASURE_KIT_ECO)/rcx_patterns.rules \
   KIT_RC=$(MEASURE_KIT_ECO)/setRC.tcl
@@ -19,7 +18,7 @@ MEASURE_ECO_KIT = KIT_LIB_DIR=$(MEASURE_KIT_ECO)/lib/NLDM KIT_RULES=$(MEASURE_KI
 MEASURE_RUNS ?= $(MEASURE)/signoff
 SLACK_RUNS ?= $(MEASURE_RUNS)
 MEASURE_CORES ?= 4
-MEASURED_CONFIGURATIONS := rtu_slice rtu rtu_slice_eco rtu_eco rtu_eco_fix
+MEASURED_CONFIGURATIONS := rtu_slice rtu rtu_slice_eco rtu_eco
 
 .PHONY: measure measure-signoff measure-power hold-buffers hold-before-repair flow-slack clock-arrivals \
         clock-arrivals-bad clock-branches check-power
@@ -42,15 +41,12 @@ measure-power:
 	@mkdir -p $(MEASURE)/power
 	python3 checks/power_figures.py --name frozen --slice $(MEASURE_RUNS)/rtu_slice --top $(MEASURE_RUNS)/rtu
 	python3 checks/power_figures.py --name eco --slice $(MEASURE_RUNS)/rtu_slice_eco --top $(MEASURE_RUNS)/rtu_eco
-	python3 checks/power_figures.py --name eco-fix --slice $(MEASURE_RUNS)/rtu_slice_eco --top $(MEASURE_RUNS)/rtu_eco_fix
 	@$(call register_clock_power,$(MEASURE_RUNS)/rtu_slice,$(MEASURE_SLICE)/final.odb,$(MEASURE)/power/slice.log)
 	@$(call register_clock_power,$(MEASURE_RUNS)/rtu,$(MEASURE_TOP)/final.odb,$(MEASURE)/power/top.log)
 	@$(call register_clock_power,$(MEASURE_RUNS)/rtu_slice_eco,$(MEASURE_ECO_SLICE)/final.odb,$(MEASURE)/power/eco_slice.log, \
 	  KIT_LIB_DIR=$(MEASURE_KIT_ECO)/lib/NLDM)
 	@$(call register_clock_power,$(MEASURE_RUNS)/rtu_eco,$(MEASURE_ECO_TOP)/final.odb,$(MEASURE)/power/eco_top.log, \
 	  KIT_LIB_DIR=$(MEASURE_KIT_ECO)/lib/NLDM)
-	@$(call register_clock_power,$(MEASURE_RUNS)/rtu_eco_fix,$(MEASURE_FIX_TOP)/final.odb,$(MEASURE)/power/eco_fix_top.log, \
-	  KIT_LIB_DIR=$(MEASURE_KIT_ECO)/lib/NLDM SPARE_RECORD=$(FIX_RECORD))
 
 # Cell power of the unit and the top's register clock pins from the sign-off runs that the checks read. Whole
 # sign-off runs hold the power step.

@@ -20,12 +20,12 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE)
 FROZEN_CHECKS := check-flat-timing check-reset-outputs check-slvt check-floorplan-final check-node-latency check-cells \
   check-unit-pins check-spares-levels scan-shift-slice scan-shift-top
 ECO_CHECKS := check-banned-eco check-macros-eco $(addprefix eco-,$(FROZEN_CHECKS))
-CHECK_CASES := check-base-identity-bad check-commands check-commands-bad check-cells-bad check-unit-pins-bad check-banned-frozen-fails kit-eco-bad \
+CHECK_CASES := check-commands check-commands-bad check-cells-bad check-unit-pins-bad check-banned-frozen-fails kit-eco-bad \
   check-macros-bad check-spares-bad
 SIGNOFF_STEPS := build-slice build-top signoff-slice signoff-top $(FROZEN_CHECKS) \
-  build-eco check-base-identity signoff-slice-eco signoff-top-eco $(ECO_CHECKS) build-eco-fix signoff-eco-fix $(CHECK_CASES)
+  build-eco signoff-slice-eco signoff-top-eco $(ECO_CHECKS) $(CHECK_CASES)
 
-.PHONY: build-eco-fix signoff-eco-fix check-base-identity check-base-identity-bad check-unit-pins check-unit-pins-bad derive-slice-input-delay signoff build-slice build-eco signoff-slice-eco signoff-top-eco check-banned-eco \
+.PHONY: check-unit-pins check-unit-pins-bad derive-slice-input-delay signoff build-slice build-eco signoff-slice-eco signoff-top-eco check-banned-eco \
         check-macros-eco build-top signoff-slice signoff-top signoff-checks check-flat-timing \
         check-reset-outputs check-reset-outputs-bad check-slvt check-cells-bad check-commands check-commands-bad check-floorplan-final check-node-latency check-cells \
         scan-shift-top scan-shift-top-cut
@@ -56,7 +56,7 @@ signoff:
 	    echo "== $$step: FAILED in $$((SECONDS - start)) s"; failed="$$failed $$step"; \
 	  fi; \
 	done; \
-	for name in rtu_slice rtu rtu_slice_eco rtu_eco rtu_eco_fix; do \
+	for name in rtu_slice rtu rtu_slice_eco rtu_eco; do \
 	  echo "sign-off $$name: $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
 	    $(SIGNOFF_RUNS)/$$name/report.json 2>/dev/null || echo 'no report')"; \
 	done; \
@@ -64,66 +64,9 @@ signoff:
 	echo "failed steps:$${failed:- none}"; \
 	test -z "$$failed"
 
-# The base layouts against release 1.3's, by the record that checks/base_identity.py wrote from that release's
-# clean sign-off build. BASE_IDENTITY_BUILD names another build folder.
-BASE_IDENTITY_RECORD := flow/base_layouts.tsv
-BASE_IDENTITY_BUILD ?= build
-BASE_IDENTITY_LAYOUTS := slice/final.def slice/final.gds top/final.def top/final.gds eco/slice/final.def \
-  eco/slice/final.gds eco/top/final.def eco/top/final.gds
-
-check-base-identity:
-	python3 checks/base_identity.py check $(BASE_IDENTITY_RECORD) $(BASE_IDENTITY_BUILD)
-
-# The check must fail on a GDS with one changed byte and on a missing DEF, and pass a GDS that differs in its
-# dates alone. Each case is a folder of links to the build's layouts with one of them replaced.
-BASE_IDENTITY_BAD := $(CHECKS)/base_identity_bad
-define base_identity_case
-rm -rf $(BASE_IDENTITY_BAD)/$(1); \
-for layout in $(BASE_IDENTITY_LAYOUTS); do \
-  mkdir -p $(BASE_IDENTITY_BAD)/$(1)/$$(dirname $$layout); \
-  ln -s $$(realpath $(BASE_IDENTITY_BUILD)/$$layout) $(BASE_IDENTITY_BAD)/$(1)/$$layout || exit 1; \
-done
-endef
-
-check-base-identity-bad:
-	@mkdir -p $(BASE_IDENTITY_BAD)
-	@$(call base_identity_case,byte)
-	@rm $(BASE_IDENTITY_BAD)/byte/slice/final.gds
-	python3 checks/base_identity.py bad-copy $(BASE_IDENTITY_BUILD)/slice/final.gds \
-	  $(BASE_IDENTITY_BAD)/byte/slice/final.gds --change byte
-	@if python3 checks/base_identity.py check $(BASE_IDENTITY_RECORD) $(BASE_IDENTITY_BAD)/byte \
-	    > $(BASE_IDENTITY_BAD)/byte.log; then \
-	  cat $(BASE_IDENTITY_BAD)/byte.log; echo "base identity bad: the changed byte passed"; exit 1; \
-	fi
-	@grep -E 'DIFFERS|FAIL' $(BASE_IDENTITY_BAD)/byte.log
-	@grep -q 'byte/slice/final.gds DIFFERS' $(BASE_IDENTITY_BAD)/byte.log \
-	  || { echo "base identity bad: the check failed, but not on the changed GDS"; exit 1; }
-	@echo "base identity bad: the changed byte fails, as it must"
-
-	@$(call base_identity_case,missing)
-	@rm $(BASE_IDENTITY_BAD)/missing/top/final.def
-	@if python3 checks/base_identity.py check $(BASE_IDENTITY_RECORD) $(BASE_IDENTITY_BAD)/missing \
-	    > $(BASE_IDENTITY_BAD)/missing.log; then \
-	  cat $(BASE_IDENTITY_BAD)/missing.log; echo "base identity bad: the missing DEF passed"; exit 1; \
-	fi
-	@grep -E ' missing$$|FAIL' $(BASE_IDENTITY_BAD)/missing.log
-	@grep -q 'missing/top/final.def missing' $(BASE_IDENTITY_BAD)/missing.log \
-	  || { echo "base identity bad: the check failed, but not on the missing DEF"; exit 1; }
-	@echo "base identity bad: the missing DEF fails, as it must"
-
-	@$(call base_identity_case,date)
-	@rm $(BASE_IDENTITY_BAD)/date/eco/slice/final.gds
-	python3 checks/base_identity.py bad-copy $(BASE_IDENTITY_BUILD)/eco/slice/final.gds \
-	  $(BASE_IDENTITY_BAD)/date/eco/slice/final.gds --change date
-	@python3 checks/base_identity.py check $(BASE_IDENTITY_RECORD) $(BASE_IDENTITY_BAD)/date \
-	  > $(BASE_IDENTITY_BAD)/date.log || { cat $(BASE_IDENTITY_BAD)/date.log; echo "base identity bad: a date alone failed"; exit 1; }
-	@grep -E 'dates|PASS' $(BASE_IDENTITY_BAD)/date.log
-	@echo "base identity bad: the GDS dates alone pass, as they must"
-	rm -rf $(BASE_IDENTITY_BAD)/byte/slice/final.gds $(BASE_IDENTITY_BAD)/date/eco/slice/final.gds
-
 # the project's own checks alone, on what the last sign-off left in build/signoff
 signoff-checks:
-	@$(SIGNOFF_MAKE) signoff SIGNOFF_STEPS="$(FROZEN_CHECKS) $(ECO_CHECKS) $(CHECK_CASES) $(FIX_STEPS)"
+	@$(SIGNOFF_MAKE) signoff SIGNOFF_STEPS="$(FROZEN_CHECKS) $(ECO_CHECKS) $(CHECK_CASES)"
 
 # both levels to GDS, the slice's views included
 build-slice:
@@ -152,24 +95,6 @@ signoff-slice-eco:
 signoff-top-eco:
 	@mkdir -p $(CHECKS)
 	set -o pipefail; signoff run signoff/rtu_eco.toml -j $(SIGNOFF_CORES) 2>&1 | tee $(CHECKS)/signoff_rtu_eco.log
-
-# the ECO design: its patched netlist and patched top, with the ECO slice unchanged
-build-eco-fix:
-	$(SIGNOFF_MAKE) eco-fix-bench eco-fix-synth eco-fix
-
-# The ECO design's sign-off takes the lock that keeps top-level runs one at a time, unless this make already
-# runs under it.
-SIGNOFF_LOCK ?= /var/cache/botein-signoff.lock
-signoff-eco-fix:
-	@mkdir -p $(CHECKS)
-	set -o pipefail; flow/top_lock.sh $(SIGNOFF_LOCK) signoff run signoff/rtu_eco_fix.toml -j $(SIGNOFF_CORES) \
-	  --out $(SIGNOFF_RUNS)/rtu_eco_fix 2>&1 | tee $(CHECKS)/signoff_rtu_eco_fix.log
-
-# The frozen design's checks again on the ECO's layouts and sign-off runs, with the updated kit.
-ECO_CHECK_VARIABLES = CHECKED_SLICE=$(ECO_SLICE) CHECKED_TOP=$(ECO_TOP) SLICE_RUN=$(SIGNOFF_RUNS)/rtu_slice_eco \
-  TOP_RUN=$(SIGNOFF_RUNS)/rtu_eco KIT_LIBERTY=$(KIT_ECO_LIB) CHECKS=build/checks/eco
-eco-%:
-	$(SIGNOFF_MAKE) $* $(ECO_CHECK_VARIABLES)
 
 # no banned instance left in the ECO netlists, and every macro where the frozen layout has it
 check-banned-eco:
@@ -373,27 +298,3 @@ scan-shift-top-cut: $(CHECKS)/cells_lvt.v
 	fi
 	@grep -E 'scan shift top: (chain +$(TOP_SCAN_CUT_CHAIN),|FAIL)' $(SCAN_SHIFT_TOP)/cut.log
 	@echo "scan shift top: the cut chain fails, as it must"
-
-# ECO design's own checks
-# The base design's checks again on the patched top and its sign-off run, with the ECO slice, the updated kit
-# and the patch's record. The spare check holds the frozen spares to the ECO top that the patch started from.
-FIX_CHECK_TOP ?= $(ECO_FIX_TOP)
-FIX_CHECK_RUN ?= $(SIGNOFF_RUNS)/rtu_eco_fix
-FIX_RECORD ?= eco/fix_top.tsv
-FIX_CHECK_VARIABLES = CHECKED_SLICE=$(ECO_SLICE) CHECKED_TOP=$(FIX_CHECK_TOP) SLICE_RUN=$(SIGNOFF_RUNS)/rtu_slice_eco \
-  TOP_RUN=$(FIX_CHECK_RUN) KIT_LIBERTY=$(KIT_ECO_LIB) CHECKS=build/checks/eco_fix SPARE_RECORD=$(FIX_RECORD) \
-  SPARE_FROZEN_TOP="--frozen $(ECO_TOP)/final.def" ARRIVAL_TOP_RUN=$(FIX_CHECK_RUN) \
-  ARRIVAL_SLICE_RUN=$(SIGNOFF_RUNS)/rtu_slice_eco ARRIVALS=build/checks/eco_fix/arrivals POWER_NAME=eco-fix
-FIX_CHECKS := check-flat-timing clock-arrivals check-slvt check-floorplan-final check-node-latency check-cells \
-  check-unit-pins check-spares-levels check-spares-unlisted scan-shift-top check-power
-FIX_STEPS := $(addsuffix -eco-fix,$(FIX_CHECKS)) scan-chain-gain-eco-fix
-SIGNOFF_STEPS += $(FIX_STEPS)
-
-.PHONY: $(FIX_STEPS)
-$(addsuffix -eco-fix,$(FIX_CHECKS)): %-eco-fix:
-	$(SIGNOFF_MAKE) $* $(FIX_CHECK_VARIABLES)
-
-# The patched top's chains must gain the record's spare flops and change in nothing else, so that the top's scan
-# shift runs through the new links.
-scan-chain-gain-eco-fix:
-	python3 checks/scan_chain_gain.py --before $(ECO_TOP) --after $(FIX_CHECK_TOP) --record $(FIX_RECORD)

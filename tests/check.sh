@@ -42,10 +42,6 @@ step model python3 model/check.py
 step signoff-slice signoff run signoff/rtu_slice.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_rtu_slice
 step signoff-top signoff run signoff/rtu.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_rtu
 
-# the ECO design's patched RTL and bench, which must still apply to rtl/ and tb/, and the kit update that its corners read
-step eco-fix-patches make eco-fix-rtl eco-fix-bench kit-eco
-step signoff-eco-fix signoff run signoff/rtu_eco_fix.toml --only lock,design,bench --out build/signoff/ci_rtu_eco_fix
-
 # slice flow through placement, then equivalence of its netlist with the RTL
 step flow-slice make synth stitch-slice
 step placed-slice make check-placed-slice
