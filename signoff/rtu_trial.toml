@@ -99,18 +99,18 @@ reason = "the node response's reserved word (bits 479:448), the t-max update's r
 # register port crossing
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_csr_frontend.request_level", "u_csr_registers.ack_level"]
-reason = "the register port's four-phase request and acknowledge levels, each through a two-flop synchronizer"
+from = ["u_csr_frontend.request_level", "u_csr_registers.ack_level", "u_csr_registers.serving", "u_csr_frontend.serving_echo"]
+reason = "the register port's four-phase request and acknowledge levels and the core's serving flag, out and back, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr_frontend.held_write", "u_csr_frontend.held_wdata", "u_csr_frontend.held_addr"]
-reason = "held by the front end from before the request level rises until the acknowledge falls; the core copies them only after its synchronized request rises"
+reason = "held by the front end from before the request level rises until the next access starts, which waits for the acknowledge to fall; the core copies them only after its synchronized request rises"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr_registers.read_data"]
-reason = "held by the core from before the acknowledge level rises until the request falls; the front end copies it only after its synchronized acknowledge rises"
+reason = "held by the core from before the acknowledge level rises until its next access, which follows a new request or, after a core reset, the return of its serving flag; the front end copies it only after its synchronized acknowledge rises, and the request has fallen before either"
 
 # reset synchronizers
 [[crossing]]
