@@ -18,14 +18,14 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE)
 # Every step runs, whatever failed before it, and the target fails if any step failed. The checks build
 # nothing and read what the steps before them left.
 FROZEN_CHECKS := check-flat-timing check-reset-outputs check-slvt check-floorplan-final check-node-latency check-cells \
-  check-unit-pins check-spares-levels scan-shift-slice scan-shift-top
+  check-unit-pins check-spares-levels scan-shift-slice scan-shift-top clock-arrivals-signoff check-power
 ECO_CHECKS := check-banned-eco check-macros-eco $(addprefix eco-,$(FROZEN_CHECKS))
 CHECK_CASES := check-commands check-commands-bad check-cells-bad check-unit-pins-bad check-banned-frozen-fails kit-eco-bad \
   check-macros-bad check-spares-bad
 SIGNOFF_STEPS := build-slice build-top signoff-slice signoff-top $(FROZEN_CHECKS) \
   build-eco signoff-slice-eco signoff-top-eco $(ECO_CHECKS) $(CHECK_CASES)
 
-.PHONY: check-unit-pins check-unit-pins-bad derive-slice-input-delay signoff build-slice build-eco signoff-slice-eco signoff-top-eco check-banned-eco \
+.PHONY: clock-arrivals-signoff check-unit-pins check-unit-pins-bad derive-slice-input-delay signoff build-slice build-eco signoff-slice-eco signoff-top-eco check-banned-eco \
         check-macros-eco build-top signoff-slice signoff-top signoff-checks check-flat-timing \
         check-reset-outputs check-reset-outputs-bad check-slvt check-cells-bad check-commands check-commands-bad check-floorplan-final check-node-latency check-cells \
         scan-shift-top scan-shift-top-cut
@@ -95,6 +95,16 @@ signoff-slice-eco:
 signoff-top-eco:
 	@mkdir -p $(CHECKS)
 	set -o pipefail; signoff run signoff/rtu_eco.toml -j $(SIGNOFF_CORES) 2>&1 | tee $(CHECKS)/signoff_rtu_eco.log
+
+# The frozen design's checks again on the ECO's layouts and sign-off runs, with the updated kit.
+ECO_CHECK_VARIABLES = CHECKED_SLICE=$(ECO_SLICE) CHECKED_TOP=$(ECO_TOP) SLICE_RUN=$(SIGNOFF_RUNS)/rtu_slice_eco \
+  TOP_RUN=$(SIGNOFF_RUNS)/rtu_eco KIT_LIBERTY=$(KIT_ECO_LIB) CHECKS=build/checks/eco POWER_NAME=eco
+eco-%:
+	$(SIGNOFF_MAKE) $* $(ECO_CHECK_VARIABLES)
+
+# every slice's clock arrival against its partner top registers, on the sign-off runs that the checks read
+clock-arrivals-signoff:
+	$(SIGNOFF_MAKE) clock-arrivals ARRIVAL_TOP_RUN=$(TOP_RUN) ARRIVAL_SLICE_RUN=$(SLICE_RUN) ARRIVALS=$(CHECKS)/arrivals
 
 # no banned instance left in the ECO netlists, and every macro where the frozen layout has it
 check-banned-eco:
