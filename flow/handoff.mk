@@ -1,4 +1,4 @@
-# Hand-off views of both levels, for the frozen design, its ECO and the ECO design
+# Hand-off views of both levels, for the frozen design and its ECO
 
 include tools/handoff.mk
 
