@@ -396,6 +396,35 @@ def tmax_timing():
         "batch closes by timeout."))
 
 
+# span_spacing
+
+def span_spacing():
+    refs = iter(references(81, 16))
+    build = TreeBuilder()
+    inf = float("inf")
+    every = line_box(0, 256)
+    empty = box32([inf] * 3, [-inf] * 3)
+
+    # four levels of internal nodes, the lowest with two empty leaf children
+    def level(depth):
+        if depth == 3:
+            address = build.node(Child(empty, True, next(refs)), Child(empty, True, next(refs)))
+        else:
+            address = build.node(level(depth + 1), level(depth + 1))
+        return build.internal(every, address)
+
+    top = level(0)
+    tree = Tree(build.nodes, top.reference)
+    rays = line_rays(list(range(256)), make_tags(256, 81))
+    return Case("span_spacing", tree, rays, summary=(
+        "Lane time of long spans issued back to back. A full tree of four levels of internal "
+        "nodes (15 nodes) holds one batch of 256 line rays, and every internal box holds all "
+        "of them, so every span has 256 rays. The eight lowest nodes have two leaf children "
+        "with empty boxes (minimum +inf, maximum -inf), which no ray hits, so the batch sends "
+        "only its end item. Every span after the root is taken in the shallow case, and the "
+        "spacing of the node responses gives each span's lane time."))
+
+
 # numeric
 
 def fp32(value):
@@ -596,4 +625,5 @@ CASES = {
     "deep_order": deep_order,
     "small": small,
     "tmax_timing": tmax_timing,
+    "span_spacing": span_spacing,
 }

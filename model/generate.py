@@ -211,6 +211,14 @@ def tmax_timing_section(result):
     return span_log_section(result, "Span sequence")
 
 
+def span_spacing_section(result):
+    text = span_log_section(result, "Span sequence")
+    text += ("\nThe testbench measures each span's lane time as the spacing of its node response "
+             "from the next one, and judges the spans whose successor is taken in the shallow "
+             "case, by the kind of their children.\n")
+    return text
+
+
 EXTRA = {
     "workload": workload_section,
     "r1_sequence": r1_section,
@@ -221,6 +229,7 @@ EXTRA = {
     "numeric": numeric_section,
     "small": small_section,
     "tmax_timing": tmax_timing_section,
+    "span_spacing": span_spacing_section,
 }
 
 
