@@ -2108,6 +2108,7 @@ module rtu_tb;
     real done_time;
     real assert_time;
     real ack_time;
+    real ack_edge;
     real step_length;
 
     reset_value = int'(NODE_LEAD_RESET);
@@ -2132,6 +2133,7 @@ module rtu_tb;
           host.access(1'b1, REG_NODE_LEAD, 32'(value), unused, result);
           done_time = $realtime;
           ack_time = host.ack_rise_time;
+          ack_edge = host.ack_edge_time;
         end
         begin
           @(posedge csr_req);
@@ -2157,6 +2159,9 @@ module rtu_tb;
         if (done_time < assert_time && int'(readback) != reset_value)
           fail($sformatf("%s step %0d: NODE_LEAD %0d after a core reset that followed the write, expected %0d",
                          label, step, readback, reset_value));
+        else if (result == 0 && ack_edge < assert_time && int'(readback) != reset_value)
+          fail($sformatf("%s step %0d: NODE_LEAD %0d, so the write acknowledged before the core reset was made again after it",
+                         label, step, readback));
         else if (result == 0 && ack_time > release_time + 40.0 && int'(readback) != value)
           fail($sformatf("%s step %0d: NODE_LEAD %0d, expected %0d from a write served after the core reset",
                          label, step, readback, value));

@@ -32,6 +32,8 @@ module rtu_tb_host (
   int errors = 0;
   longint unsigned reg_cycle = 0;
   real ack_rise_time = 0.0;
+  real request_time = 0.0;
+  real ack_edge_time = 0.0;
   int reg_reset_cycles = 0;
   int reg_release_edges = RELEASE_QUIET;
   int core_reset_edges = 0;
@@ -51,9 +53,9 @@ module rtu_tb_host (
     reset_seen = 1;
   end
 
-  always @(negedge rst_n) begin
-    reset_seen = 1;
-  end
+  // note the edge on which csr_ack rises
+  always @(posedge csr_ack)
+    ack_edge_time = $realtime;
 
   function automatic void host_error(input string message);
     errors++;
@@ -97,6 +99,33 @@ module rtu_tb_host (
     req_previous <= csr_req;
   end
 
+  // count the acknowledges of each request, judged once csr_req and csr_ack are both low
+  int request_acks = 0;
+  bit request_open = 0;
+  bit request_reset = 0;
+  logic req_last = 1'b0;
+  logic ack_last = 1'b0;
+
+  always @(posedge reg_clk) begin
+    if (csr_req === 1'b1 && req_last !== 1'b1) begin
+      request_open = 1;
+      request_acks = 0;
+      request_reset = 0;
+    end
+    if (!reg_rst_n)
+      request_reset = 1;
+    if (request_open && csr_ack === 1'b1 && ack_last === 1'b0)
+      request_acks++;
+    if (request_open && csr_req !== 1'b1 && csr_ack === 1'b0) begin
+      if (armed && !request_reset && request_acks != 1)
+        host_error($sformatf("%s of 0x%03h took %0d acknowledges", csr_write ? "write" : "read", csr_addr,
+                             request_acks));
+      request_open = 0;
+    end
+    req_last = csr_req;
+    ack_last = csr_ack;
+  end
+
   // make one four-phase access
   task automatic access(input logic write, input logic [11:0] address, input logic [31:0] wdata,
                         output logic [31:0] rdata, output int result);
@@ -116,6 +145,7 @@ module rtu_tb_host (
     csr_write <= write;
     csr_wdata <= wdata;
     csr_req <= 1'b1;
+    request_time = $realtime;
 
     // wait for the acknowledge
     waited = 0;
