@@ -12,7 +12,7 @@ BENCH_SOURCES := rtl/rtu_pkg.sv $(filter-out rtl/rtu_pkg.sv,$(sort $(wildcard rt
 # four-state run; the tools include gives FOUR_STATE_SIM
 BENCH_FOUR_STATE_RUN := reset_both
 
-.PHONY: bench bench-build bench-four-state bench-tmax-late
+.PHONY: bench bench-build bench-four-state bench-tmax-late bench-register-cut
 
 # build once, with the options that sign-off uses
 $(BENCH)/obj/rtu_tb: $(BENCH_SOURCES)
@@ -84,3 +84,22 @@ bench-tmax-late:
 	@grep -q '^BENCH FAIL timed cut of position' $(BENCH_TMAX_LATE)/tmax.log \
 	  || { echo "t-max late: the run failed, but not on a timed cut"; exit 1; }
 	@echo "t-max late: the timed cuts fail, as they must"
+
+# Cut a register read with a core reset in every clk cycle of the read, at each reg_clk period
+# of the sweep, one simulation a period.
+BENCH_CUT_PERIODS := 10 40 13.1
+
+bench-register-cut: $(BENCH)/obj/rtu_tb
+	@for period in $(BENCH_CUT_PERIODS); do \
+	  echo "register cut: reg_clk $$period ns"; \
+	  $(BENCH)/obj/rtu_tb +test=register_cut +cut_period_ns=$$period +timeout_us=20000 +errors=50 \
+	    +period_ns=$(BENCH_PERIOD_NS) > $(BENCH)/register_cut_$$period.log 2>&1 & \
+	done; wait
+	@failed=0; for period in $(BENCH_CUT_PERIODS); do \
+	  log=$(BENCH)/register_cut_$$period.log; \
+	  grep 'read cut sweep at .*steps' $$log | sed 's/^/  /'; \
+	  if [ "$$(grep -v '^- \|^FIGURE ' $$log | tail -1)" != "BENCH PASS" ]; then \
+	    failed=$$((failed + 1)); grep -m3 'BENCH FAIL\|%Error' $$log | sed 's/^/  /'; \
+	  fi; \
+	done; \
+	echo "register cut: $$failed of $(words $(BENCH_CUT_PERIODS)) periods failed"; [ $$failed -eq 0 ]

@@ -150,8 +150,11 @@ module rtu_tb;
     forever #(clk_period / 2.0) clk = ~clk;
   end
 
+  // The register clock runs at 10 ns unless a sweep sets another period.
+  real reg_half_period = 5.0;
+
   initial begin
-    forever #5 reg_clk = ~reg_clk;
+    forever #(reg_half_period) reg_clk = ~reg_clk;
   end
 
   always @(posedge clk)
@@ -2258,6 +2261,237 @@ module rtu_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Register reads cut by a core reset
+
+  localparam logic [31:0] CUT_LEAD = 32'h0000_005A;
+  localparam logic [31:0] CUT_TIMEOUT = 32'h0000_1234;
+  localparam logic [31:0] CUT_ROOT = 32'h03AB_CDEF;
+  localparam real CUT_PERIODS [3] = '{10.0, 40.0, 13.1};
+
+  typedef struct {
+    logic [11:0] address;
+    logic [31:0] prior;
+    logic [31:0] value;
+    real request_time;
+    real ack_time;
+    int result;
+  } cut_read_t;
+
+  // tallies of one sweep
+  int cut_steps = 0;
+  int cut_made_again = 0;
+  int cut_late = 0;
+  real cut_closest = 0.0;
+
+  function automatic int global_index(input logic [11:0] address);
+    for (int r = 0; r < GLOBAL_REGISTERS; r++)
+      if (GLOBAL_ADDRESS[r] == address)
+        return r;
+    return 0;
+  endfunction
+
+  task automatic set_reg_period(input real period);
+    @(posedge reg_clk);
+    reg_half_period = period / 2.0;
+    repeat (3) @(posedge reg_clk);
+  endtask
+
+  task automatic cut_read(input logic [11:0] address, input logic [31:0] prior, output cut_read_t read);
+    logic [31:0] value;
+    read.address = address;
+    read.prior = prior;
+    host.access(1'b0, address, '0, value, read.result);
+    read.value = value;
+    read.request_time = host.request_time;
+    read.ack_time = host.ack_edge_time;
+  endtask
+
+  // A read acknowledged before rst_n rises was made before the reset, and one requested after
+  // rst_n fell is made after it. A read in between was cut: it is either made again after the
+  // reset or acknowledged late with its value from before.
+  function automatic string judge_cut_read(input string label, input cut_read_t read, input real assert_time,
+                                           input real release_time, input real earliest_time, input real period);
+    int r;
+    logic [31:0] after;
+    real sampled;
+    r = global_index(read.address);
+    after = GLOBAL_RESET[r];
+    if (read.result != 0) begin
+      fail($sformatf("%s: read of %s did not complete", label, GLOBAL_NAME[r]));
+      return $sformatf("%s lost", GLOBAL_NAME[r]);
+    end
+    if (read.ack_time < release_time) begin
+      if (read.value !== read.prior)
+        fail($sformatf("%s: %s reads 0x%08h, acknowledged before the core left reset it must read 0x%08h", label,
+                       GLOBAL_NAME[r], read.value, read.prior));
+      return $sformatf("%s 0x%0h before", GLOBAL_NAME[r], read.value);
+    end
+    if (read.value === after) begin
+
+      // The access edge comes before the reg_clk edge two ahead of the acknowledge, which must
+      // not precede the earliest edge on which the register file serves again.
+      sampled = read.ack_time - 2.0 * period;
+      if (sampled < earliest_time)
+        fail($sformatf("%s: %s was acknowledged on the reg_clk edge at %0.3f ns, so it was made by %0.3f ns, before the earliest edge after the reset at %0.3f ns",
+                       label, GLOBAL_NAME[r], read.ack_time, sampled, earliest_time));
+      if (read.request_time < assert_time) begin
+        cut_made_again++;
+        if (cut_made_again == 1 || sampled - earliest_time < cut_closest)
+          cut_closest = sampled - earliest_time;
+        return $sformatf("%s 0x%0h made again", GLOBAL_NAME[r], read.value);
+      end
+      return $sformatf("%s 0x%0h after", GLOBAL_NAME[r], read.value);
+    end
+    if (read.request_time > assert_time || read.value !== read.prior) begin
+      fail($sformatf("%s: %s reads 0x%08h, expected 0x%08h after the core reset%s", label, GLOBAL_NAME[r],
+                     read.value, after, read.request_time > assert_time ? "" :
+                     $sformatf(" or 0x%08h from before it", read.prior)));
+      return $sformatf("%s 0x%0h wrong", GLOBAL_NAME[r], read.value);
+    end
+    cut_late++;
+    return $sformatf("%s 0x%0h late", GLOBAL_NAME[r], read.value);
+  endfunction
+
+  // values that the registers hold between the steps of a sweep
+  logic [31:0] held_timeout;
+  logic [31:0] held_root;
+
+  // Read NODE_LEAD and cut the read with a core reset of the minimum length, offset clk cycles
+  // after csr_req rose. BATCH_TIMEOUT is read in the cycle after the acknowledge falls, and in
+  // the second form ROOT_NODE after that. The three registers are written first, or NODE_LEAD
+  // alone when restore_all is 0.
+  task automatic cut_step(input real period, input int offset, input bit third, input bit restore_all);
+    cut_read_t reads [3];
+    real assert_time;
+    real release_time;
+    real earliest_time;
+    string label;
+    string line;
+
+    reg_write(REG_NODE_LEAD, CUT_LEAD);
+    if (restore_all) begin
+      reg_write(REG_BATCH_TIMEOUT, CUT_TIMEOUT);
+      reg_write(REG_ROOT_NODE, CUT_ROOT);
+      held_timeout = CUT_TIMEOUT;
+      held_root = CUT_ROOT;
+    end
+    fork
+      begin
+        cut_read(REG_NODE_LEAD, CUT_LEAD, reads[0]);
+        cut_read(REG_BATCH_TIMEOUT, held_timeout, reads[1]);
+        if (third)
+          cut_read(REG_ROOT_NODE, held_root, reads[2]);
+      end
+      begin
+        @(posedge csr_req);
+        repeat (offset) @(posedge clk);
+        core_reset_assert();
+        assert_time = $realtime;
+        repeat (RESET_CYCLES) @(posedge clk);
+        #(0.3 * clk_period);
+        core_reset_release();
+        release_time = $realtime;
+
+        // find the fourth clk edge after the fourth reg_clk edge that follows clk edge 5
+        repeat (5) @(posedge clk);
+        repeat (4) @(posedge reg_clk);
+        repeat (4) @(posedge clk);
+        earliest_time = $realtime;
+      end
+    join
+    held_timeout = GLOBAL_RESET[global_index(REG_BATCH_TIMEOUT)];
+    held_root = GLOBAL_RESET[global_index(REG_ROOT_NODE)];
+
+    // judge each read
+    cut_steps++;
+    label = $sformatf("read cut at %0.1f ns, offset %0d", period, offset);
+    line = label;
+    for (int i = 0; i < (third ? 3 : 2); i++)
+      line = {line, i == 0 ? ": " : ", ", judge_cut_read(label, reads[i], assert_time, release_time, earliest_time,
+                                                        period)};
+    note(line);
+  endtask
+
+  // clk edges after time from up to time to, with clk rising at odd multiples of half a period
+  function automatic int clk_edges_between(input real from, input real to);
+    return int'($floor(to / clk_period - 0.5)) - int'($floor(from / clk_period - 0.5));
+  endfunction
+
+  // Sweep a core reset over a NODE_LEAD read at one reg_clk period. The full sweep takes every
+  // clk cycle of the read in both forms. The short one takes three offsets from the uncut read's
+  // timing: four cycles before the clk edge on which the read is made, the cycle in which the
+  // front end first samples the acknowledge, so that the reset clears it only after that sample,
+  // and two cycles after csr_ack rises.
+  task automatic cut_sweep(input real period, input bit full);
+    logic [31:0] value;
+    real request_time;
+    real ack_time;
+    longint unsigned start;
+    int length;
+    int made;
+    int sampled;
+    int acknowledged;
+    int offsets [$];
+
+    set_reg_period(period);
+    cut_steps = 0;
+    cut_made_again = 0;
+    cut_late = 0;
+    cut_closest = 0.0;
+
+    // time a read that nothing cuts (interface document, Register timing)
+    reg_write(REG_NODE_LEAD, CUT_LEAD);
+    reg_write(REG_BATCH_TIMEOUT, CUT_TIMEOUT);
+    reg_write(REG_ROOT_NODE, CUT_ROOT);
+    held_timeout = CUT_TIMEOUT;
+    held_root = CUT_ROOT;
+    fork
+      reg_read(REG_NODE_LEAD, value);
+      begin
+        @(posedge csr_req);
+        request_time = $realtime;
+        start = cycle;
+        @(posedge csr_ack);
+        ack_time = $realtime;
+        @(negedge csr_ack);
+        length = int'(cycle - start);
+      end
+    join
+    made = clk_edges_between(request_time, ack_time - 3.0 * period) + 4;
+    sampled = clk_edges_between(request_time, ack_time - 2.0 * period);
+    acknowledged = clk_edges_between(request_time, ack_time);
+    note($sformatf("read cut sweep at %0.1f ns: the read is made on clk edge %0d after csr_req rises, its acknowledge first sampled after edge %0d, csr_ack rises after edge %0d and falls after edge %0d",
+                   period, made, sampled, acknowledged, length));
+
+    if (full)
+      for (int offset = 0; offset <= length; offset++)
+        offsets.push_back(offset);
+    else
+      offsets = '{made > 4 ? made - 4 : 0, sampled - 1, acknowledged + 2};
+    foreach (offsets[i]) begin
+      if (full)
+        cut_step(period, offsets[i], 0, 1);
+      cut_step(period, offsets[i], full || i == 1, full);
+    end
+    note($sformatf("read cut sweep at %0.1f ns: %0d steps, %0d reads made again, %0d acknowledged late from before the reset, closest sample of a read made again %0.3f ns after the earliest edge",
+                   period, cut_steps, cut_made_again, cut_late, cut_closest));
+  endtask
+
+  // every clk cycle of the read at each period, in both forms
+  task automatic test_register_cut();
+    real only;
+    only = 0.0;
+    void'($value$plusargs("cut_period_ns=%f", only));
+    power_on();
+    if (only > 0.0)
+      cut_sweep(only, 1);
+    else
+      foreach (CUT_PERIODS[i])
+        cut_sweep(CUT_PERIODS[i], 1);
+    set_reg_period(10.0);
+  endtask
+
   task automatic test_reset_core();
     int count;
     load_case(case_name);
@@ -2308,6 +2542,11 @@ module rtu_tb;
     first_cycle_access(0, "core reset");
     expect_tmax_bit(0, "after the core resets");
     sweep_resets(0, "core reset sweep");
+
+    // cut register reads with a core reset at three reg_clk periods
+    foreach (CUT_PERIODS[i])
+      cut_sweep(CUT_PERIODS[i], 0);
+    set_reg_period(10.0);
 
     // check results afterwards
     program_case();
@@ -2463,6 +2702,7 @@ module rtu_tb;
       "reset_both": test_reset_both();
       "r2_deep": test_overflow();
       "deep_order": test_deep_order();
+      "register_cut": test_register_cut();
       default: test_directed(test_name);
     endcase
 
