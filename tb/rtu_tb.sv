@@ -2656,6 +2656,91 @@ module rtu_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Span spacing
+
+  // A shallow span of c rays holds the lane for c + 1 cycles when its node has internal
+  // children, and for at most c + 7 when both are leaves, because node_ready then waits for
+  // leaf-queue room for every ray still to enter.
+  localparam int HANDOVER_CYCLES = 1;
+  localparam int LEAF_HANDOVER_CYCLES = 7;
+
+  bit record_responses = 0;
+  longint unsigned response_edges [$];
+  logic [31:0] response_nodes [$];
+
+  always @(posedge clk)
+    if (record_responses && core_armed && rst_n && node_rsp_valid === 1'b1 && node_rsp_ready === 1'b1) begin
+      response_edges.push_back(cycle);
+      response_nodes.push_back(node_rsp_data[511:480]);
+    end
+
+  // Each response is taken a fixed number of edges before its span's first filter result, so the
+  // spacing of two responses is the lane time of the first span. Every span of the case holds all
+  // rays of the batch, and every span but the first and the last is followed in the shallow case.
+  task automatic test_span_spacing();
+    bit goal;
+    int spans;
+    int internal_longest;
+    int leaf_longest;
+    int failures;
+    load_case(case_name);
+    if (batch_size != FULL_BATCH || ray_count != FULL_BATCH || model_box_tests != model_spans * FULL_BATCH
+        || model_spans < 3) begin
+      fail("the span spacing run needs one batch of 256 rays in which every span holds every ray");
+      finish_now();
+    end
+    goal = $test$plusargs("span_goal");
+    if (goal)
+      note($sformatf("span goal: every shallow span must take exactly %0d cycles", FULL_BATCH + HANDOVER_CYCLES));
+    power_on();
+    program_case();
+    set_enable(1);
+    response_edges.delete();
+    response_nodes.delete();
+    record_responses = 1;
+    run_episode(case_name, ray_count, '0);
+    record_responses = 0;
+    check_registers(case_name);
+
+    spans = response_edges.size();
+    if (spans != model_spans)
+      fail($sformatf("%0d node responses taken, the model counts %0d spans", spans, model_spans));
+    internal_longest = 0;
+    leaf_longest = 0;
+    failures = 0;
+    for (int span = 0; span + 1 < spans; span++) begin
+      int node;
+      int lane;
+      bit leaves;
+      int limit;
+      string kind;
+      node = int'(response_nodes[span]);
+      lane = int'(response_edges[span + 1] - response_edges[span]);
+      leaves = node_cache.nodes[node][415] || node_cache.nodes[node][447];
+      kind = leaves ? "leaf" : "internal";
+      if (span == 0) begin
+        note($sformatf("span 1 (node %0d, %s children): %0d cycles, its successor waits for its pushes", node, kind,
+                       lane));
+        continue;
+      end
+      limit = FULL_BATCH + (leaves && !goal ? LEAF_HANDOVER_CYCLES : HANDOVER_CYCLES);
+      note($sformatf("span %0d (node %0d, %s children): %0d cycles, limit %0d", span + 1, node, kind, lane, limit));
+      if (leaves && lane > leaf_longest)
+        leaf_longest = lane;
+      if (!leaves && lane > internal_longest)
+        internal_longest = lane;
+      if (lane > limit || lane < FULL_BATCH + HANDOVER_CYCLES || (!leaves && lane != limit)) begin
+        fail($sformatf("span %0d (node %0d, %s children) held the lane for %0d cycles, %s %0d", span + 1, node, kind,
+                       lane, leaves && !goal ? "at most" : "exactly", limit));
+        failures++;
+      end
+    end
+    $display("FIGURE span_internal_cycles %0d", internal_longest);
+    $display("FIGURE span_leaf_cycles %0d", leaf_longest);
+    note($sformatf("%0d spans of %0d rays, %0d outside their limit", spans, FULL_BATCH, failures));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
 
   function automatic string default_case(input string name);
@@ -2666,10 +2751,30 @@ module rtu_tb;
     endcase
   endfunction
 
+  task automatic run_test(input string name);
+    case (name)
+      "workload": test_workload();
+      "backpressure": test_backpressure();
+      "tmax": test_tmax();
+      "csr": test_csr();
+      "reset_core": test_reset_core();
+      "reset_reg": test_reset_reg();
+      "reset_both": test_reset_both();
+      "r2_deep": test_overflow();
+      "deep_order": test_deep_order();
+      "span_spacing": test_span_spacing();
+      "register_cut": test_register_cut();
+      default: test_directed(name);
+    endcase
+  endtask
+
   initial begin
+    string tests [$];
+    string given_case;
+    int from;
     void'($value$plusargs("test=%s", test_name));
-    if (!$value$plusargs("case=%s", case_name))
-      case_name = default_case(test_name);
+    given_case = "";
+    void'($value$plusargs("case=%s", given_case));
     void'($value$plusargs("rays=%d", ray_limit));
     void'($value$plusargs("latency=%d", latency_override));
     void'($value$plusargs("lead=%d", lead_override));
@@ -2682,7 +2787,6 @@ module rtu_tb;
     $timeformat(-9, 3, " ns", 0);
     if (timeout_us == 0.0)
       timeout_us = 2000.0;
-    $display("run %s on case %s, seed %0d, clk period %0.3f ns", test_name, case_name, seed, clk_period);
 
     fork
       begin
@@ -2692,21 +2796,19 @@ module rtu_tb;
       end
     join_none
 
-    case (test_name)
-      "workload": test_workload();
-      "backpressure": test_backpressure();
-      "tmax": test_tmax();
-      "csr": test_csr();
-      "reset_core": test_reset_core();
-      "reset_reg": test_reset_reg();
-      "reset_both": test_reset_both();
-      "r2_deep": test_overflow();
-      "deep_order": test_deep_order();
-      "register_cut": test_register_cut();
-      default: test_directed(test_name);
-    endcase
-
-    read_latency("end of run");
+    // run each test of a comma-separated list in turn, each from its own power-on reset
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    foreach (tests[i]) begin
+      case_name = given_case != "" ? given_case : default_case(tests[i]);
+      $display("run %s on case %s, seed %0d, clk period %0.3f ns", tests[i], case_name, seed, clk_period);
+      run_test(tests[i]);
+      read_latency($sformatf("end of %s", tests[i]));
+    end
     finish_now();
   end
 
