@@ -15,7 +15,7 @@ module rtu_tb;
   localparam int END_MARGIN = 256;
   localparam int FULL_BATCH = 256;
   localparam int TMAX_WAIT_LIMIT = 1024;
-  localparam int READ_AHEAD = 8;
+  localparam int READ_AHEAD = 6;
   localparam int READ_AHEAD_WAIT = 32;
 
   // update kinds
@@ -1757,11 +1757,11 @@ module rtu_tb;
     timed_cuts = 1;
     boundary_cut = 0;
     boundary_kept = 0;
-    timed_cut(11, 3, boundary_cut, boundary_kept);
-    timed_cut(11, 4, boundary_cut, boundary_kept);
-    timed_cut(9, 0, boundary_cut, boundary_kept);
-    timed_cut(8, -1, boundary_cut, boundary_kept);
-    timed_cut(7, -6, boundary_cut, boundary_kept);
+    timed_cut(9, 3, boundary_cut, boundary_kept);
+    timed_cut(9, 4, boundary_cut, boundary_kept);
+    timed_cut(7, 0, boundary_cut, boundary_kept);
+    timed_cut(6, -1, boundary_cut, boundary_kept);
+    timed_cut(5, -6, boundary_cut, boundary_kept);
     timed_cuts = 0;
     if (!boundary_cut || !boundary_kept)
       fail("the timed cuts missed the boundary of the timing rule, the run did not test what it should");
