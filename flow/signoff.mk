@@ -20,12 +20,12 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE)
 FROZEN_CHECKS := check-flat-timing check-reset-outputs check-slvt check-floorplan-final check-node-latency check-cells \
   check-unit-pins check-spares-levels scan-shift-slice scan-shift-top clock-arrivals-signoff check-power
 ECO_CHECKS := check-banned-eco check-macros-eco $(addprefix eco-,$(FROZEN_CHECKS))
-CHECK_CASES := check-commands check-commands-bad check-cells-bad check-unit-pins-bad check-banned-frozen-fails kit-eco-bad \
+CHECK_CASES := check-span-goal check-commands check-commands-bad check-cells-bad check-unit-pins-bad check-banned-frozen-fails kit-eco-bad \
   check-macros-bad check-spares-bad
 SIGNOFF_STEPS := build-slice build-top signoff-slice signoff-top $(FROZEN_CHECKS) \
   build-eco signoff-slice-eco signoff-top-eco $(ECO_CHECKS) $(CHECK_CASES)
 
-.PHONY: clock-arrivals-signoff check-unit-pins check-unit-pins-bad derive-slice-input-delay signoff build-slice build-eco signoff-slice-eco signoff-top-eco check-banned-eco \
+.PHONY: check-span-goal clock-arrivals-signoff check-unit-pins check-unit-pins-bad derive-slice-input-delay signoff build-slice build-eco signoff-slice-eco signoff-top-eco check-banned-eco \
         check-macros-eco build-top signoff-slice signoff-top signoff-checks check-flat-timing \
         check-reset-outputs check-reset-outputs-bad check-slvt check-cells-bad check-commands check-commands-bad check-floorplan-final check-node-latency check-cells \
         scan-shift-top scan-shift-top-cut
@@ -33,9 +33,7 @@ SIGNOFF_STEPS := build-slice build-top signoff-slice signoff-top $(FROZEN_CHECKS
 # Steps whose failing rules may stand as listed misses, with their rows' key in signoff/pending and the
 # check's line prefix. Such a step is printed as failed and counted as a listed miss only while every
 # failing rule has a row (tests/listed_miss.py); anything else fails it.
-LISTED_STEPS := check-floorplan-final eco-check-floorplan-final
-LISTED_KEY := check-floorplan-slice
-LISTED_PREFIX := check_floorplan
+LISTED_STEPS := check-floorplan-final eco-check-floorplan-final check-span-goal
 
 signoff:
 	@failed=; listed=; \
@@ -43,8 +41,9 @@ signoff:
 	  echo "== $$step"; \
 	  start=$$SECONDS; \
 	  case " $(LISTED_STEPS) " in \
-	    *" $$step "*) python3 tests/listed_miss.py --key $(LISTED_KEY) --prefix $(LISTED_PREFIX) -- \
-	      $(SIGNOFF_MAKE) $$step;; \
+	    *" $$step "*) key=check-floorplan-slice; prefix=check_floorplan; \
+	      if [ $$step = check-span-goal ]; then key=check-span-goal; prefix=span_goal; fi; \
+	      python3 tests/listed_miss.py --key $$key --prefix $$prefix -- $(SIGNOFF_MAKE) $$step;; \
 	    *) $(SIGNOFF_MAKE) $$step;; \
 	  esac; \
 	  status=$$?; \
@@ -101,6 +100,15 @@ ECO_CHECK_VARIABLES = CHECKED_SLICE=$(ECO_SLICE) CHECKED_TOP=$(ECO_TOP) SLICE_RU
   TOP_RUN=$(SIGNOFF_RUNS)/rtu_eco KIT_LIBERTY=$(KIT_ECO_LIB) CHECKS=build/checks/eco POWER_NAME=eco
 eco-%:
 	$(SIGNOFF_MAKE) $* $(ECO_CHECK_VARIABLES)
+
+# Every shallow span against c + 1 cycles, leaf children included. Spans whose node has leaf children can't
+# meet it while node_ready keeps its promise whatever the leaf port does, so that rule stands in the pending
+# list; the bench's own span_spacing run holds them to the specification's c + 7.
+# It runs the bench that the top's sign-off built.
+SPAN_GOAL_BENCH ?= $(SIGNOFF_RUNS)/rtu/bench/obj/bench
+check-span-goal:
+	@mkdir -p $(CHECKS)
+	python3 checks/span_goal.py $(SPAN_GOAL_BENCH) --log $(CHECKS)/span_goal.log
 
 # every slice's clock arrival against its partner top registers, on the sign-off runs that the checks read
 clock-arrivals-signoff:
