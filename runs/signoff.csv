@@ -1,6 +1,8 @@
 name,figure,value
-rtu,bench_box_tests_per_kcycle,6633
+rtu,bench_box_tests_per_kcycle,6662
 rtu,bench_node_latency_max,12
+rtu,bench_span_internal_cycles,257
+rtu,bench_span_leaf_cycles,263
 rtu,cell_area_um2,6941.19
 rtu,core_area_um2,194110
 rtu,die_area_um2,196103
@@ -14,8 +16,10 @@ rtu,setup_slack_ns,0.055374
 rtu,synth_cells,33657
 rtu,timed_endpoints,43254
 rtu,wire_length_um,775167
-rtu_eco,bench_box_tests_per_kcycle,6633
+rtu_eco,bench_box_tests_per_kcycle,6662
 rtu_eco,bench_node_latency_max,12
+rtu_eco,bench_span_internal_cycles,257
+rtu_eco,bench_span_leaf_cycles,263
 rtu_eco,cell_area_um2,7119.01
 rtu_eco,core_area_um2,194110
 rtu_eco,die_area_um2,196103
@@ -44,7 +48,7 @@ rtu_eco_fix,setup_slack_ns,0.040504
 rtu_eco_fix,synth_cells,34543
 rtu_eco_fix,timed_endpoints,43258
 rtu_eco_fix,wire_length_um,780673
-rtu_slice,bench_box_tests_per_kcycle,6633
+rtu_slice,bench_box_tests_per_kcycle,6662
 rtu_slice,bench_node_latency_max,12
 rtu_slice,cell_area_um2,7545.53
 rtu_slice,core_area_um2,18887
@@ -58,7 +62,7 @@ rtu_slice,setup_slack_ns,0.020123
 rtu_slice,synth_cells,39714
 rtu_slice,timed_endpoints,45888
 rtu_slice,wire_length_um,356079
-rtu_slice_eco,bench_box_tests_per_kcycle,6633
+rtu_slice_eco,bench_box_tests_per_kcycle,6662
 rtu_slice_eco,bench_node_latency_max,12
 rtu_slice_eco,cell_area_um2,7679.3
 rtu_slice_eco,core_area_um2,18887
