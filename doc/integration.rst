@@ -7,41 +7,15 @@ slice holds eight SRAM macros. You place the unit, connect its pins, feed its M9
 the bump points given below, and time it with its timing views and constraints. The ports and
 their protocols are specified in the Botein-RTU interface document.
 
-This document describes release 1.2, which is release 1.1 on a smaller outline. Release 1.2's
-verdicts and main figures come from signoff-make-5 and are given in the README. Its outline, pin,
-slice placement, strap and bump figures are release 1.2's. The outlines, pins, slice places and M9
-straps were computed by ``checks/pin_table.py`` from the routed DEF files of the release 1.2 build,
-and the M7 and M8 straps were read from the same top DEF. The bumps come from the feed point list
-that its power grid step wrote. Every other figure is release 1.1's, as commit 6756b39 builds it,
-and comes from the record runs of that layout: slice-record-1 (slice) and slice-eco-record-1 (its
-ECO), which ran sign-off's layout, power, timing, clock and electrical checks on layouts that did
-not change since, and top-record-5 (unit) and top-eco-record-7 (its ECO), which ran sign-off whole.
-No clean ``make signoff`` of that commit ran: the verdicts come from these whole runs and from the
-slice's whole runs in signoff-make-3 and signoff-make-4, as ``runs/signoff-make-4.rst`` records.
-Flat timing, clock arrivals, hold buffers and the unit's power were measured on the layouts of the
-record runs (measure-4, with ``make check-flat-timing``, ``make clock-arrivals``, ``make
-hold-buffers`` and ``make measure-power``). Release 1.0's figures are in
-``runs/signoff-make-2.rst`` and ``runs/measure-1.rst``.
+Every set of views is built from the same RTL, so the frozen design and its ECO onto the late
+kit update have the same function and the register map of the Botein-RTU interface document
+(section Register map), ``ERROR_STATUS[2]`` included.
 
-Release 1.1 keeps the outline, the pins, the power grid, the slice placement and the unit's port
-budgets of release 1.0. For you, it changes the clock insertion delay, the slice's minimum input
-delays, the netlists and the power.
-
-Release 1.2 keeps the function, the RTL, the macros, the port budgets, the clock plan and the
-testbench of release 1.1. For you, it changes the outlines, the unit's pins, the slice placement
-and the positions of the power straps and bumps, so you must take its abstracts and its bump list.
-The Botein-RTU specification derives the new outline (section Floorplan).
-
-Release 1.3 keeps release 1.2's function, RTL, macros, outline, unit pins, port budgets, clock plan
-and testbench. It adds spare cells at both levels for late fixes in metal only, described below.
-For you, it also changes the netlists, the power and the timing views. The register clock's root
-buffer and the register port's buffers now stand at their pins, so the views agree with flat timing
-at ``csr_ack`` and ``csr_req``. Release 1.3's verdicts and figures are given in the README.
-
-Release 1.4 adds one register bit, ``ERROR_STATUS[2]``, to the ECO design in metal only, on release
-1.3's spare cells. It is the design that ships. The frozen and ECO base designs stay release 1.3's,
-byte for byte, and keep release 1.3's register map. The change and the views that it reissues are
-described below (section Release 1.4 fix).
+The outline, the pins, the slice placement, the power straps and the bumps below are set by the
+floorplan, pin and power grid scripts, so every layout of those scripts has them. They were read
+from the routed DEF files with ``checks/pin_table.py`` and from the feed point list that the
+power grid step writes. Every other figure names the run that measured it. Those runs measured
+earlier layouts of the same floorplan, and the present layouts' figures are FIGURE-PENDING.
 
 Outline and pins
 ----------------
@@ -658,17 +632,17 @@ change. Both files are in each level's build folder. A shift through every chain
 Hand-off views
 --------------
 
-The unit is handed over as three sets of views: the frozen design, its ECO onto the late kit
-update, and release 1.4's ECO design, which is the ECO with the metal-only patch for
-``ERROR_STATUS[2]``. ``make handoff`` writes them to ``build/handoff/frozen/``,
-``build/handoff/eco/`` and ``build/handoff/fix/``, each with the views below for both levels.
+The unit is handed over as two sets of views: the frozen design and its ECO onto the late kit
+update. ``make handoff`` writes them to ``build/handoff/frozen/`` and ``build/handoff/eco/``,
+each with the views below for both levels. On the present layouts the unit's views carry a mean
+clock insertion delay of FIGURE-PENDING ps at SS, TT and FF, and the unit's SS view lies within
+FIGURE-PENDING ps of flat timing on every tested path. The tables below that name handoff-1 come
+from an earlier hand-off run, on the layouts that slice-signoff-6, top-signoff-5 and their ECO
+runs judged.
 
-``make handoff`` ran on the build of the candidate 2f6a4ec as handoff-2b (``runs/handoff-2.rst``),
-not on the final top, whose recovery kept more slack: both sets passed, with 25 files each, and the unit's SS view lay within 3.8 ps of flat timing on every
-tested path. The unit's views were written with a mean clock insertion delay of 486.4, 364.2 and
-292.7 ps at SS, TT and FF (494.0, 369.8 and 297.1 ps for the ECO set). The tables below that name
-handoff-1 give release 1.0's hand-off run, on the layouts that slice-signoff-6, top-signoff-5 and
-their ECO runs judged.
+Both sets carry the spare cells of both levels at their planned places, every one tied and
+unused (section Spare cells). They stay in the layouts so that a later functional fix can be made
+in metal only (section Metal-only changes). No port, pin or timing arc comes from a spare.
 
 .. list-table::
    :header-rows: 1
@@ -723,8 +697,7 @@ the clock driver into every arc. The constraints read the port-budget procedures
 installation (``/opt/signoff/sdc.tcl``), so you need that file, or you replace the lines that
 source it and set the budgets' reference with your own clock reference.
 
-``make handoff`` runs ``make handoff-frozen``, ``make handoff-eco`` and ``make handoff-fix``. The
-frozen set reads ``build/slice`` and ``build/top`` with the installed kit. The ECO set reads
+``make handoff`` runs ``make handoff-frozen`` and ``make handoff-eco``. The frozen set reads ``build/slice`` and ``build/top`` with the installed kit. The ECO set reads
 ``build/eco/slice`` and ``build/eco/top`` with the updated kit in ``build/kit_eco``, whose Liberty, extraction rules and
 layer RC the layout scripts take through ``KIT_LIB_DIR``, ``KIT_RULES`` and ``KIT_RC``. Each level
 folder must hold ``final.gds``, ``final.v``, ``final.def`` and ``final.odb``. A target stops and names
@@ -735,21 +708,15 @@ same corner. Each set has a ``README.txt`` that lists its views, corners and con
 the figures that rest on the SRAM models as estimates, because the timing view writer takes no
 comment of its own.
 
-``make handoff-fix`` writes the ECO design's set from the patched top in ``build/eco_fix/top`` and
-the slice ECO in ``build/eco/slice``, with the updated kit. The patch joins spare cells inside the
-top and reroutes the nets that it touches, so the set reissues the top's GDS, DEF, netlist, SPEF
-and Liberty views. The unit's pins, outline and LEF abstract are unchanged from the ECO set,
-because sign-off's frozen check holds the ports, pin shapes, pin order and outline of the ECO top,
-and the slice's views are those of the ECO set. The target stops unless the patched top's GDS
-record (``gds.sha``) names the top's ``final.def`` as it stands.
-
 The unit's abstract obstructs every layer that the unit uses, M1 to M9, over its whole outline.
 Its timing view leaves out the path exceptions that name ``-to`` points, so it is tighter than the
-unit on the paths between ``clk`` and ``reg_clk``.
+unit on the paths between ``clk`` and ``reg_clk``. The register clock's root buffer and the
+register port's buffers stand at their pins, so the views agree with flat timing at ``csr_ack``
+and ``csr_req``.
 
 ``make check-unit-liberty`` times the unit's SS view of each set against flat timing of the
 routed unit, read from the same set with every slice copy and its own parasitics (``make
-check-unit-liberty-frozen``, ``-eco`` and ``-fix`` check one set). Both sides read the functional
+check-unit-liberty-frozen`` and ``-eco`` check one set). Both sides read the functional
 constraints with their port drivers and derates, and each tested port's delay is set to 0 against
 its clock. The check compares the slack of each port's worst path, late and early, and passes
 within 5 ps. That is half the hold uncertainty, while the faults that it looks for cost tens of
@@ -885,7 +852,7 @@ runs as a script on that routed database, with a sign-off configuration of its o
 limits. Both sets must pass sign-off at both levels. The ECO's scripts time each database with
 the router's extraction, first with the frozen Liberty under the new capacitance and again after
 the changes, while sign-off times the written views on its own extraction. The ECO repairs setup to a
-margin of 15 ps in the slice and 31.1 ps in the top, and hold to 7.3 ps in the slice and 15.6 ps
+margin of 15 ps in the slice and 31.1 ps in the top, and hold to 8.2 ps in the slice and 15.6 ps
 in the top. Each margin is the specification's floor plus what the flow's extraction read better
 than sign-off's on an earlier ECO of release 1.1 (eco-2). The top's ECO also repairs slew to
 272 ps, under the kit's 320 ps, because sign-off reads up to 16% more slew than the ECO's own
@@ -1014,10 +981,6 @@ clock gates, to the nearest spare of the kind. ``make check-spares`` holds the f
 both levels, frozen and ECO, to the plan. A slice carries 520 spares and the top 1,227, 5,387 for
 the unit. They stay out of the placed cell counts and the scan chains.
 
-Compared with release 1.2, the netlists gain the spares and their tie cells, and the layouts
-hold them at fixed places. Nothing else changes for you: no port, pin or timing arc comes from a
-spare.
-
 Metal-only changes
 ------------------
 
@@ -1030,55 +993,3 @@ configurations (``signoff/rtu_slice_trial.toml`` and ``signoff/rtu_trial.toml``)
 result with sign-off's ``frozen`` check on the base layers, pins and outline against the ECO
 layout, together with equivalence, timing, DRC and LVS. For a real fix, the netlist synthesized
 from the changed RTL takes the place of the synthesized netlist in those configurations.
-
-Release 1.4 fix
----------------
-
-The shipping unit is release 1.3's routed ECO top with the t-max error bit added in metal only.
-Its RTL is ``rtl/`` with the patch ``eco/fix/rtl.patch`` applied, and the Botein-RTU interface
-document describes the register (``ERROR_STATUS``, bit 2, t-max update dropped). The bit is set on
-the edge on which ``DROPPED_TMAX`` counts a dropped update, is cleared by writing 1 to it, and is
-cleared by a core reset only. A driver that polls ``ERROR_STATUS`` once a frame therefore sees a
-dropped update without reading ``DROPPED_TMAX``. Bits 0 and 1 and every other register are
-unchanged, and the slice is release 1.3's ECO slice.
-
-The fix is ``eco/fix_top.tcl`` (``make eco-fix``), in the manner of the metal-only trial. It finds
-the register file's flops by name and the nets it joins through their pins, takes ten spares,
-connects them, removes the wires of the 33 nets that it touched and routes those again, with every
-cell and filler in its place. It writes ``build/eco_fix/top`` and leaves ``build/eco/top`` as it
-was. The record of every pin that it moved is ``eco/fix_top.tsv``, and make stops if a new run
-writes another. ``make eco-fix-bad`` shows the script stopping a patch that moves, resizes or adds
-a cell.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 16 60
-
-   * - Spare
-     - Cell
-     - Function
-   * - ``spare_dff_spine_018``
-     - SDFHx1
-     - the bit, clocked from the leaf ``clknet_leaf_49_clk_register_tap_2_clk`` of ``ERROR_STATUS[1]``
-       and put into scan chain 16 ahead of ``DROPPED_TMAX[3]``, which grows from 332 to 333 flops
-   * - ``spare_nand2_spine_035``, ``spare_nand2_spine_011``, ``spare_or2_spine_006``
-     - NAND2x1, NAND2x1, OR2x2
-     - the event, any non-zero bit of the registered drop count
-   * - ``spare_aoi21_spine_018``
-     - AOI21x1
-     - the kept value, cleared by the write decode of ``ERROR_STATUS`` with write data bit 2
-   * - ``spare_nor2_spine_035``, ``spare_nor2_spine_058``
-     - NOR2x1, NOR2x1
-     - the next state, with the core reset
-   * - ``spare_nand2_spine_012``, ``spare_or2_spine_018``, ``spare_and2_spine_018``
-     - NAND2x1, OR2x2, AND2x2
-     - the read term at index 4, joined to the read terms of bit 2
-
-The top keeps 1,217 spares for later fixes. In the spine, nand2 has 114 left, nor2 115, or2 35, and
-aoi21, and2 and dff 36 each. Every other kind and region keeps its release 1.3 count. The slice keeps
-all 520.
-
-The spare rule of the Botein-RTU specification (section Spare cells, Connections) asks for at most
-10 um of new wire on the clock leaf. The nearest ``clk`` spare flop lies 11.4 um from the leaf's
-wires, and the leaf gained 12.38 um. The rule is missed by 2.4 um, about 0.4 fF.
-
