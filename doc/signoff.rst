@@ -6,10 +6,9 @@ eight times in the top as ``u_slice_0`` to ``u_slice_7``, and the top (``rtu``) 
 as blocks. The installed ``signoff`` command is the project's sign-off. It reads
 ``signoff/rtu_slice.toml`` and ``signoff/rtu.toml``, which include the locked limits of each
 level. The late kit update is taken by ECO with its own configurations,
-``signoff/rtu_slice_eco.toml`` and ``signoff/rtu_eco.toml``. Release 1.4 adds the ECO design,
-the ECO top with the metal-only patch for ``ERROR_STATUS[2]``, which has a configuration of its
-own. The design is signed off when one ``make signoff`` run gives SIGNOFF PASS for all five
-configurations and every check of the project's own passes.
+``signoff/rtu_slice_eco.toml`` and ``signoff/rtu_eco.toml``. The design is signed off when one
+``make signoff`` run gives SIGNOFF PASS for all four configurations and every check of the
+project's own passes.
 
 .. list-table::
    :header-rows: 1
@@ -35,10 +34,6 @@ configurations and every check of the project's own passes.
      - top ECO
      - ``build/eco/top``
      - ``build/eco/synth/rtu.v``
-   * - ``signoff/rtu_eco_fix.toml``
-     - ECO design
-     - ``build/eco_fix/top``, with the slice ECO
-     - ``build/eco_fix/synth/rtu.v``
 
 What the command checks
 -----------------------
@@ -63,8 +58,9 @@ line that names it. ``tests/listed_miss.py`` decides this from the check's own r
 fails the step on a failing rule without a row, on a row under which nothing fails, and on
 output that it cannot read. ``tests/listed_miss_bad.sh`` shows those three failures in CI, on a
 copy of the placed slice with one SRAM turned, and shows the same fault counted as a listed miss
-under its row. Only ``check-floorplan-slice`` and ``check-floorplan-final`` are run this way. In
-release 1.2 the pending list is empty.
+under its row. Only ``check-floorplan-slice``, ``check-floorplan-final`` and its ECO run
+``eco-check-floorplan-final`` are run this way. The
+pending list is empty.
 
 Each check prints its progress and ends with a PASS or FAIL line, and exits non-zero on a
 failure or on an input that it cannot read. The scripts are in ``checks/``, and their outputs
@@ -98,8 +94,8 @@ go to ``build/checks/``.
    * - ``check-unit-pins``
      - ``checks/unit_pins.py``
      - Every signal pin of the routed top has, on its layer, exactly the box that
-       ``flow/top/unit_pins.tcl`` gives it, which are release 1.0's boxes. ``check-unit-pins-bad``
-       moves one pin by 2 um in a copy of the DEF and must fail.
+       ``flow/top/unit_pins.tcl`` gives it. ``check-unit-pins-bad`` moves one pin by 2 um in a copy
+       of the DEF and must fail.
    * - ``check-node-latency``
      - ``checks/node_latency.py``
      - No run of the testbench in either sign-off run reports a node latency above 14 core
@@ -195,13 +191,11 @@ Without the record the check fails and says that the top is not stitched yet. Th
 top's routed one, or its stitched one before routing. ``make scan-shift-top-cut`` opens one link
 of a chain in a copy of that netlist and passes only if the shift then fails.
 
-The ECO design and its base
----------------------------
+The ECO configurations
+----------------------
 
-The four base configurations, their RTL in ``rtl/`` and the flow that builds them are release
-1.3's, so their verdicts are rerun at release 1.4 on layouts equal to release 1.3's. The ECO
-design is judged against those base layouts. Its configuration includes the same locked limits
-and kit update as ``signoff/rtu_eco.toml`` and differs from it in these keys:
+The ECO's configurations include the same locked limits as the frozen design's and differ from
+them in these keys:
 
 .. list-table::
    :header-rows: 1
@@ -209,34 +203,23 @@ and kit update as ``signoff/rtu_eco.toml`` and differs from it in these keys:
 
    * - Key
      - Value
-   * - ``design``
-     - ``designs/rtu_eco_fix.json``, which names the patched RTL and testbench in
-       ``build/eco_fix/rtl`` and ``build/eco_fix/tb``
+   * - ``[[corner]]``
+     - SS, TT and FF with the updated kit's Liberty and extraction rules in ``build/kit_eco``
    * - ``files.synth``
-     - ``build/eco_fix/synth/rtu.v``, the patched RTL synthesized and remapped to the updated
-       kit as the ECO's reference is, and proved equal to the patched RTL
+     - ``build/eco/synth/NAME.v``, the frozen synthesized netlist with its banned cells rewritten
+       by the ECO's replacements, because the updated Liberty cannot map them. ``make
+       eco-synth`` proves it equal to the RTL.
    * - ``files.def``, ``files.gds``
-     - ``build/eco_fix/top/final.def`` and ``final.gds``
+     - the ECO layouts in ``build/eco/slice`` and ``build/eco/top``
    * - ``[frozen]``
-     - start ``build/eco/top/final.def``; keeps ``base_layers``, ``ports``, ``pins``,
-       ``pin_order`` and ``outline``
+     - start at the frozen layout's ``final.def``, keep ``ports``, ``pins``, ``pin_order`` and
+       ``outline``
    * - ``[[macro]] rtu_slice``
-     - the slice ECO in ``build/eco/slice``, which the patch leaves unchanged
+     - in ``signoff/rtu_eco.toml``, the slice ECO's abstract, GDS and timing views
 
-The ``[frozen]`` table makes the patch metal-only in sign-off's own terms: every cell and
-filler of the ECO top must stand in the same place with the same master, and the ports, pin
-shapes, pin order and outline must not change. You can judge another layout with ``-D
-fix_top=FOLDER`` and ``-D fix_synth=NETLIST``.
-
-``make check-base-identity`` holds the eight base layouts (the final DEF and GDS of the slice,
-the top, the slice ECO and the top ECO) to the sha256 sums of release 1.3's clean sign-off
-build, signoff-make-6 of commit e6e5fe0, recorded in ``flow/base_layouts.tsv``. A layout that
-differs or is missing fails the check. The GDS merge writes no dates (every BGNLIB and BGNSTR
-date is zero), and two writes of the same slice a minute apart were equal byte for byte. The
-check still compares each GDS with the dates of its BGNLIB and BGNSTR records set to zero, so
-that a date alone is reported but does not fail it. ``make check-base-identity-bad`` must fail
-on a copy with one changed GDS byte and on a missing DEF, and must pass a copy whose dates alone
-are set. The sums and the runs that showed this are in base-identity-1.
+The ``[frozen]`` table holds the ECO to the frozen layout's boundary in sign-off's own terms. The
+ECO replaces cells, legalizes them and routes their nets again by design, so the cells and the
+base layers are not kept.
 
 Running sign-off
 ----------------
@@ -258,24 +241,21 @@ any step failed:
    (``flow/top/round.tcl``).
 #. ``signoff-slice`` and ``signoff-top`` run ``signoff run`` on each level with 12 cores and keep
    its output in ``build/checks/signoff_NAME.log``.
-#. The checks in the table above, on the frozen design.
+#. The frozen design's checks from the table above: ``check-flat-timing``,
+   ``check-reset-outputs``, ``check-slvt``, ``check-floorplan-final``, ``check-node-latency``,
+   ``check-cells``, ``check-unit-pins``, ``check-spares-levels``, ``scan-shift-slice`` and
+   ``scan-shift-top``.
 #. ``build-eco`` applies the late kit update and runs the ECO of both levels (``make eco``).
-#. ``check-base-identity`` compares the base layouts with release 1.3's.
 #. ``signoff-slice-eco`` and ``signoff-top-eco`` run ``signoff/rtu_slice_eco.toml`` and
    ``signoff/rtu_eco.toml``.
-#. ``check-banned-eco`` and ``check-macros-eco``, then the checks in the table above again, on the
+#. ``check-banned-eco`` and ``check-macros-eco``, then the frozen design's checks again, on the
    ECO layouts and the ECO sign-off runs with the updated kit's Liberty (targets ``eco-check-*``
    and ``eco-scan-shift-*``, outputs in ``build/checks/eco/``).
-#. ``build-eco-fix`` writes the ECO design's reference netlist and its patched top
-   (``make eco-fix-synth eco-fix``), and ``signoff-eco-fix`` runs ``signoff/rtu_eco_fix.toml``
-   into ``build/signoff/rtu_eco_fix``, under the lock that keeps top-level runs one at a time.
-   When you run the whole ``make signoff`` under that lock, the step goes ahead under it instead
-   of waiting for it (``flow/top_lock.sh``).
-#. The failing cases, each of which must fail on its bad input: ``check-base-identity-bad``,
-   ``check-commands-bad``, ``check-cells-bad``, ``check-banned-frozen-fails``, ``kit-eco-bad``,
+#. The failing cases, each of which must fail on its bad input: ``check-commands-bad``,
+   ``check-cells-bad``, ``check-unit-pins-bad``, ``check-banned-frozen-fails``, ``kit-eco-bad``,
    ``check-macros-bad`` and ``check-spares-bad``, after ``check-commands`` itself.
 
-At the end it prints the verdict of each of the five configurations from
+At the end it prints the verdict of each of the four configurations from
 ``build/signoff/NAME/report.json`` and the steps that failed. A whole sign-off of a level takes 15 minutes or more, so start it in the
 background. To run the checks alone on what the last sign-off left, use ``make signoff-checks``,
 and to run one check, use its target. The flat timing check takes about a minute.
@@ -297,68 +277,20 @@ You can point the flat timing check at other files with these variables:
    * - ``FLAT_SLICE_PARASITICS``
      - ``build/signoff/rtu_slice/parasitics``
 
-Checks of the ECO design
-~~~~~~~~~~~~~~~~~~~~~~~~
+Checks after a metal-only fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO design is the routed ECO top with the metal-only patch applied (``build/eco_fix/top``),
-beside the unchanged ECO slice. The patch's record ``eco/fix_top.tsv`` has one row for every pin
-that the patch changed, and the spares that it took into use are the instances named ``spare_*``
-in it. ``make signoff`` runs the checks below on the ECO design after its own sign-off run, with
-the updated kit's Liberty, the sign-off runs ``build/signoff/rtu_eco_fix`` and
-``build/signoff/rtu_slice_eco``, and outputs in ``build/checks/eco_fix/``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Make target
-     - Rule
-   * - ``check-flat-timing-eco-fix``
-     - As ``check-flat-timing``.
-   * - ``check-slvt-eco-fix``, ``check-floorplan-final-eco-fix``, ``check-node-latency-eco-fix``,
-       ``check-cells-eco-fix``
-     - As the checks of the same names. The floorplan and cell checks count the spares in use as
-       design cells.
-   * - ``clock-arrivals-eco-fix``
-     - Every slice copy's clock arrival is within 5 ps of its partner top registers at SS and FF
-       (``checks/clock_arrivals.tcl``).
-   * - ``check-unit-pins-eco-fix``
-     - As ``check-unit-pins``.
-   * - ``check-spares-levels-eco-fix``
-     - As ``check-spares-levels``, with the record. Each spare in use must be connected as the
-       record lists, and each pin of the record must have stood on its ``net_before`` in the ECO
-       top. Every other spare must still be tied and open, and every spare of the ECO top must
-       still be in its place. The largest distances with the spares in use left out are printed
-       beside the plan's, and are not enforced.
-   * - ``check-spares-unlisted-eco-fix``
-     - Leaves the record's first spare out of a copy of the record, and passes only if the spare
-       check then fails on that spare.
-   * - ``scan-shift-top-eco-fix``
-     - As ``scan-shift-top``, with the patched top's chain record.
-   * - ``scan-chain-gain-eco-fix``
-     - The patched top's chains gain exactly the spare flops that the record joins by their scan
-       input, keep every other flop in its order and hold at most 350 flops
-       (``checks/scan_chain_gain.py``). It prints the chain and the two neighbours of each new
-       link, which the top's scan shift then runs through.
-   * - ``check-power-eco-fix``
-     - The unit's cell power from the power steps of both sign-off runs
-       (``checks/power_figures.py``), and the top's register clock power.
-
-Flat timing, the clock arrivals, the unit view check, register clock power, the cell count and the
-floorplan check's count of chained flops set the spare cells apart by name. Given the record (``SPARE_RECORD``), they count the spares in use as design
-cells. The unit view check counts them in the same way on the third hand-off set,
-``build/handoff/fix`` (``make check-unit-liberty UNIT_CHECK_HANDOFF=fix``). To run these checks on another patched layout, set ``FIX_CHECK_TOP``,
-``FIX_CHECK_RUN`` and ``FIX_RECORD``.
+Flat timing, the clock arrivals, register clock power, the cell count, the spare check and the
+floorplan check's count of chained flops set the spare cells apart by name. After a metal-only
+fix, give them the fix's record in ``SPARE_RECORD``, a table with one row for every pin that the
+fix changed. They then count the spares named in it as design cells, and the spare check holds
+each of those spares to the connections that the record lists.
 
 Last run
 --------
 
-The last ``make signoff`` is signoff-make-5, from a clean checkout of commit d0c9ca5, release
-1.2's build commit. It gave SIGNOFF PASS for all four configurations in 117 minutes, and every step passed.
-The project's own checks ran on those runs. The layouts
-are byte for byte those on which release 1.2 was developed (``runs/signoff-make-5.rst``).
-Release 1.1's verdicts came from whole runs on one build (``runs/signoff-make-4.rst``), and
-release 1.0's last whole run was signoff-make-2.
+The last ``make signoff`` of the present RTL, from a clean checkout, is FIGURE-PENDING (run,
+commit, verdict of each configuration, steps that failed and duration).
 
-The pending list is empty in release 1.2. The targets that the command does not measure, and
-their misses, are in the README.
+The pending list is empty. The targets that the command does not measure, and their misses, are
+in the README.
