@@ -697,16 +697,17 @@ the clock driver into every arc. The constraints read the port-budget procedures
 installation (``/opt/signoff/sdc.tcl``), so you need that file, or you replace the lines that
 source it and set the budgets' reference with your own clock reference.
 
-``make handoff`` runs ``make handoff-frozen`` and ``make handoff-eco``. The frozen set reads ``build/slice`` and ``build/top`` with the installed kit. The ECO set reads
-``build/eco/slice`` and ``build/eco/top`` with the updated kit in ``build/kit_eco``, whose Liberty, extraction rules and
+``make handoff`` runs ``make handoff-frozen`` and ``make handoff-eco``. The frozen set reads
+``build/slice`` and ``build/top`` with the installed kit. The ECO set reads ``build/eco/slice`` and
+``build/eco/top`` with the updated kit in ``build/kit_eco``, whose Liberty, extraction rules and
 layer RC the layout scripts take through ``KIT_LIB_DIR``, ``KIT_RULES`` and ``KIT_RC``. Each level
-folder must hold ``final.gds``, ``final.v``, ``final.def`` and ``final.odb``. A target stops and names
-every missing input, and it stops on a GDS that was not streamed from its level's DEF. Neither
-target builds a layout. Both levels' LEF, Liberty and SPEF are written by the hand-off from the
-routed databases, one corner a session, and the unit's timing view reads the slice's view of the
-same corner. Each set has a ``README.txt`` that lists its views, corners and conditions, and marks
-the figures that rest on the SRAM models as estimates, because the timing view writer takes no
-comment of its own.
+folder must hold ``final.gds``, ``final.v``, ``final.def`` and ``final.odb``. A target stops and
+names every missing input, and it stops on a GDS that was not streamed from its level's DEF.
+Neither target builds a layout. Both levels' LEF, Liberty and SPEF are written by the hand-off from
+the routed databases, one corner a session, and the unit's timing view reads the slice's view of
+the same corner. Each set has a ``README.txt`` that lists its views, corners and conditions, and
+marks the figures that rest on the SRAM models as estimates, because the timing view writer takes
+no comment of its own.
 
 The unit's abstract obstructs every layer that the unit uses, M1 to M9, over its whole outline.
 Its timing view leaves out the path exceptions that name ``-to`` points, so it is tighter than the

@@ -612,7 +612,9 @@ the next span can start:
   a node-cache latency of 4. The node-cache latency counts edges from the ``node_req`` handshake
   to the ``node_rsp`` handshake.
 
-Both are estimates until the RTL is measured. With D = E + R, about 20 cycles:
+Both are estimates counted from the stages that they cover, and no run measures them alone. The
+workload run measures the throughput that follows from them (section Expected figure). With
+D = E + R, about 20 cycles:
 
 .. list-table::
    :header-rows: 1
@@ -696,10 +698,8 @@ Slice
 
 The slice is square, and its core is sized for 56% utilization by the floorplan check's own
 measure: the synthesized netlist's cells and SRAMs, by their LEF outlines, over the core area.
-Release 1.0 sized it from the first synthesis. Release 1.2 sizes it from the netlist of release
-1.1, which clock gating made smaller, so that utilization is back at 56% (measure-5). The
-synthesis report's cell area is about 1% smaller than the LEF outlines and would give another
-width.
+The core is sized from a netlist whose cells and SRAMs take 10,572 um2 (measure-5). The synthesis
+report's cell area is about 1% smaller than the LEF outlines and would give another width.
 
 The width must also leave the top's M7 straps an offset that clears all eight slice edges (see
 the power grid below). Of the widths near 56%, 2,535 to 2,537 sites leave none. The macro
@@ -709,34 +709,25 @@ obstruction of the bank below. A column is thus 127.49 um tall and ends at y 127
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 60 40
 
    * - Quantity
-     - Release 1.1
-     - Release 1.2
-   * - Synthesized cells and SRAMs, by LEF outline
-     - 10,572 um2
+     - Value
+   * - Synthesized cells and SRAMs of the sizing netlist, by LEF outline
      - 10,572 um2
    * - Core, rows x sites
-     - 519 x 2,595
      - 509 x 2,545
    * - Core
-     - 140.13 x 140.13 um, 19,636 um2
      - 137.43 x 137.43 um, 18,887 um2
-   * - Utilization by the floorplan check
-     - 53.8%
+   * - Utilization of the sizing netlist by the floorplan check
      - 56.0%
    * - Die, with one row above and below the core
-     - 140.13 x 140.67 um, 19,712 um2
      - 137.43 x 137.97 um, 18,961 um2
    * - Rows above the macro columns' halo
-     - 42
      - 32
    * - North-edge pin pitch, 679 pins
-     - 0.203 um
      - 0.197 um
    * - Clearance of the top's M7 straps from the slice edges
-     - 0.160 um
      - 0.178 um
 
 The macros stand in two columns on the west and east edges, each column holding two list banks
@@ -761,40 +752,33 @@ west and east sides and rows for their repeaters on the north and south sides.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 60 40
 
    * - Quantity
-     - Release 1.1
-     - Release 1.2
+     - Value
    * - Column pitch and channel
-     - 150.048 um, 9.918 um
      - 147.312 um, 9.882 um
    * - Spine
      - 50.22 um
-     - 50.22 um
    * - North margin: core inset, rows, slice halo
-     - 1.08 + 11 x 0.27 + 1.08 um
      - 1.08 + 6 x 0.27 + 1.08 um
    * - South margin
-     - 1.08 + 11 x 0.27 + 1.08 um
      - 1.08 + 2 x 0.27 + 1.08 um
    * - Die
-     - 600.336 x 341.820 um
      - 589.536 x 332.640 um
    * - Die area
-     - 205,206.9 um2
-     - 196,103.3 um2 (-4.44%)
+     - 196,103.3 um2
    * - Aspect
-     - 1.76
      - 1.77
 
 Cells of the top are placed in the spine, in the central channel between the second and third
 columns, and in rows along the north and south margins. Every scan wire crosses a north-row slice
-on M7, so the scan ports' repeaters stand in the north margin, right under their pins. In release
-1.1 the north margin held 505 cells (52 um2) in four clusters, one over each column's slice
-chains, and the south margin 24 (4.3 um2), in rows of 1,785 um2 each (measure-5). Six rows in the
-north keep a cluster of about 150 repeaters, some 50 um of cell width over the 14 um of its pins,
-under 60% of its rows, and two rows in the south hold the register port's few cells. The west end
+on M7, so the scan ports' repeaters stand in the north margin, right under their pins. A routed
+top with eleven margin rows on each side (measure-5) held 505 cells (52 um2) in the north margin,
+in four clusters, one over each column's slice chains, and 24 (4.3 um2) in the south margin. Six
+rows in the north keep a cluster of about 150 repeaters, some 50 um of cell width over the 14 um
+of its pins, under 60% of its rows, and two rows in the south hold the register port's few
+cells. The west end
 of the spine holds ``ray_convert``, ``ray_dispatch``, ``node_arbiter`` and ``node_convert``
 beside the west-edge ports, and the east end holds ``leaf_merge`` and ``tmax_route`` beside the
 east-edge ports. The register front end sits at the south edge in the central channel. The top
@@ -816,14 +800,14 @@ Each column merges its two slices' leaf work and node requests before the spine.
 power grid takes some of the tracks. On M4, the via stacks from the M2 rails up to the M5 straps
 sit on every rail line in a column every 5.4 um, and a long wire cannot use the track that they
 interrupt. The global router's own capacities count this, with the layer adjustment that keeps
-part of each layer for detailed routing. Release 1.1's routed top gives these figures
+part of each layer for detailed routing. A routed top with this spine gives these figures
 (measure-5, at the routing step's adjustment of 0.2):
 
 .. list-table::
    :header-rows: 1
    :widths: 55 15 15 15
 
-   * - 50.22 um spine, release 1.1
+   * - 50.22 um spine
      - M4
      - M6
      - Total
@@ -853,17 +837,16 @@ needs 35.8 um of it. The west edge's 822 ports (ray input, node request and node
 in the spine's band on every second M4 and M6 track, 18.2 pins per um, and need 45.1 um. The
 ports, not the cut, set the spine.
 
-Release 1.2 first took a spine of 46.17 um (171 rows). Its placement's global route, which keeps
-75% of the tracks, overflowed by a track in 14 gcells in the spine's north half, at strap columns,
-where the node response bus met the broadcast to the north slices. With the ports in interface
-order, the node response's 514 ports filled the band's north 62%, and the same happened at 48.06
-and 50.22 um (7 and 12 gcells). Spreading each of the edge's interfaces over the whole band, in its
-own order, left two gcells a track over at 46.17 and at 48.06 um, and at 48.06 um the routing
-step's global route, after the clock tree, still had one (outline-1). The spine therefore keeps
-release 1.1's 50.22 um (186 rows), at which the placement's global route has no overflow. The
-routing step keeps 70% of M2 for the global router, whose capacities leave out the cells' pin
-access there, and 80% of the other layers. The rest of the die area comes from the slice and the
-margin rows.
+A narrower spine overflows where the node response bus meets the broadcast to the north slices,
+at strap columns in the spine's north half. The placement's global route keeps 75% of the
+tracks. With the ports in interface order, the node response's 514 ports fill the band's north
+62%, and that route went a track over in 14, 7 and 12 gcells at spines of 46.17, 48.06 and
+50.22 um. With each of the edge's interfaces spread over the whole band in its own order, two
+gcells were a track over at 46.17 and at 48.06 um, and at 48.06 um the routing step's global
+route after the clock tree still had one (outline-1). The spine is therefore 50.22 um (186 rows),
+at which the placement's global route has no overflow. The routing step keeps 70% of M2 for the
+global router, whose capacities leave out the cells' pin access there, and 80% of the other
+layers. The rest of the die area comes from the slice and the margin rows.
 
 Spare cells
 -----------
@@ -923,10 +906,10 @@ Clocks
 ~~~~~~
 
 The register file, its sticky error bits and its 48 gated counters run on ``clk``. Only the register
-front end (``csr_frontend`` with the register reset's synchronizer and pipeline, 129 flops) runs on
+front end (``csr_frontend`` with the register reset's synchronizer and pipeline) runs on
 ``reg_clk``. The spare flops and clock gates of the spine and the central channel are therefore on
 ``clk`` like the register file's own registers. The ``reg_clk`` spares stand beside the front end
-only and are sized for its 129 flops. A ``reg_clk`` spare used for core logic would be an
+only and are sized for its flops. A ``reg_clk`` spare used for core logic would be an
 unsynchronized crossing, so a fix takes its flops from the clock of the logic that it changes.
 
 Amount and spacing
@@ -988,10 +971,10 @@ registers, about 164 um from the spine's clock taps, so they get the 15 um kinds
      - 5 each
      - 101
 
-The slice's 520 spares are 1.20% of its 43,341 placed cells, and the top's 1,227 are 2.61% of its
-46,963, in the frozen layouts of release 1.3 (integration-1). The top is above the 1 to 2% expected,
-because only about 21% of its row area holds cells and a distance rule sets the count by area. The
-unit carries 5,387 spares, 1.37% of its 393,691 placed cells. Each spare has a tie cell of its own,
+The slice's 520 spares are about 1.2% of its placed cells, and the top's 1,227 about 2.6%
+(integration-1). The top is above the 1 to 2% expected, because only about 21% of its row area
+holds cells and a distance rule sets the count by area. The unit carries 5,387 spares, about 1.4%
+of its placed cells. Each spare has a tie cell of its own,
 and a ``dffr`` a second one, so the unit holds 10,821 spare and spare tie cells. Tied spares leak
 about 0.4 uW for the unit at TT, by the kit's leakage tables.
 
@@ -1021,9 +1004,10 @@ and FF and ``make clock-arrivals`` keeps every slice within 5 ps of its partner 
 Spare flops are in no scan chain, because their scan input and scan enable are tied. A flop taken
 into use joins a chain of its own clock in the same metal change. Its scan enable goes to
 ``scan_en``, and its scan input and output are put between two neighbouring flops of the chain,
-which grows by one. The slice's chains hold at most 343 flops and the top's at most 333, so every
-chain has room under the limit of 350. The chain records gain the flop, and the scan shift
-simulation through every chain (``make scan-shift-slice`` and ``make scan-shift-top``) tests it.
+which grows by one. The slice's chains hold at most FIGURE-PENDING flops and the top's at most
+FIGURE-PENDING, so every chain has room under the limit of 350. The chain records gain the flop,
+and the scan shift simulation through every chain (``make scan-shift-slice`` and ``make
+scan-shift-top``) tests it.
 
 Names
 ~~~~~
@@ -1080,7 +1064,7 @@ The top's M7 straps land on the slices' M6 supply pins. They are 0.544 um wide, 
 2.7 um apart, and a strap that straddles a slice edge loses its M6-to-M7 vias there. The grid step
 tries offsets in steps of 27 nm and takes the one with the widest clearance from all eight slice
 edges. For about one slice width in four no offset clears them, and the step then stops with an
-error (``make check-pdn-bad`` shows this at 2,536 sites). At release 1.2's 2,545 sites the straps
+error (``make check-pdn-bad`` shows this at 2,536 sites). At the slice's 2,545 sites the straps
 clear every slice edge by 0.178 um.
 
 The slice, fed over its whole area through its M6 pins, needs little of its share. Most of the
@@ -1287,68 +1271,61 @@ fails when an SRAM of the slice or a slice instance of the top differs in master
 status, location or orientation, or is found on one side only. ``make check-macros-bad`` moves
 one SRAM by a site to show that it fails.
 
-In release 1.1 the frozen slice holds 2,104 banned instances (1,367 ``BUFx2``, 605 ``OAI22x1``,
-117 ``AOI22x1`` and 15 ``AOI211x1``) and the top 7,077 (6,053 buffers and inverters and 1,024
-four-input gates), as the ECO counts them (eco-2). Release 1.0 held 3,089 and 9,808. The ECO
-resizes every banned buffer to a permitted drive and splits every banned four-input gate into two
-gates, and none is left after it.
+The frozen layouts hold banned instances at both levels, most of them ``BUFx2`` and other weak
+buffers and inverters, the rest four-input gates. The ECO resizes every banned buffer and inverter
+to a permitted drive and splits every banned four-input gate into two gates, and none is left after
+it.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure
+   * - ECO repair
      - Slice
      - Top
-   * - Placed cells, frozen and after the ECO
-     - 43,233 and 43,975
-     - 47,636 and 48,679
-   * - Setup slack at SS after the ECO
-     - +16.1 ps
-     - +0.1 ps
-   * - Hold slack at FF after the ECO
-     - +5.5 ps
-     - +12.7 ps
-   * - ECO repair margins, setup and hold
-     - 15 ps and 7.3 ps
-     - 31.1 ps and 15.6 ps
+   * - Setup margin at SS
+     - 15 ps
+     - 31.1 ps
+   * - Hold margin at FF
+     - 8.2 ps
+     - 15.6 ps
+   * - Slew, first round and second round
+     - the kit's limit of 320 ps
+     - 272 ps and 304 ps
 
-The placed cells and slacks are those of slice-record-1, slice-eco-record-1, top-record-3 and
-top-eco-record-4. Each ECO margin is the floor plus what the flow's extraction read better than
-sign-off's on an earlier ECO of release 1.1. The top's ECO also repairs slew to 272 ps, because
-sign-off reads up to 16% more slew than the ECO's own extraction. Even so, on release 1.1's first
-candidate the top ECO passed sign-off's setup with only +0.1 ps, on a path from
+Each margin is the floor plus what the flow's extraction read better than sign-off's on an
+earlier ECO (eco-2, power-trace-1). The top's ECO repairs slew below the kit's limit, because
+sign-off reads up to 16% more slew than the ECO's own extraction. The two extractions also differ
+net by net, so no margin on the first can stand for the second. A top ECO repaired on its own
+extraction alone passed sign-off's setup with only +0.1 ps on a path from
 ``u_slice_0/leaf_valid`` into ``u_leaf_merge``, flat timing of the unit read +9.6 ps on the same
 path, under the floor of 15 ps, and sign-off read 333.4 ps of slew at one scan input, over its
-limit of 320 ps. The top ECO's second round, which repairs on sign-off's own parasitics of the
-first round's layout, closed all three (eco-3).
+limit of 320 ps (eco-3). The top ECO's second round therefore repairs on sign-off's own
+parasitics of the first round's layout.
 
 The update also moves the slices against their partner top registers. Below each column node the
 slice's clock runs mostly on M2 to M4, whose capacitance rises by 8%, and the tap's branch runs
-half on M5 to M7, whose capacitance rises by 5%. The slices therefore come 1.0 to 2.4 ps later
-on their partners than in the frozen design, which already leaves them up to 4.5 ps late. Before
-its second round the top ECO trims each tap's branch again (``eco/clock_trim.tcl``). It times
-the first round's layout flat, with sign-off's parasitics of both levels, measures every permitted
-buffer on each trim buffer and tap, and picks one change a branch so that all four branches move by
-nearly the same amount at each corner. The top's columns then keep their balance with each other,
-and with it the hold of the paths between them and from the unit's ports. The second round applies
-the new masters to the routed database and repairs around them. Run eco-clock-1 gives the figures.
+half on M5 to M7, whose capacitance rises by 5%. The slices therefore come later on their partners
+than in the frozen design, by 1.0 to 2.4 ps in eco-clock-1. Before its second round the top ECO
+trims each tap's branch again (``eco/clock_trim.tcl``). It times the first round's layout flat,
+with sign-off's parasitics of both levels, measures every permitted buffer on each trim buffer and
+tap, and picks one change a branch so that all four branches move by nearly the same amount at each
+corner. The top's columns then keep their balance with each other, and with it the hold of the
+paths between them and from the unit's ports. The second round applies the new masters to the
+routed database and repairs around them. Run eco-clock-1 gives the figures.
 
 
 Cell budget
 -----------
 
-The plan sized the slice at 26,000 cells and the top at 15,000, 223,000 for the unit. The routed
-layouts of release 1.1 hold 43,233 cells a slice and 47,636 in the top, 393,500 for the unit
-(slice-record-1 and top-record-3). Release 1.0 held 49,743, 51,289 and 449,233. Clock gating
-removed most enable muxes (clock-gating-1), the hold repair now pads to its margin and no further
-(repair-margins-1), and the slice's minimum input delays were derived again from the top's
-launch (section Corrected plan). Taps, end caps and
-fillers are counted apart. The tables below come from the build of the release 1.1 candidate at
-commit d049336, which counted 43,208 routed cells a slice and 47,001 in the top before the hold
-margins were raised to their present values. You can make the tables again with ``make
-cell-tables``, which reads the stage files named in them. Set ``CELL_TABLES_BUILD`` to read a
-copy of those files instead of ``build``.
+The plan sized the slice at 26,000 cells and the top at 15,000, 223,000 for the unit. The corrected
+plan (section Corrected plan) gives 451,500, and the README gives the placed cells of the present
+layouts. Clock gating removes most enable muxes (clock-gating-1), the hold repair pads to its
+margin and no further (repair-margins-1), and the slice's minimum input delays are derived from the
+top's launch (section Added cells and their checks). Taps, end caps and fillers are counted apart.
+The tables below come from the build at commit d049336, with 43,208 routed cells a slice and 47,001
+in the top. You can make the tables again with ``make cell-tables``, which reads the stage files
+named in them. Set ``CELL_TABLES_BUILD`` to read a copy of those files instead of ``build``.
 
 By unit
 ~~~~~~~
@@ -1400,7 +1377,8 @@ units above 1.5 times their share are these:
      - 2.50
      - A 32-bit counter for each event of each slice (Botein-RTU interface document, section
        Register map), the dropped response and update counters (R5), the enable bit (R12) and the
-       wait after a core reset (Resets).
+       serving flag with the synchronizer of its return, which holds the register file after a
+       core reset until the front end has seen the flag (Resets).
    * - ``node_broadcast``
      - 2.25
      - The second spine stage is built twice, once for each half of the spine (R7, Floorplan).
@@ -1418,9 +1396,9 @@ units above 1.5 times their share are these:
      - 1.53
      - No function left out.
 
-Clock gating removed the enable muxes of the gated banks (clock-gating-1), which brought the span
-stack, the filter, the t-max update and the node arbiter under 1.5 times their shares (1.12, 1.25,
-1.08 and 1.41), where release 1.0 had 1.54, 1.66, 1.56 and 1.64. The units synthesized alone
+Clock gating removes the enable muxes of the gated banks, which keeps the span stack, the filter,
+the t-max update and the node arbiter under 1.5 times their shares (1.12, 1.25, 1.08 and 1.41,
+against 1.54, 1.66, 1.56 and 1.64 without the gates, clock-gating-1). The units synthesized alone
 differ from the level netlists by -22 cells in the slice and +1,766 in the top. The difference
 holds the level's own logic (43 and 20 registers with their multiplexers) and optimization across
 unit boundaries, which the tables cannot assign to a unit.
@@ -1454,61 +1432,48 @@ Every class of cell that the back end adds serves a check or a function.
    * - Setup repair
      - Setup at SS with 38 ps of uncertainty and 5% OCV, repaired to the flow's margin of 16.6 ps
        in the slice and 47.6 ps in the top. Each margin is the floor of 15 ps plus what the ECO onto
-       the late kit update lost at that level in release 1.0 (1.6 ps and 32.6 ps, measure-1), so
-       that the ECO still closes. The flow's extraction reads setup 3.6 ps worse than sign-off's
-       in the slice. In the top it reads 24.4 ps better (measure-2), because power recovery
-       spends every path's slack down to the flow's floor, and release 1.1 does not add that to
-       the margin. Section Late kit update gives the ECO's own margins.
+       the late kit update lost at that level on an earlier layout (1.6 ps and 32.6 ps,
+       measure-1), so that the ECO still closes. The flow's extraction reads setup 3.6 ps worse
+       than sign-off's in the slice. In the top it reads 24.4 ps better (measure-2), because power
+       recovery spends every path's slack down to the flow's floor, and the margin does not add
+       that. Section Late kit update gives the ECO's own margins.
    * - Electrical repair
      - Slew, capacitance and fanout limits of the kit.
    * - Clock tree
      - Clock slew at the registers and skew, and the balance of the top's branches with the slices'
        own trees.
    * - Hold repair
-     - Hold at FF with 10 ps of uncertainty, repaired to the flow's margin of 7.2 ps in the slice
-       and 15.6 ps in the top and no further (repair-margins-1). Each margin is the floor of 5 ps
-       plus what the flow's extraction read better than sign-off's on the release 1.1 candidate,
-       2.2 ps in the slice and 10.6 ps in the top, where sign-off picks the reference register of
-       the input ports' budgets one corner at a time. The top's repair on extracted wires aims
-       1.1 ps higher, because the new routes of power recovery moved held paths by 0.2 ps. In the
-       top most hold buffers sit on paths from the unit's input ports, whose minimum delay of 0 ps
-       is the unit's contract with the chip. The fakeram views ask 50 ps of hold at every SRAM
-       input.
+     - Hold at FF with 10 ps of uncertainty, repaired to the flow's margin of 8.4 ps in the slice
+       and 15.6 ps in the top and no further (repair-margins-1). Each margin covers the floor of
+       5 ps and what the flow's extraction read better than sign-off's: 3.1 ps at an SRAM data
+       input of the routed slice (integration-1), and 10.6 ps on the top's ECO, where sign-off
+       picks the reference register of the input ports' budgets one corner at a time
+       (top-eco-signoff-3). The top's repair on extracted wires aims 1.1 ps higher, because the new
+       routes of power recovery moved held paths by 0.2 ps. In the top most hold buffers sit on
+       paths from the unit's input ports, whose minimum delay of 0 ps is the unit's contract with
+       the chip. The fakeram views ask 50 ps of hold at every SRAM input.
    * - Scan buffers
      - Chain links that cross the slice.
 
-Two classes had no such reason and are gone. The router's repair buffered nets into and over the
-hardened slices for sharper edges against switching neighbours (3,946 buffers on the top's global
-routes, 710 at placement and 532 at stitching), which no limit of this specification asks for.
-The layout scripts now turn that buffering off. The slice padded every input for hold against a
-minimum input delay of 0 ps, although every input is launched by a top register beside the
-slice. Flat timing at FF of the routed unit (signoff-make-1) showed no input earlier than 11.6 ps
-after the slice's mean register clock, so release 1.0 assumed 10 ps. Once the top's clock was
-balanced at SS and FF, flat timing at FF showed no functional input earlier than 48.9 ps and no
-scan input earlier than 13.7 ps (slice-input-delay-2). Release 1.1 assumes 45 ps and 12 ps, and
-flat timing holds the boundary. The routed slice's hold buffers fell from 1,429 to 599 with it.
-
-=========================  ==============  ==============  ==============
-Figure                     Before          Release 1.0     Release 1.1
-=========================  ==============  ==============  ==============
-slice placed cells         50,067          49,743          43,233
-top placed cells           54,252          51,289          47,636
-unit placed cells          454,788         449,233         393,500
-=========================  ==============  ==============  ==============
-
-The before figures are those of signoff-make-1 (commit fdffc96), and release 1.0's those of the
-rebuild from commit f6c2860. Release 1.1's come from slice-record-1 and top-record-3. Setup,
-hold and power of each are in the run records.
+Two classes have no such reason and are kept out. The router's repair would buffer nets into and
+over the hardened slices for sharper edges against switching neighbours (3,946 buffers on the top's
+global routes, 710 at placement and 532 at stitching), which no limit of this specification asks
+for, so the layout scripts turn that buffering off. The slice's inputs are not padded for hold
+against a minimum input delay of 0 ps, because every input is launched by a top register beside the
+slice. With the top's clock balanced at SS and FF, flat timing at FF of the routed unit shows no
+functional input earlier than 48.9 ps after the slice's mean register clock and no scan input
+earlier than 13.7 ps (slice-input-delay-2). The slice therefore assumes 45 ps and 12 ps, and flat
+timing holds the boundary. This takes the routed slice's hold buffers from 1,429 to 599.
 
 Corrected plan
 ~~~~~~~~~~~~~~
 
 The first estimate of about 223,000 placed cells counted one operand a plane in the box lane and
-none of the functions that the design review added, and it sized the top at 15,000 cells. In
-release 1.0 the unit table showed 43,932 synthesized cells a slice and 35,118 in the top, and the
-stage table showed what the back end adds for the checks above: 13% in the slice and 46% in the
-top, where hold padding on the unit's input paths and setup repair on the spine's long wires
-dominate. The corrected plan is therefore the following:
+none of the functions that the design review added, and it sized the top at 15,000 cells. A build
+of the full design synthesized 43,932 cells a slice and 35,118 in the top, and its back end added
+what the checks above need: 13% in the slice and 46% in the top, where hold padding on the unit's
+input paths and setup repair on the spine's long wires dominate. The corrected plan is therefore
+the following:
 
 ==========================  ===============  ================
 Level                       First estimate   Corrected plan
@@ -1518,12 +1483,10 @@ Top                         15,000           51,500
 Unit (eight slices, top)    223,000          451,500
 ==========================  ===============  ================
 
-The corrected plan is 2.0 times the first estimate. The ECO onto the late kit update added 2.9% in
-release 1.0 and 1.8% in release 1.1 (the two-input halves of split four-input gates and hold
-buffers, section Late kit update), so the placed total is held to the corrected plan with a 4%
+The corrected plan is 2.0 times the first estimate. The ECO onto the late kit update added 1.8% to
+2.9% on earlier layouts (the two-input halves of split four-input gates and hold buffers, section
+Late kit update, eco-1 and eco-2), so the placed total is held to the corrected plan with a 4%
 allowance, 469,560 cells (``make check-cells``).
 
-Release 1.1 stays well inside the plan. Its tables above show 39,714 synthesized cells a slice and
-33,657 in the top, and the back end adds 9% in the slice and 42% in the top. The record runs place
-393,500 cells in the unit and 400,479 after the ECO (8 x 43,975 + 48,679, slice-eco-record-1 and
-top-eco-record-4).
+The build of the tables above stays well inside the plan, with 39,714 synthesized cells a slice and
+33,657 in the top, to which the back end adds 9% in the slice and 42% in the top.
