@@ -1,20 +1,20 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete
-cases through it and recomputing its budgets. R1 to R9 come from the first review, R10 to R14
-from a second review of the revised plan, and R15 from the top's first sign-off of static IR
-drop. Each later order that changed the design was reviewed in the same way against the records
-of the release before it. P1 to P5 come from the order for release 1.1's clock, hold and power
-recovery, Q1 to Q4 from the order for release 1.2's new outline, S1 to S5 from the order for
-release 1.3's spare cells, and T1 to T5 from the order for release 1.4's metal-only fix of the
-t-max error bit. Every finding held. R1 to R15 and P1 to P5 are fixed in the specification
-and the design, Q1 to Q4 in release 1.2, S1 to S5 in release 1.3, and T1 to T5 in release 1.4.
-U1 and U2 are faults of the RTL in the register crossing and in the span hand-over. U1 and the
+The plan was reviewed against the requirements before any design work, by working concrete cases
+through it and recomputing its budgets. R1 to R9 come from the first review, R10 to R14 from a
+second review of the revised plan, and R15 from the top's first sign-off of static IR drop. Each
+later order that changed the design was reviewed in the same way against the records of the release
+before it. P1 to P5 come from the order for release 1.1's clock, hold and power recovery, Q1 to Q4
+from the order for release 1.2's new outline, S1 to S5 from the order for release 1.3's spare
+cells, and T1 to T5 from the order for release 1.4's metal-only fix of the t-max error bit. Every
+finding held. R1 to R15, P1 to P5, Q1 to Q4, S1 to S5, T3 and T5 are fixed in the specification and
+the design. The bit is now in ``rtl/``, so the metal-only design is no longer built, and T1, T2 and
+T4, which concern it, are fixed at commit ed700a8, where its patches, scripts and checks run. U1
+and U2 are faults of the RTL in the register crossing and in the span hand-over. U1 and the
 internal-children case of U2 are fixed in the RTL, and the leaf-children case of U2 stays for the
-reason given in its row.
-The last column names the testbench run, flow run or check that covers each row. Flow runs are
-named as in their records under ``runs/``.
+reason given in its row. The last column names the testbench run, flow run or check that covers
+each row. Flow runs are named as in their records under ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -270,19 +270,24 @@ named as in their records under ``runs/``.
        CI's equivalence step would stop. The flow also reads sign-off's parasitics through the
        base configurations, so re-aiming them at the fixed layout would move the base's clock trim.
      - high
-     - ``rtl/``, the flow and the four base configurations stay at release 1.3. The RTL and
-       testbench changes are patches in ``eco/fix/`` that make applies to copies, and the fixed
-       design has its own configuration with the same limits and a ``[frozen]`` table.
-     - ``make check-base-identity``, sign-off of ``rtu_eco_fix``
+     - The bit is in ``rtl/``, and both levels and the ECO are laid out anew from it, so the base
+       synthesis and the RTL agree. At commit ed700a8, ``rtl/``, the flow and the four base
+       configurations stay at release 1.3, the RTL and testbench changes are patches in
+       ``eco/fix/`` that make applies to copies, and the fixed design has its own configuration
+       with the same limits and a ``[frozen]`` table.
+     - ``make check-base-identity``, sign-off of ``rtu_eco_fix``, both at commit ed700a8
    * - T2
      - The hand-off and the project's checks read ``build/top`` and ``build/eco/top``. A fix that
        writes its own folder would leave them passing on release 1.3's layouts, and a note that
        the top's views are unchanged would be wrong, because its GDS, DEF, netlist, SPEF and
        Liberty are reissued.
      - high
-     - The fix writes ``build/eco_fix/top`` with its own GDS stamp. The hand-off writes a third
-       set for it, and every own check runs on it as well as on the base designs.
-     - ``make handoff``, ``make check-unit-liberty`` and the own checks of ``make signoff``
+     - At commit ed700a8 the fix writes ``build/eco_fix/top`` with its own GDS stamp, the hand-off
+       writes a third set for it, and every own check runs on it as well as on the base designs.
+       The present hand-off writes the frozen and ECO sets from ``build/top`` and
+       ``build/eco/top``, whose RTL holds the bit.
+     - ``make handoff``, ``make check-unit-liberty`` and the own checks of ``make signoff``, at
+       commit ed700a8 and on the present layouts
    * - T3
      - At 26 of 30 each level has four survivors. Top 23 and 98 write an entry that nobody reads
        before its next write, so no port shows them. Sign-off takes at most twelve bench runs,
@@ -296,8 +301,9 @@ named as in their records under ``runs/``.
        the integration build but kept no hash and compared no GDS.
      - medium
      - The hashes of release 1.3's final DEF and GDS at both levels, frozen and ECO, are recorded
-       from a build of e6e5fe0, and ``make signoff`` compares the base against the record.
-     - ``make check-base-identity``, base-identity-1
+       from a build of e6e5fe0, and ``make signoff`` at commit ed700a8 compares the base against
+       the record. The present layouts are built from ``rtl/`` with the bit and are not compared.
+     - ``make check-base-identity``, base-identity-1, at commit ed700a8
    * - T5
      - The interface gave neither the edge on which a dropped update is counted nor the core edge
        on which a register write takes effect. A drop passes three registers before the count,
@@ -307,7 +313,7 @@ named as in their records under ``runs/``.
      - The rule is stated on the counting edge, the interface gives both edges in the manner of
        its t-max update timing, and the test sweeps across the boundary that they give, with
        expected values resting only on certain drops.
-     - the fixed design's |tmax| and |csr| runs, sign-off's mutants on the patched RTL
+     - |tmax| and |csr| runs, sign-off's mutants on ``rtl/``
    * - U1
      - The core performs a register read, and a core reset of the minimum length follows just
        after it. The front end still holds its request level when the register file serves again,
