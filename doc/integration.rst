@@ -855,7 +855,7 @@ the router's extraction, first with the frozen Liberty under the new capacitance
 the changes, while sign-off times the written views on its own extraction. The ECO repairs setup to a
 margin of 15 ps in the slice and 31.1 ps in the top, and hold to 8.2 ps in the slice and 15.6 ps
 in the top. Each margin is the specification's floor plus what the flow's extraction read better
-than sign-off's on an earlier ECO of release 1.1 (eco-2). The top's ECO also repairs slew to
+than sign-off's on an earlier ECO (eco-2, power-trace-1). The top's ECO also repairs slew to
 272 ps, under the kit's 320 ps, because sign-off reads up to 16% more slew than the ECO's own
 extraction.
 
