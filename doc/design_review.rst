@@ -234,7 +234,7 @@ each row. Flow runs are named as in their records under ``runs/``.
        check-spares-bad`` (a spare buffer lost at the tree stage)
    * - S2
      - The register file, its sticky error bits and its 48 gated counters run on ``clk``. Only the
-       register front end (129 flops) runs on ``reg_clk``, so a ``reg_clk`` spare used in the
+       register front end (131 flops) runs on ``reg_clk``, so a ``reg_clk`` spare used in the
        register file would be an unsynchronized crossing.
      - high
      - The register file's spares are ``clk`` flops and a ``clk`` clock gate. ``reg_clk`` spares

@@ -577,7 +577,7 @@ top to the slices. Chain c of slice s is chain 26 + 32 s + c. No chain mixes clo
 holds at most 350 flops, as the specification requires. ``scan_en`` drives the test enable of
 every clock gate as well, so gated flops shift.
 
-.. list-table:: Chains, from the chain records of the layouts of slice-record-1 and top-record-5
+.. list-table:: Chains, from the chain records of the layouts of signoff-make-8
    :header-rows: 1
    :widths: 28 12 16 22 22
 
@@ -586,21 +586,21 @@ every clock gate as well, so gated flops shift.
      - Flops a chain
      - Parity
      - Flops
-   * - 0 to 3 (top)
+   * - 0 to 2 (top)
      - ``clk``
      - 333
      - 1
-     - 1,332
-   * - 4 to 24 (top)
+     - 999
+   * - 3 to 24 (top)
      - ``clk``
      - 332
      - 0
-     - 6,972
+     - 7,304
    * - 25 (top)
      - ``reg_clk``
-     - 127
+     - 131
      - 1
-     - 127
+     - 131
    * - c = 0 to 7 of each slice
      - ``clk``
      - 343
@@ -612,7 +612,7 @@ every clock gate as well, so gated flops shift.
      - 0
      - 8 x 8,208
 
-That makes 96,047 scan flops, and a full load takes 343 shift cycles (3.43 us at 10 ns). Each
+That makes 96,050 scan flops, and a full load takes 343 shift cycles (3.43 us at 10 ns). Each
 link of a chain is taken from the inverted output of the flop ahead, so the flops at odd
 positions, counting from 0 at ``scan_in``, hold the complement of the bit shifted in, and a chain
 of parity 1 returns its bits inverted at ``scan_out``.

@@ -1004,8 +1004,8 @@ and FF and ``make clock-arrivals`` keeps every slice within 5 ps of its partner 
 Spare flops are in no scan chain, because their scan input and scan enable are tied. A flop taken
 into use joins a chain of its own clock in the same metal change. Its scan enable goes to
 ``scan_en``, and its scan input and output are put between two neighbouring flops of the chain,
-which grows by one. The slice's chains hold at most FIGURE-PENDING flops and the top's at most
-FIGURE-PENDING, so every chain has room under the limit of 350. The chain records gain the flop,
+which grows by one. The slice's chains hold at most 343 flops and the top's at most 333, so every
+chain has room under the limit of 350. The chain records gain the flop,
 and the scan shift simulation through every chain (``make scan-shift-slice`` and ``make
 scan-shift-top``) tests it.
 
@@ -1182,7 +1182,7 @@ never mixes clocks, so the ``reg_clk`` flops of the top have chains of their own
 9,500 flops of a slice, 4,096 of them tags, give 28 chains. The chain count is fixed at first
 synthesis, whose 10,644 flops in a slice need 31 chains of at most 350. One chain is kept in
 reserve, so a slice has 32 chains (``SLICE_SCAN_CHAINS``), and the layout now stitches 10,952
-flops into chains of 342 or 343. The top's own 8,435 flops, 129 of them on ``reg_clk``, need 25
+flops into chains of 342 or 343. The top's own 8,434 flops, 131 of them on ``reg_clk``, need 25
 chains, and the top declares 26 (``TOP_SCAN_CHAINS``). The scan ports of the top are the chains
 of the top and of the eight slices, side by side, 282 in all.
 
