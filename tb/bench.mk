@@ -89,16 +89,17 @@ bench-tmax-late:
 # of the sweep, one simulation a period.
 BENCH_CUT_PERIODS := 10 40 13.1
 
-bench-register-cut: $(BENCH)/obj/rtu_tb
+REGISTER_CUT_BENCH ?= $(BENCH)/obj/rtu_tb
+bench-register-cut: $(REGISTER_CUT_BENCH)
 	@for period in $(BENCH_CUT_PERIODS); do \
 	  echo "register cut: reg_clk $$period ns"; \
-	  $(BENCH)/obj/rtu_tb +test=register_cut +cut_period_ns=$$period +timeout_us=20000 +errors=50 \
+	  $(REGISTER_CUT_BENCH) +test=register_cut +cut_period_ns=$$period +timeout_us=20000 +errors=50 \
 	    +period_ns=$(BENCH_PERIOD_NS) > $(BENCH)/register_cut_$$period.log 2>&1 & \
 	done; wait
 	@failed=0; for period in $(BENCH_CUT_PERIODS); do \
 	  log=$(BENCH)/register_cut_$$period.log; \
 	  grep 'read cut sweep at .*steps' $$log | sed 's/^/  /'; \
-	  if [ "$$(grep -v '^- \|^FIGURE ' $$log | tail -1)" != "BENCH PASS" ]; then \
+	  if grep -q 'BENCH FAIL\|%Error\|%Fatal' $$log || ! grep -q '^BENCH PASS$$' $$log; then \
 	    failed=$$((failed + 1)); grep -m3 'BENCH FAIL\|%Error' $$log | sed 's/^/  /'; \
 	  fi; \
 	done; \
