@@ -668,8 +668,11 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - Register access during a core reset
      - Not performed while the core is in reset, nor before the earliest edge that Register
        timing gives. An access whose ``csr_ack`` has risen is complete and is never made again.
-       An access that the reset cut before its ``csr_ack`` rose is made again once while you keep
-       ``csr_req`` high, with one ``csr_ack``. Every rising ``csr_ack`` completes exactly the
-       access that you requested, and its read data is that register's value from before or
-       after the reset. A write acknowledged before the core left reset may still be undone by
-       the reset.
+       An access in progress when the reset asserts gets exactly one ``csr_ack`` while you keep
+       ``csr_req`` high. If the core made it before the reset and the front end had already
+       sampled the core's acknowledge, that ``csr_ack`` can rise after ``rst_n`` rises and the
+       access is not made again. Otherwise the access is made again once after the reset. Every
+       rising ``csr_ack`` completes exactly the access that you requested, and its read data is
+       that register's value from before or after the reset. A write in progress when the reset
+       asserts may have been made before it and undone by it, whenever its ``csr_ack`` rises, so
+       write it again after a core reset if it must hold.

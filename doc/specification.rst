@@ -97,8 +97,8 @@ A core reset clears the slices and the core side of the top. Batches in traversa
 stacks, list pointers, leaf queues and the requester FIFO are emptied, the register file returns
 to its reset values and every counter to 0. The rays of those batches get no further items and
 no end item, so you must send them again. The register front end keeps running. An access that
-the reset cuts before the front end has taken its acknowledge is performed again once the
-register file serves again, as the interface document describes (section Ordering and
+the reset cuts before the front end has sampled the core's acknowledge is performed again once
+the register file serves again, as the interface document describes (section Ordering and
 collisions).
 
 The node cache and the primitive tester may still owe responses and t-max updates for work from

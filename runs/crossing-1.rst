@@ -52,6 +52,18 @@ At 10 and 13.1 ns the old RTL failed 25 times each on the earliest-edge check, b
 cut read again 16 cycles after the reset. After the fix every offset at the three periods passes,
 and so do the twelve bench runs and the random-start run.
 
+Late acknowledges
+-----------------
+
+The sweeps also show the other outcome of a cut access. When the reset asserts after the front
+end has sampled the core's acknowledge for the first time, the access is not made again, and its
+``csr_ack`` rises once, possibly after ``rst_n`` rises, with the value from before the reset: the
+``NODE_LEAD`` read returns 0x5A at offsets 13 to 15 at 10 ns, 18 to 24 at 13.1 ns and 61 to 111 at
+40 ns. A write cut the same way, tried in a copy of the bench that is not kept, was acknowledged up
+to 62.75 ns after ``rst_n`` rose at 40 ns and had been undone by the reset. The interface document
+(section Ordering and collisions) now says that a write in progress when a core reset asserts may
+have been undone whenever its ``csr_ack`` rises.
+
 Not run
 -------
 
