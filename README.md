@@ -198,13 +198,15 @@ simulation and equivalence tools listed in `tools/README.rst`, and the ASAP7 pla
 
 | Command | What it does |
 |---|---|
-| `make check` | the checks that CI runs: model self-check, lock, design and bench at both levels, the ECO design's patches with its design and bench checks, slice flow through scan stitching, placed-design check, equivalence, early sign-off at both levels, floorplan checks; a step whose every failing rule has a row in `signoff/pending` is printed as FAILED and counted as a listed miss |
-| `make bench` | the twelve testbench runs and a random-start run, with a pass count |
+| `make check` | the checks that CI runs: model self-check, lock, design, bench, mutants and coverage at both levels, slice flow through scan stitching, placed-design check, equivalence, early sign-off at both levels, floorplan checks; a step whose every failing rule has a row in `signoff/pending` is printed as FAILED and counted as a listed miss |
+| `make bench` | the thirteen testbench runs and a random-start run, with a pass count |
+| `make bench-register-cut` | a register read cut by a core reset of the minimum length in every `clk` cycle of the read, at `reg_clk` periods of 10, 40 and 13.1 ns |
+| `make bench-span-goal` | the span spacing case against c + 1 cycles for every span, which spans with leaf children miss |
 | `make backend-slice` | the slice from synthesis to GDS and its views for the top |
 | `make backend-top` | the top from its floorplan to GDS |
-| `make signoff` | both levels to GDS, their sign-off, the project's own checks, then the ECO of both levels, the base identity check, its sign-off and the same checks on it, then the ECO design's fix, its sign-off and the same checks on it (`doc/signoff.rst`) |
+| `make signoff` | both levels to GDS, their sign-off, the project's own checks, then the ECO of both levels, its sign-off and the same checks on it, then the checks' failing cases, the register cut sweep and the span goal (`doc/signoff.rst`) |
 | `make signoff-checks` | the project's own checks alone, on what the last whole runs left |
-| `make handoff` | GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, and SDC by mode, of both levels, for the frozen design in `build/handoff/frozen/`, for the ECO in `build/handoff/eco/` and for the ECO design in `build/handoff/fix/`, as the integration notes describe (section Hand-off views) |
+| `make handoff` | GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, and SDC by mode, of both levels, for the frozen design in `build/handoff/frozen/` and for the ECO in `build/handoff/eco/`, as the integration notes describe (section Hand-off views) |
 | `make eco` | the late kit update (`build/kit_eco/`) and the ECO of both routed levels (`build/eco/`); the top's second round runs sign-off's parasitics check on the first round's layout |
 | `make check-unit-liberty` | the unit's SS timing view of each hand-off set against flat timing of the routed unit, within 5 ps |
 | `make check-unit-pins` | the unit's pins against their committed boxes (`flow/top/unit_pins.tcl`), exactly |
@@ -216,11 +218,7 @@ simulation and equivalence tools listed in `tools/README.rst`, and the ASAP7 pla
 | `make enable-activity` | the load activity of every register bank on the workload run, and the share behind clock gates |
 | `make measure` | power by level with the clock split, hold buffers by class, hold before repair, flow against sign-off slack and clock arrivals of a routed build (`flow/measure.mk`); `make clock-branches` splits the clock arrivals at the column nodes |
 | `make power-typical-slice` | power at TT of the routed slice with the timer's default activity (`power-typical-top` for the top, `POWER_DATABASE=` for another database) |
-| `make eco-fix-rtl`, `make eco-fix-bench` | the ECO design's RTL and testbench, `rtl/` and `tb/` with the patches of `eco/fix/` applied, in `build/eco_fix/`; `make eco-fix-bench-run` runs the patched bench |
-| `make eco-fix-synth` | the patched RTL synthesized and remapped to the updated kit as `make eco-synth` does for the base, and proved equal to the patched RTL |
-| `make eco-fix` | the metal-only fix on a copy of the routed ECO top (`eco/fix_top.tcl`), written to `build/eco_fix/top/` with its GDS; make stops if its record differs from `eco/fix_top.tsv`; `make eco-fix-bad` shows its guard stopping a moved, resized and added cell |
-| `make check-base-identity` | the base layouts (final DEF and GDS of the slice, the top and both ECOs) against release 1.3's record (`flow/base_layouts.tsv`) |
-| `signoff run signoff/rtu_slice.toml` | the whole sign-off of the slice (`rtu.toml`, `rtu_slice_eco.toml`, `rtu_eco.toml` and `rtu_eco_fix.toml` for the others) |
+| `signoff run signoff/rtu_slice.toml` | the whole sign-off of the slice (`rtu.toml`, `rtu_slice_eco.toml` and `rtu_eco.toml` for the others) |
 
 The test command is `make check`; CI runs it through `.ci/run`.
 
@@ -229,8 +227,8 @@ The test command is `make check`; CI runs it through `.ci/run`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtu_pkg.sv` holds `LANES` and the sizes |
-| `eco/` | the ECO's scripts, the metal-only trial and fix with the fix's record, and the ECO design's RTL and bench patches in `eco/fix/` |
-| `designs/` | design files of the slice and of the ECO design |
+| `eco/` | the ECO's scripts and the metal-only trial; release 1.4's metal-only fix (`fix_top.tcl`, `fix_top.tsv`, `fix/`), which runs at commit ed700a8 |
+| `designs/` | design file of the slice, and release 1.4's ECO design file |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the reference model; `tests/cases/` holds the cases it generates |
 | `constraints/` | SDC by level and mode |
