@@ -50,6 +50,8 @@ rtu_eco_fix,timed_endpoints,43258
 rtu_eco_fix,wire_length_um,780673
 rtu_slice,bench_box_tests_per_kcycle,6662
 rtu_slice,bench_node_latency_max,12
+rtu_slice,bench_span_internal_cycles,257
+rtu_slice,bench_span_leaf_cycles,263
 rtu_slice,cell_area_um2,7545.53
 rtu_slice,core_area_um2,18887
 rtu_slice,die_area_um2,18961.2
@@ -64,6 +66,8 @@ rtu_slice,timed_endpoints,45888
 rtu_slice,wire_length_um,356079
 rtu_slice_eco,bench_box_tests_per_kcycle,6662
 rtu_slice_eco,bench_node_latency_max,12
+rtu_slice_eco,bench_span_internal_cycles,257
+rtu_slice_eco,bench_span_leaf_cycles,263
 rtu_slice_eco,cell_area_um2,7679.3
 rtu_slice_eco,core_area_um2,18887
 rtu_slice_eco,die_area_um2,18961.2
