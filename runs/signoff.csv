@@ -6,7 +6,7 @@ rtu,bench_span_leaf_cycles,263
 rtu,cell_area_um2,6941.19
 rtu,core_area_um2,194110
 rtu,die_area_um2,196103
-rtu,excepted_endpoints,328
+rtu,excepted_endpoints,336
 rtu,exceptions,9
 rtu,hold_slack_ns,0.011598
 rtu,max_delays_ns,11.25
@@ -23,7 +23,7 @@ rtu_eco,bench_span_leaf_cycles,263
 rtu_eco,cell_area_um2,7119.01
 rtu_eco,core_area_um2,194110
 rtu_eco,die_area_um2,196103
-rtu_eco,excepted_endpoints,328
+rtu_eco,excepted_endpoints,336
 rtu_eco,exceptions,9
 rtu_eco,hold_slack_ns,0.006231
 rtu_eco,max_delays_ns,11.25
