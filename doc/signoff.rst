@@ -296,7 +296,10 @@ each of those spares to the connections that the record lists.
 Last run
 --------
 
-The last ``make signoff`` of the present RTL, from a clean checkout, is FIGURE-PENDING (run,
-commit, verdict of each configuration, steps that failed and duration).
+The last ``make signoff`` of the present RTL, from a clean checkout, is signoff-make-8 at commit
+52677bd (layouts built at e83e8e9, which differs in the testbench and records only). The slice,
+the slice ECO and the top ECO gave SIGNOFF PASS. The top failed ``record`` alone, on 336 excepted
+endpoints against a recorded 328, which is renewed since. The failed step was ``signoff-top`` and
+the listed miss ``check-span-goal``. The layouts took 46 minutes and the sign-off steps 140.
 
 The targets that the command does not measure, and their misses, are in the README.

@@ -175,3 +175,10 @@ signoff-make-7,rtu,make signoff of 0c5f844 (SIGNOFF PASS; flat +22.6 setup +5.7 
 signoff-make-7,rtu_slice_eco,make signoff of 0c5f844 (SIGNOFF PASS; hold +7.4 at FF and +5.1 at SS),25.0,0.0,5.1,,0,18961,63.5,44077
 signoff-make-7,rtu_eco,make signoff of 0c5f844 (SIGNOFF PASS; flat +25.0 setup +7.4 hold),44.6,0.0,11.9,0,0,196103,,48523
 signoff-make-7,rtu_eco_fix,make signoff of 0c5f844 (FAIL on record power_mw alone; SIGNOFF PASS in a second whole run on the same build; flat +25.0 setup +7.4 hold),40.5,0.0,11.9,0,0,196103,,48533
+handover-1,rtu_slice,bench (reader depth 8 tried: scan chains of 352; word-buffer rule kept: internal-children spans 259 -> 257 cycles),,,,,,,,
+crossing-1,rtu,bench (register cut sweep at 10/13.1/40 ns fails before the mend and passes after),,,,,,,,
+signoff-make-8,rtu_slice,make signoff of 52677bd (SIGNOFF PASS; flat +23.4 setup +7.1 hold),24.1,0.0,4.6,2,0,18961,63.1,43173
+signoff-make-8,rtu,make signoff of 52677bd (FAIL on record excepted_endpoints alone; flat +23.4 setup +7.1 hold),47.2,0.0,12.8,0,0,196103,81.8,47777
+signoff-make-8,rtu_slice_eco,make signoff of 52677bd (SIGNOFF PASS; hold +3.2 at SS and +6.1 at FF),26.6,0.0,3.2,,0,18961,,44025
+signoff-make-8,rtu_eco,make signoff of 52677bd (SIGNOFF PASS; flat +23.9 setup +6.9 hold),45.2,0.0,12.2,0,0,196103,,48925
+signoff-make-8,rtu,whole sign-off again on signoff-make-8's build with the renewed record (SIGNOFF PASS),47.2,0.0,12.8,0,0,196103,81.8,47777
