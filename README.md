@@ -62,21 +62,24 @@ layouts have the bit in their RTL. The files, with their tools' includes `tools/
 and run at commit ed700a8. The spare
 cells stay at both levels for later fixes in metal only.
 
-Release 1.5 is built by commit 52677bd. Its clean sign-off run (signoff-make-8) built the layouts
-at commit e83e8e9 in a fresh clone and ran `make signoff` after moving the clone to 52677bd, which
-changes the testbench, its cases and the recorded bench figures and leaves every layout stage as
-it was. The slice, the slice ECO and the top ECO gave SIGNOFF PASS. The top failed `record` alone,
-on 336 excepted endpoints against the 328 recorded before the serving flag's crossing added
-eight. With the figure renewed on the same build, the top's configuration ran whole again there
-and gave SIGNOFF PASS. Every own check passed on the frozen design and on the ECO, the span goal
-stands as a listed miss, and `make handoff` and `make check-unit-liberty` passed on both sets. The figures below come from that build. Paths through the SRAMs, power and IR
-drop are estimates, because the SRAM views are typical only.
+Release 1.5 is built by commit 52677bd. Later commits add the register cut sweep to `make signoff`
+and the span spacing case to the slice's sign-off list, renew the recorded figures, and change
+documents and records. Its clean sign-off run (signoff-make-8) built the layouts at commit e83e8e9
+in a fresh clone and ran `make signoff` after moving the clone to 52677bd, which changes the
+testbench, its cases and the recorded bench figures and leaves every layout stage as it was. The
+slice, the slice ECO and the top ECO gave SIGNOFF PASS. The top failed `record` alone, on 336
+excepted endpoints against the 328 recorded before the serving flag's crossing added eight. With
+the figure renewed on the same build, the top's configuration ran whole again there and gave
+SIGNOFF PASS. Every own check passed on the frozen design and on the ECO, the span goal stands as a
+listed miss, and `make handoff` and `make check-unit-liberty` passed on both sets. The figures
+below come from that build. Paths through the SRAMs, power and IR drop are estimates, because the
+SRAM views are typical only.
 
 ### Targets of release 1.5
 
 | Target | Release 1.4 (shipping ECO design) | Release 1.5 | Run | Met |
 |---|---|---|---|---|
-| A register read cut by a core reset of the minimum length in every `clk` cycle of the read, at `reg_clk` 10, 13.1 and 40 ns: one `csr_ack` a request, none while `csr_req` is low, each read its own register | `csr_ack` with no request and `BATCH_TIMEOUT` read as 0x10 at 40 ns; cut reads made again before the earliest edge at 10 and 13.1 ns | pass at all three periods (114, 148 and 450 steps) | crossing-1, check-register-cut | yes |
+| A register read cut by a core reset of the minimum length in every `clk` cycle of the read, at `reg_clk` 10, 13.1 and 40 ns: one `csr_ack` a request, none while `csr_req` is low, each read its own register | `csr_ack` with no request and `BATCH_TIMEOUT` read as 0x10 at 40 ns; cut reads made again before the earliest edge at 10 and 13.1 ns | pass at all three periods (114, 148 and 450 steps) | crossing-1; on signoff-make-8's bench, by hand | yes |
 | Shallow span of 256 rays with internal children: c + 1 = 257 cycles | 259 | 257 | handover-1, signoff-make-8 | yes |
 | Shallow span of 256 rays with two leaf children: c + 1 = 257 cycles | 263 | 263 (the specification's c + 7) | handover-1 | no |
 | Workload throughput, at least 6,400 box tests per 1,000 cycles | 6,633 | 6,662 | signoff-make-8 | yes |
