@@ -128,8 +128,8 @@ Closed in release 1.5:
   check passing on the frozen design and the ECO. `make handoff` wrote both sets and `make
   check-unit-liberty` passed both (signoff-make-8). The slice's sign-off list now runs the span
   spacing case too, which catches control mutant 105.
-- Local CI on a clean clone of 52677bd with an empty HOME passed 17 steps with no listed miss in
-  24 min 45 s, beside the clean run.
+- Local CI on a clean clone with an empty HOME passed 17 steps with no listed miss: on 52677bd in
+  24 min 45 s beside the clean run, and on 1d959af in 21 min 23 s.
 
 Open, with their figures:
 
