@@ -220,14 +220,28 @@ no external budget of their own and get half the clock period of the mode.
      - clk
      - north
      - half period
-     - one bit a chain
+     - one bit a chain, every chain but 25
    * - ``scan_out``
      - out
      - ``SCAN_CHAINS``
      - clk
      - north
      - half period
-     -
+     - every chain but 25
+   * - ``scan_in[25]``
+     - in
+     - 1
+     - reg_clk
+     - north
+     - half period
+     - register clock chain
+   * - ``scan_out[25]``
+     - out
+     - 1
+     - reg_clk
+     - north
+     - half period
+     - register clock chain
 
 ``SCAN_CHAINS`` in ``rtu_pkg`` is the top's chains plus eight times the slice's. In func mode
 ``scan_en`` must be 0.
@@ -387,7 +401,9 @@ the ports. The receiver may raise and lower ready at any time.
   cycles and no item is lost.
 - T-max update. Send an update only for a ray whose handle you took from one of its leaf items.
   ``tmax_ready`` can stay low for the length of a span while the lane reads the ray's bank.
-  When the new t-max takes effect is given under T-max update timing below.
+  When the new t-max takes effect is given under T-max update timing below. Updates for a batch
+  apply until its end item leaves the slice, which can be before you take it from the leaf port,
+  so an update sent before you take the end item may also be dropped and counted.
 
 T-max update timing
 ~~~~~~~~~~~~~~~~~~~

@@ -44,7 +44,7 @@ Levels, clocks and modes
      - M1 to M7 for signals, M8 and M9 for power only
 
 The slice is hardened once and placed eight times. ``LANES`` in ``rtu_pkg`` sets the number of
-box-test lanes in a slice. It is 1 as planned and may be 2, and the peak throughput is
+box-test lanes in a slice. It is 1, the only value that the RTL builds, and the peak throughput is
 8 x ``LANES`` box tests a core cycle. Every figure below assumes one lane.
 
 .. list-table::
