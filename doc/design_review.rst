@@ -327,21 +327,21 @@ each row. Flow runs are named as in their records under ``runs/``.
      - |reset_core| (a register read cut by a core reset, with ``reg_clk`` at 10 ns and at a
        slower period)
    * - U2
-     - With spans issued back to back, a long shallow span of c rays holds the lane for c + 3
-       cycles when its node has internal children and c + 7 when it has leaf children, against
-       the c + 1 of the throughput model.
+     - With spans issued back to back, a long shallow span of c rays holds the lane for more than
+       the c + 1 cycles of the throughput model: c + 3 when its node has internal children,
+       c + 3 or c + 2 when its list ends in a word of one or two indices, and c + 7 when its node
+       has two leaf children.
      - medium
-     - For internal children, ``node_ready`` promises a start from t + 6, the top's shortest path
-       from ``node_ready`` to ``bcast_``, and may rise while the next span's first index waits in
-       the reader's word buffer with one index ahead of it still to be read, with lane reads
-       going before t-max reads until that record is read. It rises two cycles earlier and the
-       span takes c + 1. For leaf children
-       there is no fix. ``node_ready`` must wait until the 16-entry leaf queue has room for a hit
-       on each leaf child of every ray still to enter ahead of the next span's first ray and of
-       that ray. Raising it earlier would break its promise of a start on arrival whatever the
-       leaf port does, and reserving less room would break the leaf queue's guarantee that no hit
-       is lost. The specification gives the c + 7 under Throughput.
-     - |span_spacing|
+     - ``node_ready`` promises a start from t + 6, the top's shortest path from ``node_ready`` to
+       ``bcast_``, and may rise while the next span's first index waits in the reader's word
+       buffer, or in the list word on its way there, with one index ahead of it still to be read.
+       The reader fetches a word also in the cycle that the front word is used up. Lane reads go
+       before t-max reads until that record is read. The leaf queue keeps one entry a ray, and a
+       ray with two items keeps its second item, which is child 1's for the whole span, in one of
+       two pair registers that the span takes with its first ray, so the hand-over needs 14 of the
+       16 entries in the worst case.
+     - |span_spacing| on two cases (every count modulo 8 behind internal children, and leaf
+       children)
 
 .. testbench run names
 

@@ -435,7 +435,9 @@ shallow case in the specification, section Traversal), the rest of the six are t
 records of that next span. If the response is accepted on edge R, the record at list position 6
 (counting from 0) is read on edge R + 5 and each later position on the next edge that an update
 leaves free, as long as the lane takes a ray every cycle. The lane also pauses while the
-16-entry leaf queue lacks room for a hit on each leaf child of every ray in the lane. The first
+16-entry leaf queue lacks an entry for each ray in the lane that may put a leaf or overflow
+item, or, at a span's first ray, while both pair registers are taken (specification, section
+Slice units). The first
 list position whose test uses the new t-max is then as follows.
 
 .. list-table::

@@ -260,8 +260,10 @@ Slice units
        multiply, per-axis order, interval reduce, hit).
    * - ``filter``
      - Packs the rays that hit into one packing register of eight indices for each child, in list
-       order, and writes full words to the child lists. Hits on a leaf child go to the 16-entry
-       leaf queue instead.
+       order, and writes full words to the child lists. Leaf and overflow items go to the
+       16-entry leaf queue instead, one entry a ray. A ray with two items marks its entry as a
+       pair, and its second item, which is child 1's for every ray of the span, is held once in
+       one of two pair registers that the span takes with its first ray.
    * - ``span_retire``
      - Trims and pushes the child spans and releases the parent's list.
    * - ``tmax_update``
@@ -289,8 +291,8 @@ relies on are these:
    * - ``node_ready``
      - A flop output. High in cycle t, it promises that a record for the outstanding request seen
        on ``bcast_`` in any cycle from t + 6 on is started on arrival, with its first ray in the
-       lane in the cycle after the slice input register and leaf-queue room for every hit of the
-       rays then in the lane. Once high it stays high until the record arrives.
+       lane in the cycle after the slice input register, a leaf-queue entry for every ray then
+       in the lane and a pair register for the new span. Once high it stays high until the record arrives.
    * - ``bcast_``
      - One record a cycle and no back-pressure. The slice takes a record only when
        ``bcast_slice`` equals ``cfg_slice``.
@@ -586,9 +588,14 @@ The limit holds under load because the top accepts a response only when its slic
 on arrival. A record reaches ``bcast_`` six cycles after the slice's ``node_ready`` rises at the
 earliest, because the top registers ``node_ready`` and then ``node_rsp_ready``, and the response
 passes the port register, ``node_convert`` and the two spine stages. ``node_ready`` rises once
-the next span's first record is read, or once its index waits in the reader's word buffer with at
-most one index of the span ahead still to be read, and once at most seven rays ahead of it are
-still to enter. The two reads left then take two of the next four read slots, which the lane gets
+the next span's first record is read, or once its index waits in the reader's word buffer, or in
+the list word on its way there, with at most one index of the span ahead still to be read, and
+once at most seven rays ahead of it are still to enter. The reader fetches a list word also in
+the cycle that the buffer's front word is used up, so a list that ends in a word of one or two
+indices does not delay the next list's first word. The leaf queue must then hold an entry for
+each ray in the lane and each ray still to enter, and one for the first ray, with a pair
+register free. Seven rays still to enter and about six in the lane leave two of the 16 entries
+spare. The two reads left then take two of the next four read slots, which the lane gets
 before t-max reads. The first ray therefore enters the lane in the cycle after the slice input
 register, and the second node register holds the new node until the
 previous span's last ray has left the lane's first stage.
@@ -600,8 +607,8 @@ largest latency seen in ``NODE_LATENCY_MAX``. The testbench reads it at the end 
 Throughput
 ----------
 
-With spans issued back to back, a shallow span of c rays whose node has internal children holds
-the lane for c + 1 cycles, one cycle being the hand-over between spans. Two delays limit how soon
+With spans issued back to back, a shallow span of c rays holds the lane for c + 1 cycles, one
+cycle being the hand-over between spans, whatever the kinds of its node's children. Two delays limit how soon
 the next span can start:
 
 - E runs from a span's last ray entering the lane to the next span's reservation. It covers the
@@ -633,13 +640,6 @@ So a span wastes 1 cycle when it is shallow and longer than about 19 rays, D - c
 shallow and shorter, and D cycles when it is deep or follows an empty stack. ``NODE_LEAD`` must be
 at least R, or every long span waits R - ``NODE_LEAD`` cycles for its successor's node.
 Its reset value is 16.
-
-A span whose node has leaf children can hold the lane longer, because ``node_ready`` waits until
-the 16-entry leaf queue has room for a hit on each leaf child of every ray still to enter ahead
-of the next span's first ray, and for that first ray. With both children leaves and a full lane
-this comes to c + 7 cycles. The top accepts a response only when its slice can start it on
-arrival whatever the leaf port does, so room for every possible hit must be there before
-``node_ready`` rises.
 
 The unit's ports set further limits, since each carries one item a cycle for all eight slices.
 At a rate of P box tests a cycle for the unit:
@@ -1123,8 +1123,11 @@ reset. The gated banks are these:
      - 1,650
      - one an entry (32) and one for the top
    * - ``filter`` leaf queue entries
-     - 912
+     - 944
      - one an entry (16)
+   * - ``filter`` pair registers
+     - 66
+     - one a register (2)
    * - ``filter`` packing bytes, list words, references and leaf output register
      - 388
      - one a byte (14), one a child list (2), one each for the other two

@@ -47,8 +47,10 @@ module filter
 
   // leaf-queue credit for the lane
   input  logic             enter,
+  input  logic             enter_first,
   input  logic [1:0]       enter_need,
   output logic [4:0]       leaf_free,
+  output logic [1:0]       pair_free,
 
   // end item of the batch
   input  logic             end_item,
@@ -89,25 +91,38 @@ module filter
   logic [1:0]      word_done;
   logic [1:0][63:0] word;
 
-  // leaf queue
-  logic [ITEM_WIDTH-1:0] queue [LEAF_QUEUE_DEPTH];
+  // leaf queue, one entry a ray
+  logic [ITEM_WIDTH+1:0] queue [LEAF_QUEUE_DEPTH];
   logic [3:0]  write_pointer;
   logic [3:0]  read_pointer;
   logic [4:0]  occupancy;
   logic        item_first_valid;
   logic        item_second_valid;
   logic [ITEM_WIDTH-1:0] item_first;
-  logic [ITEM_WIDTH-1:0] item_second;
-  logic        put_first;
-  logic        put_second;
-  logic [ITEM_WIDTH-1:0] put_first_item;
-  logic [ITEM_WIDTH-1:0] put_second_item;
-  logic [1:0]  put_count;
+  logic        put;
+  logic        put_pair;
+  logic [ITEM_WIDTH-1:0] put_item;
   logic        take_end;
   logic        unload;
+  logic        second_pending;
+  logic        entry_done;
   logic [5:0]  free_next;
-  logic [ITEM_WIDTH-1:0] head;
+  logic [ITEM_WIDTH+1:0] head;
+  logic        head_pair;
+  logic        head_pair_slot;
   logic        handshake;
+
+  // second items, one register for each span that may put two items for a ray
+  logic [1:0]        pair_busy;
+  logic [1:0]        pair_open;
+  logic [1:0][4:0]   pair_count;
+  logic [1:0][32:0]  pair_item;
+  logic              span_slot;
+  logic              allocate;
+  logic              allocate_slot;
+  logic              pair_slot;
+  logic [1:0]        release_slot;
+  logic [2:0]        pair_free_next;
 
   // The lane's output flops serve as the select stage. A span's first ray reads the child references
   // from the node register, and later rays read the copy taken then.
@@ -144,9 +159,8 @@ module filter
   assign item_first_valid = leaf_hit[0] || (overflow_hit && inner_hit[0]);
   assign item_second_valid = leaf_hit[1] || (overflow_hit && !inner_hit[0] && inner_hit[1]);
   assign item_first = leaf_hit[0] ? {KIND_LEAF, span_refs[30:0], lane_tag, lane_slot}
-                                  : {KIND_OVERFLOW, active_node, lane_tag, lane_slot};
-  assign item_second = leaf_hit[1] ? {KIND_LEAF, span_refs[62:32], lane_tag, lane_slot}
-                                   : {KIND_OVERFLOW, active_node, lane_tag, lane_slot};
+                                  : !item_first_valid && leaf_hit[1] ? {KIND_LEAF, span_refs[62:32], lane_tag, lane_slot}
+                                                                     : {KIND_OVERFLOW, active_node, lane_tag, lane_slot};
 
   // pack internal hits into words
   always_comb begin
@@ -246,42 +260,99 @@ module filter
     end
   end
 
-  // leaf queue writes
-  assign take_end = end_item && !lane_valid && leaf_free != 5'd0;
-  assign end_item_taken = take_end;
-  assign put_first = item_first_valid || item_second_valid || take_end;
-  assign put_second = item_first_valid && item_second_valid;
-  assign put_first_item = take_end ? {KIND_END, 22'd0, end_rays, 16'd0, 8'd0}
-                          : item_first_valid ? item_first : item_second;
-  assign put_second_item = item_second;
-  assign put_count = {1'b0, put_first} + {1'b0, put_second};
+  // A ray that puts two items takes one entry, marked as a pair. Its second item is child 1's, which is
+  // the same for every ray of the span, so it is kept once in a pair register that the span takes with
+  // its first ray. The lane reserves one entry a ray and one pair register a span.
+  assign allocate = lane_valid && lane_first && lane_need == 2'd2;
+  assign allocate_slot = pair_busy[0];
+  assign pair_slot = allocate ? allocate_slot : span_slot;
 
-  // one clock gate a queue entry
-  for (genvar i = 0; i < LEAF_QUEUE_DEPTH; i++) begin : g_queue
-    logic write_first;
-    logic write_second;
+  always_ff @(posedge clk) begin
+    if (lane_valid && lane_first)
+      span_slot <= allocate_slot;
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_pair
     logic gclk;
-    logic [ITEM_WIDTH-1:0] value;
-
-    assign write_first = put_first && write_pointer == 4'(i);
-    assign write_second = put_second && write_pointer + 4'd1 == 4'(i);
+    logic [32:0] value;
 
     rtu_clock_gate u_gate (
       .clk(clk),
-      .enable(write_first || write_second),
+      .enable(allocate && allocate_slot == 1'(p)),
       .test_enable(scan_en),
       .gclk(gclk)
     );
 
     always_ff @(posedge gclk)
-      value <= write_first ? put_first_item : put_second_item;
+      value <= is_leaf[1] ? {KIND_LEAF, span_refs[62:32]} : {KIND_OVERFLOW, active_node};
+
+    assign pair_item[p] = value;
+
+    assign release_slot[p] = pair_busy[p] && !pair_open[p] && pair_count[p] == 5'd0;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        pair_busy[p] <= 1'b0;
+        pair_open[p] <= 1'b0;
+        pair_count[p] <= 5'd0;
+      end else begin
+        if (allocate && allocate_slot == 1'(p))
+          pair_busy[p] <= 1'b1;
+        else if (release_slot[p])
+          pair_busy[p] <= 1'b0;
+
+        if (allocate && allocate_slot == 1'(p) && !lane_last)
+          pair_open[p] <= 1'b1;
+        else if (lane_valid && lane_last)
+          pair_open[p] <= 1'b0;
+
+        pair_count[p] <= pair_count[p] + {4'd0, put_pair && pair_slot == 1'(p)}
+                         - {4'd0, unload && second_pending && head_pair_slot == 1'(p)};
+      end
+    end
+  end
+
+  assign pair_free_next = {1'b0, pair_free} + {2'd0, release_slot[0]} + {2'd0, release_slot[1]}
+                          - {2'd0, enter && enter_first && enter_need == 2'd2};
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      pair_free <= 2'd2;
+    else
+      pair_free <= pair_free_next[1:0];
+  end
+
+  // leaf queue writes
+  assign take_end = end_item && !lane_valid && leaf_free != 5'd0;
+  assign end_item_taken = take_end;
+  assign put = item_first_valid || item_second_valid || take_end;
+  assign put_pair = item_first_valid && item_second_valid;
+  assign put_item = take_end ? {KIND_END, 22'd0, end_rays, 16'd0, 8'd0} : item_first;
+
+  // one clock gate a queue entry
+  for (genvar i = 0; i < LEAF_QUEUE_DEPTH; i++) begin : g_queue
+    logic gclk;
+    logic [ITEM_WIDTH+1:0] value;
+
+    rtu_clock_gate u_gate (
+      .clk(clk),
+      .enable(put && write_pointer == 4'(i)),
+      .test_enable(scan_en),
+      .gclk(gclk)
+    );
+
+    always_ff @(posedge gclk)
+      value <= {pair_slot, put_pair, put_item};
 
     assign queue[i] = value;
   end
 
-  // output register
+  // output register, a pair's second item on the cycle after its first
   assign unload = (!leaf_valid || leaf_ready) && occupancy != 5'd0;
   assign head = queue[read_pointer];
+  assign head_pair = head[ITEM_WIDTH];
+  assign head_pair_slot = head[ITEM_WIDTH+1];
+  assign entry_done = unload && (second_pending || !head_pair);
   assign handshake = leaf_valid && leaf_ready;
 
   always_ff @(posedge clk) begin
@@ -289,12 +360,15 @@ module filter
       write_pointer <= 4'd0;
       read_pointer <= 4'd0;
       occupancy <= 5'd0;
+      second_pending <= 1'b0;
       leaf_valid <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + {2'd0, put_count};
-      if (unload)
+      write_pointer <= write_pointer + {3'd0, put};
+      if (entry_done)
         read_pointer <= read_pointer + 4'd1;
-      occupancy <= occupancy + {3'd0, put_count} - {4'd0, unload};
+      occupancy <= occupancy + {4'd0, put} - {4'd0, entry_done};
+      if (unload)
+        second_pending <= head_pair && !second_pending;
       if (unload)
         leaf_valid <= 1'b1;
       else if (leaf_ready)
@@ -303,6 +377,7 @@ module filter
   end
 
   logic leaf_clk;
+  logic [32:0] second;
 
   rtu_clock_gate u_leaf_gate (
     .clk(clk),
@@ -311,12 +386,18 @@ module filter
     .gclk(leaf_clk)
   );
 
-  always_ff @(posedge leaf_clk)
-    leaf_data <= {head[56:55], cfg_slice, generation, head[7:0], head[23:8], head[54:24]};
+  assign second = pair_item[head_pair_slot];
+
+  always_ff @(posedge leaf_clk) begin
+    if (second_pending)
+      leaf_data <= {second[32:31], cfg_slice, generation, head[7:0], head[23:8], second[30:0]};
+    else
+      leaf_data <= {head[56:55], cfg_slice, generation, head[7:0], head[23:8], head[54:24]};
+  end
 
   // free entries less those held for rays in the lane
-  assign free_next = {1'b0, leaf_free} + {5'd0, unload} + (lane_valid ? {4'd0, lane_need} : 6'd0)
-                     - {4'd0, put_count} - (enter ? {4'd0, enter_need} : 6'd0);
+  assign free_next = {1'b0, leaf_free} + {5'd0, entry_done} + {5'd0, lane_valid && lane_need != 2'd0}
+                     - {5'd0, put} - {5'd0, enter && enter_need != 2'd0};
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -346,8 +427,14 @@ module filter
     if (!rst) begin
       assert (!(lane_valid && !(active_valid && active_id == lane_id)))
         else $error("filter: decision before the span's reservation");
-      assert (!(lane_valid && put_count > lane_need))
+      assert (!(lane_valid && put && lane_need == 2'd0) && !(put_pair && lane_need != 2'd2))
         else $error("filter: more items than the ray held credit for");
+      assert (!(allocate && pair_busy[allocate_slot]))
+        else $error("filter: no free pair register for the span");
+      assert (!(put_pair && !(allocate || pair_open[span_slot])))
+        else $error("filter: pair put without the span's pair register");
+      assert (pair_free_next <= 3'd2)
+        else $error("filter: pair register credit out of range");
       assert (free_next <= 6'(LEAF_QUEUE_DEPTH) && {1'b0, occupancy} + {1'b0, leaf_free} <= 6'(LEAF_QUEUE_DEPTH))
         else $error("filter: leaf queue credit out of range");
     end

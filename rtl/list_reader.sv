@@ -79,6 +79,7 @@ module list_reader (
   logic             word_end;
   logic             issued;
   logic             credit;
+  logic [1:0]       words_held;
 
   // ray reads in flight
   logic        access_valid;
@@ -127,7 +128,10 @@ module list_reader (
   // fetch list words
   assign fetch_words = fetch_left > 9'd8 ? 4'd8 : fetch_left[3:0];
   assign fetch_last = fetch_left <= 9'd8;
-  assign list_read = fetch_active && ({1'b0, buffer_valid[0]} + {1'b0, buffer_valid[1]} + {1'b0, word_valid} < 2'd2);
+  // A word may also be fetched in the cycle that the buffer's front word is used up, so that the next
+  // list's first word is on its way while a last word of one or two indices is read.
+  assign words_held = {1'b0, buffer_valid[0]} + {1'b0, buffer_valid[1]} + {1'b0, word_valid};
+  assign list_read = fetch_active && (words_held < 2'd2 || word_end);
   assign list_read_bank = fetch_bank;
   assign list_read_addr = fetch_addr;
   assign fetched = list_read && list_read_grant;
@@ -330,9 +334,9 @@ module list_reader (
     end
   end
 
-  // The next span's first index in the word buffer also counts, while at most one index of the
-  // span ahead of it is still to be read. Its record and that index then take two of the next
-  // four read slots, which the lane gets first once node_ready is high.
+  // The next span's first index in the word buffer, or in the word on its way to it, also counts
+  // while at most one index of the span ahead of it is still to be read. Its record and that index
+  // then take two of the next four read slots, which the lane gets first once node_ready is high.
   logic       first_buffered;
   logic [3:0] unread_ahead;
 
@@ -344,6 +348,9 @@ module list_reader (
     end else if (buffer_valid[1] && buffer_first[1]) begin
       first_buffered = 1'b1;
       unread_ahead = buffer_count[0] - {1'b0, position};
+    end else if (word_valid && word_first && !buffer_valid[1]) begin
+      first_buffered = 1'b1;
+      unread_ahead = buffer_valid[0] ? buffer_count[0] - {1'b0, position} : 4'd0;
     end
   end
 
@@ -357,6 +364,8 @@ module list_reader (
         else $error("list_reader: next span chosen before the last one was taken");
       assert (!(pop && !head_valid))
         else $error("list_reader: pop of an empty queue");
+      assert (!(word_valid && buffer_valid[0] && buffer_valid[1] && !word_end))
+        else $error("list_reader: list word arrived at a full buffer");
     end
   end
 

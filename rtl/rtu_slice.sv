@@ -177,6 +177,7 @@ module rtu_slice
   logic [3:0]   handover_tail;
   logic         tmax_priority;
   logic [4:0]   leaf_free;
+  logic [1:0]   pair_free;
   logic         enter;
   logic [1:0]   enter_need;
   logic         node_arrived;
@@ -271,6 +272,7 @@ module rtu_slice
     .handover_found(handover_found),
     .handover_tail(handover_tail),
     .leaf_free(leaf_free),
+    .pair_free(pair_free),
     .node_req_valid(node_req_valid),
     .node_req_ready(node_req_ready),
     .node_req_addr(node_req_addr),
@@ -534,8 +536,10 @@ module rtu_slice
     .write_addr(filter_write_addr),
     .write_data(filter_write_data),
     .enter(enter),
+    .enter_first(head_first),
     .enter_need(enter_need),
     .leaf_free(leaf_free),
+    .pair_free(pair_free),
     .end_item(end_item),
     .end_rays(batch_rays),
     .end_item_taken(end_item_taken),

@@ -50,6 +50,7 @@ module span_issue
   input  logic         handover_found,
   input  logic [3:0]   handover_tail,
   input  logic [4:0]   leaf_free,
+  input  logic [1:0]   pair_free,
 
   // node request
   output logic         node_req_valid,
@@ -120,7 +121,7 @@ module span_issue
   logic [1:0]  need;
   logic        first_ready;
   logic        rest_ready;
-  logic [4:0]  tail_need;
+  logic [3:0]  tail_need;
   logic        ready_next;
 
   assign {top_node, top_bank, top_start, top_count} = stack_top;
@@ -267,7 +268,7 @@ module span_issue
     end
   end
 
-  // leaf-queue entries a ray may need, worked out for both node registers
+  // leaf items a ray may put, worked out for both node registers
   function automatic logic [1:0] entries(logic leaf0, logic leaf1, logic known_split);
     return {1'b0, leaf0} + {1'b0, leaf1} + {1'b0, (!leaf0 || !leaf1) && !known_split};
   endfunction
@@ -277,7 +278,9 @@ module span_issue
   assign held_need = entries(held_node[223], held_node[255], split_known);
   assign arrival_need = entries(input_node[223], input_node[255], arrival_split_known);
   assign need = capture ? arrival_need : held_need;
-  assign credit = capture ? leaf_free >= {3'd0, arrival_need} : leaf_free >= {3'd0, held_need};
+
+  // a ray with items to put takes one queue entry, and a span's first ray a pair register if a ray may put two
+  assign credit = (need == 2'd0 || leaf_free != 5'd0) && !(head_first && need == 2'd2 && pair_free == 2'd0);
 
   // Leave one idle lane cycle after a span's last ray, so that the next span's reservation
   // is in place before its first decision.
@@ -296,20 +299,14 @@ module span_issue
   // Raise node_ready only when a node that the top sends now can start on arrival. The top's
   // arbiter and response path put the record on bcast_ six cycles after node_ready at the
   // earliest, so up to seven rays ahead of the next span's first ray may still enter the lane.
-  // The first ray must be read or waiting in the reader's word buffer, and the leaf queue must
-  // have room for the hits of the rays ahead of it and of the first ray.
+  // The first ray must be read or waiting in the reader's word buffer, the leaf queue must have
+  // an entry for each ray ahead of it and for the first ray, and a pair register must be free.
   localparam int TAIL_LIMIT = 7;
 
-  always_comb begin
-    case (need)
-      2'd0: tail_need = 5'd0;
-      2'd1: tail_need = {1'b0, handover_tail};
-      default: tail_need = {handover_tail, 1'b0};
-    endcase
-  end
+  assign tail_need = need == 2'd0 ? 4'd0 : handover_tail;
 
   assign ready_next = outstanding && !capture && !refs_pending && handover_found && handover_tail <= 4'(TAIL_LIMIT)
-                      && {1'b0, leaf_free} >= {1'b0, tail_need} + 6'd2;
+                      && {1'b0, leaf_free} >= {1'b0, tail_need} + 5'd1 && pair_free != 2'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
