@@ -199,6 +199,9 @@ def hex_lines(values, digits):
     return "".join("%0*x\n" % (digits, value) for value in values)
 
 
+SPAN_CASES = {"empty": 0, "shallow": 1, "deep": 2}
+
+
 def end_item(count):
     return leaf_item(KIND_END, count, 0)
 
@@ -238,6 +241,13 @@ def case_files(result):
         order.extend(batch.items)
         order.append(end_item(batch.count))
     files["order.hex"] = header(name) + hex_lines(order, 16)
+
+    spans = []
+    for number, batch in enumerate(result.batches):
+        for record in batch.records:
+            spans.append((number << 48) | (SPAN_CASES[record.case] << 44)
+                         | (record.span.count << 32) | record.span.node)
+    files["spans.hex"] = header(name) + hex_lines(spans, 16)
 
     if case.updates:
         updates = [value | (case.rays[index].tag << 47) for index, value in case.updates]

@@ -425,6 +425,67 @@ def span_spacing():
         "spacing of the node responses gives each span's lane time."))
 
 
+# span_counts
+
+def row_box(low, high):
+    """Box at x 10 to 11 that holds the row rays low .. high."""
+    return box32([10.0, low - 0.5, -100.0], [11.0, high + 0.5, 100.0])
+
+
+def row_rays(count, tags):
+    # ray i starts at (0, i, 0) and runs along +x
+    rays = []
+    for index, tag in zip(range(count), tags):
+        origin = [fp32_bits(value) for value in (0.0, float(index), 0.0)]
+        direction = [fp32_bits(value) for value in (1.0, 0.0, 0.0)]
+        rays.append(Ray(origin, direction, fp32_bits(0.0), fp32_bits(float("inf")), tag))
+    return rays
+
+
+def span_counts():
+    rng = random.Random(91)
+    refs = iter(references(92, 32))
+    build = TreeBuilder()
+    inf = float("inf")
+    empty = box32([inf] * 3, [-inf] * 3)
+
+    # Draw each node's run of rays level by level. Node k in breadth-first order gets a count of
+    # k modulo 8, so that every residue appears at each of levels 1 to 3 taken together and twice
+    # at level 4.
+    bounds = [(200, 255), (140, 199), (88, 139), (32, 87)]
+    runs = [[(0, 255)]]
+    number = 0
+    for least, most in bounds:
+        runs.append([])
+        for low, high in runs[-2]:
+            for _ in range(2):
+                number += 1
+                count = rng.randrange(least + (number - least) % 8, most + 1, 8)
+                start = low + rng.randint(0, high - low + 1 - count)
+                runs[-1].append((start, start + count - 1))
+
+    # build bottom up, the lowest level with two empty leaf children
+    below = [build.node(Child(empty, True, next(refs)), Child(empty, True, next(refs)))
+             for _ in runs[-1]]
+    for depth in reversed(range(len(bounds))):
+        children = [build.internal(row_box(*run), address)
+                    for run, address in zip(runs[depth + 1], below)]
+        below = [build.node(children[index], children[index + 1])
+                 for index in range(0, len(children), 2)]
+    tree = Tree(build.nodes, below[0])
+    rays = row_rays(256, make_tags(256, 91))
+    return Case("span_counts", tree, rays, summary=(
+        "Lane time of shallow spans of many sizes. One batch of 256 rays starts at (0, i, 0) "
+        "for ray i and runs along +x. Five levels of internal nodes (31 nodes) form a full "
+        "tree, and each child box spans x 10 to 11 and holds a run of its parent's rays in y, "
+        "from 200 to 255 rays at level 1 down to 32 to 87 at level 4. Counts are drawn with a "
+        "fixed seed so that every residue modulo 8 occurs among the 14 nodes of levels 1 to 3 "
+        "and twice among the 16 of level 4. The nodes of level 4 have two leaf children with "
+        "empty boxes, so the batch sends only its end item. Every span after the root is taken "
+        "in the shallow case, and the spacing of the node responses gives each span's lane "
+        "time."))
+
+
 # numeric
 
 def fp32(value):
@@ -626,4 +687,5 @@ CASES = {
     "small": small,
     "tmax_timing": tmax_timing,
     "span_spacing": span_spacing,
+    "span_counts": span_counts,
 }

@@ -214,8 +214,30 @@ def tmax_timing_section(result):
 def span_spacing_section(result):
     text = span_log_section(result, "Span sequence")
     text += ("\nThe testbench measures each span's lane time as the spacing of its node response "
-             "from the next one, and judges the spans whose successor is taken in the shallow "
-             "case, by the kind of their children.\n")
+             "from the next one, and holds every span whose successor is taken in the shallow "
+             "case to c + 1 cycles, whatever the kind of its children.\n")
+    return text
+
+
+def span_counts_section(result):
+    tree = result.case.tree
+    followed = {"internal": collections.Counter(), "leaf": collections.Counter()}
+    for batch in result.batches:
+        for record in batch.records:
+            if record.case != "shallow":
+                continue
+            leaves = any(child.leaf for child in tree.nodes[record.span.node].children)
+            followed["leaf" if leaves else "internal"][record.span.count % 8] += 1
+    if any(len(followed[kind]) < 8 for kind in followed):
+        raise ValueError("span_counts lacks a residue of the span count modulo 8")
+    text = span_log_section(result, "Span sequence")
+    text += section("Span counts modulo 8")
+    text += ("The spans counted here are those whose successor is taken in the shallow case, "
+             "which the testbench holds to c + 1 cycles each.\n\n")
+    rows = [[residue, followed["internal"][residue], followed["leaf"][residue]]
+            for residue in range(8)]
+    rows.append(["all", sum(followed["internal"].values()), sum(followed["leaf"].values())])
+    text += table(["c mod 8", "internal children", "leaf children"], rows)
     return text
 
 
@@ -230,6 +252,7 @@ EXTRA = {
     "small": small_section,
     "tmax_timing": tmax_timing_section,
     "span_spacing": span_spacing_section,
+    "span_counts": span_counts_section,
 }
 
 

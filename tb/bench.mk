@@ -2,7 +2,7 @@
 
 BENCH := build/bench
 BENCH_RUNS := workload backpressure r1_sequence r2_deep r6_short numeric deep_order tmax csr \
-              reset_core reset_reg reset_both span_spacing
+              reset_core reset_reg reset_both span_spacing span_counts
 BENCH_PERIOD_NS := 1.25
 BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_SOURCES := rtl/rtu_pkg.sv $(filter-out rtl/rtu_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
@@ -12,7 +12,7 @@ BENCH_SOURCES := rtl/rtu_pkg.sv $(filter-out rtl/rtu_pkg.sv,$(sort $(wildcard rt
 # four-state run; the tools include gives FOUR_STATE_SIM
 BENCH_FOUR_STATE_RUN := reset_both
 
-.PHONY: bench bench-build bench-four-state bench-tmax-late bench-register-cut bench-span-goal
+.PHONY: bench bench-build bench-four-state bench-tmax-late bench-register-cut
 
 # build once, with the options that sign-off uses
 $(BENCH)/obj/rtu_tb: $(BENCH_SOURCES)
@@ -104,14 +104,3 @@ bench-register-cut: $(REGISTER_CUT_BENCH)
 	  fi; \
 	done; \
 	echo "register cut: $$failed of $(words $(BENCH_CUT_PERIODS)) periods failed"; [ $$failed -eq 0 ]
-
-# Require c + 1 lane cycles of every shallow span, leaf children included. The design takes up to
-# c + 7 behind a node with leaf children, so this run fails.
-bench-span-goal: $(BENCH)/obj/rtu_tb
-	@$(BENCH)/obj/rtu_tb +test=span_spacing +span_goal +errors=50 +period_ns=$(BENCH_PERIOD_NS) \
-	  > $(BENCH)/span_goal.log 2>&1; \
-	grep 'cycles, limit' $(BENCH)/span_goal.log | sed 's/^/  /'; \
-	if [ "$$(grep -v '^- \|^FIGURE ' $(BENCH)/span_goal.log | tail -1)" != "BENCH PASS" ]; then \
-	  echo "span goal: $$(grep -c '^BENCH FAIL span' $(BENCH)/span_goal.log) spans miss c + 1"; exit 1; \
-	fi; \
-	echo "span goal: met"

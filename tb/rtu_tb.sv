@@ -144,6 +144,8 @@ module rtu_tb;
   longint unsigned last_progress = 0;
   int latency_max_seen = 0;
   bit latency_read = 0;
+  int span_internal_extra = -1;
+  int span_leaf_extra = -1;
 
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
@@ -172,6 +174,10 @@ module rtu_tb;
     finishing = 1;
     if (latency_read)
       $display("FIGURE node_latency_max %0d", latency_max_seen);
+    if (span_internal_extra >= 0)
+      $display("FIGURE span_internal_extra %0d", span_internal_extra);
+    if (span_leaf_extra >= 0)
+      $display("FIGURE span_leaf_extra %0d", span_leaf_extra);
     if (total_errors() == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -2658,15 +2664,15 @@ module rtu_tb;
   // ---------------------------------------------------------------------------
   // Span spacing
 
-  // A shallow span of c rays holds the lane for c + 1 cycles when its node has internal
-  // children, and for at most c + 7 when both are leaves, because node_ready then waits for
-  // leaf-queue room for every ray still to enter.
+  // A shallow span of c rays holds the lane for c + 1 cycles, whatever its node's children are.
   localparam int HANDOVER_CYCLES = 1;
-  localparam int LEAF_HANDOVER_CYCLES = 7;
+  localparam int MAX_SPANS = 4096;
+  localparam int SPAN_SHALLOW = 1;
 
   bit record_responses = 0;
   longint unsigned response_edges [$];
   logic [31:0] response_nodes [$];
+  logic [63:0] case_spans [0:MAX_SPANS-1];
 
   always @(posedge clk)
     if (record_responses && core_armed && rst_n && node_rsp_valid === 1'b1 && node_rsp_ready === 1'b1) begin
@@ -2674,24 +2680,48 @@ module rtu_tb;
       response_nodes.push_back(node_rsp_data[511:480]);
     end
 
-  // Each response is taken a fixed number of edges before its span's first filter result, so the
-  // spacing of two responses is the lane time of the first span. Every span of the case holds all
-  // rays of the batch, and every span but the first and the last is followed in the shallow case.
-  task automatic test_span_spacing();
-    bit goal;
-    int spans;
-    int internal_longest;
-    int leaf_longest;
-    int failures;
-    load_case(case_name);
-    if (batch_size != FULL_BATCH || ray_count != FULL_BATCH || model_box_tests != model_spans * FULL_BATCH
-        || model_spans < 3) begin
-      fail("the span spacing run needs one batch of 256 rays in which every span holds every ray");
+  // read the model's span sequence
+  task automatic load_spans(input string name);
+    string path;
+    path = {"tests/cases/", name, "/spans.hex"};
+    if (!file_exists(path) || model_spans < 1 || model_spans > MAX_SPANS) begin
+      fail($sformatf("case %s: no spans.hex, or %0d spans where the bench takes 1 to %0d", name, model_spans,
+                     MAX_SPANS));
       finish_now();
     end
-    goal = $test$plusargs("span_goal");
-    if (goal)
-      note($sformatf("span goal: every shallow span must take exactly %0d cycles", FULL_BATCH + HANDOVER_CYCLES));
+    foreach (case_spans[i])
+      case_spans[i] = '1;
+    $readmemh(path, case_spans, 0, model_spans - 1);
+  endtask
+
+  // Each response is taken a fixed number of edges before its span's first filter result, so the
+  // spacing of two responses is the lane time of the first span. Only spans whose successor the
+  // model takes in the shallow case are judged, because the others wait for their own pushes.
+  task automatic test_span_spacing();
+    int spans;
+    int judged;
+    int failures;
+    longint box_tests;
+    load_case(case_name);
+    load_spans(case_name);
+
+    // check the span sequence against the case
+    box_tests = 0;
+    judged = 0;
+    for (int span = 0; span < model_spans; span++) begin
+      if (case_spans[span][63:48] != '0)
+        box_tests = -1;
+      else if (box_tests >= 0)
+        box_tests += longint'(case_spans[span][43:32]);
+      if (span + 1 < model_spans && case_spans[span][47:44] == 4'(SPAN_SHALLOW))
+        judged++;
+    end
+    if (ray_count > batch_size || box_tests != longint'(model_box_tests) || judged == 0) begin
+      fail($sformatf("case %s: the span spacing run needs one batch with a span followed in the shallow case, and span counts that add up to the box tests",
+                     case_name));
+      finish_now();
+    end
+
     power_on();
     program_case();
     set_enable(1);
@@ -2703,41 +2733,51 @@ module rtu_tb;
     check_registers(case_name);
 
     spans = response_edges.size();
-    if (spans != model_spans)
+    if (spans != model_spans) begin
       fail($sformatf("%0d node responses taken, the model counts %0d spans", spans, model_spans));
-    internal_longest = 0;
-    leaf_longest = 0;
+      if (spans > model_spans)
+        spans = model_spans;
+    end
     failures = 0;
-    for (int span = 0; span + 1 < spans; span++) begin
+    for (int span = 0; span < spans; span++) begin
       int node;
+      int count;
       int lane;
       bit leaves;
-      int limit;
       string kind;
       node = int'(response_nodes[span]);
+      count = int'(case_spans[span][43:32]);
+      if (node != int'(case_spans[span][31:0])) begin
+        fail($sformatf("node response %0d is for node %0d, the model's span %0d is node %0d", span + 1, node, span + 1,
+                       case_spans[span][31:0]));
+        break;
+      end
+      if (span + 1 == spans)
+        break;
       lane = int'(response_edges[span + 1] - response_edges[span]);
       leaves = node_cache.nodes[node][415] || node_cache.nodes[node][447];
       kind = leaves ? "leaf" : "internal";
-      if (span == 0) begin
-        note($sformatf("span 1 (node %0d, %s children): %0d cycles, its successor waits for its pushes", node, kind,
-                       lane));
+      if (case_spans[span][47:44] != 4'(SPAN_SHALLOW)) begin
+        note($sformatf("span %0d (node %0d, %0d rays, %s children): %0d cycles, its successor waits for its pushes",
+                       span + 1, node, count, kind, lane));
         continue;
       end
-      limit = FULL_BATCH + (leaves && !goal ? LEAF_HANDOVER_CYCLES : HANDOVER_CYCLES);
-      note($sformatf("span %0d (node %0d, %s children): %0d cycles, limit %0d", span + 1, node, kind, lane, limit));
-      if (leaves && lane > leaf_longest)
-        leaf_longest = lane;
-      if (!leaves && lane > internal_longest)
-        internal_longest = lane;
-      if (lane > limit || lane < FULL_BATCH + HANDOVER_CYCLES || (!leaves && lane != limit)) begin
-        fail($sformatf("span %0d (node %0d, %s children) held the lane for %0d cycles, %s %0d", span + 1, node, kind,
-                       lane, leaves && !goal ? "at most" : "exactly", limit));
+
+      // judge a followed span
+      note($sformatf("span %0d (node %0d, %0d rays, %s children): %0d cycles, limit %0d", span + 1, node, count, kind,
+                     lane, count + HANDOVER_CYCLES));
+      if (leaves && lane - count > span_leaf_extra)
+        span_leaf_extra = lane - count;
+      if (!leaves && lane - count > span_internal_extra)
+        span_internal_extra = lane - count;
+      if (lane != count + HANDOVER_CYCLES) begin
+        fail($sformatf("span %0d (node %0d, %0d rays, %s children) held the lane for %0d cycles, c + %0d, not c + %0d",
+                       span + 1, node, count, kind, lane, lane - count, HANDOVER_CYCLES));
         failures++;
       end
     end
-    $display("FIGURE span_internal_cycles %0d", internal_longest);
-    $display("FIGURE span_leaf_cycles %0d", leaf_longest);
-    note($sformatf("%0d spans of %0d rays, %0d outside their limit", spans, FULL_BATCH, failures));
+    note($sformatf("%0d spans, %0d followed in the shallow case, %0d of them off c + %0d", spans, judged, failures,
+                   HANDOVER_CYCLES));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2762,7 +2802,7 @@ module rtu_tb;
       "reset_both": test_reset_both();
       "r2_deep": test_overflow();
       "deep_order": test_deep_order();
-      "span_spacing": test_span_spacing();
+      "span_spacing", "span_counts": test_span_spacing();
       "register_cut": test_register_cut();
       default: test_directed(name);
     endcase
