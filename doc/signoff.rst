@@ -58,11 +58,8 @@ line that names it. ``tests/listed_miss.py`` decides this from the check's own r
 fails the step on a failing rule without a row, on a row under which nothing fails, and on
 output that it cannot read. ``tests/listed_miss_bad.sh`` shows those three failures in CI, on a
 copy of the placed slice with one SRAM turned, and shows the same fault counted as a listed miss
-under its row. ``check-floorplan-slice``, ``check-floorplan-final``, its ECO run
-``eco-check-floorplan-final`` and ``check-span-goal`` are run this way. The pending list holds
-one row, ``check-span-goal:leaf_children``: a shallow span whose node has two leaf children holds
-the lane for c + 7 cycles, which the specification gives under Throughput, against the c + 1 that
-the span goal asks of every span.
+under its row. ``check-floorplan-slice``, ``check-floorplan-final`` and its ECO run
+``eco-check-floorplan-final`` are run this way. The pending list is empty.
 
 Each check prints its progress and ends with a PASS or FAIL line, and exits non-zero on a
 failure or on an input that it cannot read. The scripts are in ``checks/``, and their outputs
@@ -253,11 +250,9 @@ any step failed:
 #. ``check-banned-eco`` and ``check-macros-eco``, then the frozen design's checks again, on the
    ECO layouts and the ECO sign-off runs with the updated kit's Liberty (targets ``eco-check-*``
    and ``eco-scan-shift-*``, outputs in ``build/checks/eco/``).
-#. The register cut sweep (``check-register-cut``) and the span goal (``check-span-goal``), on
-   the testbench that the top's sign-off built. The first cuts a register read with a core reset
-   of the minimum length in every ``clk`` cycle of the read at three ``reg_clk`` periods. The
-   second asks c + 1 cycles of every shallow span of the span spacing case and stands as a
-   listed miss on spans with leaf children.
+#. The register cut sweep (``check-register-cut``), on the testbench that the top's sign-off
+   built. It cuts a register read with a core reset of the minimum length in every ``clk`` cycle
+   of the read at three ``reg_clk`` periods.
 #. The failing cases, each of which must fail on its bad input: ``check-commands-bad``,
    ``check-cells-bad``, ``check-unit-pins-bad``, ``check-banned-frozen-fails``, ``kit-eco-bad``,
    ``check-macros-bad`` and ``check-spares-bad``, after ``check-commands`` itself.

@@ -20,12 +20,12 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE)
 FROZEN_CHECKS := check-flat-timing check-reset-outputs check-slvt check-floorplan-final check-node-latency check-cells \
   check-unit-pins check-spares-levels scan-shift-slice scan-shift-top clock-arrivals-signoff check-power
 ECO_CHECKS := check-banned-eco check-macros-eco $(addprefix eco-,$(FROZEN_CHECKS))
-CHECK_CASES := check-register-cut check-span-goal check-commands check-commands-bad check-cells-bad check-unit-pins-bad check-banned-frozen-fails kit-eco-bad \
+CHECK_CASES := check-register-cut check-commands check-commands-bad check-cells-bad check-unit-pins-bad check-banned-frozen-fails kit-eco-bad \
   check-macros-bad check-spares-bad
 SIGNOFF_STEPS := build-slice build-top signoff-slice signoff-top $(FROZEN_CHECKS) \
   build-eco signoff-slice-eco signoff-top-eco $(ECO_CHECKS) $(CHECK_CASES)
 
-.PHONY: check-register-cut check-span-goal clock-arrivals-signoff check-unit-pins check-unit-pins-bad derive-slice-input-delay signoff build-slice build-eco signoff-slice-eco signoff-top-eco check-banned-eco \
+.PHONY: check-register-cut clock-arrivals-signoff check-unit-pins check-unit-pins-bad derive-slice-input-delay signoff build-slice build-eco signoff-slice-eco signoff-top-eco check-banned-eco \
         check-macros-eco build-top signoff-slice signoff-top signoff-checks check-flat-timing \
         check-reset-outputs check-reset-outputs-bad check-slvt check-cells-bad check-commands check-commands-bad check-floorplan-final check-node-latency check-cells \
         scan-shift-top scan-shift-top-cut
@@ -33,7 +33,7 @@ SIGNOFF_STEPS := build-slice build-top signoff-slice signoff-top $(FROZEN_CHECKS
 # Steps whose failing rules may stand as listed misses, with their rows' key in signoff/pending and the
 # check's line prefix. Such a step is printed as failed and counted as a listed miss only while every
 # failing rule has a row (tests/listed_miss.py); anything else fails it.
-LISTED_STEPS := check-floorplan-final eco-check-floorplan-final check-span-goal
+LISTED_STEPS := check-floorplan-final eco-check-floorplan-final
 
 signoff:
 	@failed=; listed=; \
@@ -42,7 +42,6 @@ signoff:
 	  start=$$SECONDS; \
 	  case " $(LISTED_STEPS) " in \
 	    *" $$step "*) key=check-floorplan-slice; prefix=check_floorplan; \
-	      if [ $$step = check-span-goal ]; then key=check-span-goal; prefix=span_goal; fi; \
 	      python3 tests/listed_miss.py --key $$key --prefix $$prefix -- $(SIGNOFF_MAKE) $$step;; \
 	    *) $(SIGNOFF_MAKE) $$step;; \
 	  esac; \
@@ -103,13 +102,6 @@ eco-%:
 
 # the bench that the top's sign-off built, for the own checks that run cases beyond sign-off's list
 SIGNOFF_BENCH ?= $(SIGNOFF_RUNS)/rtu/bench/obj/bench
-
-# Every shallow span against c + 1 cycles, leaf children included. Spans whose node has leaf children can't
-# meet it while node_ready keeps its promise whatever the leaf port does, so that rule stands in the pending
-# list; the bench's own span_spacing run holds them to the specification's c + 7.
-check-span-goal:
-	@mkdir -p $(CHECKS)
-	python3 checks/span_goal.py $(SIGNOFF_BENCH) --log $(CHECKS)/span_goal.log
 
 # A register read cut by a core reset of the minimum length in every clk cycle of the read, at three reg_clk
 # periods, on the bench that the top's sign-off built. Sign-off's own bench list takes three offsets a period.

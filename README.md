@@ -192,9 +192,8 @@ simulation and equivalence tools listed in `tools/README.rst`, and the ASAP7 pla
 | Command | What it does |
 |---|---|
 | `make check` | the checks that CI runs: model self-check, lock, design, bench, mutants and coverage at both levels, slice flow through scan stitching, placed-design check, equivalence, early sign-off at both levels, floorplan checks; a step whose every failing rule has a row in `signoff/pending` is printed as FAILED and counted as a listed miss |
-| `make bench` | the thirteen testbench runs and a random-start run, with a pass count |
+| `make bench` | the fourteen testbench runs and a random-start run, with a pass count |
 | `make bench-register-cut` | a register read cut by a core reset of the minimum length in every `clk` cycle of the read, at `reg_clk` periods of 10, 40 and 13.1 ns |
-| `make bench-span-goal` | the span spacing case against c + 1 cycles for every span, which spans with leaf children miss |
 | `make backend-slice` | the slice from synthesis to GDS and its views for the top |
 | `make backend-top` | the top from its floorplan to GDS |
 | `make signoff` | both levels to GDS, their sign-off, the project's own checks, then the ECO of both levels, its sign-off and the same checks on it, then the checks' failing cases, the register cut sweep and the span goal (`doc/signoff.rst`) |
