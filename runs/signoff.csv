@@ -1,38 +1,38 @@
 name,figure,value
-rtu,bench_box_tests_per_kcycle,6662
+rtu,bench_box_tests_per_kcycle,6794
 rtu,bench_node_latency_max,12
-rtu,bench_span_internal_cycles,257
-rtu,bench_span_leaf_cycles,263
-rtu,cell_area_um2,6941.19
+rtu,bench_span_internal_extra,1
+rtu,bench_span_leaf_extra,1
+rtu,cell_area_um2,7047.32
 rtu,core_area_um2,194110
 rtu,die_area_um2,196103
 rtu,excepted_endpoints,336
 rtu,exceptions,9
-rtu,hold_slack_ns,0.011598
+rtu,hold_slack_ns,0.00896
 rtu,max_delays_ns,11.25
 rtu,period_ns,1.25
-rtu,power_mw,467.731
-rtu,setup_slack_ns,0.055374
-rtu,synth_cells,33657
-rtu,timed_endpoints,43254
-rtu,wire_length_um,775167
-rtu_eco,bench_box_tests_per_kcycle,6662
+rtu,power_mw,467.894
+rtu,setup_slack_ns,0.054237
+rtu,synth_cells,33552
+rtu,timed_endpoints,43266
+rtu,wire_length_um,767665
+rtu_eco,bench_box_tests_per_kcycle,6794
 rtu_eco,bench_node_latency_max,12
-rtu_eco,bench_span_internal_cycles,257
-rtu_eco,bench_span_leaf_cycles,263
-rtu_eco,cell_area_um2,7119.01
+rtu_eco,bench_span_internal_extra,1
+rtu_eco,bench_span_leaf_extra,1
+rtu_eco,cell_area_um2,7235.16
 rtu_eco,core_area_um2,194110
 rtu_eco,die_area_um2,196103
 rtu_eco,excepted_endpoints,336
 rtu_eco,exceptions,9
-rtu_eco,hold_slack_ns,0.006231
+rtu_eco,hold_slack_ns,0.009797
 rtu_eco,max_delays_ns,11.25
 rtu_eco,period_ns,1.25
-rtu_eco,power_mw,466.902
-rtu_eco,setup_slack_ns,0.051232
-rtu_eco,synth_cells,34668
-rtu_eco,timed_endpoints,43254
-rtu_eco,wire_length_um,780291
+rtu_eco,power_mw,468.403
+rtu_eco,setup_slack_ns,0.040589
+rtu_eco,synth_cells,34630
+rtu_eco,timed_endpoints,43266
+rtu_eco,wire_length_um,777810
 rtu_eco_fix,bench_box_tests_per_kcycle,6633
 rtu_eco_fix,bench_node_latency_max,12
 rtu_eco_fix,cell_area_um2,7119.01
@@ -48,35 +48,35 @@ rtu_eco_fix,setup_slack_ns,0.040504
 rtu_eco_fix,synth_cells,34543
 rtu_eco_fix,timed_endpoints,43258
 rtu_eco_fix,wire_length_um,780673
-rtu_slice,bench_box_tests_per_kcycle,6662
+rtu_slice,bench_box_tests_per_kcycle,6794
 rtu_slice,bench_node_latency_max,12
-rtu_slice,bench_span_internal_cycles,257
-rtu_slice,bench_span_leaf_cycles,263
-rtu_slice,cell_area_um2,7545.53
+rtu_slice,bench_span_internal_extra,1
+rtu_slice,bench_span_leaf_extra,1
+rtu_slice,cell_area_um2,7570.2
 rtu_slice,core_area_um2,18887
 rtu_slice,die_area_um2,18961.2
 rtu_slice,excepted_endpoints,0
 rtu_slice,exceptions,1
-rtu_slice,hold_slack_ns,0.005109
+rtu_slice,hold_slack_ns,0.007011
 rtu_slice,period_ns,1.25
-rtu_slice,power_mw,57.3901
-rtu_slice,setup_slack_ns,0.020123
-rtu_slice,synth_cells,39714
-rtu_slice,timed_endpoints,45888
-rtu_slice,wire_length_um,356079
-rtu_slice_eco,bench_box_tests_per_kcycle,6662
+rtu_slice,power_mw,57.5597
+rtu_slice,setup_slack_ns,0.021235
+rtu_slice,synth_cells,38924
+rtu_slice,timed_endpoints,46352
+rtu_slice,wire_length_um,380861
+rtu_slice_eco,bench_box_tests_per_kcycle,6794
 rtu_slice_eco,bench_node_latency_max,12
-rtu_slice_eco,bench_span_internal_cycles,257
-rtu_slice_eco,bench_span_leaf_cycles,263
-rtu_slice_eco,cell_area_um2,7679.3
+rtu_slice_eco,bench_span_internal_extra,1
+rtu_slice_eco,bench_span_leaf_extra,1
+rtu_slice_eco,cell_area_um2,7636.8
 rtu_slice_eco,core_area_um2,18887
 rtu_slice_eco,die_area_um2,18961.2
 rtu_slice_eco,excepted_endpoints,0
 rtu_slice_eco,exceptions,1
-rtu_slice_eco,hold_slack_ns,0.005436
+rtu_slice_eco,hold_slack_ns,0.008354
 rtu_slice_eco,period_ns,1.25
-rtu_slice_eco,power_mw,57.5939
-rtu_slice_eco,setup_slack_ns,0.022419
-rtu_slice_eco,synth_cells,40442
-rtu_slice_eco,timed_endpoints,45888
-rtu_slice_eco,wire_length_um,359525
+rtu_slice_eco,power_mw,57.6102
+rtu_slice_eco,setup_slack_ns,0.01559
+rtu_slice_eco,synth_cells,39683
+rtu_slice_eco,timed_endpoints,46352
+rtu_slice_eco,wire_length_um,382051
