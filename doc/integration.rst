@@ -578,7 +578,7 @@ top to the slices. Chain c of slice s is chain 26 + 32 s + c. No chain mixes clo
 holds at most 350 flops, as the specification requires. ``scan_en`` drives the test enable of
 every clock gate as well, so gated flops shift.
 
-.. list-table:: Chains, from the chain records of the layouts of signoff-make-8
+.. list-table:: Chains, from the chain records of the layouts of signoff-make-9
    :header-rows: 1
    :widths: 28 12 16 22 22
 
@@ -602,18 +602,18 @@ every clock gate as well, so gated flops shift.
      - 131
      - 1
      - 131
-   * - c = 0 to 7 of each slice
+   * - c = 0 to 27 of each slice
      - ``clk``
-     - 343
-     - 1
-     - 8 x 2,744
-   * - c = 8 to 31 of each slice
-     - ``clk``
-     - 342
+     - 346
      - 0
-     - 8 x 8,208
+     - 8 x 9,688
+   * - c = 28 to 31 of each slice
+     - ``clk``
+     - 345
+     - 1
+     - 8 x 1,380
 
-That makes 96,050 scan flops, and a full load takes 343 shift cycles (3.43 us at 10 ns). Each
+That makes 96,978 scan flops, and a full load takes 346 shift cycles (3.46 us at 10 ns). Each
 link of a chain is taken from the inverted output of the flop ahead, so the flops at odd
 positions, counting from 0 at ``scan_in``, hold the complement of the bit shifted in, and a chain
 of parity 1 returns its bits inverted at ``scan_out``.

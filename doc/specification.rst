@@ -1004,7 +1004,7 @@ and FF and ``make clock-arrivals`` keeps every slice within 5 ps of its partner 
 Spare flops are in no scan chain, because their scan input and scan enable are tied. A flop taken
 into use joins a chain of its own clock in the same metal change. Its scan enable goes to
 ``scan_en``, and its scan input and output are put between two neighbouring flops of the chain,
-which grows by one. The slice's chains hold at most 343 flops and the top's at most 333, so every
+which grows by one. The slice's chains hold at most 346 flops and the top's at most 333, so every
 chain has room under the limit of 350. The chain records gain the flop,
 and the scan shift simulation through every chain (``make scan-shift-slice`` and ``make
 scan-shift-top``) tests it.
@@ -1154,7 +1154,8 @@ reset. The gated banks are these:
      - one a register (3)
 
 Synthesis removes the last packing byte of each child, with its gate, because a full word takes
-its eighth index straight from the lane. Gates hold 7,490 of the slice's 10,952 flops (68%) and 4,435 of the top's 8,435 (53%), as
+its eighth index straight from the lane. Gates hold 7,588 of the slice's 11,068 flops (69%),
+counted in the synthesized netlist of signoff-make-9, and 4,435 of the top's 8,435 (53%), as
 measured by clock-gating-1.
 
 The two clocks meet only in the register crossing. The request, the acknowledge and the register
@@ -1184,8 +1185,8 @@ Every flop outside the reset synchronizers is a scan flop. A chain holds at most
 never mixes clocks, so the ``reg_clk`` flops of the top have chains of their own. The planned
 9,500 flops of a slice, 4,096 of them tags, give 28 chains. The chain count is fixed at first
 synthesis, whose 10,644 flops in a slice need 31 chains of at most 350. One chain is kept in
-reserve, so a slice has 32 chains (``SLICE_SCAN_CHAINS``), and the layout now stitches 10,952
-flops into chains of 342 or 343. The top's own 8,434 flops, 131 of them on ``reg_clk``, need 25
+reserve, so a slice has 32 chains (``SLICE_SCAN_CHAINS``), and the layout now stitches 11,068
+flops into chains of 345 or 346. The top's own 8,434 flops, 131 of them on ``reg_clk``, need 25
 chains, and the top declares 26 (``TOP_SCAN_CHAINS``). The scan ports of the top are the chains
 of the top and of the eight slices, side by side, 282 in all.
 
@@ -1326,8 +1327,8 @@ plan (section Corrected plan) gives 451,500, and the README gives the placed cel
 layouts. Clock gating removes most enable muxes (clock-gating-1), the hold repair pads to its
 margin and no further (repair-margins-1), and the slice's minimum input delays are derived from the
 top's launch (section Added cells and their checks). Taps, end caps and fillers are counted apart.
-The tables below come from the build at commit d049336, with 43,208 routed cells a slice and 47,001
-in the top. You can make the tables again with ``make cell-tables``, which reads the stage files
+The tables below come from the layouts of signoff-make-9, built at commit 0165510, with 43,591
+routed cells a slice and 51,386 in the top. You can make the tables again with ``make cell-tables``, which reads the stage files
 named in them. Set ``CELL_TABLES_BUILD`` to read a copy of those files instead of ``build``.
 
 By unit
@@ -1337,7 +1338,7 @@ Each unit instantiated in ``rtu_slice`` and ``rtu`` is synthesized alone with th
 synthesis settings, its instance's parameters and its level's clock, and its ports get half the
 period (``make unit-cells``). The plan gives no figure for a unit, so each unit's plan share is the
 level's plan in proportion to the unit's registers in the level netlist. Both levels are well over
-their plans as a whole (1.53 and 2.24 times), so many units exceed 1.5 times their share. The
+their plans as a whole (1.50 and 2.24 times), so many units exceed 1.5 times their share. The
 units above 1.5 times their share are these:
 
 .. list-table::
@@ -1348,24 +1349,24 @@ units above 1.5 times their share are these:
      - Cells / plan
      - Reason
    * - ``box_lane``
-     - 4.30
+     - 4.35
      - Interval operands (design review R10, Number formats, section Box test). Each axis takes
        nextup of the origin and of the magnitude, and each of the twelve planes has its own
        subtract and multiply with directed rounding. The plan had one operand for each.
    * - ``list_store``, ``ray_store``
-     - 100, 21
+     - 102, 21
      - No function left out. Bank arbiters and 64-bit read and write multiplexers hold almost no
        registers, which a share by registers cannot cover (477 and 537 cells).
    * - ``allocator``
-     - 5.65
+     - 5.71
      - Child placement in two banks that are neither the span's own nor the next span's, with the
        room and depth checks (R1, R2, Traversal, section Reservation and split).
    * - ``span_retire``
-     - 2.68
+     - 2.71
      - Trims and releases in whole words at the bank's top (R1, R6, Traversal, section End of a
        span).
    * - ``list_reader``
-     - 1.63
+     - 1.67
      - No function left out. Its read-ahead of list words and ray records is multiplexing more
        than storage.
    * - ``node_convert``
@@ -1377,7 +1378,7 @@ units above 1.5 times their share are these:
      - Three reciprocals by division steps over four stages and the outward rounding of origin
        and t interval (R10, Number formats). The plan listed the reciprocals but not their cost.
    * - ``csr_registers``
-     - 2.50
+     - 2.48
      - A 32-bit counter for each event of each slice (Botein-RTU interface document, section
        Register map), the dropped response and update counters (R5), the enable bit (R12) and the
        serving flag with the synchronizer of its return, which holds the register file after a
