@@ -10,12 +10,15 @@ read_db $::env(ECO_FROZEN)/final.odb
 leave_crosstalk_uncured
 set ::clock_tree_built 1
 
-# constraints, read again once the banned cells are replaced
+# Constraints, read again once the banned cells are replaced. The kit's cells allow 320 ps of slew, and the
+# repair keeps loads under 304 ps, as power recovery does: sign-off read one driver at 320.2 ps after a
+# repair that met 320 ps on the flow's extraction.
 proc read_constraints {} {
   global design
   read_sdc constraints/$design.func.sdc
   unset_case_analysis [get_ports scan_en]
   set_propagated_clock [all_clocks]
+  set_max_transition 304 [current_design]
 }
 read_constraints
 
