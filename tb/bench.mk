@@ -91,6 +91,7 @@ BENCH_CUT_PERIODS := 10 40 13.1
 
 REGISTER_CUT_BENCH ?= $(BENCH)/obj/rtu_tb
 bench-register-cut: $(REGISTER_CUT_BENCH)
+	@mkdir -p $(BENCH)
 	@for period in $(BENCH_CUT_PERIODS); do \
 	  echo "register cut: reg_clk $$period ns"; \
 	  $(REGISTER_CUT_BENCH) +test=register_cut +cut_period_ns=$$period +timeout_us=20000 +errors=50 \
