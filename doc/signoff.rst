@@ -291,10 +291,12 @@ each of those spares to the connections that the record lists.
 Last run
 --------
 
-The last ``make signoff`` of the present RTL, from a clean checkout, is signoff-make-8 at commit
-52677bd (layouts built at e83e8e9, which differs in the testbench and records only). The slice,
-the slice ECO and the top ECO gave SIGNOFF PASS. The top failed ``record`` alone, on 336 excepted
-endpoints against a recorded 328, which is renewed since. The failed step was ``signoff-top`` and
-the listed miss ``check-span-goal``. The layouts took 46 minutes and the sign-off steps 140.
+The last ``make signoff`` of the present RTL is signoff-make-10 at commit a31fda0, in a clean
+clone whose synthesis, slice and top signoff-make-9 had built at c3ff4ae and whose ECO was built
+again at a31fda0. The slice, the top, the slice ECO and the top ECO gave SIGNOFF PASS. The failed
+steps were ``clock-arrivals-signoff`` and ``eco-clock-arrivals-signoff``, with slices up to 6.5 and
+7.0 ps from their partner top registers against the specification's 5 ps, and
+``check-register-cut``, which lacked its log folder in the clean build and passed on the same
+build once that was mended. There was no listed miss. The sign-off steps took 108 minutes.
 
 The targets that the command does not measure, and their misses, are in the README.

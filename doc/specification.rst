@@ -679,8 +679,8 @@ The workload has tile-coherent camera rays in batches of 256, a node-cache laten
 span c̄ of at least 32 rays and at most 0.1 leaf items a box test, so the port limits hold with a
 wide margin (0.2 spans and 0.64 leaf items a cycle). With K = B / c̄ and B = 256 v the condition
 becomes w̄ <= c̄ / 4 - (E + L) c̄ / B, which is 8 - 33 / v cycles at c̄ = 32. A workload of 10 box
-tests a ray may thus waste up to 4.7 cycles a span, against the 1 cycle of a long shallow span
-with internal children, so at most about one span in five can be short or deep. The workload's own statistics (rays,
+tests a ray may thus waste up to 4.7 cycles a span, against the 1 cycle of a long shallow span,
+so at most about one span in five can be short or deep. The workload's own statistics (rays,
 spans, mean span, box tests a ray, leaf items a test, stack depth) and the figure that the
 reference model's per-span cost model predicts from them are listed with the workload case in
 Test cases, section Cases. With ``LANES`` at 2 the peak doubles but D and the ports do not, and
@@ -1327,8 +1327,8 @@ plan (section Corrected plan) gives 451,500, and the README gives the placed cel
 layouts. Clock gating removes most enable muxes (clock-gating-1), the hold repair pads to its
 margin and no further (repair-margins-1), and the slice's minimum input delays are derived from the
 top's launch (section Added cells and their checks). Taps, end caps and fillers are counted apart.
-The tables below come from the layouts of signoff-make-9, built at commit 0165510, with 43,591
-routed cells a slice and 51,386 in the top. You can make the tables again with ``make cell-tables``, which reads the stage files
+The tables below come from the frozen layouts of signoff-make-9 and signoff-make-10, built at
+commit c3ff4ae, with 43,591 routed cells a slice and 51,386 in the top. You can make the tables again with ``make cell-tables``, which reads the stage files
 named in them. Set ``CELL_TABLES_BUILD`` to read a copy of those files instead of ``build``.
 
 By unit

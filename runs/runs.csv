@@ -182,3 +182,13 @@ signoff-make-8,rtu,make signoff of 52677bd (FAIL on record excepted_endpoints al
 signoff-make-8,rtu_slice_eco,make signoff of 52677bd (SIGNOFF PASS; hold +3.2 at SS and +6.1 at FF),26.6,0.0,3.2,,0,18961,,44025
 signoff-make-8,rtu_eco,make signoff of 52677bd (SIGNOFF PASS; flat +23.9 setup +6.9 hold),45.2,0.0,12.2,0,0,196103,,48925
 signoff-make-8,rtu,whole sign-off again on signoff-make-8's build with the renewed record (SIGNOFF PASS),47.2,0.0,12.8,0,0,196103,81.8,47777
+handover-2,rtu_slice,bench (reader fetches when the front word is used up; leaf queue one entry a ray with two pair registers: every shallow span c + 1),,,,,,,,
+signoff-make-9,rtu_slice,make signoff of c3ff4ae (SIGNOFF PASS),21.2,0.0,7.0,1,0,18961,62.9,43591
+signoff-make-9,rtu,make signoff of c3ff4ae (SIGNOFF PASS; clock arrivals miss 6.5 ps at SS),54.2,0.0,9.0,14,0,196103,81.8,51386
+signoff-make-9,rtu_slice_eco,make signoff of c3ff4ae (FAIL on electrical alone: one slew 320.2 ps; run stopped in the top ECO),15.6,0.0,8.4,,0,18961,,44358
+frozen-trim-2,rtu,clock trim probes on signoff-make-9's top (own changes; added buffers; column nodes): no slice set within 5 ps,,,,,,,,
+signoff-make-10,rtu_slice,make signoff of a31fda0 (SIGNOFF PASS; flat +22.0 setup +7.0 hold),21.2,0.0,7.0,1,0,18961,62.9,43591
+signoff-make-10,rtu,make signoff of a31fda0 (SIGNOFF PASS; clock arrivals miss 6.5 ps at SS),54.2,0.0,9.0,14,0,196103,81.8,51386
+signoff-make-10,rtu_slice_eco,make signoff of a31fda0 (SIGNOFF PASS; hold +10.9 at SS and +8.4 at FF),17.7,0.0,8.4,,0,18961,63.2,44358
+signoff-make-10,rtu_eco,make signoff of a31fda0 (SIGNOFF PASS; flat +22.0 setup +8.4 hold; clock arrivals miss 7.0 ps at FF),40.1,0.0,10.4,,0,196103,81.9,52527
+handoff-3,rtu,make handoff and check-unit-liberty on signoff-make-10's build (unit views within 2.71 and 2.96 ps),,,,,,,,

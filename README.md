@@ -23,139 +23,130 @@ signal pin on the north edge, which faces the top's spine.
 | 1.3 | e6e5fe0 | signoff-make-6 | SIGNOFF PASS at all four configurations, every own check passing | 196,103.3 um2 | 64.44 and 64.91 mW | 393,691 and 401,139, with 10,821 spare and spare tie cells beside each |
 | 1.4 | 0c5f844 | signoff-make-7 | SIGNOFF PASS at the four base configurations; the ECO design PASS in a second whole run on the same build, after its recorded power was corrected | 196,103.3 um2 | 64.44 and 64.91 mW (release 1.3's layouts); ECO design 64.92 mW | 393,691 and 401,139 (release 1.3's layouts); ECO design 401,149, with 10,811 spare and tie cells beside them |
 | 1.5 | 52677bd | signoff-make-8 | SIGNOFF PASS at the slice, the slice ECO and the top ECO; the top failed `record` alone (excepted endpoints) and passed whole on the same build once it was renewed | 196,103.3 um2 | 64.60 and 65.09 mW | 393,161 and 401,125, with 10,821 spare and spare tie cells beside each |
+| 1.6 | a31fda0 | signoff-make-10 | SIGNOFF PASS at all four configurations; own checks failed on the clock arrivals of the frozen design and the ECO, and on the register cut sweep, which lacked its log folder and passed on the same build once mended | 196,103.3 um2 | 65.70 and 66.19 mW | 400,114 and 407,391, with 10,821 spare and spare tie cells beside each |
 
-Releases 1.0 to 1.4 stay buildable from their commits. Release 1.1 kept release 1.0's outline
+Releases 1.0 to 1.5 stay buildable from their commits. Release 1.1 kept release 1.0's outline
 and took back clock power, cells and hold buffers at their causes. Release 1.2 took back the area
 that release 1.1 freed. Release 1.3 added spare cells at both levels for late fixes in metal only.
 Release 1.4 added `ERROR_STATUS[2]` to the ECO top in metal only, on those spares. Release 1.5
-mends two faults of the RTL, takes that bit into `rtl/`, and lays out both levels and the ECO anew
+mended the register crossing, took that bit into `rtl/`, and laid out both levels and the ECO
+anew. Release 1.6 mends the span hand-over and lays out both levels and the ECO anew, each time
 with release 1.3's floorplan, macros, pins, port budgets, clock plan and spare plan.
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 mends two faults of the RTL that were found at the unit's ports, and takes
-`ERROR_STATUS[2]` (t-max update dropped), which release 1.4 added in metal only, into `rtl/`. Both
-levels and the ECO onto the late kit update are laid out anew from this RTL with release 1.3's
-floorplan, macros, pins, port budgets, clock plan and spare plan.
+With spans issued back to back, every shallow span of c rays holds the lane for c + 1 cycles,
+whatever its count and the kinds of its node's children, as the specification gives (section
+Throughput). The node latency stays at 12 cycles, `node_ready` still promises that a record
+which the top sends from six cycles after it starts on arrival, and no leaf item is lost.
 
-- **Register crossing.** After a core reset of the minimum length, a read that the core had made
-  just before the reset could be made again. The host then saw `csr_ack` rise with `csr_req` low,
-  or its next read returned the previous register's value. The front end now holds its request
-  to the core only until it takes the core's acknowledge, and after a core reset the register
-  file serves again only once its serving flag has made a round trip through the front end,
-  instead of after a fixed 16 cycles. This holds at any `reg_clk` period longer than five `clk`
-  periods (crossing-1).
-- **Span hand-over.** A long shallow span of c rays with internal children held the lane for
-  c + 3 cycles instead of c + 1. `node_ready` now promises a start for a record from six cycles
-  after it, the top's shortest response path, and may rise while the next span's first index
-  waits in the list reader's word buffer, with lane reads going before t-max reads until that
-  record is read. Such spans now take c + 1 cycles (handover-1). A span whose node has two leaf
-  children still takes c + 7, because `node_ready` must wait for leaf-queue room for every hit
-  of the rays still to enter (see open items).
-- The comment above `ray_open` in `rtu.sv` now says that the ports follow the pipelined reset.
+- **List reader.** The reader fetches a list word also in the cycle that its front word is used
+  up, so a list that ends in a word of one or two indices no longer delays the next span's first
+  index. `node_ready` may rise on that index in the word buffer or in the word on its way there,
+  with at most one index ahead of it unread.
+- **Leaf queue.** The 16-entry leaf queue keeps one entry a ray. A ray with two leaf items writes
+  one entry marked as a pair; its second item, child 1's for every ray of the span, is held once
+  in one of two pair registers that the span takes with its first ray, and is sent in the cycle
+  after the first. `node_ready` needs an entry for each ray in the lane and still to enter, one
+  for the next span's first ray and a free pair register: 14 of the 16 entries at worst.
+
+The slice has 11,068 flops in 32 scan chains of 345 and 346 (at most 350). The testbench's
+`span_counts` case (every count modulo 8 behind internal and behind leaf children) and
+`span_spacing` case hold every shallow span that follows another to exactly c + 1 cycles; both
+fail on release 1.5's RTL (handover-2).
 
 Release 1.4's metal-only fix (`eco/fix_top.tcl`, `eco/fix_top.tsv`, `eco/fix/`, `flow/eco_fix.mk`,
 `flow/eco_fix_rtl.mk`, `signoff/rtu_eco_fix.toml`, `designs/rtu_eco_fix.json`) and its base
-identity check (`checks/base_identity.py`, `flow/base_layouts.tsv`) are no longer built: the new
-layouts have the bit in their RTL. The files, with their tools' includes `tools/eco_fix.mk` and
+identity check (`checks/base_identity.py`, `flow/base_layouts.tsv`) are not built: the layouts
+have the bit in their RTL. The files, with their tools' includes `tools/eco_fix.mk` and
 `tools/layout_command.mk` and the fix's picture `doc/images/rtu_eco_fix.png`, stay in the tree
-and run at commit ed700a8. The spare
-cells stay at both levels for later fixes in metal only.
+and run at commit ed700a8. The spare cells stay at both levels for later fixes in metal only.
 
-Release 1.5 is built by commit 52677bd. Later commits add the register cut sweep to `make signoff`
-and the span spacing case to the slice's sign-off list, renew the recorded figures, and change
-documents and records. Its clean sign-off run (signoff-make-8) built the layouts at commit e83e8e9
-in a fresh clone and ran `make signoff` after moving the clone to 52677bd, which changes the
-testbench, its cases and the recorded bench figures and leaves every layout stage as it was. The
-slice, the slice ECO and the top ECO gave SIGNOFF PASS. The top failed `record` alone, on 336
-excepted endpoints against the 328 recorded before the serving flag's crossing added eight. With
-the figure renewed on the same build, the top's configuration ran whole again there and gave
-SIGNOFF PASS. Every own check passed on the frozen design and on the ECO, the span goal stands as a
-listed miss, and `make handoff` and `make check-unit-liberty` passed on both sets. The figures
-below come from that build. Paths through the SRAMs, power and IR drop are estimates, because the
-SRAM views are typical only.
+Release 1.6 is built by commit a31fda0. Later commits make the register cut sweep's log folder
+(727fdf5) and change documents, pictures and records. Its sign-off run, signoff-make-10, ran `make signoff`
+at a31fda0 in a fresh clone whose empty build folder signoff-make-9 had filled at commit c3ff4ae:
+synthesis, the slice and the top are signoff-make-9's, and the slice ECO and the top ECO were built
+again at a31fda0, whose only change to the flow is the slice ECO's slew limit. It gave SIGNOFF PASS for the slice, the top, the slice ECO and the top ECO. Every own check passed but three: the clock arrivals of the frozen design and of the ECO (see open items) and the register cut sweep, whose logs had no folder in the clean build. With the folder made (commit 727fdf5) the sweep passed on the same build and the same bench. `make handoff` wrote both sets and
+`make check-unit-liberty` passed both on that build (handoff-3). The figures below come from that
+build. Paths through the SRAMs, power and IR drop are estimates, because the SRAM views are typical
+only.
 
-### Targets of release 1.5
+### Targets of release 1.6
 
-| Target | Release 1.4 (shipping ECO design) | Release 1.5 | Run | Met |
+| Target | Release 1.5 | Release 1.6 | Run | Met |
 |---|---|---|---|---|
-| A register read cut by a core reset of the minimum length in every `clk` cycle of the read, at `reg_clk` 10, 13.1 and 40 ns: one `csr_ack` a request, none while `csr_req` is low, each read its own register | `csr_ack` with no request and `BATCH_TIMEOUT` read as 0x10 at 40 ns; cut reads made again before the earliest edge at 10 and 13.1 ns | pass at all three periods (114, 148 and 450 steps) | crossing-1; on signoff-make-8's bench, by hand | yes |
-| Shallow span of 256 rays with internal children: c + 1 = 257 cycles | 259 | 257 | handover-1, signoff-make-8 | yes |
-| Shallow span of 256 rays with two leaf children: c + 1 = 257 cycles | 263 | 263 (the specification's c + 7) | handover-1 | no |
-| Workload throughput, at least 6,400 box tests per 1,000 cycles | 6,633 | 6,662 | signoff-make-8 | yes |
-| Node latency, at most 14 cycles | 12 | 12 | signoff-make-8 | yes |
-| SIGNOFF PASS at all four configurations from one clean `make signoff`, every own check passing, `make handoff` and `make check-unit-liberty` | four base PASS, the ECO design's in a second run | three PASS in the clean run; the top failed `record` alone and passed whole on the same build once the figure was renewed; every own check passing, the span goal a listed miss; both hand-off sets written and checked | signoff-make-8 | three yes; the top's PASS is from a second whole run on the clean build |
+| Shallow spans of 32 to 255 rays behind internal children, every count modulo 8: c + 1 cycles | c + 3 for c = 1 and c + 2 for c = 2 (mod 8), c + 1 for the rest | c + 1 for every span | handover-2, signoff-make-10 | yes |
+| Shallow spans behind leaf children, 32 to 256 rays: c + 1 cycles | c + 7 (263 for 256 rays) | c + 1 (257 for 256 rays) | handover-2, signoff-make-10 | yes |
+| The testbench's case for both, failing on release 1.5's RTL | none (the span spacing case allowed c + 7) | `span_counts` and `span_spacing`, in the sign-off lists of both levels | handover-2 | yes |
+| Node latency, at most 14 cycles | 12 | 12 | signoff-make-10 | yes |
+| Workload throughput, at least 6,400 box tests per 1,000 cycles | 6,662 | 6,794 | signoff-make-10 | yes |
+| Scan chains of at most 350 flops | 343 | 346 (slice), 333 (top) | signoff-make-10 | yes |
+| SIGNOFF PASS at all four configurations from one clean `make signoff`, every own check passing, `make handoff` and `make check-unit-liberty` | three PASS in the clean run, the top's in a second whole run | SIGNOFF PASS at all four in the clean run; own checks failed on the clock arrivals (frozen and ECO) and on the register cut sweep, which passed on the same build once its log folder was made; both hand-off sets written and checked | signoff-make-10, handoff-3 | the four PASS yes; the own checks no |
 
 ### Specification targets
 
 | Target | Specification | Frozen design | ECO |
 |---|---|---|---|
-| Core clock, setup at SS | 1.25 ns, 38 ps uncertainty, 5% OCV | slice +24.1, top +47.2, flat +23.4 ps | slice +26.6, top +45.2, flat +23.9 ps |
-| Hold | 10 ps uncertainty | slice +4.6 (SS) and +7.0 (FF), top +12.8 (FF), flat +7.1 (FF) ps | slice +3.2 (SS) and +6.1 (FF), top +12.2 (FF), flat +6.9 (FF) ps |
-| Static IR drop | 0.8% slice, 2.2% top | 0.62% and 1.51% | 0.62% and 1.51% |
-| Banned cells of the late kit update | none left after the ECO | 2,065 slice, 6,205 top | 0 and 0 |
+| Core clock, setup at SS | 1.25 ns, 38 ps uncertainty, 5% OCV | slice +21.2, top +54.2, flat +22.0 ps | slice +17.7, top +40.1, flat +22.0 ps |
+| Hold | 10 ps uncertainty | slice +11.8 (SS) and +7.0 (FF), top +9.0 (FF), flat +7.0 (FF) ps | slice +10.9 (SS) and +8.4 (FF), top +10.4 (FF), flat +8.4 (FF) ps |
+| Static IR drop | 0.8% slice, 2.2% top | 0.62% and 1.51% | 0.62% and 1.52% |
+| Banned cells of the late kit update | none left after the ECO | 2,104 slice, 8,930 top | 0 and 0 |
 | Outline, macros, pins | unchanged by the ECO | release 1.2's outline and locked pins | unchanged at both levels |
-| Slice utilization | 56% +- 2 | 56.0% of the core by the synthesized netlist | |
+| Slice utilization | 56% +- 2 | 55.7% of the core by the synthesized netlist | |
 | Die area goals | slice at most 19,750 um2, top at most 206,000 um2 | 18,961.2 and 196,103.3 um2 | the same |
 | SLVT share | at most 25% | 0% | 0% |
 | Node latency | at most 14 core cycles | 12 | 12 |
-| Throughput, workload run | at least 6,400 box tests per 1,000 cycles | 6,662 | 6,662 |
-| Placed cells | corrected plan 451,500 with 4% for the ECO (469,560) | 8 x 43,173 + 47,777 = 393,161 | 8 x 44,025 + 48,925 = 401,125 |
+| Throughput, workload run | at least 6,400 box tests per 1,000 cycles | 6,794 | 6,794 |
+| Placed cells | corrected plan 451,500 with 4% for the ECO (469,560) | 8 x 43,591 + 51,386 = 400,114 | 8 x 44,358 + 52,527 = 407,391 |
 | Spare cells | the specification's plan (section Spare cells) | 8 x 520 + 1,227 = 5,387, with 5,434 tie cells | the same cells at the same places |
-| Scan shift | chains of at most 350 flops | 282 chains, longest 343 (slice) and 333 (top), shift simulated | the same chains, shift simulated |
-| Clock arrivals | every slice within 5 ps of its partner top registers | -3.5 (SS) and +4.2 (FF) ps | -4.5 (SS) and +4.8 (FF) ps |
-| Unit views against flat timing | within 5 ps | within 3.1 ps | within 3.3 ps |
-| Power at TT, workload | | 57.41 mW a slice, 466.8 mW the unit, unit cell power 64.60 mW | 57.46 mW a slice, 467.3 mW the unit, unit cell power 65.09 mW |
+| Scan shift | chains of at most 350 flops | 282 chains, longest 346 (slice) and 333 (top), shift simulated | the same chains, shift simulated |
+| Clock arrivals | every slice within 5 ps of its partner top registers | missed: -6.5 to +6.2 ps at SS and up to +6.4 ps at FF | missed: -6.5 to +5.1 ps at SS and up to +7.0 ps at FF |
+| Unit views against flat timing | within 5 ps | within 2.7 ps | within 3.0 ps |
+| Power at TT, workload | | 57.56 mW a slice, 467.9 mW the unit, unit cell power 65.70 mW | 57.61 mW a slice, 468.4 mW the unit, unit cell power 66.19 mW |
 
 ## What is closed and what is open
 
-Closed in release 1.5:
+Closed in release 1.6:
 
-- A register access that the front end has acknowledged is never made again after a core reset,
-  at any `reg_clk` period longer than five `clk` periods. The register cut sweep fails on the RTL
-  before the mend and passes after it at 10, 13.1 and 40 ns (crossing-1).
-- A long shallow span with internal children holds the lane for c + 1 cycles, with no flop added
-  to the slice, the reader's depth, the node latency of 12 and the leaf queue's rule unchanged
-  (handover-1).
-- `ERROR_STATUS[2]` is in `rtl/`, in the frozen design and its ECO, and both are laid out from it.
-  The interface document and the specification describe one register map.
-- The interface document and the specification hold the statements that were false or missing:
-  the read-ahead across spans, the lane's pause for leaf-queue room, the scope of the throughput
-  goal, infinite inputs, the node-cache latency, the earliest edge of an access made again after
-  a core reset, queued t-max updates, the `reg_clk` range, a lower `BATCH_TIMEOUT` and rays in
-  flight. The design review holds rows U1 and U2 for the two faults.
-- The slice's, the slice ECO's and the top ECO's sign-off passed in the clean run, with every own
-  check passing on the frozen design and the ECO. `make handoff` wrote both sets and `make
-  check-unit-liberty` passed both (signoff-make-8). The slice's sign-off list now runs the span
-  spacing case too, which catches control mutant 105.
-- Local CI on a clean clone with an empty HOME passed 17 steps with no listed miss: on 52677bd in
-  24 min 45 s beside the clean run, and on 1d959af in 21 min 23 s.
+- Every shallow span that follows another holds the lane for c + 1 cycles, whatever its count
+  and the kinds of its node's children. The node latency stays at 12 cycles, `node_ready` keeps
+  its promise that a record starts on arrival, no leaf item is lost, and the slice keeps 32 scan
+  chains of at most 350 flops (handover-2). The testbench's `span_counts` and `span_spacing` cases
+  fail on release 1.5's RTL and pass on release 1.6's. The specification (section Throughput), the
+  design review (fault U2) and this README give c + 1, and the pending list is empty.
+- The interface document states that t-max updates for a batch apply until its end item leaves
+  the slice, so an update sent before you take the end item may be dropped and counted; that
+  `LANES` is 1, the only value that the RTL builds; and that chain 25 (`scan_in[25]` to
+  `scan_out[25]`) is clocked by `reg_clk`.
+- The slice, the top, the slice ECO and the top ECO gave SIGNOFF PASS in one clean `make signoff`
+  (signoff-make-10). The slice ECO now repairs slew to 304 ps, under the kit's 320 ps, because
+  sign-off read one of its drivers at 320.2 ps in signoff-make-9. `make handoff` wrote both sets
+  and `make check-unit-liberty` passed both, within 2.7 and 3.0 ps (handoff-3).
+- Local CI on a clean clone of c4eb243 with an empty HOME passed 17 steps with no listed miss in
+  18 min 34 s. That commit differs from a31fda0 only in the slice ECO's slew limit, which CI does
+  not run.
 
 Open, with their figures:
 
-- A shallow span whose node has two leaf children holds the lane for c + 7 = 263 cycles, against
-  the c + 1 that was asked. `node_ready` must wait until the leaf queue has room for a hit on each
-  leaf child of every ray still to enter, or a stalled leaf port could hold those rays out of the
-  lane after the node arrives. `check-span-goal` stands as the listed miss
-  `check-span-goal:leaf_children` (handover-1).
-- The top's SIGNOFF PASS comes from a second whole run on the clean run's build. The clean
-  run failed the top's `record` check alone, on 336 excepted endpoints against a recorded 328: the
-  serving flag's crossing adds eight endpoints to the register crossing's exceptions, and the
-  record had been renewed for the bench figures only. No second clean `make signoff` ran.
-- The slice ECO's hold is +3.2 ps at SS, from `bcast_node[84]` to the slice input register, and
-  the frozen slice's +4.6 ps at SS, from `tmax_value[11]`, both inputs whose budget the top meets.
-  Sign-off's floor is 0 after the 10 ps uncertainty; release 1.4's slices had +5.1 and +5.7 ps.
-- Slice mutants 5 and 23 survive: both lose an upper push in a stack entry's own register, which
-  no run at the ports can read back before it is overwritten (mutants-3). Slice 2 and 29 and top
-  0, 15 and 23 survive as well. Slice control mutant 110 (the hand-over gap never set) survives
-  the slice's list with the span spacing case. The new `node_ready` rule brings a node no
-  earlier than two cycles after the span ahead's last ray, so the gap flag may no longer change
-  anything at the ports; this is reasoned, not proved. Lines 265 and 266 of `span_issue.sv` (a
-  node that waits for its first ray) are not covered, for the same reason.
-- The register cut sweep joined `make signoff` after signoff-make-8's commit. It passed on that
-  run's bench, run by hand.
-- The slice's global route ends 2 tracks over on 2 gcell edges, with no edge short of tracks,
-  and detailed routing leaves no violation.
+- **Clock arrivals.** The frozen top's slices stand -6.5 to +6.2 ps from their partner top
+  registers at SS and up to +6.4 ps at FF; the top ECO's stand -6.5 to +5.1 ps at SS and up to +7.0 ps at FF. The specification asks for 5 ps, and
+  `clock-arrivals-signoff` and `eco-clock-arrivals-signoff` are failed steps of signoff-make-10.
+  Sign-off's extraction reads the west slices (columns 0 and 1) 11 to 12 ps later against their
+  partners than the east ones, where the flow's own extraction, on which the route stage balances,
+  read them within 2.5 ps. The partners of every slice lie on several columns, so the clock trim,
+  which resizes one trim buffer or tap a branch by a common move, cannot part them. Probes of a
+  trim with a branch's own changes, added buffers and the column nodes' buffers left the worst
+  slice at 5.9 ps or more (frozen-trim-2).
+- Slice mutants 2, 6, 25 and 31 and top mutants 0, 5, 15 and 23 survive, and so do slice control
+  mutants 95, 96 and 110 (signoff-make-10). They were not analysed for this release.
+- The span timing cases hold long spans alone. Spans shorter than the round trip, a leaf port that
+  stalls during a hand-over, and hits on leaf children are not in a directed timing case, and a
+  pair register that an earlier span still holds at a hand-over is reached only under leaf-port
+  stalls (handover-2).
+- The top holds 6,190 hold buffers after its clock tree stage, and the unit has 400,114 placed
+  cells against release 1.5's 393,161. The cause of the growth was not looked for.
+- The top's global route ends 14 tracks over on 14 gcell edges and the slice's 1 track over on 1
+  edge. Detailed routing leaves no violation at either level.
 - The top carries spares in 2.6% of its cells, above the 1 to 2% expected, because only about 21%
   of its row area holds cells and the distance rule sets the count by area.
 - The spine keeps release 1.1's 50.22 um. At 46.17 and 48.06 um the global route went a track over
@@ -179,9 +170,9 @@ Checks that the sign-off command reported as not applicable, with the report's r
 | slice, top, slice ECO, top ECO | faults | no [[fault]] is listed for this run |
 
 RTL freeze is declared at commit f6b5ec5. The RTL changes after it are commit 6105bd4, which gates
-the rarely loaded register banks (clock-gating-1), and the mends of release 1.5, commits 47f4528
+the rarely loaded register banks (clock-gating-1), the mends of release 1.5, commits 47f4528
 and 6faf3e0 (crossing-1, handover-1), which also take in release 1.4's `ERROR_STATUS[2]`
-(eco-fix-function-1).
+(eco-fix-function-1), and the hand-over mend of release 1.6, commit 0165510 (handover-2).
 
 ## Running it
 
@@ -196,7 +187,7 @@ simulation and equivalence tools listed in `tools/README.rst`, and the ASAP7 pla
 | `make bench-register-cut` | a register read cut by a core reset of the minimum length in every `clk` cycle of the read, at `reg_clk` periods of 10, 40 and 13.1 ns |
 | `make backend-slice` | the slice from synthesis to GDS and its views for the top |
 | `make backend-top` | the top from its floorplan to GDS |
-| `make signoff` | both levels to GDS, their sign-off, the project's own checks, then the ECO of both levels, its sign-off and the same checks on it, then the checks' failing cases, the register cut sweep and the span goal (`doc/signoff.rst`) |
+| `make signoff` | both levels to GDS, their sign-off, the project's own checks, then the ECO of both levels, its sign-off and the same checks on it, then the checks' failing cases and the register cut sweep (`doc/signoff.rst`) |
 | `make signoff-checks` | the project's own checks alone, on what the last whole runs left |
 | `make handoff` | GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, and SDC by mode, of both levels, for the frozen design in `build/handoff/frozen/` and for the ECO in `build/handoff/eco/`, as the integration notes describe (section Hand-off views) |
 | `make eco` | the late kit update (`build/kit_eco/`) and the ECO of both routed levels (`build/eco/`); the top's second round runs sign-off's parasitics check on the first round's layout |
