@@ -63,13 +63,16 @@ have the bit in their RTL. The files, with their tools' includes `tools/eco_fix.
 and run at commit ed700a8. The spare cells stay at both levels for later fixes in metal only.
 
 Release 1.6 is built by commit a31fda0. Later commits make the register cut sweep's log folder
-(727fdf5) and change documents, pictures and records. Its sign-off run, signoff-make-10, ran `make signoff`
-at a31fda0 in a fresh clone whose empty build folder signoff-make-9 had filled at commit c3ff4ae:
-synthesis, the slice and the top are signoff-make-9's, and the slice ECO and the top ECO were built
-again at a31fda0, whose only change to the flow is the slice ECO's slew limit. It gave SIGNOFF PASS for the slice, the top, the slice ECO and the top ECO. Every own check passed but three: the clock arrivals of the frozen design and of the ECO (see open items) and the register cut sweep, whose logs had no folder in the clean build. With the folder made (commit 727fdf5) the sweep passed on the same build and the same bench. `make handoff` wrote both sets and
-`make check-unit-liberty` passed both on that build (handoff-3). The figures below come from that
-build. Paths through the SRAMs, power and IR drop are estimates, because the SRAM views are typical
-only.
+(727fdf5) and change documents, pictures and records. Its sign-off run, signoff-make-10, ran `make
+signoff` at a31fda0 in a fresh clone whose empty build folder signoff-make-9 had filled at commit
+c3ff4ae: synthesis, the slice and the top are signoff-make-9's, and the slice ECO and the top ECO
+were built again at a31fda0, whose only change to the flow is the slice ECO's slew limit. It gave
+SIGNOFF PASS for the slice, the top, the slice ECO and the top ECO. Every own check passed but
+three: the clock arrivals of the frozen design and of the ECO (see open items) and the register cut
+sweep, whose logs had no folder in the clean build. With the folder made (commit 727fdf5) the sweep
+passed on the same build and the same bench. `make handoff` wrote both sets and `make
+check-unit-liberty` passed both on that build (handoff-3). The figures below come from that build.
+Paths through the SRAMs, power and IR drop are estimates, because the SRAM views are typical only.
 
 ### Targets of release 1.6
 
@@ -122,21 +125,20 @@ Closed in release 1.6:
   (signoff-make-10). The slice ECO now repairs slew to 304 ps, under the kit's 320 ps, because
   sign-off read one of its drivers at 320.2 ps in signoff-make-9. `make handoff` wrote both sets
   and `make check-unit-liberty` passed both, within 2.7 and 3.0 ps (handoff-3).
-- Local CI on a clean clone of c4eb243 with an empty HOME passed 17 steps with no listed miss in
-  18 min 34 s. That commit differs from a31fda0 only in the slice ECO's slew limit, which CI does
-  not run.
+- Local CI on a clean clone of 279e8fa with an empty HOME passed 17 steps with no listed miss in
+  19 min 25 s.
 
 Open, with their figures:
 
-- **Clock arrivals.** The frozen top's slices stand -6.5 to +6.2 ps from their partner top
-  registers at SS and up to +6.4 ps at FF; the top ECO's stand -6.5 to +5.1 ps at SS and up to +7.0 ps at FF. The specification asks for 5 ps, and
-  `clock-arrivals-signoff` and `eco-clock-arrivals-signoff` are failed steps of signoff-make-10.
-  Sign-off's extraction reads the west slices (columns 0 and 1) 11 to 12 ps later against their
-  partners than the east ones, where the flow's own extraction, on which the route stage balances,
-  read them within 2.5 ps. The partners of every slice lie on several columns, so the clock trim,
-  which resizes one trim buffer or tap a branch by a common move, cannot part them. Probes of a
-  trim with a branch's own changes, added buffers and the column nodes' buffers left the worst
-  slice at 5.9 ps or more (frozen-trim-2).
+- **Clock arrivals.** The frozen top's slices stand -6.5 to +6.2 ps from their partner top registers
+  at SS and up to +6.4 ps at FF; the top ECO's stand -6.5 to +5.1 ps at SS and up to +7.0 ps at FF.
+  The specification asks for 5 ps, and `clock-arrivals-signoff` and `eco-clock-arrivals-signoff` are
+  failed steps of signoff-make-10. Sign-off's extraction reads the west slices (columns 0 and 1) 11
+  to 12 ps later against their partners than the east ones, where the flow's own extraction, on
+  which the route stage balances, read them within 2.5 ps. The partners of every slice lie on
+  several columns, so the clock trim, which resizes one trim buffer or tap a branch by a common
+  move, cannot part them. Probes of a trim with a branch's own changes, added buffers and the column
+  nodes' buffers left the worst slice at 5.9 ps or more (frozen-trim-2).
 - Slice mutants 2, 6, 25 and 31 and top mutants 0, 5, 15 and 23 survive, and so do slice control
   mutants 95, 96 and 110 (signoff-make-10). They were not analysed for this release.
 - The span timing cases hold long spans alone. Spans shorter than the round trip, a leaf port that
