@@ -1,4 +1,11 @@
-# Top clock trim against the slices
+# Top clock trim against the slices, on sign-off's parasitics
+#
+# The route stage balances each register branch against the slices on the flow's own extraction. Sign-off's
+# extraction of the same layout reads the slices of one half of the H later against their partner top
+# registers than those of the other half, and the partners of every slice lie on several columns. This step
+# times the layout flat, with sign-off's parasitics of both levels, and resizes the trunk cells below the
+# split and each branch's trim buffers and tap until every slice stands within trim_goal of its partners at SS
+# and FF. It writes the changed masters, which the round applies to the routed database.
 
 source flow/top/settings.tcl
 source eco/eco_steps.tcl
@@ -225,8 +232,58 @@ proc report_offsets {stage result} {
   }
 }
 
-# The share of each slice's partners on each column, and a sample of each column's registers, every one up to
-# 300 and evenly spread beyond, whose mean arrival stands for the column's.
+# The trunk cells that feed some slices and not others: each column node and the buffers above it, up to the
+# last one that the columns share. Resized, they move a column's slices and its register branch together, and
+# the branch's own cells can then take its registers back. These are the only cells that can move the west
+# slices against the east ones, whose partners lie on several columns.
+proc input_driver {inst} {
+  set input [lindex [get_pins -of_objects $inst -filter "direction == input"] 0]
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+  if {$driver eq {}} {
+    return {}
+  }
+  get_cells -of_objects $driver
+}
+set ancestry [dict create]
+dict for {node column_slices} $column_nodes {
+  set line {}
+  set inst [get_cells -of_objects [get_pins $node]]
+  while {$inst ne {} && [string match BUF* [get_property $inst ref_name]]} {
+    lappend line [get_full_name $inst]
+    set inst [input_driver $inst]
+  }
+  dict set ancestry $node $line
+}
+set trunk_cells {}
+dict for {node line} $ancestry {
+  foreach name $line {
+    set shared 1
+    dict for {other other_line} $ancestry {
+      if {$name ni $other_line} {
+        set shared 0
+      }
+    }
+    if {!$shared && $name ni $trunk_cells} {
+      lappend trunk_cells $name
+    }
+  }
+}
+if {![llength $trunk_cells]} {
+  error "trim: no trunk cell that feeds some slices and not others"
+}
+puts "trim: trunk cells [join [lmap name $trunk_cells {format %s=%s $name [get_property [get_cells $name] ref_name]}]]"
+
+# The share of each slice's partners on each column, a sample of each column's registers, every one up to 100
+# and evenly spread beyond, and a sample of each slice's registers, up to 40. A sample's mean arrival stands
+# for its column's or its slice's.
+proc spread_sample {pins count} {
+  set step [expr {max(1, [llength $pins] / $count)}]
+  set kept {}
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    lappend kept [lindex $pins $index]
+  }
+  return $kept
+}
 set shares [dict create]
 foreach slice $slices {
   set name [get_full_name $slice]
@@ -238,37 +295,45 @@ foreach slice $slices {
     set node [lindex [dict get $register_column [get_full_name [get_cells -of_objects $pin]]] 0]
     dict set shares $name $node [expr {[dict get $shares $name $node] + 1.0 / $count}]
   }
+  puts "trim: $name partners [llength [dict get $partners $name]], by column\
+    [join [lmap {node share} [dict get $shares $name] {format %.2f $share}]]"
 }
 set samples [dict create]
 dict for {cell entry} $register_column {
   dict lappend samples [lindex $entry 0] [lindex $entry 1]
 }
 dict for {node pins} $samples {
-  set step [expr {max(1, [llength $pins] / 300)}]
-  set kept {}
-  for {set index 0} {$index < [llength $pins]} {incr index $step} {
-    lappend kept [lindex $pins $index]
-  }
-  dict set samples $node $kept
+  dict set samples $node [spread_sample $pins 100]
+}
+foreach slice $slices {
+  set name [get_full_name $slice]
+  dict set samples $name [spread_sample [dict get $slice_registers $name] 40]
 }
 
-# Arrivals that a trim change moves: each column's sampled registers and each slice's clock pin, at both
-# corners.
+# Arrivals that a trim change moves: the mean of each sample, columns and slices, at both corners.
 proc probe {} {
-  global samples slices scenes
+  global samples scenes
   set values [dict create]
   foreach scene [dict keys $scenes] {
-    dict for {node pins} $samples {
-      dict set values $scene $node [mean [lmap pin $pins {arrival $pin $scene}]]
-    }
-    foreach slice $slices {
-      dict set values $scene [get_full_name $slice] [arrival [get_pins [get_full_name $slice]/clk] $scene]
+    dict for {key pins} $samples {
+      dict set values $scene $key [mean [lmap pin $pins {arrival $pin $scene}]]
     }
   }
   return $values
 }
 
+proc difference {after before} {
+  set moves [dict create]
+  dict for {scene entries} $after {
+    dict for {key value} $entries {
+      dict set moves $scene $key [expr {$value - [dict get $before $scene $key]}]
+    }
+  }
+  return $moves
+}
+
 # Candidate masters: every buffer of the flavours that the trim cells use, less those that the kit update bans.
+# The trunk cells drive two slices and a branch over long wires, so they keep a drive of 8 or more.
 set banned [banned_cells]
 set flavours [lsort -unique [lmap cell $clock_trim_cells {regsub {^.*_ASAP7_75t_} $cell {}}]]
 set candidates {}
@@ -281,151 +346,352 @@ foreach flavour $flavours {
     }
   }
 }
+set trunk_candidates [lmap name $candidates {
+  if {![regexp {^BUFx(\d+)} $name -> drive] || $drive < 8} continue
+  set name
+}]
 puts "trim: [llength $candidates] candidate masters, [join $candidates]"
-set start [dict create]
+puts "trim: [llength $trunk_candidates] for the trunk cells"
+set knobs [dict create]
+foreach name $trunk_cells {
+  dict set knobs $name $trunk_candidates
+}
 dict for {node chain} $branches {
   foreach inst $chain {
-    dict set start [get_full_name $inst] [get_property $inst ref_name]
+    dict set knobs [get_full_name $inst] $candidates
   }
 }
+set start [dict create]
+foreach name [dict keys $knobs] {
+  dict set start $name [get_property [get_cells $name] ref_name]
+}
 
-# Measure the options of each branch: every candidate master on each of its trim buffers and its tap, one
-# change at a time. An option moves the column's registers, and through the column node's load the slices'
-# clock pins, at both corners.
-set result [exact_offsets]
-report_offsets before $result
-set base [probe]
-set options [dict create]
-dict for {node chain} $branches {
-  dict set options $node [list [list {} {} [dict create]]]
-  foreach inst $chain {
-    set master [get_property $inst ref_name]
-    foreach cell $candidates {
-      if {$cell eq $master} continue
-      replace_cell $inst $cell
-      set values [probe]
-      set moves [dict create]
-      dict for {scene entries} $values {
-        dict for {key value} $entries {
-          dict set moves $scene $key [expr {$value - [dict get $base $scene $key]}]
+# Predicted offsets and column arrivals of a choice: a dict of cell and option, whose measured moves add up.
+# A slice moves by its own sample's move, less its partners' moves by their share on each column.
+proc predict {choice} {
+  global now now_offsets options scenes slices shares branches
+  set offsets [dict create]
+  set columns [dict create]
+  foreach scene [dict keys $scenes] {
+    set total [dict create]
+    dict for {name index} $choice {
+      set moves [lindex [dict get $options $name] $index 1]
+      if {![dict exists $moves $scene]} continue
+      dict for {key value} [dict get $moves $scene] {
+        set sum [expr {[dict exists $total $key] ? [dict get $total $key] : 0.0}]
+        dict set total $key [expr {$sum + $value}]
+      }
+    }
+    dict for {node chain} $branches {
+      dict set columns $scene $node [expr {[dict get $now $scene $node] + \
+        ([dict exists $total $node] ? [dict get $total $node] : 0.0)}]
+    }
+    foreach slice $slices {
+      set name [get_full_name $slice]
+      set value [expr {[dict get $now_offsets $scene $name] + ([dict exists $total $name] ? [dict get $total $name] : 0.0)}]
+      dict for {node chain} $branches {
+        if {[dict exists $total $node]} {
+          set value [expr {$value - [dict get $shares $name $node] * [dict get $total $node]}]
         }
       }
-      dict lappend options $node [list $inst $cell $moves]
+      dict set offsets $scene $name $value
     }
-    replace_cell $inst $master
   }
-  puts "trim: [llength [dict get $options $node]] options measured for the branch of $node,\
-    [expr {[clock seconds] - $started}] s"
+  list $offsets $columns
 }
 
-# Move every branch by one common amount at each corner, so that the top's columns keep their balance with
-# each other, and with it the hold of the paths between them and from the ports. For each pair of moves on a
-# grid of 0.2 ps, each branch takes its option nearest that pair, and the offsets that result are predicted
-# from the options' measured moves. Of the choices that bring every slice within trim_goal of its partners,
-# the one whose branches spread least wins; where none does, the one with the smallest largest offset. The goal
-# leaves 2 ps of the 5 ps limit to the routes of the changed nets and to the repairs that follow the trim.
-set trim_goal 3.0
+# The score of offsets and column arrivals, smaller first: each slice within trim_goal of its partners at both
+# corners, then the top's columns within column_window of each other at each corner, which keeps the hold of
+# the paths between them and from the ports, then the largest offset and the column spread. Above the goal,
+# the largest offset comes first; a choice that spreads the columns beyond the window only wins when nothing
+# else comes as near, and none may spread them beyond column_limit.
+proc column_spread {columns} {
+  tcl::mathfunc::max {*}[lmap scene [dict keys $columns] {
+    set values [dict values [dict get $columns $scene]]
+    expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}
+  }]
+}
+proc score {offsets columns} {
+  global trim_goal column_window column_limit
+  set worst [largest $offsets]
+  set spread [column_spread $columns]
+  list [expr {$spread > $column_limit}] [expr {$worst > $trim_goal ? $worst : $trim_goal}] \
+    [expr {$spread > $column_window ? $spread : $column_window}] $worst $spread
+}
+
+# the columns' entries of probed values
+proc column_values {values} {
+  global branches
+  dict map {scene entries} $values {
+    dict filter $entries script {key value} {dict exists $branches $key}
+  }
+}
 proc ahead {score than} {
   foreach this $score that $than {
-    if {$this < $that - 1e-9} {
+    if {$this < $that - 0.05} {
       return 1
     }
-    if {$this > $that + 1e-9} {
+    if {$this > $that + 0.05} {
       return 0
     }
   }
   return 0
 }
-set grid_top [expr {ceil([largest $result]) + 3}]
-set best {}
-for {set slow_tenths 0} {$slow_tenths <= $grid_top * 10} {incr slow_tenths 2} {
-  for {set fast_tenths 0} {$fast_tenths <= $grid_top * 10} {incr fast_tenths 2} {
-    set target [dict create slow [expr {$slow_tenths / 10.0}] fast [expr {$fast_tenths / 10.0}]]
-    set choice [dict create]
-    dict for {node branch_options} $options {
-      set nearest {}
-      set distance 1e9
-      foreach option $branch_options {
-        set moves [lindex $option 2]
-        set gap [tcl::mathfunc::max {*}[lmap scene [dict keys $scenes] {
-          expr {abs(([dict exists $moves $scene] ? [dict get $moves $scene $node] : 0.0) - [dict get $target $scene])}
-        }]]
-        if {$gap < $distance - 1e-9} {
-          set distance $gap
-          set nearest $option
+
+# The goal leaves 3 ps of the 5 ps limit to the routes of the changed nets and to the repairs that follow the
+# trim.
+set trim_goal 2.0
+set column_window 4.0
+
+# Measure each option at the present masters, one change at a time: every candidate master on each trunk cell,
+# trim buffer and tap.
+proc measure_options {} {
+  global knobs options started
+  set base [probe]
+  set options [dict create]
+  dict for {name masters} $knobs {
+    set inst [get_cells $name]
+    set master [get_property $inst ref_name]
+    dict set options $name [list [list $master [dict create]]]
+    foreach cell $masters {
+      if {$cell eq $master} continue
+      replace_cell $inst $cell
+      dict lappend options $name [list $cell [difference [probe] $base]]
+    }
+    replace_cell $inst $master
+  }
+  puts "trim: [tcl::mathop::+ {*}[lmap {name list} $options {llength $list}]] options measured,\
+    [expr {[clock seconds] - $started}] s"
+}
+
+# Choose on the measured moves, which are taken to add up. Each option is a vector of what it moves: each
+# slice's offset at each corner, its own sample's move less its partners' moves by their share on each
+# column, and each column's arrival at each corner. A choice holds one option a cell, and its vector is the
+# sum. Annealing searches the choices of at most limit changed cells from the present masters, with a fixed
+# seed so that a run repeats. Its cost weighs the score's terms in order, and each changed cell a little.
+# Return the changed cells, trunk cells first, as cell and option index.
+proc choose {limit} {
+  global options scenes slices shares branches now now_offsets trim_goal column_window column_limit trunk_cells
+  set names [dict keys $options]
+  set vectors [dict create]
+  set base {}
+  foreach scene [dict keys $scenes] {
+    foreach slice $slices {
+      lappend base [dict get $now_offsets $scene [get_full_name $slice]]
+    }
+    foreach node [dict keys $branches] {
+      lappend base [dict get $now $scene $node]
+    }
+  }
+  foreach name $names {
+    set list {}
+    foreach option [dict get $options $name] {
+      set moves [lindex $option 1]
+      set vector {}
+      foreach scene [dict keys $scenes] {
+        foreach slice $slices {
+          set slice_name [get_full_name $slice]
+          if {![dict exists $moves $scene]} {
+            lappend vector 0.0
+            continue
+          }
+          set value [dict get $moves $scene $slice_name]
+          foreach node [dict keys $branches] {
+            set value [expr {$value - [dict get $shares $slice_name $node] * [dict get $moves $scene $node]}]
+          }
+          lappend vector $value
+        }
+        foreach node [dict keys $branches] {
+          lappend vector [expr {[dict exists $moves $scene] ? [dict get $moves $scene $node] : 0.0}]
         }
       }
-      dict set choice $node $nearest
+      lappend list $vector
     }
-
-    # predicted offsets and spread of the branches
+    dict set vectors $name $list
+  }
+  set slice_count [llength $slices]
+  set node_count [dict size $branches]
+  proc vector_cost {vector changed} [string map [list @S $slice_count @N $node_count @G $trim_goal @W $column_window     @L $column_limit] {
     set worst 0.0
     set spread 0.0
-    foreach scene [dict keys $scenes] {
-      set column_moves [lmap {node option} $choice {
-        set moves [lindex $option 2]
-        expr {[dict exists $moves $scene] ? [dict get $moves $scene $node] : 0.0}
-      }]
-      set spread [expr {max($spread, [tcl::mathfunc::max {*}$column_moves] - [tcl::mathfunc::min {*}$column_moves])}]
-      foreach slice $slices {
-        set name [get_full_name $slice]
-        set value [dict get $result $scene $name]
-        dict for {node option} $choice {
-          set moves [lindex $option 2]
-          if {![dict exists $moves $scene]} continue
-          set value [expr {$value + [dict get $moves $scene $name] - [dict get $shares $name $node] * [dict get $moves $scene $node]}]
-        }
+    foreach scene {0 1} {
+      set at [expr {$scene * (@S + @N)}]
+      foreach value [lrange $vector $at [expr {$at + @S - 1}]] {
         set worst [expr {max($worst, abs($value))}]
       }
+      set columns [lrange $vector [expr {$at + @S}] [expr {$at + @S + @N - 1}]]
+      set spread [expr {max($spread, [tcl::mathfunc::max {*}$columns] - [tcl::mathfunc::min {*}$columns])}]
     }
-    if {$worst <= $trim_goal} {
-      set score [list 0 $spread $worst]
-    } else {
-      set score [list 1 $worst $spread]
-    }
-    if {![llength $best] || [ahead $score [lindex $best 0]]} {
-      set best [list $score $choice]
-    }
-  }
-}
-lassign $best score choice
-set predicted [expr {[lindex $score 0] ? [lindex $score 1] : [lindex $score 2]}]
-set spread [expr {[lindex $score 0] ? [lindex $score 2] : [lindex $score 1]}]
-puts [format "trim: largest offset %.1f ps and branches within %.1f ps of each other predicted" $predicted $spread]
+    expr {1000.0 * max($spread - @L, 0) + 10.0 * max($worst, @G) + 3.0 * max($spread - @W, 0) + $worst       + 0.1 * $spread + 0.2 * $changed}
+  }]
 
-# Apply the chosen options and measure the result in full.
-dict for {node option} $choice {
-  lassign $option inst cell moves
-  if {$inst ne {}} {
-    replace_cell $inst $cell
+  # annealing from the present masters, three times, keeping the best choice seen
+  expr {srand(1)}
+  set state [lrepeat [llength $names] 0]
+  set vector $base
+  set best_state $state
+  set best_cost [vector_cost $vector 0]
+  foreach run {1 2 3} {
+    set state [lrepeat [llength $names] 0]
+    set vector $base
+    set changed 0
+    set cost [vector_cost $vector 0]
+    set temperature 3.0
+    set steps 60000
+    set cooling [expr {pow(0.005 / $temperature, 1.0 / $steps)}]
+    for {set step 0} {$step < $steps} {incr step} {
+      set cell [expr {int(rand() * [llength $names])}]
+      set list [dict get $vectors [lindex $names $cell]]
+      set old [lindex $state $cell]
+      set new [expr {int(rand() * [llength $list])}]
+      if {$new == $old} continue
+      set trial [lmap value $vector before [lindex $list $old] after [lindex $list $new] {
+        expr {$value - $before + $after}
+      }]
+      set trial_changed [expr {$changed + ($new != 0) - ($old != 0)}]
+      if {$trial_changed > $limit} continue
+      set trial_cost [vector_cost $trial $trial_changed]
+      if {$trial_cost <= $cost || rand() < exp(($cost - $trial_cost) / $temperature)} {
+        lset state $cell $new
+        set vector $trial
+        set changed $trial_changed
+        set cost $trial_cost
+        if {$cost < $best_cost - 1e-9} {
+          set best_cost $cost
+          set best_state $state
+        }
+      }
+      set temperature [expr {$temperature * $cooling}]
+    }
+  }
+  set steps {}
+  foreach first {1 0} {
+    foreach name $names index $best_state {
+      if {$index != 0 && ($name in $trunk_cells) == $first} {
+        lappend steps [list $name $index]
+      }
+    }
+  }
+  return $steps
+}
+
+proc apply_steps {steps} {
+  global options
+  foreach step $steps {
+    lassign $step name index
+    replace_cell [get_cells $name] [lindex [dict get $options $name] $index 0]
   }
 }
-set after [probe]
-dict for {node chain} $branches {
-  puts [format "trim: %s %s, column moved %+.1f ps at SS and %+.1f ps at FF" $node \
-    [join [lmap inst $chain {get_property $inst ref_name}]] \
-    {*}[lmap scene {slow fast} {expr {[dict get $after $scene $node] - [dict get $base $scene $node]}}]]
+
+proc masters_now {} {
+  global knobs
+  set masters [dict create]
+  foreach name [dict keys $knobs] {
+    dict set masters $name [get_property [get_cells $name] ref_name]
+  }
+  return $masters
 }
+
+proc restore {masters} {
+  dict for {name master} $masters {
+    if {[get_property [get_cells $name] ref_name] ne $master} {
+      replace_cell [get_cells $name] $master
+    }
+  }
+}
+
+# The largest clock slew at SS over the sampled registers of the top and the slices, late and rising
+proc sample_slew {} {
+  global samples
+  set largest 0.0
+  dict for {key pins} $samples {
+    foreach pin $pins {
+      with_output_to_variable text {report_slews -scenes slow -digits 3 $pin}
+      if {![regexp {\^ [-0-9.]+:([-0-9.]+)} $text -> slew]} {
+        error "trim: no slew at [get_full_name $pin]"
+      }
+      set largest [expr {max($largest, $slew)}]
+    }
+  }
+  return $largest
+}
+
+# Trim in rounds. Each round measures the options at the present masters, chooses on their predicted sum and
+# measures the choice in full. The moves do not add up exactly where several cells on one path change, since
+# a cell's slew reaches every cell below it. A choice that measures no better than the present masters is
+# chosen again with at most half as many changed cells, and the round ends the trim where not even one change
+# gains. Each round starts from what the last one measured.
 set result [exact_offsets]
-report_offsets after $result
+report_offsets before $result
+set now [probe]
+set now_offsets $result
+set slew_before [sample_slew]
+set column_limit [expr {max(2 * $column_window, [column_spread [column_values $now]])}]
+set now_score [score $result [column_values $now]]
+puts [format "trim: before, largest offset %.1f ps, columns within %.1f ps of each other, limit %.1f ps" \
+  {*}[lrange $now_score 3 4] $column_limit]
+set trim_rounds 4
+for {set round 1} {$round <= $trim_rounds} {incr round} {
+  if {[lindex $now_score 3] <= $trim_goal && [lindex $now_score 4] <= $column_window} {
+    break
+  }
+  measure_options
+  set kept [masters_now]
+  set gained 0
+  set change_limit [dict size $knobs]
+  while {$change_limit >= 1} {
+    set steps [choose $change_limit]
+    if {![llength $steps]} {
+      break
+    }
+    lassign [predict [concat {*}$steps]] predicted_offsets predicted_columns
+    set predicted [score $predicted_offsets $predicted_columns]
+    apply_steps $steps
+    set trial [exact_offsets]
+    set trial_probe [probe]
+    set trial_score [score $trial [column_values $trial_probe]]
+    puts [format "trim: round %d, %d changes, largest offset %.1f ps predicted and %.1f ps measured, columns within\
+      %.1f ps predicted and %.1f ps measured" $round [llength $steps] [lindex $predicted 3] [lindex $trial_score 3] \
+      [lindex $predicted 4] [lindex $trial_score 4]]
+    if {[ahead $trial_score $now_score]} {
+      set now $trial_probe
+      set now_offsets $trial
+      set now_score $trial_score
+      set gained 1
+      break
+    }
+    restore $kept
+    set change_limit [expr {[llength $steps] / 2}]
+  }
+  report_offsets "round $round" $now_offsets
+  if {!$gained} {
+    puts "trim: round $round gained nothing, the trim ends"
+    break
+  }
+}
+set result $now_offsets
 
-# Write the changed masters for the round that applies them to the routed database.
+# Report each column's move and the changed cells, and write the changed masters for the round that applies
+# them to the routed database.
+dict for {node chain} $branches {
+  puts [format "trim: %s column at %.1f ps at SS and %.1f ps at FF" $node \
+    [dict get $now slow $node] [dict get $now fast $node]]
+}
+report_offsets after $result
+puts [format "trim: largest clock slew at SS over the sampled registers %.1f ps before the trim and %.1f ps after it" \
+  $slew_before [sample_slew]]
 set channel [open $table w]
 set changed 0
-dict for {node chain} $branches {
-  foreach inst $chain {
-    set name [get_full_name $inst]
-    set master [get_property $inst ref_name]
-    if {$master ne [dict get $start $name]} {
-      puts $channel [list $name [dict get $start $name] $master]
-      puts "trim: $name [dict get $start $name] to $master"
-      incr changed
-    }
+dict for {name master} [masters_now] {
+  if {$master ne [dict get $start $name]} {
+    puts $channel [list $name [dict get $start $name] $master]
+    puts "trim: $name [dict get $start $name] to $master"
+    incr changed
   }
 }
 close $channel
-puts [format "trim: %d cells changed, largest offset %.1f ps against the limit of %s ps" $changed [largest $result] \
-  $limit]
+puts [format "trim: %d cells changed, largest offset %.1f ps against the limit of %s ps, columns within %.1f ps" \
+  $changed [largest $result] $limit [lindex $now_score 4]]
 if {[largest $result] > $limit} {
   puts "trim: MISS, the trim cells cannot bring every slice within $limit ps of its partners"
 }

@@ -117,8 +117,9 @@ $(ECO_FLAT_LIBERTY)/%.lib: $(KIT_ECO_LIB)/%.lib
 
 # Clock trim: the update scales the slices' clock wires more than the taps' branches, so the slices come late on
 # their partner top registers. In flat timing of the first round's layout, with both levels' sign-off
-# parasitics, the trim buffers and taps are resized until each slice stands nearest its partners at SS and FF.
-# The second round applies the new masters to the routed database.
+# parasitics, the trunk cells below the split, the trim buffers and the taps are resized until each slice
+# stands within 2 ps of its partners at SS and FF, where it can. The second round applies the new masters to
+# the routed database.
 $(ECO_TOP)/trim.sha: $(ECO_ROUND1)/signoff/parasitics/SS.spef $(ECO_SLICE)/signoff/parasitics/SS.spef FORCE
 	$(call stamp,$(ECO_ROUND1)/final.v $(ECO_ROUND1)/signoff/parasitics/SS.spef \
 	  $(ECO_ROUND1)/signoff/parasitics/FF.spef $(ECO_SLICE)/final.v $(ECO_SLICE)/signoff/parasitics/SS.spef \

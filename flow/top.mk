@@ -240,9 +240,10 @@ $(TOP_TRIM_LIBERTY)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 	@! cmp -s $< $@ || { echo "trim: no clock gate condition found in $<"; rm $@; exit 1; }
 
 # Clock trim: the route stage balances the register branches against the slices on the flow's extraction,
-# which reads the column nets into the slices' clock pins earlier than sign-off's does. In flat timing of the
-# recovered layout, with both levels' sign-off parasitics, the trim buffers and taps are resized until each
-# slice stands nearest its partner top registers at SS and FF. The round applies the new masters.
+# which reads the west slices earlier against their partner top registers than sign-off's does. In flat timing
+# of the recovered layout, with both levels' sign-off parasitics, the trunk cells below the split, the trim
+# buffers and the taps are resized until each slice stands within 2 ps of its partners at SS and FF, where it
+# can. The round applies the new masters.
 $(TOP)/trim.sha: $(TOP_RECOVERED)/signoff/parasitics/SS.spef $(SLICE)/signoff/parasitics/SS.spef FORCE
 	$(call stamp,$(TOP_RECOVERED)/final.v $(TOP_RECOVERED)/signoff/parasitics/SS.spef \
 	  $(TOP_RECOVERED)/signoff/parasitics/FF.spef $(SLICE)/final.v $(SLICE)/signoff/parasitics/SS.spef \
