@@ -202,8 +202,9 @@ each row. Flow runs are named as in their records under ``runs/``.
        The trunk and the H feed both sides alike, so the offset arises below the column nodes,
        between the slice's tree and the top tap's branch with its trim buffers.
      - high
-     - The ECO traces that branch and re-trims the buffers ahead of each tap, with outline,
-       macros and pins unchanged.
+     - The ECO traces that branch and trims it again on sign-off's parasitics, with the trunk
+       cells below the split, the trim buffers and the taps, and with outline, macros and pins
+       unchanged.
      - eco-clock-1, clock arrivals of the ECO at SS and FF
    * - Q3
      - With the 5.4 um M7 pitch, about one slice width in four leaves no M7 strap offset clear of

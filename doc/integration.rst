@@ -366,8 +366,10 @@ repeater, to the middle of the spine. There it branches along the spine in an H 
 each of the four slice columns. Each node drives the clock pins of the column's two slices and a
 tap for the top's registers and clock gates in that column. The trees below the taps are built
 of LVT buffers, and trim buffers ahead of each tap balance its branch against the slices'
-registers at SS and at FF, in steps of 1 to 3 ps. You therefore see one clock pin and one
-insertion delay, with the slices' registers and the top's clocked together at both corners.
+registers at SS and at FF, in steps of 1 to 3 ps. A last trim on sign-off's parasitics resizes
+the trunk's buffers below the split, the trim buffers and the taps, so that each slice stands
+within 5 ps of its partner top registers at both corners. You therefore see one clock pin and
+one insertion delay, with the slices' registers and the top's clocked together at both corners.
 ``reg_clk`` enters at the south edge and serves only the register front end.
 
 .. list-table:: Clocks

@@ -1094,6 +1094,17 @@ about 1.75 times slower at SS than at FF, as the slice's tree is. ``reg_clk`` en
 edge and serves only the register front end in the central channel. In shift mode both clocks
 run at 10 ns.
 
+The route stage balances on the flow's own extraction, and sign-off's extraction of the same
+layout reads the west slices later against their partner top registers than the east ones. The
+partners of every slice lie on several columns, so the taps' branches alone cannot part them.
+After power recovery the clock trim (``eco/clock_trim.tcl``) therefore times the routed top flat,
+with sign-off's parasitics of both levels. It resizes the trunk cells below the split (the buffer
+of each half of the H and each column node), the trim buffers and the taps, until each slice's
+registers stand within 2 ps of its partner top registers at SS and FF where it can, and the
+columns within 4 ps of each other. A round then applies the new masters to the routed database,
+repairs around them and routes their nets again. The specification's limit is 5 ps
+(``make clock-arrivals``).
+
 Release 1.0 hung the top's registers on two taps at the middle of the spine, balanced at SS alone.
 The H to the slice pins is mostly wire, whose delay is the same at both corners, while both trees
 are mostly cells, so the slices' registers came about 3 ps before the top's at SS and 15 ps after
@@ -1311,12 +1322,9 @@ The update also moves the slices against their partner top registers. Below each
 slice's clock runs mostly on M2 to M4, whose capacitance rises by 8%, and the tap's branch runs
 half on M5 to M7, whose capacitance rises by 5%. The slices therefore come later on their partners
 than in the frozen design, by 1.0 to 2.4 ps in eco-clock-1. Before its second round the top ECO
-trims each tap's branch again (``eco/clock_trim.tcl``). It times the first round's layout flat,
-with sign-off's parasitics of both levels, measures every permitted buffer on each trim buffer and
-tap, and picks one change a branch so that all four branches move by nearly the same amount at each
-corner. The top's columns then keep their balance with each other, and with it the hold of the
-paths between them and from the unit's ports. The second round applies the new masters to the
-routed database and repairs around them. Run eco-clock-1 gives the figures.
+runs the frozen top's clock trim (section Clocks) on the first round's layout, with sign-off's
+parasitics of both levels in the updated kit and only the buffers that the update permits. The
+second round applies the new masters to the routed database and repairs around them.
 
 
 Cell budget
