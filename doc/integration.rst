@@ -15,8 +15,8 @@ The outline, the pins, the slice placement, the power straps and the bumps below
 floorplan, pin and power grid scripts, so every layout of those scripts has them. They were read
 from the routed DEF files with ``checks/pin_table.py`` and from the feed point list that the
 power grid step writes. Every other figure names the run that measured it. Runs other than
-signoff-make-10 measured earlier layouts of the same floorplan, and the present layouts' sign-off
-figures are in signoff-make-10 and the README.
+signoff-make-11 measured earlier layouts of the same floorplan, and the present layouts' sign-off
+figures are in signoff-make-11 and the README.
 
 Outline and pins
 ----------------
@@ -637,10 +637,10 @@ Hand-off views
 
 The unit is handed over as two sets of views: the frozen design and its ECO onto the late kit
 update. ``make handoff`` writes them to ``build/handoff/frozen/`` and ``build/handoff/eco/``,
-each with the views below for both levels. On the present layouts (signoff-make-10, handoff-3) the
-unit's views carry a mean clock insertion delay of 519.9, 385.9 and 308.2 ps at SS, TT and FF, and
-529.0, 392.2 and 312.6 ps in the ECO set. The unit's SS view lies within 2.7 ps of flat timing on
-every tested path in the frozen set and within 3.0 ps in the ECO set. The tables below that name handoff-1 come
+each with the views below for both levels. On the present layouts (signoff-make-11, handoff-4) the
+unit's views carry a mean clock insertion delay of 524.9, 389.4 and 310.5 ps at SS, TT and FF, and
+533.3, 396.0 and 315.9 ps in the ECO set. The unit's SS view lies within 2.9 ps of flat timing on
+every tested path in both sets. The tables below that name handoff-1 come
 from an earlier hand-off run, on the layouts that slice-signoff-6, top-signoff-5 and their ECO
 runs judged.
 

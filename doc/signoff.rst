@@ -291,12 +291,9 @@ each of those spares to the connections that the record lists.
 Last run
 --------
 
-The last ``make signoff`` of the present RTL is signoff-make-10 at commit a31fda0, in a clean
-clone whose synthesis, slice and top signoff-make-9 had built at c3ff4ae and whose ECO was built
-again at a31fda0. The slice, the top, the slice ECO and the top ECO gave SIGNOFF PASS. The failed
-steps were ``clock-arrivals-signoff`` and ``eco-clock-arrivals-signoff``, with slices up to 6.5 and
-7.0 ps from their partner top registers against the specification's 5 ps, and
-``check-register-cut``, which lacked its log folder in the clean build and passed on the same
-build once that was mended. There was no listed miss. The sign-off steps took 108 minutes.
+The last ``make signoff`` is signoff-make-11 at commit 1373e27, in a clean clone whose build
+folder held the layouts that commit fb45823 builds. The slice, the top, the slice ECO and the top
+ECO gave SIGNOFF PASS, and all 42 steps passed, every own check and every failing case included,
+with no listed miss. The steps took 110 minutes.
 
 The targets that the command does not measure, and their misses, are in the README.

@@ -1335,8 +1335,8 @@ plan (section Corrected plan) gives 451,500, and the README gives the placed cel
 layouts. Clock gating removes most enable muxes (clock-gating-1), the hold repair pads to its
 margin and no further (repair-margins-1), and the slice's minimum input delays are derived from the
 top's launch (section Added cells and their checks). Taps, end caps and fillers are counted apart.
-The tables below come from the frozen layouts of signoff-make-9 and signoff-make-10, built at
-commit c3ff4ae, with 43,591 routed cells a slice and 51,386 in the top. You can make the tables again with ``make cell-tables``, which reads the stage files
+The tables below come from the frozen layouts of signoff-make-11, whose slice commit c3ff4ae
+built and whose top commit fb45823 trimmed, with 43,591 routed cells a slice and 51,386 in the top. You can make the tables again with ``make cell-tables``, which reads the stage files
 named in them. Set ``CELL_TABLES_BUILD`` to read a copy of those files instead of ``build``.
 
 By unit

@@ -2,9 +2,11 @@ Clock trim with the trunk cells, measured in rounds
 =================================================
 
 The top's clock trim (``eco/clock_trim.tcl``) was rewritten and run on the recovered top of
-signoff-make-10's build (commit a31fda0), with sign-off's parasitics of both levels. The first
-four runs wrote their table to a scratch file; the fourth script, with its comments, is the one
-that the flow runs, and ``make build/top/final.gds`` then ran it in the build.
+signoff-make-10's build (commit a31fda0), with sign-off's parasitics of both levels. Four runs
+wrote their table to a scratch file. The flow's script (commit fb45823) is the fourth, with its
+comments, a report of the clock slew at the sampled registers, and a mended last line, which in the
+fourth run named the round's cap on changes (23) as the limit. ``make build/top/final.gds`` then
+ran it in the build and chose the same 16 changes.
 
 Before the trim, every run read the same offsets of the slices from their partner top registers:
 

@@ -193,3 +193,8 @@ signoff-make-10,rtu_slice_eco,make signoff of a31fda0 (SIGNOFF PASS; hold +10.9 
 signoff-make-10,rtu_eco,make signoff of a31fda0 (SIGNOFF PASS; flat +22.0 setup +8.4 hold; clock arrivals miss 7.0 ps at FF),40.1,0.0,10.4,,0,196103,81.9,52527
 handoff-3,rtu,make handoff and check-unit-liberty on signoff-make-10's build (unit views within 2.71 and 2.96 ps),,,,,,,,
 frozen-trim-3,rtu,clock trim with the trunk cells in measured rounds on signoff-make-10's recovered top: 13.5 to 2.2 ps predicted and measured; routed top on sign-off parasitics SS -3.3 to +0.4 ps and FF +0.3 to +2.9 ps (PASS),,,,,,,,
+signoff-make-11,rtu_slice,make signoff of 1373e27 (SIGNOFF PASS; flat +22.0 setup +4.8 hold),21.2,0.0,7.0,1,0,18961,62.9,43591
+signoff-make-11,rtu,make signoff of 1373e27 (SIGNOFF PASS; clock arrivals -3.3 to +2.9 ps),55.3,0.0,4.7,14,0,196103,81.8,51386
+signoff-make-11,rtu_slice_eco,make signoff of 1373e27 (SIGNOFF PASS; hold +10.9 at SS and +8.4 at FF),17.7,0.0,8.4,,0,18961,63.2,44358
+signoff-make-11,rtu_eco,make signoff of 1373e27 (SIGNOFF PASS; flat +22.0 setup +8.4 hold; clock arrivals -3.5 to +2.7 ps),40.8,0.0,10.7,,0,196103,81.9,52521
+handoff-4,rtu,make handoff and check-unit-liberty on signoff-make-11's build (unit views within 2.88 and 2.92 ps),,,,,,,,

@@ -24,14 +24,17 @@ signal pin on the north edge, which faces the top's spine.
 | 1.4 | 0c5f844 | signoff-make-7 | SIGNOFF PASS at the four base configurations; the ECO design PASS in a second whole run on the same build, after its recorded power was corrected | 196,103.3 um2 | 64.44 and 64.91 mW (release 1.3's layouts); ECO design 64.92 mW | 393,691 and 401,139 (release 1.3's layouts); ECO design 401,149, with 10,811 spare and tie cells beside them |
 | 1.5 | 52677bd | signoff-make-8 | SIGNOFF PASS at the slice, the slice ECO and the top ECO; the top failed `record` alone (excepted endpoints) and passed whole on the same build once it was renewed | 196,103.3 um2 | 64.60 and 65.09 mW | 393,161 and 401,125, with 10,821 spare and spare tie cells beside each |
 | 1.6 | a31fda0 | signoff-make-10 | SIGNOFF PASS at all four configurations; own checks failed on the clock arrivals of the frozen design and the ECO, and on the register cut sweep, which lacked its log folder and passed on the same build once mended | 196,103.3 um2 | 65.70 and 66.19 mW | 400,114 and 407,391, with 10,821 spare and spare tie cells beside each |
+| 1.7 | fb45823 | signoff-make-11 | SIGNOFF PASS at all four configurations, every own check passing | 196,103.3 um2 | 65.69 and 66.18 mW | 400,114 and 407,385, with 10,821 spare and spare tie cells beside each |
 
-Releases 1.0 to 1.5 stay buildable from their commits. Release 1.1 kept release 1.0's outline
+Releases 1.0 to 1.6 stay buildable from their commits. Release 1.1 kept release 1.0's outline
 and took back clock power, cells and hold buffers at their causes. Release 1.2 took back the area
 that release 1.1 freed. Release 1.3 added spare cells at both levels for late fixes in metal only.
 Release 1.4 added `ERROR_STATUS[2]` to the ECO top in metal only, on those spares. Release 1.5
 mended the register crossing, took that bit into `rtl/`, and laid out both levels and the ECO
 anew. Release 1.6 mends the span hand-over and lays out both levels and the ECO anew, each time
-with release 1.3's floorplan, macros, pins, port budgets, clock plan and spare plan.
+with release 1.3's floorplan, macros, pins, port budgets, clock plan and spare plan. Release 1.7
+trims the top's clock on sign-off's parasitics with the trunk's buffers as well, so the top from
+its clock trim on and the top ECO are laid out anew. Its RTL, slice and slice ECO are release 1.6's.
 
 ## Release 1.6
 
@@ -62,18 +65,6 @@ have the bit in their RTL. The files, with their tools' includes `tools/eco_fix.
 `tools/layout_command.mk` and the fix's picture `doc/images/rtu_eco_fix.png`, stay in the tree
 and run at commit ed700a8. The spare cells stay at both levels for later fixes in metal only.
 
-Release 1.6 is built by commit a31fda0. Later commits make the register cut sweep's log folder
-(727fdf5) and change documents, pictures and records. Its sign-off run, signoff-make-10, ran `make
-signoff` at a31fda0 in a fresh clone whose empty build folder signoff-make-9 had filled at commit
-c3ff4ae: synthesis, the slice and the top are signoff-make-9's, and the slice ECO and the top ECO
-were built again at a31fda0, whose only change to the flow is the slice ECO's slew limit. It gave
-SIGNOFF PASS for the slice, the top, the slice ECO and the top ECO. Every own check passed but
-three: the clock arrivals of the frozen design and of the ECO (see open items) and the register cut
-sweep, whose logs had no folder in the clean build. With the folder made (commit 727fdf5) the sweep
-passed on the same build and the same bench. `make handoff` wrote both sets and `make
-check-unit-liberty` passed both on that build (handoff-3). The figures below come from that build.
-Paths through the SRAMs, power and IR drop are estimates, because the SRAM views are typical only.
-
 ### Targets of release 1.6
 
 | Target | Release 1.5 | Release 1.6 | Run | Met |
@@ -84,30 +75,73 @@ Paths through the SRAMs, power and IR drop are estimates, because the SRAM views
 | Node latency, at most 14 cycles | 12 | 12 | signoff-make-10 | yes |
 | Workload throughput, at least 6,400 box tests per 1,000 cycles | 6,662 | 6,794 | signoff-make-10 | yes |
 | Scan chains of at most 350 flops | 343 | 346 (slice), 333 (top) | signoff-make-10 | yes |
-| SIGNOFF PASS at all four configurations from one clean `make signoff`, every own check passing, `make handoff` and `make check-unit-liberty` | three PASS in the clean run, the top's in a second whole run | SIGNOFF PASS at all four in the clean run; own checks failed on the clock arrivals (frozen and ECO) and on the register cut sweep, which passed on the same build once its log folder was made; both hand-off sets written and checked | signoff-make-10, handoff-3 | the four PASS yes; the own checks no |
+
+## Release 1.7
+
+Every slice now stands within the specification's 5 ps of its partner top registers at SS and FF
+(section Clocks), in the frozen design and in the ECO. Sign-off's extraction reads the west
+slices 11 to 12 ps later against their partners than the east ones, where the flow's own
+extraction, on which the route stage balances, reads them within 2.5 ps. The partners of every
+slice lie on several columns, so the taps' branches alone cannot part them. The top's clock trim,
+which times the routed top flat on sign-off's parasitics of both levels, now also resizes the
+trunk's buffers below the split (the buffer of each half of the H and the four column nodes), and
+it trims in rounds that measure each choice in full (frozen-trim-3). The top ECO runs the same
+trim on its first round.
+
+Release 1.7 is built by commit fb45823. Its sign-off run, signoff-make-11, ran `make signoff` at
+1373e27, which adds documents only, in a clean clone whose build folder held signoff-make-10's
+synthesis, slice, slice ECO and top up to power recovery. `make build/top/final.gds` and `make eco`
+had built the trimmed top and the top ECO from them at fb45823. The run built no database again,
+and it wrote the ECO's two GDS files again from the same DEF files, whose inputs were newer in the
+clone. It gave SIGNOFF PASS for the slice, the top, the slice ECO and the top ECO, and every own
+check passed, the register cut sweep included, with no listed miss. `make handoff` wrote both sets and `make
+check-unit-liberty` passed both on that build (handoff-4). The figures below come from that build.
+Paths through the SRAMs, power and IR drop are estimates, because the SRAM views are typical only.
+
+### Targets of release 1.7
+
+| Target | Release 1.6 | Release 1.7 | Run | Met |
+|---|---|---|---|---|
+| Frozen design: every slice within 5 ps of its partner top registers at SS and FF | -6.5 to +6.2 ps at SS, up to +6.4 ps at FF | -3.3 to +0.4 ps at SS, +0.3 to +2.9 ps at FF | signoff-make-11 | yes |
+| ECO: the same | -6.5 to +5.1 ps at SS, up to +7.0 ps at FF | -3.5 to -0.9 ps at SS, +0.9 to +2.7 ps at FF | signoff-make-11 | yes |
+| One clean `make signoff`: SIGNOFF PASS at all four configurations, every own check passing with the register cut sweep, and both hand-off sets written and checked | four PASS; the clock arrivals and the register cut sweep failed | four PASS, every own check passing, no listed miss; both sets written and checked | signoff-make-11, handoff-4 | yes |
+| RTL unchanged | | release 1.6's RTL | | yes |
 
 ### Specification targets
 
 | Target | Specification | Frozen design | ECO |
 |---|---|---|---|
-| Core clock, setup at SS | 1.25 ns, 38 ps uncertainty, 5% OCV | slice +21.2, top +54.2, flat +22.0 ps | slice +17.7, top +40.1, flat +22.0 ps |
-| Hold | 10 ps uncertainty | slice +11.8 (SS) and +7.0 (FF), top +9.0 (FF), flat +7.0 (FF) ps | slice +10.9 (SS) and +8.4 (FF), top +10.4 (FF), flat +8.4 (FF) ps |
+| Core clock, setup at SS | 1.25 ns, 38 ps uncertainty, 5% OCV | slice +21.2, top +55.3, flat +22.0 ps | slice +17.7, top +40.8, flat +22.0 ps |
+| Hold | 10 ps uncertainty | slice +11.8 (SS) and +7.0 (FF), top +4.7 (FF), flat +4.8 (FF) ps | slice +10.9 (SS) and +8.4 (FF), top +10.7 (FF), flat +8.4 (FF) ps |
 | Static IR drop | 0.8% slice, 2.2% top | 0.62% and 1.51% | 0.62% and 1.52% |
-| Banned cells of the late kit update | none left after the ECO | 2,104 slice, 8,930 top | 0 and 0 |
+| Banned cells of the late kit update | none left after the ECO | 2,104 slice, 8,931 top | 0 and 0 |
 | Outline, macros, pins | unchanged by the ECO | release 1.2's outline and locked pins | unchanged at both levels |
 | Slice utilization | 56% +- 2 | 55.7% of the core by the synthesized netlist | |
 | Die area goals | slice at most 19,750 um2, top at most 206,000 um2 | 18,961.2 and 196,103.3 um2 | the same |
 | SLVT share | at most 25% | 0% | 0% |
 | Node latency | at most 14 core cycles | 12 | 12 |
 | Throughput, workload run | at least 6,400 box tests per 1,000 cycles | 6,794 | 6,794 |
-| Placed cells | corrected plan 451,500 with 4% for the ECO (469,560) | 8 x 43,591 + 51,386 = 400,114 | 8 x 44,358 + 52,527 = 407,391 |
+| Placed cells | corrected plan 451,500 with 4% for the ECO (469,560) | 8 x 43,591 + 51,386 = 400,114 | 8 x 44,358 + 52,521 = 407,385 |
 | Spare cells | the specification's plan (section Spare cells) | 8 x 520 + 1,227 = 5,387, with 5,434 tie cells | the same cells at the same places |
 | Scan shift | chains of at most 350 flops | 282 chains, longest 346 (slice) and 333 (top), shift simulated | the same chains, shift simulated |
-| Clock arrivals | every slice within 5 ps of its partner top registers | missed: -6.5 to +6.2 ps at SS and up to +6.4 ps at FF | missed: -6.5 to +5.1 ps at SS and up to +7.0 ps at FF |
-| Unit views against flat timing | within 5 ps | within 2.7 ps | within 3.0 ps |
-| Power at TT, workload | | 57.56 mW a slice, 467.9 mW the unit, unit cell power 65.70 mW | 57.61 mW a slice, 468.4 mW the unit, unit cell power 66.19 mW |
+| Clock arrivals | every slice within 5 ps of its partner top registers | -3.3 to +0.4 ps at SS, +0.3 to +2.9 ps at FF | -3.5 to -0.9 ps at SS, +0.9 to +2.7 ps at FF |
+| Unit views against flat timing | within 5 ps | within 2.9 ps | within 2.9 ps |
+| Power at TT, workload | | 57.56 mW a slice, 467.9 mW the unit, unit cell power 65.69 mW | 57.61 mW a slice, 468.4 mW the unit, unit cell power 66.18 mW |
 
 ## What is closed and what is open
+
+Closed in release 1.7:
+
+- Every slice stands within the specification's 5 ps of its partner top registers, at -3.3 to
+  +0.4 ps at SS and +0.3 to +2.9 ps at FF in the frozen design, and at -3.5 to -0.9 ps at SS and
+  +0.9 to +2.7 ps at FF in the ECO (signoff-make-11). The clock trim resizes the trunk's buffers below the split, the trim
+  buffers and the taps on sign-off's parasitics (frozen-trim-3), and `clock-arrivals-signoff` and
+  `eco-clock-arrivals-signoff` pass. The pending list is empty.
+- The slice, the top, the slice ECO and the top ECO gave SIGNOFF PASS in one clean `make signoff`
+  (signoff-make-11), and every own check passed, the register cut sweep included. `make handoff`
+  wrote both sets and `make check-unit-liberty` passed both, within 2.9 ps (handoff-4).
+- Local CI on a clean clone of 1373e27 with an empty HOME passed 17 steps with no listed miss in
+  27 min 46 s, while the sign-off run shared the machine.
 
 Closed in release 1.6:
 
@@ -116,31 +150,27 @@ Closed in release 1.6:
   its promise that a record starts on arrival, no leaf item is lost, and the slice keeps 32 scan
   chains of at most 350 flops (handover-2). The testbench's `span_counts` and `span_spacing` cases
   fail on release 1.5's RTL and pass on release 1.6's. The specification (section Throughput), the
-  design review (fault U2) and this README give c + 1, and the pending list is empty.
+  design review (fault U2) and this README give c + 1.
 - The interface document states that t-max updates for a batch apply until its end item leaves
   the slice, so an update sent before you take the end item may be dropped and counted; that
   `LANES` is 1, the only value that the RTL builds; and that chain 25 (`scan_in[25]` to
   `scan_out[25]`) is clocked by `reg_clk`.
-- The slice, the top, the slice ECO and the top ECO gave SIGNOFF PASS in one clean `make signoff`
-  (signoff-make-10). The slice ECO now repairs slew to 304 ps, under the kit's 320 ps, because
-  sign-off read one of its drivers at 320.2 ps in signoff-make-9. `make handoff` wrote both sets
-  and `make check-unit-liberty` passed both, within 2.7 and 3.0 ps (handoff-3).
-- Local CI on a clean clone of 279e8fa with an empty HOME passed 17 steps with no listed miss in
-  19 min 25 s.
+- The slice ECO repairs slew to 304 ps, under the kit's 320 ps, because sign-off read one of its
+  drivers at 320.2 ps in signoff-make-9.
 
 Open, with their figures:
 
-- **Clock arrivals.** The frozen top's slices stand -6.5 to +6.2 ps from their partner top registers
-  at SS and up to +6.4 ps at FF; the top ECO's stand -6.5 to +5.1 ps at SS and up to +7.0 ps at FF.
-  The specification asks for 5 ps, and `clock-arrivals-signoff` and `eco-clock-arrivals-signoff` are
-  failed steps of signoff-make-10. Sign-off's extraction reads the west slices (columns 0 and 1) 11
-  to 12 ps later against their partners than the east ones, where the flow's own extraction, on
-  which the route stage balances, read them within 2.5 ps. The partners of every slice lie on
-  several columns, so the clock trim, which resizes one trim buffer or tap a branch by a common
-  move, cannot part them. Probes of a trim with a branch's own changes, added buffers and the column
-  nodes' buffers left the worst slice at 5.9 ps or more (frozen-trim-2).
+- **Hold of the top at FF.** Sign-off reads +4.7 ps and flat timing +4.8 ps in the frozen design
+  (signoff-make-11), against +9.0 and +7.0 ps in release 1.6 and under the flow's floor of 5 ps
+  (specification, section Added cells and their checks). Sign-off's hold passes with its 10 ps of
+  uncertainty. The worst path runs from `scan_in[1]` to a register on column 0, whose branch the
+  trim left later than that of the port budget's reference register on column 1. The trim keeps
+  the top's columns within 5.7 ps of each other at FF, where its aim is 4 ps, and the round that
+  applies it read +7.2 ps before it routed the changed clock nets. The top ECO, trimmed again on its own first round, reads +10.7 ps in sign-off and +8.4 ps in flat timing.
+- The clock trim takes 12 minutes on the frozen top and 16 on the ECO's first round, because it
+  measures 446 options in each round.
 - Slice mutants 2, 6, 25 and 31 and top mutants 0, 5, 15 and 23 survive, and so do slice control
-  mutants 95, 96 and 110 (signoff-make-10). They were not analysed for this release.
+  mutants 95, 96 and 110 (signoff-make-11). They were not analysed.
 - The span timing cases hold long spans alone. Spans shorter than the round trip, a leaf port that
   stalls during a hand-over, and hits on leaf children are not in a directed timing case, and a
   pair register that an earlier span still holds at a hand-over is reached only under leaf-port
