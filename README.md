@@ -140,8 +140,8 @@ Closed in release 1.7:
 - The slice, the top, the slice ECO and the top ECO gave SIGNOFF PASS in one clean `make signoff`
   (signoff-make-11), and every own check passed, the register cut sweep included. `make handoff`
   wrote both sets and `make check-unit-liberty` passed both, within 2.9 ps (handoff-4).
-- Local CI on a clean clone of 1373e27 with an empty HOME passed 17 steps with no listed miss in
-  27 min 46 s, while the sign-off run shared the machine.
+- Local CI on a clean clone of 6640209 with an empty HOME passed 17 steps with no listed miss in
+  18 min 42 s.
 
 Closed in release 1.6:
 
