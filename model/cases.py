@@ -486,6 +486,25 @@ def span_counts():
         "time."))
 
 
+# leaf_share
+
+def leaf_share():
+    refs = iter(references(101, 2))
+    build = TreeBuilder()
+    every = line_box(0, 64)
+    root = build.node(Child(every, True, next(refs)), Child(every, True, next(refs)))
+    tree = build.tree(root)
+
+    # eight batches of the same 64 positions, one a slice
+    rays = line_rays(list(range(64)) * 8, make_tags(8 * 64, 101))
+    return Case("leaf_share", tree, rays, batch_size=64, summary=(
+        "Sharing of the leaf port among the slices. The root's two children are leaves whose "
+        "boxes hold all 64 line positions, so every ray of a batch gives two leaf items from "
+        "the root span alone. The positions are sent eight times with their own tags, eight "
+        "batches of 64 rays, each closed by timeout, so that every slice takes one and holds "
+        "128 leaf items behind a single node request."))
+
+
 # numeric
 
 def fp32(value):
@@ -688,4 +707,5 @@ CASES = {
     "tmax_timing": tmax_timing,
     "span_spacing": span_spacing,
     "span_counts": span_counts,
+    "leaf_share": leaf_share,
 }

@@ -241,6 +241,18 @@ def span_counts_section(result):
     return text
 
 
+def leaf_share_section(result):
+    counts = [len(batch.items) for batch in result.batches]
+    if len(counts) != 8 or any(count != 128 for count in counts):
+        raise ValueError("leaf_share needs eight batches of 128 leaf items each")
+    text = section("Leaf items")
+    text += ("Each batch is one span of 64 rays on the root, and every ray gives an item for "
+             "both children, 128 items a batch. The testbench holds the leaf port closed until "
+             "every slice has taken its batch, opens it, and from then on until the first end "
+             "item judges the share of the port that each slice gets.\n")
+    return text
+
+
 EXTRA = {
     "workload": workload_section,
     "r1_sequence": r1_section,
@@ -253,6 +265,7 @@ EXTRA = {
     "tmax_timing": tmax_timing_section,
     "span_spacing": span_spacing_section,
     "span_counts": span_counts_section,
+    "leaf_share": leaf_share_section,
 }
 
 
