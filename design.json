@@ -82,7 +82,7 @@
   "plusargs": [
    "+test=workload",
    "+test=backpressure",
-   "+test=r1_sequence,span_spacing,span_counts",
+   "+test=r1_sequence,span_spacing,span_counts,leaf_share",
    "+test=r2_deep",
    "+test=r6_short",
    "+test=numeric",

@@ -2,7 +2,7 @@
 
 BENCH := build/bench
 BENCH_RUNS := workload backpressure r1_sequence r2_deep r6_short numeric deep_order tmax csr \
-              reset_core reset_reg reset_both span_spacing span_counts
+              reset_core reset_reg reset_both span_spacing span_counts leaf_share
 BENCH_PERIOD_NS := 1.25
 BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_SOURCES := rtl/rtu_pkg.sv $(filter-out rtl/rtu_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
@@ -12,7 +12,7 @@ BENCH_SOURCES := rtl/rtu_pkg.sv $(filter-out rtl/rtu_pkg.sv,$(sort $(wildcard rt
 # four-state run; the tools include gives FOUR_STATE_SIM
 BENCH_FOUR_STATE_RUN := reset_both
 
-.PHONY: bench bench-build bench-four-state bench-tmax-late bench-register-cut
+.PHONY: bench bench-build bench-four-state bench-tmax-late bench-merge-reset bench-register-cut
 
 # build once, with the options that sign-off uses
 $(BENCH)/obj/rtu_tb: $(BENCH_SOURCES)
@@ -84,6 +84,37 @@ bench-tmax-late:
 	@grep -q '^BENCH FAIL timed cut of position' $(BENCH_TMAX_LATE)/tmax.log \
 	  || { echo "t-max late: the run failed, but not on a timed cut"; exit 1; }
 	@echo "t-max late: the timed cuts fail, as they must"
+
+# Plant a bug that inverts the reset of the round-robin pointer in stream_merge, so that the
+# pointer falls back to input 0 after every pause of the merge, and require the leaf share run to
+# fail on the share of the port. The build uses quick options (no optimisation, output split
+# for a parallel compile): it only has to tell a pass from a failure.
+BENCH_MERGE_RESET := $(BENCH)/merge_reset
+BENCH_MERGE_RESET_SOURCES := $(patsubst rtl/%,$(BENCH_MERGE_RESET)/rtl/%,$(BENCH_SOURCES))
+
+bench-merge-reset:
+	@rm -rf $(BENCH_MERGE_RESET) && mkdir -p $(BENCH_MERGE_RESET)
+	@cp -r rtl $(BENCH_MERGE_RESET)/rtl
+	@sed -i -e '/^    if (rst) begin$$/{N;s/^    if (rst) begin\n      last <= .0;$$/    if (!(rst)) begin\n      last <= '"'"'0;/}' \
+	  $(BENCH_MERGE_RESET)/rtl/stream_merge.sv
+	@test "$$(diff rtl/stream_merge.sv $(BENCH_MERGE_RESET)/rtl/stream_merge.sv | grep -c '^> *if (!(rst)) begin$$')" -eq 1 \
+	  && test "$$(diff rtl/stream_merge.sv $(BENCH_MERGE_RESET)/rtl/stream_merge.sv | grep -c '^[<>]')" -eq 2 \
+	  || { echo "merge reset: the edit of stream_merge.sv did not apply"; exit 1; }
+	@echo "merge reset: stream_merge.sv in $(BENCH_MERGE_RESET)/rtl resets its pointer while rst is low"
+	@echo "merge reset: building the bench on the copy"
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  -Wno-ZERODLY -Wno-SPECIFYIGN -Wno-INITIALDLY --x-initial unique --x-assign unique -j 8 --output-split 3000 \
+	  -CFLAGS -O0 --Mdir $(BENCH_MERGE_RESET)/obj --top-module rtu_tb -o rtu_tb $(BENCH_MERGE_RESET_SOURCES) \
+	  > $(BENCH_MERGE_RESET)/build.log 2>&1 || { tail -20 $(BENCH_MERGE_RESET)/build.log; exit 1; }
+	@echo "merge reset: run leaf_share"
+	@$(BENCH_MERGE_RESET)/obj/rtu_tb +test=leaf_share +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_MERGE_RESET)/leaf_share.log 2>&1; \
+	if [ "$$(grep -v '^- \|^FIGURE ' $(BENCH_MERGE_RESET)/leaf_share.log | tail -1)" = "BENCH PASS" ]; then \
+	  echo "merge reset: the run passed, so the bench misses a merge that starves a slice"; exit 1; \
+	fi
+	@grep '^BENCH FAIL' $(BENCH_MERGE_RESET)/leaf_share.log | head -5
+	@grep -q '^BENCH FAIL leaf port share' $(BENCH_MERGE_RESET)/leaf_share.log \
+	  || { echo "merge reset: the run failed, but not on the share of the leaf port"; exit 1; }
+	@echo "merge reset: the leaf share run fails, as it must"
 
 # Cut a register read with a core reset in every clk cycle of the read, at each reg_clk period
 # of the sweep, one simulation a period.

@@ -918,6 +918,79 @@ module rtu_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Leaf port share
+  //
+  // While all eight slices offer leaf items without a break, each column merge takes from its two
+  // slices in turn and the port merge from the four columns in turn (specification, section
+  // Units: leaf_merge), so the port serves every slice once in each eight items. The window opens
+  // with the port and closes at the first end item, before which no slice runs out of items. At
+  // the opening the merges' queues hold up to SHARE_BUFFERED items taken while the port was
+  // closed (two in the port merge and two in each column merge), which leave first. The bench
+  // sees only the port, so it allows SHARE_OTHERS items of other slices between two items of one
+  // slice and after a slice's last item before the end item that closes the window, and
+  // SHARE_BUFFERED more before a slice's first item. It prints the largest runs that it saw.
+
+  localparam int SHARE_OTHERS = 7;
+  localparam int SHARE_BUFFERED = 10;
+  localparam int SHARE_HOLD_CYCLES = 400;
+
+  bit share_open = 0;
+  int share_items = 0;
+  int share_last [8];
+  int share_count [8];
+  int share_worst = 0;
+  int share_worst_first = 0;
+  int share_misses = 0;
+
+  function automatic void share_start();
+    share_items = 0;
+    share_worst = 0;
+    share_worst_first = 0;
+    share_misses = 0;
+    for (int s = 0; s < 8; s++) begin
+      share_last[s] = -1;
+      share_count[s] = 0;
+    end
+    share_open = 1;
+  endfunction
+
+  // judge the items of other slices since the last item of a slice, or since the opening
+  function automatic void share_judge(input int slice, input string where);
+    int others;
+    int allowed;
+    others = share_items - share_last[slice] - 1;
+    allowed = share_last[slice] < 0 ? SHARE_OTHERS + SHARE_BUFFERED : SHARE_OTHERS;
+    if (share_last[slice] < 0 && others > share_worst_first)
+      share_worst_first = others;
+    if (share_last[slice] >= 0 && others > share_worst)
+      share_worst = others;
+    if (others > allowed) begin
+      share_misses++;
+      if (share_misses <= 4)
+        fail($sformatf("leaf port share: %0d items of other slices %s slice %0d, at most %0d allowed (window item %0d)",
+                       others, where, slice, allowed, share_items));
+    end
+  endfunction
+
+  function automatic void share_take(input logic [63:0] item);
+    int slice;
+    if ($isunknown(item))
+      return;
+    slice = int'(item_handle(item)[14:12]);
+    if (item_kind(item) == ITEM_END) begin
+      share_open = 0;
+      for (int s = 0; s < 8; s++)
+        if (s != slice)
+          share_judge(s, share_last[s] < 0 ? "before the first item of" : "after the last item of");
+      return;
+    end
+    share_judge(slice, share_last[slice] < 0 ? "before the first item of" : "between two items of");
+    share_last[slice] = share_items;
+    share_count[slice]++;
+    share_items++;
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Primitive tester: leaf consumer
 
   int leaf_ready_percent = 100;
@@ -934,6 +1007,8 @@ module rtu_tb;
     leaf_held <= rst_n && leaf_valid === 1'b1 && leaf_ready !== 1'b1 && core_armed;
     leaf_held_data <= leaf_data;
     leaf_ready <= $urandom_range(99) < leaf_ready_percent;
+    if (share_open && core_armed && leaf_valid === 1'b1 && leaf_ready === 1'b1)
+      share_take(leaf_data);
   end
 
   // ---------------------------------------------------------------------------
@@ -1657,6 +1732,54 @@ module rtu_tb;
       if (batch_slice[b] >= 0)
         slices |= 1 << batch_slice[b];
     if (episode_batches >= 8 && slices != 8'hFF)
+      fail($sformatf("the case's batches reached slices %08b, not all eight", slices[7:0]));
+  endtask
+
+  // Hold the leaf port closed until every slice holds a batch whose items it cannot send, then
+  // open it half of the cycles and judge the share of each slice until the first end item.
+  task automatic test_leaf_share();
+    int slices;
+    string counts;
+    load_case(case_name);
+    if (ray_count != 8 * batch_size || case_overflow_items > 0) begin
+      fail("the leaf share run needs a case of eight batches without overflow items");
+      finish_now();
+    end
+    power_on();
+    program_case();
+    set_enable(1);
+    leaf_ready_percent = 0;
+    start_episode(ray_count, '0);
+    start_source(ray_count);
+    fork
+      begin
+        while (accepted_rays < ray_count)
+          @(posedge clk);
+        repeat (SHARE_HOLD_CYCLES)
+          @(posedge clk);
+        note("leaf port opens");
+        share_start();
+        leaf_ready_percent = leaf_override >= 0 ? leaf_override : 50;
+      end
+      finish_episode(case_name, 1);
+    join
+    leaf_ready_percent = 100;
+    check_registers(case_name);
+    counts = "";
+    for (int s = 0; s < 8; s++)
+      counts = {counts, $sformatf(" %0d", share_count[s])};
+    note($sformatf("leaf port share: %0d items before the first end item, by slice%s", share_items, counts));
+    note($sformatf("leaf port share: at most %0d items of other slices before a slice's first item (%0d allowed), %0d after it (%0d allowed)",
+                   share_worst_first, SHARE_OTHERS + SHARE_BUFFERED, share_worst, SHARE_OTHERS));
+    if (share_open || share_items == 0)
+      fail("leaf port share: the window never closed on an end item");
+    share_open = 0;
+
+    slices = 0;
+    for (int b = 0; b < episode_batches; b++)
+      if (batch_slice[b] >= 0)
+        slices |= 1 << batch_slice[b];
+    if (slices != 8'hFF)
       fail($sformatf("the case's batches reached slices %08b, not all eight", slices[7:0]));
   endtask
 
@@ -2803,6 +2926,7 @@ module rtu_tb;
       "r2_deep": test_overflow();
       "deep_order": test_deep_order();
       "span_spacing", "span_counts": test_span_spacing();
+      "leaf_share": test_leaf_share();
       "register_cut": test_register_cut();
       default: test_directed(name);
     endcase

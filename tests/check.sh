@@ -42,6 +42,9 @@ step model python3 model/check.py
 step signoff-slice signoff run signoff/rtu_slice.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_rtu_slice
 step signoff-top signoff run signoff/rtu.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_rtu
 
+# the leaf share run's failure on a merge whose round-robin pointer falls back to input 0
+step merge-reset-bad make bench-merge-reset
+
 # slice flow through placement, then equivalence of its netlist with the RTL
 step flow-slice make synth stitch-slice
 step placed-slice make check-placed-slice
