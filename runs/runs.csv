@@ -198,3 +198,4 @@ signoff-make-11,rtu,make signoff of 1373e27 (SIGNOFF PASS; clock arrivals -3.3 t
 signoff-make-11,rtu_slice_eco,make signoff of 1373e27 (SIGNOFF PASS; hold +10.9 at SS and +8.4 at FF),17.7,0.0,8.4,,0,18961,63.2,44358
 signoff-make-11,rtu_eco,make signoff of 1373e27 (SIGNOFF PASS; flat +22.0 setup +8.4 hold; clock arrivals -3.5 to +2.7 ps),40.8,0.0,10.7,,0,196103,81.9,52521
 handoff-4,rtu,make handoff and check-unit-liberty on signoff-make-11's build (unit views within 2.88 and 2.92 ps),,,,,,,,
+leaf-share-1,rtu,sign-off function checks of 4e23431 (lock design bench mutants and coverage passed; leaf_share fails on the planted merge fault),,,,,,,,

@@ -128,6 +128,23 @@ Paths through the SRAMs, power and IR drop are estimates, because the SRAM views
 | Unit views against flat timing | within 5 ps | within 2.9 ps | within 2.9 ps |
 | Power at TT, workload | | 57.56 mW a slice, 467.9 mW the unit, unit cell power 65.69 mW | 57.61 mW a slice, 468.4 mW the unit, unit cell power 66.18 mW |
 
+## Testbench after release 1.7
+
+The testbench's `leaf_share` run judges how the leaf port is shared among the slices: with all
+eight offering items, each must get one item in every eight, as the interface document gives
+(section Ordering and collisions). Before it, a merge whose round-robin pointer falls back to
+input 0 after every pause, and so starves the even slice of each column, passed every run. `make
+bench-merge-reset` plants that fault in a copy of the RTL, and CI requires `leaf_share` to fail on
+it (leaf-share-1). The run is in the third entry of sign-off's bench list, which keeps twelve
+entries.
+
+The RTL and the layouts are release 1.7's, and the release's figures above come from
+signoff-make-11 at 1373e27, whose bench did not have this run. At commit 4e23431 sign-off's lock,
+design, bench, mutants and coverage checks passed at the top with it (leaf-share-1), with the same
+four top survivors. Its gate-level runs have not run: no whole sign-off has run on this bench.
+Local CI on a clean clone of 4e23431 with an empty HOME passed 18 steps with no listed miss in
+24 min 9 s, while sign-off's function checks of the top ran beside it for its first 10 minutes.
+
 ## What is closed and what is open
 
 Closed in release 1.7:
@@ -158,7 +175,16 @@ Closed in release 1.6:
 - The slice ECO repairs slew to 304 ps, under the kit's 320 ps, because sign-off read one of its
   drivers at 320.2 ps in signoff-make-9.
 
+Closed after release 1.7:
+
+- The testbench judges the share of the leaf port among the slices (`leaf_share`), and fails on a
+  merge whose round-robin pointer falls back to input 0 after every pause (leaf-share-1).
+
 Open, with their figures:
+
+- Sign-off's gate-level runs (synthesis and final netlists) have not run `leaf_share`, because no
+  whole sign-off has run since it was added. The order of the node request merges is not judged
+  by any run, and the slice's sign-off list does not run `leaf_share`.
 
 - **Hold of the top at FF.** Sign-off reads +4.7 ps and flat timing +4.8 ps in the frozen design
   (signoff-make-11), against +9.0 and +7.0 ps in release 1.6 and under the flow's floor of 5 ps
@@ -214,8 +240,9 @@ simulation and equivalence tools listed in `tools/README.rst`, and the ASAP7 pla
 
 | Command | What it does |
 |---|---|
-| `make check` | the checks that CI runs: model self-check, lock, design, bench, mutants and coverage at both levels, slice flow through scan stitching, placed-design check, equivalence, early sign-off at both levels, floorplan checks; a step whose every failing rule has a row in `signoff/pending` is printed as FAILED and counted as a listed miss |
-| `make bench` | the fourteen testbench runs and a random-start run, with a pass count |
+| `make check` | the checks that CI runs: model self-check, lock, design, bench, mutants and coverage at both levels, slice flow through scan stitching, placed-design check, equivalence, early sign-off at both levels, floorplan checks, and the leaf share run's failure on a planted merge fault; a step whose every failing rule has a row in `signoff/pending` is printed as FAILED and counted as a listed miss |
+| `make bench` | the fifteen testbench runs and a random-start run, with a pass count |
+| `make bench-merge-reset` | the bench on a copy of the RTL whose merges reset their round-robin pointer while `rst` is low; passes only when `leaf_share` fails on the share of the leaf port |
 | `make bench-register-cut` | a register read cut by a core reset of the minimum length in every `clk` cycle of the read, at `reg_clk` periods of 10, 40 and 13.1 ns |
 | `make backend-slice` | the slice from synthesis to GDS and its views for the top |
 | `make backend-top` | the top from its floorplan to GDS |
