@@ -922,7 +922,7 @@ module rtu_tb;
   //
   // While all eight slices offer leaf items without a break, each column merge takes from its two
   // slices in turn and the port merge from the four columns in turn (specification, section
-  // Units: leaf_merge), so the port serves every slice once in each eight items. The window opens
+  // Top units: leaf_merge), so the port serves every slice once in each eight items. The window opens
   // with the port and closes at the first end item, before which no slice runs out of items. At
   // the opening the merges' queues hold up to SHARE_BUFFERED items taken while the port was
   // closed (two in the port merge and two in each column merge), which leave first. The bench
