@@ -35,6 +35,18 @@ step() {
   fi
 }
 
+# The leaf share run's failure on a merge whose round-robin pointer falls back to input 0. It builds
+# a bench of its own, so it starts here, beside the model and sign-off steps, and is judged after them.
+mkdir -p build
+make --no-print-directory bench-merge-reset > build/merge_reset.log 2>&1 &
+merge_reset=$!
+merge_reset_result() {
+  wait "$merge_reset"
+  local status=$?
+  cat build/merge_reset.log
+  return "$status"
+}
+
 # reference model and cases
 step model python3 model/check.py
 
@@ -42,8 +54,8 @@ step model python3 model/check.py
 step signoff-slice signoff run signoff/rtu_slice.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_rtu_slice
 step signoff-top signoff run signoff/rtu.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_rtu
 
-# the leaf share run's failure on a merge whose round-robin pointer falls back to input 0
-step merge-reset-bad make bench-merge-reset
+# the result of the merge fault started above
+step merge-reset-bad merge_reset_result
 
 # slice flow through placement, then equivalence of its netlist with the RTL
 step flow-slice make synth stitch-slice
