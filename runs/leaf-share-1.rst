@@ -116,7 +116,8 @@ given, and ``+latency=30`` sets the node cache's latency. The failures at seed 1
 
 ``make bench-merge-reset`` repeats the faulty case: it plants the same edit in a copy of ``rtl/``,
 builds the bench with the quick options and passes only when ``leaf_share`` fails on the share of
-the leaf port. It took 2 min 17 s and passed (the run failed as above). CI runs it.
+the leaf port. It took 2 min 17 s and passed (the run failed as above). CI runs it: local CI on a
+clean clone of 9b3a4b6 with an empty HOME passed its 18 steps, this one among them, in 20 min 46 s.
 
 Sign-off's checks of the function level ran on the top at the content of commit 4e23431
 (``signoff run signoff/rtu.toml --only lock,design,bench,mutants,coverage``): lock, design, bench

@@ -142,8 +142,8 @@ The RTL and the layouts are release 1.7's, and the release's figures above come 
 signoff-make-11 at 1373e27, whose bench did not have this run. At commit 4e23431 sign-off's lock,
 design, bench, mutants and coverage checks passed at the top with it (leaf-share-1), with the same
 four top survivors. Its gate-level runs have not run: no whole sign-off has run on this bench.
-Local CI on a clean clone of 4e23431 with an empty HOME passed 18 steps with no listed miss in
-24 min 9 s, while sign-off's function checks of the top ran beside it for its first 10 minutes.
+Local CI on a clean clone of 9b3a4b6 with an empty HOME passed 18 steps with no listed miss in
+20 min 46 s, the planted merge fault among them.
 
 ## What is closed and what is open
 
