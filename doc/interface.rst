@@ -649,7 +649,7 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - Leaf items of two slices
      - The order between slices is free. Each column merges its two slices and the four columns
        share the port round robin, so no slice is starved. With all eight offering items, each
-       gets one item in every eight.
+       gets one item in every eight once the up to ten items held in the merges have left.
    * - Node requests of several slices
      - Round robin between the two slices of a column, then among the four columns. With all
        eight requesting, each gets one grant in every eight.

@@ -131,12 +131,12 @@ Paths through the SRAMs, power and IR drop are estimates, because the SRAM views
 ## Testbench after release 1.7
 
 The testbench's `leaf_share` run judges how the leaf port is shared among the slices: with all
-eight offering items, each must get one item in every eight, as the interface document gives
-(section Ordering and collisions). Before it, a merge whose round-robin pointer falls back to
-input 0 after every pause, and so starves the even slice of each column, passed every run. `make
-bench-merge-reset` plants that fault in a copy of the RTL, and CI requires `leaf_share` to fail on
-it (leaf-share-1). The run is in the third entry of sign-off's bench list, which keeps twelve
-entries.
+eight offering items, each must get one item in every eight once the up to ten items held in the
+merges have left, as the interface document gives (section Ordering and collisions). Before it, a
+merge whose round-robin pointer falls back to input 0 after every pause, and so starves the even
+slice of each column, passed every run. `make bench-merge-reset` plants that fault in a copy of
+the RTL, and CI requires `leaf_share` to fail on it (leaf-share-1). The run is in the third entry
+of sign-off's bench list, which keeps twelve entries.
 
 The RTL and the layouts are release 1.7's, and the release's figures above come from
 signoff-make-11 at 1373e27, whose bench did not have this run. At commit 4e23431 sign-off's lock,
